@@ -118,7 +118,7 @@ EVICT           hit status and the old sharers, *s* is removed; the      *miss*,
 
 An EVICT from a cluster that is not a sharer answers the hit status and changes nothing.
 
-Allocation takes the lowest invalid way that is enabled. When every enabled way of the set is valid, one of them is replaced: the next enabled way at or after the bank's round-robin pointer, after which the pointer moves to the way above the victim. The answer is then *evicted* with the victim's sharers, followed by the victim's line address, so that the home agent can invalidate it. With every way of the bank disabled, an allocating miss answers *miss* and allocates nothing. A disabled way is never allocated, but it is still compared, so that its entries are answered and updated until they are evicted.
+Allocation takes the lowest invalid way that is enabled. When every enabled way of the set is valid, one enabled way is replaced, chosen by a round-robin pointer of the bank. The pointer moves to the way above each victim when the allocating request's result is known, so that requests answered one at a time replace the enabled ways in turn. Which enabled way is replaced when several allocations to one bank overlap is not specified. The answer is then *evicted* with the victim's sharers, followed by the victim's line address, so that the home agent can invalidate it. With every way of the bank disabled, an allocating miss answers *miss* and allocates nothing. A disabled way is never allocated, but it is still compared, so that its entries are answered and updated until they are evicted.
 
 Illegal requests
 ~~~~~~~~~~~~~~~~
@@ -135,7 +135,7 @@ While the slice is disabled, the entries are not updated, so they no longer reco
 Latency
 ~~~~~~~
 
-Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 9 cycles on every port and for every bank, and never later than 10. An answer from the mirror copy (failover) takes 15 cycles without contention, and never more than 20. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
+Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 9 cycles on every port and for every bank, and never later than 10. An answer from the mirror copy (failover) takes 15 cycles without contention. Failover answers have the first claim on a bank and on the response port, so other traffic does not delay them past 20 cycles while the port holds response credits. Only failover answers from several banks that meet on one port in one cycle can wait longer, one or two cycles for each such answer ahead. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
 
 Throughput
 ~~~~~~~~~~
@@ -147,7 +147,7 @@ Ordering
 
 Every request receives exactly one answer, matched to it by its transaction ID. The rules where requests meet on one address or resource are:
 
-- Requests from one port to the same bank are served in the order in which they arrived, and their answers leave that port in that order.
+- Requests from one port to the same bank are served in the order in which they arrived, and their answers leave that port in that order, except that an answer that fails over leaves later than the answers of younger requests to other sets.
 - Requests from one port to different banks may be served in any order, and their answers may leave in any order.
 - Requests from different ports are served in some order of the slice's choosing, including requests to the same set or the same line. Every answer is the one that a serial execution of all requests in that order gives. The order between ports is free.
 - A port sends at most one answer flit per cycle, and the two flits of an *evicted* answer leave on consecutive cycles.
@@ -164,7 +164,7 @@ Reset
 
 During reset and after it, every credit count starts at zero. The slice then clears every entry, which takes 256 cycles, and returns 8 credits on each request port, one pulse a cycle. The first request credit is returned no earlier than 256 cycles and no later than 300 cycles after the first edge at which ``rst_n`` is sampled high. The slice counts response credits from the first cycle after reset, that is, a pulse on ``rspN_credit`` in the cycle in which ``rst_n`` is first sampled high is counted. The mesh stop may return its 8 credits from that cycle on.
 
-While ``rst_n`` is low, ``reqN_credit``, ``rspN_valid`` and ``err_irq`` are low, and no request is accepted. A reset in the middle of traffic drops every request in flight: no answer is given for any request sent before the reset, and every entry and register returns to its reset value. No output is unknown after the first edge at which ``rst_n`` is sampled low.
+While ``rst_n`` is low, ``reqN_credit``, ``rspN_valid`` and ``err_irq`` are low, and no request is accepted. A reset in the middle of traffic drops every request in flight: no answer is given for any request still in flight, and every entry and register returns to its reset value. No output is unknown after the first edge at which ``rst_n`` is sampled low.
 
 Configuration
 -------------

@@ -1,0 +1,278 @@
+Barcoo-SF specification
+=======================
+
+Barcoo-SF is one slice of a mirrored snoop filter in a 96-core server processor, which carries 96 such slices on its coherent mesh. The slice records which of the chip's 24 clusters may hold each cache line of its share of the address space, and answers each coherent request with the sharer vector that the home agent needs. Four request ports and four response ports connect it to the mesh. A crossbar partition at the center steers each request by an address hash to one of four bank partitions, orders the entry updates and returns the answers. Each bank stores its own sets and a mirror copy of the sets of the diagonally opposite bank, so that an entry whose primary copy fails ECC is answered from the mirror and then repaired.
+
+The slice is built in ASAP7 for a clock of 1.125 GHz (889 ps). At the planned 8 ways it has about 118,000 standard cells and 32 SRAM macros. What is seen at the ports and registers is defined in :doc:`the interface specification <interface>`, and the ports between the partitions in :doc:`the partition interfaces <partitions>`. Neither is repeated here.
+
+Hierarchy and names
+-------------------
+
+The slice is built from a top and two kinds of partition. The cell counts are estimates and will be replaced by the figures of the first synthesis.
+
+=================== ============ ======================== ============================ =============
+Level               Module       Instances                Cells (estimate)             Top layer
+=================== ============ ======================== ============================ =============
+top                 barcoo_sf    one                      10,000 of its own            M7
+crossbar partition  sf_xbar      ``u_xbar``               20,000                       M6
+bank partition      sf_bank      ``u_bank0`` to           22,000 and 8 SRAMs each      M5
+                                 ``u_bank3``
+=================== ============ ======================== ============================ =============
+
+The top contains the port registers, the reset register, the configuration registers with the error log, and any wire stations. The crossbar contains the four 8-entry request queues, one arbiter per bank, the write-ordering table (WOT), the replacement pointers, the response switch with a 16-flit buffer per response port, and the credit counters. A bank contains its SRAMs, the SEC-DED decoders and tag compares, the update logic and encoder, the initialization sweep and the error injection. M8 and M9 carry power only.
+
+Sizes that more than one level needs are defined in ``sf_pkg`` (``WAYS``, ``QUEUE_DEPTH``, ``RSP_BUFFER_DEPTH``, ``WOT_DEPTH``, ``WINDOW``, ``BANK_LATENCY``). ``WAYS`` is 8, and any value from 6 to 10 is allowed after trial synthesis. It is set in the package and never per instance. Capacity follows the way count (4 banks of 128 sets, 4,096 entries at 8 ways), and throughput does not.
+
+SRAMs and clock gates are used only through wrappers. ``sf_sram_256x64`` contains one ``fakeram_256x64`` and serves one way. ``sf_clock_gate`` contains the ASAP7 integrated clock gate, with its test enable on ``scan_en``.
+
+Partition ports are named by the link they belong to.
+
+============= ==================================================================
+Prefix        Link
+============= ==================================================================
+``port_req_`` request ports, top to crossbar
+``port_rsp_`` response ports, crossbar to top
+``cmd_``      bank commands, crossbar to bank
+``res_``      bank results, bank to crossbar
+``cfg_``      configuration values to a partition, and CFG packets between crossbar and top
+``err_``      error events, crossbar to top
+============= ==================================================================
+
+Every level also has ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. Every partition output is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle.
+
+Entries and code
+----------------
+
+The line address A[39:0] is bits [45:6] of a 46-bit physical address with 64-byte lines. The set takes 7 bits (128 sets per bank) and the bank 2 bits, which leaves a tag of 31 bits. An entry and its check bits fill one SRAM word.
+
+=========== ========== ====================================================
+Word bits   Field      Content
+=========== ========== ====================================================
+[63:57]     check      seven SEC-DED check bits
+[56:26]     tag        A[39:9]
+[25:24]     state      0 invalid, 1 shared, 2 unique (3 is never written)
+[23:0]      sharers    bit *c* set when cluster *c* may hold the line
+=========== ========== ====================================================
+
+The 57-bit entry is protected by a (64,57) Hsiao SEC-DED code. Each data bit has a distinct odd-weight column of seven bits with a weight of 3 or more, and there are exactly 35 + 21 + 1 = 57 such columns, so the tag, state and sharers fill the 64-bit word with no spare bit. A single flipped bit is corrected and a double flip is detected. The code is linear, so the all-zero word is a valid codeword and decodes as an invalid entry, which the initialization sweep and an EVICT of the last sharer rely on. Error injection flips at most two bits.
+
+Address hash and mirror
+-----------------------
+
+The set is A[6:0] and the tag is A[39:9]. The bank is A[8:7] exclusive-or the 2-bit fold of the tag, as defined in the interface specification. Because the tag is stored, the bank number and the tag give back A[8:7], which the victim address of an eviction answer needs.
+
+Each bank has ``WAYS`` SRAMs of 256 rows, one per way. Rows 0 to 127 hold the bank's own sets, and rows 128 to 255 hold the mirror copy of the diagonally opposite bank (bank *b* mirrors bank *b* xor 3). Set *s* in way *w* of bank *b* is mirrored at row 128 + *s*, way *w*, of bank *b* xor 3.
+
+====== ============ =========================================
+Bank   Position     Rows 128 to 255 mirror
+====== ============ =========================================
+0      north-west   bank 3
+1      north-east   bank 2
+2      south-west   bank 1
+3      south-east   bank 0
+====== ============ =========================================
+
+Allocation takes the lowest invalid enabled way, or else the next enabled way at or after the bank's round-robin pointer. The crossbar keeps one pointer per bank and sends it with each command (``cmd_pointer``), together with the bank's enabled ways (``cmd_way_enable``). A failover read therefore chooses its victim in the mirror bank as the primary bank would. A disabled way is never allocated but is still compared, so its entries are answered and updated until they are evicted.
+
+Pipeline and latency
+--------------------
+
+The crossbar schedules every bank cycle. A bank cycle is one of three commands.
+
+=============== ================================================================
+Command         Bank cycle
+=============== ================================================================
+lookup          read and compare all ways of one own row (0 to 127)
+failover read   read and compare all ways of one mirror row (128 to 255)
+write           write one encoded word to one way of one row
+=============== ================================================================
+
+The bank is a fixed pipeline that executes its commands in order and never stalls. A command registered on ``cmd_`` at edge *n* is taken by the SRAMs at edge *n* + 1, and its result is registered on ``res_`` at edge *n* + 4 (``BANK_LATENCY``). A lookup passes these edges.
+
+====== =========== ==============================================================
+Edge   Level       Register
+====== =========== ==============================================================
+1      top         request port register
+2      crossbar    request queue entry, with bank and set computed
+3      crossbar    bank grant and command (one-cycle arbiter)
+4      bank        SRAM address and control
+5      bank        read data through the ``WAYS`` SEC-DED decoders
+6      bank        tag compares, hit, victim and way select
+7      bank        result with the encoded update
+8      crossbar    response switch to the port, or the port's response buffer
+9      top         response port register, flit on the ``rsp`` pins
+====== =========== ==============================================================
+
+The mesh stop samples the answer at edge 10, so a lookup without contention takes 9 cycles as the interface specification counts them, one less than the 10 allowed.
+
+A failover continues from the lookup's result. The crossbar registers the failing result at edge 8 and issues the failover read to the mirror bank at edge 9. The mirror bank takes it through the same stages and registers its result at edge 13, the crossbar switches it at edge 14, and the response port register is loaded at edge 15. The failover read is issued from a registered result rather than from the bank's pins, which keeps a remote input out of the grant cycle at the cost of one cycle.
+
+====== ================= ======================= ============================
+Bank   Lookup (cycles)   Failover (cycles)       Failover read served by
+====== ================= ======================= ============================
+0      9                 15                      bank 3
+1      9                 15                      bank 2
+2      9                 15                      bank 1
+3      9                 15                      bank 0
+====== ================= ======================= ============================
+
+The count is the same for all banks and ports because all paths cross the same registers, and each step between two of them is one cycle of wire. The farthest bank is no later because the floorplan brings the pins of all four banks, and the crossbar's arbiters and WOT, within about 70 um of the die center. No step then needs a wire station. The tenth cycle of the allowance is kept in reserve. A wire station, if the first routes show one to be needed, must be added on the paths of all four banks alike so that the counts stay equal.
+
+Failover reads have the first claim on a bank slot and on the response switch. A mirror bank receives failover reads from one primary bank only, which delivers at most one result a cycle, so failover reads do not wait for a slot. Contention for the response switch is covered under open items below.
+
+Write ordering
+--------------
+
+The WOT has 8 entries per bank. Each granted request takes an entry in its bank's table with its set, a LOOKUP too, and the bank's arbiter grants only while an entry is free and does not grant a request whose set has a live entry. A later request to a set therefore always reads the earlier request's writes, and each table fills by at most one entry a cycle. A result carries at most one encoded word with its way (an update, a corrected word written back, or a repair), and the entry follows these steps.
+
+===================== ==================================================== =========================================
+Step                  Enters when                                          Ends when
+===================== ==================================================== =========================================
+granted               the arbiter grants the request (edge 3)              the bank's result arrives
+failover              the result shows a failover                          the mirror bank's result arrives
+primary write         the result carries a word                            the write to the primary row is issued
+mirror write          the primary write of an update has been issued       the write to the mirror row is issued
+===================== ==================================================== =========================================
+
+The entry retires, and its set is released, at its result when there is nothing to write, or else when its last write has been issued. The mirror write goes to the diagonal bank, in the same way at row 128 + set, and is issued in a later cycle than the primary write. A mirror copy is thus not written ahead of its primary. Corrected words and repairs go to the primary only.
+
+A bank that grants a lookup every cycle keeps five entries live (grants at edges 3 to 7 before the first retires), so the remaining three hold updates that wait for write slots.
+
+Each bank cycle is given to one command in this order.
+
+========== =============================================================================
+Priority   Command
+========== =============================================================================
+1          failover read for this bank's mirror rows
+2          WOT write: a primary write of this bank's table, or a mirror write of the diagonal bank's table
+3          lookup granted by this bank's arbiter
+========== =============================================================================
+
+Lookups cannot be starved, because writes and failover reads come only from granted requests and no request is granted while the bank's table is full.
+
+The arbiter of a bank looks at a window of the first four entries (``WINDOW``) of each request queue and takes the oldest entry that targets its bank. When that entry's set is busy, the port offers nothing to this bank in that cycle, which keeps one port's requests to one bank in their order of arrival. Between ports the arbiter is round-robin.
+
+Responses and credits
+---------------------
+
+Each response port has a 16-flit buffer in the crossbar, and the crossbar holds the port's response credits. Before a request leaves its queue it reserves buffer space for its answer, two flits for READ_SHARED and READ_UNIQUE (which may evict) and one for any other request, including answers that need no bank. A flit that is not used is released at the result. A port's entries are eligible for a grant only while its registered reservation count is 8 or less. Four arbiters can each grant it a two-flit request in the same cycle, which brings the count to at most 8 + 4 x 2 = 16 flits.
+
+A result that finds the port's buffer empty and a credit held bypasses the buffer, so an uncontended lookup keeps its 9 cycles. With no response credits a port's buffer fills, its reservations stop its queue, and the back-pressure reaches the sender through the request credits. No answer is dropped.
+
+The crossbar frees a request queue entry when the entry leaves the queue and returns one ``port_req_credit`` pulse for each. Up to four entries of one port can leave in a cycle while the credit line carries one pulse a cycle, so each port keeps a count of credits still owed.
+
+Throughput
+----------
+
+One request in four modifies an entry, which costs a lookup and a primary write in its bank and a mirror write in the diagonal bank. A request therefore needs 1 + 0.25 x 2 = 1.5 bank cycles on average. Hashed addresses spread lookups, primary writes and mirror writes evenly over the four banks, so the banks can serve at most 4 / 1.5 = 2.67 requests per cycle.
+
+The bound is not reached because a request holds its set from grant to result and a blocked queue head holds up the others. A queue model of four saturated ports with hashed addresses gives about 2.0 requests per cycle (1.93 to 2.03) when each arbiter sees only the queue heads, and 2.46 with the 4-entry window. The window is needed to reach the required 2.0 at all. The response side is not a limit, because 2.46 requests per cycle is about 0.6 answers per port and cycle plus the second flits of evictions, against one flit per port and cycle.
+
+Failover and repair
+-------------------
+
+A lookup whose primary set has no hit and holds an uncorrectable way is answered from the mirror. The crossbar issues a failover read of the mirror row with the ways that were uncorrectable in the primary (``cmd_primary_bad``), and the mirror bank compares and updates as the primary bank would have done, with the primary bank's way-disable mask and replacement pointer. The failover keeps the request's WOT entry until the mirror bank's result, which carries at most one write word.
+
+The word is chosen by these rules.
+
+- A request that modifies the set writes its update to both copies, primary first. A repair of another way is left to a later failover.
+- Otherwise the lowest way that is uncorrectable in the primary and clean or corrected in the mirror is repaired, in the primary only. Further damaged ways are repaired by later failovers.
+- A word that decoded as uncorrectable is never written back. Without this a detected error could return as a valid entry with a random tag.
+- A correctable primary word is corrected in the answer and written back to the primary when the result has no other write. A corrected mirror word is not written back.
+
+A hit in a clean or corrected way is a valid answer whatever the other ways hold, and needs no failover. When no way hits and a way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, and the event is logged. Error injection can damage the primary, the mirror or both copies of a bank's entries, so that this case can be tested.
+
+Configuration
+-------------
+
+CFG packets on port 0 reach the configuration registers at the top. The crossbar hands a packet to the top on ``cfg_req_``, and the top answers one cycle later on ``cfg_rsp_``. The register values reach the partitions on ``cfg_`` ports (the slice enable and way-disable masks to the crossbar, injection to the banks), and error events come back on ``err_``.
+
+A CFG packet is a barrier on port 0. It leaves port 0's queue only when every older port 0 request has been answered and has issued its writes, and no younger port 0 request is granted before the packet's answer has left on response port 0. A CFG read then sees the error events of all older port 0 requests, and a CFG write acts on all younger ones, including the victim choice of a younger allocation and the injection into a younger write. Requests of ports 1 to 3 are not ordered against CFG packets.
+
+Reset and initialization
+------------------------
+
+``rst_n`` is synchronous and active low. The top registers it twice and drives the partitions' ``rst_n`` from the second register, so the partitions enter and leave reset two edges after the pin. The top's port registers are held in reset while either the pin or that register is low. Their outputs (``reqN_credit``, ``rspN_valid``, ``err_irq``) drop at the first edge of reset and leave reset together with the partitions. No flip-flop has an asynchronous reset, because the ASAP7 scan flip-flops have none. Flops that hold only data have no reset and are qualified by a valid bit. Clock gates are held open while their partition is in reset, so that gated registers are reset too.
+
+The response credit inputs ``rspN_credit`` pass through two registers without reset on their way to the crossbar. The interface lets a mesh stop return a credit in the first cycle after reset, and the crossbar's counter leaves reset two edges after the pin. The two registers delay the pulse by the same two edges, so it arrives at the counter's first edge out of reset and is counted.
+
+The pin must be held low for at least 8 cycles. The partitions see the reset two edges late and need one edge in reset to clear, so 8 cycles leave margin. After reset each bank writes the all-zero word to all rows of all ways, one row a cycle for 256 cycles, and reports ``res_init_done``. When all four banks have done so, the crossbar returns 8 request credits on each port, one pulse a cycle. A reset in mid-traffic drops all requests in flight. The slice has one clock and one reset, so no part of it can be reset alone.
+
+Clocks, modes and scan
+----------------------
+
+There is one clock port, ``clk``, and two modes. Both use the clock name ``clk``, 27 ps setup and 8 ps hold uncertainty, and 5% OCV derates.
+
+====== ========= ======================== =====================================================
+Mode   Period    ``scan_en``              Port delays
+====== ========= ======================== =====================================================
+func   889 ps    0 by case analysis       355 ps on requests, responses and other ports, 490 ps on ``err_irq``
+shift  10 ns     1 by case analysis       3 ns on every port
+====== ========= ======================== =====================================================
+
+The design is full scan. Every flop is an ASAP7 SDFH scan flop, which has only a QN output, so each flop inverts the data shifted through it and a chain of odd length inverts its data. The slice has 8 chains: one in each bank, two in the crossbar and two in the top. They are stitched in placement order by the project's OpenDB scripts, because OpenROAD's scan replacement crashes on the ASAP7 library. Each partition declares its scan ports in its RTL, with the outputs tied low until the chains are stitched. The SRAM chip enables are held off while ``scan_en`` is high. Clock gates have their test enable on ``scan_en``, so gated flops shift too.
+
+The clock enters at the south edge at the center, runs up the channel between banks 2 and 3, and is rooted in the channel just south of the crossbar, where the top can place buffers. From the root it is balanced to the five partition clock pins and to the port registers at the west and east ends. Clock buffers are LVT.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells and taps, plus the macros in a bank, over the partition's core area less any keep-out, measured at floorplan. It starts at 53% in a bank and 50% in the crossbar.
+
+A bank's 22,000 cells are estimated at 2,100 um\ :sup:`2`, and its 8 SRAMs of 16.72 x 42 um take 5,618 um\ :sup:`2`. At 53% the core is (2,100 + 5,618) / 0.53 = 14,560 um\ :sup:`2`, 140 x 104 um. The crossbar's cells (about 3,400 flops) are estimated at 2,400 um\ :sup:`2`, which at 50% needs 4,800 um\ :sup:`2` of core. With the 400 um\ :sup:`2` keep-out added, the crossbar needs 5,200 um\ :sup:`2`, 116 x 45 um. Two bank columns and an 11 um channel give a width of 140 + 11 + 140 = 291 um. Two bank rows, the crossbar band and two 6 um channels give a height of 104 + 6 + 45 + 6 + 104 = 265 um. The outline is 291 x 265 um, 1.10:1, and both channel widths are within the 12 um allowed. These sizes are first estimates and will be recomputed from the first synthesis.
+
+=================================== ======================== ==================== ===============
+Region                              Orientation              x (um)               y (um)
+=================================== ======================== ==================== ===============
+bank 0                              R0                       0 to 140             161 to 265
+bank 1                              MY                       151 to 291           161 to 265
+bank 2                              MX                       0 to 140             0 to 104
+bank 3                              R180                     151 to 291           0 to 104
+crossbar                            R0                       88 to 204            110 to 155
+top, ports 0 and 1, configuration   \-                       0 to 88              110 to 155
+top, ports 2 and 3                  \-                       204 to 291           110 to 155
+sensor keep-out                     \-                       91.9 to 111.9        122.5 to 142.5
+=================================== ======================== ==================== ===============
+
+The keep-out is centered 35% of the width from the west edge (0.35 x 291 = 101.85 um) and half the height from the south edge (132.5 um). It therefore lies inside the crossbar, 3.9 um from its west end and 12.5 um from its north and south edges. The crossbar carries it as a hard placement blockage and as routing blockages on M1 to M6, with its rows, rails and straps cut out, and the top routes nothing on M1 to M6 there either. The traffic of ports 0 and 1 and of the configuration link passes above and below it in the two 12.5 um strips. On the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) these hold 520 + 390 = 910 tracks, or about 680 after the global router's 25% layer adjustment, against at least 306 nets that must pass. The crossbar's utilization over its core less the keep-out is 2,400 / (5,220 - 400) = 50%.
+
+In a bank (as placed in R0) the SRAMs stand in two stacked rows of two facing pairs against the outer corner. The pins of each pair face a 12 um channel, of which 8 um lie outside the 2 um macro halos and hold the read registers, decoders and compares of its two ways, about 150 um\ :sup:`2` in 336 um\ :sup:`2` of rows (45%). Each row of SRAMs is 2 x (16.72 + 12 + 16.72) = 91 um wide and the stack 84 um high, which leaves a 20 um logic band along the crossbar edge. The control logic and the bank's pins lie toward the die's vertical center line, east of x = 112 um for banks 0 and 2, so that all four bank interfaces and the crossbar's arbiters and WOT meet within about 70 um of the die center. This also keeps the diagonal mirror paths short.
+
+The pins of ports 0 and 1 and of ports 2 and 3 lie on M4 and M6 along the crossbar band at the west and east edges. The south-edge pins (``clk``, ``rst_n``, ``err_irq`` and the scan ports) lie on M7 or in the channel between banks 2 and 3.
+
+Power
+-----
+
+VDD and VSS form one domain. Each partition has M1 and M2 rails and M5 straps, which also reach the SRAMs' M4 power pins. The banks' supply pins are their M5 straps. The crossbar adds M6 straps, which are its supply pins, because its signal routing on M6 leaves the top's via stacks no way down to M5. The top has an M8 and M9 mesh fed from bumps on a 40 um grid, VDD and VSS alternating, with via stacks down to the partitions' supply pins and the top's own rails.
+
+The drops of the two levels add, so the static IR-drop limit of 3% per rail is shared out as 2.5% at the top (bumps to partition pins) and 0.5% inside each partition. Over a bank the top's M8 straps are at most 10 um apart, so that each bank M5 strap is tapped often enough for the bank's small share.
+
+The 32 SRAMs draw about 150 mW at 4.5 mW each at full activity (estimate), and the logic is assumed to draw about as much again. About 0.3 W over 291 x 265 um is 3.9 W/mm\ :sup:`2`, so the strap widths of the mesh are set from the IR budget rather than taken from the platform's defaults.
+
+Timing
+------
+
+======== ============================ =============
+Check    Corner                       Uncertainty
+======== ============================ =============
+setup    SS, 0.63 V, 100 C            27 ps
+hold     SS, and FF at 0.77 V, 0 C    8 ps
+======== ============================ =============
+
+Every corner uses 5% OCV derates and extracted parasitics. SLVT cells make up at most 35% of the cells, and LVT is the base flavour for flops and clock buffers.
+
+The SRAM has a typical view only (218 ps from clock to output), so sign-off applies a 10% derate to it, giving 240 ps. Figures that rest on this view are estimates. Because the kit's cells are about 1.37 times slower at SS than at TT, the bank's read stage is designed for 218 x 1.37 = 300 ps from the SRAM, which leaves 889 - 27 - 300 = 562 ps, before derates, for the SEC-DED decoders and the read register's setup.
+
+The tightest stages are the crossbar's grant cycle (window eligibility, the set compare against the WOT, the response reservation, round-robin and a 16-to-1 payload multiplexer) and the SRAM read through the decoder. The port budgets of the partitions are written from the register-to-pin delays of these stages. Flat timing with extracted parasitics across both levels is checked by the project's own script.
+
+Protocol models
+---------------
+
+The protocol models of the slice, with what they check and what they found, are described in :doc:`protocol_models`.
+
+Open items
+----------
+
+A replaced line can be granted to a new owner before its old owner has been invalidated. The slice forgets a victim's sharers once both writes of the replacing entry have issued, while the *evicted* answer that carries them may still wait in a response buffer, and nothing tells the slice when the home agent has invalidated the victim. A READ_UNIQUE of the victim line in that interval is answered *allocated* with no earlier owner. Closing this needs a message that the opcode list of the requirements does not have, such as a victim acknowledgement together with a retry status. It is not built.
+
+Up to four failover answers for one port can reach its response switch in the same cycle, one from each mirror bank, when one port's window has sent four failing requests to four banks in one cycle. When the first three are two-flit eviction answers, the last one takes 21 cycles, or 22 behind the second flit of an answer already started. The interface specification states this limit of the 20-cycle bound. The case needs four uncorrectable primaries at once and is not fixed.
