@@ -94,7 +94,7 @@ Address hash
 
 The line address A[39:0] is split as follows. The set is A[6:0] and the tag is A[39:9]. The bank is A[8:7] exclusive-or the 2-bit fold of the tag, where the fold is the exclusive-or of the pairs A[10:9], A[12:11] and so on up to A[38:37], and of A[39] as the low bit of a last pair. The bank and the tag therefore give back A[8:7].
 
-Each bank holds 128 sets of ``WAYS`` ways (8 in this implementation), 4,096 entries in the slice. Each bank also keeps a mirror copy of the sets of the diagonally opposite bank (bank *b* mirrors bank *b* xor 3). The mirror is not visible at the ports except through error recovery.
+Each bank holds 128 sets of ``WAYS`` ways (10 in this implementation), 5,120 entries in the slice. Each bank also keeps a mirror copy of the sets of the diagonally opposite bank (bank *b* mirrors bank *b* xor 3). The mirror is not visible at the ports except through error recovery.
 
 Operation
 ---------
@@ -190,10 +190,10 @@ Registers
 Index Name              Bits      Reset   Function
 ===== ================= ========= ======= ===========================================================
 0     CONTROL           [0]       1       slice enable
-1     WAY_DISABLE0      [7:0]     0       way-disable mask of bank 0, bit *w* disables way *w*
-2     WAY_DISABLE1      [7:0]     0       bank 1
-3     WAY_DISABLE2      [7:0]     0       bank 2
-4     WAY_DISABLE3      [7:0]     0       bank 3
+1     WAY_DISABLE0      [9:0]     0       way-disable mask of bank 0, bit *w* disables way *w*
+2     WAY_DISABLE1      [9:0]     0       bank 1
+3     WAY_DISABLE2      [9:0]     0       bank 2
+4     WAY_DISABLE3      [9:0]     0       bank 3
 5     INJECT            [0]       0       arm, reads as zero
                         [2:1]     0       bank whose entries are damaged
                         [4:3]     0       copies: 1 primary, 2 mirror, 3 both

@@ -1,7 +1,7 @@
 package sf_pkg;
 
   // sizing
-  localparam int WAYS = 8;
+  localparam int WAYS = 10;
   localparam int WAY_BITS = 4;
   localparam int BANKS = 4;
   localparam int PORTS = 4;
