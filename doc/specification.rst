@@ -276,3 +276,5 @@ Open items
 A replaced line can be granted to a new owner before its old owner has been invalidated. The slice forgets a victim's sharers once both writes of the replacing entry have issued, while the *evicted* answer that carries them may still wait in a response buffer, and nothing tells the slice when the home agent has invalidated the victim. A READ_UNIQUE of the victim line in that interval is answered *allocated* with no earlier owner. Closing this needs a message that the opcode list of the requirements does not have, such as a victim acknowledgement together with a retry status. It is not built.
 
 Up to four failover answers for one port can reach its response switch in the same cycle, one from each mirror bank, when one port's window has sent four failing requests to four banks in one cycle. When the first three are two-flit eviction answers, the last one takes 21 cycles, or 22 behind the second flit of an answer already started. The interface specification states this limit of the 20-cycle bound. The case needs four uncorrectable primaries at once and is not fixed.
+
+A way that is uncorrectable in both copies is never rewritten, because no readable copy of it exists and the entry that it held is unknown. Every later miss in its set is then answered *uncorrectable* until the next reset. The home agent still snoops every cluster for such answers, so coherence holds, but the set is lost to the slice. The protocol models reach this state.

@@ -1,0 +1,636 @@
+package sf_model_pkg;
+
+  localparam int BANKS = 4;
+  localparam int SETS = 128;
+  localparam int WAYS = 10;
+  localparam int CLUSTERS = 24;
+
+  localparam logic [3:0] OP_LOOKUP = 4'h0;
+  localparam logic [3:0] OP_READ_SHARED = 4'h1;
+  localparam logic [3:0] OP_READ_UNIQUE = 4'h2;
+  localparam logic [3:0] OP_EVICT = 4'h3;
+  localparam logic [3:0] OP_CFG = 4'hf;
+
+  localparam logic [3:0] ST_MISS = 4'h0;
+  localparam logic [3:0] ST_HIT_SHARED = 4'h1;
+  localparam logic [3:0] ST_HIT_UNIQUE = 4'h2;
+  localparam logic [3:0] ST_ALLOCATED = 4'h3;
+  localparam logic [3:0] ST_EVICTED = 4'h4;
+  localparam logic [3:0] ST_DISABLED = 4'h5;
+  localparam logic [3:0] ST_ILLEGAL = 4'h6;
+  localparam logic [3:0] ST_UNCORRECTABLE = 4'h7;
+  localparam logic [3:0] ST_CONFIG = 4'h8;
+
+  localparam logic [1:0] STATE_INVALID = 2'd0;
+  localparam logic [1:0] STATE_SHARED = 2'd1;
+  localparam logic [1:0] STATE_UNIQUE = 2'd2;
+
+  localparam int REG_CONTROL = 0;
+  localparam int REG_WAY_DISABLE0 = 1;
+  localparam int REG_INJECT = 5;
+  localparam int REG_ERROR_FIRST = 6;
+  localparam int REG_ERROR_COUNT = 7;
+  localparam int REG_ERROR_CONTROL = 8;
+
+  localparam int KIND_CORRECTED = 1;
+  localparam int KIND_FAILOVER = 2;
+  localparam int KIND_UNCORRECTABLE = 3;
+
+  localparam logic [23:0] ALL_SHARERS = 24'hffffff;
+
+  // address hash
+  function automatic logic [1:0] tag_fold(logic [30:0] tag);
+    /*verilator no_inline_task*/
+    return {^(tag & 31'h2aaaaaaa), ^(tag & 31'h55555555)};
+  endfunction
+
+  function automatic logic [1:0] line_bank(logic [39:0] line);
+    /*verilator no_inline_task*/
+    return line[8:7] ^ tag_fold(line[39:9]);
+  endfunction
+
+  function automatic logic [39:0] make_line(int bank, int set, logic [30:0] tag);
+    /*verilator no_inline_task*/
+    logic [1:0] low;
+    low = 2'(bank) ^ tag_fold(tag);
+    return {tag, low, 7'(set)};
+  endfunction
+
+  // flits
+  function automatic logic [63:0] request_flit(logic [3:0] opcode, int source, int txn, logic [39:0] line);
+    /*verilator no_inline_task*/
+    return {line, opcode, 5'(source), 12'(txn), 3'b000};
+  endfunction
+
+  function automatic logic [63:0] cfg_flit(bit write, int index, logic [23:0] data, int txn);
+    /*verilator no_inline_task*/
+    logic [39:0] field;
+    field = {write, 3'b000, 4'(index), 8'h00, data};
+    return request_flit(OP_CFG, 0, txn, field);
+  endfunction
+
+  function automatic string opcode_name(logic [3:0] opcode);
+    /*verilator no_inline_task*/
+    case (opcode)
+      OP_LOOKUP: return "LOOKUP";
+      OP_READ_SHARED: return "READ_SHARED";
+      OP_READ_UNIQUE: return "READ_UNIQUE";
+      OP_EVICT: return "EVICT";
+      OP_CFG: return "CFG";
+      default: return $sformatf("OP%0h", opcode);
+    endcase
+  endfunction
+
+  function automatic string status_name(logic [3:0] status);
+    /*verilator no_inline_task*/
+    case (status)
+      ST_MISS: return "miss";
+      ST_HIT_SHARED: return "hit shared";
+      ST_HIT_UNIQUE: return "hit unique";
+      ST_ALLOCATED: return "allocated";
+      ST_EVICTED: return "evicted";
+      ST_DISABLED: return "disabled";
+      ST_ILLEGAL: return "illegal";
+      ST_UNCORRECTABLE: return "uncorrectable";
+      ST_CONFIG: return "configuration";
+      default: return $sformatf("status%0h", status);
+    endcase
+  endfunction
+
+  function automatic string describe_request(int port, logic [63:0] flit);
+    /*verilator no_inline_task*/
+    if (flit[23:20] == OP_CFG) begin
+      return $sformatf("port %0d txn %0h CFG %s index %0d data %06h src %0d", port, flit[14:3],
+                       flit[63] ? "write" : "read", flit[59:56], flit[47:24], flit[19:15]);
+    end
+    return $sformatf("port %0d txn %0h %s line %010h (bank %0d set %0d) src %0d", port, flit[14:3],
+                     opcode_name(flit[23:20]), flit[63:24], line_bank(flit[63:24]), flit[30:24], flit[19:15]);
+  endfunction
+
+  class sf_model;
+
+    // entries, one logical value per way with the damage of each copy
+    bit [1:0] entry_state [];
+    bit [30:0] entry_tag [];
+    bit [23:0] entry_sharers [];
+    int damage_primary [];
+    int damage_mirror [];
+    int pointer [BANKS];
+
+    // registers
+    bit enable;
+    bit [WAYS-1:0] way_disable [BANKS];
+    bit [17:0] inject;
+    int inject_bank;
+    int inject_primary;
+    int inject_mirror;
+    bit [16:0] error_first;
+    int count_corrected;
+    int count_failover;
+    int count_uncorrectable;
+    bit irq_enable;
+    bit pending;
+    bit [16:0] events [$];
+
+    // checking options
+    bit strict_victim;
+    bit loose_first;
+
+    // facts about the last request
+    bit last_bank_access;
+    bit last_failover;
+    bit last_uncorrectable;
+    bit last_corrected;
+    bit last_unpredictable;
+    int last_bank;
+    int last_set;
+
+    function new();
+      entry_state = new[BANKS * SETS * WAYS];
+      entry_tag = new[BANKS * SETS * WAYS];
+      entry_sharers = new[BANKS * SETS * WAYS];
+      damage_primary = new[BANKS * SETS * WAYS];
+      damage_mirror = new[BANKS * SETS * WAYS];
+      strict_victim = 1;
+      loose_first = 0;
+      reset();
+    endfunction
+
+    function int slot(int bank, int set, int way);
+      return (bank * SETS + set) * WAYS + way;
+    endfunction
+
+    function logic [23:0] sharers_of(logic [39:0] line);
+      int way;
+      way = find_way(line);
+      if (way < 0) return '0;
+      return entry_sharers[slot(line_bank(line), line[6:0], way)];
+    endfunction
+
+    function void reset();
+        for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < SETS; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            entry_state[slot(b, s, w)] = STATE_INVALID;
+            entry_tag[slot(b, s, w)] = '0;
+            entry_sharers[slot(b, s, w)] = '0;
+            damage_primary[slot(b, s, w)] = 0;
+            damage_mirror[slot(b, s, w)] = 0;
+          end
+        end
+        pointer[b] = 0;
+        way_disable[b] = '0;
+      end
+      enable = 1;
+      inject = '0;
+      inject_bank = 0;
+      inject_primary = -1;
+      inject_mirror = -1;
+      clear_log();
+      irq_enable = 0;
+    endfunction
+
+    function void clear_log();
+        error_first = '0;
+      count_corrected = 0;
+      count_failover = 0;
+      count_uncorrectable = 0;
+      pending = 0;
+      events.delete();
+    endfunction
+
+    function sf_model copy();
+        sf_model other;
+      other = new();
+      other.entry_state = entry_state;
+      other.entry_tag = entry_tag;
+      other.entry_sharers = entry_sharers;
+      other.damage_primary = damage_primary;
+      other.damage_mirror = damage_mirror;
+      other.pointer = pointer;
+      other.enable = enable;
+      other.way_disable = way_disable;
+      other.inject = inject;
+      other.inject_bank = inject_bank;
+      other.inject_primary = inject_primary;
+      other.inject_mirror = inject_mirror;
+      other.error_first = error_first;
+      other.count_corrected = count_corrected;
+      other.count_failover = count_failover;
+      other.count_uncorrectable = count_uncorrectable;
+      other.irq_enable = irq_enable;
+      other.pending = pending;
+      other.events = events;
+      other.strict_victim = strict_victim;
+      other.loose_first = loose_first;
+      return other;
+    endfunction
+
+    function bit logged(bit [16:0] record);
+        foreach (events[i]) begin
+        if (events[i] == record) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit irq();
+        return irq_enable && pending;
+    endfunction
+
+    function logic [23:0] error_count();
+        return {8'(count_uncorrectable), 8'(count_failover), 8'(count_corrected)};
+    endfunction
+
+    function logic [23:0] error_control();
+        return {21'd0, pending, 1'b0, irq_enable};
+    endfunction
+
+    function void log_event(int kind, int bank, int row, int way);
+        bit [16:0] record;
+      record = {4'(way), 8'(row), 2'(bank), 2'(kind), 1'b1};
+      events.push_back(record);
+      if (!error_first[0]) begin
+        error_first = record;
+      end
+      case (kind)
+        KIND_CORRECTED: if (count_corrected < 255) count_corrected++;
+        KIND_FAILOVER: if (count_failover < 255) count_failover++;
+        default: if (count_uncorrectable < 255) count_uncorrectable++;
+      endcase
+    endfunction
+
+    // a word written to a copy takes the armed damage of that copy once
+    function int take_primary_damage(int bank);
+        int damage;
+      damage = 0;
+      if (inject_primary >= 0 && inject_bank == bank) begin
+        damage = inject_primary;
+        inject_primary = -1;
+      end
+      return damage;
+    endfunction
+
+    function int take_mirror_damage(int bank);
+        int damage;
+      damage = 0;
+      if (inject_mirror >= 0 && inject_bank == bank) begin
+        damage = inject_mirror;
+        inject_mirror = -1;
+      end
+      return damage;
+    endfunction
+
+    function void write_update(int bank, int set, int way, logic [1:0] state, logic [30:0] tag, logic [23:0] sharers);
+        entry_state[slot(bank, set, way)] = state;
+      entry_tag[slot(bank, set, way)] = tag;
+      entry_sharers[slot(bank, set, way)] = sharers;
+      damage_primary[slot(bank, set, way)] = take_primary_damage(bank);
+      damage_mirror[slot(bank, set, way)] = take_mirror_damage(bank);
+    endfunction
+
+    function void write_primary_only(int bank, int set, int way);
+        damage_primary[slot(bank, set, way)] = take_primary_damage(bank);
+    endfunction
+
+    function bit set_damaged(int bank, int set);
+        for (int w = 0; w < WAYS; w++) begin
+        if (damage_primary[slot(bank, set, w)] != 0 || damage_mirror[slot(bank, set, w)] != 0) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit line_damaged(logic [39:0] line);
+        return set_damaged(line_bank(line), line[6:0]);
+    endfunction
+
+    function int find_way(logic [39:0] line);
+        int bank;
+      int set;
+      bank = line_bank(line);
+      set = line[6:0];
+      for (int w = 0; w < WAYS; w++) begin
+        if (entry_state[slot(bank, set, w)] != STATE_INVALID && entry_tag[slot(bank, set, w)] == line[39:9]) return w;
+      end
+      return -1;
+    endfunction
+
+    // whether a modifying request would leave its entry as it is; used to keep such requests off damaged sets
+    function bit leaves_entry(logic [3:0] opcode, int source, logic [39:0] line);
+        int bank;
+      int set;
+      int way;
+      logic [23:0] mask;
+      logic [23:0] sharers;
+      logic [1:0] state;
+      bank = line_bank(line);
+      set = line[6:0];
+      way = find_way(line);
+      mask = 24'd1 << source;
+      if (way < 0) return 0;
+      sharers = entry_sharers[slot(bank, set, way)];
+      state = entry_state[slot(bank, set, way)];
+      case (opcode)
+        OP_READ_SHARED: return ((sharers | mask) == sharers) && (state == ((sharers == mask) ? STATE_UNIQUE : STATE_SHARED));
+        OP_READ_UNIQUE: return sharers == mask && state == STATE_UNIQUE;
+        OP_EVICT: return (sharers & mask) == 0;
+        default: return 1;
+      endcase
+    endfunction
+
+    function logic [23:0] register_value(int index);
+        case (index)
+        REG_CONTROL: return {23'd0, enable};
+        1, 2, 3, 4: return 24'(way_disable[index-1]);
+        REG_INJECT: return {6'd0, inject[17:1], 1'b0};
+        REG_ERROR_FIRST: return {7'd0, error_first};
+        REG_ERROR_COUNT: return error_count();
+        REG_ERROR_CONTROL: return error_control();
+        default: return '0;
+      endcase
+    endfunction
+
+    function void register_write(int index, logic [23:0] data);
+        int flips;
+      case (index)
+        REG_CONTROL: enable = data[0];
+        1, 2, 3, 4: way_disable[index-1] = data[WAYS-1:0];
+        REG_INJECT: begin
+          inject = data[17:0];
+          if (data[0]) begin
+            flips = 1;
+            if (data[17]) flips = (data[10:5] == data[16:11]) ? 0 : 2;
+            inject_bank = data[2:1];
+            inject_primary = data[3] ? flips : -1;
+            inject_mirror = data[4] ? flips : -1;
+          end
+        end
+        REG_ERROR_CONTROL: begin
+          irq_enable = data[0];
+          if (data[1]) clear_log();
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // executes one request; with generate set it fills in the answer, otherwise it checks the given one
+    function string execute(int port, logic [63:0] flit, bit generate_answer, inout logic [39:0] answer,
+                            inout logic [39:0] victim, output bit two_flits);
+      logic [3:0] opcode;
+      int source;
+      logic [39:0] line;
+      logic [3:0] expect_status;
+      logic [23:0] expect_sharers;
+      logic [23:0] register;
+      bit any_register;
+      string problem;
+
+      opcode = flit[23:20];
+      source = flit[19:15];
+      line = flit[63:24];
+      two_flits = 0;
+      last_bank_access = 0;
+      last_failover = 0;
+      last_uncorrectable = 0;
+      last_corrected = 0;
+      last_unpredictable = 0;
+      last_bank = line_bank(line);
+      last_set = line[6:0];
+      any_register = 0;
+
+      if (!(opcode inside {OP_LOOKUP, OP_READ_SHARED, OP_READ_UNIQUE, OP_EVICT, OP_CFG}) || source >= CLUSTERS ||
+          (opcode == OP_CFG && port != 0)) begin
+        expect_status = ST_ILLEGAL;
+        expect_sharers = '0;
+      end else if (opcode == OP_CFG) begin
+        if (line[39]) register_write(line[35:32], line[23:0]);
+        expect_status = ST_CONFIG;
+        expect_sharers = register_value(line[35:32]);
+        any_register = loose_first && line[35:32] == REG_ERROR_FIRST;
+      end else if (!enable) begin
+        expect_status = ST_DISABLED;
+        expect_sharers = ALL_SHARERS;
+      end else begin
+        last_bank_access = 1;
+        return bank_access(opcode, source, line, flit[14:3], generate_answer, answer, victim, two_flits);
+      end
+
+      if (generate_answer) begin
+        answer = {flit[14:3], expect_status, expect_sharers};
+        return "";
+      end
+      problem = "";
+      if (answer[39:28] != flit[14:3]) problem = $sformatf("txn %0h, expected %0h", answer[39:28], flit[14:3]);
+      if (answer[27:24] != expect_status) begin
+        problem = $sformatf("status %s, expected %s", status_name(answer[27:24]), status_name(expect_status));
+      end else if (any_register) begin
+        register = answer[23:0];
+        if (!(register == 0 && events.size() == 0) && !(logged(register[16:0]) && register[23:17] == 0)) begin
+          problem = $sformatf("ERROR_FIRST %06h is none of the %0d events logged", register, events.size());
+        end else begin
+          error_first = register[16:0];
+        end
+      end else if (answer[23:0] != expect_sharers) begin
+        problem = $sformatf("%s data %06h, expected %06h", status_name(expect_status), answer[23:0], expect_sharers);
+      end
+      return problem;
+    endfunction
+
+    function string bank_access(logic [3:0] opcode, int source, logic [39:0] line, logic [11:0] txn,
+                                bit generate_answer, inout logic [39:0] answer, inout logic [39:0] victim,
+                                output bit two_flits);
+      int bank;
+      int set;
+      logic [30:0] tag;
+      logic [WAYS-1:0] enabled;
+      logic [WAYS-1:0] bad_primary;
+      logic [WAYS-1:0] bad_mirror;
+      int hit_way;
+      int corrected_way;
+      int mirror_corrected_way;
+      int lowest_bad;
+      bit failover;
+      bit modified;
+      logic [3:0] expect_status;
+      logic [23:0] expect_sharers;
+      logic [1:0] old_state;
+      logic [23:0] old_sharers;
+      logic [1:0] new_state;
+      logic [23:0] new_sharers;
+      logic [23:0] mask;
+      int free_way;
+      int predicted;
+      int victim_way;
+      string problem;
+
+      bank = line_bank(line);
+      set = line[6:0];
+      tag = line[39:9];
+      enabled = ~way_disable[bank];
+      mask = 24'd1 << source;
+      two_flits = 0;
+      problem = "";
+      failover = 0;
+      bad_mirror = '0;
+      modified = 0;
+
+      // primary read
+      hit_way = -1;
+      corrected_way = -1;
+      bad_primary = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (damage_primary[slot(bank, set, w)] == 1 && corrected_way < 0) corrected_way = w;
+        if (damage_primary[slot(bank, set, w)] >= 2) begin
+          bad_primary[w] = 1;
+        end else if (entry_state[slot(bank, set, w)] != STATE_INVALID && entry_tag[slot(bank, set, w)] == tag) begin
+          hit_way = w;
+        end
+      end
+      if (corrected_way >= 0) begin
+        log_event(KIND_CORRECTED, bank, set, corrected_way);
+        last_corrected = 1;
+      end
+
+      // failover read of the mirror rows
+      if (hit_way < 0 && bad_primary != 0) begin
+        failover = 1;
+        last_failover = 1;
+        lowest_bad = 0;
+        while (!bad_primary[lowest_bad]) lowest_bad++;
+        log_event(KIND_FAILOVER, bank, set, lowest_bad);
+        mirror_corrected_way = -1;
+        for (int w = 0; w < WAYS; w++) begin
+          if (damage_mirror[slot(bank, set, w)] == 1 && mirror_corrected_way < 0) mirror_corrected_way = w;
+          if (damage_mirror[slot(bank, set, w)] >= 2) begin
+            bad_mirror[w] = 1;
+          end else if (entry_state[slot(bank, set, w)] != STATE_INVALID && entry_tag[slot(bank, set, w)] == tag) begin
+            hit_way = w;
+          end
+        end
+        if (mirror_corrected_way >= 0) begin
+          log_event(KIND_CORRECTED, bank ^ 3, 128 + set, mirror_corrected_way);
+          last_corrected = 1;
+        end
+        if (hit_way < 0 && (bad_primary & bad_mirror) != 0) begin
+          log_event(KIND_UNCORRECTABLE, bank, set, lowest_bad);
+          pending = 1;
+          last_uncorrectable = 1;
+          repair(bank, set, bad_primary, bad_mirror);
+          return finish(txn, ST_UNCORRECTABLE, ALL_SHARERS, generate_answer, answer);
+        end
+        if (hit_way < 0 && bad_mirror != 0) last_unpredictable = 1;
+      end
+
+      if (hit_way >= 0) begin
+        old_state = entry_state[slot(bank, set, hit_way)];
+        old_sharers = entry_sharers[slot(bank, set, hit_way)];
+        expect_status = (old_state == STATE_UNIQUE) ? ST_HIT_UNIQUE : ST_HIT_SHARED;
+        expect_sharers = old_sharers;
+        new_state = old_state;
+        new_sharers = old_sharers;
+        case (opcode)
+          OP_READ_SHARED: begin
+            new_sharers = old_sharers | mask;
+            new_state = (new_sharers == mask) ? STATE_UNIQUE : STATE_SHARED;
+          end
+          OP_READ_UNIQUE: begin
+            new_sharers = mask;
+            new_state = STATE_UNIQUE;
+          end
+          OP_EVICT: begin
+            if ((old_sharers & mask) != 0) begin
+              new_sharers = old_sharers & ~mask;
+              if (new_sharers == 0) new_state = STATE_INVALID;
+            end
+          end
+          default: ;
+        endcase
+        if (new_state != old_state || new_sharers != old_sharers) begin
+          write_update(bank, set, hit_way, new_state, tag, new_sharers);
+          modified = 1;
+        end
+        problem = finish(txn, expect_status, expect_sharers, generate_answer, answer);
+      end else if (opcode == OP_LOOKUP || opcode == OP_EVICT || enabled == 0) begin
+        problem = finish(txn, ST_MISS, '0, generate_answer, answer);
+      end else begin
+        free_way = -1;
+        for (int w = WAYS - 1; w >= 0; w--) begin
+          if (enabled[w] && entry_state[slot(bank, set, w)] == STATE_INVALID && !bad_mirror[w]) free_way = w;
+        end
+        if (free_way >= 0) begin
+          write_update(bank, set, free_way, STATE_UNIQUE, tag, mask);
+          modified = 1;
+          problem = finish(txn, ST_ALLOCATED, '0, generate_answer, answer);
+        end else begin
+          predicted = pointer[bank];
+          while (!enabled[predicted]) predicted = (predicted + 1) % WAYS;
+          two_flits = 1;
+          if (generate_answer) begin
+            victim_way = predicted;
+            answer = {txn, ST_EVICTED, entry_sharers[slot(bank, set, victim_way)]};
+            victim = make_line(bank, set, entry_tag[slot(bank, set, victim_way)]);
+          end else begin
+            victim_way = -1;
+            if (answer[27:24] != ST_EVICTED) begin
+              problem = $sformatf("status %s, expected evicted (set full, victim way %0d predicted)",
+                                  status_name(answer[27:24]), predicted);
+            end else if (line_bank(victim) != bank || victim[6:0] != set) begin
+              problem = $sformatf("victim address %010h is not in bank %0d set %0d", victim, bank, set);
+            end else begin
+              for (int w = 0; w < WAYS; w++) begin
+                if (entry_state[slot(bank, set, w)] != STATE_INVALID && entry_tag[slot(bank, set, w)] == victim[39:9]) victim_way = w;
+              end
+              if (victim_way < 0) begin
+                problem = $sformatf("victim address %010h is no valid entry of the set", victim);
+              end else if (!enabled[victim_way]) begin
+                problem = $sformatf("victim way %0d is disabled (mask %03h)", victim_way, way_disable[bank]);
+              end else if (strict_victim && victim_way != predicted) begin
+                problem = $sformatf("victim way %0d, expected way %0d (round-robin pointer %0d)", victim_way, predicted,
+                                    pointer[bank]);
+              end else if (answer[23:0] != entry_sharers[slot(bank, set, victim_way)]) begin
+                problem = $sformatf("evicted sharers %06h, expected %06h of victim way %0d", answer[23:0],
+                                    entry_sharers[slot(bank, set, victim_way)], victim_way);
+              end
+            end
+            if (victim_way < 0) victim_way = predicted;
+          end
+          pointer[bank] = (victim_way + 1) % WAYS;
+          write_update(bank, set, victim_way, STATE_UNIQUE, tag, mask);
+          modified = 1;
+        end
+      end
+
+      // a request with nothing to write repairs or writes back one primary word
+      if (!modified) begin
+        if (failover) begin
+          repair(bank, set, bad_primary, bad_mirror);
+        end else if (corrected_way >= 0) begin
+          write_primary_only(bank, set, corrected_way);
+        end
+      end
+      return problem;
+    endfunction
+
+    function void repair(int bank, int set, logic [WAYS-1:0] bad_primary, logic [WAYS-1:0] bad_mirror);
+        for (int w = 0; w < WAYS; w++) begin
+        if (bad_primary[w] && !bad_mirror[w]) begin
+          write_primary_only(bank, set, w);
+          return;
+        end
+      end
+    endfunction
+
+    function string finish(logic [11:0] txn, logic [3:0] status, logic [23:0] sharers, bit generate_answer,
+                           inout logic [39:0] answer);
+      if (generate_answer) begin
+        answer = {txn, status, sharers};
+        return "";
+      end
+      if (answer[27:24] != status) return $sformatf("status %s, expected %s", status_name(answer[27:24]), status_name(status));
+      if (answer[23:0] != sharers) return $sformatf("%s sharers %06h, expected %06h", status_name(status), answer[23:0], sharers);
+      if (answer[39:28] != txn) return $sformatf("txn %0h, expected %0h", answer[39:28], txn);
+      return "";
+    endfunction
+
+  endclass
+
+endpackage
