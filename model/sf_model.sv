@@ -40,17 +40,14 @@ package sf_model_pkg;
 
   // address hash
   function automatic logic [1:0] tag_fold(logic [30:0] tag);
-    /*verilator no_inline_task*/
     return {^(tag & 31'h2aaaaaaa), ^(tag & 31'h55555555)};
   endfunction
 
   function automatic logic [1:0] line_bank(logic [39:0] line);
-    /*verilator no_inline_task*/
     return line[8:7] ^ tag_fold(line[39:9]);
   endfunction
 
   function automatic logic [39:0] make_line(int bank, int set, logic [30:0] tag);
-    /*verilator no_inline_task*/
     logic [1:0] low;
     low = 2'(bank) ^ tag_fold(tag);
     return {tag, low, 7'(set)};
@@ -58,19 +55,16 @@ package sf_model_pkg;
 
   // flits
   function automatic logic [63:0] request_flit(logic [3:0] opcode, int source, int txn, logic [39:0] line);
-    /*verilator no_inline_task*/
     return {line, opcode, 5'(source), 12'(txn), 3'b000};
   endfunction
 
   function automatic logic [63:0] cfg_flit(bit write, int index, logic [23:0] data, int txn);
-    /*verilator no_inline_task*/
     logic [39:0] field;
     field = {write, 3'b000, 4'(index), 8'h00, data};
     return request_flit(OP_CFG, 0, txn, field);
   endfunction
 
   function automatic string opcode_name(logic [3:0] opcode);
-    /*verilator no_inline_task*/
     case (opcode)
       OP_LOOKUP: return "LOOKUP";
       OP_READ_SHARED: return "READ_SHARED";
@@ -82,7 +76,6 @@ package sf_model_pkg;
   endfunction
 
   function automatic string status_name(logic [3:0] status);
-    /*verilator no_inline_task*/
     case (status)
       ST_MISS: return "miss";
       ST_HIT_SHARED: return "hit shared";
@@ -98,7 +91,6 @@ package sf_model_pkg;
   endfunction
 
   function automatic string describe_request(int port, logic [63:0] flit);
-    /*verilator no_inline_task*/
     if (flit[23:20] == OP_CFG) begin
       return $sformatf("port %0d txn %0h CFG %s index %0d data %06h src %0d", port, flit[14:3],
                        flit[63] ? "write" : "read", flit[59:56], flit[47:24], flit[19:15]);
@@ -141,7 +133,6 @@ package sf_model_pkg;
     bit last_failover;
     bit last_uncorrectable;
     bit last_corrected;
-    bit last_unpredictable;
     int last_bank;
     int last_set;
 
@@ -314,7 +305,7 @@ package sf_model_pkg;
       return -1;
     endfunction
 
-    // whether a modifying request would leave its entry as it is; used to keep such requests off damaged sets
+    // whether a modifying request would leave its entry as it is, to keep such requests off damaged sets
     function bit leaves_entry(logic [3:0] opcode, int source, logic [39:0] line);
         int bank;
       int set;
@@ -372,7 +363,7 @@ package sf_model_pkg;
       endcase
     endfunction
 
-    // executes one request; with generate set it fills in the answer, otherwise it checks the given one
+    // executes one request, filling in the answer with generate set and checking the given one otherwise
     function string execute(int port, logic [63:0] flit, bit generate_answer, inout logic [39:0] answer,
                             inout logic [39:0] victim, output bit two_flits);
       logic [3:0] opcode;
@@ -392,7 +383,6 @@ package sf_model_pkg;
       last_failover = 0;
       last_uncorrectable = 0;
       last_corrected = 0;
-      last_unpredictable = 0;
       last_bank = line_bank(line);
       last_set = line[6:0];
       any_register = 0;
@@ -517,7 +507,6 @@ package sf_model_pkg;
           repair(bank, set, bad_primary, bad_mirror);
           return finish(txn, ST_UNCORRECTABLE, ALL_SHARERS, generate_answer, answer);
         end
-        if (hit_way < 0 && bad_mirror != 0) last_unpredictable = 1;
       end
 
       if (hit_way >= 0) begin
@@ -552,6 +541,7 @@ package sf_model_pkg;
       end else if (opcode == OP_LOOKUP || opcode == OP_EVICT || enabled == 0) begin
         problem = finish(txn, ST_MISS, '0, generate_answer, answer);
       end else begin
+        // a way unreadable in the mirror is left out, because its state is not known there
         free_way = -1;
         for (int w = WAYS - 1; w >= 0; w--) begin
           if (enabled[w] && entry_state[slot(bank, set, w)] == STATE_INVALID && !bad_mirror[w]) free_way = w;

@@ -1,0 +1,965 @@
+module barcoo_sf_tb;
+  import sf_model_pkg::*;
+  import sf_bench_pkg::*;
+
+  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int IDLE_TIMEOUT = 3000;
+
+  real period_ns;
+  real half_low;
+  real half_high;
+  logic clk;
+  int cycle;
+  logic rst_n;
+  int reset_left;
+  logic rst_n_next;
+  bit garbage;
+  string test_name;
+  int seed;
+  sf_scoreboard sb;
+
+  // slice pins
+  logic [3:0] req_valid;
+  logic [255:0] req_flits;
+  wire [3:0] req_credit;
+  wire [3:0] rsp_valid;
+  wire [159:0] rsp_flits;
+  logic [3:0] rsp_credit;
+  wire err_irq;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  assign rst_n_next = (reset_left == 0);
+
+  barcoo_sf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req0_valid(req_valid[0]),
+    .req0_flit(req_flits[63:0]),
+    .req0_credit(req_credit[0]),
+    .req1_valid(req_valid[1]),
+    .req1_flit(req_flits[127:64]),
+    .req1_credit(req_credit[1]),
+    .req2_valid(req_valid[2]),
+    .req2_flit(req_flits[191:128]),
+    .req2_credit(req_credit[2]),
+    .req3_valid(req_valid[3]),
+    .req3_flit(req_flits[255:192]),
+    .req3_credit(req_credit[3]),
+    .rsp0_valid(rsp_valid[0]),
+    .rsp0_flit(rsp_flits[39:0]),
+    .rsp0_credit(rsp_credit[0]),
+    .rsp1_valid(rsp_valid[1]),
+    .rsp1_flit(rsp_flits[79:40]),
+    .rsp1_credit(rsp_credit[1]),
+    .rsp2_valid(rsp_valid[2]),
+    .rsp2_flit(rsp_flits[119:80]),
+    .rsp2_credit(rsp_credit[2]),
+    .rsp3_valid(rsp_valid[3]),
+    .rsp3_flit(rsp_flits[159:120]),
+    .rsp3_credit(rsp_credit[3]),
+    .err_irq(err_irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    half_low = $floor(period_ns * 500.0) / 1000.0;
+    half_high = period_ns - half_low;
+    clk = 0;
+    forever begin
+      #(half_low) clk = 1;
+      #(half_high) clk = 0;
+    end
+  end
+
+  // mesh stops and reset, at the rising edge
+  always @(posedge clk) begin
+    logic [3:0] drive_valid;
+    logic [255:0] drive_flits;
+    logic [3:0] drive_credit;
+    cycle++;
+    rst_n <= rst_n_next;
+    if (reset_left > 0) reset_left--;
+    if (cycle > WATCHDOG_CYCLES) begin
+      sb.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (garbage) begin
+      req_valid <= 4'($urandom);
+      rsp_credit <= 4'($urandom);
+      req_flits <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end else begin
+      sb.cycle = cycle;
+      sb.clock_edge(rst_n, rst_n_next, req_valid, req_credit, rsp_valid, rsp_flits, err_irq, scan_out, drive_valid,
+                    drive_flits, drive_credit);
+      req_valid <= drive_valid;
+      req_flits <= drive_flits;
+      rsp_credit <= drive_credit;
+    end
+  end
+
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_answered(int id, int limit = IDLE_TIMEOUT);
+    int waited;
+    waited = 0;
+    while (!sb.answered(id) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    sb.report_missing(id);
+  endtask
+
+  task automatic wait_idle(int settle = 4, int limit = IDLE_TIMEOUT);
+    int waited;
+    waited = 0;
+    while (sb.busy() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (sb.busy()) sb.report_unanswered();
+    tick(settle);
+  endtask
+
+  task automatic run(input int port, input logic [3:0] opcode, input int source, input logic [39:0] line,
+                     output int id, input int settle = 2);
+    id = sb.issue(port, opcode, source, line);
+    wait_answered(id);
+    tick(settle);
+  endtask
+
+  task automatic timed(input int port, input logic [3:0] opcode, input int source, input logic [39:0] line,
+                       input int limit, inout int worst);
+    int id;
+    run(port, opcode, source, line, id);
+    sb.check_latency(id, limit, worst);
+  endtask
+
+  task automatic cfg_write(int index, logic [23:0] data);
+    int id;
+    id = sb.issue_cfg(1, index, data);
+    wait_answered(id);
+    tick(2);
+  endtask
+
+  task automatic cfg_read(int index);
+    int id;
+    id = sb.issue_cfg(0, index, '0);
+    wait_answered(id);
+    tick(2);
+  endtask
+
+  task automatic inject(int bank, int copies, int first, int second, bit both_bits);
+    int id;
+    id = sb.issue_inject(bank, copies, first, second, both_bits);
+    wait_answered(id);
+    tick(2);
+  endtask
+
+  task automatic check_irq(string where);
+    tick(4);
+    if (err_irq !== sb.model.irq()) sb.fail($sformatf("%s: err_irq %b, expected %b", where, err_irq, sb.model.irq()));
+  endtask
+
+  task automatic apply_reset();
+    @(negedge clk);
+    reset_left = 8;
+    tick(9);
+    sb.model.reset();
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (waited < 320 && !sb.credits_full()) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (sb.eighth_credit_edge[p] < 0 || sb.eighth_credit_edge[p] - sb.release_edge > 307) begin
+        sb.fail($sformatf("port %0d returned %0d request credits by %0d cycles after reset, expected 8 by 307", p,
+                          sb.credit_pulses[p], sb.cycle - sb.release_edge));
+      end
+    end
+    tick(4);
+  endtask
+
+  task automatic check_group(int ids[$]);
+    foreach (ids[i]) wait_answered(ids[i]);
+    sb.check_group(ids);
+  endtask
+
+  task automatic traffic(int cycles);
+    repeat (cycles) begin
+      sb.generate_traffic();
+      @(negedge clk);
+    end
+  endtask
+
+  // tests
+  task automatic test_latency();
+    int worst;
+    int worst_other;
+    int id;
+    worst = 0;
+    worst_other = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int previous_worst;
+        logic [39:0] line;
+        previous_worst = worst;
+        line = sb.line_of(b, 9 + 4 * p + b, 100 + 4 * p + b);
+        timed(p, OP_LOOKUP, 1, line, 10, worst);
+        timed(p, OP_READ_UNIQUE, 2 + p, line, 10, worst);
+        timed(p, OP_LOOKUP, 3, line, 10, worst);
+        timed(p, OP_READ_SHARED, 7, line, 10, worst);
+        timed(p, OP_EVICT, 2 + p, line, 10, worst);
+        timed(p, OP_EVICT, 7, line, 10, worst);
+        $display("latency port %0d bank %0d: %0d cycles at most", p, b, worst > previous_worst ? worst : previous_worst);
+      end
+    end
+
+    // answers that need no bank
+    for (int p = 0; p < PORTS; p++) begin
+      timed(p, 4'h9, 1, sb.line_of(0, 3, 1), 10, worst_other);
+      timed(p, OP_LOOKUP, 27, sb.line_of(1, 3, 1), 10, worst_other);
+    end
+    id = sb.issue_cfg(0, REG_CONTROL, '0);
+    wait_answered(id);
+    if (sb.latency(id) > 10) sb.fail($sformatf("CFG read answered in %0d cycles", sb.latency(id)));
+    cfg_write(REG_CONTROL, 0);
+    for (int p = 0; p < PORTS; p++) timed(p, OP_READ_SHARED, 4, sb.line_of(p, 5, 3), 10, worst_other);
+    cfg_write(REG_CONTROL, 1);
+    $display("latency of answers without a bank: %0d cycles at most", worst_other);
+    $display("FIGURE lookup_latency_cycles %0d", worst);
+  endtask
+
+  task automatic test_workload();
+    int start_count;
+    int window;
+    real rate;
+    sb.model.strict_victim = 0;
+    sb.setup_traffic(16, 128, 25, 0, 0);
+    sb.gen_queue_depth = 3;
+    traffic(500);
+    start_count = sb.answered_count;
+    window = 3000;
+    traffic(window);
+    rate = real'(sb.answered_count - start_count) / real'(window);
+    wait_idle();
+    $display("workload: %0d sb.requests answered in %0d cycles", sb.answered_count - start_count, window);
+    $display("FIGURE requests_per_cycle %.3f", rate);
+    if (rate < 2.0) sb.fail($sformatf("sustained throughput %.3f sb.requests per cycle, required 2.0", rate));
+    cfg_read(REG_ERROR_COUNT);
+    cfg_read(REG_ERROR_FIRST);
+  endtask
+
+  task automatic test_failover();
+    int worst;
+    int id;
+    int repaired_worst;
+    logic [39:0] line;
+    logic [39:0] lines [6];
+    logic [39:0] other;
+    worst = 0;
+    repaired_worst = 0;
+
+    // double error in a primary copy, every bank
+    for (int b = 0; b < BANKS; b++) begin
+      int p;
+      p = (b + 1) % PORTS;
+      line = sb.line_of(b, 20 + b, 500 + b);
+      inject(b, 1, 3 + b, 50 - b, 1);
+      run(p, OP_READ_UNIQUE, 4, line, id);
+      tick(10);
+      timed(p, OP_LOOKUP, 0, line, 20, worst);
+      timed(p, OP_LOOKUP, 0, line, 10, repaired_worst);
+      cfg_read(REG_ERROR_FIRST);
+      cfg_read(REG_ERROR_COUNT);
+      cfg_write(REG_ERROR_CONTROL, 2);
+    end
+
+    // a modifying request that fails over writes both copies
+    line = sb.line_of(1, 60, 520);
+    inject(1, 1, 0, 63, 1);
+    run(2, OP_READ_UNIQUE, 5, line, id);
+    tick(10);
+    timed(2, OP_READ_SHARED, 9, line, 20, worst);
+    timed(2, OP_LOOKUP, 0, line, 10, repaired_worst);
+
+    // an allocation that fails over, then the repair of the damaged way
+    other = sb.line_of(1, 60, 521);
+    inject(1, 1, 12, 13, 1);
+    run(3, OP_READ_SHARED, 6, line, id);
+    tick(10);
+    timed(3, OP_READ_UNIQUE, 8, other, 20, worst);
+    timed(3, OP_LOOKUP, 0, other, 10, repaired_worst);
+    timed(3, OP_LOOKUP, 0, line, 20, worst);
+    timed(3, OP_LOOKUP, 0, line, 10, repaired_worst);
+    cfg_read(REG_ERROR_COUNT);
+
+    // single-bit errors are corrected, counted and written back
+    line = sb.line_of(1, 70, 530);
+    inject(1, 1, 20, 0, 0);
+    run(1, OP_READ_SHARED, 5, line, id);
+    tick(10);
+    timed(1, OP_LOOKUP, 0, line, 10, repaired_worst);
+    timed(1, OP_LOOKUP, 0, line, 10, repaired_worst);
+    cfg_read(REG_ERROR_FIRST);
+    cfg_read(REG_ERROR_COUNT);
+    line = sb.line_of(2, 71, 531);
+    inject(2, 1, 33, 0, 0);
+    run(2, OP_READ_UNIQUE, 6, line, id);
+    tick(10);
+    timed(2, OP_READ_SHARED, 9, line, 10, repaired_worst);
+    timed(2, OP_LOOKUP, 0, line, 10, repaired_worst);
+    cfg_read(REG_ERROR_COUNT);
+
+    // corrected mirror word read by a failover
+    cfg_write(REG_ERROR_CONTROL, 2);
+    line = sb.line_of(3, 72, 532);
+    inject(3, 3, 9, 0, 0);
+    run(0, OP_READ_UNIQUE, 7, line, id);
+    tick(10);
+    inject(3, 1, 40, 41, 1);
+    run(0, OP_LOOKUP, 0, line, id);
+    tick(10);
+    cfg_write(REG_ERROR_CONTROL, 2);
+    timed(0, OP_LOOKUP, 0, line, 20, worst);
+    cfg_read(REG_ERROR_FIRST);
+    cfg_read(REG_ERROR_COUNT);
+    timed(0, OP_LOOKUP, 0, line, 10, repaired_worst);
+    cfg_read(REG_ERROR_COUNT);
+
+    // double error in both copies of way 2 and in the primary of way 5
+    for (int w = 0; w < 6; w++) begin
+      lines[w] = sb.line_of(2, 40, 600 + w);
+      run(w % PORTS, OP_READ_UNIQUE, w, lines[w], id);
+    end
+    inject(2, 3, 1, 2, 1);
+    run(1, OP_READ_SHARED, 10, lines[2], id);
+    tick(10);
+    inject(2, 1, 4, 5, 1);
+    run(1, OP_READ_SHARED, 11, lines[5], id);
+    tick(10);
+    cfg_write(REG_ERROR_CONTROL, 3);
+    check_irq("after clear");
+    timed(2, OP_LOOKUP, 0, lines[5], 20, worst);
+    timed(2, OP_LOOKUP, 0, lines[5], 10, repaired_worst);
+    check_irq("after failover");
+    timed(2, OP_LOOKUP, 0, lines[2], 20, worst);
+    if (!sb.requests[sb.next_id - 1].uncorrectable) sb.fail("lookup of a line damaged in both copies was not judged uncorrectable");
+    check_irq("after uncorrectable answer");
+    cfg_read(REG_ERROR_CONTROL);
+    cfg_read(REG_ERROR_FIRST);
+    cfg_read(REG_ERROR_COUNT);
+    other = sb.line_of(2, 40, 699);
+    timed(3, OP_READ_SHARED, 12, other, 20, worst);
+    timed(3, OP_LOOKUP, 12, other, 20, worst);
+    timed(0, OP_EVICT, 2, lines[2], 20, worst);
+    timed(0, OP_LOOKUP, 0, lines[0], 10, repaired_worst);
+    timed(0, OP_READ_SHARED, 13, lines[3], 10, repaired_worst);
+    cfg_read(REG_ERROR_COUNT);
+    cfg_write(REG_ERROR_CONTROL, 1);
+    check_irq("interrupt still pending");
+    cfg_write(REG_ERROR_CONTROL, 0);
+    check_irq("interrupt disabled");
+    cfg_write(REG_ERROR_CONTROL, 1);
+    check_irq("interrupt enabled again");
+    cfg_write(REG_ERROR_CONTROL, 3);
+    check_irq("interrupt cleared");
+    cfg_read(REG_ERROR_FIRST);
+    cfg_read(REG_ERROR_COUNT);
+
+    $display("lookups after repair: %0d cycles at most", repaired_worst);
+    $display("FIGURE failover_latency_cycles %0d", worst);
+  endtask
+
+  task automatic test_ordering();
+    int id;
+    int ids[$];
+    int worst;
+    logic [39:0] line;
+    worst = 0;
+
+    // an update is in the mirror before a failover can read it, same port back to back
+    for (int b = 0; b < BANKS; b++) begin
+      line = sb.line_of(b, 30, 800 + b);
+      inject(b, 1, 6, 7, 1);
+      id = sb.issue(b, OP_READ_UNIQUE, 3, line);
+      id = sb.issue(b, OP_LOOKUP, 0, line);
+      id = sb.issue(b, OP_READ_SHARED, 4, line);
+      id = sb.issue(b, OP_LOOKUP, 0, line);
+      wait_idle(10);
+    end
+
+    // a chain of updates, each read through a fresh failover
+    line = sb.line_of(2, 31, 810);
+    run(1, OP_READ_SHARED, 1, line, id);
+    for (int i = 0; i < 4; i++) begin
+      inject(2, 1, 10 + i, 20 + i, 1);
+      id = sb.issue(1, OP_READ_SHARED, 2 + i, line);
+      id = sb.issue(1, OP_LOOKUP, 0, line);
+      wait_idle(6);
+    end
+
+    // the same race from two ports: either order, consistent answers
+    for (int gap = 0; gap < 3; gap++) begin
+      line = sb.line_of(gap, 32, 820 + gap);
+      inject(gap, 1, 2, 9, 1);
+      ids.delete();
+      ids.push_back(sb.issue(1, OP_READ_UNIQUE, 3, line, 1));
+      tick(gap);
+      ids.push_back(sb.issue(2, OP_LOOKUP, 0, line, 1));
+      check_group(ids);
+      wait_idle(10);
+      run(3, OP_LOOKUP, 0, line, id);
+    end
+
+    // single-bit error, LOOKUP and READ_SHARED back to back from two ports, primary write damaged
+    for (int round = 0; round < 8; round++) begin
+      int bank;
+      int first_port;
+      int second_port;
+      bank = round % BANKS;
+      first_port = 1 + round % 3;
+      second_port = 1 + (round + 1) % 3;
+      line = sb.line_of(bank, 33 + round, 840 + round);
+      inject(bank, 1, 11, 0, 0);
+      run(first_port, OP_READ_UNIQUE, 5, line, id);
+      tick(10);
+      inject(bank, 1, 30, 31, 1);
+      ids.delete();
+      if (round < 4) begin
+        ids.push_back(sb.issue(first_port, OP_LOOKUP, 0, line, 1));
+        tick(round % 2);
+        ids.push_back(sb.issue(second_port, OP_READ_SHARED, 9, line, 1));
+      end else begin
+        ids.push_back(sb.issue(second_port, OP_READ_SHARED, 9, line, 1));
+        tick(round % 2);
+        ids.push_back(sb.issue(first_port, OP_LOOKUP, 0, line, 1));
+      end
+      check_group(ids);
+      wait_idle(10);
+      timed(0, OP_LOOKUP, 0, line, 20, worst);
+      inject(bank, 1, 40, 45, 1);
+      run(0, OP_READ_SHARED, 14, line, id);
+      tick(10);
+      timed(3, OP_LOOKUP, 0, line, 20, worst);
+      timed(3, OP_LOOKUP, 0, line, 10, worst);
+      cfg_read(REG_ERROR_COUNT);
+    end
+
+    // damaged mirror copies under a stream of updates
+    line = sb.line_of(3, 50, 870);
+    inject(3, 2, 5, 6, 1);
+    run(0, OP_READ_UNIQUE, 1, line, id);
+    tick(10);
+    inject(3, 1, 7, 8, 1);
+    id = sb.issue(0, OP_READ_SHARED, 2, line);
+    id = sb.issue(0, OP_LOOKUP, 0, line);
+    id = sb.issue(0, OP_READ_SHARED, 3, line);
+    id = sb.issue(0, OP_LOOKUP, 0, line);
+    wait_idle(10);
+    cfg_read(REG_ERROR_FIRST);
+    cfg_read(REG_ERROR_COUNT);
+    $display("ordering: latest checked lookup %0d cycles", worst);
+  endtask
+
+  task automatic test_reset();
+    int id;
+    int worst;
+    int ids[$];
+    logic [39:0] kept [4];
+    worst = 0;
+
+    // random start, then reset at its minimum length
+    garbage = 1;
+    tick(40);
+    garbage = 0;
+    sb.set_drain(0);
+    apply_reset();
+    for (int p = 0; p < PORTS; p++) ids.push_back(sb.issue(p, OP_LOOKUP, p, sb.line_of(p, 1, 1)));
+    wait_ready();
+    foreach (ids[i]) begin
+      wait_answered(ids[i]);
+      sb.check_first_access(ids[i]);
+      if (sb.latency(ids[i]) > 10) sb.fail($sformatf("port %0d first access answered in %0d cycles", i, sb.latency(ids[i])));
+    end
+
+    // the eight response credits of the reset, the first in the release cycle, are all usable
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 7; i++) id = sb.issue(p, OP_LOOKUP, i, sb.line_of(i % BANKS, 2 + p, 2 + i));
+    end
+    tick(200);
+    for (int p = 0; p < PORTS; p++) begin
+      if (sb.flits_received[p] != 8) sb.fail($sformatf("port %0d delivered %0d answers on the 8 response credits of the reset", p,
+                                                 sb.flits_received[p]));
+    end
+    sb.set_drain(100);
+    wait_idle();
+
+    // mid-traffic reset with registers and entries away from their reset values
+    for (int round = 0; round < 3; round++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        kept[b] = sb.line_of(b, 90, 900 + b);
+        run(b, OP_READ_UNIQUE, 3, kept[b], id);
+      end
+      cfg_write(REG_WAY_DISABLE0 + 1, 8'h0f);
+      cfg_write(REG_ERROR_CONTROL, 1);
+      if (round == 0) begin
+        inject(0, 3, 1, 2, 1);
+        run(0, OP_READ_UNIQUE, 3, sb.line_of(0, 94, 990), id);
+        tick(10);
+        run(0, OP_LOOKUP, 0, sb.line_of(0, 94, 991), id);
+        check_irq("uncorrectable answer before reset");
+      end
+      cfg_write(REG_CONTROL, round == 2 ? 0 : 1);
+      inject(0, 3, 1, 2, 1);
+      sb.model.strict_victim = 0;
+      sb.setup_traffic(12, 32, 40, 2, 0);
+      sb.gen_banks = 4'he;
+      sb.set_drain(round == 1 ? 30 : 100);
+      traffic(60 + sb.pick(200));
+      apply_reset();
+      sb.set_drain(100);
+      sb.model.strict_victim = 1;
+      for (int p = 0; p < PORTS; p++) ids[p] = sb.issue(p, OP_LOOKUP, p, kept[p]);
+      wait_ready();
+      wait_idle();
+      foreach (ids[i]) sb.check_first_access(ids[i]);
+      for (int r = 0; r < 16; r++) cfg_read(r);
+      run(1, OP_READ_UNIQUE, 4, sb.line_of(0, 91, 950 + round), id);
+      timed(2, OP_LOOKUP, 0, sb.line_of(0, 91, 950 + round), 10, worst);
+      cfg_read(REG_ERROR_COUNT);
+    end
+
+    // reset again during the initialization sweep
+    for (int p = 0; p < PORTS; p++) run(p, OP_READ_SHARED, p, sb.line_of(p, 92, 960 + p), id);
+    apply_reset();
+    tick(100);
+    for (int p = 0; p < PORTS; p++) id = sb.issue(p, OP_READ_SHARED, p, sb.line_of(p, 92, 961 + p));
+    apply_reset();
+    wait_ready();
+    wait_idle();
+    for (int p = 0; p < PORTS; p++) timed(p, OP_LOOKUP, 0, sb.line_of(p, 92, 960 + p), 10, worst);
+
+    // reset while request credits are being returned and answers leave
+    for (int p = 0; p < PORTS; p++) id = sb.issue(p, OP_READ_UNIQUE, p, sb.line_of(p, 93, 970 + p));
+    apply_reset();
+    tick(258);
+    apply_reset();
+    wait_ready();
+    for (int p = 0; p < PORTS; p++) timed(p, OP_LOOKUP, 0, sb.line_of(p, 93, 970 + p), 10, worst);
+    $display("reset: accesses after reset answered in %0d cycles at most", worst);
+    check_irq("after reset");
+  endtask
+
+  task automatic test_config();
+    int id;
+    int ids[$];
+    int worst;
+    logic [39:0] line;
+    logic [39:0] kept;
+    worst = 0;
+
+    // reset values and plain accesses
+    for (int r = 0; r < 16; r++) cfg_read(r);
+    cfg_write(REG_CONTROL, 24'hfffffe);
+    cfg_write(REG_CONTROL, 24'h000001);
+    for (int b = 0; b < BANKS; b++) begin
+      cfg_write(REG_WAY_DISABLE0 + b, 24'h5a3e00 | 24'(10'h2a5 ^ b));
+      cfg_read(REG_WAY_DISABLE0 + b);
+    end
+    for (int b = 0; b < BANKS; b++) cfg_write(REG_WAY_DISABLE0 + b, 0);
+    cfg_write(REG_INJECT, 24'hfdf57e);
+    cfg_read(REG_INJECT);
+    cfg_write(REG_INJECT, 24'h000000);
+    cfg_write(REG_ERROR_FIRST, 24'hffffff);
+    cfg_write(REG_ERROR_COUNT, 24'hffffff);
+    cfg_write(REG_ERROR_CONTROL, 24'hfffff9);
+    cfg_write(REG_ERROR_CONTROL, 24'h000000);
+    for (int r = 9; r < 16; r++) begin
+      cfg_write(r, 24'h123456);
+      cfg_read(r);
+    end
+
+    // a CFG read sees the error of the lookup just ahead of it on port 0
+    line = sb.line_of(1, 11, 1100);
+    inject(1, 1, 30, 0, 0);
+    run(0, OP_READ_UNIQUE, 3, line, id);
+    tick(10);
+    id = sb.issue(0, OP_LOOKUP, 0, line);
+    id = sb.issue_cfg(0, REG_ERROR_COUNT, '0);
+    id = sb.issue_cfg(0, REG_ERROR_FIRST, '0);
+    wait_idle(6);
+    line = sb.line_of(3, 12, 1101);
+    inject(3, 1, 31, 0, 0);
+    run(0, OP_READ_UNIQUE, 3, line, id);
+    tick(10);
+    id = sb.issue(0, OP_LOOKUP, 0, line);
+    id = sb.issue(1, OP_LOOKUP, 0, sb.line_of(0, 12, 1102));
+    id = sb.issue_cfg(0, REG_ERROR_COUNT, '0);
+    wait_idle(6);
+
+    // injection armed between two modifying requests lands on the younger one
+    for (int b = 0; b < BANKS; b++) begin
+      logic [39:0] older;
+      logic [39:0] younger;
+      older = sb.line_of(b, 13, 1110 + b);
+      younger = sb.line_of(b, 14, 1120 + b);
+      id = sb.issue(0, OP_READ_UNIQUE, 2, older);
+      id = sb.issue_cfg(1, REG_INJECT, {6'd0, 1'b1, 6'(20 + b), 6'(10), 2'd1, 2'(b), 1'b1});
+      id = sb.issue(0, OP_READ_UNIQUE, 2, younger);
+      wait_idle(10);
+      timed(0, OP_LOOKUP, 0, older, 10, worst);
+      timed(0, OP_LOOKUP, 0, younger, 20, worst);
+      cfg_read(REG_ERROR_COUNT);
+    end
+
+    // a second INJECT write replaces one not yet used
+    inject(0, 1, 4, 5, 1);
+    inject(1, 1, 6, 0, 0);
+    run(0, OP_READ_UNIQUE, 2, sb.line_of(0, 21, 1125), id);
+    run(0, OP_READ_UNIQUE, 2, sb.line_of(1, 21, 1126), id);
+    tick(10);
+    timed(0, OP_LOOKUP, 0, sb.line_of(0, 21, 1125), 10, worst);
+    timed(0, OP_LOOKUP, 0, sb.line_of(1, 21, 1126), 10, worst);
+    cfg_read(REG_ERROR_COUNT);
+    cfg_write(REG_ERROR_CONTROL, 2);
+
+    // a corrected word that is never written back saturates the count
+    line = sb.line_of(2, 20, 1127);
+    run(0, OP_READ_UNIQUE, 5, line, id);
+    inject(2, 1, 50, 0, 0);
+    run(0, OP_READ_UNIQUE, 6, sb.line_of(2, 20, 1128), id);
+    tick(10);
+    for (int i = 0; i < 260; i++) id = sb.issue(0, (i % 2 == 0) ? OP_READ_SHARED : OP_EVICT, 7, line);
+    wait_idle();
+    cfg_read(REG_ERROR_COUNT);
+    cfg_write(REG_ERROR_CONTROL, 2);
+
+    // a way-disable write between two allocations of one set
+    id = sb.issue(0, OP_READ_UNIQUE, 1, sb.line_of(2, 15, 1130));
+    id = sb.issue_cfg(1, REG_WAY_DISABLE0 + 2, 24'h000002);
+    id = sb.issue(0, OP_READ_UNIQUE, 1, sb.line_of(2, 15, 1131));
+    id = sb.issue(0, OP_READ_UNIQUE, 1, sb.line_of(2, 15, 1132));
+    wait_idle();
+
+    // disabled ways are compared but never allocated
+    kept = sb.line_of(3, 16, 1140);
+    run(1, OP_READ_UNIQUE, 4, kept, id);
+    cfg_write(REG_WAY_DISABLE0 + 3, 24'h000011);
+    for (int i = 0; i < 10; i++) run(i % PORTS, OP_READ_SHARED, i, sb.line_of(3, 16, 1141 + i), id);
+    run(2, OP_LOOKUP, 0, kept, id);
+    run(2, OP_READ_SHARED, 9, kept, id);
+    run(2, OP_EVICT, 4, kept, id);
+    run(2, OP_EVICT, 9, kept, id);
+    for (int i = 0; i < 4; i++) run(3, OP_READ_UNIQUE, 20, sb.line_of(3, 16, 1160 + i), id);
+    cfg_write(REG_WAY_DISABLE0 + 3, 24'h0003ff);
+    run(3, OP_READ_UNIQUE, 5, sb.line_of(3, 16, 1170), id);
+    run(3, OP_READ_SHARED, 5, sb.line_of(3, 17, 1171), id);
+    run(3, OP_LOOKUP, 5, sb.line_of(3, 16, 1163), id);
+    run(3, OP_READ_SHARED, 6, sb.line_of(3, 16, 1163), id);
+    cfg_write(REG_WAY_DISABLE0 + 3, 24'h000000);
+    run(3, OP_READ_UNIQUE, 5, sb.line_of(3, 17, 1171), id);
+
+    // slice disable and the re-enable sequence
+    kept = sb.line_of(0, 18, 1180);
+    run(0, OP_READ_UNIQUE, 8, kept, id);
+    cfg_write(REG_CONTROL, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      timed(p, OP_LOOKUP, 1, kept, 10, worst);
+      timed(p, OP_READ_SHARED, 2, kept, 10, worst);
+      timed(p, OP_READ_UNIQUE, 3, sb.line_of(p, 18, 1181), 10, worst);
+      timed(p, OP_EVICT, 8, kept, 10, worst);
+      timed(p, 4'h7, 1, kept, 10, worst);
+      timed(p, OP_LOOKUP, 25, kept, 10, worst);
+    end
+    cfg_read(REG_CONTROL);
+    cfg_read(REG_WAY_DISABLE0);
+    cfg_write(REG_CONTROL, 1);
+    run(1, OP_LOOKUP, 0, kept, id);
+    run(2, OP_LOOKUP, 0, sb.line_of(2, 18, 1181), id);
+
+    // illegal requests change nothing
+    for (int p = 0; p < PORTS; p++) begin
+      for (int opcode = 4; opcode < 15; opcode++) run(p, 4'(opcode), 1, kept, id, 0);
+      for (int source = CLUSTERS; source < 32; source++) run(p, 4'(source % 4), source, kept, id, 0);
+    end
+    for (int p = 1; p < PORTS; p++) begin
+      id = sb.issue_cfg(1, REG_CONTROL, 0, p);
+      id = sb.issue_cfg(1, REG_WAY_DISABLE0, 24'h0003ff, p);
+      id = sb.issue_cfg(0, REG_CONTROL, 0, p);
+    end
+    wait_idle();
+    id = sb.issue_cfg(1, REG_WAY_DISABLE0, 24'h0003ff, 0, 28);
+    wait_idle();
+    for (int r = 0; r < 9; r++) cfg_read(r);
+    run(0, OP_LOOKUP, 0, kept, id);
+    run(3, OP_READ_SHARED, 9, sb.line_of(0, 19, 1190), id);
+    $display("config: sb.requests answered in %0d cycles at most", worst);
+  endtask
+
+  task automatic test_backpressure();
+    int id;
+    logic [39:0] lines [4];
+
+    // one window of port 0 reaches all four banks at once behind a CFG barrier
+    for (int round = 0; round < 6; round++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lines[b] = sb.line_of(b, 40 + round, 1200 + 4 * round + b);
+        if (round % 2 == 1) run(1, OP_READ_UNIQUE, 3, lines[b], id, 0);
+      end
+      wait_idle(2);
+      if (round >= 2) sb.drain_percent[0] = 0;
+      id = sb.issue_cfg(0, REG_CONTROL, '0);
+      for (int b = 0; b < BANKS; b++) id = sb.issue(0, round < 4 ? OP_LOOKUP : OP_READ_SHARED, 5, lines[b]);
+      id = sb.issue_cfg(0, REG_ERROR_COUNT, '0);
+      for (int b = 0; b < BANKS; b++) id = sb.issue(0, OP_READ_UNIQUE, 6, lines[3 - b]);
+      tick(round >= 2 ? 80 : 2);
+      sb.drain_percent[0] = 100;
+      wait_idle(2);
+    end
+
+    // response credits withheld on every port, then returned slowly
+    sb.model.strict_victim = 0;
+    sb.setup_traffic(12, 32, 50, 3, 10);
+    sb.gen_queue_depth = 4;
+    sb.set_drain(0);
+    for (int phase = 0; phase < 3; phase++) begin
+      int received [PORTS];
+      for (int p = 0; p < PORTS; p++) received[p] = sb.flits_received[p];
+      traffic(120);
+      tick(150);
+      for (int p = 0; p < PORTS; p++) begin
+        if (sb.occupancy[p] > 8) sb.fail($sformatf("port %0d buffer holds %0d flits", p, sb.occupancy[p]));
+      end
+      sb.set_drain(phase == 2 ? 100 : 4);
+      traffic(300);
+      sb.set_drain(0);
+    end
+    sb.set_drain(100);
+    wait_idle();
+
+    // random credit return under load
+    for (int p = 0; p < PORTS; p++) sb.drain_percent[p] = 10 + 25 * p;
+    traffic(600);
+    sb.set_drain(100);
+    wait_idle();
+    cfg_read(REG_ERROR_COUNT);
+  endtask
+
+  task automatic test_table();
+    int id;
+    logic [39:0] line;
+
+    // back-to-back modifying requests from every port to one bank
+    for (int b = 0; b < BANKS; b += 3) begin
+      for (int i = 0; i < 24; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          line = sb.line_of(b, 32 * p + i % 12, 1300 + 100 * p + i);
+          id = sb.issue(p, (i % 2 == 0) ? OP_READ_UNIQUE : OP_READ_SHARED, i % CLUSTERS, line);
+        end
+      end
+      wait_idle();
+    end
+
+    // one line updated back to back from one port
+    line = sb.line_of(2, 50, 1500);
+    for (int i = 0; i < 12; i++) id = sb.issue(0, (i % 4 == 3) ? OP_EVICT : OP_READ_SHARED, i, line);
+    for (int i = 0; i < 12; i++) id = sb.issue(1, OP_READ_UNIQUE, i, sb.line_of(2, 51, 1510 + i % 3));
+    wait_idle();
+
+    // EVICT misses that write nothing, then traffic to the same sets
+    for (int i = 0; i < 40; i++) begin
+      for (int p = 0; p < PORTS; p++) id = sb.issue(p, OP_EVICT, i % CLUSTERS, sb.line_of(1, 8 * p + i % 8, 1600 + i));
+    end
+    for (int i = 0; i < 20; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        id = sb.issue(p, (i % 3 == 0) ? OP_READ_SHARED : OP_LOOKUP, i, sb.line_of(1, 8 * p + i % 8, 1600 + i % 10));
+      end
+    end
+    wait_idle();
+    for (int i = 0; i < 40; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        id = sb.issue(p, (i % 2 == 0) ? OP_EVICT : OP_LOOKUP, i % CLUSTERS, sb.line_of(i % BANKS, 8 * p + i % 8, 1700 + i));
+      end
+    end
+    wait_idle();
+    cfg_read(REG_ERROR_COUNT);
+  endtask
+
+  task automatic test_eviction();
+    int id;
+    logic [39:0] line;
+    logic [39:0] other;
+
+    // hit shared and hit unique
+    line = sb.line_of(1, 3, 2000);
+    run(0, OP_READ_UNIQUE, 1, line, id);
+    run(0, OP_LOOKUP, 0, line, id);
+    run(1, OP_READ_SHARED, 2, line, id);
+    run(2, OP_LOOKUP, 0, line, id);
+    run(3, OP_EVICT, 1, line, id);
+    run(0, OP_LOOKUP, 0, line, id);
+    run(1, OP_READ_SHARED, 2, line, id);
+    run(2, OP_LOOKUP, 0, line, id);
+    run(3, OP_READ_SHARED, 2, line, id);
+    run(0, OP_READ_UNIQUE, 3, line, id);
+    run(1, OP_EVICT, 5, line, id);
+    run(2, OP_READ_SHARED, 3, line, id);
+    run(3, OP_EVICT, 3, line, id);
+    run(0, OP_LOOKUP, 0, line, id);
+    run(1, OP_READ_SHARED, 23, line, id);
+    run(2, OP_READ_SHARED, 0, line, id);
+    run(3, OP_READ_UNIQUE, 23, line, id);
+    run(0, OP_EVICT, 23, line, id);
+    run(0, OP_LOOKUP, 0, line, id);
+
+    // fill a set, then replacements in round-robin order, serialized on one port
+    for (int w = 0; w < WAYS; w++) run(0, OP_READ_UNIQUE, w, sb.line_of(0, 5, 2100 + w), id);
+    for (int i = 0; i < 12; i++) run(0, (i % 2) ? OP_READ_SHARED : OP_READ_UNIQUE, 10 + i, sb.line_of(0, 5, 2110 + i), id);
+    for (int w = 0; w < WAYS; w++) run(1, OP_READ_UNIQUE, w, sb.line_of(0, 6, 2200 + w), id);
+    for (int i = 0; i < 5; i++) run(1, OP_READ_SHARED, i, sb.line_of(0, 6, 2210 + i), id);
+    run(0, OP_EVICT, 8, sb.line_of(0, 5, 2110), id);
+    run(0, OP_EVICT, 9, sb.line_of(0, 5, 2111), id);
+    run(0, OP_READ_SHARED, 1, sb.line_of(0, 5, 2120), id);
+    run(0, OP_READ_SHARED, 1, sb.line_of(0, 5, 2121), id);
+    run(0, OP_READ_SHARED, 1, sb.line_of(0, 5, 2122), id);
+
+    // replacements skip disabled ways
+    cfg_write(REG_WAY_DISABLE0, 24'h000024);
+    for (int i = 0; i < 9; i++) run(2, OP_READ_UNIQUE, i, sb.line_of(0, 5, 2130 + i), id);
+    cfg_write(REG_WAY_DISABLE0, 24'h0003fe);
+    for (int i = 0; i < 3; i++) run(2, OP_READ_UNIQUE, i, sb.line_of(0, 5, 2140 + i), id);
+    cfg_write(REG_WAY_DISABLE0, 24'h000000);
+
+    // two-flit answers back to back on one port
+    for (int w = 0; w < WAYS; w++) run(3, OP_READ_UNIQUE, w, sb.line_of(2, 7, 2300 + w), id, 0);
+    for (int w = 0; w < WAYS; w++) run(3, OP_READ_UNIQUE, w, sb.line_of(3, 7, 2400 + w), id, 0);
+    sb.model.strict_victim = 0;
+    for (int i = 0; i < 6; i++) begin
+      id = sb.issue(3, OP_READ_SHARED, i, sb.line_of(2, 7, 2310 + i));
+      id = sb.issue(3, OP_READ_UNIQUE, i, sb.line_of(3, 7, 2410 + i));
+    end
+    wait_idle();
+    for (int i = 0; i < 8; i++) id = sb.issue(3, OP_READ_SHARED, i, sb.line_of(2, 7, 2320 + i));
+    wait_idle();
+
+    // every port evicting at once from its own full sets
+    sb.model.strict_victim = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < WAYS; w++) id = sb.issue(p, OP_READ_UNIQUE, w, sb.line_of(1, 60 + p, 2500 + 10 * p + w));
+    end
+    wait_idle();
+    for (int i = 0; i < 6; i++) begin
+      for (int p = 0; p < PORTS; p++) id = sb.issue(p, OP_READ_SHARED, i, sb.line_of(1, 60 + p, 2600 + 10 * p + i));
+    end
+    wait_idle();
+    for (int w = 0; w < WAYS; w++) run(0, OP_LOOKUP, 0, sb.line_of(1, 60, 2500 + w), id, 0);
+  endtask
+
+  task automatic test_random();
+    sb.model.strict_victim = 0;
+    sb.model.loose_first = 1;
+    sb.setup_traffic(16, 16, 40, 3, 8);
+    sb.gen_damaged_percent = 15;
+    for (int phase = 0; phase < 10; phase++) begin
+      int roll;
+      roll = sb.pick(100);
+
+      // drained: change configuration or damage one fresh set
+      if (roll < 12) begin
+        cfg_write(REG_WAY_DISABLE0 + sb.pick(BANKS), 24'(sb.pick(2) ? 0 : sb.pick(1 << WAYS)));
+      end else if (roll < 18) begin
+        cfg_write(REG_CONTROL, 0);
+      end else if (roll < 95) begin
+        int bank;
+        int set;
+        int copies;
+        int first;
+        int id;
+        logic [39:0] line;
+        bank = sb.pick(BANKS);
+        set = sb.pick(sb.gen_set_count) * (SETS / sb.gen_set_count);
+        line = make_line(bank, set, sb.gen_tags[sb.pick(sb.gen_tags.size())]);
+        if (!sb.model.set_damaged(bank, set) && sb.model.way_disable[bank] != {WAYS{1'b1}} && sb.model.enable) begin
+          roll = sb.pick(4);
+          copies = (roll < 2) ? 1 : roll;
+          first = sb.pick(64);
+          inject(bank, copies, first, (first + 1 + sb.pick(63)) % 64, sb.pick(10) < 7);
+          run(0, OP_READ_UNIQUE, (sb.model.sharers_of(line) == 24'd1) ? 1 : 0, line, id);
+          tick(12);
+          sb.damaged_sets.push_back(bank * SETS + set);
+        end
+      end
+      if (phase % 3 == 2) cfg_write(REG_ERROR_CONTROL, 24'(sb.pick(2)));
+      for (int p = 0; p < PORTS; p++) sb.drain_percent[p] = (sb.pick(3) == 0) ? 100 : 10 + sb.pick(90);
+
+      traffic(200 + sb.pick(100));
+      wait_idle(12);
+      sb.set_drain(100);
+      tick(4);
+      cfg_read(REG_ERROR_COUNT);
+      cfg_read(REG_ERROR_FIRST);
+      cfg_read(REG_ERROR_CONTROL);
+      check_irq($sformatf("random phase %0d", phase));
+      if (!sb.model.enable) cfg_write(REG_CONTROL, 1);
+      if (sb.pick(3) == 0) cfg_write(REG_ERROR_CONTROL, 2);
+    end
+  endtask
+
+  // run
+  initial begin
+    rst_n = 1;
+    reset_left = 0;
+    cycle = 0;
+    garbage = 0;
+    req_valid = '0;
+    req_flits = '0;
+    rsp_credit = '0;
+    scan_en = 0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    sb = new(seed);
+
+    if (test_name != "reset") begin
+      apply_reset();
+      wait_ready();
+    end
+    case (test_name)
+      "latency": test_latency();
+      "workload": test_workload();
+      "failover": test_failover();
+      "ordering": test_ordering();
+      "reset": test_reset();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "table": test_table();
+      "eviction": test_eviction();
+      "random": test_random();
+      default: sb.fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    check_irq("end of test");
+    $display("answers: %s", sb.summary());
+    $display("test %s: %0d requests, %0d answered, %0d cycles, %0d errors", test_name, sb.next_id, sb.answered_count, cycle,
+             sb.errors);
+    if (sb.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  end
+
+endmodule
