@@ -164,7 +164,7 @@ Reset
 
 During reset and after it, every credit count starts at zero. The slice then clears every entry, which takes 256 cycles, and returns 8 credits on each request port, one pulse a cycle. The first request credit is returned no earlier than 256 cycles and no later than 300 cycles after the first edge at which ``rst_n`` is sampled high. The slice counts response credits from the first cycle after reset, that is, a pulse on ``rspN_credit`` in the cycle in which ``rst_n`` is first sampled high is counted. The mesh stop may return its 8 credits from that cycle on.
 
-While ``rst_n`` is low, ``reqN_credit``, ``rspN_valid`` and ``err_irq`` are low, and no request is accepted. A reset in the middle of traffic drops every request in flight: no answer is given for any request still in flight, and every entry and register returns to its reset value. No output is unknown after the first edge at which ``rst_n`` is sampled low.
+While ``rst_n`` is low, ``reqN_credit``, ``rspN_valid`` and ``err_irq`` are low, and no request is accepted. A reset in the middle of traffic drops every request in flight: no answer is given for any request still in flight, and every entry and register returns to its reset value. No control output (``reqN_credit``, ``rspN_valid``, ``err_irq``) is unknown after the first edge at which ``rst_n`` is sampled low. ``rspN_flit`` is defined only while ``rspN_valid`` is high, and ``scan_out`` only in shift.
 
 Configuration
 -------------
@@ -235,7 +235,7 @@ ERROR_COUNT counts one corrected event for each bank read in which at least one 
 Error injection
 ~~~~~~~~~~~~~~~
 
-A write of INJECT with the arm bit set damages the next word written to the chosen copies of the chosen bank's entries, after the CFG packet takes effect. The primary copies of bank *b* are rows 0 to 127 of bank *b*, and its mirror copies are rows 128 to 255 of bank *b* xor 3. With both copies chosen, the next write to each copy is damaged once. The damaged word has the first bit position flipped, and the second as well when bit 17 is set. Writing INJECT again replaces an injection that has not yet been used. The initialization after reset is never damaged.
+A write of INJECT with the arm bit set damages the next word written to the chosen copies of the chosen bank's entries, after the CFG packet takes effect. The primary copies of bank *b* are rows 0 to 127 of bank *b*, and its mirror copies are rows 128 to 255 of bank *b* xor 3. With both copies chosen, the next write to each copy is damaged once. The damaged word has the first bit position flipped, and the second as well when bit 17 is set. Every write of INJECT replaces an injection that has not yet been used, and a write with the arm bit clear cancels it. The initialization after reset is never damaged.
 
 Scan
 ----

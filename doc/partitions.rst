@@ -85,10 +85,11 @@ Port (at ``sf_bank``)   Dir   Width  Function
 ``res_write_way``       out   4      way of the word
 ``res_write_data``      out   64     encoded word
 ``res_init_done``       out   1      the initialization sweep has ended
+``cfg_inject_load``     in    1      an INJECT write: reload both armed flags from the two inputs below
 ``cfg_inject_own``      in    1      arm injection for the next write to rows 0 to 127
 ``cfg_inject_mirror``   in    1      arm injection for the next write to rows 128 to 255
 ``cfg_inject_position`` in    12     two bit positions, first in [5:0]
 ``cfg_inject_double``   in    1      flip the second position as well
 ======================= ===== ====== =============================================================
 
-The ``cfg_inject_own`` and ``cfg_inject_mirror`` pulses latch the positions in the bank, and the armed injection is used by the next write to those rows.
+Every INJECT write gives one ``cfg_inject_load`` pulse to every bank, with ``cfg_inject_own`` and ``cfg_inject_mirror`` set for the copies that it arms in that bank. The bank then keeps the positions of an armed copy, and the armed injection is used by the next write to those rows.

@@ -35,6 +35,7 @@ module sf_bank
   output logic [WAY_BITS-1:0]    res_write_way,
   output logic [WORD_WIDTH-1:0]  res_write_data,
   output logic                   res_init_done,
+  input  logic                   cfg_inject_load,
   input  logic                   cfg_inject_own,
   input  logic                   cfg_inject_mirror,
   input  logic [11:0]            cfg_inject_position,
@@ -79,6 +80,7 @@ module sf_bank
   sf_bank_inject u_inject (
     .clk(clk),
     .rst_n(rst_n),
+    .load(cfg_inject_load),
     .arm_own(cfg_inject_own),
     .arm_mirror(cfg_inject_mirror),
     .arm_position(cfg_inject_position),

@@ -3,6 +3,7 @@ module sf_bank_inject
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  load,
   input  logic                  arm_own,
   input  logic                  arm_mirror,
   input  logic [11:0]           arm_position,
@@ -20,32 +21,31 @@ module sf_bank_inject
   logic        mirror_double;
 
   // armed flags
-  // a new arm in the same cycle as a write to those rows stays armed for the next write
+  // every INJECT write reloads both flags, so that it replaces an unused injection of
+  // any bank; a load in the same cycle as a write to those rows is kept for the next write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_armed <= 1'b0;
       mirror_armed <= 1'b0;
-    end else begin
-      if (arm_own) begin
-        own_armed <= 1'b1;
-      end else if (write && !write_mirror_row) begin
-        own_armed <= 1'b0;
-      end
-      if (arm_mirror) begin
-        mirror_armed <= 1'b1;
-      end else if (write && write_mirror_row) begin
+    end else if (load) begin
+      own_armed <= arm_own;
+      mirror_armed <= arm_mirror;
+    end else if (write) begin
+      if (write_mirror_row) begin
         mirror_armed <= 1'b0;
+      end else begin
+        own_armed <= 1'b0;
       end
     end
   end
 
   // bit positions
   always_ff @(posedge clk) begin
-    if (arm_own) begin
+    if (load && arm_own) begin
       own_position <= arm_position;
       own_double <= arm_double;
     end
-    if (arm_mirror) begin
+    if (load && arm_mirror) begin
       mirror_position <= arm_position;
       mirror_double <= arm_double;
     end
