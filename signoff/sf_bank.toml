@@ -1,0 +1,51 @@
+include = "signoff/sf_bank.limits.toml"
+design = "designs/sf_bank.json"
+
+[files]
+synth = "build/sf_bank/1_2_yosys.v"
+odb = "build/sf_bank/6_final.odb"
+gds = "build/sf_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sf_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sf_bank/shift.sdc"]
+
+# port budgets of the partition, from its register-to-pin delays
+[[timing.port]]
+name = ["cmd_*", "rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.025, 0.250]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.025, 0.500]
+
+[[timing.port]]
+name = ["res_*", "scan_out*"]
+modes = ["func"]
+output_ns = [-0.025, 0.600]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+output_ns = [-0.025, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chain is stitched by placement after synthesis"
