@@ -7,7 +7,7 @@ LEVELS := sf_bank sf_xbar barcoo_sf
 # the platform overwrites DONT_USE_CELLS, so it is given here on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = scripts/stage_stamp.sh $(1) && $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) \
   RESULTS_DIR=$(CURDIR)/build/$(1) \
@@ -47,3 +47,13 @@ MODE ?= func
 report:
 	$(MAKE) $(LEVEL).run ORFS_ARGS="$(ORFS_ARGS) RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=report_$(STAGE)_$(MODE) REPORT_STAGE=$(STAGE) REPORT_SDC=$(CURDIR)/flow/$(LEVEL)/$(MODE).sdc"
+
+# the checks of every landing
+ci:
+	scripts/ci.sh
+
+# scan shift through every chain of a level's database: make scan LEVEL=sf_bank STAGE=3_place
+scan:
+	scripts/scan_shift.sh $(LEVEL) build/$(LEVEL)/$(STAGE).odb
+
+.PHONY: ci scan image report

@@ -1,0 +1,63 @@
+#!/bin/bash
+# the checks of every landing: bench and mutants, the bank through placement,
+# early sign-off of every level, the floorplan check and the four-state run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+failed=()
+
+run() {
+  local name=$1
+  shift
+  echo "ci: $name started"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "ci: $name passed"
+  else
+    echo "ci: $name FAILED (see $out/$name.log)"
+    tail -20 "$out/$name.log"
+    return 1
+  fi
+}
+
+# function at every level; mutants are drawn over the whole slice at the top
+run bench_top signoff run signoff/barcoo_sf.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_barcoo_sf" -j 5 &
+bench_top=$!
+run bench_bank signoff run signoff/sf_bank.toml --only lock,design,bench --out "$out/signoff_sf_bank" -j 2 &
+bench_bank=$!
+run bench_xbar signoff run signoff/sf_xbar.toml --only lock,design,bench --out "$out/signoff_sf_xbar" -j 2 &
+bench_xbar=$!
+
+# the bank through placement, then its constraints and floorplan
+(
+  run place_bank make bank-place NUM_CORES=4 &&
+  run early_bank signoff run signoff/sf_bank.toml --early build/sf_bank/3_place.odb --out "$out/early_sf_bank" -j 2 &&
+  run floorplan_bank env CHECK_LEVEL=sf_bank CHECK_DB=build/sf_bank/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+) &
+flow_bank=$!
+
+# the crossbar and the top from their synthesized netlists
+(
+  run synth_xbar make xbar-synth NUM_CORES=2 &&
+  run early_xbar signoff run signoff/sf_xbar.toml --early build/sf_xbar/1_2_yosys.v --out "$out/early_sf_xbar" -j 2
+) &
+flow_xbar=$!
+(
+  run synth_top make top-synth NUM_CORES=2 &&
+  run early_top signoff run signoff/barcoo_sf.toml --early build/barcoo_sf/1_2_yosys.v --out "$out/early_barcoo_sf" -j 2
+) &
+flow_top=$!
+
+run xcheck tests/xcheck/run.sh || failed+=(xcheck)
+
+for job in bench_top bench_bank bench_xbar flow_bank flow_xbar flow_top; do
+  wait "${!job}" || failed+=("$job")
+done
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "ci: FAILED: ${failed[*]}"
+  exit 1
+fi
+echo "ci: every step passed"
