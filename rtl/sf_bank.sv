@@ -60,17 +60,17 @@ module sf_bank
     end
   end
 
-  // the sweep starts in the cycle in which rst_n is first high, so that row 0
-  // is written at the first edge after reset
-  assign sweep = rst_n & ~res_init_done;
+  // the sweep also writes row 0 while rst_n is low, which keeps the rst_n input
+  // off the sram data and address pins
+  assign sweep = ~res_init_done;
 
   // command decode
-  // rst_n is included so that a command in the first cycle of a reset leaves the arrays alone
+  // a command in the first cycle of a reset may still write, since the sweep clears every row after it
   logic command_accept;
   logic command_read;
   logic command_write;
 
-  assign command_accept = cmd_valid & res_init_done & rst_n;
+  assign command_accept = cmd_valid & res_init_done;
   assign command_read = command_accept & ((cmd_kind == CMD_LOOKUP) | (cmd_kind == CMD_FAILOVER));
   assign command_write = command_accept & (cmd_kind == CMD_WRITE);
 

@@ -13,12 +13,10 @@ module sf_bank_inject
   output logic [WORD_WIDTH-1:0] flip
 );
 
-  logic        own_armed;
-  logic [11:0] own_position;
-  logic        own_double;
-  logic        mirror_armed;
-  logic [11:0] mirror_position;
-  logic        mirror_double;
+  logic                  own_armed;
+  logic [WORD_WIDTH-1:0] own_mask;
+  logic                  mirror_armed;
+  logic [WORD_WIDTH-1:0] mirror_mask;
 
   // armed flags
   // every INJECT write reloads both flags, so that it replaces an unused injection of
@@ -39,32 +37,28 @@ module sf_bank_inject
     end
   end
 
-  // bit positions
+  // flip masks
+  // decoded when armed, so that the decoder stays off the path from cmd_row to the srams
+  logic [WORD_WIDTH-1:0] arm_mask;
+
+  assign arm_mask = (WORD_WIDTH'(1) << arm_position[5:0]) | ({WORD_WIDTH{arm_double}} & (WORD_WIDTH'(1) << arm_position[11:6]));
+
   always_ff @(posedge clk) begin
     if (load && arm_own) begin
-      own_position <= arm_position;
-      own_double <= arm_double;
+      own_mask <= arm_mask;
     end
     if (load && arm_mirror) begin
-      mirror_position <= arm_position;
-      mirror_double <= arm_double;
+      mirror_mask <= arm_mask;
     end
   end
 
   // flip mask of the current write
   logic                  armed;
-  logic [11:0]           position;
-  logic                  second;
-  logic [WORD_WIDTH-1:0] first_mask;
-  logic [WORD_WIDTH-1:0] second_mask;
+  logic [WORD_WIDTH-1:0] mask;
 
   assign armed = write_mirror_row ? mirror_armed : own_armed;
-  assign position = write_mirror_row ? mirror_position : own_position;
-  assign second = write_mirror_row ? mirror_double : own_double;
+  assign mask = write_mirror_row ? mirror_mask : own_mask;
 
-  assign first_mask = WORD_WIDTH'(1) << position[5:0];
-  assign second_mask = {WORD_WIDTH{second}} & (WORD_WIDTH'(1) << position[11:6]);
-
-  assign flip = {WORD_WIDTH{write & armed}} & (first_mask | second_mask);
+  assign flip = {WORD_WIDTH{write & armed}} & mask;
 
 endmodule

@@ -203,6 +203,199 @@ module barcoo_sf_tb;
     end
   endtask
 
+  // the lowest way of a fresh set, uncorrectable in both copies, so that every miss of the set fails over
+  task automatic damage_both(int bank, int set, int number);
+    int id;
+    id = sb.issue_inject(bank, 3, set % 29, 33 + set % 31, 1);
+    id = sb.issue(0, OP_READ_UNIQUE, 1, sb.line_of(bank, set, number));
+  endtask
+
+  // one flipped bit at every position, in the own and the mirror rows of a bank
+  // the flipped line is read back through each way's decoder in turn, and a miss of the set
+  // fails over past the damaged way, so it reads the flipped mirror word as well
+  task automatic sweep_injection(int bank);
+    int id;
+    int damaged_way;
+    logic [39:0] kept [9];
+    logic [39:0] absent;
+    for (int i = 0; i < 9; i++) kept[i] = sb.line_of(bank, 110 + bank, 3000 + 16 * bank + i);
+    absent = sb.line_of(bank, 110 + bank, 3012 + 16 * bank);
+    damaged_way = 9 - 2 * bank;
+    cfg_write(REG_ERROR_CONTROL, 2);
+    for (int w = 0; w < WAYS; w++) begin
+      if (w == damaged_way) begin
+        damage_both(bank, 110 + bank, 3013 + 16 * bank);
+      end else begin
+        id = sb.issue(0, OP_READ_UNIQUE, 2, kept[w < damaged_way ? w : w - 1]);
+      end
+    end
+    for (int position = 0; position < 64; position++) begin
+      id = sb.issue_inject(bank, 3, position, 0, 0);
+      id = sb.issue(0, OP_READ_UNIQUE, 2 + position % 2, kept[position % 9]);
+      id = sb.issue(0, OP_LOOKUP, 0, kept[position % 9]);
+      id = sb.issue(0, OP_LOOKUP, 0, absent);
+      if (position % 8 == 7) id = sb.issue_cfg(0, REG_ERROR_COUNT, '0);
+    end
+    wait_idle(4);
+    cfg_write(REG_ERROR_CONTROL, 2);
+  endtask
+
+  // every ordering table filled at once, with failovers of one- and two-flit requests held in it
+  // the damaged way differs between sets, so a table entry that keeps the bad ways of an older request is seen
+  task automatic fill_tables(int rounds);
+    int id;
+    sb.model.strict_victim = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int w = 0; w < k % 4; w++) id = sb.issue(0, OP_READ_UNIQUE, 1, sb.line_of(b, 64 + k, 3140 + 32 * b + 4 * k + w));
+        damage_both(b, 64 + k, 3100 + 8 * b + k);
+      end
+    end
+    wait_idle(4);
+    for (int round = 0; round < rounds; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          logic [39:0] line;
+          if (k < (round + b) % 9 || round >= rounds - 8) begin
+            line = sb.line_of(b, 64 + k, 3200 + round);
+          end else begin
+            line = sb.line_of(b, 72 + k, 3300 + 40 * b + sb.pick(24));
+          end
+          if (round < rounds - 8) begin
+            id = sb.issue((k + b + round) % PORTS, 4'(sb.pick(4)), sb.pick(CLUSTERS), line);
+          end else if (b == round % BANKS || round >= rounds - 4) begin
+            // one-flit requests only, so that no port runs out of response reservations
+            id = sb.issue((k + b + round) % PORTS, (sb.pick(2) == 0) ? OP_LOOKUP : OP_EVICT, sb.pick(CLUSTERS), line);
+          end
+        end
+      end
+      wait_idle(2);
+    end
+    cfg_read(REG_ERROR_COUNT);
+    cfg_write(REG_ERROR_CONTROL, 2);
+  endtask
+
+  // failover answers pass older answers of other banks that wait in the port's buffer for response credits
+  task automatic failover_first(int rounds);
+    int id;
+    int ids[$];
+    int worst;
+    worst = 0;
+    sb.model.strict_victim = 0;
+    for (int b = 0; b < BANKS; b++) damage_both(b, 96, 3400 + b);
+    wait_idle(4);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 0; k < 8; k++) id = sb.issue(k % PORTS, OP_READ_UNIQUE, w, sb.line_of(b, 104 + k, 4000 + 16 * w + k));
+      end
+    end
+    wait_idle(4);
+    for (int round = 0; round < rounds; round++) begin
+      int port;
+      int bank;
+      int older;
+      port = round % PORTS;
+      bank = (round / PORTS + port) % BANKS;
+
+      // eight answer flits fill the mesh stop, the rest wait in the slice, then one to three failovers
+      // from round 8 on the older answers are evictions, whose second slots last held answers of the failover's bank
+      // and whose writes stay out of the banks that the failover uses
+      older = (round % 2 || round >= 8) ? 16 : 12;
+      if (round >= 8) begin
+        for (int i = 0; i < 16 + (round / PORTS) % 4; i++) id = sb.issue(port, OP_LOOKUP, 0, sb.line_of(bank, 100 + i % 4, 3900 + i));
+        wait_idle(2);
+      end
+      sb.drain_percent[port] = 0;
+      if (round >= 8) begin
+        for (int i = 0; i < 8; i++) id = sb.issue(port, OP_READ_SHARED, 8, sb.line_of(bank ^ 1, 104 + i, 5000 + 16 * round + i));
+      end else begin
+        for (int i = 0; i < older; i++) id = sb.issue(port, OP_LOOKUP, 0, sb.line_of(bank ^ 3, 97 + i % 8, 3500 + i));
+      end
+      while (sb.requests[id].send_edge < 0) tick();
+      tick(20);
+      ids.delete();
+      ids.push_back(sb.issue(port, (round % 4 < 2) ? OP_READ_UNIQUE : OP_LOOKUP, 5, sb.line_of(bank, 96, 3600 + round)));
+      if (older == 12) begin
+        ids.push_back(sb.issue(port, OP_LOOKUP, 6, sb.line_of(bank ^ 1, 96, 3700 + round)));
+        ids.push_back(sb.issue(port, OP_READ_SHARED, 7, sb.line_of(bank ^ 2, 96, 3800 + round)));
+      end
+      while (sb.requests[ids[0]].send_edge < 0) tick();
+      while (sb.cycle < sb.requests[ids[0]].send_edge + 9 + round % 3) tick();
+
+      // credits come back as the first failover answer is ready, so the 20-cycle bound applies from here
+      sb.drain_percent[port] = 100;
+      wait_idle(2);
+      foreach (ids[i]) begin
+        $display("failover %0d behind %0d waiting flits, port %0d: %0d cycles", i, older - 8, port, sb.latency(ids[i]));
+        sb.check_latency(ids[i], 20 + 2 * i, worst);
+      end
+    end
+    $display("failovers behind waiting answers: %0d cycles at most", worst);
+    cfg_read(REG_ERROR_COUNT);
+    cfg_write(REG_ERROR_CONTROL, 2);
+  endtask
+
+  // a failover answer never passes older answers of its own bank, which the scoreboard checks
+  task automatic failover_behind_own_bank(int rounds);
+    int id;
+    for (int round = 0; round < rounds; round++) begin
+      int port;
+      int bank;
+      port = round % PORTS;
+      bank = (round / PORTS + 1) % BANKS;
+      sb.drain_percent[port] = 0;
+      for (int i = 0; i < 16 + round % 3; i++) begin
+        id = sb.issue(port, OP_LOOKUP, 0, sb.line_of((i % 2) ? bank : bank ^ 3, 97 + i % 8, 3500 + i));
+      end
+      while (sb.requests[id].send_edge < 0) tick();
+      tick(20);
+      id = sb.issue(port, OP_LOOKUP, 5, sb.line_of(bank, 96, 5700 + round));
+      while (sb.requests[id].send_edge < 0) tick();
+      tick(9 + round % 3);
+      sb.drain_percent[port] = 100;
+      wait_idle(2);
+    end
+  endtask
+
+  // failover answers that arrive while eviction answers stream out wait for the second flit of a pair
+  task automatic failover_between_pairs(int rounds);
+    int id;
+    for (int round = 0; round < rounds; round++) begin
+      int port;
+      int bank;
+      port = round % PORTS;
+      bank = (round / PORTS) % BANKS;
+      for (int i = 0; i < 8; i++) begin
+        if (i == 2 + round % 5) id = sb.issue(port, OP_LOOKUP, 5, sb.line_of(bank, 96, 5600 + round));
+        id = sb.issue(port, OP_READ_SHARED, 9, sb.line_of(bank ^ 1, 104 + i, 6000 + 16 * round + i));
+      end
+      wait_idle(2);
+    end
+  endtask
+
+  // local answers held in the request queue while response credits are withheld, then released together
+  task automatic local_pileup(int rounds);
+    int id;
+    for (int round = 0; round < rounds; round++) begin
+      int port;
+      port = round % PORTS;
+      sb.drain_percent[port] = 0;
+      for (int i = 0; i < 16 + round % 3; i++) id = sb.issue(port, OP_LOOKUP, 0, sb.line_of(i % BANKS, 98, 4300 + i));
+      tick(40);
+      // a fixed mix of local and bank requests first, then random mixes
+      for (int i = 0; i < 8; i++) begin
+        if ((round < 8) ? (8'b11010100 >> (7 - i)) & 1 : sb.pick(2)) begin
+          id = sb.issue(port, 4'(4 + sb.pick(11)), 1, sb.line_of(0, 98, 4400 + i));
+        end else begin
+          id = sb.issue(port, OP_LOOKUP, 0, sb.line_of(sb.pick(BANKS), 99, 4400 + i));
+        end
+      end
+      tick(30);
+      sb.drain_percent[port] = 100;
+      wait_idle(2);
+    end
+  endtask
+
   // tests
   task automatic test_latency();
     int worst;
@@ -378,6 +571,8 @@ module barcoo_sf_tb;
     cfg_read(REG_ERROR_FIRST);
     cfg_read(REG_ERROR_COUNT);
 
+    sweep_injection(0);
+    sweep_injection(1);
     $display("lookups after repair: %0d cycles at most", repaired_worst);
     $display("FIGURE failover_latency_cycles %0d", worst);
   endtask
@@ -705,6 +900,8 @@ module barcoo_sf_tb;
     for (int r = 0; r < 9; r++) cfg_read(r);
     run(0, OP_LOOKUP, 0, kept, id);
     run(3, OP_READ_SHARED, 9, sb.line_of(0, 19, 1190), id);
+    sweep_injection(2);
+    sweep_injection(3);
     $display("config: sb.requests answered in %0d cycles at most", worst);
   endtask
 
@@ -755,6 +952,10 @@ module barcoo_sf_tb;
     sb.set_drain(100);
     wait_idle();
     cfg_read(REG_ERROR_COUNT);
+    failover_first(24);
+    failover_between_pairs(16);
+    failover_behind_own_bank(16);
+    local_pileup(16);
   endtask
 
   task automatic test_table();
@@ -762,7 +963,7 @@ module barcoo_sf_tb;
     logic [39:0] line;
 
     // back-to-back modifying requests from every port to one bank
-    for (int b = 0; b < BANKS; b += 3) begin
+    for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < 24; i++) begin
         for (int p = 0; p < PORTS; p++) begin
           line = sb.line_of(b, 32 * p + i % 12, 1300 + 100 * p + i);
@@ -795,6 +996,7 @@ module barcoo_sf_tb;
     end
     wait_idle();
     cfg_read(REG_ERROR_COUNT);
+    fill_tables(24);
   endtask
 
   task automatic test_eviction();
