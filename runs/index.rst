@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one flow or sign-off run that decided something. Timing is at SS for setup and FF for hold, with scan flops, clock gates, 5% OCV, the 10% SRAM derate and 27 ps setup uncertainty, estimated from placement parasitics with ideal clocks unless the stage says otherwise. Area is the standard-cell area without taps.
+
+================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
+Run                Level     Stage reached         WNS (ps)   TNS (ps)     Hold (ps)  Overflow   DRC    Area (um2)   Record
+================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
+bank-place-1       sf_bank   detailed placement    -63        \-           \-         \-         \-     \-           :doc:`sf_bank_place`
+bank-place-2       sf_bank   global route          -0.6       -0.6         +15.3      28         \-     1,250        :doc:`sf_bank_place`
+bank-place-3       sf_bank   detailed placement    -23.5      -145.5       +15.4      \-         \-     1,250        :doc:`bank_input_paths`
+bank-place-4       sf_bank   detailed placement    +14.6      0            +15.5      \-         \-     1,250        :doc:`bank_input_paths`
+xbar-place-1       sf_xbar   detailed placement    -618       -1,262,293   +11        \-         \-     \-           :doc:`sf_xbar_place`
+xbar-place-2       sf_xbar   global route          -237       -268,000     +15        0          \-     12,088       :doc:`sf_xbar_place`
+top-place-1        barcoo_sf detailed placement    \-         \-           \-         \-         \-     \-           :doc:`barcoo_sf_place`
+================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
