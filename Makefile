@@ -1,4 +1,5 @@
 -include model/model.mk
+-include $(wildcard flow/*/stages.mk)
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
@@ -23,6 +24,18 @@ STAGES := synth floorplan place cts route finish
 # any ORFS target for a level: make sf_bank.do-3_3_place_gp
 $(foreach level,$(LEVELS),$(eval $(level).%: ; $$(call orfs,$(level),$$*)))
 
+# an analysis of a built stage (make report) leaves the stage digests alone
+orfs_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1) \
+  RESULTS_DIR=$(CURDIR)/build/$(1) \
+  LOG_DIR=$(CURDIR)/build/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
+  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  $(ORFS_ARGS) $(2)
+
 # stages per level: make bank-place
 level_of = $(if $(filter bank,$(1)),sf_bank,$(if $(filter xbar,$(1)),sf_xbar,barcoo_sf))
 $(foreach short,bank xbar top,$(foreach stage,$(STAGES),$(eval $(short)-$(stage): ; $$(call orfs,$(call level_of,$(short)),$(stage)))))
@@ -45,8 +58,8 @@ image:
 # timing and cells of a stage under the sign-off constraints: make report LEVEL=sf_bank STAGE=3_place MODE=func
 MODE ?= func
 report:
-	$(MAKE) $(LEVEL).run ORFS_ARGS="$(ORFS_ARGS) RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl \
-	  RUN_LOG_NAME_STEM=report_$(STAGE)_$(MODE) REPORT_STAGE=$(STAGE) REPORT_SDC=$(CURDIR)/flow/$(LEVEL)/$(MODE).sdc"
+	$(call orfs_run,$(LEVEL),run) RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=report_$(STAGE)_$(MODE) REPORT_STAGE=$(STAGE) REPORT_SDC=$(CURDIR)/flow/$(LEVEL)/$(MODE).sdc
 
 # the checks of every landing
 ci:

@@ -50,6 +50,11 @@ proc release_tie {port} {
 
 set inputs [scan_ports $block scan_in]
 set outputs [scan_ports $block scan_out]
+# at the top, only its own chains are stitched; the others run through the partitions
+if {[info exists ::env(SCAN_OWN_CHAINS)]} {
+  set inputs [lmap index $::env(SCAN_OWN_CHAINS) {lindex $inputs $index}]
+  set outputs [lmap index $::env(SCAN_OWN_CHAINS) {lindex $outputs $index}]
+}
 set chains [llength $inputs]
 if {$chains == 0 || $chains != [llength $outputs]} {
   utl::error FLW 912 "scan: [llength $inputs] scan_in and [llength $outputs] scan_out ports"

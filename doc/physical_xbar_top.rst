@@ -1,0 +1,175 @@
+Crossbar and top physical design
+================================
+
+The slice is built as a hierarchy of hard macros on ASAP7. The crossbar partition (``sf_xbar``) is placed once, in a band across the middle of the die, and the four bank partitions (``sf_bank``) sit above and below it, two on each side. The top (``barcoo_sf``) places the five partitions as abstracts, holds the port registers, the reset register and the configuration block in the strips beside the crossbar, and carries the power mesh and the sensor keep-out. Every size on this page follows from synthesis of the RTL and is derived again whenever the RTL grows or shrinks. The slice plan, in die coordinates, is kept in one place (``flow/barcoo_sf/plan.mk``) and read by the crossbar and by the top.
+
+Slice floorplan
+---------------
+
+The die width is set by the two bank columns and the channel between them, and the height by the two bank rows, two channels and the crossbar band.
+
+=================== ===================== ===================== ======= =================
+Region              x (um)                y (um)                Orient. Size (um)
+=================== ===================== ===================== ======= =================
+die                 0 to 290.304          0 to 336.15           \-      290.304 x 336.15
+``u_bank2``         0 to 139.428          0 to 113.67           MX      139.428 x 113.67
+``u_bank3``         150.756 to 290.184    0 to 113.67           R180    139.428 x 113.67
+``u_xbar``          19.584 to 270.576     119.808 to 216.198    R0      250.992 x 96.39
+``u_bank0``         0 to 139.428          222.48 to 336.15      R0      139.428 x 113.67
+``u_bank1``         150.756 to 290.184    222.48 to 336.15      MY      139.428 x 113.67
+top, west strip     0 to 19.584           113.67 to 222.48      \-      \-
+top, east strip     270.576 to 290.304    113.67 to 222.48      \-      \-
+sensor keep-out     91.606 to 111.606     158.075 to 178.075    \-      20 x 20
+=================== ===================== ===================== ======= =================
+
+The channels are 11.328 um between the bank columns and 6.138 um (south) and 6.282 um (north) between the crossbar and the bank rows, all within the 12 um limit. The east bank column starts at 150.756 um rather than flush with the die edge, because a mirrored bank's M5 pins then fall on the top's M5 tracks (0.048 um pitch, 0.012 um offset). The crossbar origin is a multiple of 0.576 um in x and 0.192 um in y, so that its M3 to M7 tracks coincide with the top's. The die height is a whole number of rows.
+
+The die is 0.86:1 (W:H), not the 1.1:1 that the specification asks for. The crossbar RTL synthesizes to about 10,700 um2 and 12,236 flip-flops, 4.5 and 3.6 times the 2,400 um2 and 3,400 flip-flops of the first estimate (the write-ordering tables hold 4,976 flip-flops, the response buffers 3,658 and the request queues 2,823). At 50% utilization its core needs about 23,400 um2, which a 45 um band cannot hold. With the bank outline unchanged, the band grows to 96.39 um and the die to 336.15 um in height. A 1.1:1 outline needs either a smaller crossbar or wider and lower banks: with banks of about 158 x 100 um at the same area, a crossbar of about 287 x 85 um and 20 um strips, the die is about 327 x 298 um.
+
+Sensor keep-out
+~~~~~~~~~~~~~~~
+
+The keep-out is 20 x 20 um, centred 35% of the die width from the west edge and 50% of the die height from the south edge. It lies inside the crossbar, 72 um from the crossbar's west end (crossbar x 72.0 to 92.0 um, y 38.3 to 58.3 um). Both levels compute it from the die size and the crossbar origin, so a change of the plan moves it consistently.
+
+In the crossbar the keep-out is a hard placement blockage and a routing obstruction on each of M1 to M6. The rows that cross it are cut into a west and an east part, so that no cell, tap, endcap or rail lands inside. The power grid generator treats the obstructions as blockages, so the M5 and M6 straps stop at its edges. The top repeats the placement blockage and the M1 to M6 obstructions. Only M7 straps and signal wires of the top, and the M8 and M9 mesh, pass over it.
+
+Crossbar partition
+------------------
+
+Outline
+~~~~~~~
+
+Utilization is counted as standard cells and taps over the core area less the keep-out, at floorplan, after the scan flip-flops are in place. The target is 50%.
+
+========================================= =================
+Item                                      Value
+========================================= =================
+cells after synthesis                     79,953
+cell area after synthesis                 10,735 um2
+flip-flops (all become SDFH)              12,236
+scan swap (SDFHx1 is 0.0729 um2 larger)   +892 um2
+cells and taps at floorplan               11,708 um2
+core less keep-out at 50%                 23,416 um2
+outline                                   250.992 x 96.39 um
+core (1.08 um inset on each side)         248.832 x 94.23 um
+core less keep-out                        23,047 um2
+utilization at floorplan                  50.8%
+========================================= =================
+
+The width leaves a strip of about 20 um at each end of the band for the top's own cells. The height is a whole number of rows (357 rows of 0.27 um), and the width a multiple of 0.432 um, which is a common multiple of the site width and the M5 pitch.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M6, and clock nets on M4 to M6. The grid has M1 and M2 rails on every row, M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps (0.288 um wide, 5.4 um pitch). The M6 straps are the supply pins of the abstract, which the top reaches through M7 straps.
+
+Pins
+~~~~
+
+Pins on the west and east edges use M4 and M6, and pins on the north and south edges use M5. Every bank interface pin is placed straight across the channel from the matching pin of the bank, whose pin placement is read from the bank's own placed database. Until the bank has placed its pins, each interface takes the span of the bank edge that the plan gives it, in the bank's own pin order, reversed for the mirrored banks 1 and 3.
+
+=================================================== ========= ====== ==================================
+Interface                                           Edge      Layer  Position (crossbar x or y, um)
+=================================================== ========= ====== ==================================
+port 0 requests and responses, configuration        west      M4 M6  above the keep-out's rows (y > 58.8)
+port 1 requests and responses, error events         west      M4 M6  below the keep-out's rows (y < 37.8)
+port 2 requests and responses                       east      M4 M6  upper half
+port 3 requests and responses                       east      M4 M6  lower half
+bank 0 commands and results                         north     M5     across from ``u_bank0`` (x 81.5 to 115.0)
+bank 1 commands and results                         north     M5     across from ``u_bank1`` (x 136.0 to 169.6)
+bank 2 commands and results                         south     M5     across from ``u_bank2`` (x 81.5 to 115.0)
+bank 3 commands and results                         south     M5     across from ``u_bank3`` (x 136.0 to 169.6)
+``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        south     M5     facing the channel between the lower
+``scan_out``                                                           banks (x 120.8 to 130.2)
+=================================================== ========= ====== ==================================
+
+All bank interface pins lie within 45 um of the die's vertical centre line. The flow places the pins once more after global placement, within the same regions and order.
+
+Scan
+~~~~
+
+Every flip-flop is replaced by an SDFH scan flip-flop at floorplan, and the flip-flops are stitched into two chains, from ``scan_in[i]`` to ``scan_out[i]``, in placement order after global placement.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every crossbar output is driven by a flip-flop, and every input reaches a flip-flop within the same cycle. Each boundary path is therefore shared between the register-to-pin part in one partition and the pin-to-register part in the other, within the 862 ps that the 889 ps period leaves after 27 ps of setup uncertainty. A budget is written as the delay outside the crossbar, so that an output delay *O* and the receiving partition's input delay *I* on the same net must satisfy *O* + *I* >= 862 ps, with the channel's few picoseconds inside the margin.
+
+===================================== ====== ============= ============ ================================================
+Ports                                  Dir    -max (ps)     -min (ps)    Inside the crossbar
+===================================== ====== ============= ============ ================================================
+``cmd_*``                              out    580           -25          282 ps from the command register to the pin
+``res_*``                              in     280           25           582 ps from the pin to the result registers
+``port_req_*``, ``port_rsp_credit``,   in     300           25           562 ps to the queue entry, hash included
+``cfg_enable``, ``cfg_way_disable``,
+``cfg_rsp_*``
+``port_rsp_*``, ``port_req_credit``,   out    550           -25          312 ps from the register to the pin
+``cfg_req_*``, ``err_*``
+``rst_n``, ``scan_en``, ``scan_in``    in     300           25           562 ps
+``scan_out``                           out    600           -25          262 ps
+===================================== ====== ============= ============ ================================================
+
+The bank partition gives its command inputs an input delay of 300 ps and its result outputs an output delay of 600 ps, so the command path is 580 + 300 = 880 ps and the result path 600 + 280 = 880 ps, each 18 ps above 862 ps. The minimum delays pair up the same way: a -25 ps output delay on one side matches a 25 ps input delay on the other. In shift mode every port has 3,000 ps at a period of 10,000 ps. The 282 ps for a command output covers the clock-to-output delay of about 60 ps at the slow corner, an output buffer and up to 50 um of wire from a command register to the north or south edge.
+
+Top
+---
+
+Placement and rows
+~~~~~~~~~~~~~~~~~~
+
+The top's core is the whole die. The partitions are placed as fixed macros at the origins above, the rows are cut around them with a 2 um halo, and the top's own cells (about 2,200 cells and 574 flip-flops) are placed in the two strips and the channels. The top routes signals on M2 to M7.
+
+Pins
+~~~~
+
+========================================= ======= ====== =============================================
+Ports                                     Edge    Layer  Position (die, um)
+========================================= ======= ====== =============================================
+``req0_*``, ``rsp0_*``                    west    M4 M6  upper half of the band, y 168.6 to 221.5
+``req1_*``, ``rsp1_*``                    west    M4 M6  lower half of the band, y 114.7 to 167.6
+``req2_*``, ``rsp2_*``                    east    M4 M6  upper half of the band
+``req3_*``, ``rsp3_*``                    east    M4 M6  lower half of the band
+``err_irq``, ``clk``, ``rst_n``,          south   M7     channel between the lower banks,
+``scan_en``, ``scan_in``, ``scan_out``                   x 140.4 to 149.8
+========================================= ======= ====== =============================================
+
+Power
+~~~~~
+
+VDD and VSS come from bumps on a 40 um grid, in alternate columns, VDD from x = 20 um. The top's mesh has M9 straps (1.6 um wide) under the bump columns, 40 um apart and alternating, and M8 straps (1.6 um wide) every 5 um, alternating, so that each net has an M8 strap at most 10 um from any bank M5 strap. Via stacks join the M8 straps to the banks' M5 straps where they cross. Over the crossbar, M7 straps (0.544 um wide, 10.8 um pitch per pair) cross the crossbar's M6 straps and meet the M8 straps. In the strips, the top's own rows have M1 and M2 rails and M5 straps, stacked up to M8. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, to meet the via spacing rules.
+
+Scan
+~~~~
+
+The top's eight chains are ``scan_in[0]`` to ``scan_in[3]`` through the banks, ``scan_in[4]`` and ``scan_in[5]`` through the crossbar, and ``scan_in[6]`` and ``scan_in[7]`` through the top's own flip-flops, which are stitched in placement order.
+
+Timing constraints
+~~~~~~~~~~~~~~~~~~
+
+Request inputs and response credits have an input delay of 355 ps, and response outputs and request credits an output delay of 355 ps, with minimum delays of 0. ``err_irq`` has 490 ps. ``rst_n`` and the scan ports carry the request budget in the functional mode, and every port has 3,000 ps in shift mode. Every input is driven by a BUFx4_ASAP7_75t_L and every output drives 10 fF. Port delays count from the mean clock arrival at the registers.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database of a level to the plan and to that level's flow settings. It prints one line per item and exits with 1 when an item fails. A database from before the chains are stitched fails the scan item.
+
+============== ===================================================================================
+Item           Passes when
+============== ===================================================================================
+utilization    cells, taps and macros over the core less the keep-out, at floorplan, are within
+               2 points of 53% (bank) or 50% (crossbar)
+keepout        a hard placement blockage and an obstruction on each of M1 to M6 cover the keep-out,
+               no cell overlaps it, no supply or pin shape on M1 to M6 enters it, and at the top the
+               crossbar sits at its planned origin
+pins           every signal pin lies on its planned edge, on a layer of that edge's direction; the
+               crossbar's bank pins lie within 70 um of the die's vertical centre line
+layers         ``MAX_ROUTING_LAYER`` is M5 (bank), M6 (crossbar) or M7 (top), and no pin lies above it
+macros         every SRAM of a bank faces a partner across a channel of at most 12 um; the top's
+               partitions are fixed in their planned orientations
+channels       the gap between each partition and its nearest neighbour to the east and to the north
+               is at most 12 um (top)
+scan           every flip-flop is a scan flip-flop, and each ``scan_in[i]`` reaches ``scan_out[i]``
+               through flip-flops or partitions, with every scan flip-flop on exactly one chain
+============== ===================================================================================
+
+It runs as ``CHECK_LEVEL=sf_xbar CHECK_DB=build/sf_xbar/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl``. It reads the routed signal wires of no database, and a database that has them fails the keep-out item.

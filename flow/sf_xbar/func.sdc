@@ -1,0 +1,45 @@
+create_clock -name clk -period 889 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# the flow leaves scan enable free, so that its net is buffered and shift paths get hold repair
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # scan enable is low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# request and response ports, configuration
+set from_top [get_ports {port_req_valid* port_req_flit* port_rsp_credit* cfg_enable cfg_way_disable* cfg_rsp_*}]
+set_input_delay {*}$outside -max 300 $from_top
+set_input_delay {*}$outside -min 25 $from_top
+
+set to_top [get_ports {port_req_credit* port_rsp_valid* port_rsp_flit* cfg_req_* err_*}]
+set_output_delay {*}$outside -max 550 $to_top
+set_output_delay {*}$outside -min -25 $to_top
+
+# bank commands and results
+set commands [get_ports cmd_*]
+set_output_delay {*}$outside -max 580 $commands
+set_output_delay {*}$outside -min -25 $commands
+
+set results [get_ports res_*]
+set_input_delay {*}$outside -max 280 $results
+set_input_delay {*}$outside -min 25 $results
+
+# reset and scan
+set control [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 300 $control
+set_input_delay {*}$outside -min 25 $control
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -min -25 [get_ports scan_out*]

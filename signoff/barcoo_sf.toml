@@ -1,0 +1,45 @@
+include = "signoff/barcoo_sf.limits.toml"
+design = "designs/barcoo_sf.json"
+
+[files]
+synth = "build/barcoo_sf/1_2_yosys.v"
+odb = "build/barcoo_sf/6_final.odb"
+gds = "build/barcoo_sf/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/barcoo_sf/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/barcoo_sf/shift.sdc"]
+
+[[macro]]
+name = "sf_bank"
+lef = "build/abstract/sf_bank.lef"
+gds = "build/sf_bank/6_final.gds"
+lib = { slow = "build/abstract/sf_bank_slow.lib", typical = "build/abstract/sf_bank_typ.lib", fast = "build/abstract/sf_bank_fast.lib" }
+
+[[macro]]
+name = "sf_xbar"
+lef = "build/abstract/sf_xbar.lef"
+gds = "build/sf_xbar/6_final.gds"
+lib = { slow = "build/abstract/sf_xbar_slow.lib", typical = "build/abstract/sf_xbar_typ.lib", fast = "build/abstract/sf_xbar_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched by placement after synthesis"
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+# bumps on a 40 um grid, VDD and VSS in alternate columns
+sources.VDD = [["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0], ["M9", 20.0, 180.0], ["M9", 20.0, 220.0], ["M9", 20.0, 260.0], ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0], ["M9", 100.0, 180.0], ["M9", 100.0, 220.0], ["M9", 100.0, 260.0], ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0], ["M9", 180.0, 180.0], ["M9", 180.0, 220.0], ["M9", 180.0, 260.0], ["M9", 260.0, 20.0], ["M9", 260.0, 60.0], ["M9", 260.0, 100.0], ["M9", 260.0, 140.0], ["M9", 260.0, 180.0], ["M9", 260.0, 220.0], ["M9", 260.0, 260.0]]
+sources.VSS = [["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0], ["M9", 60.0, 180.0], ["M9", 60.0, 220.0], ["M9", 60.0, 260.0], ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0], ["M9", 140.0, 180.0], ["M9", 140.0, 220.0], ["M9", 140.0, 260.0], ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0], ["M9", 220.0, 180.0], ["M9", 220.0, 220.0], ["M9", 220.0, 260.0]]

@@ -1,0 +1,62 @@
+include = "signoff/sf_xbar.limits.toml"
+design = "designs/sf_xbar.json"
+
+[files]
+synth = "build/sf_xbar/1_2_yosys.v"
+odb = "build/sf_xbar/6_final.odb"
+gds = "build/sf_xbar/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sf_xbar/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sf_xbar/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after synthesis"
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# port budgets, derived in the crossbar's physical design
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["func"]
+output_ns = [-0.025, 0.580]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.025, 0.280]
+
+[[timing.port]]
+name = ["port_req_credit*", "port_rsp_valid*", "port_rsp_flit*", "cfg_req_*", "err_*"]
+modes = ["func"]
+output_ns = [-0.025, 0.550]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.025, 0.600]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.025, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+output_ns = [-0.025, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
