@@ -135,7 +135,7 @@ While the slice is disabled, the entries are not updated, so they no longer reco
 Latency
 ~~~~~~~
 
-Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 9 cycles on every port and for every bank, and never later than 10. An answer from the mirror copy (failover) takes 15 cycles without contention. Failover answers have the first claim on a bank and on the response port, so other traffic does not delay them past 20 cycles while the port holds response credits. Only failover answers from several banks that meet on one port in one cycle can wait longer, one or two cycles for each such answer ahead. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
+Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 10 cycles on every port and for every bank. An answer from the mirror copy (failover) takes 16 cycles without contention. Failover answers have the first claim on a bank and on the response port, so other traffic does not delay them past 20 cycles while the port holds response credits. Only failover answers from several banks that meet on one port in one cycle can wait longer, one or two cycles for each such answer ahead. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
 
 Throughput
 ~~~~~~~~~~

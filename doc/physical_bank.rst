@@ -6,79 +6,71 @@ The bank partition ``sf_bank`` is hardened once and placed four times by the top
 Outline
 -------
 
-Utilization is the area of the standard cells, taps and SRAMs over the core area, measured on the floorplan database, after the scan flops have replaced the plain ones. The target is 53%. The core lies ten sites (0.54 um) and one row (0.27 um) inside the die, so that the outer rails stay inside it.
+The bank is 149.688 x 107.19 um. Its core lies ten sites (0.54 um) and one row (0.27 um) inside the die, so that the outer rails stay inside it, and is 148.608 x 106.65 um (0.54 to 149.148 um in x, 0.27 to 106.92 um in y).
 
-The height follows from the SRAM stack. The SRAM origins are held on a 2.16 um grid, the least common multiple of the 0.27 um row and the 0.048 um M4 track pitch, so that every SRAM edge lies on a row boundary and every SRAM pin on an M4 track. A 42 um SRAM then takes 43.2 um of the grid. The lower SRAM row starts at 21.6 um, the first grid line that leaves at least 20 um of logic band above the core edge (21.33 um). The upper row stands four grid steps (8.64 um) higher than the grid alone would put it, so that 9.84 um lie between the rows, 5.84 um of them rows outside the halos. This horizontal channel lets the read data of the upper ways and of the first two channels reach the match logic east of the lower row. Without it the only horizontal path ran below the lower row, since the SRAMs block M2 and M4 and the bank has no horizontal layer above them. Global routing after the clock tree gave these overflows, all over the SRAMs in the first case and all where the first two channels turn into the gap in the last.
-
-=============================== ============================== ==============================
-Rows apart (um)                  after 15 to 20 extra passes    final
-=============================== ============================== ==============================
-1.2                              16,206                         24,067
-7.68                             380 to 540                     not done after 200 passes
-9.84                             58 to 73                       28 after 118 passes
-=============================== ============================== ==============================
-
-The upper row thus starts at 73.44 um and ends at 115.44 um, the core ends at the next row boundary (115.56 um), and the die is 115.83 um high.
-
-The width follows from the area and from the upper row. The first synthesis of the bank (``WAYS`` = 10) gave these figures.
+Utilization is the area of the standard cells, taps and SRAMs over the core area. The target is 53%. The cell area is taken from the bank as placed on its previous outline, with the current RTL, scan flip-flops, placement buffers and taps.
 
 ======================================== ============ ===============
 Item                                     Count        Area (um2)
 ======================================== ============ ===============
 SRAMs, fakeram_256x64 (16.72 x 42 um)    10           7,022.4
-standard cells at synthesis              7,724        1,110.9
-of which flip-flops                      1,108        323.1
-of which clock gates                     14           3.7
-scan flops in place of plain ones        1,108        +80.8
-taps and end caps                        2,518        73.4
-total at the floorplan                                8,287.5
+standard cells and taps as placed        10,984       1,373.7
+of which taps and end caps               2,518
+total                                                 8,396.1
+core area at 53%                                      15,841.7
 ======================================== ============ ===============
 
-At 53% the core would be 8,287.5 / 0.53 = 15,637 um2, and at 115.29 um of core height 135.6 um wide. That is narrower than the upper row of three facing pairs (136.384 um), so the row sets the width: the core is 2,544 sites (137.376 um) wide, which leaves 0.99 um east of the row, and the floorplan database measures 52.3%. With the margins the outline is 138.456 x 115.83 um. The plan's first outline of 140 x 104 um assumed 8 ways and 2,100 um2 of cells.
+The height follows from the SRAM stack and from the wiring that has to pass it. The SRAM origins are held on a 2.16 um grid, the least common multiple of the 0.27 um row and the 0.048 um M4 track pitch, so that every SRAM edge lies on a row boundary and every SRAM pin on an M4 track. The SRAMs block M2 and M4, and the bank has no horizontal layer above them. Every net between the channels and the control logic east of the SRAMs must therefore cross the east SRAM column (x 74.7 to 108.2 um, ways 3, 4, 8 and 9) in the gap between the SRAM rows or in the band below the lower row. As placed, 370 nets cross it (416 on a 100 um high core). At the derated capacity of M2 and M4, each micrometre of height carries about 30 horizontal tracks.
 
-The control logic uses the area below the third pair, east of the lower row, and the band.
+A 100 um high core (rows 9.84 um apart and a 6.21 um band, 16.05 um in all) does not route. Global routing after the clock tree found both the gap and the band full across the east column, and sent about 70 tracks' worth of nets across the SRAMs at every point of it, about 40 over the upper row and 30 over the lower row (run record of the bank, section on the reshaped outline). The rows now stand 14.16 um apart and the band is 8.37 um high, 22.53 um in all, about 190 tracks more.
+
+The lower row starts at 8.64 um, four grid steps, and ends at 50.64 um. The upper row starts at 64.8 um and ends at 106.8 um, against the north edge of the core. The core ends at the next row boundary (106.92 um), so it is 106.65 um (395 rows) high, and the die is 107.19 um high.
+
+The width follows from the area. At 106.65 um of height, 15,841.7 um2 needs 148.54 um, and the core is 2,752 sites (148.608 um) wide. With the margins the die is 149.688 um wide. That is 0.024 um, half an M5 pitch, off a whole number of M5 pitches, so that a mirrored copy (MY or R180) placed on the top's M5 track grid has its pins on that grid too. The floorplan database measures 52.6%, and the placed bank 53.2%.
+
+A bank of this outline is taller and narrower than the 158 x 100 um that the same area would give at a 100 um height. The SRAM stack (84 um) and the 22.5 um that the wiring needs around it set the height.
 
 SRAM placement
 --------------
 
-``flow/sf_bank/floorplan.tcl`` finds the SRAMs by their master, sorts them by instance name, and places way 2p and way 2p + 1 of a row as a facing pair: the first is mirrored (MY) so that its pins face east, the second is in R0 with its pins facing west, and a 12 um channel lies between them. The pairs of a row abut back to back, and the upper row takes the odd pair when the way count is not a multiple of four. The macro halo is 2 um, which leaves 8 um of rows in each channel for the read registers and SEC-DED decoders of its two ways.
+``flow/sf_bank/floorplan.tcl`` finds the SRAMs by their master, sorts them by instance name, and places the first half (rounded up) in the upper row and the rest in the lower row, both from the west edge of the core. In a row the SRAMs alternate. A mirrored SRAM (MY) has its pins facing east and is followed by the 12 um channel, and an unmirrored one (R0) has its pins facing west and is followed by the next SRAM back to back. Ways 0 and 1 and ways 2 and 3 of the upper row, and ways 5 and 6 and ways 7 and 8 of the lower row, are facing pairs. Ways 4 and 9 are single, mirrored, and face the control logic to their east. The macro halo is 2 um, which leaves 8 um of rows in each channel for the read registers and SEC-DED decoders of its two ways.
 
 ====== ========== ========== =============
 Way    x (um)     y (um)     Orientation
 ====== ========== ========== =============
-0      0.54       73.44      MY
-1      29.268     73.44      R0
-2      46.008     73.44      MY
-3      74.736     73.44      R0
-4      91.476     73.44      MY
-5      120.204    73.44      R0
-6      0.54       21.6       MY
-7      29.268     21.6       R0
-8      46.008     21.6       MY
-9      74.736     21.6       R0
+0      0.54       64.8       MY
+1      29.268     64.8       R0
+2      46.008     64.8       MY
+3      74.736     64.8       R0
+4      91.476     64.8       MY
+5      0.54       8.64       MY
+6      29.268     8.64       R0
+7      46.008     8.64       MY
+8      74.736     8.64       R0
+9      91.476     8.64       MY
 ====== ========== ========== =============
 
-Channel x positions follow from the SRAM width and the site grid (0.054 um), on which every origin is rounded up.
+Every origin is rounded up to the site grid (0.054 um). The SRAM block ends at 108.196 um, and the control logic takes the 41 um east of it over the full height, together with the band below the lower row.
 
 Pins
 ----
 
-All signal pins lie on the south edge toward its east end, on M5, two tracks (0.096 um) apart. ``flow/sf_bank/pins.tcl`` gives each interface its own stretch of the edge, from west to east: the crossbar commands, then the clock, reset, scan and configuration pins, then the results and the scan output. A stretch is the pin count times the pitch, with a sixth more and four pitches added for the M5 supply straps that cross it. The flow then places each pin on a free track of its stretch, next to the logic that it serves.
+All signal pins lie on the south edge toward its east end, on M5, two tracks (0.096 um) apart. ``flow/sf_bank/pins.tcl`` gives each interface its own stretch of the edge, from west to east: the crossbar commands, then the clock, reset, scan and configuration pins, then the results and the scan output. A stretch is the pin count times the pitch, with a sixth more and four pitches added for the M5 supply straps that cross it. The stretches end 2 um from the east edge. The flow then places each pin on a free track of its stretch, next to the logic that it serves.
 
-=========================================================== ======= =========================
-Interface                                                    Pins    x (um)
-=========================================================== ======= =========================
-``cmd_*``                                                    141     100.02 to 116.20
-``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``cfg_*``      20      116.20 to 118.82
-``res_*``, ``scan_out``                                      154     118.82 to 136.46
-=========================================================== ======= =========================
+=========================================================== ======= ====================== =========================
+Interface                                                    Pins    Stretch x (um)         Placed x (um)
+=========================================================== ======= ====================== =========================
+``cmd_*``                                                    141     111.26 to 127.43       111.32 to 125.53
+``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``cfg_*``      20      127.43 to 130.06       127.45 to 129.28
+``res_*``, ``scan_out``                                      154     130.06 to 147.69       130.14 to 144.83
+=========================================================== ======= ====================== =========================
 
-The pins end 2 um from the east edge, so that in every copy they lie 2 to 38.5 um from the bank's edge nearest the die's vertical center line.
+In every copy the pins lie 4.9 to 38.4 um from the bank's edge nearest the die's vertical center line, and on the edge that faces the crossbar.
 
 Power
 -----
 
-The supply is one domain (VDD, VSS). M1 and M2 carry the rails under every row (0.018 um wide at a 0.54 um pitch). M5 straps 0.12 um wide run north to south, a VDD and a VSS strap every 5.4 um, 26 of each, and are the partition's supply pins. They cross every SRAM, and a macro grid places the M4 to M5 vias onto the SRAMs' M4 supply bars (165 vias a net on each SRAM). The rails reach the straps through via stacks from M2 to M5.
+The supply is one domain (VDD, VSS). M1 and M2 carry the rails under every row (0.018 um wide at a 0.54 um pitch). M5 straps 0.12 um wide run north to south, a VDD and a VSS strap every 5.4 um, 28 of each, and are the partition's supply pins. They cross every SRAM, and a macro grid places the M4 to M5 vias onto the SRAMs' M4 supply bars (165 vias a net on each SRAM). The rails reach the straps through via stacks from M2 to M5.
 
 Timing constraints
 ------------------
@@ -102,11 +94,11 @@ every port, mode shift                           both   3,000     25, -25
 
 The bank's share is the period less the budget and the 27 ps setup uncertainty.
 
-Inputs. On the sending side a path is a scan flip-flop's clock to output (SDFHx1 at SS into the 1 to 2 fF of a buffer, about 60 ps with the 5% derate), one output buffer (about 35 ps) and at most 40 um of wire across the 6 um channel (about 30 ps), about 125 ps in all. A 250 ps budget leaves the sender 223 ps after uncertainty. The bank's longest input path runs from ``cmd_row`` through the error-injection mask and the write-data gate to the write data of all ten SRAMs, which lie up to 140 um from the pins. As placed it takes 563 ps to the SRAM pin, and with the SRAM's 50 ps setup it uses the whole 612 ps share (0.6 ps short before timing repair). ``rst_n`` comes from the top's reset register and reaches the same SRAM pins through the command decode, so it has the same budget.
+Inputs. On the sending side a path is a scan flip-flop's clock to output (SDFHx1 at SS into the 1 to 2 fF of a buffer, about 60 ps with the 5% derate), one output buffer (about 35 ps) and at most 40 um of wire across the 6 um channel (about 30 ps), about 125 ps in all. A 250 ps budget leaves the sender 223 ps after uncertainty. The bank's longest input path runs from ``cmd_kind`` through the command decode and the write-data gate to the write data of all ten SRAMs, whose pins lie up to about 180 um of wire from the command pins. As placed it takes 522 ps to the SRAM pin, and with the SRAM's 50 ps setup it leaves 40 ps of the 612 ps share. ``rst_n`` comes from the top's reset register and reaches the read clock gates and the SRAM controls, so it has the same budget (238 ps as placed).
 
-Configuration inputs come from the configuration block at the top's west end, up to about 150 um of wire away, and only load the injection registers in the bank (188 ps as placed). They get 500 ps.
+Configuration inputs come from the configuration block at the top's west end, up to about 150 um of wire away, and only load the injection registers in the bank (248 ps as placed). They get 500 ps.
 
-Outputs. Each result register sits near the pins. Its clock to output and the buffers to the pin take 187 ps as placed (201 ps for ``scan_out``), within the bank's 262 ps. The crossbar gets 600 ps less its own uncertainty for the response switch and its buffers.
+Outputs. Each result register sits near the pins. Its clock to output and the buffers to the pin take 160 ps as placed (187 ps for ``scan_out``), within the bank's 262 ps. The crossbar gets 600 ps less its own uncertainty for the response switch and its buffers.
 
 Minimum delays. The earliest a sending register can change its output is its clock to output at FF with the early derate (about 27 ps for SDFHx1), so inputs carry 25 ps as their minimum delay, and outputs -25 ps, which asks the bank for the same 25 ps.
 
@@ -119,6 +111,15 @@ Clock tree
 ----------
 
 The tree builder would put the SRAMs on a tree of their own with the clock gates, clocked apart from the registers. Their clock pins are therefore taken off the clock before the tree is built (``flow/common/cts_pre.tcl``). Afterward each SRAM is driven by a buffer of its own (BUFx6f_ASAP7_75t_L) beside its clock pin, fed from the nearest ungated net of the tree that clocks flip-flops or clock gates, and further buffers are added in front of it, five at most, until its clock arrives within 15 ps of the registers' mean arrival at the slow corner (``flow/common/cts_post.tcl``). The constraints are then read again, so that the port delays follow the built tree, before timing repair. Before routing, clock wires are estimated as M5 wires (``flow/common/rc.tcl``), since the tree is routed on M4 and M5.
+
+The top balances its own tree against the bank's insertion delay, the clock arrival at the bank's registers measured from the ``clk`` pin. With placement parasitics it is as follows.
+
+=============== ================= ================= =====================
+Corner          Registers (ps)    Mean (ps)         SRAM clock pins (ps)
+=============== ================= ================= =====================
+SS              243 to 279        260               249 to 262
+FF              149 to 172        161               152 to 165
+=============== ================= ================= =====================
 
 Results
 -------

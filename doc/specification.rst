@@ -99,24 +99,25 @@ Edge   Level       Register
 5      bank        read data through the ``WAYS`` SEC-DED decoders
 6      bank        tag compares, hit, victim and way select
 7      bank        result with the encoded update
-8      crossbar    response switch to the port, or the port's response buffer
-9      top         response port register, flit on the ``rsp`` pins
+8      crossbar    result register, with the target port and buffer slot decoded
+9      crossbar    response switch to the port, or the port's response buffer
+10     top         response port register, flit on the ``rsp`` pins
 ====== =========== ==============================================================
 
-The mesh stop samples the answer at edge 10, so a lookup without contention takes 9 cycles as the interface specification counts them, one less than the 10 allowed.
+The mesh stop samples the answer at edge 11, so a lookup without contention takes 10 cycles as the interface specification counts them, to every bank alike. The plan left one cycle of the 10 allowed for wire stations. The first placement of the crossbar missed setup by 237 ps in the response switch, which took the bank results from the partition pins and decided the send, the buffer slot and the reservations in one cycle, so that spare cycle is spent on the result register at edge 8. The top has no wire stations, and its longest paths to the crossbar must close in one cycle.
 
-A failover continues from the lookup's result. The crossbar registers the failing result at edge 8 and issues the failover read to the mirror bank at edge 9. The mirror bank takes it through the same stages and registers its result at edge 13, the crossbar switches it at edge 14, and the response port register is loaded at edge 15. The failover read is issued from a registered result rather than from the bank's pins, which keeps a remote input out of the grant cycle at the cost of one cycle.
+A failover continues from the lookup's result. The crossbar registers the failing result at edge 8 and issues the failover read to the mirror bank at edge 9. The mirror bank takes it through the same stages and registers its result at edge 13, the crossbar registers it at edge 14 and switches it at edge 15, and the response port register is loaded at edge 16. The failover read is issued from a registered result rather than from the bank's pins, which keeps a remote input out of the grant cycle at the cost of one cycle.
 
 ====== ================= ======================= ============================
 Bank   Lookup (cycles)   Failover (cycles)       Failover read served by
 ====== ================= ======================= ============================
-0      9                 15                      bank 3
-1      9                 15                      bank 2
-2      9                 15                      bank 1
-3      9                 15                      bank 0
+0      10                16                      bank 3
+1      10                16                      bank 2
+2      10                16                      bank 1
+3      10                16                      bank 0
 ====== ================= ======================= ============================
 
-The count is the same for all banks and ports because all paths cross the same registers, and each step between two of them is one cycle of wire. The farthest bank is no later because the floorplan brings the pins of all four banks, and the crossbar's arbiters and WOT, within about 70 um of the die center. No step then needs a wire station. The tenth cycle of the allowance is kept in reserve. A wire station, if the first routes show one to be needed, must be added on the paths of all four banks alike so that the counts stay equal.
+The count is the same for all banks and ports because all paths cross the same registers, and each step between two of them is one cycle of wire. The farthest bank is no later because the floorplan brings the pins of all four banks, and the crossbar's arbiters and WOT, within about 70 um of the die center. No step then needs a wire station, and none can be added without breaking the 10-cycle bound, since the tenth cycle now holds the crossbar's result register.
 
 Failover reads have the first claim on a bank slot and on the response switch. A mirror bank receives failover reads from one primary bank only, which delivers at most one result a cycle, so failover reads do not wait for a slot. Contention for the response switch is covered under open items below.
 
@@ -157,7 +158,7 @@ Responses and credits
 
 Each response port has a 16-flit buffer in the crossbar, and the crossbar holds the port's response credits. Before a request leaves its queue it reserves buffer space for its answer, two flits for READ_SHARED and READ_UNIQUE (which may evict) and one for any other request, including answers that need no bank. A flit that is not used is released at the result. A port's entries are eligible for a grant only while its registered reservation count is 8 or less. Four arbiters can each grant it a two-flit request in the same cycle, which brings the count to at most 8 + 4 x 2 = 16 flits.
 
-A result that finds the port's buffer empty and a credit held bypasses the buffer, so an uncontended lookup keeps its 9 cycles. With no response credits a port's buffer fills, its reservations stop its queue, and the back-pressure reaches the sender through the request credits. No answer is dropped.
+A result that finds the port's buffer empty and a credit held bypasses the buffer, so an uncontended lookup keeps its 10 cycles. With no response credits a port's buffer fills, its reservations stop its queue, and the back-pressure reaches the sender through the request credits. No answer is dropped.
 
 The crossbar frees a request queue entry when the entry leaves the queue and returns one ``port_req_credit`` pulse for each. Up to four entries of one port can leave in a cycle while the credit line carries one pulse a cycle, so each port keeps a count of credits still owed.
 

@@ -138,7 +138,9 @@ module sf_xbar
   logic [BANKS*WAY_BITS-1:0]            failover_bad_way;
 
   logic [BANKS-1:0]                     failover_request;
+  logic [BANKS-1:0]                     failover_pending;
   logic [BANKS-1:0]                     failover_take;
+  logic [BANKS-1:0]                     lookup_free;
   logic [BANKS*3-1:0]                   failover_entry;
   logic [BANKS*7-1:0]                   failover_read_set;
   logic [BANKS*TAG_WIDTH-1:0]           failover_tag;
@@ -148,18 +150,19 @@ module sf_xbar
   logic [BANKS*WAY_BITS-1:0]            failover_read_bad_way;
 
   logic [BANKS-1:0]                     primary_request;
+  logic [BANKS-1:0]                     primary_pending;
   logic [BANKS-1:0]                     primary_take;
   logic [BANKS*7-1:0]                   primary_set;
   logic [BANKS*WAY_BITS-1:0]            primary_way;
   logic [BANKS*WORD_WIDTH-1:0]          primary_data;
   logic [BANKS-1:0]                     mirror_request;
+  logic [BANKS-1:0]                     mirror_pending;
   logic [BANKS-1:0]                     mirror_take;
   logic [BANKS*7-1:0]                   mirror_set;
   logic [BANKS*WAY_BITS-1:0]            mirror_way;
   logic [BANKS*WORD_WIDTH-1:0]          mirror_data;
 
   // command and result tags per bank
-  logic [BANKS-1:0]                     slot_free;
   logic [BANKS-1:0]                     result_valid;
   logic [BANKS-1:0]                     result_failover;
   logic [BANKS*3-1:0]                   result_entry;
@@ -170,9 +173,8 @@ module sf_xbar
   logic [PORTS-1:0]                     port_ready;
   logic [PORTS*BANKS*4-1:0]             bank_slot;
   logic [BANKS*PORTS*4-1:0]             slot_by_bank;
-  logic [BANKS-1:0]                     fill_valid;
-  logic [BANKS*2-1:0]                   fill_port;
-  logic [BANKS*4-1:0]                   fill_slot;
+  logic [BANKS*PORTS-1:0]               fill_valid;
+  logic [BANKS*RSP_BUFFER_DEPTH-1:0]    fill_slot;
   logic [BANKS-1:0]                     fill_two;
   logic [BANKS-1:0]                     fill_skip;
   logic [BANKS-1:0]                     fill_failover;
@@ -271,7 +273,7 @@ module sf_xbar
       .request_source (request_source),
       .request_txn    (request_txn),
       .port_ready     (port_ready),
-      .slot_free      (slot_free[b] & ~failover_take[b]),
+      .slot_free      (lookup_free[b]),
       .table_free     (table_free[b]),
       .grant          (grant[b*PORTS +: PORTS]),
       .grant_valid    (grant_valid[b]),
@@ -285,19 +287,16 @@ module sf_xbar
     );
   end
 
-  // failover reads, one a cycle over all banks so that each is counted
+  // failover reads, one a cycle over all banks so that each is counted; the choice and the
+  // bank slots left for lookups are formed from the tables' next state, a cycle ahead
   logic [1:0]                           failover_pointer;
+  logic [1:0]                           failover_pointer_next;
   logic       failover_issue;
   logic [1:0]                           failover_bank;
+  logic [BANKS-1:0]                     failover_take_next;
+  logic [BANKS-1:0]                     lookup_free_next;
 
   always_comb begin
-    failover_take = '0;
-    for (int k = BANKS - 1; k >= 0; k--) begin
-      if (failover_request[2'(failover_pointer + 2'(k))]) begin
-        failover_take = '0;
-        failover_take[2'(failover_pointer + 2'(k))] = 1'b1;
-      end
-    end
     failover_issue = |failover_take;
     failover_bank = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -305,13 +304,28 @@ module sf_xbar
         failover_bank = 2'(b);
       end
     end
+    failover_pointer_next = failover_issue ? failover_bank + 2'd1 : failover_pointer;
+    failover_take_next = '0;
+    for (int k = BANKS - 1; k >= 0; k--) begin
+      if (failover_pending[2'(failover_pointer_next + 2'(k))]) begin
+        failover_take_next = '0;
+        failover_take_next[2'(failover_pointer_next + 2'(k))] = 1'b1;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      lookup_free_next[b] = ~failover_take_next[b] & ~failover_take_next[b ^ 3] & ~mirror_pending[b ^ 3] & ~primary_pending[b];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       failover_pointer <= '0;
-    end else if (failover_issue) begin
-      failover_pointer <= failover_bank + 2'd1;
+      failover_take <= '0;
+      lookup_free <= '0;
+    end else begin
+      failover_pointer <= failover_pointer_next;
+      failover_take <= failover_take_next;
+      lookup_free <= lookup_free_next;
     end
   end
 
@@ -334,11 +348,11 @@ module sf_xbar
       .alloc_request          (grant_valid[b]),
       .alloc_port             (grant_port[b*2 +: 2]),
       .alloc_txn              (grant_txn[b*TXN_WIDTH +: TXN_WIDTH]),
-      .alloc_tag              (grant_tag[b*TAG_WIDTH +: TAG_WIDTH]),
       .alloc_set              (grant_set[b*7 +: 7]),
-      .alloc_opcode           (grant_opcode[b*2 +: 2]),
-      .alloc_source           (grant_source[b*5 +: 5]),
       .alloc_two              (grant_two[b]),
+      .issued_tag             (cmd_tag[b*TAG_WIDTH +: TAG_WIDTH]),
+      .issued_opcode          (cmd_opcode[b*2 +: 2]),
+      .issued_source          (cmd_source[b*5 +: 5]),
       .free                   (table_free[b]),
       .free_entry             (table_free_entry[b*3 +: 3]),
       .port_slot              (slot_by_bank[b*PORTS*4 +: PORTS*4]),
@@ -381,6 +395,7 @@ module sf_xbar
       .failover_set           (failover_set[b*7 +: 7]),
       .failover_bad_way       (failover_bad_way[b*WAY_BITS +: WAY_BITS]),
       .failover_request       (failover_request[b]),
+      .failover_pending       (failover_pending[b]),
       .failover_take          (failover_take[b]),
       .failover_entry         (failover_entry[b*3 +: 3]),
       .failover_read_set      (failover_read_set[b*7 +: 7]),
@@ -390,11 +405,13 @@ module sf_xbar
       .failover_primary_bad   (failover_primary_bad[b*WAYS +: WAYS]),
       .failover_read_bad_way  (failover_read_bad_way[b*WAY_BITS +: WAY_BITS]),
       .primary_request        (primary_request[b]),
+      .primary_pending        (primary_pending[b]),
       .primary_take           (primary_take[b]),
       .primary_set            (primary_set[b*7 +: 7]),
       .primary_way            (primary_way[b*WAY_BITS +: WAY_BITS]),
       .primary_data           (primary_data[b*WORD_WIDTH +: WORD_WIDTH]),
       .mirror_request         (mirror_request[b]),
+      .mirror_pending         (mirror_pending[b]),
       .mirror_take            (mirror_take[b]),
       .mirror_set             (mirror_set[b*7 +: 7]),
       .mirror_way             (mirror_way[b*WAY_BITS +: WAY_BITS]),
@@ -424,7 +441,6 @@ module sf_xbar
       .mirror_way           (mirror_way[MIRROR*WAY_BITS +: WAY_BITS]),
       .mirror_data          (mirror_data[MIRROR*WORD_WIDTH +: WORD_WIDTH]),
       .mirror_take          (mirror_take[MIRROR]),
-      .slot_free            (slot_free[b]),
       .lookup_valid         (grant_valid[b]),
       .lookup_entry         (table_free_entry[b*3 +: 3]),
       .lookup_set           (grant_set[b*7 +: 7]),
@@ -458,6 +474,9 @@ module sf_xbar
     sf_xbar_answer #(
       .BANK (b)
     ) u_answer (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .scan_en           (scan_en),
       .result_valid      (result_valid[b]),
       .result_failover   (answer_failover),
       .context_port      (answer_failover ? failover_port[MIRROR*2 +: 2] : lookup_port[b*2 +: 2]),
@@ -473,9 +492,8 @@ module sf_xbar
       .res_allocated     (res_allocated[b]),
       .res_evicted       (res_evicted[b]),
       .res_victim_tag    (res_victim_tag[b*TAG_WIDTH +: TAG_WIDTH]),
-      .fill_valid        (fill_valid[b]),
-      .fill_port         (fill_port[b*2 +: 2]),
-      .fill_slot         (fill_slot[b*4 +: 4]),
+      .fill_valid        (fill_valid[b*PORTS +: PORTS]),
+      .fill_slot         (fill_slot[b*RSP_BUFFER_DEPTH +: RSP_BUFFER_DEPTH]),
       .fill_two          (fill_two[b]),
       .fill_skip         (fill_skip[b]),
       .fill_failover     (fill_failover[b]),
@@ -487,10 +505,25 @@ module sf_xbar
   // configuration packets leave port 0 after every older port 0 request has answered and written
   logic                 cfg_answered;
   logic [TXN_WIDTH-1:0]                 cfg_answer_txn;
+  logic                 cfg_answer_ready;
   logic [RSP_WIDTH-1:0]                 cfg_flit;
 
   assign cfg_grant = cfg_request[0] & ~cfg_busy & (reserved[0*5 +: 5] == 5'd0) & ~(|port0_live);
-  assign cfg_flit = {cfg_answer_txn, ST_CONFIG, cfg_rsp_data};
+
+  // the answer is registered before the response switch, so that the input does not reach the send decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_answer_ready <= 1'b0;
+    end else begin
+      cfg_answer_ready <= cfg_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_rsp_valid) begin
+      cfg_flit <= {cfg_answer_txn, ST_CONFIG, cfg_rsp_data};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -528,14 +561,16 @@ module sf_xbar
     logic [BANKS-1:0] reserve_two;
     logic             reserve_local;
     logic             cfg_answer_valid;
+    logic [BANKS-1:0] fill_mine;
 
     assign reserve_local = local_grant[p] | (cfg_grant & (p == 0));
-    assign cfg_answer_valid = cfg_rsp_valid & (p == 0);
+    assign cfg_answer_valid = cfg_answer_ready & (p == 0);
 
     always_comb begin
       for (int k = 0; k < BANKS; k++) begin
         reserve_bank[k] = grant[k*PORTS + p];
         reserve_two[k] = grant_two[k];
+        fill_mine[k] = fill_valid[k*PORTS + p];
       end
     end
 
@@ -550,8 +585,7 @@ module sf_xbar
       .reserve_local (reserve_local),
       .reserved      (reserved[p*5 +: 5]),
       .bank_slot     (bank_slot[p*BANKS*4 +: BANKS*4]),
-      .fill_valid    (fill_valid),
-      .fill_port     (fill_port),
+      .fill_valid    (fill_mine),
       .fill_slot     (fill_slot),
       .fill_two      (fill_two),
       .fill_skip     (fill_skip),

@@ -3,29 +3,31 @@ module sf_xbar_answer
 #(
   parameter int BANK = 0
 ) (
-  input  logic                   result_valid,
-  input  logic                   result_failover,
-  input  logic [1:0]             context_port,
-  input  logic [TXN_WIDTH-1:0]   context_txn,
-  input  logic [3:0]             context_slot,
-  input  logic                   context_two,
-  input  logic [6:0]             context_set,
-  input  logic                   res_failover,
-  input  logic                   res_uncorrectable,
-  input  logic                   res_hit,
-  input  logic [1:0]             res_state,
-  input  logic [CLUSTERS-1:0]    res_sharers,
-  input  logic                   res_allocated,
-  input  logic                   res_evicted,
-  input  logic [TAG_WIDTH-1:0]   res_victim_tag,
-  output logic                   fill_valid,
-  output logic [1:0]             fill_port,
-  output logic [3:0]             fill_slot,
-  output logic                   fill_two,
-  output logic                   fill_skip,
-  output logic                   fill_failover,
-  output logic [RSP_WIDTH-1:0]   fill_head,
-  output logic [RSP_WIDTH-1:0]   fill_tail
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          result_valid,
+  input  logic                          result_failover,
+  input  logic [1:0]                    context_port,
+  input  logic [TXN_WIDTH-1:0]          context_txn,
+  input  logic [3:0]                    context_slot,
+  input  logic                          context_two,
+  input  logic [6:0]                    context_set,
+  input  logic                          res_failover,
+  input  logic                          res_uncorrectable,
+  input  logic                          res_hit,
+  input  logic [1:0]                    res_state,
+  input  logic [CLUSTERS-1:0]           res_sharers,
+  input  logic                          res_allocated,
+  input  logic                          res_evicted,
+  input  logic [TAG_WIDTH-1:0]          res_victim_tag,
+  output logic [PORTS-1:0]              fill_valid,
+  output logic [RSP_BUFFER_DEPTH-1:0]   fill_slot,
+  output logic                          fill_two,
+  output logic                          fill_skip,
+  output logic                          fill_failover,
+  output logic [RSP_WIDTH-1:0]          fill_head,
+  output logic [RSP_WIDTH-1:0]          fill_tail
 );
 
   function automatic logic [1:0] tag_fold(input logic [TAG_WIDTH-1:0] tag);
@@ -41,14 +43,12 @@ module sf_xbar_answer
   logic [3:0]          status;
   logic [CLUSTERS-1:0] sharers;
   logic                evicted;
+  logic                answer;
 
   assign primary_bank = result_failover ? 2'(BANK ^ 3) : 2'(BANK);
 
   // a lookup that fails over answers later, from the mirror
-  assign fill_valid = result_valid & (result_failover | ~res_failover);
-  assign fill_port = context_port;
-  assign fill_slot = context_slot;
-  assign fill_failover = result_failover;
+  assign answer = result_valid & (result_failover | ~res_failover);
 
   assign evicted = res_evicted & ~res_hit & ~(result_failover & res_uncorrectable);
 
@@ -71,11 +71,36 @@ module sf_xbar_answer
     end
   end
 
-  assign fill_two = evicted & context_two;
-  assign fill_skip = context_two & ~evicted;
-  assign fill_head = {context_txn, status, sharers};
+  // the bank's result is registered here before the response switch, which costs one cycle of latency
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        fill_valid[p] <= answer & (context_port == 2'(p));
+      end
+    end
+  end
 
-  // victim line address rebuilt from tag, bank and set
-  assign fill_tail = {res_victim_tag, primary_bank ^ tag_fold(res_victim_tag), context_set};
+  logic fill_clk;
+
+  sf_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (result_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    for (int e = 0; e < RSP_BUFFER_DEPTH; e++) begin
+      fill_slot[e] <= context_slot == 4'(e);
+    end
+    fill_two <= evicted & context_two;
+    fill_skip <= context_two & ~evicted;
+    fill_failover <= result_failover;
+    fill_head <= {context_txn, status, sharers};
+    // victim line address rebuilt from tag, bank and set
+    fill_tail <= {res_victim_tag, primary_bank ^ tag_fold(res_victim_tag), context_set};
+  end
 
 endmodule

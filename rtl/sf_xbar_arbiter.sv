@@ -40,7 +40,7 @@ module sf_xbar_arbiter
     end
   end
 
-  assign grant_valid = |grant;
+  assign grant_valid = |eligible;
 
   always_comb begin
     grant_port = '0;

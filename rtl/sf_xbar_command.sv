@@ -22,7 +22,6 @@ module sf_xbar_command
   input  logic [WAY_BITS-1:0]       mirror_way,
   input  logic [WORD_WIDTH-1:0]     mirror_data,
   output logic                      mirror_take,
-  output logic                      slot_free,
   input  logic                      lookup_valid,
   input  logic [2:0]                lookup_entry,
   input  logic [6:0]                lookup_set,
@@ -51,7 +50,6 @@ module sf_xbar_command
   // slot order: failover read, WOT write (mirror before primary), lookup
   assign mirror_take = ~failover_issue & mirror_request;
   assign primary_take = ~failover_issue & ~mirror_request & primary_request;
-  assign slot_free = ~failover_issue & ~mirror_request & ~primary_request;
 
   logic write_issue;
 

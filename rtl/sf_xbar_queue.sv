@@ -65,6 +65,8 @@ module sf_xbar_queue
   logic [SLOTS-1:0]        is_cfg;
   logic [SLOTS-1:0]        is_two;
   logic [SLOTS-1:0]        older       [SLOTS];
+  logic [SLOTS-1:0]        cfg_ahead;
+  logic [SLOTS-1:0]        older_than  [SLOTS];
   logic [WOT_DEPTH-1:0]    blocked_by  [SLOTS];
   logic [3:0]              occupancy;
 
@@ -101,16 +103,17 @@ module sf_xbar_queue
     end
   end
 
-  // entries of the target bank that hold the same set, counted only while the entry is live
+  // entries of the target bank that hold the same set, counted only while the entry is live;
+  // every bank is compared and the late hash only selects
+  logic [WOT_DEPTH-1:0] new_match [BANKS];
+
   always_comb begin
-    new_blocked_by = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int w = 0; w < WOT_DEPTH; w++) begin
-        if (new_bank[b] && wot_set[(b*WOT_DEPTH + w)*SET_BITS +: SET_BITS] == new_set) begin
-          new_blocked_by[w] = 1'b1;
-        end
+        new_match[b][w] = wot_set[(b*WOT_DEPTH + w)*SET_BITS +: SET_BITS] == new_set;
       end
     end
+    new_blocked_by = new_match[new_bank_index];
   end
 
   // lowest free slot
@@ -168,12 +171,7 @@ module sf_xbar_queue
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      masked[s] = barrier_hold;
-      for (int c = 0; c < SLOTS; c++) begin
-        if (c != s && valid[c] && is_cfg[c] && older[c][s]) begin
-          masked[s] = 1'b1;
-        end
-      end
+      masked[s] = barrier_hold | cfg_ahead[s];
       usable[s] = valid[s] & in_window[s] & ~masked[s];
     end
   end
@@ -305,6 +303,33 @@ module sf_xbar_queue
 
   // removal
   logic [SLOTS-1:0] removed;
+  logic [SLOTS-1:0] cfg_stays;
+
+  // an older configuration packet that stays masks the slot in the next cycle
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int c = 0; c < SLOTS; c++) begin
+        older_than[s][c] = (c != s) & older[c][s];
+      end
+    end
+    for (int c = 0; c < SLOTS; c++) begin
+      cfg_stays[c] = valid[c] & is_cfg[c] & ~(cfg_grant & cfg_head[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_ahead <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (enqueue[s]) begin
+          cfg_ahead[s] <= |cfg_stays;
+        end else begin
+          cfg_ahead[s] <= |(cfg_stays & older_than[s]);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -321,28 +346,31 @@ module sf_xbar_queue
 
   assign leave_bits = {bank_grant, local_grant | cfg_grant};
 
+  // sums of products rather than a count, because the grants arrive late
   always_comb begin
-    int count;
-    count = 0;
-    for (int k = 0; k < 5; k++) begin
-      count = count + int'(leave_bits[k]);
-    end
-    for (int k = 1; k <= 4; k++) begin
-      leave_at_least[k] = count >= k;
+    leave_at_least = '0;
+    for (int i = 0; i < 5; i++) begin
+      leave_at_least[1] = leave_at_least[1] | leave_bits[i];
+      for (int j = i + 1; j < 5; j++) begin
+        leave_at_least[2] = leave_at_least[2] | (leave_bits[i] & leave_bits[j]);
+        for (int k = j + 1; k < 5; k++) begin
+          leave_at_least[3] = leave_at_least[3] | (leave_bits[i] & leave_bits[j] & leave_bits[k]);
+        end
+      end
+      leave_at_least[4] = leave_at_least[4] | (&(leave_bits | (5'd1 << i)));
     end
   end
 
   // counts are kept before the previous cycle's departures, which are subtracted early in the next cycle
-  logic [4:0] left_bits;
+  logic [4:1] left_at_least;
   logic [2:0] left_count;
   logic [3:0] occupancy_now;
   logic [2:0] rank_now [SLOTS];
 
   always_comb begin
-    left_count = '0;
-    for (int k = 0; k < 5; k++) begin
-      left_count = left_count + 3'(left_bits[k]);
-    end
+    left_count[2] = left_at_least[4];
+    left_count[1] = left_at_least[2] & ~left_at_least[4];
+    left_count[0] = (left_at_least[1] & ~left_at_least[2]) | (left_at_least[3] & ~left_at_least[4]);
     occupancy_now = occupancy - 4'(left_count);
     for (int s = 0; s < SLOTS; s++) begin
       rank_now[s] = rank[s] - left_count;
@@ -367,7 +395,7 @@ module sf_xbar_queue
       valid <= '0;
       in_window <= '0;
       occupancy <= '0;
-      left_bits <= '0;
+      left_at_least <= '0;
       is_bank_op <= '0;
       is_illegal <= '0;
       is_cfg <= '0;
@@ -379,7 +407,7 @@ module sf_xbar_queue
         blocked_by[s] <= '0;
       end
     end else begin
-      left_bits <= leave_bits;
+      left_at_least <= leave_at_least;
       occupancy <= occupancy_now + 4'(req_valid & (|free_slot));
       for (int s = 0; s < SLOTS; s++) begin
         if (enqueue[s]) begin
@@ -398,8 +426,11 @@ module sf_xbar_queue
             valid[s] <= 1'b0;
             in_window[s] <= 1'b0;
           end else if (valid[s] && !in_window[s]) begin
-            rank[s] <= rank_now[s];
             in_window[s] <= joins_window({1'b0, rank_now[s]}, leave_at_least);
+          end
+          // only entries of the window leave, so the others' rank does not wait for the grants
+          if (valid[s] && !in_window[s]) begin
+            rank[s] <= rank_now[s];
           end
           blocked_by[s] <= (blocked_by[s] & ~slot_alloc[s]) | (alloc_hit[s] ? slot_alloc[s] : '0);
         end

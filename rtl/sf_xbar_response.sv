@@ -12,8 +12,7 @@ module sf_xbar_response
   output logic [4:0]                        reserved,
   output logic [BANKS*4-1:0]                bank_slot,
   input  logic [BANKS-1:0]                  fill_valid,
-  input  logic [BANKS*2-1:0]                fill_port,
-  input  logic [BANKS*4-1:0]                fill_slot,
+  input  logic [BANKS*RSP_BUFFER_DEPTH-1:0] fill_slot,
   input  logic [BANKS-1:0]                  fill_two,
   input  logic [BANKS-1:0]                  fill_skip,
   input  logic [BANKS-1:0]                  fill_failover,
@@ -45,7 +44,7 @@ module sf_xbar_response
   logic [BANKS-1:0]     assign_bank;
   logic [BANKS-1:0]     assign_two;
   logic                 assign_local;
-  logic [3:0]           local_slot;
+  logic [DEPTH-1:0]     local_slot;
   logic [3:0]           local_slot_next;
   logic [3:0]           tail_next;
 
@@ -124,7 +123,9 @@ module sf_xbar_response
 
   always_ff @(posedge clk) begin
     if (assign_local) begin
-      local_slot <= local_slot_next;
+      for (int e = 0; e < DEPTH; e++) begin
+        local_slot[e] <= local_slot_next == 4'(e);
+      end
     end
     if (local_valid) begin
       local_stage_flit <= local_flit;
@@ -137,12 +138,22 @@ module sf_xbar_response
   assign own_valid = local_stage_valid | cfg_valid;
   assign own_flit = cfg_valid ? cfg_flit : local_stage_flit;
 
-  // fills addressed to this port
-  logic [BANKS-1:0] mine;
+  // fills addressed to this port, with one-hot slots
+  logic [BANKS-1:0]     mine;
+  logic [DEPTH-1:0]     head_slot [BANKS];
+  logic [DEPTH-1:0]     tail_slot [BANKS];
+  logic [DEPTH-1:0]     arriving;
+
+  assign mine = fill_valid;
 
   always_comb begin
+    arriving = '0;
     for (int b = 0; b < BANKS; b++) begin
-      mine[b] = fill_valid[b] & (fill_port[b*2 +: 2] == 2'(PORT));
+      head_slot[b] = fill_slot[b*DEPTH +: DEPTH];
+      tail_slot[b] = {head_slot[b][DEPTH-2:0], head_slot[b][DEPTH-1]};
+      if (mine[b]) begin
+        arriving = arriving | head_slot[b];
+      end
     end
   end
 
@@ -161,19 +172,19 @@ module sf_xbar_response
       write_skip[e] = 1'b0;
       write_failover[e] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        if (mine[b] && fill_slot[b*4 +: 4] == 4'(e)) begin
+        if (mine[b] && head_slot[b][e]) begin
           write[e] = 1'b1;
           write_flit[e] = write_flit[e] | fill_head[b*RSP_WIDTH +: RSP_WIDTH];
           write_two[e] = write_two[e] | fill_two[b];
           write_skip[e] = write_skip[e] | fill_skip[b];
           write_failover[e] = write_failover[e] | fill_failover[b];
         end
-        if (mine[b] && fill_two[b] && fill_slot[b*4 +: 4] + 4'd1 == 4'(e)) begin
+        if (mine[b] && fill_two[b] && tail_slot[b][e]) begin
           write[e] = 1'b1;
           write_flit[e] = write_flit[e] | fill_tail[b*RSP_WIDTH +: RSP_WIDTH];
         end
       end
-      if (own_valid && local_slot == 4'(e)) begin
+      if (own_valid && local_slot[e]) begin
         write[e] = 1'b1;
         write_flit[e] = write_flit[e] | own_flit;
       end
@@ -283,28 +294,8 @@ module sf_xbar_response
   assign stored_choice = oldest(full, at_or_after_head);
   assign stored_next = oldest(full & ~stored_choice, at_or_after_head);
 
-  // with nothing stored, the oldest answer arriving now; the order of the buses' slots is known early
-  always_comb begin
-    logic [3:0] distance [BANKS];
-    logic       first;
-    arrival_choice = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      distance[b] = fill_slot[b*4 +: 4] - head;
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      first = mine[b];
-      for (int c = 0; c < BANKS; c++) begin
-        if (c != b && mine[c] && distance[c] < distance[b]) begin
-          first = 1'b0;
-        end
-      end
-      for (int e = 0; e < DEPTH; e++) begin
-        if (first && fill_slot[b*4 +: 4] == 4'(e)) begin
-          arrival_choice[e] = 1'b1;
-        end
-      end
-    end
-  end
+  // with nothing stored, the oldest answer arriving now
+  assign arrival_choice = oldest(arriving, at_or_after_head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -361,12 +352,12 @@ module sf_xbar_response
   logic                 arrive_skip;
 
   always_comb begin
-    head_arrive = own_valid & (local_slot == head);
+    head_arrive = own_valid & (|(local_slot & head_mask));
     arrive_flit = head_arrive ? own_flit : '0;
     arrive_two = 1'b0;
     arrive_skip = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      if (mine[b] && fill_slot[b*4 +: 4] == head) begin
+      if (mine[b] && (head_slot[b] & head_mask) != '0) begin
         head_arrive = 1'b1;
         arrive_flit = arrive_flit | fill_head[b*RSP_WIDTH +: RSP_WIDTH];
         arrive_two = arrive_two | fill_two[b];
@@ -382,7 +373,16 @@ module sf_xbar_response
   assign send_skip = use_arrival ? arrive_skip : early_skip;
 
   // both flits of an eviction answer need a credit before the first leaves
-  assign send = (use_arrival | early_valid) & (pick_pending | (send_two ? credits >= 4'd2 : credits != 4'd0));
+  logic credit_one;
+  logic credit_two;
+  logic send_early;
+  logic send_arrival;
+
+  assign credit_one = credits != 4'd0;
+  assign credit_two = credits >= 4'd2;
+  assign send_early = early_valid & (pick_pending | (early_two ? credit_two : credit_one));
+  assign send_arrival = arrive_two ? credit_two : credit_one;
+  assign send = use_arrival ? send_arrival : send_early;
   assign send_at_head = send & (use_arrival | early_at_head);
   assign head_hole = |(hole & head_mask);
 
@@ -449,7 +449,11 @@ module sf_xbar_response
           hole[e] <= 1'b0;
         end
       end
-      head <= head + 4'(advance);
+      case (advance)
+        2'd1: head <= head + 4'd1;
+        2'd2: head <= head + 4'd2;
+        default: head <= head;
+      endcase
       case (advance)
         2'd1: head_mask <= {head_mask[DEPTH-2:0], head_mask[DEPTH-1]};
         2'd2: head_mask <= {head_mask[DEPTH-3:0], head_mask[DEPTH-1:DEPTH-2]};
@@ -474,6 +478,17 @@ module sf_xbar_response
 
   assign reserved = held + assign_count;
 
+  // late selects pick between sums formed early
+  logic [4:0] reserved_less_one;
+  logic [4:0] reserved_less_two;
+  logic [3:0] credits_kept;
+  logic [3:0] credits_spent;
+
+  assign reserved_less_one = reserved - 5'd1;
+  assign reserved_less_two = reserved - 5'd2;
+  assign credits_kept = credits + 4'(rsp_credit);
+  assign credits_spent = credits_kept - 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
@@ -481,8 +496,12 @@ module sf_xbar_response
       rsp_valid <= 1'b0;
       rsp_flit <= '0;
     end else begin
-      held <= held + assign_count - 5'(advance);
-      credits <= credits + 4'(rsp_credit) - 4'(send);
+      case (advance)
+        2'd1: held <= reserved_less_one;
+        2'd2: held <= reserved_less_two;
+        default: held <= reserved;
+      endcase
+      credits <= send ? credits_spent : credits_kept;
       rsp_valid <= send;
       rsp_flit <= send_flit;
     end

@@ -9,11 +9,11 @@ module sf_xbar_wot
   input  logic                        alloc_request,
   input  logic [1:0]                  alloc_port,
   input  logic [TXN_WIDTH-1:0]        alloc_txn,
-  input  logic [TAG_WIDTH-1:0]        alloc_tag,
   input  logic [6:0]                  alloc_set,
-  input  logic [1:0]                  alloc_opcode,
-  input  logic [4:0]                  alloc_source,
   input  logic                        alloc_two,
+  input  logic [TAG_WIDTH-1:0]        issued_tag,
+  input  logic [1:0]                  issued_opcode,
+  input  logic [4:0]                  issued_source,
   output logic                        free,
   output logic [2:0]                  free_entry,
   input  logic [PORTS*4-1:0]          port_slot,
@@ -56,6 +56,7 @@ module sf_xbar_wot
   output logic [6:0]                  failover_set,
   output logic [WAY_BITS-1:0]         failover_bad_way,
   output logic                        failover_request,
+  output logic                        failover_pending,
   input  logic                        failover_take,
   output logic [2:0]                  failover_entry,
   output logic [6:0]                  failover_read_set,
@@ -65,11 +66,13 @@ module sf_xbar_wot
   output logic [WAYS-1:0]             failover_primary_bad,
   output logic [WAY_BITS-1:0]         failover_read_bad_way,
   output logic                        primary_request,
+  output logic                        primary_pending,
   input  logic                        primary_take,
   output logic [6:0]                  primary_set,
   output logic [WAY_BITS-1:0]         primary_way,
   output logic [WORD_WIDTH-1:0]       primary_data,
   output logic                        mirror_request,
+  output logic                        mirror_pending,
   input  logic                        mirror_take,
   output logic [6:0]                  mirror_set,
   output logic [WAY_BITS-1:0]         mirror_way,
@@ -179,9 +182,6 @@ module sf_xbar_wot
     end
   end
 
-  assign failover_request = |failover_pick;
-  assign primary_request = |primary_pick;
-  assign mirror_request = |mirror_pick;
 
   // retire at a result with nothing to write, or at the last write issued
   logic [ENTRIES-1:0] retire;
@@ -192,6 +192,29 @@ module sf_xbar_wot
                   | (failover_hit[i] & ~failover_write_valid)
                   | (primary_take & primary_pick[i] & ~entry_mirror[i])
                   | (mirror_take & mirror_pick[i]);
+    end
+  end
+
+  step_t step_next [ENTRIES];
+
+  // an allocated entry was free, so the pending work below does not wait for the grant
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (retire[i]) begin
+        step_next[i] = STEP_FREE;
+      end else if (lookup_hit[i] && lookup_failover) begin
+        step_next[i] = STEP_FAILOVER_READ;
+      end else if (lookup_hit[i]) begin
+        step_next[i] = STEP_PRIMARY;
+      end else if (failover_hit[i]) begin
+        step_next[i] = STEP_PRIMARY;
+      end else if (failover_take && failover_pick[i]) begin
+        step_next[i] = STEP_FAILOVER;
+      end else if (primary_take && primary_pick[i]) begin
+        step_next[i] = STEP_MIRROR;
+      end else begin
+        step_next[i] = step[i];
+      end
     end
   end
 
@@ -206,27 +229,54 @@ module sf_xbar_wot
         if (alloc[i]) begin
           step[i] <= STEP_GRANTED;
           primary_done[i] <= 1'b0;
-        end else if (retire[i]) begin
-          step[i] <= STEP_FREE;
-        end else if (lookup_hit[i] && lookup_failover) begin
-          step[i] <= STEP_FAILOVER_READ;
-        end else if (lookup_hit[i]) begin
-          step[i] <= STEP_PRIMARY;
-        end else if (failover_hit[i]) begin
-          step[i] <= STEP_PRIMARY;
-        end else if (failover_take && failover_pick[i]) begin
-          step[i] <= STEP_FAILOVER;
-        end else if (primary_take && primary_pick[i]) begin
-          step[i] <= STEP_MIRROR;
-          primary_done[i] <= 1'b1;
+        end else begin
+          step[i] <= step_next[i];
+          if (primary_take && primary_pick[i]) begin
+            primary_done[i] <= 1'b1;
+          end
         end
       end
     end
   end
 
-  // request fields
+  // pending work of the next cycle, registered so that the bank slots are known early in the grant cycle
+  always_comb begin
+    failover_pending = 1'b0;
+    primary_pending = 1'b0;
+    mirror_pending = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (step_next[i] == STEP_FAILOVER_READ) begin
+        failover_pending = 1'b1;
+      end
+      if (step_next[i] == STEP_PRIMARY) begin
+        primary_pending = 1'b1;
+      end
+      if (step_next[i] == STEP_MIRROR) begin
+        mirror_pending = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failover_request <= 1'b0;
+      primary_request <= 1'b0;
+      mirror_request <= 1'b0;
+    end else begin
+      failover_request <= failover_pending;
+      primary_request <= primary_pending;
+      mirror_request <= mirror_pending;
+    end
+  end
+
+  // request fields: port and set at the grant, the others a cycle later from the issued command
+  // and the staged grant, since they are first read at the result
+  logic [TXN_WIDTH-1:0] last_txn;
+  logic                 last_two;
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic request_clk;
+    logic late_clk;
     logic data_clk;
 
     sf_clock_gate u_request_gate (
@@ -234,6 +284,13 @@ module sf_xbar_wot
       .enable      (alloc[i] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (request_clk)
+    );
+
+    sf_clock_gate u_late_gate (
+      .clk         (clk),
+      .enable      ((last_valid & last_entry[i]) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (late_clk)
     );
 
     logic [1:0]           port;
@@ -246,12 +303,15 @@ module sf_xbar_wot
 
     always_ff @(posedge request_clk) begin
       port <= alloc_port;
-      txn <= alloc_txn;
-      tag <= alloc_tag;
       set <= alloc_set;
-      opcode <= alloc_opcode;
-      source <= alloc_source;
-      two <= alloc_two;
+    end
+
+    always_ff @(posedge late_clk) begin
+      txn <= last_txn;
+      tag <= issued_tag;
+      opcode <= issued_opcode;
+      source <= issued_source;
+      two <= last_two;
     end
 
     assign entry_port[i] = port;
@@ -310,6 +370,8 @@ module sf_xbar_wot
   always_ff @(posedge clk) begin
     if (alloc_request) begin
       last_set <= alloc_set;
+      last_txn <= alloc_txn;
+      last_two <= alloc_two;
     end
   end
 
@@ -388,16 +450,27 @@ module sf_xbar_wot
     failover_read_bad_way = lowest_way(failover_primary_bad);
   end
 
+  // checks start after the first reset, since the state is arbitrary before it
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // a mirror write never leaves before the primary write of its entry
   always_ff @(posedge clk) begin
-    if (rst_n && mirror_take) begin
+    if (checking && rst_n && mirror_take) begin
       assert ((mirror_pick & ~primary_done) == '0)
         else $error("mirror write issued before its primary write");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(lookup_result && failover_result))
         else $error("lookup and failover results in one cycle");
     end

@@ -123,3 +123,83 @@ Not checked
 -----------
 
 Detailed routing, extraction and every sign-off check beyond the early one were not run. The timing above uses placement parasitics, and the SRAM timing is its typical view with a 10% derate, so all figures are estimates. Mode shift was timed on the last placement only (setup +6,360 ps, hold at FF +16.1 ps, ideal clock). The scan chain was not simulated.
+
+Reshaped outline for the 1.1:1 die
+----------------------------------
+
+With the crossbar at about 24,000 um2 of core, the 138.5 x 115.8 um bank made the die 290 x 336 um (0.86:1). The bank was therefore redrawn lower and wider, with the SRAMs in two rows of five against the north-west corner (two facing pairs and a single mirrored SRAM facing the control logic in each row), the control logic along the east side and the south edge, and the pins at the east end of the south edge. The outline is derived in the bank's physical design document (section Outline) from the placement of the current RTL on the previous outline: 1,373.7 um2 of standard cells and taps and 7,022.4 um2 of SRAMs give 15,841.7 um2 of core at 53%. Each run below was ``make bank-place NUM_CORES=4``, ``make report`` in modes func and shift, ``make bank-cts`` and ``make sf_bank.do-5_1_grt``.
+
+The first outline was 159.192 x 100.71 um, the size the top asked for, with the rows 9.84 um apart as before and a 6.21 um band below the lower row. It placed and built its clock tree with timing met within the target, but global routing did not converge:
+
+::
+
+    violation type: Horizontal congestion
+        srcs: net:_01115_
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (95.1900, 25.6500) - (95.7600, 26.2200) on Layer -
+
+The congestion report after 20 extra passes lists 19,633 overflow, 18,615 of it on tiles over an SRAM. Summed across x = 95.2 um, in the east SRAM column, the horizontal overflow is 71, about 40 over the upper row and 31 over the lower row, while the gap and the band are at capacity.
+
+The SRAMs block M2 and M4, so every net between the channels and the control logic has to cross the east SRAM column (x 74.7 to 108.2 um) in the gap or in the band. 416 nets crossed it as placed (370 on the final outline), against about 480 derated horizontal tracks in the 16.05 um that a 100 um core leaves beside two 42 um SRAMs, before the local wiring of the cells placed in the gap and band. Routing was stopped after about 50 extra passes. The previous outline had 31 um of gap and band beside its lower row of two pairs, which is why the same logic came within 28 overflow there.
+
+The shortfall of about 70 tracks across the column, some 40 in the gap and 30 in the band, is about 2.4 um of height, more where the channels turn into the gap. The rows were moved to 14.16 um apart and the band to 8.37 um, 6.48 um (three SRAM grid steps, about 190 tracks) more in all. At 53% the bank is then 149.688 x 107.19 um.
+
+On the final outline the gap is no longer short across the east column, but global routing still does not converge. Every round of 30 extra passes settles at about 400 overflow, now in one place, the first 3 um east of the second channel (x 74.7 to 78 um, y 45 to 65 um), where the read data of that channel's four ways turns east into the gap and meets the pins of ways 3 and 8 and the cells placed in the gap:
+
+::
+
+    violation type: Horizontal congestion
+        srcs: net:_00304_ net:_04989_ net:_05873_ net:_05892_ net:_06045_ net:net2189 ...
+        comment: capacity:10 usage:11 overflow:1
+        bbox = (75.8100, 57.5700) - (76.3800, 58.1400) on Layer -
+
+The report after the 15th pass of the fifth round lists 385 overflow, 165 of it over an SRAM. Summed across x = 75.8 and 76.95 um the horizontal overflow is 49, and across x = 79.2 um it is 7.
+
+Routing was stopped after about 140 extra passes (18 minutes). The turn needs about 1.5 um more of gap, or fewer cells in the gap next to the channel. Neither was tried.
+
+The worst path after the clock tree is the command-to-write-data path of the previous record, now from ``cmd_kind`` through the command decode to ``wd_in`` of the SRAMs in the upper row:
+
+::
+
+    Startpoint: cmd_kind[0] (input port clocked by clk)
+    Endpoint: g_way[1].u_way.u_sram.u_ram
+        3   24.28   72.08   70.53 1026.69 ^ place1814/Y (BUFx5_ASAP7_75t_L)
+                70.01   21.12 1047.81 ^ g_way[1].u_way.u_sram.u_ram/wd_in[21] (fakeram_256x64)
+                                -2.76   slack (VIOLATED)
+
+The clock arrives at the registers 243 to 279 ps after the ``clk`` pin at SS (mean 260 ps) and 149 to 172 ps at FF (mean 161 ps), and at the SRAM clock pins 249 to 262 ps at SS.
+
+======================================== ================= ================= =================
+Figure                                   previous outline  100 um high       final
+======================================== ================= ================= =================
+outline (um)                             138.456 x 115.83  159.192 x 100.71  149.688 x 107.19
+rows apart, band below (um)              9.84, 21.33       9.84, 6.21        14.16, 8.37
+utilization at the floorplan             \-                52.6%             52.6%
+cells as placed, taps included           10,984            11,001            11,169
+cell area as placed, taps included (um2) 1,373.7           1,405.7           1,404.6
+utilization as placed                    53.0%             53.2%             53.2%
+setup WNS at SS, placed (ps)             +14.6             +57.5             +7.4
+hold WNS at FF, placed, ideal (ps)       +15.5             +15.6             +15.5
+mode shift, setup and hold, placed (ps)  \-                +6,418, +15.7     +6,401, +16.2
+global placement congestion (weighted)   \-                1.277             1.252
+setup WNS, TNS at SS after CTS (ps)      \-                -3.0, -4.4        -2.8, -5.5
+hold WNS at FF after CTS (ps)            \-                +7.0              +9.6
+hold buffers added after CTS             \-                313               286
+global route overflow                    \-                not converged     385, not converged
+======================================== ================= ================= =================
+
+The previous outline's column is its placement with the current RTL, which was not routed. A placement of the 100 um outline at 159.246 um, before the width was set half an M5 pitch off the track grid, gave +3.2 ps setup, so placement alone moves the worst input path by some 50 ps. No placement has a slew, capacitance or fanout violation.
+
+On the final placement the project's floorplan check (``scripts/check_floorplan.tcl``) passes utilization (0.526), pins (317 on the south edge, M5), layers (M5) and scan (1,210 flip-flops on one chain), and fails macros, because ways 4 and 9 have no partner facing them across a channel, which that check requires of every SRAM. The early sign-off run (``signoff run signoff/sf_bank.toml --early build/sf_bank/3_place.odb``) gave SIGNOFF PARTIAL with lock, placement, constrained (19 items), exceptions (3) and sdc (20) passed and 6,646 timed endpoints.
+
+================================= ==========
+Stage                             Time
+================================= ==========
+floorplan and placement           2 min 52 s
+clock tree (4_1)                  1 min 2 s
+global route, 100 um outline      stopped after 15 min
+global route, final outline       stopped after 18 min
+early sign-off run                40 s
+================================= ==========
+
+Not checked here: detailed routing, extraction and every sign-off check beyond the early one. All timing uses placement parasitics and the SRAM's typical view with a 10% derate, so the figures are estimates. The scan chain was not simulated on the new outline.

@@ -422,16 +422,25 @@ if {$level eq "sf_bank"} {
         set partner $other
       }
     }
-    if {$partner eq ""} {
+    # with an odd count in a row, the last sram faces the logic region to its east
+    set open_east [expr {$side eq "east"}]
+    foreach other $srams {
+      if {$other eq $sram} continue
+      lassign [box [$other getBBox]] bx1 by1 bx2 by2
+      if {$by1 < $ay2 && $ay1 < $by2 && $bx1 >= $ax2} {
+        set open_east 0
+      }
+    }
+    if {$partner eq "" && !$open_east} {
       lappend lonely "[$sram getName] ([$sram getOrient])"
     }
   }
   if {![llength $srams]} {
     fail macros "no SRAM placed"
   } elseif {[llength $lonely]} {
-    fail macros "[llength $lonely] SRAM(s) without a partner facing them across a channel of at most 12 um: [lrange $lonely 0 3]"
+    fail macros "[llength $lonely] SRAM(s) without a partner facing them across a channel of at most 12 um or the logic region: [lrange $lonely 0 3]"
   } else {
-    pass macros "[llength $srams] SRAMs in facing pairs"
+    pass macros "[llength $srams] SRAMs in facing pairs or facing the logic region"
   }
 }
 

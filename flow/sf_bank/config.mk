@@ -13,9 +13,10 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
 export CONSTRAINTS_SDC = $(FLOW_ROOT)/sf_bank/func.sdc
 export SDC_FILE = $(CONSTRAINTS_SDC)
 
-# outline: the core is ten sites and one row inside the die, so that the rails stay inside
-export BANK_WIDTH = 138.456
-export BANK_HEIGHT = 115.83
+# outline: the core is ten sites and one row inside the die, so that the rails stay inside;
+# the width is half an m5 pitch off the track grid, so that a mirrored copy keeps its pins on the top's tracks
+export BANK_WIDTH = 149.688
+export BANK_HEIGHT = 107.19
 export CORE_MARGIN_X = 0.54
 export CORE_MARGIN_Y = 0.27
 export DIE_AREA = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
@@ -25,8 +26,8 @@ export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
 # floorplan
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/sf_bank/floorplan.tcl
 export SRAM_CHANNEL = 12
-export SRAM_ROW_GAP = 8.64
-export LOGIC_BAND = 20
+export SRAM_ROW_GAP = 14.16
+export LOGIC_BAND = 8
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_ROOT)/sf_bank/pdn.tcl

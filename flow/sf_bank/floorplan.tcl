@@ -1,6 +1,7 @@
-# the srams stand in two stacked rows of facing pairs against the north-west corner,
-# each pair's pins facing a channel that holds the read stage of its two ways;
-# the top row takes the odd pair of a way count that is not a multiple of four
+# the srams stand in two stacked rows against the north-west corner; in a row they
+# alternate mirrored (pins east) and unmirrored (pins west), so that each facing pair
+# shares a channel for the read stage of its two ways, and an odd last sram faces the
+# control logic to the east of the rows
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,8 +18,7 @@ set count [llength $srams]
 if {$count == 0} {
   utl::error FLW 921 "floorplan: no srams"
 }
-set pairs [expr {($count + 1) / 2}]
-set top_pairs [expr {($pairs + 1) / 2}]
+set top_count [expr {($count + 1) / 2}]
 
 # placement grid: rows in y, and the sram pins on m4 tracks
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -42,8 +42,8 @@ proc snap_down {value origin grid} {
   return [expr {$origin + (($value - $origin) / $grid) * $grid}]
 }
 
-# the rows stand a routing channel apart, so that read data can leave the upper
-# channels eastward without crossing an sram
+# the rows stand a routing channel apart, because the srams block m2 and m4 and the
+# read data of the upper channels can only turn east below the upper row
 set x0 [$core xMin]
 set y0 [[$block getDieArea] yMin]
 set row_gap [expr {round($::env(SRAM_ROW_GAP) * $dbu)}]
@@ -51,28 +51,35 @@ set top_y [snap_down [expr {[$core yMax] - $height}] $y0 $grid_y]
 set bottom_y [snap_down [expr {$top_y - $height - $row_gap}] $y0 $grid_y]
 set band [expr {double($bottom_y - [$core yMin]) / $dbu}]
 if {$band < $::env(LOGIC_BAND)} {
-  utl::error FLW 924 "floorplan: the logic band below the srams is $band um"
+  utl::error FLW 924 "floorplan: the band below the srams is $band um"
 }
 
-# ways 2p and 2p+1 of a row face each other across channel p
+# a mirrored sram is followed by the channel, an unmirrored one by the next sram back to back
 set columns {}
 set x $x0
-for {set pair 0} {$pair < $top_pairs} {incr pair} {
+for {set index 0} {$index < $top_count} {incr index} {
   set x [snap_up $x $x0 $site_width]
-  lappend columns [list $x MY]
-  set x [snap_up [expr {$x + $width + $channel}] $x0 $site_width]
-  lappend columns [list $x R0]
-  set x [expr {$x + $width}]
+  if {$index % 2 == 0} {
+    lappend columns [list $x MY]
+    set x [expr {$x + $width + $channel}]
+  } else {
+    lappend columns [list $x R0]
+    set x [expr {$x + $width}]
+  }
 }
-if {$x > [$core xMax]} {
-  utl::error FLW 922 "floorplan: the sram block is [expr {double($x - $x0) / $dbu}] um wide"
+set block_end [lindex $columns end 0]
+incr block_end $width
+if {$block_end > [$core xMax]} {
+  utl::error FLW 922 "floorplan: the sram block is [expr {double($block_end - $x0) / $dbu}] um wide"
 }
+utl::info FLW 925 [format "floorplan: control logic east of %.3f um, band below %.3f um" \
+  [expr {double($block_end) / $dbu}] [expr {double($bottom_y) / $dbu}]]
 
 set slots {}
 foreach column $columns {
   lappend slots [concat $column $top_y]
 }
-foreach column [lrange $columns 0 [expr {$count - 2 * $top_pairs - 1}]] {
+foreach column [lrange $columns 0 [expr {$count - $top_count - 1}]] {
   lappend slots [concat $column $bottom_y]
 }
 
