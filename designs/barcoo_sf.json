@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/barcoo_sf/config.mk",
     "sdc": [
-      "flow/barcoo_sf/func.sdc",
-      "flow/barcoo_sf/shift.sdc"
+      "flow/barcoo_sf/func.sdc"
     ]
   },
   "goal": {

@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/sf_bank/config.mk",
     "sdc": [
-      "flow/sf_bank/func.sdc",
-      "flow/sf_bank/shift.sdc"
+      "flow/sf_bank/func.sdc"
     ]
   },
   "goal": {

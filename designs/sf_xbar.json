@@ -74,8 +74,7 @@
   "flow": {
     "config": "flow/sf_xbar/config.mk",
     "sdc": [
-      "flow/sf_xbar/func.sdc",
-      "flow/sf_xbar/shift.sdc"
+      "flow/sf_xbar/func.sdc"
     ]
   },
   "goal": {

@@ -3,25 +3,27 @@ Barcoo-SF specification
 
 Barcoo-SF is one slice of a mirrored snoop filter in a 96-core server processor, which carries 96 such slices on its coherent mesh. The slice records which of the chip's 24 clusters may hold each cache line of its share of the address space, and answers each coherent request with the sharer vector that the home agent needs. Four request ports and four response ports connect it to the mesh. A crossbar partition at the center steers each request by an address hash to one of four bank partitions, orders the entry updates and returns the answers. Each bank stores its own sets and a mirror copy of the sets of the diagonally opposite bank, so that an entry whose primary copy fails ECC is answered from the mirror and then repaired.
 
-The slice is built in ASAP7 for a clock of 1.125 GHz (889 ps). At the planned 8 ways it has about 118,000 standard cells and 32 SRAM macros. What is seen at the ports and registers is defined in :doc:`the interface specification <interface>`, and the ports between the partitions in :doc:`the partition interfaces <partitions>`. Neither is repeated here.
+The slice is built in ASAP7 for a clock of 1.125 GHz (889 ps). It was planned at 8 ways with about 118,000 standard cells and 32 SRAM macros, and is built at 10 ways with about 115,000 cells and 40 SRAMs. What is seen at the ports and registers is defined in :doc:`the interface specification <interface>`, and the ports between the partitions in :doc:`the partition interfaces <partitions>`. Neither is repeated here.
 
 Hierarchy and names
 -------------------
 
-The slice is built from a top and two kinds of partition. The cell counts are estimates and will be replaced by the figures of the first synthesis.
+The slice is built from a top and two kinds of partition. The plan estimated the cells of each level, and the first synthesis measured them.
 
-=================== ============ ======================== ============================ =============
-Level               Module       Instances                Cells (estimate)             Top layer
-=================== ============ ======================== ============================ =============
-top                 barcoo_sf    one                      10,000 of its own            M7
-crossbar partition  sf_xbar      ``u_xbar``               20,000                       M6
-bank partition      sf_bank      ``u_bank0`` to           22,000 and 8 SRAMs each      M5
-                                 ``u_bank3``
-=================== ============ ======================== ============================ =============
+=================== ============ ================= ===================== ============================= =============
+Level               Module       Instances         Cells (estimate)      Cells (first synthesis)       Top layer
+=================== ============ ================= ===================== ============================= =============
+top                 barcoo_sf    one               10,000 of its own     about 1,600 of its own        M7
+crossbar partition  sf_xbar      ``u_xbar``        20,000                about 80,000                  M6
+bank partition      sf_bank      ``u_bank0`` to    22,000 and 8 SRAMs    about 7,000 at 8 ways,        M5
+                                 ``u_bank3``       each                  7,724 and 10 SRAMs at 10 ways
+=================== ============ ================= ===================== ============================= =============
+
+The way count was set from these figures. At 8 ways the slice has about 4 x 7,000 + 80,000 + 1,600 = 110,000 cells, and at 10 ways about 4 x 7,724 + 80,000 + 1,600 = 112,500 (115,400 with the crossbar's later result registers), so 10 ways, the largest count allowed, comes nearest the planned 118,000. The bank at 8 ways was counted by a trial synthesis in Yosys and ABC, and the other figures by the flow's synthesis at the slow corner. The crossbar is about four times its estimate. Its write-ordering tables hold 32 encoded 64-bit words with their sets and ways (about 5,000 flops), the response buffers 64 flits of 40 bits with their slot state (about 3,700), and the request queues 32 flits of 64 bits with their decoded fields (about 2,800), against 3,400 flops in all in the estimate.
 
 The top contains the port registers, the reset register, the configuration registers with the error log, and any wire stations. The crossbar contains the four 8-entry request queues, one arbiter per bank, the write-ordering table (WOT), the replacement pointers, the response switch with a 16-flit buffer per response port, and the credit counters. A bank contains its SRAMs, the SEC-DED decoders and tag compares, the update logic and encoder, the initialization sweep and the error injection. M8 and M9 carry power only.
 
-Sizes that more than one level needs are defined in ``sf_pkg`` (``WAYS``, ``QUEUE_DEPTH``, ``RSP_BUFFER_DEPTH``, ``WOT_DEPTH``, ``WINDOW``, ``BANK_LATENCY``). ``WAYS`` is 8, and any value from 6 to 10 is allowed after trial synthesis. It is set in the package and never per instance. Capacity follows the way count (4 banks of 128 sets, 4,096 entries at 8 ways), and throughput does not.
+Sizes that more than one level needs are defined in ``sf_pkg`` (``WAYS``, ``QUEUE_DEPTH``, ``RSP_BUFFER_DEPTH``, ``WOT_DEPTH``, ``WINDOW``, ``BANK_LATENCY``). ``WAYS`` is 10, from the range of 6 to 10 that the requirements allow. It is set in the package and never per instance. Capacity follows the way count (4 banks of 128 sets, 5,120 entries at 10 ways), and throughput does not.
 
 SRAMs and clock gates are used only through wrappers. ``sf_sram_256x64`` contains one ``fakeram_256x64`` and serves one way. ``sf_clock_gate`` contains the ASAP7 integrated clock gate, with its test enable on ``scan_en``.
 
@@ -220,7 +222,7 @@ Floorplan
 
 Utilization is the area of standard cells and taps, plus the macros in a bank, over the partition's core area less any keep-out, measured at floorplan. It starts at 53% in a bank and 50% in the crossbar.
 
-A bank's 22,000 cells are estimated at 2,100 um\ :sup:`2`, and its 8 SRAMs of 16.72 x 42 um take 5,618 um\ :sup:`2`. At 53% the core is (2,100 + 5,618) / 0.53 = 14,560 um\ :sup:`2`, 140 x 104 um. The crossbar's cells (about 3,400 flops) are estimated at 2,400 um\ :sup:`2`, which at 50% needs 4,800 um\ :sup:`2` of core. With the 400 um\ :sup:`2` keep-out added, the crossbar needs 5,200 um\ :sup:`2`, 116 x 45 um. Two bank columns and an 11 um channel give a width of 140 + 11 + 140 = 291 um. Two bank rows, the crossbar band and two 6 um channels give a height of 104 + 6 + 45 + 6 + 104 = 265 um. The outline is 291 x 265 um, 1.10:1, and both channel widths are within the 12 um allowed. These sizes are first estimates and will be recomputed from the first synthesis.
+A bank's 22,000 cells are estimated at 2,100 um\ :sup:`2`, and its 8 SRAMs of 16.72 x 42 um take 5,618 um\ :sup:`2`. At 53% the core is (2,100 + 5,618) / 0.53 = 14,560 um\ :sup:`2`, 140 x 104 um. The crossbar's cells (about 3,400 flops) are estimated at 2,400 um\ :sup:`2`, which at 50% needs 4,800 um\ :sup:`2` of core. With the 400 um\ :sup:`2` keep-out added, the crossbar needs 5,200 um\ :sup:`2`, 116 x 45 um. Two bank columns and an 11 um channel give a width of 140 + 11 + 140 = 291 um. Two bank rows, the crossbar band and two 6 um channels give a height of 104 + 6 + 45 + 6 + 104 = 265 um. The outline is 291 x 265 um, 1.10:1, and both channel widths are within the 12 um allowed. These sizes were the first estimates. The outline recomputed from the first synthesis is derived in :doc:`the bank's physical design <physical_bank>` and :doc:`the crossbar and top physical design <physical_xbar_top>`, and the table below gives the first plan.
 
 =================================== ======================== ==================== ===============
 Region                              Orientation              x (um)               y (um)

@@ -38,14 +38,15 @@ bench_xbar=$!
 ) &
 flow_bank=$!
 
-# the crossbar and the top from their synthesized netlists
+# the crossbar and the top from their synthesized netlists; the top keeps the
+# partitions as black boxes until their abstracts are built
 (
   run synth_xbar make xbar-synth NUM_CORES=2 &&
   run early_xbar signoff run signoff/sf_xbar.toml --early build/sf_xbar/1_2_yosys.v --out "$out/early_sf_xbar" -j 2
 ) &
 flow_xbar=$!
 (
-  run synth_top make top-synth NUM_CORES=2 &&
+  run synth_top make "barcoo_sf.$PWD/build/barcoo_sf/1_2_yosys.v" NUM_CORES=2 &&
   run early_top signoff run signoff/barcoo_sf.toml --early build/barcoo_sf/1_2_yosys.v --out "$out/early_barcoo_sf" -j 2
 ) &
 flow_top=$!

@@ -60,3 +60,7 @@ output_ns = [-0.025, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# the bench tests the crossbar where it stands, beside the banks and their srams
+[[macro]]
+name = "fakeram_256x64"

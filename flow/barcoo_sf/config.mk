@@ -20,11 +20,16 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   $(PARTITION_PORTS)
 export SDC_FILE = $(FLOW_ROOT)/barcoo_sf/func.sdc
 
-# partition abstracts
+# partition abstracts; without them (a checkout that has not built the partitions)
+# synthesis keeps the partitions as black boxes, which serves the early constraint check
+ifneq ($(wildcard $(ABSTRACTS)/sf_bank_slow.lib),)
 export ADDITIONAL_LEFS += $(ABSTRACTS)/sf_bank.lef $(ABSTRACTS)/sf_xbar.lef
 export ADDITIONAL_LIBS += $(ABSTRACTS)/sf_bank_slow.lib $(ABSTRACTS)/sf_xbar_slow.lib
 export SLOW_LIB_FILES += $(ABSTRACTS)/sf_bank_slow.lib $(ABSTRACTS)/sf_xbar_slow.lib
 export FAST_LIB_FILES += $(ABSTRACTS)/sf_bank_fast.lib $(ABSTRACTS)/sf_xbar_fast.lib
+else
+export SYNTH_BLACKBOXES = sf_bank sf_xbar
+endif
 
 # outline
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
