@@ -53,7 +53,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - the grid check of the crossbar and the floorplan check
    * - A failover read issued at edge 8 from the bank's pins puts a remote input into the grant cycle.
      - low
-     - The failover read is issued at edge 9 from a registered result, and a failover takes 15 cycles.
+     - The failover read is issued at edge 9 from a registered result. A failover takes 16 cycles, one more than planned, since the crossbar registers every bank result before its response switch.
      - test=failover
    * - A failover allocation in the mirror bank has no defined way-disable mask or pointer, and a disabled way's entries have no defined outcome.
      - low
@@ -103,3 +103,27 @@ The plan was reviewed before design work by working concrete cases through it, a
      - medium
      - The re-enable rule of the interface specification: every cluster drops the slice's lines before the enable is set again.
      - test=config
+   * - A failover answer leaves after the answers of younger requests from the same port to other sets of its bank, while the interface required per-bank answer order.
+     - medium
+     - The interface lets a failover answer be overtaken by answers to other sets. Requests to one line share a set, which the ordering table holds.
+     - the pipeline model, test=ordering
+   * - Up to four failover answers from four banks can meet on one port in one cycle, so the last can take 21 or 22 cycles.
+     - low
+     - Open. The interface states the limit, and the specification lists it.
+     - test=backpressure checks the bound with two cycles for each failover ahead
+   * - The replacement pointer moves at the result, four cycles after the grant, so overlapping allocations to one bank do not replace ways in strict turn.
+     - low
+     - The interface leaves the victim among the full set's enabled ways free when allocations overlap.
+     - test=eviction (strict order when serialized), random runs (any legal victim)
+   * - A second INJECT write did not replace an armed injection of another bank or copy.
+     - medium
+     - Every INJECT write reloads the armed flags of every bank (``cfg_inject_load``).
+     - test=config
+   * - A way that is uncorrectable in both copies is never rewritten, so every later miss in its set answers *uncorrectable* until reset.
+     - medium
+     - None. The entry that the way held is unknown, and the home agent's snoop of every cluster keeps coherence. Listed in the specification's open items.
+     - the message model
+   * - The response switch took the bank results from the partition pins and decided the send, slot and reservations in one cycle, 237 ps too long after placement.
+     - high
+     - A crossbar result register at edge 8 uses the spare cycle of the latency bound. Lookups take 10 cycles, failovers 16.
+     - test=latency, test=failover, the crossbar's placed timing
