@@ -10,6 +10,8 @@ bank-place-1       sf_bank   detailed placement    -63        \-           \-   
 bank-place-2       sf_bank   global route          -0.6       -0.6         +15.3      28         \-     1,250        :doc:`sf_bank_place`
 bank-place-3       sf_bank   detailed placement    -23.5      -145.5       +15.4      \-         \-     1,250        :doc:`bank_input_paths`
 bank-place-4       sf_bank   detailed placement    +14.6      0            +15.5      \-         \-     1,250        :doc:`bank_input_paths`
+bank-place-5       sf_bank   global route, stopped \-         \-           \-         19,633     \-     1,300        :doc:`sf_bank_place`
+bank-place-6       sf_bank   global route, stopped -2.8       -5.5         +9.6       about 400  \-     1,300        :doc:`sf_bank_place`
 xbar-place-1       sf_xbar   detailed placement    -618       -1,262,293   +11        \-         \-     \-           :doc:`sf_xbar_place`
 xbar-place-2       sf_xbar   global route          -237       -268,000     +15        0          \-     12,088       :doc:`sf_xbar_place`
 top-place-1        barcoo_sf detailed placement    \-         \-           \-         \-         \-     \-           :doc:`barcoo_sf_place`
