@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow or sign-off run that decided something. Timing is at SS for setup and FF for hold, with scan flops, clock gates, 5% OCV, the 10% SRAM derate and 27 ps setup uncertainty, estimated from placement parasitics with ideal clocks unless the stage says otherwise. Area is the standard-cell area without taps.
+Each row is one flow or sign-off run that decided something. Timing is at SS for setup and FF for hold, with scan flops, clock gates, 5% OCV, the 10% SRAM derate and 27 ps setup uncertainty, estimated from placement parasitics with ideal clocks unless the stage says otherwise. Area is the standard-cell area as each record gives it (the crossbar records count taps).
 
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
 Run                Level     Stage reached         WNS (ps)   TNS (ps)     Hold (ps)  Overflow   DRC    Area (um2)   Record
@@ -14,5 +14,6 @@ bank-place-5       sf_bank   global route, stopped \-         \-           \-   
 bank-place-6       sf_bank   global route, stopped -2.8       -5.5         +9.6       about 400  \-     1,300        :doc:`sf_bank_place`
 xbar-place-1       sf_xbar   detailed placement    -618       -1,262,293   +11        \-         \-     \-           :doc:`sf_xbar_place`
 xbar-place-2       sf_xbar   global route          -237       -268,000     +15        0          \-     12,088       :doc:`sf_xbar_place`
+xbar-place-3       sf_xbar   detailed placement    -191       -87,232      +14.7      \-         \-     12,419       :doc:`sf_xbar_place`
 top-place-1        barcoo_sf detailed placement    \-         \-           \-         \-         \-     \-           :doc:`barcoo_sf_place`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -2,7 +2,7 @@ module barcoo_sf_tb;
   import sf_model_pkg::*;
   import sf_bench_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int WATCHDOG_CYCLES = 40000;
   localparam int IDLE_TIMEOUT = 3000;
 
   real period_ns;
@@ -357,6 +357,27 @@ module barcoo_sf_tb;
     end
   endtask
 
+  // the same, with the buffer's first free slot moved on by one each round, so that every slot of every port
+  // holds an older answer of the failover's bank in turn
+  task automatic failover_ring();
+    int id;
+    for (int round = 0; round < 16 * PORTS; round++) begin
+      int port;
+      int bank;
+      port = round / 16;
+      bank = (round + port) % BANKS;
+      sb.drain_percent[port] = 0;
+      for (int i = 0; i < 16; i++) id = sb.issue(port, OP_LOOKUP, 0, sb.line_of((i % 2) ? bank : bank ^ 3, 97 + i % 8, 3500 + i));
+      while (sb.requests[id].send_edge < 0) tick();
+      tick(20);
+      id = sb.issue(port, OP_LOOKUP, 5, sb.line_of(bank, 96, 5800 + round));
+      while (sb.requests[id].send_edge < 0) tick();
+      tick(9 + round % 3);
+      sb.drain_percent[port] = 100;
+      wait_idle(2);
+    end
+  endtask
+
   // failover answers that arrive while eviction answers stream out wait for the second flit of a pair
   task automatic failover_between_pairs(int rounds);
     int id;
@@ -396,6 +417,245 @@ module barcoo_sf_tb;
     end
   endtask
 
+  // way-disable masks of all four banks at once
+  task automatic disable_ways(logic [WAYS-1:0] disabled);
+    int id;
+    for (int b = 0; b < BANKS; b++) id = sb.issue_cfg(1, REG_WAY_DISABLE0 + b, 24'(disabled));
+    wait_answered(id);
+    tick(1);
+  endtask
+
+  // single-bit correction at every bit position of the chosen ways of one bank
+  // ten lines fill an empty set in way order, and each injection lands on the next update of one line,
+  // which the following update reads back through the corrected word; positions 24 and 25, the state,
+  // are damaged once in a shared and once in a unique entry
+  task automatic sweep_positions(int bank, int set, int first_way, int last_way);
+    int id;
+    int position;
+    logic [39:0] lines [WAYS];
+    if (!sb.model.enable) cfg_write(REG_CONTROL, 1);
+    cfg_write(REG_WAY_DISABLE0 + bank, 0);
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = sb.line_of(bank, set, 9000 + 16 * bank + w);
+      id = sb.issue(0, OP_READ_UNIQUE, 1, lines[w]);
+    end
+    wait_idle(2);
+    for (int w = first_way; w <= last_way; w++) begin
+      for (int k = 0; k < 66; k++) begin
+        position = (k < 64) ? k : 25 - (k - 64);
+        id = sb.issue_inject(bank, 1, position, 0, 0);
+        id = sb.issue(0, (k % 2 == 0) ? OP_READ_SHARED : OP_READ_UNIQUE, (k % 2 == 0) ? 3 : 1, lines[w]);
+      end
+      id = sb.issue(0, OP_LOOKUP, 0, lines[w]);
+      wait_idle(2);
+    end
+    cfg_write(REG_ERROR_CONTROL, 2);
+  endtask
+
+  // single-bit correction in the mirror copy, read by failovers
+  // a double error in the primary copy of one disabled way makes every miss of the set fail over, and with
+  // one other way enabled each allocation evicts it, so that the victim's sharers and address come from
+  // the corrected mirror word that the allocation before it wrote
+  task automatic sweep_mirror(int bank, int set, int bad_way, int first_way, int last_way);
+    int id;
+    int number;
+    logic [39:0] lines [WAYS];
+    if (!sb.model.enable) cfg_write(REG_CONTROL, 1);
+    cfg_write(REG_WAY_DISABLE0 + bank, 0);
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = sb.line_of(bank, set, 9000 + 16 * bank + w);
+      id = sb.issue(0, OP_READ_UNIQUE, 1, lines[w]);
+    end
+    wait_idle(2);
+    inject(bank, 1, 5, 40, 1);
+    run(0, OP_READ_SHARED, 2, lines[bad_way], id);
+    number = 0;
+    for (int w = first_way; w <= last_way; w++) begin
+      cfg_write(REG_WAY_DISABLE0 + bank, 24'(~(WAYS'(1) << w)));
+      for (int k = 0; k <= 64; k++) begin
+        if (k < 64) id = sb.issue_inject(bank, 2, k, 0, 0);
+        id = sb.issue(0, OP_READ_UNIQUE, 1 + k % 8, sb.line_of(bank, set, 9400 + number));
+        number++;
+      end
+      wait_idle(2);
+    end
+    cfg_write(REG_WAY_DISABLE0 + bank, 0);
+    cfg_write(REG_ERROR_CONTROL, 2);
+  endtask
+
+  // the failover log names the lowest uncorrectable way of the primary, for every way of every bank
+  // way 9 is damaged as well while a lower way is tested, and each failover repairs the lowest damaged way
+  task automatic failover_ways(int set);
+    int id;
+    bit shared_now [BANKS][WAYS];
+    logic [39:0] absent;
+    for (int b = 0; b < BANKS; b++) begin
+      cfg_write(REG_WAY_DISABLE0 + b, 0);
+      for (int w = 0; w < WAYS; w++) begin
+        id = sb.issue(b, OP_READ_UNIQUE, 1, sb.line_of(b, set, 9500 + w));
+        shared_now[b][w] = 0;
+      end
+    end
+    wait_idle(2);
+    for (int b = 0; b < BANKS; b++) begin
+      absent = sb.line_of(b, set, 9520);
+      for (int w = 0; w < WAYS; w++) begin
+        for (int d = 0; d < 2; d++) begin
+          int way;
+          way = d ? w : WAYS - 1;
+          if (d == 0 && w == WAYS - 1) continue;
+          inject(b, 1, 3 + w, 40 + d, 1);
+          run(0, shared_now[b][way] ? OP_READ_UNIQUE : OP_READ_SHARED, shared_now[b][way] ? 1 : 2,
+              sb.line_of(b, set, 9500 + way), id);
+          shared_now[b][way] = !shared_now[b][way];
+        end
+        cfg_write(REG_ERROR_CONTROL, 2);
+        run(0, OP_LOOKUP, 0, absent, id);
+        cfg_read(REG_ERROR_FIRST);
+        if (w < WAYS - 1) run(0, OP_LOOKUP, 0, absent, id);
+      end
+    end
+    cfg_write(REG_ERROR_CONTROL, 2);
+  endtask
+
+  // round-robin victims for every pair of enabled ways, through the search at and above the pointer
+  // and through the wrap-around search below it, in one full set of every bank
+  task automatic victim_pairs(int set);
+    int id;
+    int number;
+    int left;
+    bit upper_left [WAYS][WAYS];
+    bit wrap_left [WAYS][WAYS];
+    sb.model.strict_victim = 1;
+    disable_ways('0);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) id = sb.issue(b, OP_READ_UNIQUE, 1, sb.line_of(b, set, 9100 + w));
+    end
+    wait_idle(2);
+    left = 0;
+    for (int j = 0; j < WAYS; j++) begin
+      for (int i = 0; i < WAYS; i++) begin
+        upper_left[j][i] = j < i;
+        wrap_left[j][i] = j < i && i < WAYS - 1;
+        left += upper_left[j][i] + wrap_left[j][i];
+      end
+    end
+    number = 0;
+    while (left > 0) begin
+      int pointer;
+      int low;
+      int high;
+      logic [WAYS-1:0] enabled;
+      pointer = sb.model.pointer[0];
+      low = -1;
+      high = -1;
+
+      // a pair at or above the pointer, with the ways between the pointer and the pair disabled
+      for (int j = pointer; j < WAYS && low < 0; j++) begin
+        for (int i = j + 1; i < WAYS && low < 0; i++) begin
+          if (upper_left[j][i]) begin
+            low = j;
+            high = i;
+          end
+        end
+      end
+      if (low >= 0) begin
+        upper_left[low][high] = 0;
+        enabled = (WAYS'(1) << low) | (WAYS'(1) << high) | WAYS'(sb.pick(1 << pointer));
+        enabled = enabled | (WAYS'(sb.pick(1 << (WAYS - 1 - high))) << (high + 1));
+        left--;
+      end else begin
+        // a pair below the pointer with nothing enabled at or above it
+        for (int j = WAYS - 1; j >= 0 && low < 0; j--) begin
+          for (int i = j + 1; i < pointer && low < 0; i++) begin
+            if (wrap_left[j][i]) begin
+              low = j;
+              high = i;
+            end
+          end
+        end
+        if (low >= 0) begin
+          wrap_left[low][high] = 0;
+          enabled = (WAYS'(1) << low) | (WAYS'(1) << high);
+          enabled = enabled | (WAYS'(sb.pick(1 << (pointer - 1 - high))) << (high + 1));
+          left--;
+        end else begin
+          // nothing fits this pointer: move it to the top way, or past it
+          enabled = (pointer < WAYS - 1) ? WAYS'(1) << (WAYS - 2) : WAYS'(1) << (WAYS - 1);
+        end
+      end
+      disable_ways(~enabled);
+      for (int b = 0; b < BANKS; b++) begin
+        id = sb.issue(b, (number % 2) ? OP_READ_SHARED : OP_READ_UNIQUE, number % CLUSTERS, sb.line_of(b, set, 9200 + number));
+      end
+      number++;
+      wait_idle(1);
+    end
+    $display("victim pairs: %0d allocations in every bank", number);
+    disable_ways('0);
+  endtask
+
+  // the lowest invalid enabled way, for every pair of free ways, with the ways below it valid (first sets)
+  // or valid, disabled and invalid behind disabled bits (second sets); one way enabled at a time then
+  // evicts or allocates in every set, which shows where each line went
+  task automatic free_pairs(int valid_base, int disabled_base);
+    int id;
+    int pairs;
+    int port;
+    int low [WAYS*(WAYS-1)/2];
+    int high [WAYS*(WAYS-1)/2];
+    int filled [WAYS*(WAYS-1)/2];
+    logic [WAYS-1:0] enabled;
+    sb.model.strict_victim = 1;
+    disable_ways('0);
+    pairs = 0;
+    for (int i = 1; i < WAYS; i++) begin
+      for (int j = 0; j < i; j++) begin
+        low[pairs] = j;
+        high[pairs] = i;
+        filled[pairs] = sb.pick(j + 1);
+        pairs++;
+      end
+    end
+
+    // full sets with two ways emptied, then refilled
+    for (int t = 0; t < pairs; t++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        port = (t + b) % PORTS;
+        for (int w = 0; w < WAYS; w++) id = sb.issue(port, OP_READ_UNIQUE, 1, sb.line_of(b, valid_base + t, 9300 + w));
+        id = sb.issue(port, OP_EVICT, 1, sb.line_of(b, valid_base + t, 9300 + low[t]));
+        id = sb.issue(port, OP_EVICT, 1, sb.line_of(b, valid_base + t, 9300 + high[t]));
+        id = sb.issue(port, OP_READ_SHARED, 2, sb.line_of(b, valid_base + t, 9310));
+        id = sb.issue(port, OP_READ_UNIQUE, 3, sb.line_of(b, valid_base + t, 9311));
+        for (int w = 0; w < filled[t]; w++) id = sb.issue(port, OP_READ_UNIQUE, 4, sb.line_of(b, disabled_base + t, 9320 + w));
+      end
+      if (t % 4 == 3) wait_idle(0);
+    end
+    wait_idle(1);
+
+    // the pair enabled with a mix below it
+    for (int t = 0; t < pairs; t++) begin
+      enabled = (WAYS'(1) << low[t]) | (WAYS'(1) << high[t]) | WAYS'(sb.pick(1 << filled[t]));
+      enabled = enabled | (WAYS'(sb.pick(1 << (WAYS - 1 - high[t]))) << (high[t] + 1));
+      disable_ways(~enabled);
+      for (int b = 0; b < BANKS; b++) id = sb.issue(b, OP_READ_UNIQUE, 5, sb.line_of(b, disabled_base + t, 9330));
+      wait_idle(1);
+    end
+
+    // where every line went
+    for (int x = 0; x < WAYS; x++) begin
+      disable_ways(~(WAYS'(1) << x));
+      for (int t = 0; t < pairs; t++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          id = sb.issue((t + b) % PORTS, OP_READ_UNIQUE, 6, sb.line_of(b, valid_base + t, 9340 + x));
+          id = sb.issue((t + b + 1) % PORTS, OP_READ_SHARED, 7, sb.line_of(b, disabled_base + t, 9340 + x));
+        end
+      end
+      wait_idle(1);
+    end
+    disable_ways('0);
+  endtask
+
   // tests
   task automatic test_latency();
     int worst;
@@ -431,6 +691,8 @@ module barcoo_sf_tb;
     for (int p = 0; p < PORTS; p++) timed(p, OP_READ_SHARED, 4, sb.line_of(p, 5, 3), 10, worst_other);
     cfg_write(REG_CONTROL, 1);
     $display("latency of answers without a bank: %0d cycles at most", worst_other);
+    sweep_positions(0, 120, 0, 4);
+    sweep_mirror(3, 121, 0, 5, 9);
     $display("FIGURE lookup_latency_cycles %0d", worst);
   endtask
 
@@ -573,6 +835,8 @@ module barcoo_sf_tb;
 
     sweep_injection(0);
     sweep_injection(1);
+    failover_ways(100);
+    sweep_positions(2, 120, 0, 4);
     $display("lookups after repair: %0d cycles at most", repaired_worst);
     $display("FIGURE failover_latency_cycles %0d", worst);
   endtask
@@ -665,6 +929,8 @@ module barcoo_sf_tb;
     wait_idle(10);
     cfg_read(REG_ERROR_FIRST);
     cfg_read(REG_ERROR_COUNT);
+    sweep_positions(0, 120, 5, 9);
+    sweep_mirror(3, 121, 9, 0, 4);
     $display("ordering: latest checked lookup %0d cycles", worst);
   endtask
 
@@ -753,6 +1019,7 @@ module barcoo_sf_tb;
     apply_reset();
     wait_ready();
     for (int p = 0; p < PORTS; p++) timed(p, OP_LOOKUP, 0, sb.line_of(p, 93, 970 + p), 10, worst);
+    sweep_positions(1, 120, 5, 9);
     $display("reset: accesses after reset answered in %0d cycles at most", worst);
     check_irq("after reset");
   endtask
@@ -902,6 +1169,7 @@ module barcoo_sf_tb;
     run(3, OP_READ_SHARED, 9, sb.line_of(0, 19, 1190), id);
     sweep_injection(2);
     sweep_injection(3);
+    sweep_positions(3, 121, 5, 9);
     $display("config: sb.requests answered in %0d cycles at most", worst);
   endtask
 
@@ -955,6 +1223,8 @@ module barcoo_sf_tb;
     failover_first(24);
     failover_between_pairs(16);
     failover_behind_own_bank(16);
+    failover_ring();
+    sweep_positions(2, 121, 5, 9);
     local_pileup(16);
   endtask
 
@@ -995,6 +1265,7 @@ module barcoo_sf_tb;
       end
     end
     wait_idle();
+    sweep_positions(1, 120, 0, 4);
     cfg_read(REG_ERROR_COUNT);
     fill_tables(24);
   endtask
@@ -1067,6 +1338,9 @@ module barcoo_sf_tb;
     end
     wait_idle();
     for (int w = 0; w < WAYS; w++) run(0, OP_LOOKUP, 0, sb.line_of(1, 60, 2500 + w), id, 0);
+    victim_pairs(112);
+    free_pairs(8, 64);
+    sweep_positions(3, 120, 0, 4);
   endtask
 
   task automatic test_random();

@@ -4,7 +4,7 @@ Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from
 
 <img src="runs/img/barcoo_sf_place.png" width="300" alt="placed top level: four banks around the crossbar">
 
-The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete, and every level has been placed; clock trees, routing and the sign-off runs of the layout are still open (see Status).
+The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete, and every level has been placed. The crossbar misses setup after placement, and clock trees, routing and the sign-off runs of the layout are still open (see Status).
 
 ## Targets and results
 
@@ -15,11 +15,13 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Sustained throughput, hashed addresses | at least 2.0 requests/cycle | 2.736 | bench, test=workload |
 | Mutants caught (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff coverage,mutants |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | signoff coverage,mutants |
-| Bank setup at SS, placed | WNS at least -45 ps | +14.6 ps | runs: bank-place-4 |
-| Bank hold at FF, placed | 0 | +15.5 ps | runs: bank-place-4 |
-| Crossbar setup at SS, placed | WNS at least -45 ps | -237 ps | runs: xbar-place-2 |
-| Die outline | about 1.1:1 | 290.3 x 336.2 um (0.86:1) | runs: top-place-1 |
-| Crossbar cells | 40,000 planned (60,000 allowed) | about 80,000 | runs: xbar-place-2 |
+| Bank setup at SS, placed | WNS at least -45 ps | +7.4 ps (-2.8 ps after the clock tree) | runs: bank-place-6 |
+| Bank hold at FF, placed | 0 | +15.5 ps (+9.6 ps after the clock tree) | runs: bank-place-6 |
+| Bank global route | no overflow | about 400, not converged | runs: bank-place-6 |
+| Crossbar setup at SS, placed | WNS at least -45 ps | -191 ps (TNS -87 ns) | runs: xbar-place-3 |
+| Crossbar hold at FF, placed | 0 | +14.7 ps | runs: xbar-place-3 |
+| Die outline | about 1.1:1 | 310.4 x 314.6 um (0.99:1) | runs: xbar-place-3 |
+| Crossbar cells | 40,000 planned (60,000 allowed) | 81,987 placed | runs: xbar-place-3 |
 | Routing, DRC, LVS, IR drop, sign-off timing | signoff | not run | |
 
 Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
@@ -30,8 +32,9 @@ Closed: the interface and specification, the protocol models (`make model`), the
 
 Open, each listed in `signoff/pending`:
 
-- The crossbar is about four times its first estimate, so the die is 0.86:1 instead of 1.1:1 and the crossbar misses its locked cell count. The banks are being reshaped to about 158 x 100 um, which gives a die of about 327 x 298 um.
-- The crossbar misses setup after placement in the response buffers and the queue set compare.
+- The crossbar is about four times its first estimate and misses its locked cell count. To hold the die near its aspect ratio the banks were reshaped to 149.7 x 107.2 um (two rows of five SRAMs), which gives 0.99:1 instead of 1.1:1. A bank of 159 x 100.7 um, which would have given about 1.1:1, overflowed global routing by 19,633 (runs: bank-place-5).
+- The crossbar misses setup after placement by 191 ps. Its worst paths run from the port 2 and 3 queues at the east end of the 290 um band to logic that all ports share, placed near the keep-out (runs/sf_xbar_place.rst).
+- The bank's global route ends with about 400 overflow where its second SRAM channel turns into the gap between the SRAM rows.
 - Clock trees, routing, GDS, flat timing, power and IR drop, DRC and LVS have not been run.
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
 
