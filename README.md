@@ -13,8 +13,9 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Lookup latency, every bank | at most 10 cycles | 10 cycles | bench, test=latency |
 | Failover latency | at most 20 cycles | 16 cycles | bench, test=failover |
 | Sustained throughput, hashed addresses | at least 2.0 requests/cycle | 2.736 | bench, test=workload |
-| Mutants caught (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff coverage,mutants |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | signoff coverage,mutants |
+| Mutants caught, top (default draw, and `--seed 2`) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (29 of 30, 17 of 20) | signoff coverage,mutants |
+| Mutants caught, bank and crossbar draws | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 and 26 of 30, 19 of 20 | signoff coverage,mutants per level |
+| Coverage, every level | 90% lines and branches | 100% lines, 100% branches | signoff coverage,mutants |
 | Bank setup at SS, placed | WNS at least -45 ps | +7.4 ps (-2.8 ps after the clock tree) | runs: bank-place-6 |
 | Bank hold at FF, placed | 0 | +15.5 ps (+9.6 ps after the clock tree) | runs: bank-place-6 |
 | Bank global route | no overflow | about 400, not converged | runs: bank-place-6 |
@@ -37,6 +38,7 @@ Open, each listed in `signoff/pending`:
 - The bank's global route ends with about 400 overflow where its second SRAM channel turns into the gap between the SRAM rows.
 - Clock trees, routing, GDS, flat timing, power and IR drop, DRC and LVS have not been run.
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
+- Mutants that survive: the reset term of each way's read-register clock gate and the lost resets of the request credit and `cfg_req_valid` registers change nothing that the ports show; a crossbar queue slot constant changes only slots without a bank; the lowest bad way of an uncorrectable event is hidden behind the failover event that the error log keeps first; the second-slot clear of a two-flit answer and, on the second top draw, the ERROR_FIRST priority between banks with corrected events in one cycle are not answered by a test yet.
 
 ## Using the repository
 
