@@ -11,25 +11,28 @@ The die width is set by the two bank columns and the channel between them, and t
 =================== ===================== ===================== ======= =================
 Region              x (um)                y (um)                Orient. Size (um)
 =================== ===================== ===================== ======= =================
-die                 0 to 290.304          0 to 336.15           \-      290.304 x 336.15
-``u_bank2``         0 to 139.428          0 to 113.67           MX      139.428 x 113.67
-``u_bank3``         150.756 to 290.184    0 to 113.67           R180    139.428 x 113.67
-``u_xbar``          19.584 to 270.576     119.808 to 216.198    R0      250.992 x 96.39
-``u_bank0``         0 to 139.428          222.48 to 336.15      R0      139.428 x 113.67
-``u_bank1``         150.756 to 290.184    222.48 to 336.15      MY      139.428 x 113.67
-top, west strip     0 to 19.584           113.67 to 222.48      \-      \-
-top, east strip     270.576 to 290.304    113.67 to 222.48      \-      \-
-sensor keep-out     91.606 to 111.606     158.075 to 178.075    \-      20 x 20
+die                 0 to 310.392          0 to 314.55           \-      310.392 x 314.55
+``u_bank2``         0 to 149.688          0 to 107.19           MX      149.688 x 107.19
+``u_bank3``         160.704 to 310.392    0 to 107.19           R180    149.688 x 107.19
+``u_xbar``          9.792 to 300.528      113.28 to 201.03      R0      290.736 x 87.75
+``u_bank0``         0 to 149.688          207.36 to 314.55      R0      149.688 x 107.19
+``u_bank1``         160.704 to 310.392    207.36 to 314.55      MY      149.688 x 107.19
+top, west strip     0 to 9.792            107.19 to 207.36      \-      \-
+top, east strip     300.528 to 310.392    107.19 to 207.36      \-      \-
+sensor keep-out     98.637 to 118.637     147.275 to 167.275    \-      20 x 20
 =================== ===================== ===================== ======= =================
 
-The channels are 11.328 um between the bank columns and 6.138 um (south) and 6.282 um (north) between the crossbar and the bank rows, all within the 12 um limit. The east bank column starts at 150.756 um rather than flush with the die edge, because a mirrored bank's M5 pins then fall on the top's M5 tracks (0.048 um pitch, 0.012 um offset). The crossbar origin is a multiple of 0.576 um in x and 0.192 um in y, so that its M3 to M7 tracks coincide with the top's. The die height is a whole number of rows.
+The channels are 11.016 um between the bank columns and 6.09 um (south) and 6.33 um (north) between the crossbar and the bank rows, all within the 12 um limit. The bank columns are 11.016 um rather than 11 um apart, because a mirrored bank's M5 pins fall on the top's M5 tracks (0.048 um pitch, 0.012 um offset) only when its origin is a multiple of 0.048 um. The crossbar origin is a multiple of 0.576 um in x and 0.192 um in y, so that its M3 to M7 tracks coincide with the top's. The die height and the upper bank row's origin are whole numbers of rows (1,165 and 768 rows of 0.27 um), and the die width is a whole number of sites.
 
-The die is 0.86:1 (W:H), not the 1.1:1 that the specification asks for. The crossbar RTL synthesizes to about 10,700 um2 and 12,236 flip-flops, 4.5 and 3.6 times the 2,400 um2 and 3,400 flip-flops of the first estimate (the write-ordering tables hold 4,976 flip-flops, the response buffers 3,658 and the request queues 2,823). At 50% utilization its core needs about 23,400 um2, which a 45 um band cannot hold. With the bank outline unchanged, the band grows to 96.39 um and the die to 336.15 um in height. A 1.1:1 outline needs either a smaller crossbar or wider and lower banks: with banks of about 158 x 100 um at the same area, a crossbar of about 287 x 85 um and 20 um strips, the die is about 327 x 298 um.
+Aspect ratio
+~~~~~~~~~~~~
+
+The die is 0.987:1 (W:H). The specification asks for about 1.1:1, which these sizes do not allow without giving up another requirement. The width is fixed by the banks at 2 x 149.688 + 11.016 = 310.392 um. The height is 2 x 107.19 um of banks, 12.42 um of channels and the crossbar band. The band follows from the crossbar's area: 12,138 um2 of cells and taps at floorplan need 24,276 um2 of core less the keep-out at 50%. The core is as wide as the die less the two strips and the core margins (288.576 um), so it is 85.59 um high, rounded up to whole rows, and the band is 87.75 um. A 1.1:1 outline would need a die no higher than 282.2 um, a band of 55.4 um and the crossbar at 81% utilization. At 50%, it would need a die about 338 um wide, with about 14 um of empty die beside each bank column (about 5,900 um2, 6% of the die). Neither was taken, so the outline is as close to 1.1:1 as the bank outline and the crossbar's area allow at the stated utilizations. The strips are kept at about 10 um for the same reason, because each micrometre of strip width costs about 0.3 um of band height.
 
 Sensor keep-out
 ~~~~~~~~~~~~~~~
 
-The keep-out is 20 x 20 um, centred 35% of the die width from the west edge and 50% of the die height from the south edge. It lies inside the crossbar, 72 um from the crossbar's west end (crossbar x 72.0 to 92.0 um, y 38.3 to 58.3 um). Both levels compute it from the die size and the crossbar origin, so a change of the plan moves it consistently.
+The keep-out is 20 x 20 um, centred 35% of the die width from the west edge and 50% of the die height from the south edge. It lies inside the crossbar, 88.8 um from the crossbar's west end (crossbar x 88.845 to 108.845 um, y 33.995 to 53.995 um). Both levels compute it from the die size and the crossbar origin, so a change of the plan moves it consistently.
 
 In the crossbar the keep-out is a hard placement blockage and a routing obstruction on each of M1 to M6. The rows that cross it are cut into a west and an east part, so that no cell, tap, endcap or rail lands inside. The power grid generator treats the obstructions as blockages, so the M5 and M6 straps stop at its edges. The top repeats the placement blockage and the M1 to M6 obstructions. Only M7 straps and signal wires of the top, and the M8 and M9 mesh, pass over it.
 
@@ -44,19 +47,19 @@ Utilization is counted as standard cells and taps over the core area less the ke
 ========================================= =================
 Item                                      Value
 ========================================= =================
-cells after synthesis                     79,953
-cell area after synthesis                 10,735 um2
-flip-flops (all become SDFH)              12,236
-scan swap (SDFHx1 is 0.0729 um2 larger)   +892 um2
-cells and taps at floorplan               11,708 um2
-core less keep-out at 50%                 23,416 um2
-outline                                   250.992 x 96.39 um
-core (1.08 um inset on each side)         248.832 x 94.23 um
-core less keep-out                        23,047 um2
-utilization at floorplan                  50.8%
+cells after synthesis                     81,762
+cell area after synthesis                 11,130 um2
+flip-flops (all become SDFH)              12,821
+scan swap (SDFHx1 is 0.0729 um2 larger)   +935 um2
+cells and taps at floorplan               12,138 um2
+core less keep-out at 50%                 24,276 um2
+outline                                   290.736 x 87.75 um
+core (1.08 um inset on each side)         288.576 x 85.59 um
+core less keep-out                        24,299 um2
+utilization at floorplan                  50.0%
 ========================================= =================
 
-The width leaves a strip of about 20 um at each end of the band for the top's own cells. The height is a whole number of rows (357 rows of 0.27 um), and the width a multiple of 0.432 um, which is a common multiple of the site width and the M5 pitch.
+The width leaves a strip of about 10 um at each end of the band for the top's own cells. The height is a whole number of rows (325 rows of 0.27 um), and the width a multiple of 0.432 um, which is a common multiple of the site width and the M5 pitch.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -71,16 +74,16 @@ Pins on the west and east edges use M4 and M6, and pins on the north and south e
 =================================================== ========= ====== ==================================
 Interface                                           Edge      Layer  Position (crossbar x or y, um)
 =================================================== ========= ====== ==================================
-port 0 requests and responses, configuration        west      M4 M6  above the keep-out's rows (y > 58.8)
-port 1 requests and responses, error events         west      M4 M6  below the keep-out's rows (y < 37.8)
+port 0 requests and responses, configuration        west      M4 M6  above the keep-out's rows (y > 54.5)
+port 1 requests and responses, error events         west      M4 M6  below the keep-out's rows (y < 33.5)
 port 2 requests and responses                       east      M4 M6  upper half
 port 3 requests and responses                       east      M4 M6  lower half
-bank 0 commands and results                         north     M5     across from ``u_bank0`` (x 81.5 to 115.0)
-bank 1 commands and results                         north     M5     across from ``u_bank1`` (x 136.0 to 169.6)
-bank 2 commands and results                         south     M5     across from ``u_bank2`` (x 81.5 to 115.0)
-bank 3 commands and results                         south     M5     across from ``u_bank3`` (x 136.0 to 169.6)
+bank 0 commands and results                         north     M5     across from ``u_bank0`` (x 101.5 to 135.0)
+bank 1 commands and results                         north     M5     across from ``u_bank1`` (x 155.8 to 189.3)
+bank 2 commands and results                         south     M5     across from ``u_bank2`` (x 101.5 to 135.0)
+bank 3 commands and results                         south     M5     across from ``u_bank3`` (x 155.8 to 189.3)
 ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        south     M5     facing the channel between the lower
-``scan_out``                                                           banks (x 120.8 to 130.2)
+``scan_out``                                                           banks (x 140.9 to 149.9)
 =================================================== ========= ====== ==================================
 
 All bank interface pins lie within 45 um of the die's vertical centre line. The flow places the pins once more after global placement, within the same regions and order.
@@ -125,12 +128,12 @@ Pins
 ========================================= ======= ====== =============================================
 Ports                                     Edge    Layer  Position (die, um)
 ========================================= ======= ====== =============================================
-``req0_*``, ``rsp0_*``                    west    M4 M6  upper half of the band, y 168.6 to 221.5
-``req1_*``, ``rsp1_*``                    west    M4 M6  lower half of the band, y 114.7 to 167.6
+``req0_*``, ``rsp0_*``                    west    M4 M6  upper half of the band, y 157.8 to 206.4
+``req1_*``, ``rsp1_*``                    west    M4 M6  lower half of the band, y 108.2 to 156.8
 ``req2_*``, ``rsp2_*``                    east    M4 M6  upper half of the band
 ``req3_*``, ``rsp3_*``                    east    M4 M6  lower half of the band
 ``err_irq``, ``clk``, ``rst_n``,          south   M7     channel between the lower banks,
-``scan_en``, ``scan_in``, ``scan_out``                   x 140.4 to 149.8
+``scan_en``, ``scan_in``, ``scan_out``                   x 150.7 to 159.7
 ========================================= ======= ====== =============================================
 
 Power

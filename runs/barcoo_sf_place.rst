@@ -58,3 +58,55 @@ What is not done
 ----------------
 
 The clock tree, timing repair, routing and the grid's drop have not been run. The 41% SLVT share of the top's own cells is above the 35% of the specification on its own, although the slice as a whole, with the crossbar at 11%, is below it. The banks' pin positions in the crossbar follow the bank's placement at the time, and nothing yet checks that the pins of the two sides still face each other after either is placed again.
+
+Placement on the 310 x 315 um die
+=================================
+
+The top was placed again on the plan derived from the reshaped bank (149.688 x 107.19 um) and the restructured crossbar: a die of 310.392 x 314.55 um (0.987:1), the crossbar at (9.792, 113.28) um, strips of 9.792 and 9.864 um, and channels of 11.016, 6.09 and 6.33 um. The bank abstract was written from the bank's clock tree database (``4_cts``), one corner per session. The crossbar's clock tree run did not finish in time (see the crossbar's record), so its abstract comes from its placement (``3_place``), with the clock net unbuffered. A first top run used an abstract written from the crossbar's floorplan, only to check the floorplan early; its figures agree with those below within a few picoseconds and are not kept.
+
+The picture shows the placement density, with the keep-out outlined inside the crossbar. The four banks and the crossbar are full, and the top's own cells sit in the west and east strips beside their port pins and in the channel between the lower banks.
+
+Results
+-------
+
+=========================================== ==================== ====================
+Figure                                      Previous placement   This placement
+=========================================== ==================== ====================
+die                                         290.304 x 336.15 um  310.392 x 314.55 um
+aspect ratio (W:H)                          0.86:1               0.987:1
+top cells, own (taps excluded)              2,172                2,181
+SLVT share of the top's own cells           41%                  32.5%
+floorplan check                             every item passes    every item passes
+channels                                    11.328, 6.138,       11.016, 6.09,
+                                            6.282 um             6.33 um
+global route overflow                       0 (2.3% of tracks)   0 (2.5% of tracks)
+setup, request ports to registers, SS       +9 ps                -27 ps (``rst_n``)
+setup, ``err_irq``, SS                      -28 ps               -9 ps
+setup, register to register, SS             +352 ps              +383 ps
+hold, top's own paths, FF                   +1.4 ps              -0.5 ps
+run time (synthesis to placement)           2 minutes 31 s       3 minutes 43 s
+=========================================== ==================== ====================
+
+The SLVT count is taken over the top's own cells after placement. Global routing needed 32 extra iterations to clear its first overflow, and ended with none.
+
+The worst own path now starts at ``rst_n``, whose pin sits in the channel between the lower banks, and ends at the credit register of port 2 in the east strip::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_req_port2.req_credit$_SDFF_PN0_
+         7   29.3  128.6  123.3  624.2 ^ _2103_/Y (BUFx3_ASAP7_75t_L)
+         1    1.0   24.2  116.2  857.4 ^ _2110_/Y (AND3x1_ASAP7_75t_L)
+                                  -27.4   slack (VIOLATED)
+
+The net runs about 150 um east and 150 um north from the south edge to the east strip, and a BUFx3 drives seven loads with a 129 ps slew. The request ports themselves meet their budget. ``err_irq`` still misses by 9 ps, for the reason given above. The -0.5 ps hold slack is on a request input that reaches its port register through one buffer with a minimum input delay of 0 and ideal clocks. All three are for the timing repair after the clock tree, which the top has not run yet.
+
+As before, the paths into and out of the partitions are not meaningful: the crossbar's abstract carries the insertion delay of an unbuffered clock net, so the top reports a WNS of -2,052 ps and a worst hold slack of -1,942 ps on those arcs::
+
+    u_xbar/scan_en (sf_xbar)             -1549.59  502.03 -2051.63 (VIOLATED)
+    u_bank1/cmd_pointer[2] (sf_bank)     -131.72 -1929.38 -1797.66 (VIOLATED)
+
+The global router warned that ``VDD`` has shapes outside the die (GRT-0041, 20 times). The rails and M5 straps of the top's rows in the channel between the upper banks end 0.009 um and 0.023 um above the die's north edge (y 314.559 and 314.573 um against 314.55 um). The core of the top is the whole die, so the last row's rail is centred on the die edge. Whether the previous die had the same shapes was not checked, and the shapes have not been removed.
+
+What is not done
+----------------
+
+The crossbar abstract is not from a clock tree, so the top's boundary timing and flat timing remain open. The top's own clock tree, timing repair, routing and the grid's drop have not been run. Nothing yet checks automatically that the bank pins and the crossbar's pins still face each other after either is placed again. In this run they were placed from the bank's current pins.

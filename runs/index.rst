@@ -14,6 +14,8 @@ bank-place-5       sf_bank   global route, stopped \-         \-           \-   
 bank-place-6       sf_bank   global route, stopped -2.8       -5.5         +9.6       about 400  \-     1,300        :doc:`sf_bank_place`
 xbar-place-1       sf_xbar   detailed placement    -618       -1,262,293   +11        \-         \-     \-           :doc:`sf_xbar_place`
 xbar-place-2       sf_xbar   global route          -237       -268,000     +15        0          \-     12,088       :doc:`sf_xbar_place`
-xbar-place-3       sf_xbar   detailed placement    -191       -87,232      +14.7      \-         \-     12,419       :doc:`sf_xbar_place`
+xbar-place-3       sf_xbar   global route          -191       -87,232      +14.7      0          \-     12,419       :doc:`sf_xbar_place`
+xbar-cts-1         sf_xbar   clock tree, stopped   -103       \-           \-         \-         \-     \-           :doc:`sf_xbar_place`
 top-place-1        barcoo_sf detailed placement    \-         \-           \-         \-         \-     \-           :doc:`barcoo_sf_place`
+top-place-2        barcoo_sf global route          -27 (own)  \-           -0.5 (own) 0          \-     \-           :doc:`barcoo_sf_place`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -59,3 +59,70 @@ What is not done
 ----------------
 
 The clock tree, timing repair after it and routing have not been run. The port budgets rest on this placement with ideal clocks. The timing figures come from a session of its own that read ``3_place.odb`` and estimated the parasitics from placement.
+
+Placement on the 310 x 315 um die
+=================================
+
+The crossbar was synthesized and placed again after two changes: the bank was reshaped to 149.688 x 107.19 um with every signal pin on its crossbar edge, and the crossbar RTL was restructured for timing (a result register was added, so a lookup takes 10 cycles). The slice plan was derived again from both. The die is now 310.392 x 314.55 um (0.987:1), and the crossbar 290.736 x 87.75 um, with strips of about 10 um at each end for the top's own cells. Every one of the 1,176 bank interface pins was placed straight across the channel from its bank pin, read from the bank's placed pins.
+
+The picture at the head of this record now shows this placement, with LVT cells in green, SLVT cells in red and the M5 straps. The keep-out (x 88.8 to 108.8 um, y 34.0 to 54.0 um) is empty. Placement at a target density of 0.62 leaves the north-west and south-east corners free.
+
+The run took 45 minutes with ``NUM_CORES=6``: 3 minutes of floorplan repair and 31 minutes of timing-driven global placement, of which the first repair of the design inside it (4,442 buffers in 1,371 nets, 7% more area) took about 24 minutes on one thread, then 5 minutes of resizing and 5 minutes of detailed placement. Synthesis took 6 minutes.
+
+============================== ===================== ===================== =====================
+Figure                         Previous placement    Floorplan             Detailed placement
+============================== ===================== ===================== =====================
+outline                        250.992 x 96.39 um    290.736 x 87.75 um    290.736 x 87.75 um
+cells (taps excluded)          82,307                81,762                81,987
+flip-flops                     12,236                12,821                12,821
+cell area                      12,088 um2            12,138 um2 with taps  12,419 um2 with taps
+utilization (core less         52.8%                 50.0%                 51.1%
+keep-out)
+SLVT share                     11.1%                 \-                    6.6%
+WNS, setup, SS                 -237 ps               +121 ps (before       -191 ps
+                                                     the scan swap)
+TNS, setup, SS                 -268 ns               0                     -87.2 ns
+worst hold slack, FF           +15 ps                \-                    +15 ps
+global route overflow          0 (49.9% of tracks)   \-                    0 (48.0% of tracks)
+floorplan check                every item passes     scan fails (not       every item passes
+                                                     stitched)
+============================== ===================== ===================== =====================
+
+The figures come from ``make report LEVEL=sf_xbar STAGE=3_place MODE=func``, run on a copy of ``3_place.odb`` while the clock tree was built in the level's own folder::
+
+    slow setup: worst slack -190.8 ps, tns -87232.1 ps
+    fast hold: worst slack 14.7 ps, tns 0.0 ps
+    slow hold: worst slack 34.1 ps, tns 0.0 ps
+
+The worst paths run from the port 2 request queue, at the east end, to the command registers of bank 1 and the write-ordering table of bank 1::
+
+    Startpoint: g_port[2].u_queue.local_valid$_SDFF_PN0_
+    Endpoint: g_bank[1].u_command.cmd_row[3]$_DFF_P_
+       3   23.46   23.68   57.15  478.75 v place17222/Y (BUFx10_ASAP7_75t_L)
+       6    4.40   29.07   94.05  572.80 v place17221/Y (BUFx2_ASAP7_75t_L)
+       3   17.87  149.23   75.10  917.35 v _103082_/Y (AO21x1_ASAP7_75t_SL)
+                                 1029.99   data arrival time
+                                 -190.82   slack (VIOLATED)
+
+The path has 24 cells after the launching flip-flop. The selection logic between the port queue and the bank command register is placed west of the keep-out, around x 35 to 90 um, so the signal crosses about 120 um of the crossbar from the east end and comes back. The buffer at x 204 um drives a BUFx2 at x 83 um (94 ps), and one AO21x1 drives a 17.9 fF load with a 149 ps slew. The crossbar is 40 um wider than on the previous die, which adds to the trip from ports 2 and 3. At floorplan the same RTL had +121 ps, so about 310 ps are wire and placement buffering. The floorplan stage figure is measured before the flip-flops become scan flip-flops.
+
+Global routing of this placement, without the clock tree and on a copy of the database, ended with no overflow after extra iterations had cleared a first one (M2 61%, M3 51%, M4 57%, M5 23%, M6 47%, 48.0% of the tracks in all)::
+
+    Total          3184998       1527590           47.96%             0 /  0 /  0
+
+The worst slack is 46 ps better than that of the previous recorded placement (-237 ps), and TNS is a third of it, but the paths still miss by up to 191 ps. Three fixes are open. A wire station on the requests of ports 2 and 3 costs a cycle, and a lookup already takes the full 10 cycles that the specification allows, so it would need a cycle taken out elsewhere. A region constraint could keep the logic shared by the ports at the crossbar's centre. A narrower crossbar with wider strips shortens the trip, at the cost of a taller band and a lower aspect ratio.
+
+Clock tree
+----------
+
+``make xbar-cts`` was started with ``NUM_CORES=4`` after placement. The tree itself took 40 seconds and raised the cell area to 13,183 um2 (53% of the core). With propagated clocks the timing repair that follows started from a worst slack of -242 ps on 1,445 endpoints, the worst of them in the write-ordering tables and the request queues::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -241.810 |  -105305.0 |  -143210.0 |   1445 | g_bank\[1\].u_wot.g_entry\[3\].se
+     480* |       4 |     440 |       18 |      2 |    18 |    +0.1% | -103.293 |   -49150.0 |   -80483.3 |   1445 | g_port\[1\].u_queue.blo
+
+The repair was still at -103 ps after 480 iterations and 19 minutes, and gained only a few picoseconds per minute at the end, so the run was stopped to leave time for the top. No ``4_cts`` database exists, and the crossbar's abstract for the top was written from ``3_place``.
+
+What is not done
+----------------
+
+The figures above are from placement with ideal clocks. Detailed routing has not been run, and the timing repair after the clock tree did not finish.

@@ -13,7 +13,7 @@ digest() {
 
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
 synth_inputs=("${sources[@]}" flow/common/platform.mk "flow/$level/config.mk" flow/"$level"/*.sdc)
-flow_inputs=(Makefile flow/common/* flow/"$level"/*)
+flow_inputs=(Makefile flow/common/* flow/barcoo_sf/plan.mk flow/"$level"/*)
 synth_digest=$(digest "${synth_inputs[@]}")
 flow_digest=$(digest "${flow_inputs[@]}")
 

@@ -22,6 +22,7 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Crossbar setup at SS, placed | WNS at least -45 ps | -191 ps (TNS -87 ns) | runs: xbar-place-3 |
 | Crossbar hold at FF, placed | 0 | +14.7 ps | runs: xbar-place-3 |
 | Die outline | about 1.1:1 | 310.4 x 314.6 um (0.99:1) | runs: xbar-place-3 |
+| Top's own paths, placed | WNS at least -45 ps, hold 0 | -27 ps setup (reset pin to a port credit register), -0.5 ps hold | runs: top-place-2 |
 | Crossbar cells | 40,000 planned (60,000 allowed) | 81,987 placed | runs: xbar-place-3 |
 | Routing, DRC, LVS, IR drop, sign-off timing | signoff | not run | |
 
