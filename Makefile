@@ -61,6 +61,10 @@ report:
 	$(call orfs_run,$(LEVEL),run) RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=report_$(STAGE)_$(MODE) REPORT_STAGE=$(STAGE) REPORT_SDC=$(CURDIR)/flow/$(LEVEL)/$(MODE).sdc
 
+# the top's synthesized netlist alone, which needs no partition views
+top-netlist:
+	$(call orfs,barcoo_sf,$(CURDIR)/build/barcoo_sf/1_2_yosys.v)
+
 # the checks of every landing
 ci:
 	scripts/ci.sh
@@ -69,4 +73,4 @@ ci:
 scan:
 	scripts/scan_shift.sh $(LEVEL) build/$(LEVEL)/$(STAGE).odb
 
-.PHONY: ci scan image report
+.PHONY: ci scan image report top-netlist

@@ -46,7 +46,7 @@ flow_bank=$!
 ) &
 flow_xbar=$!
 (
-  run synth_top make "barcoo_sf.$PWD/build/barcoo_sf/1_2_yosys.v" NUM_CORES=2 &&
+  run synth_top make top-netlist NUM_CORES=2 &&
   run early_top signoff run signoff/barcoo_sf.toml --early build/barcoo_sf/1_2_yosys.v --out "$out/early_barcoo_sf" -j 2
 ) &
 flow_top=$!
