@@ -26,13 +26,13 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Crossbar cells | 40,000 planned (60,000 allowed) | 81,987 placed | runs: xbar-place-3 |
 | Routing, DRC, LVS, IR drop, sign-off timing | signoff | not run | |
 
-Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench, coverage and mutant figures were measured on the RTL of commit 7dccd5c with the bench of e7c81a7, the bank's placement on the flow of 7dccd5c, and the crossbar's and top's on that of 6be2512. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
 Closed: the interface and specification, the protocol models (`make model`), the RTL of all three levels, the self-checking testbench with its reference model, coverage and mutants, the four-state reset check, the scan shift simulation, and placement of every level with the floorplan check.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` (the project's own figures under keys without a colon):
 
 - The crossbar is about four times its first estimate and misses its locked cell count. To hold the die near its aspect ratio the banks were reshaped to 149.7 x 107.2 um (two rows of five SRAMs), which gives 0.99:1 instead of 1.1:1. A bank of 159 x 100.7 um, which would have given about 1.1:1, overflowed global routing by 19,633 (runs: bank-place-5).
 - The crossbar misses setup after placement by 191 ps. Its worst paths run from the port 2 and 3 queues at the east end of the 290 um band to logic that all ports share, placed near the keep-out (runs/sf_xbar_place.rst).
