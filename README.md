@@ -37,7 +37,7 @@ Open, each listed in `signoff/pending` (the project's own figures under keys wit
 - The crossbar is about four times its first estimate and misses its locked cell count. To hold the die near its aspect ratio the banks were reshaped to 149.7 x 107.2 um (two rows of five SRAMs), which gives 0.99:1 instead of 1.1:1. A bank of 159 x 100.7 um, which would have given about 1.1:1, overflowed global routing by 19,633 (runs: bank-place-5).
 - The crossbar misses setup after placement by 191 ps. Its worst paths run from the port 2 and 3 queues at the east end of the 290 um band to logic that all ports share, placed near the keep-out (runs/sf_xbar_place.rst).
 - The bank's global route ends with about 400 overflow where its second SRAM channel turns into the gap between the SRAM rows.
-- Clock trees, routing, GDS, flat timing, power and IR drop, DRC and LVS have not been run.
+- Clock trees (apart from the bank's, and the crossbar's, whose timing repair was stopped at -103 ps), routing, GDS, flat timing, power and IR drop, DRC and LVS have not been run.
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
 - Mutants that survive: the reset term of each way's read-register clock gate and the lost resets of the request credit and `cfg_req_valid` registers change nothing that the ports show; a crossbar queue slot constant changes only slots without a bank; the lowest bad way of an uncorrectable event is hidden behind the failover event that the error log keeps first; the second-slot clear of a two-flit answer and, on the second top draw, the ERROR_FIRST priority between banks with corrected events in one cycle are not answered by a test yet.
 
