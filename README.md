@@ -56,6 +56,16 @@ Required tools: `signoff` (the project's sign-off command, installed on the mach
 
 Builds go to `build/`, which is not committed.
 
+## The project's own checks
+
+`signoff` judges the design. These scripts cover what it does not measure, and each was seen to fail on a bad input.
+
+| Check | What it holds | Seen to fail on |
+|---|---|---|
+| `scripts/check_floorplan.tcl` | utilization, keep-out, pin sides and layers, SRAM and partition orientation, channels, routing layers, scan chains of a placed level | a crossbar database with one cell moved into the keep-out (`tests/cases/keepout_intruder.tcl`): `FAIL keepout: ... 1 cell(s) inside` |
+| `scripts/scan_shift.sh` | every chain shifts a random stream from `scan_in` to `scan_out` at 10 ns with its traced length and polarity, and no flop is off a chain | a bank netlist with two scan inputs swapped (`tests/cases/scan_broken.sh`): the chain shortens to 533 flops and 575 flops are on no chain |
+| `tests/xcheck/run.sh` | no control output is unknown after reset, in four-state Icarus | a copy with the pending flag's reset removed: `err_irq` unknown from cycle 276 |
+
 ## Contents
 
 | Folder | Contents |
