@@ -90,7 +90,6 @@ module sf_xbar_queue
   logic [1:0]              new_bank_index;
   logic [BANKS-1:0]        new_bank;
   logic [SET_BITS-1:0]     new_set;
-  logic [WOT_DEPTH-1:0]    new_blocked_by;
   logic [SLOTS-1:0]        free_slot;
   logic [SLOTS-1:0]        enqueue;
 
@@ -121,7 +120,6 @@ module sf_xbar_queue
         new_match[b][w] = wot_set[(b*WOT_DEPTH + w)*SET_BITS +: SET_BITS] == new_set;
       end
     end
-    new_blocked_by = new_match[new_bank_index];
   end
 
   // lowest free slot
@@ -217,6 +215,23 @@ module sf_xbar_queue
     end
   end
 
+  // the new request's matches are kept for every bank for one cycle and read through the slot's
+  // bank then, so that the hash stays off the input path
+  logic [WOT_DEPTH-1:0] fresh_match [BANKS];
+  logic [SLOTS-1:0]     fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      fresh <= enqueue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_match <= new_match;
+  end
+
   // blocking state of the next cycle, registered so that the request starts from flops. It is
   // kept for every bank and read through the slot's bank, so that a new request's hash does not
   // reach it. Entries that stay live apart from this cycle's allocation block, and the entry with
@@ -224,6 +239,7 @@ module sf_xbar_queue
   logic [BANKS-1:0]     new_other;
   logic [BANKS-1:0]     new_result;
   logic [WOT_DEPTH-1:0] blocked_by_kept [SLOTS];
+  logic [WOT_DEPTH-1:0] blocked_by_now  [SLOTS];
   logic [WOT_DEPTH-1:0] held            [SLOTS];
   logic [BANKS-1:0]     other_kept      [SLOTS];
   logic [BANKS-1:0]     result_kept     [SLOTS];
@@ -234,7 +250,13 @@ module sf_xbar_queue
       new_result[b] = |(new_match[b] & wot_kept[b*WOT_DEPTH +: WOT_DEPTH] & wot_result_hit[b*WOT_DEPTH +: WOT_DEPTH]);
     end
     for (int s = 0; s < SLOTS; s++) begin
-      blocked_by_kept[s] = (blocked_by[s] & ~slot_alloc[s]) | (alloc_hit[s] ? slot_alloc[s] : '0);
+      blocked_by_now[s] = blocked_by[s];
+      for (int b = 0; b < BANKS; b++) begin
+        if (fresh[s] && slot_bank[s][b]) begin
+          blocked_by_now[s] = fresh_match[b];
+        end
+      end
+      blocked_by_kept[s] = (blocked_by_now[s] & ~slot_alloc[s]) | (alloc_hit[s] ? slot_alloc[s] : '0);
       held[s] = '0;
       other_kept[s] = '0;
       result_kept[s] = '0;
@@ -487,7 +509,7 @@ module sf_xbar_queue
           is_two[s] <= new_two;
           bank_go[s] <= (new_bank_op & slice_enable_next) ? new_bank : '0;
           local_go[s] <= (~new_bank_op & ~new_cfg) | (new_bank_op & ~slice_enable_next);
-          blocked_by[s] <= new_blocked_by;
+          blocked_by[s] <= '0;
           blocked_other[s] <= new_other;
           blocked_result[s] <= new_result;
           older[s] <= '0;
