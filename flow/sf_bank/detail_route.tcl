@@ -1,33 +1,34 @@
-# a marker that the router's own passes leave (a wire end against an sram edge) is cleared by
-# routing its nets once more from their guides, with every other wire kept
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-set names {}
-if {[file exists $report]} {
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  close $stream
-}
-
+# setup repair on the routed wires: global-route parasitics read the routes across the SRAM field
+# about 80 ps faster than the detailed routes (-63.5 ps in the final report of run bank-route-3
+# after +19.2 ps at global routing), so the repair runs once more on extracted parasitics
 set block [ord::get_db_block]
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL" || [$net isSpecial]} continue
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+
+# a second detailed_route does not keep the first one's wires (it routes every guide again over
+# them), so every signal wire goes and the routes are redone from the updated guides
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr nets
   }
-  utl::info FLW 951 "route: $name routed again"
 }
-# the markers are few, so a handful of passes is enough for their nets
-if {[llength $names]} {
-  detailed_route {*}$::all_args -droute_end_iter 8
-}
+utl::info FLW 954 "eco: wires of $nets nets taken off for routing again"
+global_route -end_incremental {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
+detailed_route {*}$::all_args

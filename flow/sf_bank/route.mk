@@ -8,5 +8,8 @@ export ENABLE_RESISTANCE_AWARE = 1
 # repair after global routing: a cloned gate crashed the incremental pin access (signal 11)
 export SKIP_GATE_CLONING = 1
 
-# detailed routing: nets with a marker left are routed once more
+# detailed routing, then a setup and hold repair on extracted parasitics and a detailed route of
+# the nets that the repair changed
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/sf_bank/detail_route.tcl
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 10

@@ -1,3 +1,17 @@
 # the vertical wiring between the lower channels and the gap crosses the channel mouths on
 # m3 and m5; m5 has no pins there, so it is derated less than the platform's quarter
 set_global_routing_layer_adjustment M5 0.15
+
+set block [ord::get_db_block]
+
+# the tree's root nets carry the tree builder's non-default rule; with it, the incremental
+# maze routing of the repair after global routing stopped on a net that repair had just
+# buffered (GRT-0183, heap underflow), and without it that step ran through
+set rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+utl::info FLW 953 "route: non-default rule taken off $rules clock nets"
