@@ -3,3 +3,5 @@
 export TNS_END_PERCENT = 10
 export REPAIR_TIMING_ITERATIONS = 300
 export POST_CTS_TCL = $(FLOW_ROOT)/sf_xbar/cts_post.tcl
+# delay cells for the hold repair after the tree: one HB4xp67 holds as long as several BUFx2
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
