@@ -1,16 +1,20 @@
 # every level to GDS from a clean checkout, then sign-off and the project's own checks: make signoff
 # the checks run on after a failure, and make fails at the end if any did
 signoff:
-	$(MAKE) --no-print-directory signoff-build NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory signoff-build
 	$(MAKE) --no-print-directory -k -j1 signoff-checks NUM_CORES=$(NUM_CORES)
 
 # levels in order: the crossbar places its bank pins from the bank's, and the top reads both abstracts
+# thread counts are fixed per level, since the router's result depends on them
+BANK_CORES ?= 4
+XBAR_CORES ?= 6
+TOP_CORES ?= 6
 signoff-build:
-	$(MAKE) --no-print-directory bank-finish NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory abstract LEVEL=sf_bank NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory xbar-finish NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory abstract LEVEL=sf_xbar NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory top-finish NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory bank-finish NUM_CORES=$(BANK_CORES)
+	$(MAKE) --no-print-directory abstract LEVEL=sf_bank NUM_CORES=$(BANK_CORES)
+	$(MAKE) --no-print-directory xbar-finish NUM_CORES=$(XBAR_CORES)
+	$(MAKE) --no-print-directory abstract LEVEL=sf_xbar NUM_CORES=$(XBAR_CORES)
+	$(MAKE) --no-print-directory top-finish NUM_CORES=$(TOP_CORES)
 
 # the top's run reads the partitions' runs, so those come first
 SIGNOFF_RUNS := $(addprefix signoff-run-,sf_bank sf_xbar barcoo_sf)
