@@ -28,4 +28,11 @@ xbar-place-7       sf_xbar   detailed placement    -146.5     -48,597      +14.8
 xbar-cts-4         sf_xbar   global route, stopped -79.9      \-           -39.4      about 350  \-     \-           :doc:`sf_xbar_place`
 top-cts-1          barcoo_sf clock tree            -292       \-           +10.0      \-         \-     \-           :doc:`barcoo_sf_place`
 top-route-1        barcoo_sf detailed route        \-         \-           \-         0          79     \-           :doc:`barcoo_sf_place`
+xbar-place-8       sf_xbar   detailed placement    -131.8     -28,820      +14.4      \-         \-     13,221       :doc:`sf_xbar_place`
+xbar-cts-5         sf_xbar   global route, stopped -76.6      \-           -18.5      8,507      \-     \-           :doc:`sf_xbar_place`
+xbar-place-9       sf_xbar   detailed placement    -218.0     -50,577      +14.8      \-         \-     13,180       :doc:`sf_xbar_place`
+xbar-cts-6         sf_xbar   global route, stopped -78.6      \-           -7.1       17,551     \-     \-           :doc:`sf_xbar_place`
+bank-strip-1       sf_bank   routing, stopped      \-         \-           \-         0          44     \-           :doc:`sf_bank_route`
+bank-strip-2       sf_bank   routing, stopped      \-         \-           \-         0          48     \-           :doc:`sf_bank_route`
+bank-route-3       sf_bank   sign-off run          -63.4      -1,231       -16.3      0          2      1,516        :doc:`sf_bank_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

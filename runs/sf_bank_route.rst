@@ -269,3 +269,65 @@ Not done
 --------
 
 Nothing of the second pass has been through sign-off, so the slack, slew and IR drop of the routed bank are not known, and the first pass's four misses stand in the pending list. The IR drop rests on the comparison above, which used a default activity, and the 45 to 56% less drop at the two spots of the first pass would bring them to about 0.4% if sign-off scales alike. Setup closed at global routing with the layers assigned by resistance, but detailed routing came out 24 ps slower than global routing in the first pass, and one endpoint had less than the 30 ps margin there. The eight markers at the SRAM edges of ways 8 and 9 have not yet met the second routing of their nets, which is unproven. Their cause, wire ends dropped onto M4 right at an SRAM edge beside its pins, would need a routing blockage or pin-access setting along the SRAMs' pin edges, which was not tried. The picture of the first pass was not replaced.
+
+Third pass: full build on the committed flow
+============================================
+
+The third pass rebuilt the bank from synthesis with the flow as committed after the second pass (chains ordered by clock net inside 5 um tiles, resistance-aware layer assignment, M3 straps, wide nets split after the tree), with ``make bank-finish NUM_CORES=4``.
+
+Global routing and its repair
+-----------------------------
+
+The repair after global routing stopped twice on the global router's own fault, as in the second pass, this time at the 15% slew margin that had run through before::
+
+    [ERROR GRT-0183] Net net2658: heap underflow during 3D maze routing.
+
+The tree's 38 root nets carried the tree builder's non-default rule (``CTS_NDR_0``, double spacing). With that rule taken off ahead of global routing (``flow/sf_bank/route.tcl``), the repair ran through. The repair after global routing ended at +19.2 ps of setup at SS (3 endpoints under the 30 ps margin) with 114 hold buffers, against +18.9 ps in the second pass.
+
+Strips at the SRAM pin edges
+----------------------------
+
+Two builds tried to keep foreign vias off the SRAMs' pin edges, where the markers of both earlier passes sat, with V3 and V4 obstructions 0.4 um wide along each SRAM's pin edge. Both made things worse and were dropped:
+
+=============================================== ====================== ============================
+Strip                                           markers, pass reached  kind
+=============================================== ====================== ============================
+whole edge                                      44, pass 10            34 V4 shorts, 2 V4 cut spacing
+gaps of 0.06 um round each pin                  48, pass 13            9 V4 shorts, 8 V4 cut spacing
+none (run bank-route-3)                         5 at pass 15, 2 at end M2 spacing at way 8
+=============================================== ====================== ============================
+
+The router puts each pin's own via on the pin, right at the edge, so the strip caught the pin nets first.
+
+Detailed routing and sign-off (run bank-route-3)
+------------------------------------------------
+
+Detailed routing took its 64 passes to two markers, both on ``net1898``, which drives ``wd_in[36]`` of way 8 and runs on to a buffer west of it. Routing the marked nets once more from their guides (the step added in the second pass) left both markers, so that step proved useless and was replaced (below). The sign-off run (``signoff run signoff/sf_bank.toml``, SIGNOFF FAIL) passed 23 checks, among them DRC, LVS, IR drop and power::
+
+    OPEN  slack        31 of 36 items passed
+        fail setup/func/SS: -0.063447 ns, g_way[5].u_way.read_entry[25]$_DFF_P_/QN to u_match.match_entry[54]$_DFF_P_/D; 56 of 3174 endpoints miss
+        fail hold/func/FF: -0.016275 ns, u_inject.own_mask[58]$_DFFE_PP_/QN to g_way[9].u_way.u_sram.u_ram/wd_in[58]; 56 of 3174 endpoints miss
+        fail output_hold/func/FF: -0.002661 ns, u_update.res_corrected$_SDFF_PN0_/QN to res_corrected; 5 of 154 endpoints miss
+    OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst init_row[4]$_SDFFE_PN0N_/SI 0.3203 ns (at most 0.32)
+    OPEN  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M2: 1 ... inst:g_way[8].u_way.u_sram.u_ram and net1898 at 74.730 48.915 um
+    ir: drop/VDD 0.33714 % (at most 0.5); drop/VSS 0.25114 % (at most 0.5)
+
+======================================== ========================= =========================
+Figure                                   first pass (bank-route-1) third pass (bank-route-3)
+======================================== ========================= =========================
+setup WNS at SS, sign-off (ps)           -108.1                    -63.4 (56 endpoints)
+hold WNS at FF, sign-off (ps)            +3.8                      -16.3 (SRAM write data)
+pins over the slew limit                 118, worst 507 ps         1, 320.3 ps
+static IR drop VDD, VSS                  0.725%, 0.792%            0.337%, 0.251%
+router markers                           1                         2 (one net)
+power, sustained workload                51.6 mW                   51.6 mW
+======================================== ========================= =========================
+
+The M3 straps of the second pass brought the drop under the specification's 0.5%, and the split nets removed the slew misses but one. Setup read +19.2 ps at global routing and -63.4 ps on the extracted routes: the routes between the read registers in the channels and the match logic east of the SRAMs are longer and more resistive than the global route's estimate (one net, ``net2191``, has 78.5 ps of wire and a 238 ps slew). The write-data hold misses at FF appear only with extracted parasitics.
+
+Repair on the routed wires
+--------------------------
+
+After detailed routing the flow now extracts the routed wires (the platform's extraction rules), repairs setup and hold on them with margins of 10 ps, legalizes, and routes again from the guides, with every signal wire removed, since a second ``detailed_route`` on this database routed every guide over the wires of the first (454,442 markers after its first pass on a copy). The picture of this pass is ``runs/img/sf_bank_6_final.png``.

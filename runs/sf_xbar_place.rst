@@ -224,3 +224,59 @@ xbar-cts-4 (37 mm of chain)  13,427       474          344
 ============================ ============ ============ ============
 
 The crossbar is not routed. Every route between the crossbar's west part (ports 0 and 1, the arbiters) and its east part must pass above or below the keep-out on M2 to M6, since the crossbar may not use M7, and the arbiters sit against the keep-out's west edge. The next placement should keep the shared grant logic east of the keep-out, where the command registers and the tables already are, so that fewer nets cross the keep-out's columns.
+
+Input path off the hash, chains stitched again after the tree
+=============================================================
+
+Run xbar-place-8 placed the RTL of commit cece415, in which a new request's matches against every bank's table are kept for one cycle, so that the address hash no longer feeds ``blocked_by``. The change is exactly equivalent at the crossbar's ports (per-cycle checksums of every crossbar output over the twelve bench runs), and the bench, coverage and mutants pass at the top. Placed timing at SS (``make report LEVEL=sf_xbar STAGE=3_place``)::
+
+    slow setup: worst slack -131.8 ps, tns -28820.0 ps
+    fast hold: worst slack 14.4 ps, tns 0.0 ps
+    cells 89938
+    cell area 13220.8 um2, macro area 0.0 um2, core 24699.2 um2
+    utilization 53.5%
+
+The worst path is now the grant cycle itself, 22 cells from a queue's copy of the granted set through its compares and the grant into the response port's readiness register::
+
+    0.00 ^ g_port[0].u_queue.granted_set[1][3]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+    173.27 v place25935/Y (BUFx2_ASAP7_75t_L)        fanout 16
+    328.13 v _095671_/Y (OR5x1_ASAP7_75t_L)
+    752.28 v place17929/Y (BUFx5_ASAP7_75t_L)        fanout 17
+    957.01 ^ g_response[0].u_response.ready_local$_SDFF_PN1_/D (SDFHx1_ASAP7_75t_L)
+
+Against xbar-place-7 the worst slack gained 14.7 ps and TNS fell by 41%.
+
+After the tree, the build stitched the chains once more, before the hold repair, with the flops of each 5 um tile ordered from the latest clock arrival to the earliest, and freed the platform's delay cells (HB1xp67 to HB4xp67) for the hold repair. Only the hop from one tile into the next could then be clocked late::
+
+    [INFO FLW-0963] restitch: 13441 flops, 940 hops clocked later than their source (13334 ps in all), 243 buffers removed
+    [INFO RSZ-0046] Found 6627 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6162 hold buffers.
+    worst slack max -76.61
+    worst slack min -18.50
+
+The hold misses were not skew. Almost every scan input failed by a few picoseconds against the 10 ps margin, because the hop from a neighbour's QN to SI is too short to meet the scan input's hold time with the 8 ps uncertainty, and the repair put one HB4xp67 on each. Global routing then overflowed far more than in run xbar-cts-4, and it was stopped in its second round:
+
+============================ ======== ======== ======== ======== ========
+Global route, extra passes   5        10       15       20       25
+============================ ======== ======== ======== ======== ========
+xbar-cts-4                   13,427   \-       474      \-       344
+xbar-cts-5 (this run)        13,597   11,010   9,577    9,113    8,507
+============================ ======== ======== ======== ======== ========
+
+Of the 2,440 congested routing cells after 25 passes, 1,182 lie inside the keep-out (capacity 0), and nearly all the rest within 20 um of it (x 80 to 140 um, y 20 to 80 um). Ordered by arrival inside a tile, the chain's hops no longer join neighbours, so the chains are longer. The chain length after the second stitching was not measured. The second stitching was dropped, and the delay cells stay free for the hold repair. On the clock-tree database of this run, 1,560 signal and clock nets had pins on both sides of the keep-out's columns, 288 of them with every pin inside its rows, so that they must detour round it.
+
+The next placement (xbar-place-9) widens the soft ring round the keep-out from 4 to 10 um, so that the routes that detour round it find free tracks.
+
+Run xbar-place-9 placed the same RTL with the soft ring round the keep-out widened from 4 to 10 um, and without the second stitching. The ring cost 86 ps of placed slack, since the cells that it pushed out lengthened the grant cycle, and it did not relieve global routing::
+
+    slow setup: worst slack -218.0 ps, tns -50577.1 ps
+    [INFO RSZ-0046] Found 5349 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5102 hold buffers.
+    worst slack max -78.56
+    worst slack min -7.14
+
+Global routing stayed between 17,068 and 17,575 overflow from the 10th to the 25th extra pass (xbar-cts-6), and was stopped in its second round. The 1,045 congested routing cells with no capacity still lie inside the keep-out (x 88 to 108 um, y 32 to 52 um). The nets routed through them are mostly not nets that must pass the keep-out: of the 205 nets named there after 25 passes, 99 have every pin inside the keep-out's rows, and most of the others have every pin above it (y 54 to 86 um) and dip into it to escape the congestion above. The band within about 30 um of the keep-out, above and below it, is over capacity, and a 10 um ring does not reach it. The ring is back at 4 um.
+
+Without the second stitching, 5,349 scan and data inputs missed hold after the tree, against 6,627 with it, so the second stitching itself added about 1,300 hold misses.
+
+The picture of the clock-tree database of run xbar-cts-5 is ``runs/img/sf_xbar_4_cts.png`` (``make image LEVEL=sf_xbar STAGE=4_cts``).
