@@ -157,3 +157,26 @@ What is not done
 ----------------
 
 The top has no final layout, so its GDS, DRC, LVS, IR drop and sign-off, and flat timing, were not run. The view of the crossbar is not that of the present RTL.
+
+Second build against the crossbar's new tree
+============================================
+
+The top was placed again and its tree built against views written by ``make abstract``: the crossbar's from the clock-tree database of run xbar-cts-5 (the present RTL, placement estimates) and the bank's from the routed database of run bank-route-3 (top-route-2, ``make top-route NUM_CORES=6``)::
+
+    [INFO FLW-0943] cts: registers behind 7 buffers at 471 ps, crossbar registers at 471 ps
+    [INFO FLW-0944] cts: u_bank0/clk clock pin at 198 ps
+    [INFO FLW-0944] cts: u_xbar/clk clock pin at 139 ps
+    [INFO RSZ-0032] Inserted 2193 hold buffers.
+    worst slack max -276.36
+    worst slack min 9.35
+
+As in top-cts-1, the setup miss is on scan enable, which the flow leaves free. Global routing had no overflow. Detailed routing moved between 117 and 590 markers from its 3rd to its 51st pass (about ten minutes a pass at the end, on a machine shared with two other routing jobs), and it was stopped there, since the crossbar has no final layout for the top's GDS. The report after the 50th pass has 172 markers (76 end-of-line keep-outs, 35 shorts, 31 spacing, 14 end-of-line spacing, 16 cut spacing). Of these, 73 lie on M5 within 20 um of the die's west edge at y 160 to 180 um, between the top's own port pins of port 0::
+
+    violation type: Short
+        srcs: net:req0_flit[11] net:req0_flit[12]
+        bbox = (0.0480, 161.8980) - (0.0720, 161.9520) on Layer M5
+    violation type: Short
+        srcs: net:req0_flit[41] net:rsp0_flit[32]
+        bbox = (0.1170, 163.7760) - (0.1790, 163.8080) on Layer M6
+
+The port pins are placed one track apart (``PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks``), so the vias that leave neighbouring pins at the die edge collide. The next build of the top should space those pins further apart.

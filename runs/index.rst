@@ -35,4 +35,8 @@ xbar-cts-6         sf_xbar   global route, stopped -78.6      \-           -7.1 
 bank-strip-1       sf_bank   routing, stopped      \-         \-           \-         0          44     \-           :doc:`sf_bank_route`
 bank-strip-2       sf_bank   routing, stopped      \-         \-           \-         0          48     \-           :doc:`sf_bank_route`
 bank-route-3       sf_bank   sign-off run          -63.4      -1,231       -16.3      0          2      1,516        :doc:`sf_bank_route`
+xbar-region-a      sf_xbar   detailed placement    -359.7     -121,211     +14.7      \-         \-     \-           :doc:`sf_xbar_place`
+xbar-region-b      sf_xbar   detailed placement    -324.1     -165,941     +14.8      \-         \-     \-           :doc:`sf_xbar_place`
+top-cts-2          barcoo_sf clock tree            -276       \-           +9.4       \-         \-     \-           :doc:`barcoo_sf_place`
+top-route-2        barcoo_sf routing, stopped      \-         \-           \-         0          172    \-           :doc:`barcoo_sf_place`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -172,17 +172,17 @@ A net that joins a channel to the control logic at the height of an SRAM row run
 
 By default global routing assigns layers by congestion alone, and M2 and M3 have 36 to 46 ohm/um against about 20 on M4 and M5. With the layers assigned with the wire resistance in view (``ENABLE_RESISTANCE_AWARE``), the repair after global routing closed setup at that stage:
 
-======================================================================= ================= =================
-Change, judged at global routing                                        Setup WNS before  Setup WNS after
-                                                                        repair (ps)       repair (ps)
-======================================================================= ================= =================
-first routed build                                                      -121              -84.8
-chains by clock net, margins of 30 ps and 20%, fanout limit of 32      -257.7            -98.1
-the same, layers assigned by resistance                                 -216.9            +7.0
-repair on global-route parasitics after the tree, M3 straps             -251.2            -70, stopped
-layers by resistance, M3 straps, wide nets split, 20% slew margin       crashed           \-
-the same, 15% slew margin (this build)                                  -133.0            +18.9
-======================================================================= ================= =================
+================================================================= ================ ===============
+Change, judged at global routing                                  Setup WNS before Setup WNS after
+                                                                  repair (ps)      repair (ps)
+================================================================= ================ ===============
+first routed build                                                -121             -84.8
+chains by clock net, margins of 30 ps and 20%, fanout limit of 32 -257.7           -98.1
+the same, layers assigned by resistance                           -216.9           +7.0
+repair on global-route parasitics after the tree, M3 straps       -251.2           -70, stopped
+layers by resistance, M3 straps, wide nets split, 20% slew margin crashed          \-
+the same, 15% slew margin (this build)                            -133.0           +18.9
+================================================================= ================ ===============
 
 A repair on global-route parasitics right after the tree, which sizes and buffers but moves no cell, came to about -70 ps after 1,240 iterations, no better than the repair after global routing, so it was dropped. A fanout limit of 32 (``set_max_fanout``) after the tree had built the scan enable tree from BUFx2 cells, whose paths to the clock gates' SE pins then read -354 ps in the flow's own constraints, where scan enable is left free. The wide nets are now split by place instead (below). With a 20% slew margin, the repair of slew after global routing stopped on a buffer that it had just inserted:
 

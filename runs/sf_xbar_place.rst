@@ -132,15 +132,15 @@ Placement at a higher target density
 
 The placements above leave the arbiters beside the keep-out (x 75 to 95 um) and spread the storage of the port 2 and 3 queues from x 44 to 233 um, so the worst path runs from the port 2 queue's logic at x 262 um west to x 83 um and back east to bank 1's command register at x 150 um. The flip-flops carry their module's name, and their centres were read from ``3_place.odb``:
 
-====================== ========= ==============
-Flip-flops of          centre x  span in x (um)
-====================== ========= ==============
-port 0 and 1 queues    25, 32    3 to 98
-port 2 and 3 queues    95, 78    40 to 233
-bank arbiters          81 to 89  75 to 95
+====================== ========== ==============
+Flip-flops of          centre x   span in x (um)
+====================== ========== ==============
+port 0 and 1 queues    25, 32     3 to 98
+port 2 and 3 queues    95, 78     40 to 233
+bank arbiters          81 to 89   75 to 95
 bank commands          137 to 154 17 to 260
 write-ordering tables  150 to 173 45 to 263
-====================== ========= ==============
+====================== ========== ==============
 
 At 51% utilization the placer spreads every cluster over the whole core. A second placement from the same floorplan with a target density of 0.80 instead of 0.62 was meant to keep each cluster compact. It placed the same clusters in the same places (arbiters at x 87 to 98 um, port 2 and 3 queues centred at x 98 and 82 um) and came out 16 ps worse::
 
@@ -187,15 +187,15 @@ cells                    81,762   82,637       85,195
 
 Both steps were placed on the floorplan with the ring round the keep-out and the chains stitched by clock net:
 
-============================ ================ ================ ================
-Figure                       xbar-place-3     first step       second step
-                                              (xbar-place-5)   (xbar-place-6)
-============================ ================ ================ ================
-setup WNS, TNS at SS         -190.8, -87.2 ns -262.7, -156.9 ns -144.9, -48.9 ns
-hold at FF                   +14.7            +14.5            +14.7
-cells, taps excluded         81,987           85,916           85,582
-SLVT share                   6.6%             5.9%             7.0%
-============================ ================ ================ ================
+==================== ================ ================= ================
+Figure               xbar-place-3     first step        second step
+                                      (xbar-place-5)    (xbar-place-6)
+==================== ================ ================= ================
+setup WNS, TNS at SS -190.8, -87.2 ns -262.7, -156.9 ns -144.9, -48.9 ns
+hold at FF           +14.7            +14.5             +14.7
+cells, taps excluded 81,987           85,916            85,582
+SLVT share           6.6%             5.9%              7.0%
+==================== ================ ================= ================
 
 The first step alone came out worse once placed, with the reservation count in the response side leading (``assign_two`` to ``cmd_row``, 24 cells, a grant select buffered to 47 loads); the second step removed that path. The worst path of the second step is a request input, through the five XOR levels of the address hash into ``blocked_by`` (-144.9 ps), and the grant cycle itself is at -140 ps, from the local copy of the granted set through its compares. A version that stores the new request's compares for every bank and so takes the hash off ``blocked_by`` is exactly equivalent in simulation, and was not placed.
 
@@ -280,3 +280,22 @@ Global routing stayed between 17,068 and 17,575 overflow from the 10th to the 25
 Without the second stitching, 5,349 scan and data inputs missed hold after the tree, against 6,627 with it, so the second stitching itself added about 1,300 hold misses.
 
 The picture of the clock-tree database of run xbar-cts-5 is ``runs/img/sf_xbar_4_cts.png`` (``make image LEVEL=sf_xbar STAGE=4_cts``).
+
+Placement regions by port side
+==============================
+
+Two placements of xbar-place-8's netlist tested whether hard placement regions on the flip-flops, which keep each port's queue and response logic on its own side, shorten the grant cycle and take traffic off the keep-out's columns (runs xbar-region-a and xbar-region-b, from the same ``3_2_place_iop.odb``). The regions used one row in three, so that the free logic could sit between them. Region a put the flops of port 0 and 1 queues and responses west of the ring (x 1.1 to 84.8 um) and those of ports 2 and 3 east of x 190 um. Region b added a box for each bank's command registers beside the bank's pins. Both needed a larger legalization window (``-max_displacement {3000 100}``), since the first try failed with ``DPL-0017``, and b's first try, with 24 x 24 um boxes, diverged (``GPL-0307``).
+
+Both came out worse on every count. The global route figures are from one pass without overflow repair and before the tree, so they compare the three placements only:
+
+============================= ================ ================= =================
+Figure                        xbar-place-8     xbar-region-a     xbar-region-b
+============================= ================ ================= =================
+setup WNS, TNS at SS          -131.8, -28.8 ns -359.7, -121.2 ns -324.1, -165.9 ns
+hold at FF                    +14.4            +14.7             +14.8
+global route overflow         13,997           24,848            16,522
+of it in the keep-out columns 8,494            12,711            9,173
+global route wire             1.19 m           1.26 m            1.30 m
+============================= ================ ================= =================
+
+The grant cycle reads all four port queues, so with the queues at both ends its worst path runs from a west queue out to the east queues at x 256 um and back (550 um of wire in a, against 278 um in xbar-place-8). Regions by port side are not pursued.
