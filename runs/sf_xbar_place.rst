@@ -299,3 +299,18 @@ global route wire             1.19 m           1.26 m            1.30 m
 ============================= ================ ================= =================
 
 The grant cycle reads all four port queues, so with the queues at both ends its worst path runs from a west queue out to the east queues at x 256 um and back (550 um of wire in a, against 278 um in xbar-place-8). Regions by port side are not pursued.
+
+Global routing with less derating
+=================================
+
+The platform derates the routing layers by 26 to 32% for global routing. On a copy of the clock-tree database of run xbar-cts-6, a global route with every layer from M2 to M6 derated by 10% instead (``set_global_routing_layer_adjustment``, 30 passes allowed, run xbar-grt-exp) ended with no overflow in its final count, after 9 min 21 s::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              716979        489543           68.28%             0 /  0 /  0
+    M3             1011360        481199           47.58%             0 /  0 /  0
+    M4              750911        486066           64.73%             0 /  0 /  0
+    M5              715061        112741           15.77%             0 /  0 /  0
+    M6              528994        258819           48.93%             0 /  0 /  0
+    Total          3723305       1828368           49.11%             0 /  0 /  0
+
+Its report after 25 passes still named 37 routing cells with 2,119 overflow, 34 of them inside the keep-out at its east edge (x 106 to 108 um, y 34 to 37 um). The horizontal layers (M2, M4, M6) carry the crossbar's west-to-east traffic and fill first, while M5 stays at 16%. The crossbar's flow now sets this adjustment ahead of global routing (``flow/sf_xbar/route.tcl``). Whether detailed routing realizes the M2 and M4 usage that it implies has not been tried.

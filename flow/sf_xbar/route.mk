@@ -1,2 +1,3 @@
-# the same bound for the repair after global routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/sf_xbar/repair_limit.tcl
+# global routing: layer adjustment, and the same bound on the repair after it as after the tree
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/sf_xbar/route.tcl
+export ROUTE_LAYER_ADJUSTMENT = 0.10
