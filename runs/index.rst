@@ -39,4 +39,7 @@ xbar-region-a      sf_xbar   detailed placement    -359.7     -121,211     +14.7
 xbar-region-b      sf_xbar   detailed placement    -324.1     -165,941     +14.8      \-         \-     \-           :doc:`sf_xbar_place`
 top-cts-2          barcoo_sf clock tree            -276       \-           +9.4       \-         \-     \-           :doc:`barcoo_sf_place`
 top-route-2        barcoo_sf routing, stopped      \-         \-           \-         0          172    \-           :doc:`barcoo_sf_place`
+xbar-r3-v2         sf_xbar   detailed placement    -236.7     -62,600      \-         \-         \-     \-           :doc:`sf_xbar_place`
+xbar-r3-v3         sf_xbar   detailed placement    -179.0     -56,100      \-         \-         \-     \-           :doc:`sf_xbar_place`
+xbar-r3-v4         sf_xbar   detailed placement    -260.4     -48,500      \-         \-         \-     \-           :doc:`sf_xbar_place`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -314,3 +314,21 @@ The platform derates the routing layers by 26 to 32% for global routing. On a co
     Total          3723305       1828368           49.11%             0 /  0 /  0
 
 Its report after 25 passes still named 37 routing cells with 2,119 overflow, 34 of them inside the keep-out at its east edge (x 106 to 108 um, y 34 to 37 um). The horizontal layers (M2, M4, M6) carry the crossbar's west-to-east traffic and fill first, while M5 stays at 16%. The crossbar's flow now sets this adjustment ahead of global routing (``flow/sf_xbar/route.tcl``). Whether detailed routing realizes the M2 and M4 usage that it implies has not been tried.
+
+Grant cycle, third restructure
+==============================
+
+Three further versions of the crossbar RTL were written and placed on the present floorplan (runs xbar-r3-v2, xbar-r3-v3 and xbar-r3-v4, ``make xbar-place`` and ``make report`` in a separate checkout). Each is exactly equivalent at the crossbar's ports (per-cycle checksums over the twelve bench runs equal), and the bench, coverage and mutants pass at the top on v4 (latency 10, failover 16, 2.736 requests per cycle). Version v2 registered each slot's match against every port's candidate ahead of the grant. Version v3 added registered candidates, the repeat-set check inside each arbiter, the response readiness selected last and a registered table free flag. Version v4 keeps only the new slot's blocking from kept matches and the registered free flag. Placed at SS:
+
+===================== ============ ========= ========= =========
+Worst slack (ps)      xbar-place-8 v2        v3        v4
+===================== ============ ========= ========= =========
+WNS                   -131.8       -236.7    -179.0    -260.4
+TNS (ns)              -28.8        -62.6     -56.1     -48.5
+response readiness    -131.8       -173.3    -179.0    -218.1
+command tag           -110.9       -236.7    -141.7    -143.0
+queue window          -123.9       -125.2    -152.1    -260.4
+blocked_other         -97.7        +27.6     +7.6      +3.6
+===================== ============ ========= ========= =========
+
+None gained. In v2 the candidates' broadcast to every queue spread the grant nets over 141 um (78 um before), and their buffer tree took 365 ps. Each version was placed once, and v4 differs from xbar-place-8 only off its worst path yet came out 130 ps worse, so differences of about 100 ps between single placements are placement variance. None of the three is in the RTL. Synthesized and timed without wires, every group of the grant cycle has about +200 ps, so the cycle is bound by the wire across the crossbar: it gathers all four port queues, which sit at both ends, into one grant.

@@ -1,6 +1,8 @@
 # setup repair on the routed wires: global-route parasitics read the routes across the SRAM field
 # about 80 ps faster than the detailed routes (-63.5 ps in the final report of run bank-route-3
-# after +19.2 ps at global routing), so the repair runs once more on extracted parasitics
+# after +19.2 ps at global routing), so the repair runs once more on extracted parasitics. It runs
+# ahead of the fill cells, in a session of its own: a second detailed_route in the routing
+# session crashed in its pin access (signal 11)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
@@ -13,13 +15,17 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
+# the global routes come back from the database's guides; the repair buffers along them
+if {![grt::have_routes]} {
+  utl::error FLW 955 "eco: the routed database has no global routes"
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 
-# a second detailed_route does not keep the first one's wires (it routes every guide again over
-# them), so every signal wire goes and the routes are redone from the updated guides
+# detailed_route does not keep the wires that it finds (it routes every guide again over them), so
+# every signal wire goes and the routes are redone from the updated guides
 set nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -31,4 +37,5 @@ foreach net [$block getNets] {
 }
 utl::info FLW 954 "eco: wires of $nets nets taken off for routing again"
 global_route -end_incremental {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
-detailed_route {*}$::all_args
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 5

@@ -8,8 +8,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 # repair after global routing: a cloned gate crashed the incremental pin access (signal 11)
 export SKIP_GATE_CLONING = 1
 
-# detailed routing, then a setup and hold repair on extracted parasitics and a detailed route of
-# the nets that the repair changed
-export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/sf_bank/detail_route.tcl
+# after detailed routing, a setup and hold repair on extracted parasitics and a second detailed
+# route, ahead of the fill cells
+export PRE_FILLCELL_TCL = $(FLOW_ROOT)/sf_bank/detail_route.tcl
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
+export ECO_ROUTE_ITERATIONS = 64
