@@ -229,7 +229,9 @@ module sf_xbar_queue
   end
 
   always_ff @(posedge clk) begin
-    fresh_match <= new_match;
+    for (int b = 0; b < BANKS; b++) begin
+      fresh_match[b] <= new_match[b];
+    end
   end
 
   // blocking state of the next cycle, registered so that the request starts from flops. It is
