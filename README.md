@@ -2,9 +2,9 @@
 
 Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from SystemVerilog RTL to layout on the ASAP7 kit at 1.125 GHz (889 ps). Four credit-based request ports and four response ports connect it to the coherent mesh. A crossbar partition (`sf_xbar`) at the centre steers each request by an address hash to one of four bank partitions (`sf_bank`, placed four times), orders every entry update, and answers with the line's sharer vector. Each bank holds its own sets and a mirror copy of the diagonal bank's sets in ten 256x64 SRAMs, so an entry that fails its SEC-DED check is answered from the mirror and repaired.
 
-<img src="runs/img/sf_bank_route.png" width="300" alt="routed bank partition: ten SRAMs in two rows with the logic in their channels and east of them">
+<img src="runs/img/sf_bank_6_final.png" width="300" alt="routed bank partition: ten SRAMs in two rows with the logic in their channels and east of them">
 
-The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete. The bank has been routed to GDS and run through sign-off, which it fails on setup, slew and IR drop. The crossbar misses setup after placement, and its global route does not converge round the sensor keep-out. The top has its clock tree, balanced against the partitions' insertion, and its detailed route ended with 79 markers (see Status).
+The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete. The bank has been routed to GDS and run through sign-off, which it now fails only on setup and hold after routing, one slew pin and one router marker (IR drop, DRC, LVS and power pass). The crossbar misses setup after placement by 132 ps, and its global route after the clock tree overflows round the sensor keep-out with the platform's derating, so it has not been routed. The top has its clock tree, balanced against the partitions' insertion, and no final layout, since the crossbar has none (see Status).
 
 ## Targets and results
 
@@ -16,21 +16,21 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff coverage,mutants |
 | Mutants caught, bank and crossbar draws | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 and 26 of 30, 19 of 20 | signoff coverage,mutants per level |
 | Coverage, every level | 90% lines and branches | 100% lines, 100% branches | signoff coverage,mutants |
-| Bank setup at SS, signed-off layout | 0 | -108.1 ps (201 endpoints) | runs: bank-route-1 |
-| Bank hold at FF, signed-off layout | 0 | +3.8 ps | runs: bank-route-1 |
-| Bank slew | 320 ps | 118 pins over, worst 507 ps | runs: bank-route-1 |
-| Bank static IR drop | 0.5% | VDD 0.725%, VSS 0.792% | runs: bank-route-1 |
-| Bank routing, DRC, LVS | clean | 1 router marker, DRC clean, LVS pass | runs: bank-route-1 |
-| Bank power, sustained workload | reported | 51.6 mW (SRAMs 45.2 mW) | runs: bank-route-1 |
-| Crossbar setup at SS, placed | WNS at least -45 ps | -144.9 ps (TNS -48.9 ns) | runs: xbar-place-6 |
-| Crossbar after its clock tree | 0 | -79.9 ps setup, -39.4 ps hold | runs: xbar-cts-4 |
-| Crossbar global route | no overflow | 283 to 512 through its second round of extra passes, stopped | runs: xbar-cts-4 |
-| Top hold at FF after its clock tree | 0 | +10.0 ps (2,538 hold buffers) | runs: top-cts-1 |
-| Top detailed route | no marker | 79 markers after 60 passes (database lost, see Status) | runs: top-route-1 |
+| Bank setup at SS, signed-off layout | 0 | -63.4 ps (56 endpoints) | runs: bank-route-3 |
+| Bank hold at FF, signed-off layout | 0 | -16.3 ps (SRAM write data) | runs: bank-route-3 |
+| Bank slew | 320 ps | 1 pin over, 320.3 ps | runs: bank-route-3 |
+| Bank static IR drop | 0.5% | VDD 0.337%, VSS 0.251% | runs: bank-route-3 |
+| Bank routing, DRC, LVS | clean | 1 marker in sign-off (2 in the router's report), DRC clean, LVS pass | runs: bank-route-3 |
+| Bank power, sustained workload | reported | 51.6 mW (SRAMs 45.2 mW) | runs: bank-route-3 |
+| Crossbar setup at SS, placed | WNS at least -45 ps | -131.8 ps (TNS -28.8 ns) | runs: xbar-place-8 |
+| Crossbar after its clock tree | 0 | -76.6 ps setup, -18.5 ps hold | runs: xbar-cts-5 |
+| Crossbar global route | no overflow | 8,507 after 25 extra passes, stopped; none in the final count with 10% derating, on a copy | runs: xbar-cts-5, xbar-grt-exp |
+| Top hold at FF after its clock tree | 0 | +9.4 ps (2,193 hold buffers) | runs: top-cts-2 |
+| Top detailed route | no marker | 172 markers at pass 50, stopped (no crossbar layout for the top's GDS) | runs: top-route-2 |
 | Die outline | about 1.1:1 | 310.4 x 314.6 um (0.99:1) | runs: xbar-place-3 |
-| Crossbar cells | 40,000 planned (60,000 allowed) | 85,582 placed | runs: xbar-place-6 |
+| Crossbar cells | 40,000 planned (60,000 allowed) | 89,938 placed, taps included | runs: xbar-place-8 |
 
-The bench, coverage and mutant figures were measured on the RTL of commit bbae6a3 (the crossbar's outputs are unchanged cycle for cycle from commit 7dccd5c, where the mutants of the bank and crossbar draws were counted). The bank's run is on the flow of commit 7c525e3. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench, coverage and mutant figures were measured on the RTL of commit cece415 (the crossbar's outputs are unchanged cycle for cycle from commit 7dccd5c, where the mutants of the bank and crossbar draws were counted). The bank's figures come from the flow of commit 2b75597 with the tree's non-default rule taken off ahead of global routing, as in commit 4908a4a. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
@@ -38,12 +38,11 @@ Closed: the interface and specification, the protocol models (`make model`), the
 
 Open, each listed in `signoff/pending` (the project's own figures under keys without a colon):
 
-- The bank's sign-off misses setup at SS by 108 ps after routing, because routes between the SRAM channels and the control logic go round the SRAMs, which placement does not see; one broadcast net breaks the slew limit on 104 pins; one M4 marker is left; and the static drop is 0.73 to 0.79% against 0.5% (runs/sf_bank_route.rst).
-- The crossbar misses setup after placement by 145 ps. Its grant cycle was restructured twice without changing its behaviour (from -191 ps), and the worst path is now the request input through the address hash (runs/sf_xbar_place.rst). Its global route after the clock tree overflowed around and inside the keep-out, and the crossbar has not been routed.
-- In the crossbar's floorplan the row just above the keep-out started 5 nm above it and was not cut, so the cells placed there reached 4 to 17 nm inside (`scripts/check_keepout.py` on a GDS of its clock-tree database). The floorplan now cuts it; no final layout has been through the check yet.
-- The crossbar is about four times its first estimate and misses its locked cell count; the die is 0.99:1 instead of 1.1:1.
-- The top's detailed route ended with 79 markers, against a crossbar view of an earlier netlist with the same ports. Its routed database was then removed by the stage reuse, because the scan stitching (an input of placement) was changed while the top was routing. The top has no final layout, so its GDS, DRC, LVS, IR drop, sign-off and flat timing have not been run.
-- The bank's second pass (resistance-aware layer assignment, M3 straps, wide nets split) reached +18.9 ps setup after global routing, but its detailed route had not finished (runs/sf_bank_route.rst).
+- The bank's sign-off (bank-route-3) misses setup at SS by 63 ps after routing and hold at FF by 16 ps on the SRAMs' write data, because the routes between the SRAM channels and the control logic are longer and more resistive than the global route's estimate (+19.2 ps there); one pin is 0.3 ps over the slew limit, and one marker (two in the router's report) sits on one net at the west edge of way 8. The flow now repairs setup and hold on the extracted wires after detailed routing and routes again; its first build had not finished when this was written (runs/sf_bank_route.rst).
+- The crossbar misses setup after placement by 132 ps (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the target: two restructures of the grant cycle (from -190.8 ps), taking the address hash off the input path (-131.8 ps, the best), placement regions by port side (-324 to -360 ps), and a third restructure in three versions (-179 to -260 ps). It stays pending with its best figure (runs/sf_xbar_place.rst).
+- The crossbar's global route after its clock tree overflows round the keep-out with the platform's derating (8,507 after 25 passes), because its west-to-east traffic fills M2, M4 and M6 in the band above and below the keep-out. With every layer derated by 10% instead, a copy of its database routed without overflow in the final count. The flow now uses that setting, and detailed routing with it has not been run, so the crossbar has no routed layout.
+- The crossbar is about twice its planned cell count and misses its locked cell count; the die is 0.99:1 instead of 1.1:1.
+- The top has no final layout, since the crossbar has none, so its GDS, DRC, LVS, IR drop, sign-off and flat timing have not been run. Its second detailed route was stopped at pass 51 with 172 markers, most between its own port pins of port 0, which are placed one track apart (runs/barcoo_sf_place.rst).
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
 - Mutants that survive: the reset term of each way's read-register clock gate and the lost resets of the request credit and `cfg_req_valid` registers change nothing that the ports show; a crossbar queue slot constant changes only slots without a bank; the lowest bad way of an uncorrectable event is hidden behind the failover event that the error log keeps first; the second-slot clear of a two-flit answer is not answered by a test yet.
 
