@@ -42,4 +42,9 @@ top-route-2        barcoo_sf routing, stopped      \-         \-           \-   
 xbar-r3-v2         sf_xbar   detailed placement    -236.7     -62,600      \-         \-         \-     \-           :doc:`sf_xbar_place`
 xbar-r3-v3         sf_xbar   detailed placement    -179.0     -56,100      \-         \-         \-     \-           :doc:`sf_xbar_place`
 xbar-r3-v4         sf_xbar   detailed placement    -260.4     -48,500      \-         \-         \-     \-           :doc:`sf_xbar_place`
+xbar-cts-7         sf_xbar   clock tree            -77.0      \-           -3.0       \-         \-     \-           :doc:`sf_xbar_place`
+xbar-grt-exp       sf_xbar   global route (copy)   \-         \-           \-         0          \-     \-           :doc:`sf_xbar_place`
+xbar-grt-1         sf_xbar   global route          -87.6      -50,302      -8.7       0          \-     \-           :doc:`sf_xbar_place`
+bank-route-4       sf_bank   routing, crashed      +10.5      \-           -0.3       0          \-     \-           :doc:`sf_bank_route`
+bank-route-5       sf_bank   routing, running      +10.5      \-           -0.3       0          42     \-           :doc:`sf_bank_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

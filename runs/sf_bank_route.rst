@@ -331,3 +331,12 @@ Repair on the routed wires
 --------------------------
 
 After detailed routing the flow now extracts the routed wires (the platform's extraction rules), repairs setup and hold on them with margins of 10 ps, legalizes, and routes again from the guides, with every signal wire removed, since a second ``detailed_route`` on this database routed every guide over the wires of the first (454,442 markers after its first pass on a copy). The picture of this pass is ``runs/img/sf_bank_6_final.png``.
+
+The first build with that step (run bank-route-4, ``make bank-finish``) repaired setup from -63.45 to +10.5 ps and hold from -16.27 to -0.26 ps (105 hold buffers) on the extracted wires, and then crashed in the second ``detailed_route`` of the same session, in its pin access::
+
+    [INFO FLW-0954] eco: wires of 9706 nets taken off for routing again
+    Signal 11 received
+     3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool) in /usr/local/bin/openroad.bin
+     8# drt::FlexPA::genInstRowPattern(std::vector<drt::frInst*, ...>&) in /usr/local/bin/openroad.bin
+
+On the copy, where the same step ran in a session that had read the routed database, the second route had started normally. The step therefore now runs ahead of the fill cells (``PRE_FILLCELL_TCL``), in a session of its own. There the repair first failed to build its buffer trees (``RSZ-0074``, ``RSZ-0075``), because the session held no global routes until ``grt::have_routes`` read them back from the database's guides, which the step now does first. That build (bank-route-5) runs the fill stage and the finish on the routed database of bank-route-3, so its first detailed route still had the marker step of the second pass. Its second detailed route was at pass 20 with 42 markers when this was written, and it has not been through sign-off.

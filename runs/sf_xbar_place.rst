@@ -332,3 +332,17 @@ blocked_other         -97.7        +27.6     +7.6      +3.6
 ===================== ============ ========= ========= =========
 
 None gained. In v2 the candidates' broadcast to every queue spread the grant nets over 141 um (78 um before), and their buffer tree took 365 ps. Each version was placed once, and v4 differs from xbar-place-8 only off its worst path yet came out 130 ps worse, so differences of about 100 ps between single placements are placement variance. None of the three is in the RTL. Synthesized and timed without wires, every group of the grant cycle has about +200 ps, so the cycle is bound by the wire across the crossbar: it gathers all four port queues, which sit at both ends, into one grant.
+
+Global route without overflow (xbar-grt-1)
+==========================================
+
+The crossbar was built again from synthesis to global routing on the committed flow (ring of 4 um, delay cells free for the hold repair, 10% derating on M2 to M6). Placement repeated xbar-place-8 exactly (-131.8 ps, TNS -28.8 ns). After the tree (xbar-cts-7) setup was -77.0 ps and hold -3.0 ps, with 5,328 hold buffers. Global routing then converged without overflow, its first time on the crossbar after a clock tree::
+
+    M2              716841        486229           67.83%             0 /  0 /  0
+    M4              750911        478090           63.67%             0 /  0 /  0
+    M5              715061        108281           15.14%             0 /  0 /  0
+    M6              528994        245074           46.33%             0 /  0 /  0
+    Total          3723167       1804893           48.48%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:10:21
+
+The bounded repair on global-route parasitics that follows left setup at -87.6 ps (1,640 endpoints, TNS -50.3 ns) and hold at -8.7 ps on a scan input, after 1,044 more hold buffers; the incremental global route after it had no overflow either. Setup is still far from met, so detailed routing was not started.

@@ -4,7 +4,7 @@ Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from
 
 <img src="runs/img/sf_bank_6_final.png" width="300" alt="routed bank partition: ten SRAMs in two rows with the logic in their channels and east of them">
 
-The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete. The bank has been routed to GDS and run through sign-off, which it now fails only on setup and hold after routing, one slew pin and one router marker (IR drop, DRC, LVS and power pass). The crossbar misses setup after placement by 132 ps, and its global route after the clock tree overflows round the sensor keep-out with the platform's derating, so it has not been routed. The top has its clock tree, balanced against the partitions' insertion, and no final layout, since the crossbar has none (see Status).
+The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete. The bank has been routed to GDS and run through sign-off, which it now fails only on setup and hold after routing, one slew pin and one router marker (IR drop, DRC, LVS and power pass). The crossbar misses setup after placement by 132 ps. Its global route now converges without overflow, but setup is -88 ps there, so it has not been routed in detail. The top has its clock tree, balanced against the partitions' insertion, and no final layout, since the crossbar has none (see Status).
 
 ## Targets and results
 
@@ -23,8 +23,8 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Bank routing, DRC, LVS | clean | 1 marker in sign-off (2 in the router's report), DRC clean, LVS pass | runs: bank-route-3 |
 | Bank power, sustained workload | reported | 51.6 mW (SRAMs 45.2 mW) | runs: bank-route-3 |
 | Crossbar setup at SS, placed | WNS at least -45 ps | -131.8 ps (TNS -28.8 ns) | runs: xbar-place-8 |
-| Crossbar after its clock tree | 0 | -76.6 ps setup, -18.5 ps hold | runs: xbar-cts-5 |
-| Crossbar global route | no overflow | 8,507 after 25 extra passes, stopped; none in the final count with 10% derating, on a copy | runs: xbar-cts-5, xbar-grt-exp |
+| Crossbar after its clock tree | 0 | -77.0 ps setup, -3.0 ps hold | runs: xbar-cts-7 |
+| Crossbar global route | no overflow, timing nearly met | no overflow (48.5% of tracks); -87.6 ps setup, -8.7 ps hold after its repair | runs: xbar-grt-1 |
 | Top hold at FF after its clock tree | 0 | +9.4 ps (2,193 hold buffers) | runs: top-cts-2 |
 | Top detailed route | no marker | 172 markers at pass 50, stopped (no crossbar layout for the top's GDS) | runs: top-route-2 |
 | Die outline | about 1.1:1 | 310.4 x 314.6 um (0.99:1) | runs: xbar-place-3 |
@@ -38,9 +38,9 @@ Closed: the interface and specification, the protocol models (`make model`), the
 
 Open, each listed in `signoff/pending` (the project's own figures under keys without a colon):
 
-- The bank's sign-off (bank-route-3) misses setup at SS by 63 ps after routing and hold at FF by 16 ps on the SRAMs' write data, because the routes between the SRAM channels and the control logic are longer and more resistive than the global route's estimate (+19.2 ps there); one pin is 0.3 ps over the slew limit, and one marker (two in the router's report) sits on one net at the west edge of way 8. The flow now repairs setup and hold on the extracted wires after detailed routing and routes again; its first build had not finished when this was written (runs/sf_bank_route.rst).
+- The bank's sign-off (bank-route-3) misses setup at SS by 63 ps after routing and hold at FF by 16 ps on the SRAMs' write data, because the routes between the SRAM channels and the control logic are longer and more resistive than the global route's estimate (+19.2 ps there); one pin is 0.3 ps over the slew limit, and one marker (two in the router's report) sits on one net at the west edge of way 8. The flow now repairs setup and hold on the extracted wires after detailed routing (+10.5 ps setup and -0.3 ps hold on them) and routes again; that build was in its second detailed route (pass 20, 42 markers) and had not been through sign-off when this landed (runs: bank-route-5; runs/sf_bank_route.rst).
 - The crossbar misses setup after placement by 132 ps (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the target: two restructures of the grant cycle (from -190.8 ps), taking the address hash off the input path (-131.8 ps, the best), placement regions by port side (-324 to -360 ps), and a third restructure in three versions (-179 to -260 ps). It stays pending with its best figure (runs/sf_xbar_place.rst).
-- The crossbar's global route after its clock tree overflows round the keep-out with the platform's derating (8,507 after 25 passes), because its west-to-east traffic fills M2, M4 and M6 in the band above and below the keep-out. With every layer derated by 10% instead, a copy of its database routed without overflow in the final count. The flow now uses that setting, and detailed routing with it has not been run, so the crossbar has no routed layout.
+- The crossbar's global route after its clock tree overflowed round the keep-out with the platform's derating (8,507 and 17,551 after 25 passes), because its west-to-east traffic fills M2, M4 and M6 in the band above and below the keep-out. With every layer derated by 10% it converges without overflow (xbar-grt-1), but setup after its repair is -87.6 ps, so detailed routing was not started and the crossbar has no routed layout.
 - The crossbar is about twice its planned cell count and misses its locked cell count; the die is 0.99:1 instead of 1.1:1.
 - The top has no final layout, since the crossbar has none, so its GDS, DRC, LVS, IR drop, sign-off and flat timing have not been run. Its second detailed route was stopped at pass 51 with 172 markers, most between its own port pins of port 0, which are placed one track apart (runs/barcoo_sf_place.rst).
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
