@@ -46,5 +46,5 @@ xbar-cts-7         sf_xbar   clock tree            -77.0      \-           -3.0 
 xbar-grt-exp       sf_xbar   global route (copy)   \-         \-           \-         0          \-     \-           :doc:`sf_xbar_place`
 xbar-grt-1         sf_xbar   global route          -87.6      -50,302      -8.7       0          \-     \-           :doc:`sf_xbar_place`
 bank-route-4       sf_bank   routing, crashed      +10.5      \-           -0.3       0          \-     \-           :doc:`sf_bank_route`
-bank-route-5       sf_bank   routing, running      +10.5      \-           -0.3       0          42     \-           :doc:`sf_bank_route`
+bank-route-5       sf_bank   routing, running      +10.5      \-           -0.3       0          38     \-           :doc:`sf_bank_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

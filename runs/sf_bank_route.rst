@@ -339,4 +339,4 @@ The first build with that step (run bank-route-4, ``make bank-finish``) repaired
      3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool) in /usr/local/bin/openroad.bin
      8# drt::FlexPA::genInstRowPattern(std::vector<drt::frInst*, ...>&) in /usr/local/bin/openroad.bin
 
-On the copy, where the same step ran in a session that had read the routed database, the second route had started normally. The step therefore now runs ahead of the fill cells (``PRE_FILLCELL_TCL``), in a session of its own. There the repair first failed to build its buffer trees (``RSZ-0074``, ``RSZ-0075``), because the session held no global routes until ``grt::have_routes`` read them back from the database's guides, which the step now does first. That build (bank-route-5) runs the fill stage and the finish on the routed database of bank-route-3, so its first detailed route still had the marker step of the second pass. Its second detailed route was at pass 20 with 42 markers when this was written, and it has not been through sign-off.
+On the copy, where the same step ran in a session that had read the routed database, the second route had started normally. The step therefore now runs ahead of the fill cells (``PRE_FILLCELL_TCL``), in a session of its own. There the repair first failed to build its buffer trees (``RSZ-0074``, ``RSZ-0075``), because the session held no global routes until ``grt::have_routes`` read them back from the database's guides, which the step now does first. That build (bank-route-5) runs the fill stage and the finish on the routed database of bank-route-3, so its first detailed route still had the marker step of the second pass. Its second detailed route was at pass 26 with 38 markers when this was written, and it has not been through sign-off.

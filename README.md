@@ -38,7 +38,7 @@ Closed: the interface and specification, the protocol models (`make model`), the
 
 Open, each listed in `signoff/pending` (the project's own figures under keys without a colon):
 
-- The bank's sign-off (bank-route-3) misses setup at SS by 63 ps after routing and hold at FF by 16 ps on the SRAMs' write data, because the routes between the SRAM channels and the control logic are longer and more resistive than the global route's estimate (+19.2 ps there); one pin is 0.3 ps over the slew limit, and one marker (two in the router's report) sits on one net at the west edge of way 8. The flow now repairs setup and hold on the extracted wires after detailed routing (+10.5 ps setup and -0.3 ps hold on them) and routes again; that build was in its second detailed route (pass 20, 42 markers) and had not been through sign-off when this landed (runs: bank-route-5; runs/sf_bank_route.rst).
+- The bank's sign-off (bank-route-3) misses setup at SS by 63 ps after routing and hold at FF by 16 ps on the SRAMs' write data, because the routes between the SRAM channels and the control logic are longer and more resistive than the global route's estimate (+19.2 ps there); one pin is 0.3 ps over the slew limit, and one marker (two in the router's report) sits on one net at the west edge of way 8. The flow now repairs setup and hold on the extracted wires after detailed routing (+10.5 ps setup and -0.3 ps hold on them) and routes again; that build was in its second detailed route (pass 26, 38 markers) and had not been through sign-off when this landed (runs: bank-route-5; runs/sf_bank_route.rst).
 - The crossbar misses setup after placement by 132 ps (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the target: two restructures of the grant cycle (from -190.8 ps), taking the address hash off the input path (-131.8 ps, the best), placement regions by port side (-324 to -360 ps), and a third restructure in three versions (-179 to -260 ps). It stays pending with its best figure (runs/sf_xbar_place.rst).
 - The crossbar's global route after its clock tree overflowed round the keep-out with the platform's derating (8,507 and 17,551 after 25 passes), because its west-to-east traffic fills M2, M4 and M6 in the band above and below the keep-out. With every layer derated by 10% it converges without overflow (xbar-grt-1), but setup after its repair is -87.6 ps, so detailed routing was not started and the crossbar has no routed layout.
 - The crossbar is about twice its planned cell count and misses its locked cell count; the die is 0.99:1 instead of 1.1:1.
