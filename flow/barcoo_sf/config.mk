@@ -11,8 +11,10 @@ include $(FLOW_ROOT)/barcoo_sf/plan.mk
 # because the slang front end puts stray parameters on a black box elaborated from the full RTL
 export ABSTRACTS ?= $(PROJECT_ROOT)/build/abstract
 PARTITION_PORTS = $(ABSTRACTS)/partition_ports.sv
+# the file is replaced only when its content changes, so that its date does not redo synthesis
 ${shell mkdir -p $(ABSTRACTS) && for module in sf_bank sf_xbar; do \
-  sed -n '/^module/,/^);/p' $(PROJECT_ROOT)/rtl/$$module.sv; echo endmodule; done > $(PARTITION_PORTS)}
+  sed -n '/^module/,/^);/p' $(PROJECT_ROOT)/rtl/$$module.sv; echo endmodule; done > $(PARTITION_PORTS).new && \
+  { cmp -s $(PARTITION_PORTS).new $(PARTITION_PORTS) && rm $(PARTITION_PORTS).new || mv $(PARTITION_PORTS).new $(PARTITION_PORTS); }}
 
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   sf_pkg.sv sf_clock_gate.sv barcoo_sf.sv sf_config.sv) \
@@ -49,7 +51,10 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# the port pins stand four tracks apart: at one track, the vias that leave neighbouring pins at
+# the die edge collided (73 of the 172 markers of run top-route-2)
+export PORT_PIN_TRACKS = 4
+export PLACE_PINS_ARGS = -min_distance $(PORT_PIN_TRACKS) -min_distance_in_tracks
 
 # placement
 export PLACE_DENSITY = 0.55

@@ -4,3 +4,9 @@ export CTS_HELD_MACROS = sf_*
 export PARTITION_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export REGISTER_CLOCK_DELAYS = 20
 export POST_CTS_TCL = $(FLOW_ROOT)/barcoo_sf/cts_post.tcl
+
+# the repair after the tree works to margins: the top repairs nothing after global routing, where
+# run top-route-3 read -18.3 ps of setup (err_irq, rst_n) and -17.0 ps of hold at FF (crossbar to
+# response port registers) after +9.1 ps of hold at the tree with a 10 ps margin
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 35

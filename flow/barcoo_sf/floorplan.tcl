@@ -39,4 +39,4 @@ set channel_east [expr {[lindex $::env(BANK_PLACES) 13] - 1.0}]
 set south [concat err_irq clk rst_n scan_en [lsort -dictionary [lmap port [get_ports {scan_in* scan_out*}] {get_name $port}]]]
 set_io_pin_constraint -pin_names $south -region bottom:$channel_west-$channel_east -group -order
 
-place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance $::env(PORT_PIN_TRACKS) -min_distance_in_tracks
