@@ -40,6 +40,11 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-# bumps on a 40 um grid, VDD and VSS in alternate columns
-sources.VDD = [["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0], ["M9", 20.0, 180.0], ["M9", 20.0, 220.0], ["M9", 20.0, 260.0], ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0], ["M9", 100.0, 180.0], ["M9", 100.0, 220.0], ["M9", 100.0, 260.0], ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0], ["M9", 180.0, 180.0], ["M9", 180.0, 220.0], ["M9", 180.0, 260.0], ["M9", 260.0, 20.0], ["M9", 260.0, 60.0], ["M9", 260.0, 100.0], ["M9", 260.0, 140.0], ["M9", 260.0, 180.0], ["M9", 260.0, 220.0], ["M9", 260.0, 260.0]]
-sources.VSS = [["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0], ["M9", 60.0, 180.0], ["M9", 60.0, 220.0], ["M9", 60.0, 260.0], ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0], ["M9", 140.0, 180.0], ["M9", 140.0, 220.0], ["M9", 140.0, 260.0], ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0], ["M9", 220.0, 180.0], ["M9", 220.0, 220.0], ["M9", 220.0, 260.0]]
+# the bench's sustained run over its measured window, as at the partitions; the banks add their own runs' power
+workload = "test=workload"
+from_ns = 700
+to_ns = 3360
+# bumps on a 40 um grid over the whole die (x and y 20 to 300 um), VDD and VSS in alternate columns,
+# on the M9 straps that run under the columns
+sources.VDD = [["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0], ["M9", 20.0, 180.0], ["M9", 20.0, 220.0], ["M9", 20.0, 260.0], ["M9", 20.0, 300.0], ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0], ["M9", 100.0, 180.0], ["M9", 100.0, 220.0], ["M9", 100.0, 260.0], ["M9", 100.0, 300.0], ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0], ["M9", 180.0, 180.0], ["M9", 180.0, 220.0], ["M9", 180.0, 260.0], ["M9", 180.0, 300.0], ["M9", 260.0, 20.0], ["M9", 260.0, 60.0], ["M9", 260.0, 100.0], ["M9", 260.0, 140.0], ["M9", 260.0, 180.0], ["M9", 260.0, 220.0], ["M9", 260.0, 260.0], ["M9", 260.0, 300.0]]
+sources.VSS = [["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0], ["M9", 60.0, 180.0], ["M9", 60.0, 220.0], ["M9", 60.0, 260.0], ["M9", 60.0, 300.0], ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0], ["M9", 140.0, 180.0], ["M9", 140.0, 220.0], ["M9", 140.0, 260.0], ["M9", 140.0, 300.0], ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0], ["M9", 220.0, 180.0], ["M9", 220.0, 220.0], ["M9", 220.0, 260.0], ["M9", 220.0, 300.0], ["M9", 300.0, 20.0], ["M9", 300.0, 60.0], ["M9", 300.0, 100.0], ["M9", 300.0, 140.0], ["M9", 300.0, 180.0], ["M9", 300.0, 220.0], ["M9", 300.0, 260.0], ["M9", 300.0, 300.0]]

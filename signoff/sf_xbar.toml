@@ -64,3 +64,10 @@ load_ff = 10
 # the bench tests the crossbar where it stands, beside the banks and their srams
 [[macro]]
 name = "fakeram_256x64"
+
+# the bench's sustained run, over its measured window of 3,000 cycles after reset, set-up and warm-up,
+# as at the bank; the crossbar holds no SRAM
+[power]
+workload = "test=workload"
+from_ns = 700
+to_ns = 3360
