@@ -1,8 +1,10 @@
 # repair on the routed wires, ahead of the fill cells, in a session of its own: global-route
 # parasitics read the bank's routes across the SRAM field about 80 ps faster than the detailed
 # routes (-63.5 ps in the final report of run bank-route-3 after +19.2 ps at global routing), so
-# design rules, setup and hold are repaired once more on extracted parasitics, and every signal
-# net is routed again. A second detailed_route in the routing session crashed in its pin access
+# setup and hold are repaired once more on extracted parasitics, and every signal net is routed
+# again. repair_design is left out: it drops the parasitics read here, so that the repair after it
+# timed wire-load models and could not buffer along the global routes (RSZ-0075, then GRT-0232 in
+# the incremental route, run bank-route-6). A second detailed_route in the routing session crashed in its pin access
 # (signal 11)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -32,7 +34,6 @@ if {![grt::have_routes]} {
   utl::error FLW 955 "eco: the routed database has no global routes"
 }
 global_route -start_incremental
-repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning {*}$iterations -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$iterations -verbose
 detailed_placement
