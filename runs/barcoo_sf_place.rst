@@ -180,3 +180,30 @@ As in top-cts-1, the setup miss is on scan enable, which the flow leaves free. G
         bbox = (0.1170, 163.7760) - (0.1790, 163.8080) on Layer M6
 
 The port pins are placed one track apart (``PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks``), so the vias that leave neighbouring pins at the die edge collide. The next build of the top should space those pins further apart.
+
+Third build: pins four tracks apart, repair margins after the tree
+==================================================================
+
+The top was built again from synthesis on the crossbar's and the bank's views of top-route-2 (the crossbar's LEF written from the global-routed database of run xbar-grt-1 is identical to the view's, so the crossbar's pins are those of its routed layout), with the port pins four tracks apart (``PORT_PIN_TRACKS``) and repair margins after the tree of 30 ps for setup and 35 ps for hold (``flow/barcoo_sf/cts.mk``). With the earlier hold margin of 10 ps, the first tree of this build left hold at FF at +9.1 ps in the flow, and ``make report LEVEL=barcoo_sf STAGE=5_1_grt MODE=func`` read -17.0 ps after global routing on the crossbar's paths into the response-port registers. With 35 ps (4,793 hold buffers against 2,189) the same report read (top-route-3, propagated clocks, placement parasitics)::
+
+    slow setup: worst slack -63.2 ps, tns -352.8 ps
+    fast hold: worst slack 24.0 ps, tns 0.0 ps
+    slow hold: worst slack 71.4 ps, tns 0.0 ps
+
+The setup misses are the top's own: ``rst_n``, whose pin is in the channel between the lower banks, to the credit and valid registers of port 3 in the east strip (440 ps of buffers and wire), and the port inputs of port 3, whose registers are clocked 61 ps earlier than the register that the input budgets refer to (leaf buffers of 111 and 95 ps).
+
+Detailed routing (6 threads, 52 minutes) ended with 45 markers, none at the port pins. All 45 are M5 shorts, spacing and end-of-line keep-outs at the partitions' pins along the channels between the banks and the crossbar (y 107.2, 113.1 and 207.3 um), at x 113.7, 119.1, 124.6, ... 194.7 um, 5.4 um apart: the top's M5 straps, which cross those channels every 5.4 um, stand among the partition pins there::
+
+    violation type: Short
+        srcs: net:res_corrected_way[15] net:VSS
+        bbox = (178.4390, 113.1250) - (178.4410, 113.1840) on Layer M5
+
+The final report then stopped on the grid: the VSS rail of the first row, which lies on the die's south edge (the top's core is its die), was not reached by the grid in the channel between the lower banks::
+
+    [WARNING PSM-0038] Unconnected shape on net VSS at (151.740um, -0.009um) - (158.652um, 0.009um), layer: M1.
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+Fourth build: straps off the partition pins, no rows on the die's edges
+=======================================================================
+
+``flow/barcoo_sf/pdn_post.tcl`` (``POST_PDN_TCL``) takes off the M5 strap pieces in the two channels that lie over a stretch of partition pins (1 um added each side), with their via stacks: 50 pieces and 1,065 vias and landing shapes. The pieces outside the stretches still join the channels' rails to the M8 mesh; on the top-route-3 floorplan, ``check_power_grid`` then reported only the first row's rail. The floorplan leaves out the rows on the die's south and north edges. Run top-route-4 is that build.

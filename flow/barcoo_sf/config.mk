@@ -44,6 +44,8 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_ROOT)/barcoo_sf/pdn.tcl
+# strap pieces over the partition pins in the channels come off after the grid is built
+export POST_PDN_TCL = $(FLOW_ROOT)/barcoo_sf/pdn_post.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

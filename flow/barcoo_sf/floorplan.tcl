@@ -40,3 +40,17 @@ set south [concat err_irq clk rst_n scan_en [lsort -dictionary [lmap port [get_p
 set_io_pin_constraint -pin_names $south -region bottom:$channel_west-$channel_east -group -order
 
 place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance $::env(PORT_PIN_TRACKS) -min_distance_in_tracks
+
+# the core is the die, so the rails of the first and last rows lie on the die's edge, half outside
+# it, where the grid can't reach them: run top-route-3's VSS rail at y = 0 in the channel between
+# the lower banks stayed unconnected (PSM-0069). Those two rows are left out
+set die [$block getDieArea]
+set edge_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+    odb::dbRow_destroy $row
+    incr edge_rows
+  }
+}
+utl::info FLW 963 "floorplan: $edge_rows rows on the die's south and north edges left out"
