@@ -8,13 +8,3 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # routes, so that the parasitics estimate after it stopped (EST-0005)
 export SKIP_ANTENNA_REPAIR = 1
 
-# after detailed routing, a repair on extracted parasitics and a second detailed route, as in the
-# partitions; the top's routed layout of run top-route-4 missed setup by 196 ps (configuration
-# registers to bank 3), hold at FF by 124 ps and the slew limit on 47 pins (a scan port net across
-# the crossbar, 1.0 ns), so slew and capacitance are repaired there too
-export PRE_FILLCELL_TCL = $(FLOW_ROOT)/common/detail_route.tcl
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 10
-export ECO_ROUTE_ITERATIONS = 64
-export ECO_REPAIR_DESIGN = 1
-export ECO_ALLOW_CONGESTION = 1

@@ -36,13 +36,6 @@ if {![grt::have_routes]} {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning {*}$iterations -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$iterations -verbose
-
-# slew and capacitance last, where a level asks for it, on the global routes' estimate: repair_design
-# drops the extracted parasitics, and after it repair_timing timed wire-load models
-if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  estimate_parasitics -global_routing
-  repair_design -verbose
-}
 detailed_placement
 
 # detailed_route does not keep the wires that it finds (it routes every guide again over them), so
@@ -58,9 +51,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 954 "eco: wires of $nets nets taken off for routing again"
 set resistance [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
-# a level whose global route keeps an overflow that detailed routing resolves (the top's nets across
-# the crossbar) allows it here too
-set congestion [expr {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-global_route -end_incremental {*}$resistance {*}$congestion
+global_route -end_incremental {*}$resistance
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 5
