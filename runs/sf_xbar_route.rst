@@ -1,0 +1,27 @@
+Crossbar, first detailed route
+==============================
+
+Run xbar-route-1 took the global-routed database of run xbar-grt-1 (``build/sf_xbar/5_1_grt.odb`` of that run, kept aside) into detailed routing on 6 threads, with the stages after it as the committed flow runs them (``make`` targets ``do-5_2_route`` and on, in a folder of its own). That database was built from the RTL of commit cece415. The RTL of commit 12a5265, which copies the kept matches per bank so that Icarus compiles the queue, is exactly equivalent, but Yosys gives it a different netlist (86,463 cell instances in ``1_2_yosys.v`` against 86,695 from commit cece415, synthesized again here to compare), so a ``make`` on the present RTL does not repeat this database, and its placement has not been run yet.
+
+Detailed routing
+----------------
+
+Global routing had no overflow (48.5% of the tracks; M2 68%, M4 64%). The detailed router's first two passes::
+
+    [INFO DRT-0199]   Number of violations = 116474.     (pass 0, 1 h 06 min, 31 GB)
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      619   3725      0   6208      0   3062      0    309      0    129
+    Short                0  15722    760   4559     98   3761     84    268     38    318
+    eolKeepOut           0  33285      0   8023      0   7816      0    673      0    111
+
+    [INFO DRT-0199]   Number of violations = 51707.      (pass 1, 1 h 36 min, 36 GB peak)
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      478   1562      0   3957      0   1439      0    185      0     45
+    Short                0   5754    309   2348     45   2200     22    172      8     62
+    eolKeepOut           0  13395      0   4299      0   5623      0    668      0    126
+
+The routes total 1.07 m of wire in the crossbar's 25,500 um2 of core (M2 216 mm, M3 295 mm, M4 318 mm, M6 152 mm, M5 78 mm), and 1.56 million vias. Two thirds of the markers are on M2 and M3, where the cell pins are, and end-of-line keep-outs lead on M2. The bank (global route at 23.7% of its tracks) had 4,239 markers after its first pass and 1,197 after its second (run bank-route-6): per placed cell, the crossbar had three times the bank's markers after the first pass and nearly five times after the second (1.30 and 0.57 against 0.43 and 0.12, with 89,938 and about 9,800 cells). The crossbar's cells stand at the placement density of 0.62 throughout, and the keep-out's ring pushes the west-to-east traffic into the band above and below it.
+
+At this pace (about an hour and a half a pass at the start) the router's 64 passes do not end within a working session, and the run was stopped at landing (see the runs table for the last pass reached). The crossbar has no routed layout, and the top's GDS, which takes in the crossbar's, cannot be written.
+
+What the next attempt needs: fewer wires per gcell on M2 and M3 in the crossbar, from a lower placement density or a larger crossbar outline (which the die's derivation allows up to the 12 um channels), and the grant cycle's span (see the placement record) treated in the same floorplan change, since both come from the crossbar's cells being spread over 290 um at high density.
