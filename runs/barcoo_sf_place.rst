@@ -207,3 +207,28 @@ Fourth build: straps off the partition pins, no rows on the die's edges
 =======================================================================
 
 ``flow/barcoo_sf/pdn_post.tcl`` (``POST_PDN_TCL``) takes off the M5 strap pieces in the two channels that lie over a stretch of partition pins (1 um added each side), with their via stacks: 50 pieces and 1,065 vias and landing shapes. The pieces outside the stretches still join the channels' rails to the M8 mesh; on the top-route-3 floorplan, ``check_power_grid`` then reported only the first row's rail. The floorplan leaves out the rows on the die's south and north edges. Run top-route-4 is that build.
+
+Global routing then stopped on the scan ports (run top-route-4). The ports ``scan_in[0..1]`` and ``scan_out[0..1]`` lie in the channel between the lower banks and feed chains that begin and end in the upper banks, and their port buffers were placed in the channel above the crossbar, so five nets cross the crossbar, where only M7 is free to the top. Global routing left each of them on one gcell column under an M7 strap of the crossbar's grid (x about 136.8 and 170 um), with an overflow of 1 on 154 gcells each, and did not move them aside in 30 passes::
+
+    M3              285145         28865           10.12%             0 /  1 / 770
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The top's global route is now allowed that overflow (``flow/barcoo_sf/route.tcl``, ``GLOBAL_ROUTE_ARGS``). The incremental routes of the stage then dropped the routes, and the parasitics estimate after them stopped (``EST-0005``); since the top repairs nothing in that stage, they are skipped, and so is antenna repair, as the kit has no antenna rules. Detailed routing then took 12 minutes on 6 threads and ended with no marker, the five nets placed on M7 across the crossbar.
+
+A repair on extracted wires after detailed routing, as tried in the bank, stopped in its first setup repair (run top-route-5)::
+
+    worst slack max -285.33
+    worst slack min -118.26
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (293, 192) usage=65535 limit=3300
+
+and is not in the flow. A repair after global routing (``SKIP_INCREMENTAL_REPAIR = 0``, tried on a copy) read hold misses of up to -322 ps at the bank inputs from the global routes' estimate of the long clock wires to the partitions, which the extracted layout does not have (-124 ps worst, on a scan input), and began adding hundreds of hold buffers; it was stopped and not taken.
+
+Run top-route-6 is the build of the committed flow (``make top-finish NUM_CORES=6``) and repeats top-route-4 exactly (0 markers, 12 minutes of detailed routing). ``make image LEVEL=barcoo_sf STAGE=6_final`` draws the top's own cells and wires (``runs/img/barcoo_sf_6_final.png``): the partitions are abstracts at this level. Its sign-off run (``signoff run signoff/barcoo_sf.toml``, every check but drc and lvs, which need the top's GDS, and the function checks that CI runs) passed placement, macros, grid, routing, antenna, corners, parasitics, structure, crossings, sdc, constrained and exceptions, and, in a run of their own, equiv, rtl and gatesim. It missed::
+
+    fail setup/func/SS: -0.19619 ns, u_config.cfg_inject_position[0]$_SDFFE_PN0P_/QN to u_bank3/cfg_inject_position[0]; 32 of 2717 endpoints miss
+    fail hold/func/FF: -0.12376 ns, scan_in[1] to u_bank1/scan_in; 242 of 2717 endpoints miss
+    fail slew/func/SS: 47 pins over; worst input269/A 1.011 ns (at most 0.32), _1246_/Y 0.6301 ns
+    fail port_skew/func/SS/clk: 0.075379 ns (at most 0.04445), u_config.err_irq$_SDFF_PN0_/CLK at 0.3162, mean 0.3916
+    power, ir: macro sf_bank: there is no file build/sf_bank/6_final.gds
+
+The setup misses are configuration outputs to the banks: one INVx2 drives the same bit to all four banks over 89 fF of wire, which runs round the crossbar because the top cannot route across it below M7, while the placement estimate drew it straight. The slew misses are the same nets and the scan port nets across the crossbar. Both need buffering along the routes after global routing, without the hold repair on the global routes' estimate; that is the top's next change. The crossbar has no routed layout, so the top's GDS, DRC, LVS, power and drop were not run.

@@ -46,5 +46,11 @@ xbar-cts-7         sf_xbar   clock tree            -77.0      \-           -3.0 
 xbar-grt-exp       sf_xbar   global route (copy)   \-         \-           \-         0          \-     \-           :doc:`sf_xbar_place`
 xbar-grt-1         sf_xbar   global route          -87.6      -50,302      -8.7       0          \-     \-           :doc:`sf_xbar_place`
 bank-route-4       sf_bank   routing, crashed      +10.5      \-           -0.3       0          \-     \-           :doc:`sf_bank_route`
-bank-route-5       sf_bank   routing, running      +10.5      \-           -0.3       0          38     \-           :doc:`sf_bank_route`
+bank-route-5       sf_bank   routing, stopped      +10.5      \-           -0.3       0          38     \-           :doc:`sf_bank_route`
+top-route-3        barcoo_sf detailed route        -63.2      -353         +24.0      0          45     \-           :doc:`barcoo_sf_place`
+top-route-4        barcoo_sf detailed route        \-         \-           \-         770        0      \-           :doc:`barcoo_sf_place`
+bank-route-6       sf_bank   routing, stopped      +10.2      \-           -0.3       0          14     \-           :doc:`sf_bank_route`
+top-route-5        barcoo_sf repair, stopped       -285.3     \-           -118.3     \-         \-     \-           :doc:`barcoo_sf_place`
+top-route-6        barcoo_sf sign-off run          -196.2     -3,263       -123.8     770        0      668          :doc:`barcoo_sf_place`
+xbar-route-1       sf_xbar   routing, stopped      \-         \-           \-         0          51,707 \-           :doc:`sf_xbar_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -340,3 +340,19 @@ The first build with that step (run bank-route-4, ``make bank-finish``) repaired
      8# drt::FlexPA::genInstRowPattern(std::vector<drt::frInst*, ...>&) in /usr/local/bin/openroad.bin
 
 On the copy, where the same step ran in a session that had read the routed database, the second route had started normally. The step therefore now runs ahead of the fill cells (``PRE_FILLCELL_TCL``), in a session of its own. There the repair first failed to build its buffer trees (``RSZ-0074``, ``RSZ-0075``), because the session held no global routes until ``grt::have_routes`` read them back from the database's guides, which the step now does first. That build (bank-route-5) runs the fill stage and the finish on the routed database of bank-route-3, so its first detailed route still had the marker step of the second pass. Its second detailed route was at pass 26 with 38 markers when this was written, and it has not been through sign-off.
+
+Fourth pass: the repair on extracted wires, and back
+----------------------------------------------------
+
+Run bank-route-5 was stopped with the session. Run bank-route-6 rebuilt stage 5 on the committed flow (``make bank-finish NUM_CORES=4``). Its global and detailed routes repeated bank-route-3 exactly: the extracted wires read -63.45 ps of setup and -16.27 ps of hold, as in bank-route-3's sign-off.
+
+The first try of the repair step stopped in its incremental global route (``GRT-0232``, congestion too high). ``repair_design`` had been added ahead of the setup repair; it dropped the extracted parasitics, so that the setup repair after it timed wire-load models (``EST-0027``) and failed to buffer along the global routes (165 times ``RSZ-0075``). Without ``repair_design`` the step ran as in bank-route-5::
+
+    final |  0 |  66 |  1 |  0 | 12 | +0.0% |  10.190 | 0.0 | 0.0 |  0 | u_match.match_entry[26]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 103 hold buffers.
+    final |  1 | 103 |  0 | +0.2% |  -0.262 |  -0.262 | g_way[9].u_way.u_sram.u_ram/wd_in[43]
+    [INFO FLW-0954] eco: wires of 9772 nets taken off for routing again
+
+Its second detailed route, over all 9,772 nets, went from 4,712 markers after pass 0 and 296 after pass 4 to 16 after pass 40, back to 45 after passes 41 to 45, and to 14 after passes 46 and 47, the router's stubborn-tile passes, which took about 15 minutes each. It was stopped in pass 48, since the 16 passes left would have taken about four hours. The report after pass 45 (the last written) has its 45 markers in one knot of M2 to M5 shorts, cut spacing and end-of-line keep-outs at the east edge of the east SRAM column where the gap between the rows opens (x 108.0 to 110.0 um, y 49.5 to 51.1 um), and three more at SRAM edges (ways 7, 8 and 9); the 14 after pass 47 were not located. The first detailed route had ended with 2 markers from the same guides, so the knot comes from the repaired nets' new guides and the cells that the repair and legalization moved next to the gap.
+
+The step is therefore out of the flow again (bank and crossbar), and the bank builds as in bank-route-3. Run bank-route-7 is that build (``make bank-finish NUM_CORES=4``). A repair that keeps the untouched nets' wires and routes only the nets it changed, or one with the global routing layer adjustments of the routing stage, is the next thing to try.
