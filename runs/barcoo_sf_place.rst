@@ -232,3 +232,15 @@ Run top-route-6 is the build of the committed flow (``make top-finish NUM_CORES=
     power, ir: macro sf_bank: there is no file build/sf_bank/6_final.gds
 
 The setup misses are configuration outputs to the banks: one INVx2 drives the same bit to all four banks over 89 fF of wire, which runs round the crossbar because the top cannot route across it below M7, while the placement estimate drew it straight. The slew misses are the same nets and the scan port nets across the crossbar. Both need buffering along the routes after global routing, without the hold repair on the global routes' estimate; that is the top's next change. The crossbar has no routed layout, so the top's GDS, DRC, LVS, power and drop were not run.
+
+Repair along the global routes
+==============================
+
+Run top-route-7 repairs after global routing again (``SKIP_INCREMENTAL_REPAIR = 0``), with slew, capacitance and setup only (``flow/barcoo_sf/route.tcl`` passes ``-setup`` to the stage's timing repair), and with the stage's global routes allowed the overflow of the nets across the crossbar. ``repair_design`` put 22 buffers on 18 nets with slew misses; the setup repair added 42 buffers and 15 clones and resized 72 cells. Detailed routing took 7 minutes and ended with no marker. Its sign-off run (the same checks as top-route-6) passed placement, macros, grid, routing, corners, parasitics, structure, crossings, sdc, constrained and exceptions (antenna: the kit has no rules), and missed::
+
+    fail setup/func/SS: -0.071517 ns, u_config.cfg_inject_position[7]$_SDFFE_PN0P_/QN to u_bank3/cfg_inject_position[7]; 10 of 2717 endpoints miss
+    fail hold/func/FF: -0.12671 ns, scan_in[1] to u_bank1/scan_in; 241 of 2717 endpoints miss
+    fail slew/func/SS: 17 pins over; worst _1585_/B 0.3668 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.083036 ns (at most 0.04445), u_config.cfg_inject_own[1]$_SDFF_PN0_/CLK at 0.4744, mean 0.3913
+
+The hold misses were there in top-route-6 too, behind the scan input. All but that one run from the crossbar into bank 1, whose clock pin is reached 240 ps after its buffer at FF (0.72 ns of slew): the buffer stands halfway between the clock port in the south channel and the pin, which puts it below the crossbar, and its wire crosses the crossbar on M7. The tree's hold repair timed that wire from placement as a straight line. A buffer in the channel above the crossbar, next to each upper bank's clock pin, is the next change for the top's tree.
