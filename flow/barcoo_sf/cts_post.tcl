@@ -30,7 +30,12 @@ proc new_buffer {master name input output x y} {
   return $buffer
 }
 
-# partitions from the clock port, one buffer each halfway along the route to the pin
+# partitions from the clock port, one buffer each halfway along the route to the pin; an upper bank's
+# pin lies across the crossbar from the port, where the top has only M7 and no rows, so it gets a
+# second buffer next to its pin in the channel above the crossbar: driven from below the crossbar,
+# bank 1's pin was reached 240 ps after its buffer at FF with 0.72 ns of slew (run top-route-7), and
+# the tree's hold repair, which timed that wire as a straight line, left 241 hold misses into it
+set xbar_top [expr {round(([lindex $::env(XBAR_ORIGIN) 1] + $::env(XBAR_HEIGHT)) * $dbu)}]
 set port [$block findBTerm clk]
 set port_net [$port getNet]
 set port_box [$port getBBox]
@@ -45,7 +50,14 @@ foreach entry $::macro_clock_pins {
   $net setSigType CLOCK
   new_buffer $buffer_master "partition_clock_buffer_$count" $port_net $net \
     [expr {($port_x + $pin_x) / 2}] [expr {($port_y + $pin_y) / 2}]
-  $iterm connect $net
+  if {$pin_y > $xbar_top} {
+    set near [odb::dbNet_create $block "partition_clock_near_$count"]
+    $near setSigType CLOCK
+    new_buffer $buffer_master "partition_clock_near_buffer_$count" $net $near $pin_x [expr {$pin_y - round(3 * $dbu)}]
+    $iterm connect $near
+  } else {
+    $iterm connect $net
+  }
   set master [[$iterm getInst] getMaster]
   if {[$master getName] eq "sf_xbar"} {
     set reference $iterm
