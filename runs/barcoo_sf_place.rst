@@ -244,3 +244,14 @@ Run top-route-7 repairs after global routing again (``SKIP_INCREMENTAL_REPAIR = 
     fail port_skew/func/SS/clk: 0.083036 ns (at most 0.04445), u_config.cfg_inject_own[1]$_SDFF_PN0_/CLK at 0.4744, mean 0.3913
 
 The hold misses were there in top-route-6 too, behind the scan input. All but that one run from the crossbar into bank 1, whose clock pin is reached 240 ps after its buffer at FF (0.72 ns of slew): the buffer stands halfway between the clock port in the south channel and the pin, which puts it below the crossbar, and its wire crosses the crossbar on M7. The tree's hold repair timed that wire from placement as a straight line. A buffer in the channel above the crossbar, next to each upper bank's clock pin, is the next change for the top's tree.
+
+Run top-route-8 gives each upper bank's clock pin a second BUFx16f in the channel above the crossbar, 3 um below the pin, driven from the first buffer below the crossbar (``flow/barcoo_sf/cts_post.tcl``). The tree's estimate put the upper banks' pins at 194 and 193 ps at SS (225 and 223 ps before); the hold repair after the tree inserted 3,875 buffers. Detailed routing ended with no marker, and sign-off (the same checks) passed the same eleven and missed::
+
+    fail setup/func/SS: -0.047898 ns, u_reset.core_rst_n$_DFF_P_/QN to u_xbar/rst_n; 9 of 2717 endpoints miss
+    fail output_setup/func/SS: -0.024816 ns, u_config.cfg_inject_own[1]$_SDFF_PN0_/QN to scan_out[7]; 1 of 177 endpoints miss
+    fail hold/func/FF: -0.058002 ns, u_xbar/cmd_row[1] to u_bank0/cmd_row[1]; 107 of 2717 endpoints miss
+    fail slew/func/SS: 16 pins over; worst _2118_/B 0.3615 ns (at most 0.32)
+    fail slew/func/FF: 1 pins over; worst partition_clock_near_buffer_0/A 0.3509 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.090597 ns (at most 0.04445), u_config.cfg_inject_own[1]$_SDFF_PN0_/CLK at 0.482, mean 0.3914
+
+Equivalence, the RTL comparison and the gate-level runs passed on top-route-7's netlist (see the run of top-route-8 in the runs table for its own). The clock wire across the crossbar still ends in a 0.35 ns slew at the second buffer's input. The hold misses now run into bank 0 at up to 58 ps, so the tree's estimate of the crossing is still short of the routed wire; a wider rule for that wire, or an estimate of the clock wires on M7, would be the next step.

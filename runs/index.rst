@@ -53,4 +53,6 @@ bank-route-6       sf_bank   routing, stopped      +10.2      \-           -0.3 
 top-route-5        barcoo_sf repair, stopped       -285.3     \-           -118.3     \-         \-     \-           :doc:`barcoo_sf_place`
 top-route-6        barcoo_sf sign-off run          -196.2     -3,263       -123.8     770        0      668          :doc:`barcoo_sf_place`
 xbar-route-1       sf_xbar   routing, stopped      \-         \-           \-         0          51,707 \-           :doc:`sf_xbar_route`
+top-route-7        barcoo_sf sign-off run          -71.5      -376         -126.7     770        0      682          :doc:`barcoo_sf_place`
+top-route-8        barcoo_sf sign-off run          -47.9      -123         -58.0      770        0      681          :doc:`barcoo_sf_place`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
