@@ -55,4 +55,5 @@ top-route-6        barcoo_sf sign-off run          -196.2     -3,263       -123.
 xbar-route-1       sf_xbar   routing, stopped      \-         \-           \-         0          51,707 \-           :doc:`sf_xbar_route`
 top-route-7        barcoo_sf sign-off run          -71.5      -376         -126.7     770        0      682          :doc:`barcoo_sf_place`
 top-route-8        barcoo_sf sign-off run          -47.9      -123         -58.0      770        0      681          :doc:`barcoo_sf_place`
+xbar-place-10      sf_xbar   detailed placement    -250.7     -55,407      +14.9      \-         \-     13,107       :doc:`sf_xbar_place`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

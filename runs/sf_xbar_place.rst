@@ -346,3 +346,17 @@ The crossbar was built again from synthesis to global routing on the committed f
     [INFO GRT-0303] Global routing runtime = 00:10:21
 
 The bounded repair on global-route parasitics that follows left setup at -87.6 ps (1,640 endpoints, TNS -50.3 ns) and hold at -8.7 ps on a scan input, after 1,044 more hold buffers; the incremental global route after it had no overflow either. Setup is still far from met, so detailed routing was not started.
+
+Placement of the present RTL (xbar-place-10)
+============================================
+
+The crossbar was placed again from synthesis on the RTL of commit 12a5265, whose queue copies the kept matches per bank (exactly equivalent to commit cece415, but 232 fewer cell instances out of synthesis), on the committed flow (``make xbar-place NUM_CORES=6``). ``make report LEVEL=sf_xbar STAGE=3_place MODE=func``::
+
+    slow setup: worst slack -250.7 ps, tns -55407.1 ps
+    fast hold: worst slack 14.9 ps, tns 0.0 ps
+    cell area 13106.6 um2, macro area 0.0 um2, core 24699.2 um2
+    utilization 53.1%
+
+.. image:: img/sf_xbar_place10.png
+
+The worst path is the grant cycle again, from a port queue's granted-valid register through 22 cells to a bank command register (``g_port[3].u_queue.granted_valid[2]`` to ``g_bank[2].u_command.cmd_row[6]``), with three buffer trees on the way (fanouts of 10). Against -131.8 ps for the netlist of commit cece415 (xbar-place-8), this is within the spread of single placements seen before (about 100 ps), and it is the figure of the present RTL. The crossbar's placed-setup item stays open with both figures.
