@@ -22,6 +22,6 @@ Global routing had no overflow (48.5% of the tracks; M2 68%, M4 64%). The detail
 
 The routes total 1.07 m of wire in the crossbar's 25,500 um2 of core (M2 216 mm, M3 295 mm, M4 318 mm, M6 152 mm, M5 78 mm), and 1.56 million vias. Two thirds of the markers are on M2 and M3, where the cell pins are, and end-of-line keep-outs lead on M2. The bank (global route at 23.7% of its tracks) had 4,239 markers after its first pass and 1,197 after its second (run bank-route-6): per placed cell, the crossbar had three times the bank's markers after the first pass and nearly five times after the second (1.30 and 0.57 against 0.43 and 0.12, with 89,938 and about 9,800 cells). The crossbar's cells stand at the placement density of 0.62 throughout, and the keep-out's ring pushes the west-to-east traffic into the band above and below it.
 
-At this pace (about an hour and a half a pass at the start) the router's 64 passes do not end within a working session, and the run was stopped at landing (see the runs table for the last pass reached). The crossbar has no routed layout, and the top's GDS, which takes in the crossbar's, cannot be written.
+At this pace (about an hour and a half a pass at the start) the router's 64 passes do not end within a working session, and the run was stopped in its third pass (pass 2, 50,169 markers at 70% of it), to free the machine for the placement of the present RTL. The crossbar has no routed layout, and the top's GDS, which takes in the crossbar's, cannot be written.
 
 What the next attempt needs: fewer wires per gcell on M2 and M3 in the crossbar, from a lower placement density or a larger crossbar outline (which the die's derivation allows up to the 12 um channels), and the grant cycle's span (see the placement record) treated in the same floorplan change, since both come from the crossbar's cells being spread over 290 um at high density.
