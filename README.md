@@ -4,7 +4,7 @@ Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from
 
 <img src="runs/img/sf_bank_6_final.png" width="300" alt="routed bank partition: ten SRAMs in two rows with the logic in their channels and east of them">
 
-The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete. The bank has been routed to GDS and run through sign-off, which it now fails only on setup and hold after routing, one slew pin and one router marker (IR drop, DRC, LVS and power pass). The crossbar misses setup after placement by 132 ps. Its global route now converges without overflow, but setup is -88 ps there, so it has not been routed in detail. The top has its clock tree, balanced against the partitions' insertion, and no final layout, since the crossbar has none (see Status).
+The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete. The bank is routed to GDS and fails sign-off only on setup and hold after routing, one slew pin and one router marker (IR drop, DRC, LVS and power pass). The top is routed without a marker and passes its layout, structure, equivalence and gate-level checks, but misses setup by 48 ps and hold by 58 ps, and has no GDS. The crossbar misses setup after placement (-251 ps on the present RTL), and its first detailed route did not converge (51,707 markers after two passes), so it has no routed layout (see Status).
 
 ## Targets and results
 
@@ -16,33 +16,37 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff coverage,mutants |
 | Mutants caught, bank and crossbar draws | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 and 26 of 30, 19 of 20 | signoff coverage,mutants per level |
 | Coverage, every level | 90% lines and branches | 100% lines, 100% branches | signoff coverage,mutants |
-| Bank setup at SS, signed-off layout | 0 | -63.4 ps (56 endpoints) | runs: bank-route-3 |
-| Bank hold at FF, signed-off layout | 0 | -16.3 ps (SRAM write data) | runs: bank-route-3 |
-| Bank slew | 320 ps | 1 pin over, 320.3 ps | runs: bank-route-3 |
+| Bank setup at SS, signed-off layout | 0 | -63.4 ps (56 endpoints) | runs: bank-route-7 |
+| Bank hold at FF, signed-off layout | 0 | -16.3 ps (SRAM write data) | runs: bank-route-7 |
+| Bank slew | 320 ps | 1 pin over, 320.3 ps | runs: bank-route-7 |
 | Bank static IR drop | 0.5% | VDD 0.337%, VSS 0.251% | runs: bank-route-3 |
-| Bank routing, DRC, LVS | clean | 1 marker in sign-off (2 in the router's report), DRC clean, LVS pass | runs: bank-route-3 |
+| Bank routing, DRC, LVS | clean | 1 marker in sign-off (1 in the router's report), LVS pass; DRC clean in bank-route-3 | runs: bank-route-7 |
 | Bank power, sustained workload | reported | 51.6 mW (SRAMs 45.2 mW) | runs: bank-route-3 |
-| Crossbar setup at SS, placed | WNS at least -45 ps | -131.8 ps (TNS -28.8 ns) | runs: xbar-place-8 |
-| Crossbar after its clock tree | 0 | -77.0 ps setup, -3.0 ps hold | runs: xbar-cts-7 |
+| Crossbar setup at SS, placed | WNS at least -45 ps | -250.7 ps (TNS -55.4 ns) on the present RTL; -131.8 ps on the exactly equivalent netlist of commit cece415 | runs: xbar-place-10, xbar-place-8 |
 | Crossbar global route | no overflow, timing nearly met | no overflow (48.5% of tracks); -87.6 ps setup, -8.7 ps hold after its repair | runs: xbar-grt-1 |
-| Top hold at FF after its clock tree | 0 | +9.4 ps (2,193 hold buffers) | runs: top-cts-2 |
-| Top detailed route | no marker | 172 markers at pass 50, stopped (no crossbar layout for the top's GDS) | runs: top-route-2 |
+| Crossbar detailed route | no marker | 116,474 markers after pass 0, 51,707 after pass 1, stopped | runs: xbar-route-1 |
+| Top routing | no marker | 0 markers (7 minutes of detailed routing on 6 threads) | runs: top-route-8 |
+| Top setup at SS, routed | 0 | -47.9 ps (9 endpoints, reset register to the crossbar) | runs: top-route-8 |
+| Top hold at FF, routed | 0 | -58.0 ps (107 endpoints, crossbar to bank 0) | runs: top-route-8 |
+| Top slew | 320 ps | 16 pins over at SS, worst 361.5 ps | runs: top-route-8 |
+| Top port skew | 44.5 ps | 90.6 ps at SS | runs: top-route-8 |
 | Die outline | about 1.1:1 | 310.4 x 314.6 um (0.99:1) | runs: xbar-place-3 |
 | Crossbar cells | 40,000 planned (60,000 allowed) | 89,938 placed, taps included | runs: xbar-place-8 |
 
-The bench, coverage and mutant figures were measured on the RTL of commit cece415 (the crossbar's outputs are unchanged cycle for cycle from commit 7dccd5c, where the mutants of the bank and crossbar draws were counted). The bank's figures come from the flow of commit 2b75597 with the tree's non-default rule taken off ahead of global routing, as in commit 4908a4a. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench, coverage and mutant figures were measured on the RTL of commit cece415 (the crossbar's outputs are unchanged cycle for cycle from commit 7dccd5c, where the mutants of the bank and crossbar draws were counted). Run bank-route-7 is the bank's build on the flow of commit 7428d30 (`make bank-finish NUM_CORES=4`); its routes and timing repeat bank-route-3 exactly, and the drop, DRC and power rows name bank-route-3 where bank-route-7's own sign-off had not reported them. Run top-route-8 is the top's build on the flow of commit ca24b2c, against the bank's views of bank-route-3 and the crossbar's views of run xbar-cts-5 (whose LEF equals that of the crossbar's global-routed database). Run xbar-place-10 is the crossbar's placement on the flow and RTL of commit 99f38f6. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
-Closed: the interface and specification, the protocol models (`make model`), the RTL of all three levels, the self-checking testbench with its reference model, coverage and mutants, the four-state reset check, the scan shift simulation, placement of every level with the floorplan check, the bank's routed layout with its first sign-off run, and the top's clock tree against the partitions' insertion.
+Closed: the interface and specification, the protocol models (`make model`), the RTL of all three levels, the self-checking testbench with its reference model, coverage and mutants, the four-state reset check, the scan shift simulation, placement of every level with the floorplan check, the bank's routed layout with its sign-off run, and the top's routed layout without a marker, whose placement, macros, grid, routing, structure, crossings, equivalence, gate-level, constraint and parasitics checks pass.
 
 Open, each listed in `signoff/pending` (the project's own figures under keys without a colon):
 
-- The bank's sign-off (bank-route-3) misses setup at SS by 63 ps after routing and hold at FF by 16 ps on the SRAMs' write data, because the routes between the SRAM channels and the control logic are longer and more resistive than the global route's estimate (+19.2 ps there); one pin is 0.3 ps over the slew limit, and one marker (two in the router's report) sits on one net at the west edge of way 8. The flow now repairs setup and hold on the extracted wires after detailed routing (+10.5 ps setup and -0.3 ps hold on them) and routes again; that build was in its second detailed route (pass 26, 38 markers) and had not been through sign-off when this landed (runs: bank-route-5; runs/sf_bank_route.rst).
-- The crossbar misses setup after placement by 132 ps (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the target: two restructures of the grant cycle (from -190.8 ps), taking the address hash off the input path (-131.8 ps, the best), placement regions by port side (-324 to -360 ps), and a third restructure in three versions (-179 to -260 ps). It stays pending with its best figure (runs/sf_xbar_place.rst).
-- The crossbar's global route after its clock tree overflowed round the keep-out with the platform's derating (8,507 and 17,551 after 25 passes), because its west-to-east traffic fills M2, M4 and M6 in the band above and below the keep-out. With every layer derated by 10% it converges without overflow (xbar-grt-1), but setup after its repair is -87.6 ps, so detailed routing was not started and the crossbar has no routed layout.
+- The bank's sign-off (bank-route-7, as bank-route-3) misses setup at SS by 63 ps after routing and hold at FF by 16 ps on the SRAMs' write data, because the routes between the SRAM channels and the control logic are longer and more resistive than the global route's estimate (+19.2 ps there); one pin is 0.3 ps over the slew limit, and one marker sits on one net at the west edge of way 8. A repair on the extracted wires with every net routed again reached +10.2 ps and -0.3 ps on those wires, but its second detailed route was slow to close (14 markers after pass 47, about 15 minutes a pass), so it is not in the flow (runs: bank-route-6; runs/sf_bank_route.rst).
+- The crossbar misses setup after placement: -250.7 ps on the present RTL (xbar-place-10) and -131.8 ps on the exactly equivalent netlist of commit cece415 (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the target: two restructures of the grant cycle, taking the address hash off the input path, placement regions by port side, and a third restructure in three versions (runs/sf_xbar_place.rst).
+- The crossbar's first detailed route (xbar-route-1, on the global route of xbar-grt-1, which had no overflow) left 116,474 markers after its first pass and 51,707 after its second, at over an hour a pass and 36 GB, mostly end-of-line keep-outs and shorts on M2 and M3, and was stopped. The crossbar has no routed layout; a lower placement density or a larger crossbar outline is needed (runs/sf_xbar_route.rst).
 - The crossbar is about twice its planned cell count and misses its locked cell count; the die is 0.99:1 instead of 1.1:1.
-- The top has no final layout, since the crossbar has none, so its GDS, DRC, LVS, IR drop, sign-off and flat timing have not been run. Its second detailed route was stopped at pass 51 with 172 markers, most between its own port pins of port 0, which are placed one track apart (runs/barcoo_sf_place.rst).
+- The top (top-route-8) routes without a marker, but misses setup by 47.9 ps (reset register to the crossbar), hold at FF by 58.0 ps (crossbar to bank 0, whose clock wire crosses the crossbar on M7), the slew limit on 16 pins and the port-skew window by 46 ps. Its GDS, DRC, LVS, power and drop need the partitions' GDS, and the crossbar has none (runs/barcoo_sf_place.rst).
+- Flat timing across the hierarchy, the top's and the crossbar's power and drop, and the RTL freeze have not been run or declared, since the crossbar has no routed layout.
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
 - Mutants that survive: the reset term of each way's read-register clock gate and the lost resets of the request credit and `cfg_req_valid` registers change nothing that the ports show; a crossbar queue slot constant changes only slots without a bank; the lowest bad way of an uncorrectable event is hidden behind the failover event that the error log keeps first; the second-slot clear of a two-flit answer is not answered by a test yet.
 
