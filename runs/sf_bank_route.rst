@@ -356,3 +356,12 @@ The first try of the repair step stopped in its incremental global route (``GRT-
 Its second detailed route, over all 9,772 nets, went from 4,712 markers after pass 0 and 296 after pass 4 to 16 after pass 40, back to 45 after passes 41 to 45, and to 14 after passes 46 and 47, the router's stubborn-tile passes, which took about 15 minutes each. It was stopped in pass 48, since the 16 passes left would have taken about four hours. The report after pass 45 (the last written) has its 45 markers in one knot of M2 to M5 shorts, cut spacing and end-of-line keep-outs at the east edge of the east SRAM column where the gap between the rows opens (x 108.0 to 110.0 um, y 49.5 to 51.1 um), and three more at SRAM edges (ways 7, 8 and 9); the 14 after pass 47 were not located. The first detailed route had ended with 2 markers from the same guides, so the knot comes from the repaired nets' new guides and the cells that the repair and legalization moved next to the gap.
 
 The step is therefore out of the flow again (bank and crossbar), and the bank builds as in bank-route-3. Run bank-route-7 is that build (``make bank-finish NUM_CORES=4``). A repair that keeps the untouched nets' wires and routes only the nets it changed, or one with the global routing layer adjustments of the routing stage, is the next thing to try.
+
+Run bank-route-7 rebuilt stage 5 on the flow without that step (``make bank-finish NUM_CORES=4``). Global and detailed routing took 15 and 37 minutes; detailed routing ended with one marker. Its sign-off run (``signoff run signoff/sf_bank.toml -j 8``, SIGNOFF OPEN, 24 checks passed, DRC, LVS, IR drop, power, equivalence, gate-level runs, coverage and mutants among them) repeats bank-route-3's timing exactly::
+
+    fail setup/func/SS: -0.063448 ns, g_way[5].u_way.read_entry[25]$_DFF_P_/QN to u_match.match_entry[54]$_DFF_P_/D; 56 of 3174 endpoints miss
+    fail hold/func/FF: -0.016275 ns, u_inject.own_mask[58]$_DFFE_PP_/QN to g_way[9].u_way.u_sram.u_ram/wd_in[58]; 56 of 3174 endpoints miss
+    fail output_hold/func/FF: -0.002661 ns, u_update.res_corrected$_SDFF_PN0_/QN to res_corrected; 5 of 154 endpoints miss
+    fail slew/func/SS: 1 pins over; worst init_row[4]$_SDFFE_PN0N_/SI 0.3203 ns (at most 0.32)
+    fail rules/Metal_Spacing/M2: 1 ...: inst:g_way[8].u_way.u_sram.u_ram and net1898 at 74.730 39.105 um
+    figures: power_mw=51.594, ir_drop_pct=0.337, mutants 93.3% (control 95.0%), lines and branches 100%

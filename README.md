@@ -19,9 +19,9 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Bank setup at SS, signed-off layout | 0 | -63.4 ps (56 endpoints) | runs: bank-route-7 |
 | Bank hold at FF, signed-off layout | 0 | -16.3 ps (SRAM write data) | runs: bank-route-7 |
 | Bank slew | 320 ps | 1 pin over, 320.3 ps | runs: bank-route-7 |
-| Bank static IR drop | 0.5% | VDD 0.337%, VSS 0.251% | runs: bank-route-3 |
-| Bank routing, DRC, LVS | clean | 1 marker in sign-off (1 in the router's report), LVS pass; DRC clean in bank-route-3 | runs: bank-route-7 |
-| Bank power, sustained workload | reported | 51.6 mW (SRAMs 45.2 mW) | runs: bank-route-3 |
+| Bank static IR drop | 0.5% | 0.337% (worst rail) | runs: bank-route-7 |
+| Bank routing, DRC, LVS | clean | 1 marker in sign-off (1 in the router's report), DRC clean, LVS pass | runs: bank-route-7 |
+| Bank power, sustained workload | reported | 51.6 mW | runs: bank-route-7 |
 | Crossbar setup at SS, placed | WNS at least -45 ps | -250.7 ps (TNS -55.4 ns) on the present RTL; -131.8 ps on the exactly equivalent netlist of commit cece415 | runs: xbar-place-10, xbar-place-8 |
 | Crossbar global route | no overflow, timing nearly met | no overflow (48.5% of tracks); -87.6 ps setup, -8.7 ps hold after its repair | runs: xbar-grt-1 |
 | Crossbar detailed route | no marker | 116,474 markers after pass 0, 51,707 after pass 1, stopped | runs: xbar-route-1 |
@@ -33,7 +33,7 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Die outline | about 1.1:1 | 310.4 x 314.6 um (0.99:1) | runs: xbar-place-3 |
 | Crossbar cells | 40,000 planned (60,000 allowed) | 89,938 placed, taps included | runs: xbar-place-8 |
 
-The bench, coverage and mutant figures were measured on the RTL of commit cece415 (the crossbar's outputs are unchanged cycle for cycle from commit 7dccd5c, where the mutants of the bank and crossbar draws were counted). Run bank-route-7 is the bank's build on the flow of commit 7428d30 (`make bank-finish NUM_CORES=4`); its routes and timing repeat bank-route-3 exactly, and the drop, DRC and power rows name bank-route-3 where bank-route-7's own sign-off had not reported them. Run top-route-8 is the top's build on the flow of commit ca24b2c, against the bank's views of bank-route-3 and the crossbar's views of run xbar-cts-5 (whose LEF equals that of the crossbar's global-routed database). Run xbar-place-10 is the crossbar's placement on the flow and RTL of commit 99f38f6. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench, coverage and mutant figures were measured on the RTL of commit cece415 (the crossbar's outputs are unchanged cycle for cycle from commit 7dccd5c, where the mutants of the bank and crossbar draws were counted). Run bank-route-7 is the bank's build on the flow of commit 7428d30 (`make bank-finish NUM_CORES=4`); its routes and timing repeat bank-route-3 exactly. Run top-route-8 is the top's build on the flow of commit ca24b2c, against the bank's views of bank-route-3 and the crossbar's views of run xbar-cts-5 (whose LEF equals that of the crossbar's global-routed database). Run xbar-place-10 is the crossbar's placement on the flow and RTL of commit 99f38f6. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
