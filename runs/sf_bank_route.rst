@@ -365,3 +365,8 @@ Run bank-route-7 rebuilt stage 5 on the flow without that step (``make bank-fini
     fail slew/func/SS: 1 pins over; worst init_row[4]$_SDFFE_PN0N_/SI 0.3203 ns (at most 0.32)
     fail rules/Metal_Spacing/M2: 1 ...: inst:g_way[8].u_way.u_sram.u_ram and net1898 at 74.730 39.105 um
     figures: power_mw=51.594, ir_drop_pct=0.337, mutants 93.3% (control 95.0%), lines and branches 100%
+
+The scan shift through the final netlist (``scripts/scan_shift.sh sf_bank build/sf_bank/6_final.odb``) passed::
+
+    0      scan_in      scan_out         1210         80        1210      1210      true          0        -  PASS
+    scan shift: 1 chains, 2612 cycles, 1274 bits compared per chain, PASS
