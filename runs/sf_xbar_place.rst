@@ -360,3 +360,11 @@ The crossbar was placed again from synthesis on the RTL of commit 12a5265, whose
 .. image:: img/sf_xbar_place10.png
 
 The worst path is the grant cycle again, from a port queue's granted-valid register through 22 cells to a bank command register (``g_port[3].u_queue.granted_valid[2]`` to ``g_bank[2].u_command.cmd_row[6]``), with three buffer trees on the way (fanouts of 10). Against -131.8 ps for the netlist of commit cece415 (xbar-place-8), this is within the spread of single placements seen before (about 100 ps), and it is the figure of the present RTL. The crossbar's placed-setup item stays open with both figures.
+
+Its tree (xbar-cts-8, ``make xbar-cts NUM_CORES=6``) added 5,154 hold buffers, and the repair after it ended at -101.65 ps of setup and -34.73 ps of hold in the flow's own view (scan enable free, both corners in one session). Under the sign-off constraints (``REPORT_CLOCK_TREE_BUILT=1 make report LEVEL=sf_xbar STAGE=4_cts MODE=func``, propagated clocks, placement parasitics)::
+
+    slow setup: worst slack -102.5 ps, tns -29547.2 ps
+    fast hold: worst slack -34.7 ps, tns -708.3 ps
+    slow hold: worst slack -19.9 ps, tns -45.9 ps
+
+The worst setup path ends at the ``cmd_tag`` output port, against the crossbar's command budget; the worst hold path runs from a port queue's slot address into the configuration request register. Global and detailed routing of this database have not been run.

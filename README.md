@@ -23,6 +23,7 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Bank routing, DRC, LVS | clean | 1 marker in sign-off (1 in the router's report), DRC clean, LVS pass | runs: bank-route-7 |
 | Bank power, sustained workload | reported | 51.6 mW | runs: bank-route-7 |
 | Crossbar setup at SS, placed | WNS at least -45 ps | -250.7 ps (TNS -55.4 ns) on the present RTL; -131.8 ps on the exactly equivalent netlist of commit cece415 | runs: xbar-place-10, xbar-place-8 |
+| Crossbar after its clock tree, present RTL | 0 | -102.5 ps setup, -34.7 ps hold (placement parasitics) | runs: xbar-cts-8 |
 | Crossbar global route | no overflow, timing nearly met | no overflow (48.5% of tracks); -87.6 ps setup, -8.7 ps hold after its repair | runs: xbar-grt-1 |
 | Crossbar detailed route | no marker | 116,474 markers after pass 0, 51,707 after pass 1, stopped | runs: xbar-route-1 |
 | Top routing | no marker | 0 markers (7 minutes of detailed routing on 6 threads) | runs: top-route-8 |
