@@ -368,3 +368,5 @@ Its tree (xbar-cts-8, ``make xbar-cts NUM_CORES=6``) added 5,154 hold buffers, a
     slow hold: worst slack -19.9 ps, tns -45.9 ps
 
 The worst setup path ends at the ``cmd_tag`` output port, against the crossbar's command budget; the worst hold path runs from a port queue's slot address into the configuration request register. Global and detailed routing of this database have not been run.
+
+Global routing of that database (xbar-grt-2, ``make sf_xbar.grt NUM_CORES=6``) had no overflow, at 49.25% of the tracks (M2 68.1%, M3 50.1%, M4 63.8%, M5 16.6%, M6 45.6%; 1.29 m of wire). The repair after it ended its setup part at -90.1 ps (1,433 endpoints, the ``cmd_tag`` output port) and was in its hold part (-65.9 ps on a scan input) when this was landed; the run stops with the session, and its result is not recorded.
