@@ -11,28 +11,28 @@ The die width is set by the two bank columns and the channel between them, and t
 =================== ===================== ===================== ======= =================
 Region              x (um)                y (um)                Orient. Size (um)
 =================== ===================== ===================== ======= =================
-die                 0 to 310.392          0 to 314.55           \-      310.392 x 314.55
+die                 0 to 310.392          0 to 340.47           \-      310.392 x 340.47
 ``u_bank2``         0 to 149.688          0 to 107.19           MX      149.688 x 107.19
 ``u_bank3``         160.704 to 310.392    0 to 107.19           R180    149.688 x 107.19
-``u_xbar``          9.792 to 300.528      113.28 to 201.03      R0      290.736 x 87.75
-``u_bank0``         0 to 149.688          207.36 to 314.55      R0      149.688 x 107.19
-``u_bank1``         160.704 to 310.392    207.36 to 314.55      MY      149.688 x 107.19
-top, west strip     0 to 9.792            107.19 to 207.36      \-      \-
-top, east strip     300.528 to 310.392    107.19 to 207.36      \-      \-
-sensor keep-out     98.637 to 118.637     147.275 to 167.275    \-      20 x 20
+``u_xbar``          9.792 to 300.528      113.28 to 226.68      R0      290.736 x 113.4
+``u_bank0``         0 to 149.688          233.28 to 340.47      R0      149.688 x 107.19
+``u_bank1``         160.704 to 310.392    233.28 to 340.47      MY      149.688 x 107.19
+top, west strip     0 to 9.792            107.19 to 233.28      \-      \-
+top, east strip     300.528 to 310.392    107.19 to 233.28      \-      \-
+sensor keep-out     98.637 to 118.637     160.235 to 180.235    \-      20 x 20
 =================== ===================== ===================== ======= =================
 
-The channels are 11.016 um between the bank columns and 6.09 um (south) and 6.33 um (north) between the crossbar and the bank rows, all within the 12 um limit. The bank columns are 11.016 um rather than 11 um apart, because a mirrored bank's M5 pins fall on the top's M5 tracks (0.048 um pitch, 0.012 um offset) only when its origin is a multiple of 0.048 um. The crossbar origin is a multiple of 0.576 um in x and 0.192 um in y, so that its M3 to M7 tracks coincide with the top's. The die height and the upper bank row's origin are whole numbers of rows (1,165 and 768 rows of 0.27 um), and the die width is a whole number of sites.
+The channels are 11.016 um between the bank columns and 6.09 um (south) and 6.6 um (north) between the crossbar and the bank rows, all within the 12 um limit. The bank columns are 11.016 um rather than 11 um apart, because a mirrored bank's M5 pins fall on the top's M5 tracks (0.048 um pitch, 0.012 um offset) only when its origin is a multiple of 0.048 um. The crossbar origin is a multiple of 0.576 um in x and 0.192 um in y, so that its M3 to M7 tracks coincide with the top's. The die height and the upper bank row's origin are whole numbers of rows (1,261 and 864 rows of 0.27 um), and the die width is a whole number of sites.
 
 Aspect ratio
 ~~~~~~~~~~~~
 
-The die is 0.987:1 (W:H). The specification asks for about 1.1:1, which these sizes do not allow without giving up another requirement. The width is fixed by the banks at 2 x 149.688 + 11.016 = 310.392 um. The height is 2 x 107.19 um of banks, 12.42 um of channels and the crossbar band. The band follows from the crossbar's area: 12,138 um2 of cells and taps at floorplan need 24,276 um2 of core less the keep-out at 50%. The core is as wide as the die less the two strips and the core margins (288.576 um), so it is 85.59 um high, rounded up to whole rows, and the band is 87.75 um. A 1.1:1 outline would need a die no higher than 282.2 um, a band of 55.4 um and the crossbar at 81% utilization. At 50%, it would need a die about 338 um wide, with about 14 um of empty die beside each bank column (about 5,900 um2, 6% of the die). Neither was taken, so the outline is as close to 1.1:1 as the bank outline and the crossbar's area allow at the stated utilizations. The strips are kept at about 10 um for the same reason, because each micrometre of strip width costs about 0.3 um of band height.
+The die is 0.912:1 (W:H). The specification asks for about 1.1:1, which these sizes do not allow without giving up another requirement. The width is fixed by the banks at 2 x 149.688 + 11.016 = 310.392 um. The height is 2 x 107.19 um of banks, 12.69 um of channels and the crossbar band, and the band is set by the crossbar's wiring rather than its cell area (see the crossbar's outline below). A 1.1:1 outline would need a die no higher than 282.2 um and a band of 55.4 um, which holds the crossbar's cells only at 86% utilization and its west-to-east wiring not at all. The strips are kept at about 10 um, because the band's height, not its width, carries the crossbar's traffic.
 
 Sensor keep-out
 ~~~~~~~~~~~~~~~
 
-The keep-out is 20 x 20 um, centred 35% of the die width from the west edge and 50% of the die height from the south edge. It lies inside the crossbar, 88.8 um from the crossbar's west end (crossbar x 88.845 to 108.845 um, y 33.995 to 53.995 um). Both levels compute it from the die size and the crossbar origin, so a change of the plan moves it consistently.
+The keep-out is 20 x 20 um, centred 35% of the die width from the west edge and 50% of the die height from the south edge. It lies inside the crossbar, 88.8 um from the crossbar's west end (crossbar x 88.845 to 108.845 um, y 46.955 to 66.955 um). Both levels compute it from the die size and the crossbar origin, so a change of the plan moves it consistently.
 
 In the crossbar the keep-out is a hard placement blockage and a routing obstruction on each of M1 to M6. The rows that cross it are cut into a west and an east part, so that no cell, tap, endcap or rail lands inside. The power grid generator treats the obstructions as blockages, so the M5 and M6 straps stop at its edges. The top repeats the placement blockage and the M1 to M6 obstructions. Only M7 straps and signal wires of the top, and the M8 and M9 mesh, pass over it.
 
@@ -42,24 +42,37 @@ Crossbar partition
 Outline
 ~~~~~~~
 
-Utilization is counted as standard cells and taps over the core area less the keep-out, at floorplan, after the scan flip-flops are in place. The target is 50%.
+Utilization is counted as standard cells and taps over the core area less the keep-out, at floorplan, after the scan flip-flops are in place. The specification starts the crossbar at 50%, and the first outline was sized that way: a band of 87.75 um, 53% with the present RTL. That band did not route. Its global route had no overflow with 10% of each layer held back, but detailed routing left 116,474 markers after the first pass and 51,707 after the second, at over an hour a pass, mostly end-of-line and short markers on M2 and M3 (run xbar-route-1).
+
+The cause is the direction of the traffic. Ports 0 and 1 enter at the west end, ports 2 and 3 at the east end, and the four bank interfaces meet near the die's centre line, so nearly every flit, command and result crosses the band from west to east. ``scripts/net_cuts.tcl`` counts the nets whose pins lie on both sides of a vertical cut, and the horizontal tracks (M2, M4 and M6) that cross it. In the placed 87.75 um band up to 2,915 nets crossed one cut against 5,340 tracks (0.55), and 2,274 crossed the keep-out's cut against 4,092 (0.56, run xbar-place-10). The cell area hardly matters to that ratio, while each micrometre of band height adds about 64 tracks.
+
+Two taller bands were therefore placed and routed globally from the same netlist, with the platform's derating of a quarter on every layer. Both routed without overflow:
+
+======================================= ======================== ========================
+Item                                    113.4 um band            122.04 um band
+                                        (run xbar-grt-3)         (run xbar-grt-4)
+======================================= ======================== ========================
+utilization at floorplan                40.6%                    37.7%
+worst cut ratio, placed                 0.38                     0.37
+global route usage, M2, M4, total       58.1%, 52.1%, 43.8%      55.2%, 47.5%, 41.0%
+setup after the global route's repair   -67.0 ps                 -56.2 ps
+======================================= ======================== ========================
+
+The two differ little, so the lower band was taken. The outline is then:
 
 ========================================= =================
 Item                                      Value
 ========================================= =================
-cells after synthesis                     81,762
-cell area after synthesis                 11,130 um2
-flip-flops (all become SDFH)              12,821
-scan swap (SDFHx1 is 0.0729 um2 larger)   +935 um2
-cells and taps at floorplan               12,138 um2
-core less keep-out at 50%                 24,276 um2
-outline                                   290.736 x 87.75 um
-core (1.08 um inset on each side)         288.576 x 85.59 um
-core less keep-out                        24,299 um2
-utilization at floorplan                  50.0%
+cells after synthesis                     86,463
+flip-flops and clock gates                13,637
+cells and taps at floorplan               89,690, 12,874 um2
+outline                                   290.736 x 113.4 um
+core (1.08 um inset on each side)         288.576 x 111.24 um
+core less keep-out                        31,701 um2
+utilization at floorplan                  40.6%
 ========================================= =================
 
-The width leaves a strip of about 10 um at each end of the band for the top's own cells. The height is a whole number of rows (325 rows of 0.27 um), and the width a multiple of 0.432 um, which is a common multiple of the site width and the M5 pitch.
+The width leaves a strip of about 10 um at each end of the band for the top's own cells. The height is a whole number of rows (412 rows of 0.27 um in the core), and the width a multiple of 0.432 um, which is a common multiple of the site width and the M5 pitch. The placement density is 0.50, so that the cells spread nearly evenly over the band.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -179,7 +192,7 @@ Floorplan check
 Item           Passes when
 ============== ===================================================================================
 utilization    cells, taps and macros over the core less the keep-out, at floorplan, are within
-               2 points of 53% (bank) or 50% (crossbar)
+               2 points of 53% (bank) or 41% (crossbar)
 keepout        a hard placement blockage and an obstruction on each of M1 to M6 cover the keep-out,
                no cell overlaps it, no supply or pin shape on M1 to M6 enters it, and at the top the
                crossbar sits at its planned origin

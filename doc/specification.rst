@@ -220,7 +220,7 @@ The clock enters at the south edge at the center, runs up the channel between ba
 Floorplan
 ---------
 
-Utilization is the area of standard cells and taps, plus the macros in a bank, over the partition's core area less any keep-out, measured at floorplan. It starts at 53% in a bank and 50% in the crossbar.
+Utilization is the area of standard cells and taps, plus the macros in a bank, over the partition's core area less any keep-out, measured at floorplan. It starts at 53% in a bank and 50% in the crossbar. The crossbar at 50% did not route, because its west-to-east wiring needs more horizontal tracks than that band holds, so its band was made taller and the crossbar stands at 40.6% (derived in :doc:`the crossbar and top physical design <physical_xbar_top>`).
 
 A bank's 22,000 cells are estimated at 2,100 um\ :sup:`2`, and its 8 SRAMs of 16.72 x 42 um take 5,618 um\ :sup:`2`. At 53% the core is (2,100 + 5,618) / 0.53 = 14,560 um\ :sup:`2`, 140 x 104 um. The crossbar's cells (about 3,400 flops) are estimated at 2,400 um\ :sup:`2`, which at 50% needs 4,800 um\ :sup:`2` of core. With the 400 um\ :sup:`2` keep-out added, the crossbar needs 5,200 um\ :sup:`2`, 116 x 45 um. Two bank columns and an 11 um channel give a width of 140 + 11 + 140 = 291 um. Two bank rows, the crossbar band and two 6 um channels give a height of 104 + 6 + 45 + 6 + 104 = 265 um. The outline is 291 x 265 um, 1.10:1, and both channel widths are within the 12 um allowed. These sizes were the first estimates. The outline recomputed from the first synthesis is derived in :doc:`the bank's physical design <physical_bank>` and :doc:`the crossbar and top physical design <physical_xbar_top>`, and the table below gives the first plan.
 

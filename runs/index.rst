@@ -58,5 +58,7 @@ top-route-8        barcoo_sf sign-off run          -47.9      -123         -58.0
 xbar-place-10      sf_xbar   detailed placement    -250.7     -55,407      +14.9      \-         \-     13,107       :doc:`sf_xbar_place`
 bank-route-7       sf_bank   sign-off run          -63.4      -1,233       -16.3      0          1      \-           :doc:`sf_bank_route`
 xbar-cts-8         sf_xbar   clock tree            -102.5     -29,547      -34.7      \-         \-     \-           :doc:`sf_xbar_place`
-xbar-grt-2         sf_xbar   global route, running -90.1      -30,149      \-         0          \-     \-           :doc:`sf_xbar_place`
+xbar-grt-2         sf_xbar   global route, stopped -90.1      -30,149      \-         0          \-     \-           :doc:`sf_xbar_place`
+xbar-grt-3         sf_xbar   global route          -67.0      -13,691      -8.1       0          \-     \-           :doc:`sf_xbar_route`
+xbar-grt-4         sf_xbar   global route          -56.2      -8,929       -6.6       0          \-     \-           :doc:`sf_xbar_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

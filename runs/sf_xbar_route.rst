@@ -25,3 +25,34 @@ The routes total 1.07 m of wire in the crossbar's 25,500 um2 of core (M2 216 mm,
 At this pace (about an hour and a half a pass at the start) the router's 64 passes do not end within a working session, and the run was stopped in its third pass (pass 2, 50,169 markers at 70% of it), to free the machine for the placement of the present RTL. The crossbar has no routed layout, and the top's GDS, which takes in the crossbar's, cannot be written.
 
 What the next attempt needs: fewer wires per gcell on M2 and M3 in the crossbar, from a lower placement density or a larger crossbar outline (which the die's derivation allows up to the 12 um channels), and the grant cycle's span (see the placement record) treated in the same floorplan change, since both come from the crossbar's cells being spread over 290 um at high density.
+
+Taller crossbar band
+--------------------
+
+The crossbar's traffic runs from the ports at its west and east ends to the bank interfaces near the die's centre line, so the wires that matter are horizontal. ``scripts/net_cuts.tcl`` counts, for each of 30 vertical cuts of a database, the nets with pins on both sides and the M2, M4 and M6 tracks that cross the cut. On the placed 87.75 um band (run xbar-place-10) the worst cuts were::
+
+    cut x  102.08 um  nets  2274  horizontal tracks  4092  ratio 0.56     (through the keep-out)
+    cut x  140.56 um  nets  2915  horizontal tracks  5340  ratio 0.55
+
+A net that crosses a cut needs one of those tracks there, before any local wiring, and M2 also carries the cells' pin access. The band was made taller, keeping its width, its origin and the 6.09 um channel below it, and the die taller with it. Two heights were taken through global routing from the same netlist (the present RTL's, identical to run xbar-place-10's but for source paths), with the platform's derating of a quarter on every layer instead of 10%, and a placement density of 0.50 in place of 0.62:
+
+========================== ======================= =======================
+Run                        xbar-grt-3              xbar-grt-4
+========================== ======================= =======================
+band, die height (um)      113.4, 340.47           122.04, 349.11
+utilization at floorplan   40.6%                   37.7%
+worst cut ratio, placed    0.38                    0.37
+setup after the tree       -63.5 ps                -104.7 ps
+hold after the tree        -15.8 ps (5,163 buf.)   -3.0 ps (5,680 buf.)
+global route overflow      0                       0
+usage M2 / M4 / M6 / all   58.1 / 52.1 / 40.3 /    55.2 / 47.5 / 32.2 /
+                           43.8%                   41.0%
+setup after its repair     -67.0 ps                -56.2 ps
+hold after its repair      -8.1 ps                 -6.6 ps
+========================== ======================= =======================
+
+Against the tracks before derating, the 113.4 um band's global route uses 41.7% of M2 and 38.7% of M4, where the 87.75 um band's (run xbar-grt-2, derated 10%) used 57.5% and 53.4%. The two taller bands differ little, so the lower one, which keeps the die nearer its aspect ratio, went on to detailed routing.
+
+.. image:: img/sf_xbar_grt3_cts.png
+
+The picture shows the 113.4 um band of run xbar-grt-3 after its clock tree (standard cells green, clock-tree cells red). The cells spread over the whole band, and the keep-out (crossbar x 88.8 to 108.8 um, y 47.0 to 67.0 um) is empty.

@@ -44,7 +44,7 @@ top_supply_layer = "M9"
 workload = "test=workload"
 from_ns = 700
 to_ns = 3360
-# bumps on a 40 um grid over the whole die (x and y 20 to 300 um), VDD and VSS in alternate columns,
+# bumps on a 40 um grid over the whole die (x 20 to 300 um, y 10 to 330 um), VDD and VSS in alternate columns,
 # on the M9 straps that run under the columns
-sources.VDD = [["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0], ["M9", 20.0, 180.0], ["M9", 20.0, 220.0], ["M9", 20.0, 260.0], ["M9", 20.0, 300.0], ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0], ["M9", 100.0, 180.0], ["M9", 100.0, 220.0], ["M9", 100.0, 260.0], ["M9", 100.0, 300.0], ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0], ["M9", 180.0, 180.0], ["M9", 180.0, 220.0], ["M9", 180.0, 260.0], ["M9", 180.0, 300.0], ["M9", 260.0, 20.0], ["M9", 260.0, 60.0], ["M9", 260.0, 100.0], ["M9", 260.0, 140.0], ["M9", 260.0, 180.0], ["M9", 260.0, 220.0], ["M9", 260.0, 260.0], ["M9", 260.0, 300.0]]
-sources.VSS = [["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0], ["M9", 60.0, 180.0], ["M9", 60.0, 220.0], ["M9", 60.0, 260.0], ["M9", 60.0, 300.0], ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0], ["M9", 140.0, 180.0], ["M9", 140.0, 220.0], ["M9", 140.0, 260.0], ["M9", 140.0, 300.0], ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0], ["M9", 220.0, 180.0], ["M9", 220.0, 220.0], ["M9", 220.0, 260.0], ["M9", 220.0, 300.0], ["M9", 300.0, 20.0], ["M9", 300.0, 60.0], ["M9", 300.0, 100.0], ["M9", 300.0, 140.0], ["M9", 300.0, 180.0], ["M9", 300.0, 220.0], ["M9", 300.0, 260.0], ["M9", 300.0, 300.0]]
+sources.VDD = [["M9", 20.0, 10.0], ["M9", 20.0, 50.0], ["M9", 20.0, 90.0], ["M9", 20.0, 130.0], ["M9", 20.0, 170.0], ["M9", 20.0, 210.0], ["M9", 20.0, 250.0], ["M9", 20.0, 290.0], ["M9", 20.0, 330.0], ["M9", 100.0, 10.0], ["M9", 100.0, 50.0], ["M9", 100.0, 90.0], ["M9", 100.0, 130.0], ["M9", 100.0, 170.0], ["M9", 100.0, 210.0], ["M9", 100.0, 250.0], ["M9", 100.0, 290.0], ["M9", 100.0, 330.0], ["M9", 180.0, 10.0], ["M9", 180.0, 50.0], ["M9", 180.0, 90.0], ["M9", 180.0, 130.0], ["M9", 180.0, 170.0], ["M9", 180.0, 210.0], ["M9", 180.0, 250.0], ["M9", 180.0, 290.0], ["M9", 180.0, 330.0], ["M9", 260.0, 10.0], ["M9", 260.0, 50.0], ["M9", 260.0, 90.0], ["M9", 260.0, 130.0], ["M9", 260.0, 170.0], ["M9", 260.0, 210.0], ["M9", 260.0, 250.0], ["M9", 260.0, 290.0], ["M9", 260.0, 330.0]]
+sources.VSS = [["M9", 60.0, 10.0], ["M9", 60.0, 50.0], ["M9", 60.0, 90.0], ["M9", 60.0, 130.0], ["M9", 60.0, 170.0], ["M9", 60.0, 210.0], ["M9", 60.0, 250.0], ["M9", 60.0, 290.0], ["M9", 60.0, 330.0], ["M9", 140.0, 10.0], ["M9", 140.0, 50.0], ["M9", 140.0, 90.0], ["M9", 140.0, 130.0], ["M9", 140.0, 170.0], ["M9", 140.0, 210.0], ["M9", 140.0, 250.0], ["M9", 140.0, 290.0], ["M9", 140.0, 330.0], ["M9", 220.0, 10.0], ["M9", 220.0, 50.0], ["M9", 220.0, 90.0], ["M9", 220.0, 130.0], ["M9", 220.0, 170.0], ["M9", 220.0, 210.0], ["M9", 220.0, 250.0], ["M9", 220.0, 290.0], ["M9", 220.0, 330.0], ["M9", 300.0, 10.0], ["M9", 300.0, 50.0], ["M9", 300.0, 90.0], ["M9", 300.0, 130.0], ["M9", 300.0, 170.0], ["M9", 300.0, 210.0], ["M9", 300.0, 250.0], ["M9", 300.0, 290.0], ["M9", 300.0, 330.0]]

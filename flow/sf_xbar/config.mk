@@ -32,9 +32,6 @@ export IO_PLACER_V = M5
 # the flow places the pins again after global placement, within the floorplan's constraints
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
-# placement
-export PLACE_DENSITY = 0.62
-
 # scan
 export SCAN_CHAINS = 2
 

@@ -1,4 +1,3 @@
-# global routing: layer adjustment, and the same bound on the repair after it as after the tree
+# global routing: the platform's layer adjustment, and the same bound on the repair after it as after the tree
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/sf_xbar/route.tcl
-export ROUTE_LAYER_ADJUSTMENT = 0.10
-
+export ROUTE_LAYER_ADJUSTMENT = 0.25
