@@ -172,11 +172,13 @@ The partitions carry their own trees, and their views give the insertion from th
 
 The tree builder does not do this. Given the partitions as macro sinks, it clocked the crossbar's pin about 150 ps after the banks' pins, through an unbuffered segment of 160 ps, so that every result bus from a bank to the crossbar missed hold by up to 91 ps at FF (1,035 endpoints) and hold repair ran out of buffers. The partitions' clock pins are therefore held off the tree (``CTS_HELD_MACROS``), the tree is built for the top's 599 registers alone, and ``flow/barcoo_sf/cts_post.tcl`` then:
 
-#. connects each partition's clock pin to the clock port through one BUFx16f placed halfway along its route,
+#. connects the crossbar's and the lower banks' clock pins to the clock port through one BUFx16f each, placed halfway along the route,
+#. connects the upper banks' clock pins through a trunk, because the top can cross the crossbar only on M7: one BUFx16f in the gap between the lower banks, 3 um below the crossbar, drives one M7 wire straight over the crossbar to a BUFx16f for each upper bank in the gap between the upper banks, 3 um above it, where no partition pin stands,
+#. brings every partition's registers (pin arrival plus the insertion that its slow view gives) within 10 ps of the latest, with BUFx6f buffers in front of the early branches,
 #. moves the registers' tree behind a chain of buffers at its root, and lengthens the chain until the registers' mean arrival reaches the crossbar's pin arrival plus the crossbar's insertion from its view,
-#. repairs timing with the SDC read again after ``set clock_tree_built 1``.
+#. repairs timing with the SDC read again after ``set clock_tree_built 1``, with the HB delay cells freed for hold.
 
-With the views of this pass, the chain has eight buffers and the registers' mean arrival at SS is 487 ps against 482 ps for the crossbar's registers. The partitions' pins are clocked at 139 ps (crossbar) and 154 to 198 ps (banks). The path that was worst before, from ``u_bank0`` into ``u_xbar/res_victim_tag[2]``, then has +85 ps of hold at FF before any repair.
+Routed round the crossbar, an upper bank's clock wire ran about 340 um on M4 and arrived 149 ps after its buffer at FF (run top-route-8), which is why the trunk crosses on M7. The estimate of the top's own tree is still short: in run top-route-9 sign-off clocked the top's registers about 150 ps after the crossbar's at SS and FF, where the tree's estimate had them 5 ps apart, because their routes run round the partitions (see the runs).
 
 Timing constraints
 ~~~~~~~~~~~~~~~~~~

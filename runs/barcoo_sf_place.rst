@@ -255,3 +255,23 @@ Run top-route-8 gives each upper bank's clock pin a second BUFx16f in the channe
     fail port_skew/func/SS/clk: 0.090597 ns (at most 0.04445), u_config.cfg_inject_own[1]$_SDFF_PN0_/CLK at 0.482, mean 0.3914
 
 Equivalence, the RTL comparison and the gate-level runs passed on top-route-7's netlist (see the run of top-route-8 in the runs table for its own). The clock wire across the crossbar still ends in a 0.35 ns slew at the second buffer's input. The hold misses now run into bank 0 at up to 58 ps, so the tree's estimate of the crossing is still short of the routed wire; a wider rule for that wire, or an estimate of the clock wires on M7, would be the next step.
+
+Clock trunk across the crossbar
+===============================
+
+The routed layout of top-route-8 showed why the upper banks were clocked late. Their clock nets did not cross the crossbar at all: bank 0's ran from its buffer in the south channel 130 um west on M4, up the west strip and back east along the north channel (about 340 um), and bank 1's went round by the east strip, because the partition pins fill the channels above and below the crossbar where M7 would have to come down. The placement estimate drew a straight line.
+
+Run top-route-9 is the top on the 113.4 um crossbar band (die 310.4 x 340.5 um), built against the crossbar's views of run xbar-grt-3 written from its clock-tree database with placement parasitics (``make abstract LEVEL=sf_xbar``), and the bank's views of bank-route-3. ``flow/barcoo_sf/cts_post.tcl`` now puts one trunk buffer in the gap between the lower banks, 3 um below the crossbar, and from it one M7 wire straight up over the crossbar to a buffer for each upper bank in the gap between the upper banks, 3 um above the crossbar, where no partition pin stands. Every partition's registers are then brought within 10 ps of the latest (pin arrival from the estimate plus the insertion delay that its slow view gives), with BUFx6f buffers in front of the early branches: the tree's log gave 494, 490, 485, 482 and 486 ps for banks 0 to 3 and the crossbar, with 1, 1, 3, 3 and 0 buffers. The hold repair after the tree then stopped at its buffer bound (RSZ-0060 at 5,865 buffers, the port inputs needing 40 to 70 ps each), so the HB delay cells are freed for it, as in the crossbar.
+
+Detailed routing ended with 8 markers on one net (``scan_out[1]``, M6 shorts against the crossbar and V6 cut spacing at x = 199 um over the crossbar), where global routing had again left nets crossing the crossbar in gcell columns that an M7 strap fills (capacity 0, GRT-0115). Sign-off of the routed database, with the checks ``slack``, ``clocks``, ``electrical`` and ``routing`` only (the crossbar has no GDS yet), gave::
+
+    fail setup/func/SS: -0.20252 ns, u_reset.core_rst_n$_DFF_P_/QN to u_xbar/rst_n; 19 of 2717 endpoints miss
+    fail output_setup/func/SS: -0.13258 ns, u_bank0/scan_out to scan_out[0]; 1 of 177 endpoints miss
+    fail hold/func/FF: -0.093846 ns, u_xbar/cfg_req_data[3] to u_config.cfg_inject_own[2]$_SDFF_PN0_/D; 586 of 2717 endpoints miss
+    fail slew/func/SS: 7 pins over; worst clkbuf_0_clk/A 0.3707 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.063664 ns (at most 0.04445), u_config.err_irq$_SDFF_PN0_/CLK at 0.5777, mean 0.5141
+    fail rules/Short/M6: 4 (scan_out[1] against u_xbar), rules/Lef58CutSpacingTable/V6: 4
+
+No miss runs into an upper bank any more. The misses now sit between the crossbar and the top's own registers. In sign-off the reset register is clocked at 574 ps at SS and the configuration registers at 461 ps at FF, while the crossbar's registers stand at 426 and 298 ps (its pin plus the insertion delay of its slow and fast views, 361 and 250 ps), so the top's registers are about 150 ps late at both corners, where the tree's estimate had them 5 ps apart. Their tree reaches the west and east strips and the channels round the partitions, and its routes run round the partitions where the estimate drew them straight, with a third of the wire on M2 and M3 (0.9 of 2.6 mm of clock wire in top-route-8). The reset register's path into the crossbar's ``rst_n`` also meets a 259 ps setup time in the crossbar's view, which comes from the crossbar's own reset fan-out.
+
+A repair of hold on the global routes (``flow/barcoo_sf/route.tcl`` without its setup-only wrapper) was tried on the same database: it read -215.5 ps at FF on ``u_rsp_port3.rsp_valid`` and a total of -95.5 ns after 400 iterations, more than twice the extracted misses, and was stopped. The stage keeps its setup-only repair.

@@ -61,4 +61,7 @@ xbar-cts-8         sf_xbar   clock tree            -102.5     -29,547      -34.7
 xbar-grt-2         sf_xbar   global route, stopped -90.1      -30,149      \-         0          \-     \-           :doc:`sf_xbar_place`
 xbar-grt-3         sf_xbar   global route          -67.0      -13,691      -8.1       0          \-     \-           :doc:`sf_xbar_route`
 xbar-grt-4         sf_xbar   global route          -56.2      -8,929       -6.6       0          \-     \-           :doc:`sf_xbar_route`
+top-route-9        barcoo_sf sign-off, partial -202.5     \-           -93.8      congested  8      \-           :doc:`barcoo_sf_place`
+bank-eco-1         sf_bank   ECO route, stopped    +16.5 est  \-           +5.3 est   \-         185    \-           :doc:`sf_bank_route`
+bank-eco-2         sf_bank   ECO route, stopped    +11.8 est  \-           +5.3 est   0          18     \-           :doc:`sf_bank_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

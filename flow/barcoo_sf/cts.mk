@@ -10,3 +10,5 @@ export POST_CTS_TCL = $(FLOW_ROOT)/barcoo_sf/cts_post.tcl
 # response port registers) after +9.1 ps of hold at the tree with a 10 ps margin
 export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 35
+# delay cells for the hold repair after the tree (flow/barcoo_sf/cts_post.tcl)
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*

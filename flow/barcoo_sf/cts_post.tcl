@@ -30,11 +30,14 @@ proc new_buffer {master name input output x y} {
   return $buffer
 }
 
-# partitions from the clock port, one buffer each halfway along the route to the pin; an upper bank's
-# pin lies across the crossbar from the port, where the top has only M7 and no rows, so it gets a
-# second buffer next to its pin in the channel above the crossbar: driven from below the crossbar,
-# bank 1's pin was reached 240 ps after its buffer at FF with 0.72 ns of slew (run top-route-7), and
-# the tree's hold repair, which timed that wire as a straight line, left 241 hold misses into it
+# partitions from the clock port. The crossbar and the lower banks get one buffer each, halfway along
+# the route to the pin. An upper bank's pin lies across the crossbar, where the top has only M7: routed
+# round the crossbar on M4 (340 um in run top-route-8) its wire took 149 ps at FF and left hold misses of
+# 58 ps into bank 0. A trunk buffer in the gap between the lower banks, below the crossbar, drives one M7
+# wire straight up over the crossbar to a buffer for each upper bank in the gap between them
+lassign $::env(BANK_SIZE) bank_width bank_height
+set gap_x [expr {round(($bank_width + [lindex $::env(BANK_PLACES) 5]) / 2.0 * $dbu)}]
+set xbar_bottom [expr {round([lindex $::env(XBAR_ORIGIN) 1] * $dbu)}]
 set xbar_top [expr {round(([lindex $::env(XBAR_ORIGIN) 1] + $::env(XBAR_HEIGHT)) * $dbu)}]
 set port [$block findBTerm clk]
 set port_net [$port getNet]
@@ -42,27 +45,68 @@ set port_box [$port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set reference ""
+set trunk ""
+set branches {}
 set count 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
   set net [odb::dbNet_create $block "partition_clock_$count"]
   $net setSigType CLOCK
-  new_buffer $buffer_master "partition_clock_buffer_$count" $port_net $net \
-    [expr {($port_x + $pin_x) / 2}] [expr {($port_y + $pin_y) / 2}]
   if {$pin_y > $xbar_top} {
-    set near [odb::dbNet_create $block "partition_clock_near_$count"]
-    $near setSigType CLOCK
-    new_buffer $buffer_master "partition_clock_near_buffer_$count" $net $near $pin_x [expr {$pin_y - round(3 * $dbu)}]
-    $iterm connect $near
+    if {$trunk eq ""} {
+      set trunk [odb::dbNet_create $block "partition_clock_trunk"]
+      $trunk setSigType CLOCK
+      set trunk_buffer [new_buffer $buffer_master "partition_clock_trunk_buffer" $port_net $trunk \
+        $gap_x [expr {$xbar_bottom - round(3 * $dbu)}]]
+    }
+    set side [expr {$pin_x < $gap_x ? -1 : 1}]
+    set buffer [new_buffer $buffer_master "partition_clock_buffer_$count" $trunk $net \
+      [expr {$gap_x + $side * round(2 * $dbu)}] [expr {$xbar_top + round(3 * $dbu)}]]
+    lappend branches [list $iterm $buffer]
   } else {
-    $iterm connect $net
+    set buffer [new_buffer $buffer_master "partition_clock_buffer_$count" $port_net $net \
+      [expr {($port_x + $pin_x) / 2}] [expr {($port_y + $pin_y) / 2}]]
+    lappend branches [list $iterm $buffer]
   }
+  $iterm connect $net
   set master [[$iterm getInst] getMaster]
   if {[$master getName] eq "sf_xbar"} {
     set reference $iterm
   }
   incr count
+}
+detailed_placement
+estimate_parasitics -placement
+
+# every partition's registers are brought to the latest: a partition clocked early gets buffers in
+# front of its branch until its pin arrival plus its own insertion is within 10 ps of the latest
+proc register_arrival {iterm} {
+  return [expr {[pin_arrival $iterm] + [insertion [[[$iterm getInst] getMaster] getName]]}]
+}
+set latest 0.0
+foreach branch $branches {
+  set latest [expr {max($latest, [register_arrival [lindex $branch 0]])}]
+}
+set delays 0
+foreach branch $branches {
+  lassign $branch iterm first
+  set added 0
+  while {[register_arrival $iterm] < $latest - 10 && $added < 6} {
+    set location [$first getLocation]
+    set net [odb::dbNet_create $block "partition_clock_delay_net_$delays"]
+    $net setSigType CLOCK
+    set source [[$first findITerm A] getNet]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+    set first [new_buffer $delay_master "partition_clock_delay_$delays" $source $net {*}$location]
+    incr delays
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  utl::info FLW 945 [format "cts: %s registers at %.0f ps against the latest %.0f ps, %d delay buffers" \
+    [[$iterm getInst] getName] [register_arrival $iterm] $latest $added]
 }
 
 # the registers' tree, moved behind a chain of buffers at its root
@@ -102,4 +146,8 @@ foreach entry $::macro_clock_pins {
   utl::info FLW 944 [format "cts: %s/%s clock pin at %.0f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [pin_arrival $iterm]]
 }
 
+# with the partitions balanced the port and partition inputs need 40 to 70 ps of hold delay each at FF,
+# and strings of buffers reached the repair's bound (RSZ-0060 at 5,865 buffers); one delay cell holds
+# as long as several buffers, and the platform's list of unused cells bars them, so they are freed here
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_after_tree

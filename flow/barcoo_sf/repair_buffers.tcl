@@ -1,5 +1,5 @@
-# the top has about 2,300 cells of its own but some 1,000 partition inputs that need hold
-# buffers, so the repair may add more buffers than the stock fifth of its instances
+# the top has about 2,300 cells of its own but some 1,500 port and partition inputs that need
+# hold buffers, so the repair may add as many buffers as it has instances
 if {![llength [info commands ::repair_timing_helper_stock]]} {
   rename ::repair_timing_helper ::repair_timing_helper_stock
   proc ::repair_timing_helper {args} {
