@@ -370,3 +370,26 @@ The scan shift through the final netlist (``scripts/scan_shift.sh sf_bank build/
 
     0      scan_in      scan_out         1210         80        1210      1210      true          0        -  PASS
     scan shift: 1 chains, 2612 cycles, 1274 bits compared per chain, PASS
+
+Timing ECO on the routed bank
+=============================
+
+``make bank-eco`` (``scripts/eco.mk``, ``scripts/eco.tcl``, ``scripts/eco_route.tcl``) repairs the bank's final database of bank-route-7 on its own extracted parasitics and routes again only the nets that the repair touched, keeping every other wire. It removes the fillers, reads ``6_final.spef`` at each corner (the repair's first report repeated sign-off's -63.45 and -16.27 ps), repairs slew, then setup, then hold with the HB delay cells freed, holds unchanged cells LOCKED around ``detailed_placement``, takes off the wires of each net whose pins changed or moved (and of ``net1898``, the net with sign-off's marker), and routes incrementally. A flavour swap keeps its wires, since the flavours share their layout.
+
+Two runs, on 3 threads:
+
+======================================== ======================== ========================
+Item                                     bank-eco-1               bank-eco-2
+======================================== ======================== ========================
+setup sequence                           the repair's default     flavour swaps only
+setup at SS, repair's estimate           +16.5 ps                 +11.8 ps
+hold at FF, repair's estimate            +5.3 ps                  +5.3 ps
+cells added                              136 (119 HB4xp67)        124 (120 HB4xp67)
+resized, flavour swaps                   85, 78                   19, 184
+nets routed again                        531                      315
+markers by pass                          6,410, 746 ... 185 at    4,504, 545, 386, 176, 116,
+                                         pass 11                  80, 76, 76, 29 ... 18 at
+                                                                  passes 11 to 13
+======================================== ======================== ========================
+
+Both first route sessions stopped about 10 minutes in with DRT-1231 on ``g_way[6].u_way.decoded_entry[46]``, a kept net next to a swapped cell; the route step then takes that net's wire off too and starts a new session. Neither route converged, and both were stopped (bank-eco-2 after 40 minutes, 18 markers from pass 11 on). Of bank-eco-2's 29 markers at pass 10, 26 sit at x 106 to 110 um, y 48 to 51 um, the mouth of the gap east of the east SRAM column, where the full second route of bank-route-6 stalled too. 83 of the rerouted nets have guides through that gap, most of them long read nets sent back to the router for a change at one of their loads. ``net1898``'s marker was gone by pass 10. No ECO database, GDS or sign-off exists, and the repair's figures are estimates on the global routes for the rerouted nets. What the next try needs: no resizing or pin swaps on the read nets, and the incremental global route kept off that gap's mouth.
