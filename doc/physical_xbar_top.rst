@@ -178,7 +178,7 @@ The tree builder does not do this. Given the partitions as macro sinks, it clock
 #. moves the registers' tree behind a chain of buffers at its root, and lengthens the chain until the registers' mean arrival reaches the crossbar's pin arrival plus the crossbar's insertion from its view,
 #. repairs timing with the SDC read again after ``set clock_tree_built 1``, with the HB delay cells freed for hold.
 
-Routed round the crossbar, an upper bank's clock wire ran about 340 um on M4 and arrived 149 ps after its buffer at FF (run top-route-8), which is why the trunk crosses on M7. The estimate of the top's own tree is still short: in run top-route-9 sign-off clocked the top's registers about 150 ps after the crossbar's at SS and FF, where the tree's estimate had them 5 ps apart, because their routes run round the partitions (see the runs).
+Routed round the crossbar, an upper bank's clock wire ran about 340 um on M4 and arrived 149 ps after its buffer at FF (run top-route-8), which is why the trunk is meant to cross on M7. In run top-route-9 global routing still took the trunk round by the east strip (412 um on M4 and M5), so the crossing is open. The estimate of the top's own tree is short too: in run top-route-9 sign-off clocked the top's registers about 150 ps after the crossbar's at SS and FF, where the tree's estimate had them 5 ps apart, because their routes run round the partitions (see the runs).
 
 Timing constraints
 ~~~~~~~~~~~~~~~~~~

@@ -272,6 +272,10 @@ Detailed routing ended with 8 markers on one net (``scan_out[1]``, M6 shorts aga
     fail port_skew/func/SS/clk: 0.063664 ns (at most 0.04445), u_config.err_irq$_SDFF_PN0_/CLK at 0.5777, mean 0.5141
     fail rules/Short/M6: 4 (scan_out[1] against u_xbar), rules/Lef58CutSpacingTable/V6: 4
 
+The trunk did not cross on M7. Its global route went round by the east strip, and the routed net is 412 um long (291 um on M4, 119 um on M5), so the tree's estimate, which drew it straight, was short again. A probe of the same database read the upper banks' pins at 298 ps with placement parasitics and bank 0's at 579 ps with the global routes' (``estimate_parasitics -global_routing``, slow corner). Taking the stacks from the M5 straps to M8 off the trunk's climb points in both channels (105 vias and landing shapes) left its global route unchanged, so what keeps global routing from going up to M7 there is still open. The same global routes carry other nets across the crossbar through gcells without capacity, such as a configuration bit on M3 at x = 101.5 um, which the detailed router then takes round the crossbar.
+
 No miss runs into an upper bank any more. The misses now sit between the crossbar and the top's own registers. In sign-off the reset register is clocked at 574 ps at SS and the configuration registers at 461 ps at FF, while the crossbar's registers stand at 426 and 298 ps (its pin plus the insertion delay of its slow and fast views, 361 and 250 ps), so the top's registers are about 150 ps late at both corners, where the tree's estimate had them 5 ps apart. Their tree reaches the west and east strips and the channels round the partitions, and its routes run round the partitions where the estimate drew them straight, with a third of the wire on M2 and M3 (0.9 of 2.6 mm of clock wire in top-route-8). The reset register's path into the crossbar's ``rst_n`` also meets a 259 ps setup time in the crossbar's view, which comes from the crossbar's own reset fan-out.
 
 A repair of hold on the global routes (``flow/barcoo_sf/route.tcl`` without its setup-only wrapper) was tried on the same database: it read -215.5 ps at FF on ``u_rsp_port3.rsp_valid`` and a total of -95.5 ns after 400 iterations, more than twice the extracted misses, and was stopped. The stage keeps its setup-only repair.
+
+Narrower M7 straps over the crossbar were tried on the same views (0.288 um instead of 0.544 um, so that no strap fills a whole gcell column): the top's first detailed-route pass then left 3,713 markers instead of 24, 750 of them end-of-line markers on M7 at the straps, and the run was stopped. The straps stay at 0.544 um.
