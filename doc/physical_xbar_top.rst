@@ -156,7 +156,7 @@ The scan ports on the south edge feed chains that begin in the upper banks, so a
 Power
 ~~~~~
 
-VDD and VSS come from bumps on a 40 um grid, in alternate columns, VDD from x = 20 um. The top's mesh has M9 straps (1.6 um wide) under the bump columns, 40 um apart and alternating, and M8 straps (1.6 um wide) every 5 um, alternating, so that each net has an M8 strap at most 10 um from any bank M5 strap. Via stacks join the M8 straps to the banks' M5 straps where they cross. Over the crossbar, M7 straps (0.544 um wide, 10.8 um pitch per pair) cross the crossbar's M6 straps and meet the M8 straps. In the strips, the top's own rows have M1 and M2 rails and M5 straps, stacked up to M8. The M6 to M7 vias use a cut pitch of 0.34 um along the strap and 0.08 um across it, and the M8 to M9 vias 0.114 um, to meet the via spacing rules.
+VDD and VSS come from bumps on a 40 um grid, in alternate columns, VSS from x = 19.2 um and VDD from x = 59.2 um, in rows from y = 10 um. The top's mesh has M9 straps (1.6 um wide) under the bump columns, 40 um apart and alternating, and M8 straps (1.6 um wide) every 5 um, alternating, so that each net has an M8 strap at most 10 um from any bank M5 strap. Via stacks join the M8 straps to the banks' M5 straps where they cross. Over the crossbar, M7 straps (0.544 um wide, 10.8 um pitch per pair) cross the crossbar's M6 straps and meet the M8 straps. In the strips, the top's own rows have M1 and M2 rails and M5 straps, stacked up to M8. The M6 to M7 vias use a cut pitch of 0.34 um along the strap and 0.08 um across it, and the M8 to M9 vias 0.114 um, to meet the via spacing rules.
 
 In the channels between the banks and the crossbar, the partitions' M5 pins face each other and the wires between them run straight across on M5. A top M5 strap among those pins left markers on the router's every pass (45 in run top-route-3, all M5 shorts and spacing at the strap positions), so ``flow/barcoo_sf/pdn_post.tcl`` takes off the strap pieces in those two channels that lie over a stretch of partition pins, 1 um added each side, with their via stacks (50 pieces). The pieces outside the stretches join the channels' rails to the M8 mesh. The top's core is its die, so the first and last rows would have their outer rails on the die's edge, half outside it, where the grid cannot reach them; those two rows are left out of the floorplan.
 

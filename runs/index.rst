@@ -61,7 +61,8 @@ xbar-cts-8         sf_xbar   clock tree            -102.5     -29,547      -34.7
 xbar-grt-2         sf_xbar   global route, stopped -90.1      -30,149      \-         0          \-     \-           :doc:`sf_xbar_place`
 xbar-grt-3         sf_xbar   global route          -67.0      -13,691      -8.1       0          \-     \-           :doc:`sf_xbar_route`
 xbar-grt-4         sf_xbar   global route          -56.2      -8,929       -6.6       0          \-     \-           :doc:`sf_xbar_route`
-top-route-9        barcoo_sf sign-off, partial -202.5     \-           -93.8      congested  8      \-           :doc:`barcoo_sf_place`
+top-route-9        barcoo_sf sign-off run          -222.7     -1,232       -85.1      congested  8      \-           :doc:`barcoo_sf_place`
 bank-eco-1         sf_bank   ECO route, stopped    +16.5 est  \-           +5.3 est   \-         185    \-           :doc:`sf_bank_route`
 bank-eco-2         sf_bank   ECO route, stopped    +11.8 est  \-           +5.3 est   0          18     \-           :doc:`sf_bank_route`
+xbar-route-2       sf_xbar   sign-off run          -131.9     -24,200      -0.01      0          1      14,462       :doc:`sf_xbar_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

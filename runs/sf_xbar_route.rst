@@ -56,3 +56,36 @@ Against the tracks before derating, the 113.4 um band's global route uses 41.7% 
 .. image:: img/sf_xbar_grt3_cts.png
 
 The picture shows the 113.4 um band of run xbar-grt-3 after its clock tree (standard cells green, clock-tree cells red). The cells spread over the whole band, and the keep-out (crossbar x 88.8 to 108.8 um, y 47.0 to 67.0 um) is empty.
+
+Detailed route of the 113.4 um band
+-----------------------------------
+
+Run xbar-route-2 took the global route of xbar-grt-3 through the committed route and finish stages (``make xbar-finish NUM_CORES=10``). The router closed in 49 passes and 2 h 45 min, at 39 GB peak::
+
+    pass 0   62,300 markers   31 min   (xbar-route-1: 116,474)
+    pass 1   15,946           45 min   (xbar-route-1:  51,707)
+    pass 2   13,386           40 min
+    pass 3      681           25 min
+    pass 4       49
+    pass 5 on     1
+
+The first pass's markers were still mostly on M2 (22,566 end-of-line keep-outs and 6,167 shorts of 62,300), where the cells' pins are, but half as many as on the 87.75 um band, and they cleared from the fourth pass on. The routes total 1.066 m (M2 220 mm, M3 323 mm, M4 303 mm, M5 91 mm, M6 129 mm) with 1.41 million vias. The one marker left is an M2 spacing of net ``_043227_`` to the keep-out's routing obstruction, at its east edge (crossbar x 108.845 um, y 53.37 um); the wire lies outside the keep-out.
+
+Sign-off of xbar-route-2 (``signoff run signoff/sf_xbar.toml``, every check) passed design, bench, coverage, mutants (90% and 90%), gatesim, equiv, rtl, crossings, placement, grid, power (35.5 mW on the sustained workload), ir (0.415% against 0.5%), drc, lvs, corners, parasitics, sdc, constrained and exceptions; macros and antenna had nothing to judge (no macro, no antenna rules). The keep-out check on its GDS (``make check-keepout``) found no cell and no M1 to M6 shape inside. It missed::
+
+    fail cells: 74842 cells (at most 60000), buffers and ties aside; 40000 planned
+    fail unread_input: 12 unread inputs not listed under [[allow]]: port_req_flit[0], port_req_flit[128], ...
+    fail setup/func/SS: -0.13194 ns, g_bank[1].u_answer.fill_valid[0]$_SDFF_PN0_/QN to g_response[0].u_response.g_entry[6].u_gate.u_icg/ENA; 903 of 27078 endpoints miss, by 24.2 ns in all
+    fail output_setup/func/SS: -0.046432 ns, g_bank[2].u_command.cmd_primary_bad[0]$_SDFF_PN0_/QN to cmd_primary_bad[20]; 55 of 787 endpoints miss
+    fail hold/func/FF: -1.1e-05 ns, g_port[2].u_queue.g_slot[6].addr[37]$_DFF_P_/QN to g_port[2].u_queue.g_slot[7].addr[37]$_DFF_P_/SI; 1 of 27078 endpoints miss
+    fail slew/func/SS: 186 pins over; worst place23822/A 0.3869 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[1]
+    fail port_skew/func/SS/clk: 0.054039 ns (at most 0.04445), g_bank[2].u_command.cmd_valid$_SDFF_PN0_/CLK at 0.3712, mean 0.3171
+    fail slew/func/TT: 91.047 ps (at most 60), g_bank[1].u_wot.g_entry[5].tag[22]$_DFF_P_/CLK; 148 of 13441 pins over
+    fail rules/Metal_Spacing/M2: 1, _043227_ and the keep-out's obstruction at 108.852 53.379 um
+
+The unread inputs are bits [2:0] of each port's request flit, which the interface leaves unused, so they are now listed under ``[[allow]]`` with that reason. Setup at SS on the extracted wires is -131.9 ps, 64.9 ps worse than the global routes' estimate after their repair (-67.0 ps), and hold is met but for 0.01 ps on one scan input. The paths and the slew misses have not been analysed further in this run.
+
+.. image:: img/sf_xbar_route2.png
+
+The picture shows the routed crossbar (wires grey, standard cells green, clock-tree cells red) with the empty keep-out.

@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by placement after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["port_req_flit[0]", "port_req_flit[1]", "port_req_flit[2]", "port_req_flit[64]", "port_req_flit[65]", "port_req_flit[66]", "port_req_flit[128]", "port_req_flit[129]", "port_req_flit[130]", "port_req_flit[192]", "port_req_flit[193]", "port_req_flit[194]"]
+reason = "bits [2:0] of each port's request flit are ignored by the interface, so the crossbar reads none of them"
+
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
