@@ -279,3 +279,32 @@ No miss runs into an upper bank any more. The misses now sit between the crossba
 A repair of hold on the global routes (``flow/barcoo_sf/route.tcl`` without its setup-only wrapper) was tried on the same database: it read -215.5 ps at FF on ``u_rsp_port3.rsp_valid`` and a total of -95.5 ns after 400 iterations, more than twice the extracted misses, and was stopped. The stage keeps its setup-only repair.
 
 Narrower M7 straps over the crossbar were tried on the same views (0.288 um instead of 0.544 um, so that no strap fills a whole gcell column): the top's first detailed-route pass then left 3,713 markers instead of 24, 750 of them end-of-line markers on M7 at the straps, and the run was stopped. The straps stay at 0.544 um.
+
+Sign-off of top-route-9 with the routed crossbar
+================================================
+
+Once the crossbar was routed (xbar-route-2), its views were written again from its final database and extracted parasitics (``make abstract LEVEL=sf_xbar``; the LEF is identical to that of the tree's database), the top's GDS was merged with both partitions' GDS, and ``signoff run signoff/barcoo_sf.toml`` ran on top-route-9's layout. It passed design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power (244.8 mW on the sustained workload, with each bank at its own run's 51.6 mW), LVS (metal and vias traced to the partitions' pins; the kit has no device deck), corners, parasitics, sdc, constrained and exceptions. ``make check-keepout`` found no cell and no M1 to M6 shape inside the keep-out on the merged GDS. It missed::
+
+    fail setup/func/SS: -0.22273 ns, u_reset.core_rst_n$_DFF_P_/QN to u_xbar/rst_n; 25 of 2717 endpoints miss
+    fail output_setup/func/SS: -0.13258 ns, u_bank0/scan_out to scan_out[0]; 1 of 177 endpoints miss
+    fail hold/func/FF: -0.085149 ns, u_xbar/cfg_req_data[3] to u_config.cfg_inject_own[2]$_SDFF_PN0_/D; 566 of 2717 endpoints miss
+    fail slew/func/SS: 11 pins over; worst clkbuf_0_clk/A 0.3707 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.063664 ns (at most 0.04445), u_config.err_irq$_SDFF_PN0_/CLK at 0.5777, mean 0.5141
+    fail rules/Short/M6: 4, rules/Lef58CutSpacingTable/V6: 4, all on scan_out[1] over the crossbar
+    fail drop/VDD: 9.973 % (at most 2.5), 69.8 mV at u_bank2 (74.832, 53.592)
+    fail drop/VSS: 7.919 % (at most 2.5), 55.4 mV at u_bank1 (235.752, 286.868)
+
+The first run of the drop check stopped because the bump points of ``signoff/barcoo_sf.toml`` lay on no strap: the grid puts VSS under x = 19.2, 99.2, 179.2 and 259.2 um and VDD under x = 59.2 to 299.2 um, and the straps end 1.7 to 7 um inside the die. With the points moved onto the straps (8 rows from y = 30.2 um) the drop read 12.5% on VDD with one point a bump, and 9.97% with each 16 um pad meeting its strap at five points. Each rail's bumps are 80 um apart across the straps, and the current reaches the banks along M8 straps of 1.6 um every 10 um, so the mesh needs more metal or closer bumps; that is open.
+
+Flat timing
+===========
+
+With every level routed, ``make flat-timing`` timed the slice flat from the three final netlists and each copy's extracted parasitics (307 s, 3 threads)::
+
+    mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps  crossing_setup   crossing_hold
+    func   slow         -250.2    -165971.6        -67.4      -1039.3          -250.2           -61.9
+    func   fast          -97.1        -97.1       -100.2     -50993.7           -97.1          -100.2
+    shift  slow         6437.6          0.0        -67.4       -642.3          6504.3           -44.6
+    shift  fast         6578.0          0.0       -108.7     -48375.7          6701.2          -100.2
+
+At the slow corner the worst setup paths (973 of the 1,000 worst endpoints) run from the top's reset register into the crossbar's clock gates; the crossbar's own view puts the same path at -222.7 ps. Hold at FF fails from the crossbar into the top's registers (304 endpoints, -100.2 ps) and into bank 0 (123 endpoints, -87.9 ps), which the views did not show: bank 0's clock comes through the trunk that was routed round the crossbar. Both agree with the top's registers and the upper banks being clocked late against the crossbar.
