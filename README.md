@@ -51,6 +51,7 @@ Open, each listed in `signoff/pending` (the project's own figures under keys wit
 - The crossbar's one router marker is an M2 wire 14 nm too close to the keep-out's routing obstruction; the wire lies outside the keep-out, and `make check-keepout` passes on the crossbar's and the top's GDS (runs: xbar-route-2).
 - The crossbar is about twice its planned cell count and misses its locked cell count. Its band is 113.4 um high instead of 87.75 um, for the horizontal tracks that its west-to-east wiring needs, so it stands at 40.6% utilization instead of the 50% that it started at, and the die is 310.4 x 340.5 um (0.91:1) instead of about 1.1:1 (runs: xbar-route-1, xbar-grt-3; doc/physical_xbar_top.rst).
 - The top on the taller die (top-route-9) hangs the upper banks on a trunk meant to cross the crossbar on M7, but global routing took it round by the east strip (412 um), and the crossing is open. No miss runs into the upper banks any more. The top's own registers sign off about 150 ps after the crossbar's registers, where the tree's estimate had them 5 ps apart, so it misses hold at FF by 85.1 ps (crossbar to the configuration block) and setup by 222.7 ps (reset register to the crossbar's reset, which also meets a 259 ps setup time inside the crossbar); 11 pins miss the slew limit, the port-skew window is missed by 19 ps, and 8 markers sit on one scan net over the crossbar. Its static IR drop is 9.97% on VDD against 2.5% at 244.8 mW: the M8 and M9 mesh is too thin for one rail's bumps 80 um apart (runs/barcoo_sf_place.rst).
+- Flat timing across the hierarchy (`make flat-timing`, every level's final netlist and parasitics) fails: -250.2 ps setup at SS from the top's reset register into the crossbar's clock gates, and -100.2 ps hold at FF from the crossbar into the top's registers and bank 0 (runs/barcoo_sf_place.rst).
 - The RTL freeze is not declared: the crossbar's setup and the top's reset path may still call for RTL changes.
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
 - Mutants that survive: the reset term of each way's read-register clock gate and the lost resets of the request credit and `cfg_req_valid` registers change nothing that the ports show; a crossbar queue slot constant changes only slots without a bank; the lowest bad way of an uncorrectable event is hidden behind the failover event that the error log keeps first; the second-slot clear of a two-flit answer is not answered by a test yet.
