@@ -308,3 +308,21 @@ With every level routed, ``make flat-timing`` timed the slice flat from the thre
     shift  fast         6578.0          0.0       -108.7     -48375.7          6701.2          -100.2
 
 At the slow corner the worst setup paths (973 of the 1,000 worst endpoints) run from the top's reset register into the crossbar's clock gates; the crossbar's own view puts the same path at -222.7 ps. Hold at FF fails from the crossbar into the top's registers (304 endpoints, -100.2 ps) and into bank 0 (123 endpoints, -87.9 ps), which the views did not show: bank 0's clock comes through the trunk that was routed round the crossbar. Both agree with the top's registers and the upper banks being clocked late against the crossbar.
+
+DRC and scan shift
+==================
+
+The DRC deck of that sign-off run ran on 224 of the die's 1,120 windows (36 minutes) and judged two rules that stock blocks do not break::
+
+    fail rule/M6.W.2: 687 of 'Max. vertical width of M6 : 640nm' at (0.49, 187.50), (5.89, 187.50), (0.30, 192.50) and 684 more
+    fail rule/V6.S.1-2-3: 40559 of 'Min. spacing between V6 : 45nm' at (5.70, 193.06), (5.73, 192.96), (5.67, 192.43) and 40556 more
+
+The listed markers lie in the west strip at the rows of the M8 straps (5 um apart). The top's stacks from its M5 straps, and from the banks' M5 pins, to M8 (``add_pdn_connect -layers {M5 M8}`` in ``flow/barcoo_sf/pdn.tcl``) have no cut pitch of their own, unlike the M6 to M7 connection over the crossbar, and their M6 landing shapes take the 1.6 um height of the M8 strap above. Both are changes to the top's grid that this build has not been through.
+
+The scan shift through the top's final netlist with both partitions' final netlists (``make signoff-scan-barcoo_sf``) first failed on chains 4 and 5 with ``u_xbar.scan_in[0] starts no chain of sf_xbar``: the trace looked the partition pin up as a glob pattern, and the brackets of a bus bit matched nothing, which the bank's single ``scan_in`` had never shown. With an exact lookup (``scripts/scan_shift_trace.tcl``) all eight chains pass::
+
+    4      scan_in[4]   scan_out[4]      6720       3099        6720      6720      true          0        -  PASS
+    5      scan_in[5]   scan_out[5]      6721       2218        6721      6721  inverted          0        -  PASS
+    scan shift: 8 chains, 13634 cycles, 6785 bits compared per chain, PASS
+
+The crossbar's own shift (``make scan LEVEL=sf_xbar STAGE=6_final``) passes its two chains of 6,720 and 6,721 flops.

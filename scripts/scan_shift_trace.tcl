@@ -348,7 +348,7 @@ proc trace_module {module} {
       }
       dict set used_partitions "$instance $pin" $index
       set master [master_of $module $instance]
-      set inner [lsearch -inline -index 0 [dict get [trace_module $master] chains] $pin]
+      set inner [lsearch -exact -inline -index 0 [dict get [trace_module $master] chains] $pin]
       if {$inner eq ""} {
         set status "$instance.$pin starts no chain of $master"
         break
