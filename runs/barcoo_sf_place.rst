@@ -326,3 +326,5 @@ The scan shift through the top's final netlist with both partitions' final netli
     scan shift: 8 chains, 13634 cycles, 6785 bits compared per chain, PASS
 
 The crossbar's own shift (``make scan LEVEL=sf_xbar STAGE=6_final``) passes its two chains of 6,720 and 6,721 flops.
+
+The broken-chain cases (``tests/cases/scan_broken.sh sf_xbar build/sf_xbar/6_final.odb``) showed a second fault in the script itself: with one flop's SE tied low, chain 1 failed in the simulation (3,345 unknown bits) while the script still said ``PASS``, because its verdict took any line ending in ``PASS``, a passing chain's line among them. It now reads only the summary line, and both cases fail as they must (SI of two flops swapped, and SE of one flop tied low), while the crossbar as built passes. The shift results above were read from their summary lines, which say ``PASS``.

@@ -157,7 +157,7 @@ esac
 
 # per chain: traced flops and inversions against the shifted stream
 simulated=ok
-grep -q "^scan shift: .* PASS$" "$log" || simulated=fail
+grep -q "^scan shift: [0-9]* chains, .* PASS$" "$log" || simulated=fail
 printf '%-6s %-12s %-13s %7s %10s %11s %9s %9s %10s %8s  %s\n' \
   chain scan_in scan_out flops repeaters inversions measured polarity mismatches unknown result
 tail -n +2 "$work/chains.tsv" | while IFS=$'\t' read -r chain scan_in scan_out flops inversions repeaters status; do

@@ -85,7 +85,7 @@ Builds go to `build/`, which is not committed. A stage is rebuilt when the conte
 | `scripts/check_floorplan.tcl` | utilization, keep-out, pin sides and layers, SRAM and partition orientation, channels, routing layers, scan chains of a placed level | a crossbar database with one cell moved into the keep-out (`tests/cases/keepout_intruder.tcl`): `FAIL keepout: ... 1 cell(s) inside` |
 | `scripts/check_keepout.py` | no cell and no M1 to M6 shape inside the keep-out on a level's final GDS, through the whole hierarchy | small layouts with an M3 rectangle or a cell inside, built at run time (`tests/check_keepout_bad.sh`) |
 | `scripts/flat_timing.tcl` | setup and hold of the whole slice from the levels' netlists and each copy's parasitics, per mode and corner; no file missing and no driver unannotated | the bank with one net taken out of its parasitics (`tests/flat_timing_bad.sh`): `1 unannotated ... such as _12870_/Y` |
-| `scripts/scan_shift.sh` | every chain shifts a random stream from `scan_in` to `scan_out` at 10 ns with its traced length and polarity, and no flop is off a chain | a bank netlist with two scan inputs swapped (`tests/cases/scan_broken.sh`): the chain shortens to 533 flops and 575 flops are on no chain |
+| `scripts/scan_shift.sh` | every chain shifts a random stream from `scan_in` to `scan_out` at 10 ns with its traced length and polarity, and no flop is off a chain | a bank netlist with two scan inputs swapped (`tests/cases/scan_broken.sh`): the chain shortens to 533 flops and 575 flops are on no chain; the crossbar's netlist with one flop's SE tied low: chain 1 fails with 3,345 unknown bits |
 | `tests/xcheck/run.sh` | no control output is unknown after reset, in four-state Icarus | a copy with the pending flag's reset removed: `err_irq` unknown from cycle 276 |
 
 ## Contents
