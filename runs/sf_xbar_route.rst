@@ -84,7 +84,7 @@ Sign-off of xbar-route-2 (``signoff run signoff/sf_xbar.toml``, every check) pas
     fail slew/func/TT: 91.047 ps (at most 60), g_bank[1].u_wot.g_entry[5].tag[22]$_DFF_P_/CLK; 148 of 13441 pins over
     fail rules/Metal_Spacing/M2: 1, _043227_ and the keep-out's obstruction at 108.852 53.379 um
 
-The unread inputs are bits [2:0] of each port's request flit, which the interface leaves unused, so they are now listed under ``[[allow]]`` with that reason. Setup at SS on the extracted wires is -131.9 ps, 64.9 ps worse than the global routes' estimate after their repair (-67.0 ps), and hold is met but for 0.01 ps on one scan input. The paths and the slew misses have not been analysed further in this run.
+The unread inputs are bits [2:0] of each port's request flit, which the interface leaves unused, so they are now listed under ``[[allow]]`` with that reason. A second full run, with that entry and the pending rows brought up to date, ended ``SIGNOFF OPEN sf_xbar (not signed off): 21 passed; open: size, routing, slack, clocks, electrical, record``. Setup at SS on the extracted wires is -131.9 ps, 64.9 ps worse than the global routes' estimate after their repair (-67.0 ps), and hold is met but for 0.01 ps on one scan input. The paths and the slew misses have not been analysed further in this run.
 
 .. image:: img/sf_xbar_route2.png
 
