@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/abstract.sh LEVEL
 # writes build/abstract/LEVEL.lef, LEVEL_{slow,typ,fast}.lib and LEVEL.source from a copy of the
-# level's latest database, in build/abstract/LEVEL/
+# level's latest database (in ABSTRACT_SOURCE, build/LEVEL unless given), in build/abstract/LEVEL/
 set -euo pipefail
 
 if [ $# -ne 1 ]; then
@@ -12,6 +12,7 @@ level=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 out=${ABSTRACT_DIR:-$root/build/abstract}
+source_dir=${ABSTRACT_SOURCE:-build/$level}
 work=$out/$level
 threads=${NUM_CORES:-2}
 start=$(date +%s)
@@ -41,12 +42,12 @@ done
 # latest stage that exists
 stage=
 for candidate in 6_final 4_cts 3_place; do
-  if [ -f "$root/build/$level/$candidate.odb" ]; then
+  if [ -f "$root/$source_dir/$candidate.odb" ]; then
     stage=$candidate
     break
   fi
 done
-[ -n "$stage" ] || fail "build/$level has no 6_final, 4_cts or 3_place database"
+[ -n "$stage" ] || fail "$source_dir has no 6_final, 4_cts or 3_place database"
 
 # the level may be rebuilt meanwhile: a copy counts only if the file did not change while it was copied
 copy() {
@@ -65,20 +66,20 @@ copy() {
   fail "$source kept changing while it was copied"
 }
 rm -f "$work"/*.odb "$work"/*.spef
-database_date=$(date -r "$root/build/$level/$stage.odb" '+%Y-%m-%d %H:%M')
-copy "$root/build/$level/$stage.odb" "$work/$stage.odb"
+database_date=$(date -r "$root/$source_dir/$stage.odb" '+%Y-%m-%d %H:%M')
+copy "$root/$source_dir/$stage.odb" "$work/$stage.odb"
 
 # parasitics: the flow's extraction once routed, else placement estimates
 spef=
 case $stage in
   6_final)
-    if [ -f "$root/build/$level/6_final.spef" ] && [ ! "$root/build/$level/6_final.spef" -ot "$root/build/$level/6_final.odb" ]; then
-      copy "$root/build/$level/6_final.spef" "$work/6_final.spef"
+    if [ -f "$root/$source_dir/6_final.spef" ] && [ ! "$root/$source_dir/6_final.spef" -ot "$root/$source_dir/6_final.odb" ]; then
+      copy "$root/$source_dir/6_final.spef" "$work/6_final.spef"
       spef=$work/6_final.spef
-      parasitics="extracted, the flow's build/$level/6_final.spef"
+      parasitics="extracted, the flow's $source_dir/6_final.spef"
       mode=spef
     else
-      parasitics="extracted here with $(basename "$(setting RCX_RULES)"), since build/$level/6_final.spef is missing or older than the database"
+      parasitics="extracted here with $(basename "$(setting RCX_RULES)"), since $source_dir/6_final.spef is missing or older than the database"
       mode=extract
     fi
     ;;
@@ -87,7 +88,7 @@ case $stage in
     mode=placement
     ;;
 esac
-echo "abstract: $level from build/$level/$stage.odb of $database_date, parasitics $parasitics"
+echo "abstract: $level from $source_dir/$stage.odb of $database_date, parasitics $parasitics"
 
 # constraints: the functional mode without a driving cell on the clock, because write_timing_model
 # adds that cell's delay to every arc and the top then counts it twice
@@ -201,7 +202,7 @@ for file in "$level.lef" "${level}_slow.lib" "${level}_typ.lib" "${level}_fast.l
   mv "$out/$file.part" "$out/$file"
 done
 cat > "$out/$level.source" <<EOF
-database    build/$level/$stage.odb ($database_date)
+database    $source_dir/$stage.odb ($database_date)
 parasitics  $parasitics
 constraints flow/$level/func.sdc, scan enable free, no driving cell on the clock
 written     $(date '+%Y-%m-%d %H:%M')

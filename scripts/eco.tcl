@@ -147,11 +147,14 @@ report_worst_slack -min
 # wires and their cells: a repair there sent long read nets back to the router, which then
 # stalled on the mouth's pin-dense corner; so do the nets on SRAM pins, whose new routes
 # ended against the SRAMs' edges next to the pins
-lassign $::env(ECO_KEEP_OUT) keep_x0 keep_y0 keep_x1 keep_y1
-set keep_x0 [expr {round($keep_x0 * $dbu)}]
-set keep_y0 [expr {round($keep_y0 * $dbu)}]
-set keep_x1 [expr {round($keep_x1 * $dbu)}]
-set keep_y1 [expr {round($keep_y1 * $dbu)}]
+set keep_box [llength $::env(ECO_KEEP_OUT)]
+if {$keep_box} {
+  lassign $::env(ECO_KEEP_OUT) keep_x0 keep_y0 keep_x1 keep_y1
+  set keep_x0 [expr {round($keep_x0 * $dbu)}]
+  set keep_y0 [expr {round($keep_y0 * $dbu)}]
+  set keep_x1 [expr {round($keep_x1 * $dbu)}]
+  set keep_y1 [expr {round($keep_y1 * $dbu)}]
+}
 set kept_nets {}
 set kept_insts [dict create]
 foreach net [$block getNets] {
@@ -164,7 +167,7 @@ foreach net [$block getNets] {
   }
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    if {$on_ram || ([$box xMax] > $keep_x0 && [$box xMin] < $keep_x1 && [$box yMax] > $keep_y0 && [$box yMin] < $keep_y1)} {
+    if {$on_ram || ($keep_box && [$box xMax] > $keep_x0 && [$box xMin] < $keep_x1 && [$box yMax] > $keep_y0 && [$box yMin] < $keep_y1)} {
       lappend kept_nets [$net getName]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -183,6 +186,11 @@ foreach name [dict keys $kept_insts] {
   [$block findInst $name] setDoNotTouch 1
 }
 utl::info FLW 974 "eco: [llength $kept_nets] nets and [dict size $kept_insts] cells at the gap mouth and on SRAM pins kept"
+
+# steps of the level's own
+foreach script $::env(ECO_TCL) {
+  source $script
+}
 
 # repair on the extracted wires
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/flat_timing.sh
-# times the slice flat from the final netlists and parasitics of every level; FLAT_TOP, FLAT_NETLISTS,
+# times the slice flat from the final netlists and parasitics of every level (FINAL_barcoo_sf, FINAL_sf_bank and
+# FINAL_sf_xbar name their folders, build/LEVEL unless given); FLAT_TOP, FLAT_NETLISTS,
 # FLAT_SPEFS, FLAT_MODES, FLAT_CORNERS and FLAT_OUT time another hierarchy or a part of it
 set -uo pipefail
 
@@ -8,8 +9,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 top=${FLAT_TOP:-barcoo_sf}
-netlists=${FLAT_NETLISTS:-build/barcoo_sf/6_final.v build/sf_bank/6_final.v build/sf_xbar/6_final.v}
-spefs=${FLAT_SPEFS:-build/barcoo_sf/6_final.spef u_bank0:build/sf_bank/6_final.spef u_bank1:build/sf_bank/6_final.spef u_bank2:build/sf_bank/6_final.spef u_bank3:build/sf_bank/6_final.spef u_xbar:build/sf_xbar/6_final.spef}
+top_dir=${FINAL_barcoo_sf:-build/barcoo_sf}
+bank_dir=${FINAL_sf_bank:-build/sf_bank}
+xbar_dir=${FINAL_sf_xbar:-build/sf_xbar}
+netlists=${FLAT_NETLISTS:-$top_dir/6_final.v $bank_dir/6_final.v $xbar_dir/6_final.v}
+spefs=${FLAT_SPEFS:-$top_dir/6_final.spef u_bank0:$bank_dir/6_final.spef u_bank1:$bank_dir/6_final.spef u_bank2:$bank_dir/6_final.spef u_bank3:$bank_dir/6_final.spef u_xbar:$xbar_dir/6_final.spef}
 modes=${FLAT_MODES:-func shift}
 corners=${FLAT_CORNERS:-slow fast}
 out=${FLAT_OUT:-build/flat_timing}

@@ -5,6 +5,6 @@ check-keepout:
 	$(MAKE) --no-print-directory -k $(addprefix check-keepout-,$(KEEPOUT_LEVELS))
 
 $(addprefix check-keepout-,$(KEEPOUT_LEVELS)): check-keepout-%:
-	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/check_keepout.py $* --gds build/$*/6_final.gds
+	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/check_keepout.py $* --gds $(FINAL_$*)/6_final.gds
 
 .PHONY: check-keepout $(addprefix check-keepout-,$(KEEPOUT_LEVELS))

@@ -11,6 +11,7 @@ XBAR_CORES ?= 6
 TOP_CORES ?= 6
 signoff-build:
 	$(MAKE) --no-print-directory bank-finish NUM_CORES=$(BANK_CORES)
+	$(MAKE) --no-print-directory bank-eco
 	$(MAKE) --no-print-directory abstract LEVEL=sf_bank NUM_CORES=$(BANK_CORES)
 	$(MAKE) --no-print-directory xbar-finish NUM_CORES=$(XBAR_CORES)
 	$(MAKE) --no-print-directory abstract LEVEL=sf_xbar NUM_CORES=$(XBAR_CORES)
@@ -32,11 +33,11 @@ $(SIGNOFF_FLOORPLANS): signoff-floorplan-%:
 
 # the top's chains run through the partitions, so its shift reads their databases too
 signoff-scan-sf_bank signoff-scan-sf_xbar: signoff-scan-%:
-	SCAN_SHIFT_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $* build/$*/6_final.odb
+	SCAN_SHIFT_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $* $(FINAL_$*)/6_final.odb
 
 signoff-scan-barcoo_sf:
-	SCAN_SHIFT_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh barcoo_sf build/barcoo_sf/6_final.odb \
-	  build/sf_bank/6_final.odb build/sf_xbar/6_final.odb
+	SCAN_SHIFT_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh barcoo_sf $(FINAL_barcoo_sf)/6_final.odb \
+	  $(FINAL_sf_bank)/6_final.odb $(FINAL_sf_xbar)/6_final.odb
 
 signoff-xcheck:
 	FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh

@@ -26,7 +26,7 @@ late_files=(
   "flow/$level/route.mk" flow/common/route.tcl "flow/$level/route.tcl" "flow/$level/guides.tcl" "flow/$level/repair_limit.tcl" "flow/$level/repair_buffers.tcl"
   flow/common/layer_rc.tcl "flow/$level/finish.mk"
 )
-analysis_files=(flow/common/image.py flow/common/image_def.tcl flow/common/report_stage.tcl)
+analysis_files=(flow/common/image.py flow/common/image_def.tcl flow/common/report_stage.tcl "flow/$level/eco.mk" flow/"$level"/eco_*.tcl)
 stage_files=(
   [1]="${sources[*]} flow/common/platform.mk flow/common/dont_use.mk flow/$level/config.mk $(echo flow/"$level"/*.sdc)"
   [2]="$(for file in flow/common/* flow/barcoo_sf/plan.mk flow/"$level"/*; do

@@ -1,2 +1,3 @@
 # the partitions' layouts go into the top's GDS
-export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/sf_bank/6_final.gds $(PROJECT_ROOT)/build/sf_xbar/6_final.gds
+include $(PROJECT_ROOT)/scripts/final.mk
+export ADDITIONAL_GDS += $(PROJECT_ROOT)/$(FINAL_sf_bank)/6_final.gds $(PROJECT_ROOT)/$(FINAL_sf_xbar)/6_final.gds

@@ -1,0 +1,24 @@
+# timing ECO of the routed bank (make bank-eco)
+
+# margins of the repair; setup keeps room for the new nets, which are timed on their
+# global routes until they are routed; flavour swaps keep the wires and take the wide
+# margin, and sizing, which sends nets back to the router, only the narrow one
+sf_bank.ECO_SETUP_MARGIN = 20
+sf_bank.ECO_SIZE_MARGIN = 5
+sf_bank.ECO_HOLD_MARGIN = 6
+sf_bank.ECO_SLEW_MARGIN = 5
+
+# an SRAM's clock chain is shortened for hold only while its inputs keep this much setup (ps)
+sf_bank.ECO_CHAIN_SETUP_FLOOR = 60
+
+# the mouth of the gap east of the east SRAM column, where the reroutes of earlier repairs
+# stalled (um: x0 y0 x1 y1); nets through it keep their wires and cells
+sf_bank.ECO_KEEP_OUT = 105 47 111 52
+
+# width of the routing blockage along each SRAM edge during the route (um)
+sf_bank.ECO_EDGE_STRIP = 0.04
+
+# a route session stops after this many passes; nets with markers left then lose their
+# wires and are routed again in the next session
+sf_bank.ECO_ROUTE_PASSES = 16
+sf_bank.ECO_ROUTE_ATTEMPTS = 4

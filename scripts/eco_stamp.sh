@@ -1,0 +1,31 @@
+#!/bin/bash
+# an ECO folder whose inputs have the same content as when it was built is dated after
+# them again; one whose inputs changed is removed and left to make
+set -euo pipefail
+level=$1
+dir=build/${level}_eco
+
+# the source database counts by its stage digests
+digest() {
+  for file in "$@"; do
+    if [ -f "$file" ]; then
+      cat "$file"
+    fi
+  done | sha256sum | cut -d' ' -f1
+}
+now=$(digest build/"$level"/stage?.digest scripts/eco.mk scripts/eco.tcl scripts/eco_route.tcl \
+  "flow/$level/func.sdc" "flow/$level/eco.mk" flow/"$level"/eco_*.tcl)
+
+# a folder without a digest is taken as built from the present inputs
+if [ ! -d "$dir" ]; then
+  exit 0
+elif [ -f "$dir/eco.digest" ] && [ "$(cat "$dir/eco.digest")" != "$now" ]; then
+  echo "eco_stamp: $level ECO inputs changed, $dir removed"
+  rm -rf "$dir"
+  exit 0
+fi
+printf '%s\n' "$now" > "$dir/eco.digest"
+sleep 1
+find "$dir" -maxdepth 1 -type f -name "5_*" -exec touch {} +
+sleep 1
+find "$dir" -maxdepth 1 -type f ! -name "5_*" -exec touch {} +

@@ -1,0 +1,4 @@
+# the folder of each level's final database; the bank's comes out of its timing ECO
+FINAL_sf_bank := build/sf_bank_eco
+FINAL_sf_xbar := build/sf_xbar
+FINAL_barcoo_sf := build/barcoo_sf
