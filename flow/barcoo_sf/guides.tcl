@@ -76,9 +76,14 @@ proc pin_stack {net x y gcell} {
   }
   return [list $x0 $y0]
 }
+# signal nets with a few loads across the crossbar get the same straight guide: the global router
+# took the reset of the upper banks and a configuration net round by the west strip (345 um, of
+# which 216 um on M6), which missed setup into bank 1 and slew at two repair buffers in run top-route-18
 set m6 [[ord::get_db_tech] findLayer M6]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  set type [$net getSigType]
+  if {$type ni {CLOCK SIGNAL}} continue
+  if {$type eq "SIGNAL" && [llength [$net getBTerms]]} continue
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -90,14 +95,15 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || ![llength $loads] || [llength $loads] > 4} continue
   lassign [$driver getAvgXY] found driver_x driver_y
-  set crossing 1
+  set across 0
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
-    if {!(($driver_y < [$crossbar yMin] && $y > [$crossbar yMax]) || ($driver_y > [$crossbar yMax] && $y < [$crossbar yMin]))} {
-      set crossing 0
+    if {($driver_y < [$crossbar yMin] && $y > [$crossbar yMax]) || ($driver_y > [$crossbar yMax] && $y < [$crossbar yMin])} {
+      incr across
     }
   }
-  if {!$crossing} continue
+  if {$type eq "CLOCK" && $across < [llength $loads]} continue
+  if {$across == 0} continue
   set home [expr {$driver_x / $gcell}]
   set column ""
   for {set step 0} {$step < 40 && $column eq ""} {incr step} {
@@ -125,5 +131,5 @@ foreach net [$block getNets] {
     set high [expr {max($high, $y1)}]
   }
   add_guide $net $m7 $x_column $low [expr {$x_column + $gcell}] [expr {$high + $gcell}]
-  utl::info FLW 970 "route: clock net [$net getName] guided over the crossbar on M7 at x = [expr {$x_column / 1000.0}] um"
+  utl::info FLW 970 "route: [string tolower $type] net [$net getName] guided over the crossbar on M7 at x = [expr {$x_column / 1000.0}] um"
 }
