@@ -104,6 +104,17 @@ foreach net [$block getNets] {
   }
   if {$type eq "CLOCK" && $across < [llength $loads]} continue
   if {$across == 0} continue
+
+  # a signal net with a pin beside the crossbar, on its west or east edge, is left to the router,
+  # since its guide to the column would run over the crossbar on M6 (run top-route-19)
+  set beside 0
+  foreach iterm [concat [list $driver] $loads] {
+    lassign [$iterm getAvgXY] found x y
+    if {$y >= [$crossbar yMin] && $y <= [$crossbar yMax]} {
+      set beside 1
+    }
+  }
+  if {$beside} continue
   set home [expr {$driver_x / $gcell}]
   set column ""
   for {set step 0} {$step < 40 && $column eq ""} {incr step} {
