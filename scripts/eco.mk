@@ -1,9 +1,10 @@
-# timing ECO on a routed partition: make bank-eco, make xbar-eco
+# timing ECO on a routed level: make bank-eco, make xbar-eco, make top-eco
 # the repair runs on the level's final database and its extracted parasitics, and only the
 # nets that it changes are routed again; fill, final report and GDS are the flow's own steps;
 # the settings of each level are in flow/LEVEL/eco.mk
 include flow/sf_bank/eco.mk
 -include flow/sf_xbar/eco.mk
+-include flow/barcoo_sf/eco.mk
 
 # the router's result depends on the thread count, so it is fixed
 ECO_CORES ?= 6
@@ -44,7 +45,8 @@ build/$(1)_eco/5_2_route.odb: build/$(1)/6_final.odb scripts/eco.tcl scripts/eco
 	  ECO_SETUP_MARGIN=$$($(1).ECO_SETUP_MARGIN) ECO_SIZE_MARGIN=$$($(1).ECO_SIZE_MARGIN) \
 	  ECO_HOLD_MARGIN=$$($(1).ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$$($(1).ECO_SLEW_MARGIN) \
 	  ECO_CHAIN_SETUP_FLOOR=$$($(1).ECO_CHAIN_SETUP_FLOOR) ECO_KEEP_OUT="$$($(1).ECO_KEEP_OUT)" \
-	  ECO_TCL="$$($(1).ECO_TCL)"
+	  ECO_TCL="$$($(1).ECO_TCL)" ECO_KEEP_MACRO_NETS=$$(or $$($(1).ECO_KEEP_MACRO_NETS),1) \
+	  ECO_CASE_ANALYSIS="$$($(1).ECO_CASE_ANALYSIS)"
 	for attempt in $$$$(seq $$($(1).ECO_ROUTE_ATTEMPTS)); do \
 	  rm -f build/$(1)_eco/5_2_eco.retry; \
 	  $$(call orfs_eco_$(1),run) RUN_SCRIPT=$$(CURDIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$$$attempt \
@@ -64,4 +66,7 @@ endef
 $(eval $(call eco_rules,sf_bank,bank))
 ifneq ($(sf_xbar.ECO_ROUTE_PASSES),)
 $(eval $(call eco_rules,sf_xbar,xbar))
+endif
+ifneq ($(barcoo_sf.ECO_ROUTE_PASSES),)
+$(eval $(call eco_rules,barcoo_sf,top))
 endif

@@ -12,6 +12,9 @@ remove_fillers
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+foreach {port value} $::env(ECO_CASE_ANALYSIS) {
+  set_case_analysis $value [get_ports $port]
+}
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -161,7 +164,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set on_ram 0
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {$::env(ECO_KEEP_MACRO_NETS) && [[[$iterm getInst] getMaster] isBlock]} {
       set on_ram 1
     }
   }

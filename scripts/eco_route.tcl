@@ -13,7 +13,7 @@ set m2 [[ord::get_db_tech] findLayer M2]
 set m3 [[ord::get_db_tech] findLayer M3]
 set blockages {}
 foreach ram [$block getInsts] {
-  if {![[$ram getMaster] isBlock]} continue
+  if {!$strip || ![[$ram getMaster] isBlock]} continue
   set box [$ram getBBox]
   lappend blockages \
     [odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]] \

@@ -16,6 +16,7 @@ signoff-build:
 	$(MAKE) --no-print-directory xbar-finish NUM_CORES=$(XBAR_CORES)
 	$(MAKE) --no-print-directory abstract LEVEL=sf_xbar NUM_CORES=$(XBAR_CORES)
 	$(MAKE) --no-print-directory top-finish NUM_CORES=$(TOP_CORES)
+	$(MAKE) --no-print-directory top-eco
 
 # the top's run reads the partitions' runs, so those come first
 SIGNOFF_RUNS := $(addprefix signoff-run-,sf_bank sf_xbar barcoo_sf)

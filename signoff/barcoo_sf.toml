@@ -3,8 +3,8 @@ design = "designs/barcoo_sf.json"
 
 [files]
 synth = "build/barcoo_sf/1_2_yosys.v"
-odb = "build/barcoo_sf/6_final.odb"
-gds = "build/barcoo_sf/6_final.gds"
+odb = "build/barcoo_sf_eco/6_final.odb"
+gds = "build/barcoo_sf_eco/6_final.gds"
 
 [[mode]]
 name = "func"
