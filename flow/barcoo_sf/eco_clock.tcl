@@ -31,8 +31,24 @@ proc leaf_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# the buffer is made and joined in the database, since insert_buffer crashed in its legalisation
+# after the fillers were taken out (signal 8 in pointOffMacro); the later legalisation places it
+proc delay_leaf {block leaf master index} {
+  set buffer [odb::dbInst_create $block $master leaf_delay_$index]
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block leaf_delay_net_$index]
+  $net setSigType CLOCK
+  set input [$leaf findITerm A]
+  set parent [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+}
+
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $leaf_buffer]
 set leaves [leaf_sinks $block]
 set before [dict create]
 dict for {leaf pins} $leaves {
@@ -42,6 +58,7 @@ dict for {leaf pins} $leaves {
 # a buffer in front of one leaf takes that leaf's load off its parent, which then clocks the
 # sibling leaves earlier, so the leaves are measured again after each round
 set added [dict create]
+set inserted 0
 for {set round 0} {$round < $leaf_buffers_max} {incr round} {
   set arrivals [dict create]
   dict for {leaf pins} $leaves {
@@ -51,20 +68,15 @@ for {set round 0} {$round < $leaf_buffers_max} {incr round} {
   set early 0
   dict for {leaf arrival} $arrivals {
     if {$arrival >= $latest - $leaf_spread} continue
-    lassign [[$block findInst $leaf] getLocation] x y
-    set buffer [insert_buffer -buffer_cell $leaf_buffer -load_pins [list $leaf/A] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name leaf_delay_ -net_name leaf_delay_net_]
-    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    delay_leaf $block [$block findInst $leaf] $master [incr inserted]
     dict incr added $leaf
     incr early
   }
   if {!$early} break
 }
 
-set inserted 0
+global_connect
 dict for {leaf count} $added {
-  incr inserted $count
   utl::info FLW 978 [format "eco: %s clocks its %d registers at %.1f ps, %d buffers in front: %.1f ps" \
     $leaf [llength [dict get $leaves $leaf]] [dict get $before $leaf] $count [leaf_arrival [dict get $leaves $leaf]]]
 }
