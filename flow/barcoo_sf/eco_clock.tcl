@@ -76,6 +76,13 @@ for {set round 0} {$round < $leaf_buffers_max} {incr round} {
 }
 
 global_connect
+
+# edits made in the database leave the estimate of global routing inconsistent (EST-0104), so the
+# new nets are estimated from placement until they are routed, and the extracted wires are read back
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
 dict for {leaf count} $added {
   utl::info FLW 978 [format "eco: %s clocks its %d registers at %.1f ps, %d buffers in front: %.1f ps" \
     $leaf [llength [dict get $leaves $leaf]] [dict get $before $leaf] $count [leaf_arrival [dict get $leaves $leaf]]]
