@@ -378,6 +378,71 @@ module barcoo_sf_tb;
     end
   endtask
 
+  // failover answers pass eviction answers of other banks that wait for response credits, where the
+  // second slot of each waiting pair last held a one-flit answer of the failover's bank
+  // it must run first after reset, because it counts the response buffer slots that its requests take
+  // (two for READ_SHARED and READ_UNIQUE, one otherwise) from slot 0. Each round moves the first free
+  // slot on by one, and the pair banks rotate, so that every port has a pair of every bank with its
+  // second flit in every slot
+  task automatic failover_past_pairs();
+    int id;
+    int worst;
+    int tail [PORTS];
+    int pair_sets [4];
+    int pairs [4];
+    worst = 0;
+    pair_sets = '{113, 114, 115, 117};
+    foreach (tail[p]) tail[p] = 0;
+    sb.model.strict_victim = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      damage_both(b, 95, 9690 + b);
+      tail[0] += 3;
+    end
+    wait_idle(4);
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (pair_sets[j]) begin
+        for (int w = 0; w < WAYS; w++) begin
+          id = sb.issue(b, OP_READ_UNIQUE, w, sb.line_of(b, pair_sets[j], 9650 + 10 * j + w));
+          tail[b] += 2;
+        end
+      end
+    end
+    wait_idle(4);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int round = 0; round < 16; round++) begin
+        int half;
+        int failover_bank;
+        half = ((tail[p] + 9) % 16) / 2;
+        failover_bank = (half + 1) % BANKS;
+
+        // every slot last holds an answer of the failover's bank
+        for (int i = 0; i < 16; i++) id = sb.issue(p, OP_LOOKUP, 0, sb.line_of(failover_bank, 6 + 8 * i, 9700 + i));
+        wait_idle(2);
+
+        // eight flits of another bank fill the mesh stop, four eviction answers wait, then the failover
+        sb.drain_percent[p] = 0;
+        for (int i = 0; i < 8; i++) id = sb.issue(p, OP_LOOKUP, 0, sb.line_of(half, 6 + 8 * i, 9720 + i));
+        for (int j = 0; j < 4; j++) begin
+          pairs[j] = sb.issue(p, OP_READ_SHARED, 9, sb.line_of((half + 2 * j) % BANKS, pair_sets[j], 9800 + 64 * p + 4 * round + j));
+        end
+        while (sb.requests[pairs[3]].send_edge < 0) tick();
+        tick(20);
+        id = sb.issue(p, OP_LOOKUP, 5, sb.line_of(failover_bank, 95, 9900 + 16 * p + round));
+        while (sb.requests[id].send_edge < 0) tick();
+        while (sb.cycle < sb.requests[id].send_edge + 10) tick();
+        sb.drain_percent[p] = 100;
+        wait_idle(2);
+        sb.check_latency(id, 20, worst);
+        if (sb.requests[id].answer_edge > sb.requests[pairs[3]].answer_edge) begin
+          sb.fail($sformatf("port %0d failover answer of bank %0d left after the eviction answers ahead of it (buffer slot %0d)", p,
+                            failover_bank, (tail[p] + 32) % 16));
+        end
+        tail[p] += 33;
+      end
+    end
+    $display("failovers past waiting eviction answers: %0d cycles at most", worst);
+  endtask
+
   // failover answers that arrive while eviction answers stream out wait for the second flit of a pair
   task automatic failover_between_pairs(int rounds);
     int id;
@@ -518,6 +583,67 @@ module barcoo_sf_tb;
     cfg_write(REG_ERROR_CONTROL, 2);
   endtask
 
+  // the uncorrectable log names the lowest way damaged in both copies, for every way of every bank
+  // the failover event of the same lookup is logged first, so a clear is sent on port 0 a little
+  // later each time until it lands between the two events and the uncorrectable event is read back
+  task automatic uncorrectable_ways(int set);
+    int id;
+    int ids[$];
+    int landed_delay [BANKS];
+    logic [39:0] absent;
+    logic [39:0] answer;
+    logic [16:0] failover_record;
+    logic [16:0] uncorrectable_record;
+    for (int b = 0; b < BANKS; b++) begin
+      landed_delay[b] = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        cfg_write(REG_WAY_DISABLE0 + b, 24'(~(WAYS'(1) << w)));
+        inject(b, 3, 7 + w, 50 - w, 1);
+        run(0, OP_READ_UNIQUE, 1, sb.line_of(b, set + w, 9600 + w), id);
+      end
+      cfg_write(REG_WAY_DISABLE0 + b, 0);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        bit landed;
+        landed = 0;
+        absent = sb.line_of(b, set + w, 9620);
+        failover_record = {4'(w), 8'(set + w), 2'(b), 2'(KIND_FAILOVER), 1'b1};
+        uncorrectable_record = {4'(w), 8'(set + w), 2'(b), 2'(KIND_UNCORRECTABLE), 1'b1};
+        for (int k = 0; k < 24 && !landed; k++) begin
+          int delay;
+          delay = (landed_delay[b] + k) % 24;
+          cfg_write(REG_ERROR_CONTROL, 2);
+          id = sb.issue(1 + b % 3, OP_LOOKUP, 0, absent, 1);
+          tick(delay);
+          ids.delete();
+          ids.push_back(sb.issue_flit(0, cfg_flit(1, REG_ERROR_CONTROL, 24'd2, 0), 1));
+          ids.push_back(id);
+          check_group(ids);
+
+          // read directly: the model logs both events of one lookup together
+          id = sb.issue_flit(0, cfg_flit(0, REG_ERROR_FIRST, '0, 0), 1);
+          wait_answered(id);
+          answer = sb.requests[id].answer;
+          if (answer[27:24] != ST_CONFIG || answer[23:17] != 0) begin
+            sb.fail($sformatf("ERROR_FIRST read answered %010h", answer));
+          end else if (answer[16:0] == uncorrectable_record) begin
+            landed = 1;
+            landed_delay[b] = delay;
+          end else if (answer[16:0] != failover_record && answer[16:0] != 0) begin
+            sb.fail($sformatf("ERROR_FIRST %05h after a clear %0d cycles behind a lookup of bank %0d set %0d, way %0d damaged in both copies; expected %05h, %05h or none",
+                              answer[16:0], delay, b, set + w, w, failover_record, uncorrectable_record));
+            landed = 1;
+          end
+          tick(2);
+        end
+        if (!landed) sb.fail($sformatf("no clear landed between the failover and uncorrectable events of bank %0d way %0d", b, w));
+      end
+      $display("uncorrectable log, bank %0d: clear %0d cycles behind the lookup", b, landed_delay[b]);
+    end
+    cfg_write(REG_ERROR_CONTROL, 2);
+  endtask
+
   // round-robin victims for every pair of enabled ways, through the search at and above the pointer
   // and through the wrap-around search below it, in one full set of every bank
   task automatic victim_pairs(int set);
@@ -654,6 +780,70 @@ module barcoo_sf_tb;
       wait_idle(1);
     end
     disable_ways('0);
+  endtask
+
+  // a request that enters queue slot k (4 to 7) while k - 3 older requests leave joins the window at once,
+  // and in that first cycle it must ask for its own bank, not for the bank of the slot's previous request
+  // k lookups wait in slots 0 to k-1 behind updates of their sets that the other ports send in one cycle,
+  // and the first k - 3 of them, one per bank, leave together when the updates retire. The new request,
+  // a hit in bank 1 after a request of bank 3 in the same slot, is sent one cycle earlier in each pass.
+  // Its answer time falls with it until it arrives with the leaving lookups or before, and the sweep
+  // must reach that point
+  task automatic window_arrivals(int base);
+    int id;
+    int start;
+    int released;
+    int answer;
+    int first_answer;
+    int previous_answer;
+    int updates;
+    logic [39:0] hit_line;
+    sb.model.strict_victim = 0;
+    updates = 0;
+    for (int b = 0; b < BANKS; b++) run(b, OP_READ_UNIQUE, 1, sb.line_of(b, base + b, 9400 + b), id, 0);
+    hit_line = sb.line_of(1, base + 4, 9410);
+    run(0, OP_READ_UNIQUE, 1, hit_line, id, 0);
+    wait_idle(2);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 4; k < 8; k++) begin
+        released = k - 3;
+        first_answer = -1;
+        previous_answer = -1;
+        answer = -1;
+
+        // the first pass puts a request of bank 3 into slot k, then the new request arrives at 14 down to k + 1
+        for (int arrival = 15; arrival > k; arrival--) begin
+          start = sb.cycle;
+          updates++;
+
+          // updates from the other ports, and from this port for the fourth bank, alternating the sharer
+          for (int i = 0; i < released; i++) begin
+            id = sb.issue((i < 3) ? (p + 1 + i) % PORTS : p, OP_READ_UNIQUE, 2 + updates % 2, sb.line_of(i, base + i, 9400 + i));
+          end
+          tick(1);
+          for (int j = 0; j < k; j++) begin
+            id = sb.issue(p, OP_LOOKUP, 0, sb.line_of((j < released) ? j : 0, base + ((j < released) ? j : 0), 9420 + j));
+          end
+          if (arrival == 15) begin
+            id = sb.issue(p, OP_LOOKUP, 0, sb.line_of(3, base + 5, 9430));
+          end else begin
+            while (sb.cycle < start + arrival) tick();
+            id = sb.issue(p, OP_LOOKUP, 0, hit_line);
+          end
+          wait_idle(2);
+          if (arrival < 15) begin
+            previous_answer = answer;
+            answer = sb.requests[id].answer_edge - start;
+            if (first_answer < 0) first_answer = answer;
+          end
+        end
+        if (!(first_answer > answer && answer == previous_answer)) begin
+          sb.fail($sformatf("port %0d slot %0d: answers at %0d, %0d and %0d cycles do not show the new request arriving with the leaving lookups",
+                            p, k, first_answer, previous_answer, answer));
+        end
+      end
+    end
+    $display("window arrivals: slots 4 to 7 of every port");
   endtask
 
   // tests
@@ -836,6 +1026,7 @@ module barcoo_sf_tb;
     sweep_injection(0);
     sweep_injection(1);
     failover_ways(100);
+    uncorrectable_ways(80);
     sweep_positions(2, 120, 0, 4);
     $display("lookups after repair: %0d cycles at most", repaired_worst);
     $display("FIGURE failover_latency_cycles %0d", worst);
@@ -1176,6 +1367,7 @@ module barcoo_sf_tb;
   task automatic test_backpressure();
     int id;
     logic [39:0] lines [4];
+    failover_past_pairs();
 
     // one window of port 0 reaches all four banks at once behind a CFG barrier
     for (int round = 0; round < 6; round++) begin
@@ -1231,6 +1423,7 @@ module barcoo_sf_tb;
   task automatic test_table();
     int id;
     logic [39:0] line;
+    window_arrivals(112);
 
     // back-to-back modifying requests from every port to one bank
     for (int b = 0; b < BANKS; b++) begin
