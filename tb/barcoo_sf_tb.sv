@@ -583,7 +583,7 @@ module barcoo_sf_tb;
     cfg_write(REG_ERROR_CONTROL, 2);
   endtask
 
-  // the uncorrectable log names the lowest way damaged in both copies, for every way of every bank
+  // the uncorrectable event names the lowest uncorrectable way of the primary, for every way of every bank
   // the failover event of the same lookup is logged first, so a clear is sent on port 0 a little
   // later each time until it lands between the two events and the uncorrectable event is read back
   task automatic uncorrectable_ways(int set);
@@ -596,6 +596,13 @@ module barcoo_sf_tb;
     logic [16:0] uncorrectable_record;
     for (int b = 0; b < BANKS; b++) begin
       landed_delay[b] = 0;
+      // the primary of way 9 is damaged as well above each lower way, first, since a miss in a set
+      // with a way lost in both copies allocates nothing
+      cfg_write(REG_WAY_DISABLE0 + b, 24'(~(WAYS'(1) << (WAYS - 1))));
+      for (int w = 0; w < WAYS - 1; w++) begin
+        inject(b, 1, 20 + w, 40 - w, 1);
+        run(0, OP_READ_UNIQUE, 1, sb.line_of(b, set + w, 9610 + w), id);
+      end
       for (int w = 0; w < WAYS; w++) begin
         cfg_write(REG_WAY_DISABLE0 + b, 24'(~(WAYS'(1) << w)));
         inject(b, 3, 7 + w, 50 - w, 1);
