@@ -13,9 +13,9 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Lookup latency, every bank | at most 10 cycles | 10 cycles | bench, test=latency |
 | Failover latency | at most 20 cycles | 16 cycles | bench, test=failover |
 | Sustained throughput, hashed addresses | at least 2.0 requests/cycle | 2.736 | bench, test=workload |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff coverage,mutants |
-| Mutants caught, bank and crossbar draws | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 and 26 of 30, 19 of 20 | signoff coverage,mutants per level |
-| Coverage, every level | 90% lines and branches | 100% lines, 100% branches | signoff coverage,mutants |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff coverage,mutants, bench of commit 2d15a80 |
+| Mutants caught, bank and crossbar draws | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 and 29 of 30, 19 of 20 | signoff coverage,mutants per level, bench of commit 2d15a80 |
+| Coverage, every level | 90% lines and branches | 100% lines, 100% branches | signoff coverage,mutants, bench of commit 2d15a80 |
 | Bank setup at SS, signed-off layout | 0 | -63.4 ps (56 endpoints) | runs: bank-route-7 |
 | Bank hold at FF, signed-off layout | 0 | -16.3 ps (SRAM write data) | runs: bank-route-7 |
 | Bank slew | 320 ps | 1 pin over, 320.3 ps | runs: bank-route-7 |
@@ -40,7 +40,7 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Die outline | about 1.1:1 | 310.4 x 340.5 um (0.91:1) | runs: xbar-grt-3 |
 | Crossbar cells | 40,000 planned (60,000 allowed) | 74,842 at sign-off, buffers and ties aside | runs: xbar-route-2 |
 
-The bench, coverage and mutant figures were measured on the RTL of commit cece415 (the crossbar's outputs are unchanged cycle for cycle from commit 7dccd5c, where the mutants of the bank and crossbar draws were counted). Run bank-route-7 is the bank's build on the flow of commit 7428d30 (`make bank-finish NUM_CORES=4`); its routes and timing repeat bank-route-3 exactly. Run bank-eco-6 is the ECO of `make bank-eco` on bank-route-7's database (scripts of commit 0b95f60), signed off with the bank's configuration pointed at `build/sf_bank_eco`; a clean `make bank-eco` (bank-eco-7) repeated its routes pass for pass and wrote the same netlist. Run xbar-route-2 is the crossbar's build on the flow of commit cb70a43 (`make xbar-finish NUM_CORES=10`). Run top-route-18 is the top's build on the flow of commit 8f1a43c (`make top-finish NUM_CORES=6`) against the views of bank-route-7 and xbar-route-2, with both partitions' GDS merged. Run xbar-place-10 is the crossbar's placement on the flow and RTL of commit 99f38f6. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench, coverage and mutant figures were measured with the bench of commit 2d15a80 on the RTL of commit 12a5265, in one run of `signoff run --only lock,design,bench,coverage,mutants` for each level. Run bank-route-7 is the bank's build on the flow of commit 7428d30 (`make bank-finish NUM_CORES=4`); its routes and timing repeat bank-route-3 exactly. Run bank-eco-6 is the ECO of `make bank-eco` on bank-route-7's database (scripts of commit 0b95f60), signed off with the bank's configuration pointed at `build/sf_bank_eco`; a clean `make bank-eco` (bank-eco-7) repeated its routes pass for pass and wrote the same netlist. Run xbar-route-2 is the crossbar's build on the flow of commit cb70a43 (`make xbar-finish NUM_CORES=10`). Run top-route-18 is the top's build on the flow of commit 8f1a43c (`make top-finish NUM_CORES=6`) against the views of bank-route-7 and xbar-route-2, with both partitions' GDS merged. Run xbar-place-10 is the crossbar's placement on the flow and RTL of commit 99f38f6. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
@@ -56,7 +56,7 @@ Open, each listed in `signoff/pending` (the project's own figures under keys wit
 - Flat timing across the hierarchy (`make flat-timing`, every level's final netlist and parasitics) fails: -136.1 ps setup at SS and -16.9 ps hold at FF overall, close to the crossbar's own setup miss and the bank's own hold miss, and across partition pins -30.2 ps setup from the top's reset register into bank 1's clock gates and -4.6 ps hold from the request port registers into the crossbar's queues; top-route-9 had read -250.2 and -100.2 ps (runs/barcoo_sf_place.rst).
 - The RTL freeze is not declared: the crossbar's setup and the top's reset path may still call for RTL changes.
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
-- Mutants that survive: the reset term of each way's read-register clock gate and the lost resets of the request credit and `cfg_req_valid` registers change nothing that the ports show; a crossbar queue slot constant changes only slots without a bank; the lowest bad way of an uncorrectable event is hidden behind the failover event that the error log keeps first; the second-slot clear of a two-flit answer is not answered by a test yet.
+- Mutants that survive change nothing that the slice's ports show. Whether a way's read register is also loaded in reset, or in every cycle, changes nothing, because its value is used only in the cycle after a read has loaded it. The lost resets of a request port's credit register and of `cfg_req_valid` in the crossbar leave a value from before the reset for one cycle, the crossbar's first cycle in reset, while the request port registers and the configuration block behind them are held in reset.
 
 ## Using the repository
 
