@@ -151,7 +151,7 @@ Ports                                     Edge    Layer  Position (die, um)
 
 Pins on one layer stand at least four tracks apart (``PORT_PIN_TRACKS``). One track apart, the vias that leave neighbouring pins at the die's edge collided (73 of the 172 markers of run top-route-2).
 
-The global router has one layer range for clock nets and one for all others. Over the crossbar only M7 is free to the top, and with the clocks on M4 to M7 it put the upper banks' clock trunk and the signal nets that cross the crossbar on M3 or M5 through the crossbar's obstruction (overflow), which the detailed router then took round by a strip or left with markers (runs top-route-4 and top-route-9). ``flow/barcoo_sf/route.tcl`` therefore sets the clock range to M6 and M7 for every global route of the stage, takes the leaf nets of the registers' tree out of it, and puts in it the signal nets that have pins both above and below the crossbar (about 20: configuration outputs to all four banks, scan and reset nets). Each net gets its own kind back before the repair that follows. The first global route then has no overflow, and the trunk and those nets cross the crossbar on M7. The repair after global routing fixes slew, capacitance and setup, the last with scan enable held low as in the functional mode; antenna repair is skipped, since the kit has no antenna rules. Ahead of detailed routing, ``flow/barcoo_sf/guides.tcl`` widens the M7 guides of the nets that cross the crossbar by three routing columns on each side: the global router counted the tracks beside an M7 strap of the crossbar's grid as free, or left a repaired net on M3 through the crossbar, and the detailed router then kept that net's wire too close to the strap on every pass (runs top-route-13 to top-route-15). Detailed routing stops after 30 passes.
+The global router has one layer range for clock nets and one for all others. Over the crossbar only M7 is free to the top, and with the clocks on M4 to M7 it put the upper banks' clock trunk and the signal nets that cross the crossbar on M3 or M5 through the crossbar's obstruction (overflow), which the detailed router then took round by a strip or left with markers (runs top-route-4 and top-route-9). ``flow/barcoo_sf/route.tcl`` therefore sets the clock range to M6 and M7 for every global route of the stage, takes the leaf nets of the registers' tree out of it, and puts in it the signal nets that have pins both above and below the crossbar (about 20: configuration outputs to all four banks, scan and reset nets). Each net gets its own kind back before the repair that follows. The first global route then has no overflow, and the trunk and those nets cross the crossbar on M7. The repair after global routing fixes slew, capacitance and setup, the last with scan enable held low as in the functional mode; antenna repair is skipped, since the kit has no antenna rules. Ahead of detailed routing, ``flow/barcoo_sf/guides.tcl`` widens the M7 guides of the nets that cross the crossbar by three routing columns on each side: the global router counted the tracks beside an M7 strap of the crossbar's grid as free, or left a repaired net on M3 through the crossbar, and the detailed router then kept that net's wire too close to the strap on every pass (runs top-route-13 to top-route-15). Signal nets with up to four loads, no port, a load on the far side of the crossbar from their driver and no pin beside the crossbar get the same straight M7 guide as the crossing clock nets (see Clock tree below): in run top-route-18 the global route took the upper banks' reset and a configuration net round by the west strip (345 um, 216 um of it on M6), and the reset missed setup into bank 1 by 11.7 ps. A net with a pin on the crossbar's west or east edge keeps its global route, since a guide from that pin to the column would run over the crossbar on M6 (run top-route-19). Detailed routing stops after 30 passes.
 
 Power
 ~~~~~
@@ -185,10 +185,17 @@ The registers' tree is built with leaf clusters of at most 20 um and 20 sinks (`
 
 The tree's estimate counts on straight wires, and the routes must follow it. Global routing runs with the clock nets on M6 and M7 (see Routing above), and ``flow/barcoo_sf/guides.tcl`` guides every clock net whose driver and loads lie on opposite sides of the crossbar, the trunk and the root of the registers' tree, straight over the crossbar on M7 in the free routing column nearest its driver, ahead of detailed routing. Routed round the crossbar, an upper bank's clock wire ran about 340 um on M4 and arrived 149 ps after its buffer at FF (run top-route-8); the trunk went round by the east strip in runs top-route-9 and top-route-16 (about 400 um, hold misses from the crossbar into the upper banks at FF), and the registers' root wire took 172 ps at SS in run top-route-17.
 
+The tree's leaves are balanced once more on the routed top, in its timing ECO (see Timing ECO below). The upper levels of the registers' tree run from the channel above the crossbar down the strips, and their routes differ from the tree's estimate by up to 120 um, so the leaves came out from -63 to +44 ps around the registers' mean arrival at SS (run top-route-19), against a port-skew window of 44.5 ps. ``flow/barcoo_sf/eco_clock.tcl`` measures every leaf's mean arrival on the extracted wires at SS and puts a BUFx4f in front of each leaf that is more than 50 ps earlier than the latest, round by round, since a buffer in front of one leaf takes its load off the parent and clocks the sibling leaves earlier.
+
 Reset
 ~~~~~
 
 The reset registers and the inverters and buffers between them and the reset's fan-out are fixed in the channel below the crossbar, next to the crossbar's ``rst_n`` pin, before global placement (``flow/barcoo_sf/reset_place.tcl``). The crossbar's reset meets a setup time of 259 ps inside the crossbar, from its own reset fan-out, while the top's own registers have the whole cycle for theirs. Placed by wire length, the registers went to the west strip among the registers that they reset, and the path into the crossbar missed by 222.7 ps (run top-route-9). After the clock tree, the crossbar's ``rst_n`` is joined to the last of the fixed cells, since the placement repair had put it at the end of a chain of buffers towards the strips.
+
+Timing ECO
+~~~~~~~~~~
+
+The routed top is closed by the same scripted ECO as the bank (``make top-eco``, settings in ``flow/barcoo_sf/eco.mk``), which ``make signoff`` runs after ``top-finish``. It reads the routed database and its extracted parasitics, holds scan enable low as sign-off does in the functional mode, balances the leaves of the registers' tree, repairs slew, setup and hold on the extracted wires, legalizes only the new and changed cells, and routes again only the nets that it touched. Nets on partition pins are repaired like any other net, and no blockage is laid along the partitions' edges. The final database is ``build/barcoo_sf_eco``.
 
 Timing constraints
 ~~~~~~~~~~~~~~~~~~

@@ -79,4 +79,7 @@ top-route-15       barcoo_sf routing, stopped      \-         \-           \-   
 top-route-16       barcoo_sf sign-off, partial     -14.4      -14          -65.4      0          0      \-           :doc:`barcoo_sf_place`
 top-route-17       barcoo_sf sign-off, partial     -137.4     -320         -38.0      0          0      \-           :doc:`barcoo_sf_place`
 top-route-18       barcoo_sf sign-off run          -11.7      -12          -9.9       0          0      \-           :doc:`barcoo_sf_place`
+top-route-19       barcoo_sf sign-off, partial     +30.2      0            -2.5       0          9      \-           :doc:`barcoo_sf_place`
+top-route-20       barcoo_sf sign-off, partial     +30.1      0            -2.5       0          0      \-           :doc:`barcoo_sf_place`
+top-eco-1          barcoo_sf sign-off run          +15.9      0            +10.4      0          0      \-           :doc:`barcoo_sf_place`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
