@@ -70,6 +70,8 @@ bank-eco-4         sf_bank   ECO route, failed     +4.1 est   \-           -1.6 
 bank-eco-5         sf_bank   sign-off run          -14.0      -34.9        +6.1       0          11,016 1,518        :doc:`sf_bank_route`
 bank-eco-6         sf_bank   sign-off run          -14.0      -34.9        +6.1       0          3      1,518        :doc:`sf_bank_route`
 bank-eco-7         sf_bank   ECO route             \-         \-           \-         0          3      \-           :doc:`sf_bank_route`
+bank-eco-8         sf_bank   sign-off run          -18.7      -221.5       +6.1       0          4      1,518        :doc:`sf_bank_route`
+bank-eco-9         sf_bank   sign-off run          -14.0      -34.9        +6.1       0          3      1,518        :doc:`sf_bank_route`
 top-route-10       barcoo_sf sign-off run          -91.4      -293         -30.8      3,006      0      \-           :doc:`barcoo_sf_place`
 top-route-11       barcoo_sf placement, failed     \-         \-           \-         \-         \-     \-           :doc:`barcoo_sf_place`
 top-route-12       barcoo_sf routing, stopped      \-         \-           \-         0          16     \-           :doc:`barcoo_sf_place`
