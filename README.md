@@ -4,7 +4,7 @@ Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from
 
 <img src="runs/img/sf_bank_6_final.png" width="300" alt="routed bank partition: ten SRAMs in two rows with the logic in their channels and east of them">
 
-The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete, and every level is routed to GDS. The bank fails sign-off only on setup and hold after routing, one slew pin and one router marker; its timing ECO reaches -14 ps of setup with hold met, but is not part of `make signoff` yet. The crossbar, on a band made taller for its wiring, passes its function, layout, DRC, LVS, power and IR checks and misses setup by 132 ps, slew and its clock skew. The top now passes routing, clocks, IR drop (2.41% against 2.5%), DRC, LVS and power, and misses setup by 12 ps and hold by 10 ps on one endpoint each, and the slew limit on two pins (see Status).
+The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete, and every level is routed to GDS. The top now passes every check of its own (slack, clocks, slew, routing, DRC, LVS, power, IR drop and the function checks) after its timing ECO, and stays open only because its partitions do. The bank, closed by its timing ECO inside `make signoff`, misses setup by 14 ps on 6 endpoints and has 3 router markers at SRAM pin edges. The crossbar, on a band made taller for its wiring, passes its function, layout, DRC, LVS, power and IR checks and misses setup by 132 ps, slew and its clock skew (see Status).
 
 ## Targets and results
 
@@ -16,13 +16,12 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff coverage,mutants, bench of commit 2d15a80 |
 | Mutants caught, bank and crossbar draws | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 and 29 of 30, 19 of 20 | signoff coverage,mutants per level, bench of commit 2d15a80 |
 | Coverage, every level | 90% lines and branches | 100% lines, 100% branches | signoff coverage,mutants, bench of commit 2d15a80 |
-| Bank setup at SS, signed-off layout | 0 | -63.4 ps (56 endpoints) | runs: bank-route-7 |
-| Bank hold at FF, signed-off layout | 0 | -16.3 ps (SRAM write data) | runs: bank-route-7 |
-| Bank slew | 320 ps | 1 pin over, 320.3 ps | runs: bank-route-7 |
-| Bank static IR drop | 0.5% | 0.337% (worst rail) | runs: bank-route-7 |
-| Bank routing, DRC, LVS | clean | 1 marker in sign-off (1 in the router's report), DRC clean, LVS pass | runs: bank-route-7 |
-| Bank after its timing ECO (not in `make signoff`) | setup and hold 0, clean | setup -14.0 ps (6 endpoints), hold +6.1 ps, no slew pin, 3 router markers, DRC and LVS pass | runs: bank-eco-6 |
-| Bank power, sustained workload | reported | 51.6 mW | runs: bank-route-7 |
+| Bank setup at SS, signed-off layout | 0 | -14.0 ps (6 endpoints, TNS -34.9 ps) | runs: bank-eco-7 |
+| Bank hold at FF, signed-off layout | 0 | +6.1 ps | runs: bank-eco-7 |
+| Bank slew | 320 ps | met | runs: bank-eco-7 |
+| Bank static IR drop | 0.5% | 0.368% (worst rail) | runs: bank-eco-7 |
+| Bank routing, DRC, LVS | clean | 3 markers at SRAM pin edges, DRC clean, LVS pass | runs: bank-eco-7 |
+| Bank power, sustained workload | reported | 51.7 mW | runs: bank-eco-7 |
 | Crossbar setup at SS, placed | WNS at least -45 ps | -250.7 ps (TNS -55.4 ns) on the 87.75 um band; -131.8 ps on the exactly equivalent netlist of commit cece415 | runs: xbar-place-10, xbar-place-8 |
 | Crossbar global route | no overflow, timing nearly met | no overflow at the platform's derating (43.8% of tracks); -67.0 ps setup, -8.1 ps hold after its repair | runs: xbar-grt-3 |
 | Crossbar routing, DRC, LVS | clean | 1 marker (an M2 wire against the keep-out's obstruction edge), DRC and LVS pass | runs: xbar-route-2 |
@@ -30,31 +29,32 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Crossbar hold at FF, signed-off layout | 0 | -0.01 ps (1 endpoint) | runs: xbar-route-2 |
 | Crossbar slew, clocks | 320 ps, port skew 44.5 ps | 186 pins over at SS (worst 386.9 ps), port skew 54.0 ps | runs: xbar-route-2 |
 | Crossbar static IR drop, power | 0.5% | 0.415%, 35.5 mW | runs: xbar-route-2 |
-| Top routing, DRC, LVS | clean | 0 markers, DRC pass (224 of 1,120 windows), LVS pass | runs: top-route-18 |
-| Top setup at SS, routed | 0 | -11.7 ps (1 endpoint, reset register to bank 1's reset) | runs: top-route-18 |
-| Top hold at FF, routed | 0 | -9.9 ps (1 endpoint, `rst_n` port to the first reset register) | runs: top-route-18 |
-| Top slew | 320 ps | 2 pins over at SS, worst 418.8 ps | runs: top-route-18 |
-| Top port skew | 44.5 ps | met | runs: top-route-18 |
-| Top static IR drop, power | 2.5% | 2.19% on VDD, 2.41% on VSS, 244.9 mW | runs: top-route-18 |
-| Flat timing, all final netlists and parasitics | 0 | -136.1 ps setup at SS and -16.9 ps hold at FF overall; across partition pins -30.2 ps setup (reset register into bank 1's clock gates) and -4.6 ps hold | runs: top-route-18 |
+| Top routing, DRC, LVS | clean | 0 markers, DRC pass, LVS pass | runs: top-eco-1 |
+| Top setup at SS, routed | 0 | +15.9 ps | runs: top-eco-1 |
+| Top hold at FF, routed | 0 | +10.4 ps | runs: top-eco-1 |
+| Top slew | 320 ps | met | runs: top-eco-1 |
+| Top port skew | 44.5 ps | met | runs: top-eco-1 |
+| Top static IR drop, power | 2.5% | 2.19% on VDD, 2.42% on VSS, 245.6 mW | runs: top-eco-1 |
+| Flat timing, all final netlists and parasitics | 0 | -136.0 ps setup at SS and -4.4 ps hold at FF overall, inside the partitions; across partition pins +19.9 ps setup and +7.2 ps hold | runs: top-eco-1 |
 | Die outline | about 1.1:1 | 310.4 x 340.5 um (0.91:1) | runs: xbar-grt-3 |
 | Crossbar cells | 40,000 planned (60,000 allowed) | 74,842 at sign-off, buffers and ties aside | runs: xbar-route-2 |
 
-The bench, coverage and mutant figures were measured with the bench of commit 2d15a80 on the RTL of commit 12a5265, in one run of `signoff run --only lock,design,bench,coverage,mutants` for each level. Run bank-route-7 is the bank's build on the flow of commit 7428d30 (`make bank-finish NUM_CORES=4`); its routes and timing repeat bank-route-3 exactly. Run bank-eco-6 is the ECO of `make bank-eco` on bank-route-7's database (scripts of commit 0b95f60), signed off with the bank's configuration pointed at `build/sf_bank_eco`; a clean `make bank-eco` (bank-eco-7) repeated its routes pass for pass and wrote the same netlist. Run xbar-route-2 is the crossbar's build on the flow of commit cb70a43 (`make xbar-finish NUM_CORES=10`). Run top-route-18 is the top's build on the flow of commit 8f1a43c (`make top-finish NUM_CORES=6`) against the views of bank-route-7 and xbar-route-2, with both partitions' GDS merged. Run xbar-place-10 is the crossbar's placement on the flow and RTL of commit 99f38f6. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench, coverage and mutant figures were measured with the bench of commit 2d15a80 on the RTL of commit 12a5265, in one run of `signoff run --only lock,design,bench,coverage,mutants` for each level. Run bank-route-7 is the bank's build on the flow of commit 7428d30 (`make bank-finish NUM_CORES=4`); its routes and timing repeat bank-route-3 exactly. Run bank-eco-7 is a clean `make bank-eco` on bank-route-7's database (scripts of commit 0b95f60, the settings now in `flow/sf_bank/eco.mk`), which repeated bank-eco-6 pass for pass, signed off in the committed configuration (`build/sf_bank_eco`). Run xbar-route-2 is the crossbar's build on the flow of commit cb70a43 (`make xbar-finish NUM_CORES=10`). Run top-eco-1 is `make top-eco` (ECO scripts of commit b7b7b35) on run top-route-20, the top's build on the flow of commit c0606ac (`make top-finish NUM_CORES=6`), against the views of bank-eco-7 and xbar-route-2, with both partitions' GDS merged. Run xbar-place-10 is the crossbar's placement on the flow and RTL of commit 99f38f6. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
-Closed: the interface and specification, the protocol models (`make model`), the RTL of all three levels, the self-checking testbench with its reference model, coverage and mutants, the four-state reset check, the scan shift simulation, placement of every level with the floorplan check, the bank's and the crossbar's routed layouts with their sign-off runs (the crossbar passes function, equivalence, crossings, placement, grid, DRC, LVS, power and IR), and the top's routed layout with its GDS, whose routing, clocks, IR drop, DRC, LVS, power, placement, macros, grid, structure, crossings, equivalence, gate-level, constraint and parasitics checks pass.
+Closed: the interface and specification, the protocol models (`make model`), the RTL of all three levels, the self-checking testbench with its reference model, coverage and mutants, the four-state reset check, the scan shift simulation, placement of every level with the floorplan check, the bank's and the crossbar's routed layouts with their sign-off runs (the crossbar passes function, equivalence, crossings, placement, grid, DRC, LVS, power and IR), and the top's routed layout with its GDS and timing ECO, which passes every check of its own: slack, clocks, electrical, routing, IR drop, DRC, LVS, power, placement, macros, grid, structure, crossings, equivalence, gate-level, constraint and parasitics.
 
 Open, each listed in `signoff/pending` (the project's own figures under keys without a colon):
 
-- The bank's sign-off (bank-route-7, as bank-route-3) misses setup at SS by 63 ps after routing and hold at FF by 16 ps on the SRAMs' write data, because the routes between the SRAM channels and the control logic are longer and more resistive than the global route's estimate (+19.2 ps there); one pin is 0.3 ps over the slew limit, and one marker sits on one net at the west edge of way 8. The timing ECO `make bank-eco` (flavour swaps first, SRAM clock chains shortened for hold, nets through the gap east of the east SRAM column kept, marked nets routed again in sessions of 16 passes) reaches -14.0 ps of setup on 6 endpoints with hold and slew met, and leaves 3 router markers at SRAM pin edges (runs: bank-eco-6). It is not part of `make signoff`, and the bank's views for the top and the committed sign-off configuration still come from bank-route-7 (runs/sf_bank_route.rst).
+- The bank (bank-eco-7, its timing ECO in `make signoff`) misses setup at SS by 14.0 ps on 6 endpoints from `read_tag[18]` into the match register, a path that crosses the east SRAM column four times, and leaves 3 router markers where rerouted nets meet SRAM pin edges in the mouth of the gap east of that column. A second ECO round read -18.7 ps and 4 markers, since its new wires there came out slower than their global routes (bank-eco-8); the markers need a wider gap mouth or the tag compare placed with the match logic, which an ECO cannot change (runs/sf_bank_route.rst).
 - The crossbar misses setup: -131.9 ps at SS on its routed layout (xbar-route-2, 903 endpoints), 186 slew pins, its port-skew window by 9.5 ps and clock slew at TT on 148 pins. After placement it missed by -250.7 ps on the 87.75 um band (xbar-place-10) and -131.8 ps on the exactly equivalent netlist of commit cece415 (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the placed target: two restructures of the grant cycle, taking the address hash off the input path, placement regions by port side, and a third restructure in three versions (runs/sf_xbar_place.rst, runs/sf_xbar_route.rst).
 - The crossbar's one router marker is an M2 wire 14 nm too close to the keep-out's routing obstruction; the wire lies outside the keep-out, and `make check-keepout` passes on the crossbar's and the top's GDS (runs: xbar-route-2).
 - The crossbar is about twice its planned cell count and misses its locked cell count. Its band is 113.4 um high instead of 87.75 um, for the horizontal tracks that its west-to-east wiring needs, so it stands at 40.6% utilization instead of the 50% that it started at, and the die is 310.4 x 340.5 um (0.91:1) instead of about 1.1:1 (runs: xbar-route-1, xbar-grt-3; doc/physical_xbar_top.rst).
-- The top (top-route-18) misses setup at SS by 11.7 ps from its reset register into bank 1's reset and hold at FF by 9.9 ps from the `rst_n` port into the first reset register, one endpoint each, and two nets that cross the crossbar from repair buffers are over the slew limit (418.8 and 375.4 ps). The mesh now has three M9 straps of each net under every bump pad and M8 straps every 2.16 um for each net, which brought the drop from 9.97% to 2.41%; global routing puts the clock nets and the nets that cross the crossbar on M6 and M7, and the clock nets that cross it are guided straight over it on M7 (runs/barcoo_sf_place.rst, doc/physical_xbar_top.rst).
-- Flat timing across the hierarchy (`make flat-timing`, every level's final netlist and parasitics) fails: -136.1 ps setup at SS and -16.9 ps hold at FF overall, close to the crossbar's own setup miss and the bank's own hold miss, and across partition pins -30.2 ps setup from the top's reset register into bank 1's clock gates and -4.6 ps hold from the request port registers into the crossbar's queues; top-route-9 had read -250.2 and -100.2 ps (runs/barcoo_sf_place.rst).
-- The RTL freeze is not declared: the crossbar's setup and the top's reset path may still call for RTL changes.
+- The top (top-eco-1) passes every check of its own and is open only on levels, since neither partition passes its own run, and on record. Its timing ECO balances the leaves of the registers' tree first (90 buffers in front of 18 early leaves, which had spread from -63 to +44 ps around the registers' mean on the extracted wires), and the signal nets with a few loads across the crossbar are guided straight over it on M7, which cleared the reset's setup miss and both slew pins of top-route-18 (runs/barcoo_sf_place.rst, doc/physical_xbar_top.rst).
+- Flat timing across the hierarchy (`make flat-timing`, every level's final netlist and parasitics) fails inside the partitions: -136.0 ps setup at SS, the crossbar's own miss, and -4.4 ps hold at FF (TNS -7.4 ps) on a path inside a partition, which the script does not name. Every path across partition pins is met, by +19.9 ps of setup and +7.2 ps of hold (runs: top-eco-1).
+- The RTL freeze is not declared: the crossbar's setup and its cell count may still call for RTL changes.
+- The flavour swaps of the ECO script (`scripts/eco.tcl`) select paths with a slack bound of the margin times 1e-12, which the timer reads in picoseconds, so they swap only paths that already miss and not those within the 20 ps margin. Correcting it changes the result of every level's ECO, so it is left for a run that can be routed and signed off again (runs/sf_bank_route.rst).
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
 - Mutants that survive change nothing that the slice's ports show. Whether a way's read register is also loaded in reset, or in every cycle, changes nothing, because its value is used only in the cycle after a read has loaded it. The lost resets of a request port's credit register and of `cfg_req_valid` in the crossbar leave a value from before the reset for one cycle, the crossbar's first cycle in reset, while the request port registers and the configuration block behind them are held in reset.
 
@@ -65,10 +65,10 @@ Required tools: `signoff` (the project's sign-off command, installed on the mach
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench with coverage and mutants at every level, the bank through placement, early sign-off of every level, the floorplan, flat-timing and keep-out checks on their bad inputs, and the four-state run |
-| `make signoff` | every level rebuilt to GDS in order (bank, its views, crossbar, its views, top), then `signoff run` of each level and the project's own checks |
+| `make signoff` | every level rebuilt to GDS in order (bank and its ECO, its views, crossbar, its views, top and its ECO), then `signoff run` of each level and the project's own checks |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-place`, `xbar-place`, `top-place` | a level through placement (`synth`, `floorplan`, `cts`, `route`, `finish` likewise) |
-| `make bank-eco` | the bank's timing ECO on its routed database, routing again only the nets it touches (not part of `make signoff` yet) |
+| `make bank-eco`, `top-eco` | a level's timing ECO on its routed database, routing again only the nets it touches (part of `make signoff`; settings in `flow/LEVEL/eco.mk`) |
 | `make abstract LEVEL=sf_bank` | a partition's LEF and one Liberty view per corner, each written in a session of its own |
 | `make flat-timing` | the whole slice timed flat from every level's final netlist and extracted parasitics |
 | `make check-keepout` | no cell and no M1 to M6 shape inside the sensor keep-out, on the final GDS of the crossbar and the top |
