@@ -72,6 +72,7 @@ bank-eco-6         sf_bank   sign-off run          -14.0      -34.9        +6.1 
 bank-eco-7         sf_bank   sign-off run          -14.0      -34.9        +6.1       0          3      1,518        :doc:`sf_bank_route`
 bank-eco-8         sf_bank   sign-off run          -18.7      -221.5       +6.1       0          4      1,518        :doc:`sf_bank_route`
 bank-eco-9         sf_bank   sign-off run          -14.0      -34.9        +6.1       0          3      1,518        :doc:`sf_bank_route`
+bank-eco-10        sf_bank   ECO repair only       \-         \-           \-         \-         \-      \-           :doc:`sf_bank_route`
 top-route-10       barcoo_sf sign-off run          -91.4      -293         -30.8      3,006      0      \-           :doc:`barcoo_sf_place`
 top-route-11       barcoo_sf placement, failed     \-         \-           \-         \-         \-     \-           :doc:`barcoo_sf_place`
 top-route-12       barcoo_sf routing, stopped      \-         \-           \-         0          16     \-           :doc:`barcoo_sf_place`
