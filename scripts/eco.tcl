@@ -274,7 +274,7 @@ utl::info FLW 970 "eco: [llength $touched] nets to route again, $touched_kept of
 
 # the incremental route ends with an overflow or two where new nets cross full tiles
 # (one on M3 in the bank), and it stops on them without -allow_congestion (GRT-0116)
-set resistance_aware [expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
+set resistance_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
 global_route -end_incremental -allow_congestion -verbose {*}$resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
