@@ -79,4 +79,9 @@ top-route-15       barcoo_sf routing, stopped      \-         \-           \-   
 top-route-16       barcoo_sf sign-off, partial     -14.4      -14          -65.4      0          0      \-           :doc:`barcoo_sf_place`
 top-route-17       barcoo_sf sign-off, partial     -137.4     -320         -38.0      0          0      \-           :doc:`barcoo_sf_place`
 top-route-18       barcoo_sf sign-off run          -11.7      -12          -9.9       0          0      \-           :doc:`barcoo_sf_place`
+xbar-eco-1         sf_xbar   ECO repair, failed    -72.5      \-           -8.1       \-         \-     \-           :doc:`sf_xbar_route`
+xbar-eco-2         sf_xbar   ECO repair, failed    -72.5      \-           -8.1       \-         \-     \-           :doc:`sf_xbar_route`
+xbar-eco-3         sf_xbar   ECO repair, stopped   -72.5      \-           -8.1       \-         \-     \-           :doc:`sf_xbar_route`
+xbar-eco-4         sf_xbar   global route, failed  -32.9 est  -1,107 est   +6.0 est   \-         \-     \-           :doc:`sf_xbar_route`
+xbar-eco-5         sf_xbar   ECO route, stopped    -32.9 est  -1,107 est   +6.0 est   0          2,684  \-           :doc:`sf_xbar_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

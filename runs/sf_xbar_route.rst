@@ -89,3 +89,73 @@ The unread inputs are bits [2:0] of each port's request flit, which the interfac
 .. image:: img/sf_xbar_route2.png
 
 The picture shows the routed crossbar (wires grey, standard cells green, clock-tree cells red) with the empty keep-out.
+
+Timing ECO
+----------
+
+``make xbar-eco`` (``scripts/eco.mk`` with ``flow/sf_xbar/eco.mk``) repairs the final database of xbar-route-2 on its own extracted parasitics and routes again only the nets that the repair changes, as the bank's ECO does. The failing items of xbar-route-2 were first read on ``6_final.odb`` and ``6_final.spef`` under the functional constraints with the built tree (scan enable low), which repeated sign-off's -131.94 ps of setup at SS.
+
+Setup misses at 950 endpoints on these parasitics, 740 of them the D pins of LVT scan flops and 117 the enables of clock gates. The worst paths run through buffered distribution nets with long wires: ``g_bank[1].u_answer.fill_valid[0]`` drives three buffers in a row with fanouts of 46, 56 and 63 and input slews of 218 to 271 ps, and their wires alone take 225 ps. On the clock-gate enables the gate is clocked on the gates' branch of the tree at 211 ps, while the launching register sits at 368 ps on the registers' branch, so these paths lose 157 ps to skew before any logic. The slew misses (186 pins) lie on 15 nets, each driven by a placement buffer (BUFx2 to BUFx10) and spread over 30 to 167 um. The clock-pin slew at TT (148 pins over 60 ps) is on the leaves of the write-ordering table's late clock in banks 1 and 2, where a BUFx24 leaf drives 10 registers spread over 114 um, or 19 registers 20 um away from it, and on one leaf of the registers' tree (``clknet_leaf_238_clk_regs``, 15 registers over 104 um). On these pins TT reads 93 to 98% of the SS slew. That last leaf also sets the port skew: ``g_bank[2].u_command.cmd_valid`` sits at its far end, 25 ps of wire after the leaf buffer, 55 ps after the mean of the port registers (the next is 34 ps after it). ``scan_in[1]`` runs straight from its pin on the south edge to the SI pin of one scan flop 170 um away, and the router's one marker is on ``_043227_`` at the pin of hold buffer ``hold28756``, which stands 0.18 um east of the keep-out's obstruction.
+
+The crossbar's own steps (``flow/sf_xbar/eco_*.tcl``, sourced by ``scripts/eco.tcl`` ahead of its repair) are:
+
+================================ ===============================================================
+Step                             Action
+================================ ===============================================================
+``eco_keepout.tcl``              each cell within 2 um of a source marker against the keep-out's
+                                 obstruction is moved 1.5 um clear of it (``hold28756`` east)
+``eco_ports.tcl``                an input whose net reaches anything but a buffer gets a BUFx4f
+                                 next to its pin (``scan_in[1]``)
+``eco_clock.tcl``                every leaf with a clock pin over 55 ps at SS is split into groups
+                                 of at most 24 um, each far group on a new buffer of the leaf's own
+                                 cell, driven from the leaf buffer's input (76 buffers, 30 leaves)
+``eco_repair.tcl``               more flavour swaps, and the setup repair, with scan enable low as
+                                 sign-off's functional mode holds it; parasitics brought up to
+                                 date after the edits; the repair bounded at 600 moves
+================================ ===============================================================
+
+Four starts stopped before routing. xbar-eco-1 and xbar-eco-2 stopped at the repair with ``EST-0104`` (inconsistent parasitics state): the resizer did not start on nets that the steps had changed by database edits. Estimating the parasitics again after the edits did not help alone (xbar-eco-2); one hold pass ahead of the edits does, and the steps now start with it. xbar-eco-3 repaired setup with scan enable free, as the flow's constraints leave it: the enable's own paths read -60.9 ps and led the repair's worst endpoints, which sign-off never times, so it was stopped and the setup repair now runs with the enable held low. xbar-eco-4 stopped at the incremental global route, because ``scripts/eco.tcl`` read ``ENABLE_RESISTANCE_AWARE``, which the crossbar does not set. It now takes the resistance-aware route only where that variable is 1, so the bank's run is unchanged.
+
+xbar-eco-5 (``make xbar-eco ECO_CORES=6``) went through the repair in 22 minutes at 6.5 GB::
+
+    [INFO FLW-0972] eco: 1807 flavour swaps for setup in 20 rounds
+    worst slack max -72.51
+    [INFO FLW-0983] eco: 76 clock leaf buffers added
+    [INFO FLW-0984] eco: 114 more flavour swaps for setup with scan enable low
+    [INFO RSZ-0038] Inserted 41 buffers in 39 nets.
+        final |  8 | 795 | 72 | 0 | 0 | +0.1% | -32.871 | -8477.7 | -1106.9 | 113 | g_port\[0\].u_queue.blocked_result\[1\]\[1\]$_SDFF_PN0_/D
+    [INFO RSZ-0032] Inserted 21 hold buffers.
+    [INFO FLW-0976] eco: 12145 of 95333 core cells in SLVT (12.7%)
+    [INFO FLW-0970] eco: 2602 nets to route again, 0 of them at the gap mouth
+
+The flavour swaps, which keep every wire, took setup from -131.9 to -72.5 ps on the extracted parasitics. The setup repair then found 499 failing endpoints with scan enable low and ended with 113 at -32.9 ps (its own table, with the 5 ps margin and the changed nets on their global routes). One hold pass ahead of the steps added 67 delay cells and the hold repair 21 more, for +6.0 ps at FF. The incremental global route had no overflow. Its report, read with scan enable free as the ECO's constraints leave it, gave -60.83 ps of setup (the enable's own paths) and +6.01 ps of hold, and two slew misses on the scan enable's distribution net (``place26863/A`` 347.7 ps, ``place26921/A`` 342.4 ps), which the slew repair had not buffered on its global-route estimate. SLVT stays at 12.7% of the core cells, under the specification's 35%.
+
+The detailed route of xbar-eco-5 (``scripts/eco_route.tcl``, 6 threads, sessions of 16 passes) did not come near an end within the working session. Pin access took 5 minutes, and the first pass went over the whole crossbar, not only the 2,602 nets without wires, in 43 minutes at a peak of 35.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 20999.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Short                0   3578    196   2705     29   1447     39    167     27    209
+    eolKeepOut           0   2823      0   1605      0   1069      0    174      0     33
+
+The second pass took another 44 minutes (36.3 GB peak) and left 2,684 markers, most of them on M1 and M2 (1,456 metal spacing, 515 end-of-line keep-outs, 456 shorts). The third pass stood at 40% with 2,526 markers after 11 minutes when the run was stopped at the end of the working session. The route was converging, but slowly, and a session of 16 passes that ends with markers routes their nets again in a further session, whose first pass again covers the whole crossbar. The run was stopped, so xbar-eco-5 has no routed database, no GDS and no sign-off, and ``scripts/final.mk`` and ``signoff/sf_xbar.toml`` still name the database of xbar-route-2.
+
+================================== ======================== ===========================
+Figure                             xbar-route-2 (sign-off)  xbar-eco-5 (ECO, estimate)
+================================== ======================== ===========================
+setup at SS                        -131.9 ps, 903 endpoints -32.9 ps, 113 endpoints
+setup TNS at SS                    -24.2 ns                 -1.1 ns
+hold at FF                         -0.01 ps                 +6.0 ps
+slew pins over the limit at SS     186                      2 (scan enable net)
+clock pins over 60 ps at TT        148, worst 91.0 ps       4 over 55 ps at SS,
+                                                            worst 58.1 ps
+port skew at SS                    54.0 ps (limit 44.45)    about 6 ps for the
+                                                            command register
+ports without a buffer             1 (``scan_in[1]``)       0
+router markers                     1                        2,684 after the second pass
+SLVT share of core cells           10.3%                    12.7%
+core cells                         94,968                   95,333
+================================== ======================== ===========================
+
+The ECO's figures are estimates: flavour swaps keep the extracted wires, but the 2,602 rerouted nets are timed on their global routes, which on xbar-route-2 read 65 ps better than the extracted wires. The clock-pin slew and the command register's arrival come from a trial of the crossbar's steps alone on the global routes (the split leaves read at most 58 ps at SS, and ``cmd_valid`` moved from 55 ps after the mean to about 6 ps), and were not measured after routing. Every check of the list above therefore still fails at sign-off on xbar-route-2, and the cell count (74,842 against 60,000) is beyond any ECO.
+
+The route is what stops this ECO. The incremental route of the bank's ECO took minutes a pass, but on the crossbar every pass reworks the congested M2 and M3 around 2,602 rerouted nets, 795 resized cells and about 270 new cells, and its first pass alone left more markers than the second pass of the full route of xbar-route-2 (20,999 against 15,946). The next attempt should send far fewer nets to the router: the first 1,807 flavour swaps alone, with no wire changed, took setup to -72.5 ps, and the crossbar's own steps and the slew and hold repair touch a few hundred nets, so a run with sizing and buffering for setup left out (``repair_timing -sequence`` limited to flavour swaps, or the setup repair skipped) should route in a fraction of the time and close every item but setup.
