@@ -3,7 +3,8 @@ Runs
 
 Each row is one flow or sign-off run that decided something. Timing is at SS for setup and FF for hold, with scan flops, clock gates, 5% OCV, the 10% SRAM derate and 27 ps setup uncertainty, estimated from placement parasitics with ideal clocks unless the stage says otherwise. Area is the standard-cell area as each record gives it (the crossbar records count taps).
 
-================== ========= ===================== ========== ============ ========== ========== ====== ============ =====================Run                Level     Stage reached         WNS (ps)   TNS (ps)     Hold (ps)  Overflow   DRC    Area (um2)   Record
+================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
+Run                Level     Stage reached         WNS (ps)   TNS (ps)     Hold (ps)  Overflow   DRC    Area (um2)   Record
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
 bank-place-1       sf_bank   detailed placement    -63        \-           \-         \-         \-     \-           :doc:`sf_bank_place`
 bank-place-2       sf_bank   global route          -0.6       -0.6         +15.3      28         \-     1,250        :doc:`sf_bank_place`
@@ -84,7 +85,6 @@ top-route-18       barcoo_sf sign-off run          -11.7      -12          -9.9 
 top-route-19       barcoo_sf sign-off, partial     +30.2      0            -2.5       0          9      \-           :doc:`barcoo_sf_place`
 top-route-20       barcoo_sf sign-off, partial     +30.1      0            -2.5       0          0      \-           :doc:`barcoo_sf_place`
 top-eco-1          barcoo_sf sign-off run          +15.9      0            +10.4      0          0      \-           :doc:`barcoo_sf_place`
-=======
 xbar-eco-1         sf_xbar   ECO repair, failed    -72.5      \-           -8.1       \-         \-     \-           :doc:`sf_xbar_route`
 xbar-eco-2         sf_xbar   ECO repair, failed    -72.5      \-           -8.1       \-         \-     \-           :doc:`sf_xbar_route`
 xbar-eco-3         sf_xbar   ECO repair, stopped   -72.5      \-           -8.1       \-         \-     \-           :doc:`sf_xbar_route`
