@@ -48,13 +48,14 @@ Closed: the interface and specification, the protocol models (`make model`), the
 Open, each listed in `signoff/pending` (the project's own figures under keys without a colon):
 
 - The bank (bank-eco-7, its timing ECO in `make signoff`) misses setup at SS by 14.0 ps on 6 endpoints from `read_tag[18]` into the match register, a path that crosses the east SRAM column four times, and leaves 3 router markers where rerouted nets meet SRAM pin edges in the mouth of the gap east of that column. A second ECO round read -18.7 ps and 4 markers, since its new wires there came out slower than their global routes (bank-eco-8); the markers need a wider gap mouth or the tag compare placed with the match logic, which an ECO cannot change (runs/sf_bank_route.rst).
-- The crossbar misses setup: -131.9 ps at SS on its routed layout (xbar-route-2, 903 endpoints), 186 slew pins, its port-skew window by 9.5 ps and clock slew at TT on 148 pins. After placement it missed by -250.7 ps on the 87.75 um band (xbar-place-10) and -131.8 ps on the exactly equivalent netlist of commit cece415 (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the placed target: two restructures of the grant cycle, taking the address hash off the input path, placement regions by port side, and a third restructure in three versions (runs/sf_xbar_place.rst, runs/sf_xbar_route.rst).
+- The crossbar misses setup: -131.9 ps at SS on its routed layout (xbar-route-2, 903 endpoints), 186 slew pins, its port-skew window by 9.5 ps and clock slew at TT on 148 pins. After placement it missed by -250.7 ps on the 87.75 um band (xbar-place-10) and -131.8 ps on the exactly equivalent netlist of commit cece415 (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the placed target: two restructures of the grant cycle, taking the address hash off the input path, placement regions by port side, and a third restructure in three versions (runs/sf_xbar_place.rst, runs/sf_xbar_route.rst). Its timing ECO (`make xbar-eco`, not part of `make signoff` yet) repaired setup to -32.9 ps on the global routes' estimate (113 endpoints), with flavour swaps that keep every wire taking the extracted setup from -131.9 to -72.5 ps, and split the slow clock leaves, buffered `scan_in[1]` and moved the cell at the keep-out marker; its detailed route of 2,602 nets across the whole crossbar was stopped in its third pass at 2,526 markers (36.3 GB), so the crossbar's sign-off still reads xbar-route-2 (runs: xbar-eco-5). The failing endpoints of xbar-route-2 lie on 20 to 36 cells of logic: the response entries' clock gates and flit registers, the write-ordering table's set registers and the bank command registers.
 - The crossbar's one router marker is an M2 wire 14 nm too close to the keep-out's routing obstruction; the wire lies outside the keep-out, and `make check-keepout` passes on the crossbar's and the top's GDS (runs: xbar-route-2).
 - The crossbar is about twice its planned cell count and misses its locked cell count. Its band is 113.4 um high instead of 87.75 um, for the horizontal tracks that its west-to-east wiring needs, so it stands at 40.6% utilization instead of the 50% that it started at, and the die is 310.4 x 340.5 um (0.91:1) instead of about 1.1:1 (runs: xbar-route-1, xbar-grt-3; doc/physical_xbar_top.rst).
 - The top (top-eco-1) passes every check of its own and is open only on levels, since neither partition passes its own run, and on record. Its timing ECO balances the leaves of the registers' tree first (90 buffers in front of 18 early leaves, which had spread from -63 to +44 ps around the registers' mean on the extracted wires), and the signal nets with a few loads across the crossbar are guided straight over it on M7, which cleared the reset's setup miss and both slew pins of top-route-18 (runs/barcoo_sf_place.rst, doc/physical_xbar_top.rst).
 - Flat timing across the hierarchy (`make flat-timing`, every level's final netlist and parasitics) fails inside the partitions: -136.0 ps setup at SS, the crossbar's own miss, and -4.4 ps hold at FF (TNS -7.4 ps) on a path inside a partition, which the script does not name. Every path across partition pins is met, by +19.9 ps of setup and +7.2 ps of hold (runs: top-eco-1).
 - The RTL freeze is not declared: the crossbar's setup and its cell count may still call for RTL changes.
 - The flavour swaps of the ECO script (`scripts/eco.tcl`) select paths with a slack bound of the margin times 1e-12, which the timer reads in picoseconds, so they swap only paths that already miss and not those within the 20 ps margin. Correcting it changes the result of every level's ECO, so it is left for a run that can be routed and signed off again (runs/sf_bank_route.rst).
+- The crossbar's ECO step (`flow/sf_xbar/eco_repair.tcl`) repeats the flavour-swap loop of `scripts/eco.tcl` with scan enable held low (13 lines of the same shape), since folding the two changes the shared script and with it every level's ECO.
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
 - Mutants that survive change nothing that the slice's ports show. Whether a way's read register is also loaded in reset, or in every cycle, changes nothing, because its value is used only in the cycle after a read has loaded it. The lost resets of a request port's credit register and of `cfg_req_valid` in the crossbar leave a value from before the reset for one cycle, the crossbar's first cycle in reset, while the request port registers and the configuration block behind them are held in reset.
 
@@ -68,7 +69,7 @@ Required tools: `signoff` (the project's sign-off command, installed on the mach
 | `make signoff` | every level rebuilt to GDS in order (bank and its ECO, its views, crossbar, its views, top and its ECO), then `signoff run` of each level and the project's own checks |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-place`, `xbar-place`, `top-place` | a level through placement (`synth`, `floorplan`, `cts`, `route`, `finish` likewise) |
-| `make bank-eco`, `top-eco` | a level's timing ECO on its routed database, routing again only the nets it touches (part of `make signoff`; settings in `flow/LEVEL/eco.mk`) |
+| `make bank-eco`, `top-eco`, `xbar-eco` | a level's timing ECO on its routed database, routing again only the nets it touches (the bank's and the top's are part of `make signoff`; settings in `flow/LEVEL/eco.mk`) |
 | `make abstract LEVEL=sf_bank` | a partition's LEF and one Liberty view per corner, each written in a session of its own |
 | `make flat-timing` | the whole slice timed flat from every level's final netlist and extracted parasitics |
 | `make check-keepout` | no cell and no M1 to M6 shape inside the sensor keep-out, on the final GDS of the crossbar and the top |
