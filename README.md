@@ -48,7 +48,7 @@ Closed: the interface and specification, the protocol models (`make model`), the
 Open, each listed in `signoff/pending` (the project's own figures under keys without a colon):
 
 - The bank (bank-eco-7, its timing ECO in `make signoff`) misses setup at SS by 14.0 ps on 6 endpoints from `read_tag[18]` into the match register, a path that crosses the east SRAM column four times, and leaves 3 router markers where rerouted nets meet SRAM pin edges in the mouth of the gap east of that column. A second ECO round read -18.7 ps and 4 markers, since its new wires there came out slower than their global routes (bank-eco-8); the markers need a wider gap mouth or the tag compare placed with the match logic, which an ECO cannot change (runs/sf_bank_route.rst).
-- The crossbar misses setup: -131.9 ps at SS on its routed layout (xbar-route-2, 903 endpoints), 186 slew pins, its port-skew window by 9.5 ps and clock slew at TT on 148 pins. After placement it missed by -250.7 ps on the 87.75 um band (xbar-place-10) and -131.8 ps on the exactly equivalent netlist of commit cece415 (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the placed target: two restructures of the grant cycle, taking the address hash off the input path, placement regions by port side, and a third restructure in three versions (runs/sf_xbar_place.rst, runs/sf_xbar_route.rst). Its timing ECO (`make xbar-eco`, not part of `make signoff` yet) repaired setup to -32.9 ps on the global routes' estimate (113 endpoints), with flavour swaps that keep every wire taking the extracted setup from -131.9 to -72.5 ps, and split the slow clock leaves, buffered `scan_in[1]` and moved the cell at the keep-out marker; its detailed route of 2,602 nets across the whole crossbar was stopped in its third pass at 2,526 markers (36.3 GB), so the crossbar's sign-off still reads xbar-route-2 (runs: xbar-eco-5). The failing endpoints of xbar-route-2 lie on 20 to 36 cells of logic: the response entries' clock gates and flit registers, the write-ordering table's set registers and the bank command registers.
+- The crossbar misses setup: -131.9 ps at SS on its routed layout (xbar-route-2, 903 endpoints), 186 slew pins, its port-skew window by 9.5 ps and clock slew at TT on 148 pins. After placement it missed by -250.7 ps on the 87.75 um band (xbar-place-10) and -131.8 ps on the exactly equivalent netlist of commit cece415 (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the placed target: two restructures of the grant cycle, taking the address hash off the input path, placement regions by port side, and a third restructure in three versions (runs/sf_xbar_place.rst, runs/sf_xbar_route.rst). Its timing ECO (`make xbar-eco`, not part of `make signoff` yet) repaired setup to -32.9 ps on the global routes' estimate (113 endpoints), with flavour swaps that keep every wire taking the extracted setup from -131.9 to -72.5 ps, and split the slow clock leaves, buffered `scan_in[1]` and moved the cell at the keep-out marker; its detailed route of 2,602 nets across the whole crossbar was stopped in its third pass at 2,526 markers (36.3 GB), so the crossbar's sign-off still reads xbar-route-2 (runs: xbar-eco-5). Most of the 958 failing endpoints of xbar-route-2 (an own timing run of its database with scan enable low) are the response entries' clock gates and flit registers (-131.9 to -77.9 ps), the write-ordering table's set registers (224, -77.2 ps) and the bank command registers (about 150, -50 to -55 ps), on paths of 21 to 36 cells counted from the clock port.
 - The crossbar's one router marker is an M2 wire 14 nm too close to the keep-out's routing obstruction; the wire lies outside the keep-out, and `make check-keepout` passes on the crossbar's and the top's GDS (runs: xbar-route-2).
 - The crossbar is about twice its planned cell count and misses its locked cell count. Its band is 113.4 um high instead of 87.75 um, for the horizontal tracks that its west-to-east wiring needs, so it stands at 40.6% utilization instead of the 50% that it started at, and the die is 310.4 x 340.5 um (0.91:1) instead of about 1.1:1 (runs: xbar-route-1, xbar-grt-3; doc/physical_xbar_top.rst).
 - The top (top-eco-1) passes every check of its own and is open only on levels, since neither partition passes its own run, and on record. Its timing ECO balances the leaves of the registers' tree first (90 buffers in front of 18 early leaves, which had spread from -63 to +44 ps around the registers' mean on the extracted wires), and the signal nets with a few loads across the crossbar are guided straight over it on M7, which cleared the reset's setup miss and both slew pins of top-route-18 (runs/barcoo_sf_place.rst, doc/physical_xbar_top.rst).
