@@ -5,7 +5,8 @@ set -euo pipefail
 level=$1
 dir=build/${level}_eco
 
-# the source database counts by its stage digests
+# the source database counts by its stage digests, and the level's own ECO steps by their
+# scripts and the shared scripts that they source
 digest() {
   for file in "$@"; do
     if [ -f "$file" ]; then
@@ -13,8 +14,10 @@ digest() {
     fi
   done | sha256sum | cut -d' ' -f1
 }
+sourced=$(grep -ho 'scripts/[A-Za-z0-9_]*\.tcl' flow/"$level"/eco_*.tcl 2>/dev/null | sort -u || true)
+# shellcheck disable=SC2086
 now=$(digest build/"$level"/stage?.digest scripts/eco.mk scripts/eco.tcl scripts/eco_route.tcl \
-  "flow/$level/func.sdc" "flow/$level/eco.mk" flow/"$level"/eco_*.tcl)
+  "flow/$level/func.sdc" "flow/$level/eco.mk" flow/"$level"/eco_*.tcl $sourced)
 
 # a folder without a digest is taken as built from the present inputs
 if [ ! -d "$dir" ]; then

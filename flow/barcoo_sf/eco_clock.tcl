@@ -61,32 +61,7 @@ proc delay_leaf {block leaf master index} {
 # the leaves' nets, whose drivers change, are left out of the extracted parasitics that are read
 # back and keep their placement estimate (their registers lie within about 24 um); every other
 # net keeps its extracted wires. This is done after every round
-proc spef_without {source target names} {
-  set in [open $source]
-  set out [open $target w]
-  set ids [dict create]
-  set skip 0
-  while {[gets $in line] >= 0} {
-    if {$skip} {
-      if {[string match {\*END*} $line]} {
-        set skip 0
-      }
-      continue
-    }
-    if {[regexp {^\*([0-9]+) (\S+)$} $line match index name]} {
-      dict set ids *$index [string map {\\ {}} $name]
-    } elseif {[regexp {^\*D_NET (\S+) } $line match ref]} {
-      set name [expr {[dict exists $ids $ref] ? [dict get $ids $ref] : [string map {\\ {}} $ref]}]
-      if {[dict exists $names $name]} {
-        set skip 1
-        continue
-      }
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-}
+source [file join [file dirname [info script]] ../../scripts/eco_spef.tcl]
 
 proc read_leaf_parasitics {} {
   estimate_parasitics -placement

@@ -1,10 +1,12 @@
 # timing ECO of the routed crossbar (make xbar-eco)
 
 # margins of the repair, as at the bank; the slew repair keeps more room, since the long
-# distribution nets that it buffers are timed on their global routes until they are routed
+# distribution nets that it buffers are timed on their global routes until they are routed, and
+# so does the hold repair, as at the top, for the clock nets that the leaf steps change (also timed
+# on their global routes) and for flat timing, which reads hold inside a partition a few ps worse
 sf_xbar.ECO_SETUP_MARGIN = 20
 sf_xbar.ECO_SIZE_MARGIN = 5
-sf_xbar.ECO_HOLD_MARGIN = 6
+sf_xbar.ECO_HOLD_MARGIN = 10
 sf_xbar.ECO_SLEW_MARGIN = 10
 
 # flavour swaps and the setup repair see scan enable low, as sign-off's functional mode holds
@@ -17,7 +19,8 @@ sf_xbar.ECO_EDGE_STRIP = 0
 sf_xbar.ECO_KEEP_OUT =
 
 # the crossbar's own steps: the cell at the keep-out marker, the unbuffered scan input,
-# the clock leaves over the slew limit, and more flavour swaps after them
+# the registers far from their leaves and the leaves over the slew limit, and more flavour
+# swaps after them
 sf_xbar.ECO_TCL = $(CURDIR)/flow/sf_xbar/eco_keepout.tcl $(CURDIR)/flow/sf_xbar/eco_ports.tcl \
   $(CURDIR)/flow/sf_xbar/eco_clock.tcl $(CURDIR)/flow/sf_xbar/eco_repair.tcl
 
