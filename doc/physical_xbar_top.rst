@@ -130,14 +130,16 @@ The bank partition gives its command inputs an input delay of 300 ps and its res
 Timing ECO
 ~~~~~~~~~~
 
-The routed crossbar is closed by the scripted ECO of the other levels (``make xbar-eco``, settings in ``flow/sf_xbar/eco.mk``), which ``make signoff`` runs after ``xbar-finish``; the final database is ``build/sf_xbar_eco``, from which the crossbar's views for the top are written. Its repair differs from the bank's in four ways:
+The routed crossbar is closed by the scripted ECO of the other levels (``make xbar-eco``, settings in ``flow/sf_xbar/eco.mk``), which ``make signoff`` runs after ``xbar-finish``; the final database is ``build/sf_xbar_eco``, from which the crossbar's views for the top are written. Its repair differs from the bank's as follows:
 
 - setup is repaired by flavour swaps alone, along every path within 20 ps of a miss and with scan enable low, since a swap keeps every wire; sizing and buffering for setup are skipped (``ECO_SETUP_MOVES = 0``), because each resized or inserted cell sends its nets and its neighbours' to the router, and on the crossbar's crowded M2 and M3 two thousand such nets did not finish routing in a working session;
 - the cell at the router's marker against the keep-out's obstruction is moved clear of it (``eco_keepout.tcl``), and an input whose net reaches anything but a buffer gets one at its pin (``eco_ports.tcl``, ``scan_in[1]``);
-- each clock leaf with a register over 55 ps of slew at SS is split into groups of at most 24 um, each on a buffer of the leaf's own cell driven from the leaf buffer's input (``eco_clock.tcl``), which holds the clock slew limit at TT (60 ps, where these pins read 93 to 98% of the slow corner's slew) and brings the far end of the bank command registers' leaf to the port registers' mean arrival;
-- the slew and hold repairs run as at the bank, on 8 threads.
+- a register more than 40 um from its leaf buffer moves to the nearest leaf buffer of the same clock (the same net above the tree's buffers) that is at most half as far and whose registers are clocked within 10 ps of its own leaf's (``eco_clock.tcl``): the tree builder had hung ``g_bank[2].u_command.cmd_valid`` on a leaf 93 um to its west, whose wire made it the port registers' latest, 55 ps after their mean at SS (run xbar-route-2);
+- each clock leaf with a register over 55 ps of slew at SS is then split into groups of at most 24 um, each on a buffer of the leaf's own cell driven from the leaf buffer's input, which holds the clock slew limit at TT (60 ps, where these pins read 93 to 98% of the slow corner's slew);
+- the clock nets that these steps or the repair change are routed on M5 and M6;
+- the slew and hold repairs run as at the bank, on 8 threads, with 10 ps of hold margin.
 
-The leaf split hangs its new buffers on the slow leaves' parent nets. Those nets are routed again, and until then the ECO times them on their old extracted wires, which have no wire to the new pins; on run xbar-eco-7 the hold repair therefore saw +6.0 ps where sign-off read -18.3 ps, and the bank command registers' far group came out later than on its estimate. The top's leaf balancing had the same fault and keeps the parent nets unchanged instead (see the top's clock tree below); the crossbar's split is still to be changed the same way.
+Every net whose pins an ECO step changes is timed on its global route until it is routed: the extracted parasitics are read back without those nets (``scripts/eco_spef.tcl``). In run xbar-eco-7 they were read back whole. The split's new buffers then hung on parent nets whose old extracted wires had no wire to the new pins, so the hold repair saw +6.0 ps where sign-off read -18.3 ps. The group buffer made for ``cmd_valid`` alone, at the register, pulled its parent net 130 um east, to 60.3 ps of port skew. The incremental route also put a write-ordering leaf's 80 um run on M4, where the tree's route had it on M6, and its registers' clock slew rose from under the limit to 94 ps at TT.
 
 Top
 ---
