@@ -231,3 +231,24 @@ SLVT share of core cells                10.3%                    12.3%
 
 The crossbar's views for the top were not written again from xbar-eco-7 in this working session, so the top of top-eco-5 and the flat timing still read xbar-route-2's views and netlist; ``make signoff`` writes them from ``build/sf_xbar_eco`` and builds the top again on them.
 
+
+Leaf steps timed on their global routes (xbar-eco-8)
+-----------------------------------------------------
+
+Three faults of xbar-eco-7's clock steps were traced on its final database and its extracted parasitics at TT (own OpenROAD probes, not part of the flow):
+
+- ``cmd_valid`` of bank 2 sits at x 112.6 um, y 1.4 um, near its output pin, while the leaf buffer that the tree builder gave it (``clkbuf_leaf_238_clk_regs``) stands at x 19.8 um, y 8.6 um with its 14 other registers, 93 um to the west; in xbar-route-2 that leaf's net had 99 um of wire on M2. The split put a group buffer of its own at the register, on the parent net, whose driver stands at x 23.4 um, y 41.9 um: the parent's route grew by about 130 um (148 um of it on M4), and the new buffer's input read 69.7 ps of wire and 207.6 ps of slew. The register's clock came to 323.6 ps at TT.
+- The write-ordering leaf of bank 2's entry 7 (``clknet_2_2__leaf_..g_entry[7].late_clk``) is driven from x 200 um, 80 um east of its registers. In xbar-route-2 that run lay on M6 (77 um of M6); in xbar-eco-7 two of its registers had moved by up to 0.8 um, the net was routed again, and the incremental route put the run on M4 (76 um of M4). Its registers' clock slew rose to 94.3 ps at TT. At SS on xbar-route-2's wires it was under the split's 55 ps, so the split did not touch it.
+- The parasitics read back after the steps were the source's whole SPEF, so every net whose pins the steps had changed was timed on old wires (see above).
+
+``flow/sf_xbar/eco_clock.tcl`` and ``eco_repair.tcl`` were changed (commit 4210043):
+
+- a register more than 40 um from its leaf buffer moves to the nearest leaf buffer of the same clock (the same net above the tree's buffers) that is at most half as far and whose registers are clocked within 10 ps of its own leaf's;
+- the split then runs as before;
+- the clock nets routed again are held to M5 and M6;
+- the SPEF is read back without the nets whose pins changed (``scripts/eco_spef.tcl``, the filter that the top's leaf balancing already used), so those nets keep their global route's estimate;
+- the hold margin is 10 ps.
+
+Run xbar-eco-8 is ``make xbar-eco`` with these scripts (8 threads), in a separate checkout of the same commit whose ``build/sf_xbar`` is the routed source of xbar-route-2, so that the top could be built meanwhile on xbar-eco-7's views. The swaps made the same 1,901 moves. 96 registers and 4 clock gates moved to a nearer leaf: ``cmd_valid`` to ``clknet_leaf_237_clk_regs`` (40.1 um away, its registers at 334.0 ps against 330.8 ps on its old leaf), and most of the others write-ordering registers 88 to 98 um from their leaf. 23 leaves were split with 45 buffers (76 in xbar-eco-7), and 173 more swaps followed. 418 nets with new pins were left out of the SPEF read back. The first hold pass added 336 delay cells, the slew repair 41 buffers on 39 nets and the hold repair 167 delay cells, to +10.0 ps on the estimate. Setup read -54.3 ps (TNS -7.8 ns on the global routes of the changed nets). SLVT is 12.4% of the 95,633 core cells, and 1,353 nets are routed again (1,680 in xbar-eco-7).
+
+The first route session stopped in its second pass on ``DRT-1231`` at the same two pins as xbar-eco-7's second session (the SE pin of ``g_bank[1].u_wot.g_entry[0].txn[7]`` and the D pin of ``g_bank[1].u_wot.g_entry[6].data[45]``), after 8,484 and 1,877 markers; the second session started with those nets' wires taken off.
