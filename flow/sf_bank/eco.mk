@@ -19,6 +19,10 @@ sf_bank.ECO_CHAIN_SETUP_FLOOR = 60
 # stalled (um: x0 y0 x1 y1); nets through it keep their wires and cells
 sf_bank.ECO_KEEP_OUT = 105 47 111 52
 
+# the bank's own step: a register that launches a setup miss and has setup to spare at its
+# input is clocked one level up its tree
+sf_bank.ECO_TCL = $(CURDIR)/flow/sf_bank/eco_skew.tcl
+
 # width of the routing blockage along each SRAM edge during the route (um)
 sf_bank.ECO_EDGE_STRIP = 0.04
 

@@ -1,0 +1,70 @@
+# a register that still launches a setup miss after the flavour swaps, and whose own input has
+# setup to spare, moves one level up its clock tree: its clock pin leaves the leaf net for the
+# net that feeds the leaf buffer, so that it is clocked one buffer earlier, behind the same clock
+# gate. All of bank-eco-11's misses (-19.1 ps at SS, 9 endpoints) start at read_tag[18], whose
+# leaf buffer clocks it at 270.6 ps, 29.8 ps after the net above it (240.8 ps), while its own
+# input meets setup by 701.6 ps. Its earliest hold paths (read_tag[16]/SI and
+# u_match.match_tag[18]/D, +13.8 and +20.3 ps at FF) lose about as much, which the hold repair
+# that follows makes good on those paths alone.
+set skew_input_slack 100
+set skew_distance [expr {20 * $dbu}]
+
+# net_driver is the ECO script's own (the driving cell of a net, or "")
+setup_case_analysis 1
+set skew_moves {}
+set seen [dict create]
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_property $path_end startpoint]
+  if {[$start is_top_level_port]} continue
+  set inst [sta::sta_to_db_inst [$start instance]]
+  set name [$inst getName]
+  if {[dict exists $seen $name]} continue
+  dict set seen $name 1
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+  set clock [$inst findITerm CLK]
+  set data [$inst findITerm D]
+  if {$clock eq "NULL" || $data eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set leaf_buffer [net_driver [$clock getNet]]
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set parent_driver [net_driver $parent]
+  if {$parent_driver eq "" || ![string match BUF* [[$parent_driver getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [$parent_driver getLocation] px py
+  if {abs($x - $px) + abs($y - $py) > $skew_distance} continue
+  set input [lindex [sta::find_timing_paths -path_delay max -to [sta::find_pin $name/D] -group_path_count 1] 0]
+  if {$input eq "" || [$input slack] * 1e12 < $skew_input_slack} continue
+  lappend skew_moves [list $inst $parent [$path_end slack] [$input slack]]
+}
+setup_case_analysis 0
+
+foreach move $skew_moves {
+  lassign $move inst parent slack input_slack
+  set clock [$inst findITerm CLK]
+  set leaf [$clock getNet]
+  $clock disconnect
+  $clock connect $parent
+  utl::info FLW 988 [format "eco: %s clocked from %s instead of %s (launches %.1f ps, input %.1f ps)" \
+    [$inst getName] [$parent getName] [$leaf getName] [expr {$slack * 1e12}] [expr {$input_slack * 1e12}]]
+}
+utl::info FLW 989 "eco: [llength $skew_moves] registers clocked one level earlier"
+
+# the edits leave the repair without parasitics on the changed nets (EST-0104): the global
+# routes are finished, every net is estimated, and the extracted parasitics are read back for
+# the nets whose pins are unchanged, so that the changed leaf and parent nets keep their
+# global route's estimate
+source [file join [file dirname [info script]] ../../scripts/eco_spef.tcl]
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+set changed_nets [nets_with_new_pins $block $pins_before]
+set spef $::env(OBJECTS_DIR)/eco_skew.spef
+set left_out [spef_without $::env(ECO_SOURCE)/6_final.spef $spef $changed_nets]
+utl::info FLW 987 "eco: [dict size $changed_nets] nets with new pins timed on their global routes, $left_out left out of the extracted parasitics"
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+global_route -start_incremental
+setup_case_analysis 1
+report_worst_slack -max
+setup_case_analysis 0
+report_worst_slack -min
