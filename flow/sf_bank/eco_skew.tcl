@@ -11,15 +11,20 @@ set skew_distance [expr {20 * $dbu}]
 
 # net_driver is the ECO script's own (the driving cell of a net, or "")
 setup_case_analysis 1
-set skew_moves {}
-set seen [dict create]
+# the launching registers and their slack are taken first, since each later path search frees
+# the path ends of the one before (reading them after it crashed the timer)
+set starts [dict create]
 foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
   set start [get_property $path_end startpoint]
   if {[$start is_top_level_port]} continue
-  set inst [sta::sta_to_db_inst [$start instance]]
-  set name [$inst getName]
-  if {[dict exists $seen $name]} continue
-  dict set seen $name 1
+  set name [[sta::sta_to_db_inst [$start instance]] getName]
+  if {![dict exists $starts $name]} {
+    dict set starts $name [$path_end slack]
+  }
+}
+set skew_moves {}
+dict for {name slack} $starts {
+  set inst [$block findInst $name]
   if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
   set clock [$inst findITerm CLK]
   set data [$inst findITerm D]
@@ -33,8 +38,10 @@ foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 
   lassign [$parent_driver getLocation] px py
   if {abs($x - $px) + abs($y - $py) > $skew_distance} continue
   set input [lindex [sta::find_timing_paths -path_delay max -to [sta::find_pin $name/D] -group_path_count 1] 0]
-  if {$input eq "" || [$input slack] * 1e12 < $skew_input_slack} continue
-  lappend skew_moves [list $inst $parent [$path_end slack] [$input slack]]
+  if {$input eq ""} continue
+  set input_slack [$input slack]
+  if {$input_slack * 1e12 < $skew_input_slack} continue
+  lappend skew_moves [list $inst $parent $slack $input_slack]
 }
 setup_case_analysis 0
 
