@@ -252,3 +252,31 @@ Three faults of xbar-eco-7's clock steps were traced on its final database and i
 Run xbar-eco-8 is ``make xbar-eco`` with these scripts (8 threads), in a separate checkout of the same commit whose ``build/sf_xbar`` is the routed source of xbar-route-2, so that the top could be built meanwhile on xbar-eco-7's views. The swaps made the same 1,901 moves. 96 registers and 4 clock gates moved to a nearer leaf: ``cmd_valid`` to ``clknet_leaf_237_clk_regs`` (40.1 um away, its registers at 334.0 ps against 330.8 ps on its old leaf), and most of the others write-ordering registers 88 to 98 um from their leaf. 23 leaves were split with 45 buffers (76 in xbar-eco-7), and 173 more swaps followed. 418 nets with new pins were left out of the SPEF read back. The first hold pass added 336 delay cells, the slew repair 41 buffers on 39 nets and the hold repair 167 delay cells, to +10.0 ps on the estimate. Setup read -54.3 ps (TNS -7.8 ns on the global routes of the changed nets). SLVT is 12.4% of the 95,633 core cells, and 1,353 nets are routed again (1,680 in xbar-eco-7).
 
 The first route session stopped in its second pass on ``DRT-1231`` at the same two pins as xbar-eco-7's second session (the SE pin of ``g_bank[1].u_wot.g_entry[0].txn[7]`` and the D pin of ``g_bank[1].u_wot.g_entry[6].data[45]``), after 8,484 and 1,877 markers; the second session started with those nets' wires taken off.
+
+The second session closed: 8,486, 1,885, 1,633, 38, 9, 4, 4, 0 markers, at a peak of about 37 GB, and the run ended at 04:28 after about 3 h 20 min, ECO step and both route sessions together.
+
+.. image:: img/sf_xbar_eco8.png
+
+The picture (``make image LEVEL=sf_xbar_eco STAGE=6_final``) shows the crossbar of xbar-eco-8 (wires grey, standard cells green, clock-tree cells red) with the empty keep-out. xbar-eco-8 is now the crossbar's final layout (``build/sf_xbar_eco``; xbar-eco-7 is kept outside the repository), and the top's views were written again from it (``make abstract LEVEL=sf_xbar NUM_CORES=6``, 356 s).
+
+Its sign-off (``signoff run signoff/sf_xbar.toml --out build/signoff/sf_xbar -j 4``) read::
+
+    fail setup/func/SS: -0.059601 ns (at least 0), g_bank[1].u_answer.fill_valid[0]$_SDFF_PN0_/QN to g_response[0].u_response.g_entry[6].u_gate.u_icg/ENA; 211 of 27078 endpoints miss, by 2.558 ns in all
+    fail output_setup/func/SS: -0.021584 ns (at least 0), g_bank[0].u_command.cmd_tag[1]$_DFF_P_/QN to cmd_tag[1]; 10 of 787 endpoints miss, by 0.08382 ns in all
+    fail hold/func/FF: -0.006482 ns (at least 0), g_bank[1].u_wot.g_entry[1].tag[2]$_DFF_P_/QN to g_bank[1].u_wot.g_entry[1].opcode[1]$_DFF_P_/SI; 1 of 27078 endpoints miss, by 0.006482 ns in all
+    fail slew/func/TT: 75.384 ps (at most 60), g_bank[2].u_wot.g_entry[0].tag[29]$_DFF_P_/CLK; 45 of 13441 pins over
+
+The port-skew items pass at every corner: the clocks check passed 8 of its 10 items, and the two that failed are the TT clock slew in both modes. Hold improved from -18.3 ps on 20 endpoints to -6.5 ps on one scan input of a write-ordering entry. Output setup improved from -31.6 ps on 17 outputs to -21.6 ps on 10. Setup is about the same (-59.6 ps on 211 endpoints against -56.0 ps on 240, TNS -2.56 against -2.93 ns), on the same distribution path. Routing has no marker, and slew and capacitance pass. The TT clock slew moved from 24 pins (worst 94.3 ps, bank 2's entry 7) to 45 pins (worst 75.4 ps, bank 2's entry 0). Those pins were not traced in this working session.
+
+=================================== ======================== ======================== ========================
+Figure                              xbar-route-2             xbar-eco-7               xbar-eco-8
+=================================== ======================== ======================== ========================
+setup at SS                         -131.9 ps, 903 endpoints -56.0 ps, 240 endpoints  -59.6 ps, 211 endpoints
+setup TNS at SS                     -24.2 ns                 -2.93 ns                 -2.56 ns
+output setup at SS                  -46.4 ps, 55 outputs     -31.6 ps, 17 outputs     -21.6 ps, 10 outputs
+hold at FF                          -0.01 ps, 1 endpoint     -18.3 ps, 20 endpoints   -6.5 ps, 1 endpoint
+clock pins over 60 ps at TT         148, worst 91.0 ps       24, worst 94.3 ps        45, worst 75.4 ps
+port skew at SS                     54.0 ps                  60.3 ps                  within 44.5 ps
+router markers                      1                        0                        0
+SLVT share of core cells            10.3%                    12.3%                    12.4%
+=================================== ======================== ======================== ========================
