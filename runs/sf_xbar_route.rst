@@ -266,7 +266,7 @@ Its sign-off (``signoff run signoff/sf_xbar.toml --out build/signoff/sf_xbar -j 
     fail hold/func/FF: -0.006482 ns (at least 0), g_bank[1].u_wot.g_entry[1].tag[2]$_DFF_P_/QN to g_bank[1].u_wot.g_entry[1].opcode[1]$_DFF_P_/SI; 1 of 27078 endpoints miss, by 0.006482 ns in all
     fail slew/func/TT: 75.384 ps (at most 60), g_bank[2].u_wot.g_entry[0].tag[29]$_DFF_P_/CLK; 45 of 13441 pins over
 
-The port-skew items pass at every corner: the clocks check passed 8 of its 10 items, and the two that failed are the TT clock slew in both modes. Hold improved from -18.3 ps on 20 endpoints to -6.5 ps on one scan input of a write-ordering entry. Output setup improved from -31.6 ps on 17 outputs to -21.6 ps on 10. Setup is about the same (-59.6 ps on 211 endpoints against -56.0 ps on 240, TNS -2.56 against -2.93 ns), on the same distribution path. Routing has no marker, and slew and capacitance pass. The TT clock slew moved from 24 pins (worst 94.3 ps, bank 2's entry 7) to 45 pins (worst 75.4 ps, bank 2's entry 0). Those pins were not traced in this working session.
+The full run ended ``SIGNOFF OPEN sf_xbar (not signed off): 23 passed; open: size, slack, clocks, record``. Port skew passes at every corner (37.8 ps at SS against 44.5 ps, on ``g_bank[0].u_wot.g_entry[7].mirror``, 0 of 7,877 port registers over); of the clocks check only the TT clock slew fails, in both modes. DRC, LVS, function, equivalence, gate-level simulation, mutants, crossings, power (36.48 mW) and IR drop (0.410% on VDD, 0.454% on VSS) pass; the cell area is 14,548.0 um2. Hold improved from -18.3 ps on 20 endpoints to -6.5 ps on one scan input of a write-ordering entry. Output setup improved from -31.6 ps on 17 outputs to -21.6 ps on 10. Setup is about the same (-59.6 ps on 211 endpoints against -56.0 ps on 240, TNS -2.56 against -2.93 ns), on the same distribution path. Routing has no marker, and slew and capacitance pass. The TT clock slew moved from 24 pins (worst 94.3 ps, bank 2's entry 7) to 45 pins (worst 75.4 ps, bank 2's entry 0). Those pins were not traced in this working session.
 
 =================================== ======================== ======================== ========================
 Figure                              xbar-route-2             xbar-eco-7               xbar-eco-8
@@ -276,7 +276,7 @@ setup TNS at SS                     -24.2 ns                 -2.93 ns           
 output setup at SS                  -46.4 ps, 55 outputs     -31.6 ps, 17 outputs     -21.6 ps, 10 outputs
 hold at FF                          -0.01 ps, 1 endpoint     -18.3 ps, 20 endpoints   -6.5 ps, 1 endpoint
 clock pins over 60 ps at TT         148, worst 91.0 ps       24, worst 94.3 ps        45, worst 75.4 ps
-port skew at SS                     54.0 ps                  60.3 ps                  within 44.5 ps
+port skew at SS                     54.0 ps                  60.3 ps                  37.8 ps
 router markers                      1                        0                        0
 SLVT share of core cells            10.3%                    12.3%                    12.4%
 =================================== ======================== ======================== ========================
