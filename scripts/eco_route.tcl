@@ -22,6 +22,93 @@ foreach ram [$block getInsts] {
     [odb::dbObstruction_create $block $m2 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]]
 }
 
+# a marker that an earlier session of this ECO left between a net and an SRAM is kept free on
+# its layer in the sessions after it: the marker's box, widened by the layer's spacing and kept
+# that far from the SRAM's own pins, becomes a routing blockage, so that the nets routed again
+# find another track than the one whose via or line end came too close to the SRAM (bank-eco-11
+# and bank-eco-12 left their last markers next to way 9's pins, at a new spot in each session)
+proc marker_blockages {block dbu} {
+  set blockages {}
+  for {set attempt 1} {$attempt < $::env(ECO_ROUTE_ATTEMPT)} {incr attempt} {
+    set report $::env(REPORTS_DIR)/5_route_drc_$attempt.rpt
+    if {![file exists $report]} {
+      error "eco: $report of an earlier route session is missing"
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    foreach {match sources x0 y0 x1 y1 layer_name} [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+      if {![regexp {inst:(\S+)} $sources -> name]} continue
+      set ram [$block findInst [string map {\\ {}} $name]]
+      if {$ram eq "NULL"} {
+        set ram [$block findInst $name]
+      }
+      if {$ram eq "NULL" || ![[$ram getMaster] isBlock]} continue
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        error "eco: marker on $layer_name in $report is on no routing layer"
+      }
+      set space [$layer getSpacing]
+      set box [list [expr {round($x0 * $dbu) - $space}] [expr {round($y0 * $dbu) - $space}] \
+        [expr {round($x1 * $dbu) + $space}] [expr {round($y1 * $dbu) + $space}]]
+      # the blockage stays a spacing away from each signal pin of the SRAM on its layer, across
+      # the layer's direction, so that the pins keep their access
+      set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+      lassign $box bx0 by0 bx1 by1
+      foreach iterm [$ram getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        foreach {pin_layer pin_box} [iterm_shapes $iterm] {
+          if {$pin_layer ne $layer_name} continue
+          lassign $pin_box px0 py0 px1 py1
+          # only the pins along the layer's direction from the blockage bound it
+          if {$horizontal ? ($py1 < $by0 - 10 * $space || $py0 > $by1 + 10 * $space) : \
+            ($px1 < $bx0 - 10 * $space || $px0 > $bx1 + 10 * $space)} continue
+          if {$horizontal} {
+            if {$py1 <= [expr {($by0 + $by1) / 2}]} {
+              set by0 [expr {max($by0, $py1 + $space)}]
+            } else {
+              set by1 [expr {min($by1, $py0 - $space)}]
+            }
+          } else {
+            if {$px1 <= [expr {($bx0 + $bx1) / 2}]} {
+              set bx0 [expr {max($bx0, $px1 + $space)}]
+            } else {
+              set bx1 [expr {min($bx1, $px0 - $space)}]
+            }
+          }
+        }
+      }
+      if {$bx1 <= $bx0 || $by1 <= $by0} {
+        utl::info FLW 979 "eco: marker at $x0 $y0 on $layer_name of session $attempt lies between [$ram getName]'s pins and gets no blockage"
+        continue
+      }
+      lappend blockages [odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1]
+      utl::info FLW 978 [format "eco: marker of session %d at %s %s on %s kept free: %.3f %.3f %.3f %.3f um" \
+        $attempt $x0 $y0 $layer_name [expr {1.0 * $bx0 / $dbu}] [expr {1.0 * $by0 / $dbu}] \
+        [expr {1.0 * $bx1 / $dbu}] [expr {1.0 * $by1 / $dbu}]]
+    }
+  }
+  return $blockages
+}
+
+# layer names and box of an instance's pin, in the block's coordinates (an SRAM's pin is one
+# rectangle on one layer)
+proc iterm_shapes {iterm} {
+  set shapes {}
+  set box [$iterm getBBox]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer ne "NULL"} {
+        lappend shapes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+lappend blockages {*}[marker_blockages $block $dbu]
+
 # the router can stop on a pin of an untouched net that it finds without an access point
 # (DRT-1231); that net's wire is taken off too, and the database is written back for
 # another session, since a second route in one session has crashed
@@ -40,6 +127,10 @@ if {$failed} {
   if {![llength $pins]} {
     error $message
   }
+  # this session counted no markers; the file says so for the sessions after it
+  set stream [open $::env(REPORTS_DIR)/5_route_drc_$::env(ECO_ROUTE_ATTEMPT).rpt w]
+  puts $stream "route session stopped on pins without access points, no markers counted"
+  close $stream
   foreach {match pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {

@@ -50,3 +50,23 @@ proc nets_with_new_pins {block before} {
   }
   return $changed
 }
+
+# after an ECO step that edits the database outside the repair: the step's global routes are
+# finished, every net is estimated again, and the extracted parasitics of the level's source are
+# read back for the nets whose pins are unchanged (left out for the others, which keep their
+# global route's estimate); the incremental global route is then opened again. NAME names the
+# filtered copy in the objects folder. The repair otherwise refuses to start on the nets that the
+# step left without parasitics (EST-0104), and a net whose pins changed would be timed on its old
+# wires (STA-1651)
+proc read_back_parasitics {block before name} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set changed_nets [nets_with_new_pins $block $before]
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  set left_out [spef_without $::env(ECO_SOURCE)/6_final.spef $spef $changed_nets]
+  utl::info FLW 987 "eco: [dict size $changed_nets] nets with new pins timed on their global routes, $left_out left out of the extracted parasitics"
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  global_route -start_incremental
+}

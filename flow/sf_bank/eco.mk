@@ -27,6 +27,8 @@ sf_bank.ECO_TCL = $(CURDIR)/flow/sf_bank/eco_skew.tcl
 sf_bank.ECO_EDGE_STRIP = 0.04
 
 # a route session stops after this many passes; nets with markers left then lose their
-# wires and are routed again in the next session
+# wires and are routed again in the next session, with the spots of the markers that they left
+# next to an SRAM kept free; bank-eco-12's four sessions left 11, 2, 2 and 1 markers, the last
+# three next to way 9's pins, so two more sessions are allowed
 sf_bank.ECO_ROUTE_PASSES = 16
-sf_bank.ECO_ROUTE_ATTEMPTS = 4
+sf_bank.ECO_ROUTE_ATTEMPTS = 6

@@ -1,11 +1,16 @@
-# a register that still launches a setup miss after the flavour swaps, and whose own input has
-# setup to spare, moves one level up its clock tree: its clock pin leaves the leaf net for the
-# net that feeds the leaf buffer, so that it is clocked one buffer earlier, behind the same clock
-# gate. All of bank-eco-11's misses (-19.1 ps at SS, 9 endpoints) start at read_tag[18], whose
-# leaf buffer clocks it at 270.6 ps, 29.8 ps after the net above it (240.8 ps), while its own
-# input meets setup by 701.6 ps. Its earliest hold paths (read_tag[16]/SI and
-# u_match.match_tag[18]/D, +13.8 and +20.3 ps at FF) lose about as much, which the hold repair
-# that follows makes good on those paths alone.
+# a register that still launches a setup miss, or comes within the launch margin of one, after
+# the flavour swaps, and whose own input has setup to spare, moves one level up its clock tree:
+# its clock pin leaves the leaf net for the net that feeds the leaf buffer, so that it is clocked
+# one buffer earlier, behind the same clock gate. All of bank-eco-11's misses (-19.1 ps at SS,
+# 9 endpoints) start at read_tag[18], whose leaf buffer clocks it at 270.6 ps, 29.8 ps after the
+# net above it (240.8 ps), while its own input meets setup by 701.6 ps. Its earliest hold paths
+# (read_tag[16]/SI and u_match.match_tag[18]/D, +13.8 and +20.3 ps at FF) lose about as much,
+# which the hold repair that follows makes good on those paths alone.
+# The launch margin (ps) covers the gap between the ECO's timing of the changed nets on their
+# global routes and sign-off's on the routed wires: after bank-eco-12's repair the ECO read
+# +5.4 ps and sign-off -6.0 ps, all 3 misses from read_tag[7], which the step had left on its leaf
+# since its paths met setup when the step ran
+set skew_launch_margin 10
 set skew_input_slack 100
 set skew_distance [expr {20 * $dbu}]
 
@@ -14,7 +19,8 @@ setup_case_analysis 1
 # the launching registers and their slack are taken first, since each later path search frees
 # the path ends of the one before (reading them after it crashed the timer)
 set starts [dict create]
-foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $skew_launch_margin] {
   set start [get_property $path_end startpoint]
   if {[$start is_top_level_port]} continue
   set name [[sta::sta_to_db_inst [$start instance]] getName]
@@ -56,21 +62,10 @@ foreach move $skew_moves {
 }
 utl::info FLW 989 "eco: [llength $skew_moves] registers clocked one level earlier"
 
-# the edits leave the repair without parasitics on the changed nets (EST-0104): the global
-# routes are finished, every net is estimated, and the extracted parasitics are read back for
-# the nets whose pins are unchanged, so that the changed leaf and parent nets keep their
-# global route's estimate
+# the edits leave the repair without parasitics on the changed nets (EST-0104): the changed leaf
+# and parent nets keep their global route's estimate, every other net its extracted wires
 source [file join [file dirname [info script]] ../../scripts/eco_spef.tcl]
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-set changed_nets [nets_with_new_pins $block $pins_before]
-set spef $::env(OBJECTS_DIR)/eco_skew.spef
-set left_out [spef_without $::env(ECO_SOURCE)/6_final.spef $spef $changed_nets]
-utl::info FLW 987 "eco: [dict size $changed_nets] nets with new pins timed on their global routes, $left_out left out of the extracted parasitics"
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-global_route -start_incremental
+read_back_parasitics $block $pins_before eco_skew
 setup_case_analysis 1
 report_worst_slack -max
 setup_case_analysis 0

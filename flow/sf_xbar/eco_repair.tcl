@@ -10,13 +10,4 @@ utl::info FLW 984 "eco: $late_swaps more flavour swaps for setup after the cross
 # the split leaves' parent nets their old wires without the new buffers' pins (STA-1651): the
 # repair met hold by 6.0 ps, and sign-off read -18.3 ps behind those nets (xbar-eco-7)
 source [file join [file dirname [info script]] ../../scripts/eco_spef.tcl]
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-set changed_nets [nets_with_new_pins $block $pins_before]
-set spef $::env(OBJECTS_DIR)/eco_repair.spef
-set left_out [spef_without $::env(ECO_SOURCE)/6_final.spef $spef $changed_nets]
-utl::info FLW 987 "eco: [dict size $changed_nets] nets with new pins timed on their global routes, $left_out left out of the extracted parasitics"
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-global_route -start_incremental
+read_back_parasitics $block $pins_before eco_repair
