@@ -8,8 +8,7 @@
 # which the hold repair that follows makes good on those paths alone.
 # The launch margin (ps) covers the gap between the ECO's timing of the changed nets on their
 # global routes and sign-off's on the routed wires: after bank-eco-12's repair the ECO read
-# +5.4 ps and sign-off -6.0 ps, all 3 misses from read_tag[7], which the step had left on its leaf
-# since its paths met setup when the step ran
+# +5.4 ps and sign-off -6.0 ps, all 3 misses from read_tag[7]
 set skew_launch_margin 10
 set skew_input_slack 100
 set skew_distance [expr {20 * $dbu}]
@@ -17,10 +16,13 @@ set skew_distance [expr {20 * $dbu}]
 # net_driver is the ECO script's own (the driving cell of a net, or "")
 setup_case_analysis 1
 # the launching registers and their slack are taken first, since each later path search frees
-# the path ends of the one before (reading them after it crashed the timer)
+# the path ends of the one before (reading them after it crashed the timer); every launching
+# register of an endpoint counts, not only its worst: in bank-eco-12, read_tag[18] hid
+# read_tag[7] behind the same endpoints, and read_tag[7] launched the misses once read_tag[18]
+# had moved
 set starts [dict create]
-foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-  -slack_max $skew_launch_margin] {
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 20 \
+  -unique_paths_to_endpoint -sort_by_slack -slack_max $skew_launch_margin] {
   set start [get_property $path_end startpoint]
   if {[$start is_top_level_port]} continue
   set name [[sta::sta_to_db_inst [$start instance]] getName]
