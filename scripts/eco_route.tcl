@@ -23,10 +23,13 @@ foreach ram [$block getInsts] {
 }
 
 # a marker that an earlier session of this ECO left between a net and an SRAM is kept free on
-# its layer in the sessions after it: the marker's box, widened by the layer's spacing and kept
-# that far from the SRAM's own pins, becomes a routing blockage, so that the nets routed again
-# find another track than the one whose via or line end came too close to the SRAM (bank-eco-11
-# and bank-eco-12 left their last markers next to way 9's pins, at a new spot in each session)
+# its layer in the sessions after it: the marker's track, from the SRAM's edge to two spacings
+# past the marker, becomes a routing blockage one wire wide, so that the nets routed again end
+# their wires farther from the SRAM (bank-eco-11 and bank-eco-12 left their last markers next to
+# way 9's pins, at a new spot in each session: M4 line ends 33 nm from the SRAM's obstruction).
+# A blockage wider than the wire counts as wide metal: one that also covered the tracks beside the
+# marker put the next pin's own wire in a spacing marker (bank-eco-13's first try). A marker on
+# a pin's own track gets no blockage
 proc marker_blockages {block dbu} {
   set blockages {}
   for {set attempt 1} {$attempt < $::env(ECO_ROUTE_ATTEMPT)} {incr attempt} {
@@ -50,37 +53,48 @@ proc marker_blockages {block dbu} {
         error "eco: marker on $layer_name in $report is on no routing layer"
       }
       set space [$layer getSpacing]
-      set box [list [expr {round($x0 * $dbu) - $space}] [expr {round($y0 * $dbu) - $space}] \
-        [expr {round($x1 * $dbu) + $space}] [expr {round($y1 * $dbu) + $space}]]
-      # the blockage stays a spacing away from each signal pin of the SRAM on its layer, across
-      # the layer's direction, so that the pins keep their access
       set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-      lassign $box bx0 by0 bx1 by1
+      set ram_box [$ram getBBox]
+      set mx0 [expr {round($x0 * $dbu)}]
+      set my0 [expr {round($y0 * $dbu)}]
+      set mx1 [expr {round($x1 * $dbu)}]
+      set my1 [expr {round($y1 * $dbu)}]
+      # along the layer: from the SRAM's nearer edge, or the marker, to two spacings past it;
+      # across: the marker's own extent
+      if {$horizontal} {
+        set bx0 [expr {min($mx0, [$ram_box xMax]) - 2 * $space}]
+        set bx1 [expr {max($mx1, [$ram_box xMin]) + 2 * $space}]
+        if {$mx0 >= [$ram_box xMax]} {
+          set bx0 [$ram_box xMax]
+        } elseif {$mx1 <= [$ram_box xMin]} {
+          set bx1 [$ram_box xMin]
+        }
+        set by0 $my0
+        set by1 $my1
+      } else {
+        set by0 [expr {min($my0, [$ram_box yMax]) - 2 * $space}]
+        set by1 [expr {max($my1, [$ram_box yMin]) + 2 * $space}]
+        if {$my0 >= [$ram_box yMax]} {
+          set by0 [$ram_box yMax]
+        } elseif {$my1 <= [$ram_box yMin]} {
+          set by1 [$ram_box yMin]
+        }
+        set bx0 $mx0
+        set bx1 $mx1
+      }
+      set on_pin ""
       foreach iterm [$ram getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         foreach {pin_layer pin_box} [iterm_shapes $iterm] {
           if {$pin_layer ne $layer_name} continue
           lassign $pin_box px0 py0 px1 py1
-          # only the pins along the layer's direction from the blockage bound it
-          if {$horizontal ? ($py1 < $by0 - 10 * $space || $py0 > $by1 + 10 * $space) : \
-            ($px1 < $bx0 - 10 * $space || $px0 > $bx1 + 10 * $space)} continue
-          if {$horizontal} {
-            if {$py1 <= [expr {($by0 + $by1) / 2}]} {
-              set by0 [expr {max($by0, $py1 + $space)}]
-            } else {
-              set by1 [expr {min($by1, $py0 - $space)}]
-            }
-          } else {
-            if {$px1 <= [expr {($bx0 + $bx1) / 2}]} {
-              set bx0 [expr {max($bx0, $px1 + $space)}]
-            } else {
-              set bx1 [expr {min($bx1, $px0 - $space)}]
-            }
+          if {$px0 < $bx1 && $px1 > $bx0 && $py0 < $by1 && $py1 > $by0} {
+            set on_pin [[$iterm getMTerm] getName]
           }
         }
       }
-      if {$bx1 <= $bx0 || $by1 <= $by0} {
-        utl::info FLW 979 "eco: marker at $x0 $y0 on $layer_name of session $attempt lies between [$ram getName]'s pins and gets no blockage"
+      if {$on_pin ne ""} {
+        utl::info FLW 979 "eco: marker at $x0 $y0 on $layer_name of session $attempt lies on [$ram getName]'s pin $on_pin and gets no blockage"
         continue
       }
       lappend blockages [odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1]
