@@ -8,9 +8,11 @@
 # which the hold repair that follows makes good on those paths alone.
 # The launch margin (ps) covers the gap between the ECO's timing of the changed nets on their
 # global routes and sign-off's on the routed wires: after bank-eco-12's repair the ECO read
-# +5.4 ps and sign-off -6.0 ps, all 3 misses from read_tag[7]; with 10 ps, bank-eco-13's
-# sign-off read -3.2 ps from read_tag[30], which the step had left in place
-set skew_launch_margin 15
+# +5.4 ps and sign-off -6.0 ps, all 3 misses from read_tag[7]. The hold misses that a move
+# leaves on its register's paths out are the repair's; the repair left one in bank-eco-13
+# (read_tag[15] into read_tag[12]/SI, -2.2 ps), and eco.tcl now puts a delay cell in front of
+# each pin that the repair leaves under its margin
+set skew_launch_margin 10
 set skew_input_slack 100
 set skew_distance [expr {20 * $dbu}]
 
@@ -31,7 +33,6 @@ foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 5000 
     dict set starts $name [$path_end slack]
   }
 }
-set skew_candidates {}
 set skew_moves {}
 dict for {name slack} $starts {
   set inst [$block findInst $name]
@@ -51,28 +52,9 @@ dict for {name slack} $starts {
   if {$input eq ""} continue
   set input_slack [$input slack]
   if {$input_slack * 1e12 < $skew_input_slack} continue
-  lappend skew_candidates [list $inst $parent $slack $input_slack $leaf_buffer]
-}
-setup_case_analysis 0
-
-# the register's own paths out must keep their hold once it is clocked earlier: its earliest
-# path out, at any corner and with scan enable free as the hold repair sees it, needs the leaf
-# buffer's delay and the hold margin to spare. bank-eco-13 moved read_tag[15], whose scan path
-# into read_tag[12]/SI the hold repair then left at -2.2 ps (RSZ-0064), and sign-off read
-# -4.6 ps there at FF
-foreach candidate $skew_candidates {
-  lassign $candidate inst parent slack input_slack leaf_buffer
-  set name [$inst getName]
-  set advance [expr {[get_property [sta::find_pin $name/CLK] arrival_max_rise] - \
-    [get_property [sta::find_pin [$leaf_buffer getName]/A] arrival_max_rise]}]
-  set out [lindex [sta::find_timing_paths -path_delay min -from [sta::find_pin $name/CLK] -group_path_count 1] 0]
-  set hold [expr {$out eq "" ? 1e9 : [$out slack] * 1e12}]
-  if {$hold - $advance < $::env(ECO_HOLD_MARGIN)} {
-    utl::info FLW 991 [format "eco: %s stays on its leaf: hold %.1f ps out of it, %.1f ps earlier" $name $hold $advance]
-    continue
-  }
   lappend skew_moves [list $inst $parent $slack $input_slack]
 }
+setup_case_analysis 0
 
 foreach move $skew_moves {
   lassign $move inst parent slack input_slack
