@@ -104,4 +104,5 @@ bank-eco-12        sf_bank   sign-off run          -6.0       -7.0         +5.3 
 xbar-eco-8         sf_xbar   sign-off run          -59.6      -2,558       -6.5       0          0      14,548       :doc:`sf_xbar_route`
 top-route-23       barcoo_sf detailed route        \-         \-           \-         0          0      \-           :doc:`barcoo_sf_place`
 top-eco-7          barcoo_sf sign-off run          +41.4      0            +6.4       0          0      \-           :doc:`barcoo_sf_place`
+bank-eco-13        sf_bank   sign-off run          -3.2       -3.2         -4.6       0          1      1,518        :doc:`sf_bank_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
