@@ -228,50 +228,12 @@ if {$setup_moves eq ""} {
 }
 setup_case_analysis 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
 foreach name [dict keys $kept_insts] {
   [$block findInst $name] setDoNotTouch 0
 }
 foreach name $kept_nets {
   [$block findNet $name] setDoNotTouch 0
 }
-
-# the repair can leave an endpoint under its hold margin (RSZ-0064: read_tag[12]/SI of the bank
-# at -2.2 ps in bank-eco-13, on a net that also carries a setup-critical path); such a pin gets
-# a delay cell in front of it alone, where its setup has room for the cell (a cell adds 20 to
-# 30 ps at SS) and its net is not kept at the gap mouth. The pins are taken first, since each
-# later path search frees the path ends of the one before
-set hold_pins [dict create]
-foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-  -slack_max $::env(ECO_HOLD_MARGIN)] {
-  set pin [$path_end pin]
-  if {[$pin is_top_level_port]} continue
-  dict set hold_pins [get_full_name $pin] [expr {[$path_end slack] * 1e12}]
-}
-set hold_cell [lindex [lsort [lmap cell [get_lib_cells $::env(HOLD_DELAY_CELLS)] {get_property $cell name}]] 0]
-set hold_cells 0
-dict for {name slack} $hold_pins {
-  set pin [get_pins $name]
-  if {[get_full_name [get_nets -of_objects $pin]] in [lmap net $kept_nets {string map {\\ {}} $net}]} {
-    utl::info FLW 992 [format "eco: %s keeps its hold of %.1f ps, since its net is kept at the gap mouth" $name $slack]
-    continue
-  }
-  set setup [lindex [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
-  set setup_slack [expr {$setup eq "" ? 1e9 : [$setup slack] * 1e12}]
-  if {$setup_slack < 60} {
-    utl::info FLW 992 [format "eco: %s keeps its hold of %.1f ps, since its setup (%.1f ps) has no room for a delay cell" $name $slack $setup_slack]
-    continue
-  }
-  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin -location [list $x $y] \
-    -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
-  utl::info FLW 993 [format "eco: delay cell eco_hold_%d in front of %s (hold %.1f ps, setup %.1f ps)" $hold_cells $name $slack $setup_slack]
-  incr hold_cells
-}
-utl::info FLW 994 "eco: $hold_cells delay cells in front of pins that the hold repair left under its margin"
-report_worst_slack -min
 
 set slvt 0
 set cells 0

@@ -2,12 +2,9 @@
 
 # margins of the repair; setup keeps room for the new nets, which are timed on their
 # global routes until they are routed; flavour swaps keep the wires and take the wide
-# margin, and sizing, which sends nets back to the router, a narrower one that still covers
-# the gap between the ECO's estimate and sign-off on the paths across the east SRAM column
-# (+5.3 ps in the ECO against -6.0 ps in sign-off in bank-eco-12, and against -3.2 ps in
-# bank-eco-13, both at a sizing margin of 5 ps)
+# margin, and sizing, which sends nets back to the router, only the narrow one
 sf_bank.ECO_SETUP_MARGIN = 20
-sf_bank.ECO_SIZE_MARGIN = 15
+sf_bank.ECO_SIZE_MARGIN = 5
 sf_bank.ECO_HOLD_MARGIN = 6
 sf_bank.ECO_SLEW_MARGIN = 5
 

@@ -8,10 +8,7 @@
 # which the hold repair that follows makes good on those paths alone.
 # The launch margin (ps) covers the gap between the ECO's timing of the changed nets on their
 # global routes and sign-off's on the routed wires: after bank-eco-12's repair the ECO read
-# +5.4 ps and sign-off -6.0 ps, all 3 misses from read_tag[7]. The hold misses that a move
-# leaves on its register's paths out are the repair's; the repair left one in bank-eco-13
-# (read_tag[15] into read_tag[12]/SI, -2.2 ps), and eco.tcl now puts a delay cell in front of
-# each pin that the repair leaves under its margin
+# +5.4 ps and sign-off -6.0 ps, all 3 misses from read_tag[7]
 set skew_launch_margin 10
 set skew_input_slack 100
 set skew_distance [expr {20 * $dbu}]
