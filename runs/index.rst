@@ -105,4 +105,5 @@ xbar-eco-8         sf_xbar   sign-off run          -59.6      -2,558       -6.5 
 top-route-23       barcoo_sf detailed route        \-         \-           \-         0          0      \-           :doc:`barcoo_sf_place`
 top-eco-7          barcoo_sf sign-off run          +41.4      0            +6.4       0          0      \-           :doc:`barcoo_sf_place`
 bank-eco-13        sf_bank   sign-off run          -3.2       -3.2         -4.6       0          1      1,518        :doc:`sf_bank_route`
+bank-eco-14        sf_bank   ECO route, stopped    +10.4 est  \-           \-         0          7      \-           :doc:`sf_bank_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
