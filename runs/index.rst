@@ -106,4 +106,5 @@ top-route-23       barcoo_sf detailed route        \-         \-           \-   
 top-eco-7          barcoo_sf sign-off run          +41.4      0            +6.4       0          0      \-           :doc:`barcoo_sf_place`
 bank-eco-13        sf_bank   sign-off run          -3.2       -3.2         -4.6       0          1      1,518        :doc:`sf_bank_route`
 bank-eco-14        sf_bank   ECO route, stopped    +10.4 est  \-           \-         0          7      \-           :doc:`sf_bank_route`
+xbar-eco-9         sf_xbar   sign-off, partial     -79.5      -4,604       -35.6      0          0      \-           :doc:`sf_xbar_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

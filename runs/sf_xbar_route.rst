@@ -280,3 +280,45 @@ port skew at SS                     54.0 ps                  60.3 ps            
 router markers                      1                        0                        0
 SLVT share of core cells            10.3%                    12.3%                    12.4%
 =================================== ======================== ======================== ========================
+
+Leaves that took registers in (xbar-eco-9)
+------------------------------------------
+
+Own OpenROAD probes on xbar-eco-8's final database with its TT and SS parasitics (not part of the flow) traced its clock-slew, hold and setup misses:
+
+- All 45 clock pins over the 60 ps limit at TT lie on six write-ordering leaves behind entry clock gates: bank 1 entry 1, and bank 2 entries 0 (two leaves), 2, 6 and 7. Each leaf buffer is a BUFx24 that had taken 2 to 7 registers in through the ECO's register moves (FLW 985). For example, ``clknet_2_1__leaf_g_bank[2].u_wot.g_entry[0].late_clk`` has its buffer at x 135 um and 23 registers from x 97 to 126 um, with 13.7 fF of wire, and reads 75.4 ps at its far end. The split had read the slews before the moves, so it never saw these leaves.
+- The one hold miss at FF (-6.5 ps, ``g_bank[1].u_wot.g_entry[1].opcode[1]/SI``) is at the far end of another such leaf (buffer at x 121 um, register at x 89 um). It is clocked 22 ps after its leaf buffer, with 68 ps of slew at FF, while its launching register hangs on a split group's buffer.
+- By startpoint, the 211 setup endpoints are: 90 from the ``port_req_flit`` inputs, 55 from the queues' ``granted_set``, 18 from ``rst_n``, 10 from the queues' ``valid``, and the rest from 12 other register groups. The worst (-59.6 ps) is ``fill_valid[0]`` of bank 1's answer unit, through a five-buffer distribution of about 380 ps into a response entry's clock gate, which is clocked about 110 ps before the registers.
+
+``flow/sf_xbar/eco_clock.tcl`` and ``eco_repair.tcl`` were changed (commit f109efe):
+
+- every leaf that takes registers in is split by its spread as well, like a leaf over the slew limit;
+- the nets on the two pins where the route stopped with DRT-1231 in xbar-eco-7 and xbar-eco-8 lose their wires in the ECO step (FLW 990), so that the first session routes them from their guides.
+
+Run xbar-eco-9 is ``make xbar-eco`` with these scripts (8 threads), in a separate checkout of commit f109efe whose ``build/sf_xbar`` is the routed source of xbar-route-2. Its ECO step:
+
+- The swaps made the same 1,901 moves.
+- The same 96 registers and clock gates moved to a nearer leaf.
+- The split added 75 leaf buffers, against 45 before.
+- 169 more swaps followed.
+- 427 nets with new pins were timed on their global routes.
+- The keep-out step's hold pass added 336 buffers, as before. The repair then added 41 slew buffers and 56 hold buffers, to -56.8 ps of setup and +10.0 ps of hold on the estimate.
+- 1,510 nets went back to the router.
+
+The first route session stopped on DRT-1231 at a new pin, the SE pin of ``g_port[3].u_queue.g_slot[1].opcode[1]``, in its third pass, 111 minutes in (the ECO step had taken 16). The second session started with that net's wire taken off.
+
+The second session closed in 8 passes (8,881, 1,669, 34, 13, 12 ... 0 markers) at 10:26, and the run ended at 10:37, about 4 h 30 min in all, with the bank's ECO routing next to it.
+
+.. image:: img/sf_xbar_eco9.png
+
+The picture (``make image LEVEL=sf_xbar_eco STAGE=6_final``) shows the crossbar of xbar-eco-9.
+
+Its sign-off timing, routing and power (``signoff run signoff/sf_xbar.toml --only slack,clocks,electrical,routing,power --out build/signoff/xbar_eco9_quick -j 8``) read::
+
+    fail setup/func/SS: -0.079535 ns (at least 0), g_response[1].u_response.g_entry[15].stored_failover$_DFF_P_/QN to g_response[1].u_response.failover_ready[10]$_SDFF_PP0_/D; 265 of 27078 endpoints miss, by 4.604 ns in all
+    fail output_setup/func/SS: -0.016699 ns (at least 0), g_bank[2].u_command.cmd_source[2]$_DFF_P_/QN to cmd_source[12]; 5 of 787 endpoints miss, by 0.05354 ns in all
+    fail hold/func/FF: -0.035598 ns (at least 0), g_bank[2].u_command.cmd_valid$_SDFF_PN0_/QN to g_response[1].u_response.g_entry[13].stored_flit[34]$_DFF_P_/SI; 239 of 27078 endpoints miss, by 1.939 ns in all
+
+Routing (0 markers), electrical and power passed. The run is worse than xbar-eco-8 on setup (-79.5 ps on 265 endpoints against -59.6 ps on 211) and much worse on hold (-35.6 ps on 239 endpoints at FF against -6.5 ps on one). The worst hold path shows why: the response entry's clock gate sits behind ``clkbuf_leaf_48_clk``, whose stage now takes 89.5 ps at FF, since its parent, ``delaybuf_28_clk``, drives 13 loads and 67.5 fF where it drove 11 and 46.3 fF in xbar-eco-8. Besides the write-ordering leaves, the split now took four leaves that had taken registers or clock gates in: two register leaves (``clknet_leaf_27_clk_regs``, ``clknet_leaf_237_clk_regs``), one leaf of the gates' tree (``clknet_leaf_2_clk``, 3 groups) and one of bank 2's answer unit. Each new group buffer hangs at its group's centre on the parent net; the two of ``clknet_leaf_2_clk`` account for the two loads that ``delaybuf_28_clk`` gained. That made every leaf under that parent later, and the hold repair, which timed the changed clock nets on their global routes, did not see it (+10.0 ps on the estimate). A split limited to the write-ordering leaves was not tried.
+
+xbar-eco-9 was not adopted. xbar-eco-8 stays the crossbar's final layout (``build/sf_xbar_eco``; xbar-eco-9 is kept outside the repository), and the crossbar's ECO steps went back to xbar-eco-8's (commit 4210043). The parasitics read-back stays the shared procedure, the same code. At the head, the crossbar's ECO inputs differ from xbar-eco-8's in the shared route script, which now keeps the spots of earlier markers next to an SRAM free. The crossbar has no SRAM, so that code makes no blockage there; a fresh ``make xbar-eco`` would still run the ECO again. The DRC, LVS and function checks were not run on xbar-eco-9.

@@ -6,11 +6,11 @@
 # it the port registers' latest (55 ps after their mean at SS, xbar-route-2), and a group buffer of
 # its own at the register (xbar-eco-7) pulled the parent net 130 um east, to 60 ps.
 #
-# Leaves whose far registers see more than the clock slew limit, and leaves that took registers
-# in, are then split: the sinks are halved along the longer side of their spread until each
-# group spans at most 24 um (with the leaf buffer, for the first cut), the group nearest the
-# leaf buffer stays on it, and every other group gets a buffer of the same cell at its centre,
-# driven from the leaf buffer's own input, so that no stage is added. The limit holds at the typical corner (60 ps), where these
+# Leaves whose far registers see more than the clock slew limit are then split: the sinks are
+# halved along the longer side of their spread until each group spans at most 24 um (with the
+# leaf buffer, for the first cut), the group nearest the leaf buffer stays on it, and every
+# other group gets a buffer of the same cell at its centre, driven from the leaf buffer's own
+# input, so that no stage is added. The limit holds at the typical corner (60 ps), where these
 # pins read 93 to 98% of the slow corner's slew.
 #
 # Every net whose pins change here is timed on its global route from then on (see eco_repair.tcl),
@@ -99,7 +99,6 @@ foreach inst [$block getInsts] {
 }
 
 set rehomed 0
-set receiving_leaves {}
 dict for {name info} $leaf_info {
   lassign $info root driver_x driver_y arrival
   set net [$block findNet $name]
@@ -123,21 +122,12 @@ dict for {name info} $leaf_info {
     $iterm disconnect
     $iterm connect [$block findNet $best]
     incr rehomed
-    lappend receiving_leaves $best
     utl::info FLW 985 [format "eco: %s moves from %s (%.1f um, %.1f ps) to %s (%.1f um, %.1f ps)" \
       [[$iterm getInst] getName] $name [expr {$distance / double($dbu)}] $arrival $best \
       [expr {$best_distance / double($dbu)}] [lindex [dict get $leaf_info $best] 3]]
   }
 }
 utl::info FLW 986 "eco: $rehomed registers moved to a nearer leaf of their clock"
-
-# a leaf that takes registers in is split by its spread as well, since its slew was read before
-# they came: all six leaves over the limit at TT after xbar-eco-8 (45 pins, worst 75.4 ps), and the
-# one hold miss at FF (-6.5 ps, at the far end of one of them), were leaves that had taken 2 to 7
-# registers in and then spanned up to 38 um from their buffer
-foreach name $receiving_leaves {
-  dict set slow_leaves [$block findNet $name] 1
-}
 
 set leaf_count 0
 foreach net [dict keys $slow_leaves] {
