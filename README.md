@@ -35,7 +35,7 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Top slew | 320 ps | met | runs: top-eco-7 |
 | Top port skew | 44.5 ps | 26.4 ps | runs: top-eco-7 |
 | Top static IR drop, power | 2.5% | 2.19% on VDD, 2.42% on VSS, 246.5 mW | runs: top-eco-7 |
-| Flat timing, final netlists and parasitics | 0 | -61.4 ps setup at SS and -6.5 ps hold at FF inside a partition; across partition pins setup +39.0 ps, hold +11.5 ps at FF | runs: top-eco-7 with bank-eco-12 and xbar-eco-8 |
+| Flat timing, final netlists and parasitics | 0 | -61.4 ps setup at SS and -6.5 ps hold at FF inside a partition; across partition pins setup +41.0 ps, hold +11.5 ps at FF | runs: top-eco-7 with bank-eco-13 and xbar-eco-8 |
 | Die outline | about 1.1:1 | 310.4 x 340.5 um (0.91:1) | runs: xbar-grt-3 |
 | Crossbar cells | 40,000 planned (60,000 allowed) | 74,842 at sign-off, buffers and ties aside | runs: xbar-eco-8 |
 
@@ -53,7 +53,7 @@ Open, each listed in `signoff/pending` (the project's own figures under keys wit
 - The crossbar (xbar-eco-8, its timing ECO in `make signoff`) misses setup by 59.6 ps at SS on 211 endpoints (TNS -2.56 ns), output setup by 21.6 ps on 10 outputs, hold by 6.5 ps at FF on one scan input, and the clock slew limit at TT on 45 pins (worst 75.4 ps); its port skew (37.8 ps at SS) is within the window. Before its ECO (xbar-route-2) it missed setup by 131.9 ps on 903 endpoints, slew on 186 pins, port skew by 54.0 ps and clock slew at TT on 148 pins, and had one router marker. The ECO repairs setup by flavour swaps alone, since sizing for setup sent more nets to the router than it closed in a working session (xbar-eco-5, xbar-eco-6). It moves registers far from their clock leaf to a nearer leaf of the same clock, which brought `g_bank[2].u_command.cmd_valid` into the port-skew window, splits the leaves over the slew limit, and times every net whose pins it changed on its global route. The ECO before (xbar-eco-7) timed those nets on their old extracted wires, which have no wire to the new pins, and missed hold by 18.3 ps on 20 endpoints and port skew by 60.3 ps (runs/sf_xbar_route.rst). After placement the crossbar missed by -250.7 ps on the 87.75 um band (xbar-place-10) and -131.8 ps on the exactly equivalent netlist of commit cece415 (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the placed target: two restructures of the grant cycle, taking the address hash off the input path, placement regions by port side, and a third restructure in three versions (runs/sf_xbar_place.rst). The worst setup path after the ECO runs from a bank answer register through four distribution buffers with fanouts up to 63 into a response entry's clock gate, which is clocked about 120 ps before the register on the gates' branch of the tree. All 45 clock pins over the TT limit lie on six write-ordering leaves that took 2 to 7 registers in after their slew was read; an ECO that also split such leaves (xbar-eco-9) brought every clock pin under the TT limit (worst 52.6 ps) but read -79.5 ps of setup and -35.6 ps of hold on 239 endpoints, since the new group buffers on a parent net of the gates' tree made its leaves later, and was not adopted.
 - The crossbar is about twice its planned cell count and misses its locked cell count. Its band is 113.4 um high instead of 87.75 um, for the horizontal tracks that its west-to-east wiring needs, so it stands at 40.6% utilization instead of the 50% that it started at, and the die is 310.4 x 340.5 um (0.91:1) instead of about 1.1:1 (runs: xbar-route-1, xbar-grt-3; doc/physical_xbar_top.rst).
 - The top (top-eco-7, on the views of bank-eco-12 and xbar-eco-8) passes every check of its own in its full run and is open only on levels, since neither partition passes its own run, and on record. It was not built again on the views of bank-eco-13, which are written in `build/abstract`. The top's timing ECO balances the leaves of the registers' tree first, with delay buffers behind the early leaves' buffers (26 on 17 leaves in top-eco-7, which brought them from 338.8 to 385.4 ps to 396.7 to 413.1 ps at SS); placed in front of the leaves, the buffers' new pins had no extracted wire to read, and the leaves came out later than balanced, which missed hold by 4.9 ps (top-eco-2). The signal nets with a few loads across the crossbar are guided straight over it on M7 (runs/barcoo_sf_place.rst, doc/physical_xbar_top.rst).
-- Flat timing across the hierarchy (`make flat-timing` on top-eco-7, bank-eco-12 and xbar-eco-8, every netlist with its extracted parasitics) meets every path across partition pins, setup by 39.0 ps and hold by 11.5 ps at FF. It reads -61.4 ps of setup at SS and -6.5 ps of hold at FF inside a partition, where the crossbar's own run reads -59.6 and -6.5 ps. On top-eco-6 it missed hold at SS by 5.1 ps from `scan_in[3]` into bank 3. There the port delays count from the register clocked nearest the mean arrival over the whole slice, a crossbar register 23.4 ps earlier than the top's own registers' mean (runs/barcoo_sf_place.rst).
+- Flat timing across the hierarchy (`make flat-timing` on top-eco-7, bank-eco-13 and xbar-eco-8, every netlist with its extracted parasitics) meets every path across partition pins, setup by 41.0 ps and hold by 11.5 ps at FF (by 39.0 and 11.5 ps with bank-eco-12). It reads -61.4 ps of setup at SS and -6.5 ps of hold at FF inside a partition, where the crossbar's own run reads -59.6 and -6.5 ps. On top-eco-6 it missed hold at SS by 5.1 ps from `scan_in[3]` into bank 3. There the port delays count from the register clocked nearest the mean arrival over the whole slice, a crossbar register 23.4 ps earlier than the top's own registers' mean (runs/barcoo_sf_place.rst).
 - A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
 - Mutants that survive change nothing that the slice's ports show. Whether a way's read register is also loaded in reset, or in every cycle, changes nothing, because its value is used only in the cycle after a read has loaded it. The lost resets of a request port's credit register and of `cfg_req_valid` in the crossbar leave a value from before the reset for one cycle, the crossbar's first cycle in reset, while the request port registers and the configuration block behind them are held in reset.
 
