@@ -3,7 +3,9 @@
 # them again; one whose inputs changed is removed and left to make
 set -euo pipefail
 level=$1
-dir=build/${level}_eco
+# the last round (fix) reads the first round's result, whose digest counts for its source
+round=${2:-eco}
+dir=build/${level}_${round}
 
 # the source database counts by its stage digests, and the level's own ECO steps by their
 # scripts and the shared scripts that they source
@@ -14,10 +16,24 @@ digest() {
     fi
   done | sha256sum | cut -d' ' -f1
 }
-sourced=$(grep -ho 'scripts/[A-Za-z0-9_]*\.tcl' flow/"$level"/eco_*.tcl 2>/dev/null | sort -u || true)
-# shellcheck disable=SC2086
-now=$(digest build/"$level"/stage?.digest scripts/eco.mk scripts/eco.tcl scripts/eco_route.tcl \
-  "flow/$level/func.sdc" "flow/$level/eco.mk" flow/"$level"/eco_*.tcl $sourced)
+if [ "$round" = eco ]; then
+  sourced=$(grep -ho 'scripts/[A-Za-z0-9_]*\.tcl' flow/"$level"/eco_*.tcl 2>/dev/null | sort -u || true)
+  # shellcheck disable=SC2086
+  now=$(digest build/"$level"/stage?.digest scripts/eco.mk scripts/eco.tcl scripts/eco_route.tcl \
+    "flow/$level/func.sdc" "flow/$level/eco.mk" flow/"$level"/eco_*.tcl $sourced)
+elif [ "$round" = fix ]; then
+  # the round's steps, named in its settings, and the scripts that they source
+  steps=$(grep -hoE '(scripts|flow/[a-z_]+)/[A-Za-z0-9_]+\.tcl' "flow/$level/fix.mk" 2>/dev/null | sort -u || true)
+  # shellcheck disable=SC2086
+  sourced=$(grep -hoE 'scripts/[A-Za-z0-9_]+\.tcl' $steps /dev/null 2>/dev/null | sort -u || true)
+  # without the first round's digest the value differs from any that a built folder holds
+  # shellcheck disable=SC2086
+  now=$(digest "build/${level}_eco/eco.digest" scripts/eco_fix.mk scripts/eco.tcl scripts/eco_route.tcl \
+    scripts/eco_unblock.tcl "flow/$level/func.sdc" "flow/$level/fix.mk" $steps $sourced)
+else
+  echo "eco_stamp: unknown round $round" >&2
+  exit 1
+fi
 
 # a folder without a digest is taken as built from the present inputs
 if [ ! -d "$dir" ]; then

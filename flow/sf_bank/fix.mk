@@ -1,0 +1,27 @@
+# last timing ECO of the bank, on the routed database of its first ECO (make bank-fix): the
+# misses that sign-off found there are mended with few new wires, and the nets with markers
+# are routed again
+
+# margins as in the first round; the SRAM clock chains stay as that round left them (a floor
+# that no input reaches), since a round that meets hold at every SRAM input in sign-off has no
+# reason to route an SRAM's clock net again next to its pins
+sf_bank.FIX_SETUP_MARGIN = 20
+sf_bank.FIX_SIZE_MARGIN = 5
+sf_bank.FIX_HOLD_MARGIN = 6
+sf_bank.FIX_SLEW_MARGIN = 5
+sf_bank.FIX_CHAIN_SETUP_FLOOR = 1000000
+sf_bank.FIX_KEEP_OUT = $(sf_bank.ECO_KEEP_OUT)
+sf_bank.FIX_SETUP_CASE_ANALYSIS = $(sf_bank.ECO_SETUP_CASE_ANALYSIS)
+
+# steps of the round's own, ahead of the repair: the first round's skew step, which clocks a
+# register that launches within 10 ps of a miss one tree level earlier (bank-eco-13's last miss,
+# -3.2 ps, starts at read_tag[30], which was outside that margin in the first round), then delay
+# cells in front of the pins under the hold margin; a repair that buffered that path instead
+# sent its new nets round way 8's and way 9's corners at the mouth of the row gap, where they
+# left markers
+sf_bank.FIX_TCL = $(CURDIR)/flow/sf_bank/eco_skew.tcl $(CURDIR)/flow/sf_bank/fix_hold.tcl
+
+# route sessions as in the first round
+sf_bank.FIX_EDGE_STRIP = $(sf_bank.ECO_EDGE_STRIP)
+sf_bank.FIX_ROUTE_PASSES = $(sf_bank.ECO_ROUTE_PASSES)
+sf_bank.FIX_ROUTE_ATTEMPTS = $(sf_bank.ECO_ROUTE_ATTEMPTS)
