@@ -45,6 +45,6 @@ elif [ -f "$dir/eco.digest" ] && [ "$(cat "$dir/eco.digest")" != "$now" ]; then
 fi
 printf '%s\n' "$now" > "$dir/eco.digest"
 sleep 1
-find "$dir" -maxdepth 1 -type f -name "5_*" -exec touch {} +
+find -H "$dir" -maxdepth 1 -type f -name "5_*" -exec touch {} +
 sleep 1
-find "$dir" -maxdepth 1 -type f ! -name "5_*" -exec touch {} +
+find -H "$dir" -maxdepth 1 -type f ! -name "5_*" -exec touch {} +

@@ -3,11 +3,14 @@
 # such a net for all its loads and gives up where that costs the other loads their setup
 # (RSZ-0064): bank-eco-13 left read_tag[12]/SI at -2.2 ps after its repair (-4.6 ps at FF in
 # sign-off), behind read_tag[15], which launches paths that come within 10 ps of a setup miss.
-# A pin is taken where its own setup has room for the cell (HOLD_SETUP_ROOM, ps; one cell adds
-# 20 to 30 ps at SS) and its net is not kept at the gap mouth; the repair that follows sees the
-# rest. The slack bound is in the library's unit (ps). The pins are listed first, since each later path search frees the path ends of the one
-# before. ($block, $dbu and $kept_nets are the ECO script's own.)
+# A pin is taken where its own setup has room for the cell (one cell adds 20 to 30 ps at SS)
+# and its net is not kept at the gap mouth; the repair that follows sees the rest.
+# ($block, $dbu, $kept_nets and $pins_before are the ECO script's own.)
 set hold_setup_room 60
+set kept_names [lmap net $kept_nets {string map {\\ {}} $net}]
+
+# pins and slacks first, since each later path search frees the path ends of the one before;
+# the slack bound is in the library's unit (ps)
 set hold_pins [dict create]
 foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
   -slack_max $::env(ECO_HOLD_MARGIN)] {
@@ -15,27 +18,10 @@ foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 200 -
   if {[$pin is_top_level_port]} continue
   dict set hold_pins [get_full_name $pin] [expr {[$path_end slack] * 1e12}]
 }
-set kept_names [lmap net $kept_nets {string map {\\ {}} $net}]
-set hold_cell [lindex [lsort [lmap cell [get_lib_cells $::env(HOLD_DELAY_CELLS)] {get_property $cell name}]] 0]
-# the placer is set up once before the first cell, with every cell locked so that none moves:
-# insert_buffer legalizes its cell and crashed in a session that had not placed yet
-# (Opendp::pointOffMacro)
-if {[dict size $hold_pins]} {
-  set statuses [dict create]
-  foreach inst [$block getInsts] {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-  }
-}
-set hold_cells 0
+set hold_targets {}
 dict for {name slack} $hold_pins {
   set pin [get_pins $name]
-  set net [get_nets -of_objects $pin]
-  if {[get_full_name $net] in $kept_names} {
+  if {[get_full_name [get_nets -of_objects $pin]] in $kept_names} {
     utl::info FLW 992 [format "eco: %s keeps its hold of %.1f ps, since its net is kept" $name $slack]
     continue
   }
@@ -48,6 +34,34 @@ dict for {name slack} $hold_pins {
       $name $slack $setup_slack]
     continue
   }
+  lappend hold_targets [list $name $slack $setup_slack]
+}
+
+# every net is estimated from placement while the cells go in, and the repairs that follow
+# estimate the nets that they change the same way: on the incremental global route the slew
+# repair stopped at the first new cell's driver net, whose route reached one of its two pins
+# (RSZ-0074). The placer is set up before the estimate, with every cell locked so that none
+# moves, since insert_buffer legalizes its cell and crashed in a session that had not placed
+# yet (Opendp::pointOffMacro); set up after the skew step's read-back and before the estimate,
+# it left nets marked, and the first insertion stopped (EST-0104). The new cells are kept from
+# the repairs
+set hold_cell [lindex [lsort [lmap cell [get_lib_cells $::env(HOLD_DELAY_CELLS)] {get_property $cell name}]] 0]
+set hold_cells 0
+if {[llength $hold_targets]} {
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  estimate_parasitics -placement
+}
+foreach target $hold_targets {
+  lassign $target name slack setup_slack
+  set pin [get_pins $name]
   set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -61,14 +75,9 @@ dict for {name slack} $hold_pins {
 }
 utl::info FLW 994 "eco: $hold_cells delay cells in front of pins under the hold margin"
 
-# the repairs that follow estimate the nets that they change from placement rather than from the
-# incremental global route, on which the slew repair stopped at the first new cell's driver net
-# (RSZ-0074: its route reached one of its two pins, also with the cell's nets kept and their pins
-# joined again after legalizing); the cells themselves are kept from the repairs;
 # every net whose pins are unchanged keeps its extracted wires
 if {$hold_cells} {
   source [file join [file dirname [info script]] ../../scripts/eco_spef.tcl]
-  estimate_parasitics -placement
   set changed_nets [nets_with_new_pins $block $pins_before]
   set spef $::env(OBJECTS_DIR)/fix_hold.spef
   set left_out [spef_without $::env(ECO_SOURCE)/6_final.spef $spef $changed_nets]
