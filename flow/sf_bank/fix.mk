@@ -1,6 +1,6 @@
 # last timing ECO of the bank, on the routed database of its first ECO (make bank-fix): the
 # misses that sign-off found there are mended with few new wires, and the nets with markers
-# are routed again with vias kept away from the SRAMs' side edges
+# are routed again
 
 # margins as in the first round; the SRAM clock chains stay as that round left them (a floor
 # that no input reaches), since a round that meets hold at every SRAM input in sign-off has no
@@ -19,19 +19,7 @@ sf_bank.FIX_SETUP_CASE_ANALYSIS = $(sf_bank.ECO_SETUP_CASE_ANALYSIS)
 # cells in front of the pins under the hold margin; a repair that buffered that path instead
 # sent its new nets round way 8's and way 9's corners at the mouth of the row gap, where they
 # left markers
-sf_bank.FIX_TCL = $(CURDIR)/flow/sf_bank/eco_skew.tcl $(CURDIR)/flow/sf_bank/fix_hold.tcl \
-  $(CURDIR)/scripts/eco_cut_strips.tcl
-
-# via keep-outs on V3 and V4 beside the SRAMs' M4 pins: a via's M4 reaches 23 nm past its
-# centre and must stay 72 nm from the SRAM, so centres within 95 nm of the edge are barred; a
-# strip of 50 nm with the 34 nm cut spacing to it bars centres within 96 nm (the M5 tracks 8 and
-# 56 nm off way 9's edge, the M3 track at 65 nm) and leaves the next tracks (101 and 104 nm)
-# free. In a first try, a strip of 83 nm left 8 cut-spacing markers against vias of other nets
-# on those next tracks in its first route session. A pin's track stays open to the cut spacing
-# (um)
-sf_bank.FIX_CUT_LAYERS = V3 V4
-sf_bank.FIX_CUT_STRIP = 0.050
-sf_bank.FIX_CUT_HOLE = 0.034
+sf_bank.FIX_TCL = $(CURDIR)/flow/sf_bank/eco_skew.tcl $(CURDIR)/flow/sf_bank/fix_hold.tcl
 
 # route sessions as in the first round
 sf_bank.FIX_EDGE_STRIP = $(sf_bank.ECO_EDGE_STRIP)
