@@ -12,6 +12,7 @@ TOP_CORES ?= 6
 signoff-build:
 	$(MAKE) --no-print-directory bank-finish NUM_CORES=$(BANK_CORES)
 	$(MAKE) --no-print-directory bank-eco
+	$(MAKE) --no-print-directory bank-fix
 	$(MAKE) --no-print-directory abstract LEVEL=sf_bank NUM_CORES=$(BANK_CORES)
 	$(MAKE) --no-print-directory xbar-finish NUM_CORES=$(XBAR_CORES)
 	$(MAKE) --no-print-directory xbar-eco

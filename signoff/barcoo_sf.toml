@@ -17,7 +17,7 @@ sdc = ["flow/barcoo_sf/shift.sdc"]
 [[macro]]
 name = "sf_bank"
 lef = "build/abstract/sf_bank.lef"
-gds = "build/sf_bank_eco/6_final.gds"
+gds = "build/sf_bank_fix/6_final.gds"
 lib = { slow = "build/abstract/sf_bank_slow.lib", typical = "build/abstract/sf_bank_typ.lib", fast = "build/abstract/sf_bank_fast.lib" }
 
 [[macro]]

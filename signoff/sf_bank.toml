@@ -3,8 +3,8 @@ design = "designs/sf_bank.json"
 
 [files]
 synth = "build/sf_bank/1_2_yosys.v"
-odb = "build/sf_bank_eco/6_final.odb"
-gds = "build/sf_bank_eco/6_final.gds"
+odb = "build/sf_bank_fix/6_final.odb"
+gds = "build/sf_bank_fix/6_final.gds"
 
 [[mode]]
 name = "func"
