@@ -68,6 +68,15 @@ foreach target $hold_targets {
   insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
     -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
   set cell [sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0] instance]]
+
+  # insert_buffer leaves the cell's supply pins on no net, unlike the repair's own cells
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getSigType] eq "POWER"} {
+      $iterm connect [$block findNet VDD]
+    } elseif {[$iterm getSigType] eq "GROUND"} {
+      $iterm connect [$block findNet VSS]
+    }
+  }
   $cell setDoNotTouch 1
   utl::info FLW 993 [format "eco: delay cell %s in front of %s (hold %.1f ps, setup %.1f ps)" \
     [$cell getName] $name $slack $setup_slack]
