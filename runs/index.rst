@@ -107,4 +107,11 @@ top-eco-7          barcoo_sf sign-off run          +41.4      0            +6.4 
 bank-eco-13        sf_bank   sign-off run          -3.2       -3.2         -4.6       0          1      1,518        :doc:`sf_bank_route`
 bank-eco-14        sf_bank   ECO route, stopped    +10.4 est  \-           \-         0          7      \-           :doc:`sf_bank_route`
 xbar-eco-9         sf_xbar   sign-off, partial     -79.5      -4,604       -35.6      0          0      \-           :doc:`sf_xbar_route`
+top-route-24       barcoo_sf detailed route        \-         \-           \-         0          0      \-           :doc:`barcoo_sf_place`
+top-eco-8          barcoo_sf sign-off run          +55.3      0            +9.3       0          0      \-           :doc:`barcoo_sf_place`
+bank-fix-1         sf_bank   sign-off run          +0.25      0            +2.6       0          1      1,519        :doc:`sf_bank_route`
+bank-fix-2         sf_bank   ECO route, stopped    +8.45 est  \-           +6.48 est  0          4      \-           :doc:`sf_bank_route`
+top-route-25       barcoo_sf detailed route        \-         \-           \-         0          0      \-           :doc:`barcoo_sf_place`
+top-eco-9          barcoo_sf sign-off run          +33.5      0            +11.5      0          0      \-           :doc:`barcoo_sf_place`
+bank-fix-3         sf_bank   sign-off run          +0.25      0            +2.6       0          1      1,519        :doc:`sf_bank_route`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

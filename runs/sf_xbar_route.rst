@@ -324,3 +324,8 @@ Its sign-off timing, routing and power (``signoff run signoff/sf_xbar.toml --onl
 The split did what it was for: no clock pin is over the TT limit (worst 52.6 ps, against 45 pins and 75.4 ps), and port skew stays within its window, so the clocks check passed and reported that its pending row had nothing left to cover (``FAIL clocks``, ``pending/*``). Routing (0 markers), electrical and power passed too. The run is worse than xbar-eco-8 on setup (-79.5 ps on 265 endpoints against -59.6 ps on 211) and much worse on hold (-35.6 ps on 239 endpoints at FF against -6.5 ps on one). The worst hold path shows why: the response entry's clock gate sits behind ``clkbuf_leaf_48_clk``, whose stage now takes 89.5 ps at FF, since its parent, ``delaybuf_28_clk``, drives 13 loads and 67.5 fF where it drove 11 and 46.3 fF in xbar-eco-8. Besides the write-ordering leaves, the split now took four leaves that had taken registers or clock gates in: two register leaves (``clknet_leaf_27_clk_regs``, ``clknet_leaf_237_clk_regs``), one leaf of the gates' tree (``clknet_leaf_2_clk``, 3 groups) and one of bank 2's answer unit. Each new group buffer hangs at its group's centre on the parent net; the two of ``clknet_leaf_2_clk`` account for the two loads that ``delaybuf_28_clk`` gained. That made every leaf under that parent later, and the hold repair, which timed the changed clock nets on their global routes, did not see it (+10.0 ps on the estimate). A split limited to the write-ordering leaves was not tried.
 
 xbar-eco-9 was not adopted. xbar-eco-8 stays the crossbar's final layout (``build/sf_xbar_eco``; xbar-eco-9 is kept outside the repository), and the crossbar's ECO steps went back to xbar-eco-8's (commit 4210043). The parasitics read-back stays the shared procedure, the same code. At the head, the crossbar's ECO inputs differ from xbar-eco-8's in the shared route script, which now keeps the spots of earlier markers next to an SRAM free. The crossbar has no SRAM, so that code makes no blockage there; a fresh ``make xbar-eco`` would still run the ECO again. The DRC, LVS and function checks were not run on xbar-eco-9.
+
+Recorded run of xbar-eco-8
+--------------------------
+
+xbar-eco-8 was signed off once more, unchanged, with its figures written to ``runs/signoff.csv`` (``signoff run signoff/sf_xbar.toml --out build/signoff/sf_xbar -j 4 --record``). It ended ``SIGNOFF OPEN sf_xbar (not signed off): 23 passed; open: size, slack, clocks`` with the same figures as before: setup -59.6 ps at SS on 211 endpoints, output setup -21.6 ps on 10, hold -6.5 ps on one scan input at FF, 45 clock pins over the TT slew limit (worst 75.4 ps), 36.48 mW. The crossbar's ECO inputs at the head still differ from xbar-eco-8's in two shared scripts, the route script, whose blockages next to SRAM markers do nothing on the crossbar, and the SPEF read-back, which became one procedure, so ``make xbar-eco`` would run its ECO again; that was not done.
