@@ -54,3 +54,13 @@ max = 10
 [[goal]]
 figure = "bench_failover_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 101000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.05
+max = 1.15

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 110000
 
 [limits]
 ir_drop_pct = 0.5
