@@ -66,6 +66,7 @@ Code   Name           Use
 0x1    READ_SHARED    a cluster reads the line to share it
 0x2    READ_UNIQUE    a cluster takes the line for its own use
 0x3    EVICT          a cluster drops the line
+0x4    VICTIM_DONE    every old sharer of an evicted line has been invalidated
 0xF    CFG            configuration access, port 0 only
 other  \-             illegal
 ====== ============== ==================================================================
@@ -85,6 +86,7 @@ Code   Name            Sharers field
 0x6    illegal         zero
 0x7    uncorrectable   all ones
 0x8    configuration   register data
+0x9    retry           zero
 ====== =============== ==========================================================================
 
 A hit reports the entry's state before the request (*hit shared* or *hit unique*), so that the home agent can tell a unique owner, whose copy may be modified, from a single remaining sharer.
@@ -118,6 +120,18 @@ EVICT           hit status and the old sharers, *s* is removed; the      *miss*,
 
 An EVICT from a cluster that is not a sharer answers the hit status and changes nothing.
 
+Victims
+~~~~~~~
+
+Each bank keeps the line address of every line that it has replaced in a victim table of 4 entries, until the agent that received the *evicted* answer sends VICTIM_DONE for that line. The agent must send VICTIM_DONE, on any request port, once every cluster named in the *evicted* answer has been invalidated. A line is in the table from the cycle in which its replacement is decided until its VICTIM_DONE is served.
+
+- A LOOKUP, READ_SHARED, READ_UNIQUE or EVICT of a line in the victim table is answered *retry* and changes nothing.
+- An allocating miss that must replace a valid entry while every entry of its bank's victim table is in use is answered *retry* and changes nothing. An allocation into an invalid way needs no victim entry.
+- VICTIM_DONE is answered *miss*. It frees the table entry of its line, and changes nothing when the line is not in the table.
+- A request that is answered *retry* writes no entry, logs no error event and is never served from the mirror copy. It may be sent again at any time, and has no effect until it is answered otherwise.
+
+Without the table a READ_UNIQUE of a victim could be answered *allocated* while the victim's old sharers still held it. The home agent must therefore treat *retry* as "send the request again later", and must not assume that a line is free before its VICTIM_DONE has been answered. A failover answer that replaces a line takes its victim entry as a normal replacement does.
+
 Allocation takes the lowest invalid way that is enabled. When every enabled way of the set is valid, one enabled way is replaced, chosen by a round-robin pointer of the bank. The pointer moves to the way above each victim when the allocating request's result is known, so that requests answered one at a time replace the enabled ways in turn. Which enabled way is replaced when several allocations to one bank overlap is not specified. The answer is then *evicted* with the victim's sharers, followed by the victim's line address, so that the home agent can invalidate it. With every way of the bank disabled, an allocating miss answers *miss* and allocates nothing. A disabled way is never allocated, but it is still compared, so that its entries are answered and updated until they are evicted.
 
 Illegal requests
@@ -128,14 +142,14 @@ A request is answered *illegal* and changes nothing when its opcode is not in th
 Disabled slice
 ~~~~~~~~~~~~~~
 
-While the slice enable is 0, every legal LOOKUP, READ_SHARED, READ_UNIQUE and EVICT is answered *disabled* with all sharer bits set and changes nothing, so that the home agent snoops every cluster. CFG packets are served as usual.
+While the slice enable is 0, every legal LOOKUP, READ_SHARED, READ_UNIQUE and EVICT is answered *disabled* with all sharer bits set and changes nothing, so that the home agent snoops every cluster. CFG packets and VICTIM_DONE are served as usual.
 
 While the slice is disabled, the entries are not updated, so they no longer record the clusters' caches. The enable must be set again only after every cluster has written back and dropped every line of this slice's share of the address space, with no coherent request to the slice in between. Otherwise a line taken while the slice was disabled has an owner that no entry records, and a later READ_UNIQUE of it is answered *allocated* with no earlier owner. The slice does not check this sequence.
 
 Latency
 ~~~~~~~
 
-Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 10 cycles on every port and for every bank. An answer from the mirror copy (failover) takes 16 cycles without contention. Failover answers have the first claim on a bank and on the response port, so other traffic does not delay them past 20 cycles while the port holds response credits. Only failover answers from several banks that meet on one port in one cycle can wait longer, one or two cycles for each such answer ahead. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
+Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 10 cycles on every port and for every bank. An answer from the mirror copy (failover) takes 18 to 20 cycles without contention, 20 when the mirror bank's cycles are already taken by two mirror writes. Contention means other answers waiting for the same response port, or a response port without credits. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
 
 Throughput
 ~~~~~~~~~~
@@ -149,7 +163,7 @@ Every request receives exactly one answer, matched to it by its transaction ID. 
 
 - Requests from one port to the same bank are served in the order in which they arrived, and their answers leave that port in that order, except that an answer that fails over leaves later than the answers of younger requests to other sets.
 - Requests from one port to different banks may be served in any order, and their answers may leave in any order.
-- Requests from different ports are served in some order of the slice's choosing, including requests to the same set or the same line. Every answer is the one that a serial execution of all requests in that order gives. The order between ports is free.
+- Requests from different ports are served in some order of the slice's choosing, including requests to the same set or the same line. Every answer is the one that a serial execution of all requests in that order gives, with the victim tables as part of the state. The order between ports is free.
 - A port sends at most one answer flit per cycle, and the two flits of an *evicted* answer leave on consecutive cycles.
 
 Credits
@@ -162,7 +176,7 @@ Reset
 
 ``rst_n`` is synchronous and active low, and must be held low for at least 8 cycles. The slice has one clock domain and one reset. ``rst_n`` resets the port logic at both ends of every link, so the mesh stops attached to the slice must be reset with it.
 
-During reset and after it, every credit count starts at zero. The slice then clears every entry, which takes 256 cycles, and returns 8 credits on each request port, one pulse a cycle. The first request credit is returned no earlier than 256 cycles and no later than 300 cycles after the first edge at which ``rst_n`` is sampled high. The slice counts response credits from the first cycle after reset, that is, a pulse on ``rspN_credit`` in the cycle in which ``rst_n`` is first sampled high is counted. The mesh stop may return its 8 credits from that cycle on.
+During reset and after it, every credit count starts at zero, and every victim table is empty. The slice then clears every entry, which takes 256 cycles, and returns 8 credits on each request port, one pulse a cycle. The first request credit is returned no earlier than 256 cycles and no later than 300 cycles after the first edge at which ``rst_n`` is sampled high. The slice counts response credits from the first cycle after reset, that is, a pulse on ``rspN_credit`` in the cycle in which ``rst_n`` is first sampled high is counted. The mesh stop may return its 8 credits from that cycle on.
 
 While ``rst_n`` is low, ``reqN_credit``, ``rspN_valid`` and ``err_irq`` are low, and no request is accepted. A reset in the middle of traffic drops every request in flight: no answer is given for any request still in flight, and every entry and register returns to its reset value. No control output (``reqN_credit``, ``rspN_valid``, ``err_irq``) is unknown after the first edge at which ``rst_n`` is sampled low. ``rspN_flit`` is defined only while ``rspN_valid`` is high, and ``scan_out`` only in shift.
 

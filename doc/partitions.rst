@@ -1,7 +1,9 @@
 Partition interfaces
 ====================
 
-The slice is built from three levels: the top (``barcoo_sf``), one crossbar partition (``sf_xbar``, instance ``u_xbar``) and four copies of the bank partition (``sf_bank``, instances ``u_bank0`` to ``u_bank3``). Every partition output is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle. Buses that serve several ports or banks are flat vectors, with port or bank *i* in slice *i* (for example ``port_req_flit[64*i +: 64]``). ``W`` is ``WAYS`` from ``sf_pkg``.
+The slice is built from three levels: the top (``barcoo_sf``), one crossbar partition (``sf_xbar``, instance ``u_xbar``) and four copies of the bank partition (``sf_bank``, instances ``u_bank0`` to ``u_bank3``). Every partition output is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle. Buses that serve several ports or banks are flat vectors, with port or bank *i* in slice *i* (for example ``port_req_flit[64*i +: 64]``). At ``sf_xbar`` the ports of the bank links have the names that they have at ``sf_bank``, with the directions reversed and widened to the four banks, bank *b* in slice *b* (``res_answer_flit`` of bank *b* is ``res_answer_flit[160*b +: 160]``). ``W`` is ``WAYS`` from ``sf_pkg``.
+
+The crossbar decides every bank cycle and keeps the ordering state. A bank keeps everything that its own results produce: the encoded words waiting to be written (write buffer), the answers waiting for their response port (answer slots) and the lines that it has replaced (victim table). Words reach the diagonal bank over the mirror link, which the crossbar carries through one register and never stores.
 
 Common ports
 ------------
@@ -51,45 +53,130 @@ Port (at ``sf_xbar``)   Dir   Width  Function
 Crossbar to bank
 ----------------
 
-A command registered on ``cmd_*`` at edge *n* is taken by the bank (its SRAMs and its command register) at edge *n* + 1, and its result is registered on ``res_*`` at edge *n* + 4 (``BANK_LATENCY``). The bank never stalls.
+A command registered on ``cmd_*`` at edge *n* is taken by the bank (its SRAMs and its command register) at edge *n* + 1, and the result of a read is registered on ``res_*`` at edge *n* + 4 (``BANK_LATENCY``). The bank never stalls. A bank cycle is one of four commands.
 
-======================= ===== ====== =============================================================
-Port (at ``sf_bank``)   Dir   Width  Function
-======================= ===== ====== =============================================================
-``cmd_valid``           in    1      a command this cycle
-``cmd_kind``            in    2      0 lookup of own row, 1 failover read of a mirror row, 2 write
-``cmd_row``             in    8      SRAM row: the set, plus 128 for a mirror row
-``cmd_way``             in    4      way to write
-``cmd_write_data``      in    64     encoded word to write
-``cmd_opcode``          in    2      LOOKUP, READ_SHARED, READ_UNIQUE or EVICT
-``cmd_source``          in    5      source cluster
-``cmd_tag``             in    31     tag to compare
-``cmd_way_enable``      in    W      enabled ways of the primary bank
-``cmd_pointer``         in    4      round-robin replacement pointer of the primary bank
-``cmd_primary_bad``     in    W      failover: ways uncorrectable in the primary
-``res_valid``           out   1      result of a lookup or failover read
-``res_hit``             out   1      a readable way matched the tag
-``res_state``           out   2      state of the hit entry before the request
-``res_sharers``         out   24     sharers of the hit entry before the request, or of the victim
-``res_allocated``       out   1      the miss allocated a way
-``res_evicted``         out   1      the allocation replaced a valid entry
-``res_victim_tag``      out   31     tag of the replaced entry
-``res_way``             out   4      way hit or allocated
-``res_bad``             out   W      ways that decoded as uncorrectable
-``res_failover``        out   1      lookup: no hit and some way uncorrectable
-``res_uncorrectable``   out   1      failover: no hit and some way uncorrectable in both copies
-``res_corrected``       out   1      some way was corrected
-``res_corrected_way``   out   4      lowest corrected way
-``res_write_valid``     out   1      the result carries a word to write
-``res_write_mirror``    out   1      the word is an update, to be written to the mirror copy too
-``res_write_way``       out   4      way of the word
-``res_write_data``      out   64     encoded word
-``res_init_done``       out   1      the initialization sweep has ended
-``cfg_inject_load``     in    1      an INJECT write: reload both armed flags from the two inputs below
-``cfg_inject_own``      in    1      arm injection for the next write to rows 0 to 127
-``cfg_inject_mirror``   in    1      arm injection for the next write to rows 128 to 255
-``cfg_inject_position`` in    12     two bit positions, first in [5:0]
-``cfg_inject_double``   in    1      flip the second position as well
-======================= ===== ====== =============================================================
+========= ============= ====================================================================
+``kind``  Command       Bank cycle
+========= ============= ====================================================================
+0         lookup        read and compare every way of own row ``cmd_row`` (0 to 127)
+1         failover      read and compare every way of mirror row ``cmd_row`` (128 to 255) for
+                        the diagonal bank's request in its table entry ``cmd_entry``
+2         write         write the word of write buffer entry ``cmd_entry`` to its way, at own
+                        row ``cmd_row``
+3         mirror write  write the word on ``mirror_in_data`` to way ``mirror_in_way`` at mirror
+                        row ``cmd_row``
+========= ============= ====================================================================
+
+The send command (``cmd_send_valid``) is separate from the bank cycle and uses no SRAM. It puts write buffer entry ``cmd_send_entry`` on the bank's mirror link one edge later.
+
+========================== ===== ====== ===========================================================
+Port (at ``sf_bank``)      Dir   Width  Function
+========================== ===== ====== ===========================================================
+``cmd_valid``              in    1      a bank cycle command
+``cmd_kind``               in    2      see the command table
+``cmd_row``                in    8      SRAM row: the set, plus 128 for a mirror row
+``cmd_entry``              in    3      WOT entry of the primary bank
+``cmd_opcode``             in    3      LOOKUP, READ_SHARED, READ_UNIQUE, EVICT or VICTIM_DONE
+``cmd_source``             in    5      source cluster
+``cmd_tag``                in    31     tag to compare
+``cmd_bank``               in    2      primary bank of the request, for the victim line address
+``cmd_port``               in    2      response port of the answer
+``cmd_txn``                in    12     transaction ID of the answer
+``cmd_size``               in    1      the answer holds two answer slots (READ_SHARED, READ_UNIQUE)
+``cmd_way_enable``         in    W      enabled ways of the primary bank
+``cmd_pointer``            in    4      round-robin replacement pointer of the primary bank
+``cmd_primary_bad``        in    W      failover: ways uncorrectable in the primary
+``cmd_send_valid``         in    1      send a write buffer entry on the mirror link
+``cmd_send_entry``         in    3      entry to send
+``cmd_answer_take``        in    4      the head answer of port *p* has been taken, one bit per port
+``res_valid``              out   1      result of a lookup or failover read
+``res_mirror``             out   1      the result is of a failover read
+``res_entry``              out   3      WOT entry of the primary bank
+``res_failover``           out   1      lookup: the request goes to failover
+``res_bad``                out   W      ways that decoded as uncorrectable
+``res_uncorrectable``      out   1      failover read: no hit and some way uncorrectable in both copies
+``res_corrected``          out   1      some way was corrected
+``res_corrected_way``      out   4      lowest corrected way
+``res_write_valid``        out   1      the request has a word to write to the primary
+``res_write_mirror``       out   1      the word is an update, to be written to the mirror copy too
+``res_evicted``            out   1      the allocation replaced a valid entry
+``res_way``                out   4      way written, the victim's way on an eviction
+``res_answer_valid``       out   4      port *p* has a head answer
+``res_answer_two``         out   4      the head answer has two flits (status *evicted*)
+``res_answer_size``        out   4      the head answer's request reserved two answer slots
+``res_answer_flit``        out   160    first flit of each port's head answer
+``res_answer_second``      out   160    second flit (victim line address) of each head answer
+``res_init_done``          out   1      the initialization sweep has ended
+``mirror_out_valid``       out   1      mirror link valid
+``mirror_out_failover``    out   1      1 a failover result for the diagonal bank, 0 a word to mirror
+``mirror_out_entry``       out   3      failover result: the diagonal bank's WOT entry
+``mirror_out_set``         out   7      failover result: the set
+``mirror_out_write``       out   1      failover result: the diagonal bank has a word to write
+``mirror_out_way``         out   4      way of the word
+``mirror_out_data``        out   64     encoded word
+``mirror_out_evicted``     out   1      failover result: a line was replaced
+``mirror_out_port``        out   2      failover result: response port of the answer
+``mirror_out_two``         out   1      failover result: the answer has two flits
+``mirror_out_size``        out   1      failover result: the request reserved two answer slots
+``mirror_out_flit``        out   40     failover result: first answer flit
+``mirror_out_second``      out   40     failover result: second answer flit
+``mirror_in_*``            in    \-     the diagonal bank's ``mirror_out_*``, one edge later
+``cfg_inject_load``        in    1      an INJECT write: reload both armed flags from the two inputs below
+``cfg_inject_own``         in    1      arm injection for the next write to rows 0 to 127
+``cfg_inject_mirror``      in    1      arm injection for the next write to rows 128 to 255
+``cfg_inject_position``    in    12     two bit positions, first in [5:0]
+``cfg_inject_double``      in    1      flip the second position as well
+========================== ===== ====== ===========================================================
 
 Every INJECT write gives one ``cfg_inject_load`` pulse to every bank, with ``cfg_inject_own`` and ``cfg_inject_mirror`` set for the copies that it arms in that bank. The bank then keeps the positions of an armed copy, and the armed injection is used by the next write to those rows.
+
+Results and the write buffer
+----------------------------
+
+A lookup registers its result on ``res_*`` at edge *n* + 4, and in the same edge its word, if any, into write buffer entry ``cmd_entry`` and its answer, if any, into the answer slots of ``cmd_port``. A lookup that goes to failover writes neither. The buffer has 8 entries (``WOT_DEPTH``) of a word and its way, indexed by the primary bank's WOT entry, and is written only by the bank's own lookups and by failover results for its own entries.
+
+A failover read registers its control result on ``res_*`` (with ``res_mirror`` set) and its word and answer on ``mirror_out_*`` at edge *n* + 4. The crossbar's link register passes them to the primary bank's ``mirror_in_*`` at edge *n* + 5, and the primary bank loads the word into its buffer entry ``mirror_in_entry`` and the answer into its slots at edge *n* + 6. The crossbar may issue the primary write of that entry from edge *n* + 6 on.
+
+A send command at edge *j* puts the entry's word and way on ``mirror_out_*`` at *j* + 1, the crossbar's link register drives the diagonal bank's ``mirror_in_*`` at *j* + 2, and the crossbar issues the mirror write to the diagonal bank at edge *j* + 2. So the crossbar reserves the diagonal bank's cycle *j* + 2 when it issues the send, and issues a send only at an edge after the primary write of that entry. The crossbar must not issue a send to a bank at edge *c* + 3 when it issued a failover read to that bank at edge *c*, because the failover result takes the bank's mirror link at *c* + 4.
+
+Answer slots
+------------
+
+Each bank holds 4 answer slots of one flit for each response port (``ANSWER_SLOTS``), kept in order of arrival. An *evicted* answer takes two slots, and every other answer one. The oldest answer of each port is the head, and its flits drive ``res_answer_flit`` and ``res_answer_second`` from flip-flops. An answer that arrives while its port has no answer is the head in the same edge, so an uncontended lookup needs no extra cycle. When a lookup and a failover result bring answers for one port in the same edge, the lookup's answer is placed first.
+
+The crossbar keeps, for each bank and port, the number of slots that are reserved. A grant reserves two slots for READ_SHARED and READ_UNIQUE and one for every other opcode, and the bank's arbiter grants a request only while the reservation fits in the 4 slots. ``cmd_size`` and ``res_answer_size`` carry the reserved count with the request, so that the crossbar releases exactly what it reserved when it takes the answer, whatever the answer's length. A bank can therefore never receive an answer that it has no slot for, and a failover answer returns to the slots reserved for it in its primary bank.
+
+The crossbar takes a head answer by registering its flits and a pulse on ``cmd_answer_take`` at edge *t*. The bank removes the head at edge *t* + 1. The crossbar does not take from the same bank and port at *t* + 1, since the head that it sees then is the one that it took.
+
+Victim table
+------------
+
+Each bank has a victim table of 4 entries (``VICTIM_DEPTH``), each with a line's set and tag. It is compared with the request's set and tag beside the SEC-DED decode of every lookup. At the result (edge *n* + 4):
+
+- VICTIM_DONE frees the matching entry and answers *miss*. It writes nothing, logs nothing and never fails over.
+- Any other request whose line is in the table answers *retry*, writes nothing and logs nothing.
+- An allocating miss that replaces a valid entry takes a free entry for its victim, and answers *retry* instead when none is free.
+- A READ_SHARED or READ_UNIQUE that goes to failover reserves a free entry, and answers *retry* instead when none is free, without going to failover. A reserved entry counts as used. When the failover result returns on ``mirror_in_*``, the entry takes the victim's line address from the second flit if ``mirror_in_evicted`` is set, and is freed otherwise.
+
+Entries are taken only at the bank's own lookup results, one a cycle, so a request sees every entry taken before it. The WOT holds a request's set until its writes have been issued, so no request can meet a victim of its own set that is still being decided.
+
+Bank cycles
+-----------
+
+Each bank cycle is given to one command in this order.
+
+========== ======================================================================================
+Priority   Command
+========== ======================================================================================
+1          mirror write, reserved two cycles earlier when its send was issued
+2          failover read for this bank's mirror rows
+3          primary write of this bank's table
+4          lookup granted by this bank's arbiter
+========== ======================================================================================
+
+Failover reads and mirror writes to a bank both come from the diagonal bank's table. A failover read waits for at most the two cycles that were reserved before its failover was known.
+
+Mirror link
+-----------
+
+The crossbar registers each bank's ``mirror_out_*`` in one link register per bank and drives it on the diagonal bank's ``mirror_in_*`` (bank *b* receives bank *b* xor 3's link). The register holds a value for one cycle only, and the crossbar uses none of its contents. A mirror row is written only by a mirror write, whose word left the primary bank's write buffer after the primary write was issued.

@@ -22,6 +22,7 @@ package sf_pkg;
   localparam logic [3:0] OP_READ_SHARED = 4'h1;
   localparam logic [3:0] OP_READ_UNIQUE = 4'h2;
   localparam logic [3:0] OP_EVICT = 4'h3;
+  localparam logic [3:0] OP_VICTIM_DONE = 4'h4;
   localparam logic [3:0] OP_CFG = 4'hf;
 
   // response status
@@ -34,6 +35,7 @@ package sf_pkg;
   localparam logic [3:0] ST_ILLEGAL = 4'h6;
   localparam logic [3:0] ST_UNCORRECTABLE = 4'h7;
   localparam logic [3:0] ST_CONFIG = 4'h8;
+  localparam logic [3:0] ST_RETRY = 4'h9;
 
   // entry state
   localparam logic [1:0] STATE_INVALID = 2'd0;
@@ -44,6 +46,7 @@ package sf_pkg;
   localparam logic [1:0] CMD_LOOKUP = 2'd0;
   localparam logic [1:0] CMD_FAILOVER = 2'd1;
   localparam logic [1:0] CMD_WRITE = 2'd2;
+  localparam logic [1:0] CMD_MIRROR = 2'd3;
 
   // configuration registers
   localparam logic [3:0] REG_CONTROL = 4'd0;
@@ -63,6 +66,8 @@ package sf_pkg;
   localparam int QUEUE_DEPTH = 8;
   localparam int RSP_BUFFER_DEPTH = 16;
   localparam int WOT_DEPTH = 8;
+  localparam int ANSWER_SLOTS = 4;
+  localparam int VICTIM_DEPTH = 4;
   localparam int WINDOW = 4;
 
 endpackage
