@@ -13,8 +13,8 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Covered by
    * - One port's window sends lookups to all four banks in one cycle, their four results reach the response switch together from banks that cannot stall, and three answers are lost (without bound while response credits are withheld).
      - high
-     - A 16-flit response buffer per port. A grant reserves one or two flits, and a port is eligible only while its reservation count is 8 or less.
-     - test=backpressure
+     - First plan: a 16-flit response buffer per port in the crossbar. Second plan: 4 answer slots per port in each bank, and a reservation count per bank and port beside each arbiter. A grant reserves one or two slots.
+     - test=backpressure, test=slots
    * - With one WOT entry free, all four arbiters grant a modifying request in the same cycle, and three of them hold no entry for their set or their update.
      - high
      - 8 WOT entries per bank. Each arbiter allocates only in its own bank's table, and each granted request takes an entry.
@@ -89,8 +89,8 @@ The plan was reviewed before design work by working concrete cases through it, a
      - test=backpressure
    * - A replaced line can be granted to a new owner before its old owner is invalidated, because the slice forgets the victim's sharers while the eviction answer may still wait in a response buffer.
      - high
-     - Open. Closing it needs a message that the requirements do not list (see the open items of the :doc:`specification`).
-     - no test yet
+     - Closed in the second plan by the victim table, VICTIM_DONE and the *retry* status.
+     - test=victim, test=victim_full and the message model
    * - A hit answer cannot tell a unique owner, whose copy may be modified, from a single remaining sharer.
      - high
      - Hit statuses *hit shared* (0x1) and *hit unique* (0x2).
@@ -125,5 +125,68 @@ The plan was reviewed before design work by working concrete cases through it, a
      - the message model
    * - The response switch took the bank results from the partition pins and decided the send, slot and reservations in one cycle, 237 ps too long after placement.
      - high
-     - A crossbar result register at edge 8 uses the spare cycle of the latency bound. Lookups take 10 cycles, failovers 16.
+     - First plan: a crossbar result register at edge 8 uses the spare cycle of the latency bound. Second plan: the answers are formed and reserved in the banks, and edge 8 is the switch register. Lookups take 10 cycles, failovers 18 to 20.
      - test=latency, test=failover, the crossbar's placed timing
+
+Review of the second plan
+-------------------------
+
+The second plan moves the words, the answers and the victims into the banks. It was reviewed in the same way before its RTL was written, by working cases through the plan, and the rows below give what failed and what it changed. The same table also takes the findings of the first full pass, read as a block owner reads a design before hand-off, each with its fix at the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The outline's 54 um crossbar band of about 309 um holds 16,700 um\ :sup:`2` of core, against 17,400 um\ :sup:`2` that the crossbar's cells need at 50% with the keep-out, so the crossbar would start at 52 to 55%.
+     - medium
+     - The outline is derived from the second plan's synthesis, with the bank's cells and taps counted in all, and the band made tall enough for 50%.
+     - the outline derivation in the :doc:`specification`, the floorplan check
+   * - Port 0 holds no response credit and its requests to banks 0 and 1 both fail over. Banks 3 and 2 answer in one cycle into one holding register, and the second answer is lost while its slot in bank 1 stays empty. A two-flit eviction answer overflows the register alone.
+     - high
+     - A failover answer returns over the mirror link into the slot reserved at the grant in its primary bank. The switch takes it from there like any answer.
+     - test=failover_credits
+   * - Bank 0's victim table has one free entry. READ_UNIQUE A fails over into a full set, and before A's victim is recorded, request B evicts in bank 0 and takes the last entry, so A's victim is not held.
+     - high
+     - An allocating request that goes to failover reserves a victim entry in its primary bank at its lookup result, before the failover read. With no entry free it answers *retry* without a failover read. Entries are taken one a cycle at the bank's own results.
+     - test=victim_race and the message model
+   * - Bank 3's entry 5 waits for its mirror write when bank 0's entry 5 fails over, and bank 3 writes the failover word into its own buffer slot 5, so the mirror write corrupts bank 0's mirror row. With a separate slot, the mirror could be written before the primary.
+     - high
+     - A failover's word returns at once over the mirror link into its primary bank's buffer at the primary's entry. The primary write is local, and the mirror write is a send from the primary's buffer after it.
+     - test=mirror_entry, the bench's mirror-order assertion, the pipeline model
+   * - One request in four modifying costs 1.5 bank cycles per request, so four banks serve at most 2.67 requests per cycle, but the first pass measured 2.736. Its workload modified fewer than one request in four.
+     - medium
+     - The sustained run holds the modifying share at exactly one in four by entry writes, counts bank cycles by kind, checks the rate against the bound, and reports retry answers and VICTIM_DONE apart.
+     - test=workload
+   * - First full pass: the die is 310.4 x 340.5 um (0.91:1) against about 1.1:1, and the crossbar stands at 40.6% against 50%. With the bank at 149.7 um wide, a 1.1:1 die leaves a 55 um band, which holds 7,500 um\ :sup:`2` of cells at 50% against the crossbar's 12,874 um\ :sup:`2`.
+     - high
+     - The second plan moves the encoded words (about 5,000 flops) and the answer buffers (about 3,700) out of the crossbar, into the banks, which widens the die and lowers the band's area.
+     - the second plan's synthesis counts and floorplans
+   * - First full pass: the crossbar's worst path after its ECO runs from a bank answer register through fanout-63 buffers into a response entry's clock gate, which is clocked about 120 ps before its registers.
+     - high
+     - The response entries are gone. Every clock gate's enable comes from a register next to the gate, or the gate is cloned to its registers, and every gate's enable is timed at placement.
+     - the crossbar's placed timing
+   * - First full pass: 45 clock pins on six write-ordering leaves missed the 60 ps TT clock-slew limit, and the ECO splits that mended them broke hold elsewhere.
+     - medium
+     - Each tree is built to the 60 ps TT limit at CTS, from the leaf sizes and cluster settings, and not mended by ECO.
+     - the partitions' CTS runs and sign-off clock checks
+   * - First full pass: the grant cycle crossed the band twice, a queue at one end, the arbiter near the center and the command register back across, and four attempts missed the placed target.
+     - high
+     - Each queue registers its window summary for every bank, and the arbiters, WOT and command registers stand at the bank pins, so the grant cycle crosses the band once.
+     - the crossbar's placed grant-cycle paths
+   * - First full pass: the bank's logic stood east of its SRAMs, so every read net crossed the east SRAM column in a 14 um gap, where the bank lost about 290 ps between CTS and global route and kept its last router marker.
+     - high
+     - The bank's floorplan follows its data flow. Its pins and logic face the crossbar, and the SRAM pin channels open toward them, with the nets that cross each SRAM column counted at placement.
+     - the bank's placement and global route
+   * - First full pass: the bank's port skew rose from 9.9 ps to 36.0 ps in its last ECO round and was not looked into.
+     - low
+     - The cause is given in the bank's run record.
+     - the bank's run record of its last ECO round
+   * - First full pass: the README's picture showed one bank, and the top's picture showed the partitions as empty outlines.
+     - low
+     - A picture of the top with the partitions' own layouts merged in, made by a committed script.
+     - ``make picture``
+

@@ -3,42 +3,44 @@ Barcoo-SF specification
 
 Barcoo-SF is one slice of a mirrored snoop filter in a 96-core server processor, which carries 96 such slices on its coherent mesh. The slice records which of the chip's 24 clusters may hold each cache line of its share of the address space, and answers each coherent request with the sharer vector that the home agent needs. Four request ports and four response ports connect it to the mesh. A crossbar partition at the center steers each request by an address hash to one of four bank partitions, orders the entry updates and returns the answers. Each bank stores its own sets and a mirror copy of the sets of the diagonally opposite bank, so that an entry whose primary copy fails ECC is answered from the mirror and then repaired.
 
-The slice is built in ASAP7 for a clock of 1.125 GHz (889 ps). It was planned at 8 ways with about 118,000 standard cells and 32 SRAM macros, and is built at 10 ways with about 115,000 cells and 40 SRAMs. What is seen at the ports and registers is defined in :doc:`the interface specification <interface>`, and the ports between the partitions in :doc:`the partition interfaces <partitions>`. Neither is repeated here.
+The slice is built in ASAP7 for a clock of 1.125 GHz (889 ps). It was planned at 8 ways with about 118,000 standard cells and 32 SRAM macros, and is built at 10 ways with 40 SRAMs. This is the second plan. The first full pass took every level to GDS on a split that kept the banks' words and the ports' answers in the crossbar, and its crossbar could not reach the required outline (see Die outline from the first full pass). The second plan keeps each bank's words, answers and victims in the bank, and the crossbar keeps the ordering state and the switch. What is seen at the ports and registers is defined in :doc:`the interface specification <interface>`, and the ports between the partitions in :doc:`the partition interfaces <partitions>`. Neither is repeated here.
 
 Hierarchy and names
 -------------------
 
-The slice is built from a top and two kinds of partition. The plan estimated the cells of each level, and the first synthesis measured them.
+The slice is built from a top and two kinds of partition. The requirements estimated the cells of each level, the first full pass measured them, and the second plan moved the storage that belongs to a bank into the bank.
 
-=================== ============ ================= ===================== ============================= =============
-Level               Module       Instances         Cells (estimate)      Cells (first synthesis)       Top layer
-=================== ============ ================= ===================== ============================= =============
-top                 barcoo_sf    one               10,000 of its own     about 1,600 of its own        M7
-crossbar partition  sf_xbar      ``u_xbar``        20,000                about 80,000                  M6
-bank partition      sf_bank      ``u_bank0`` to    22,000 and 8 SRAMs    about 7,000 at 8 ways,        M5
-                                 ``u_bank3``       each                  7,724 and 10 SRAMs at 10 ways
-=================== ============ ================= ===================== ============================= =============
+=================== ============ ================= ===================== ======================== ======================== =============
+Level               Module       Instances         Cells (requirements)  Cells (first pass)       Cells (second plan)      Top layer
+=================== ============ ================= ===================== ======================== ======================== =============
+top                 barcoo_sf    one               10,000 of its own     about 1,600 of its own   see Sizes                M7
+crossbar partition  sf_xbar      ``u_xbar``        20,000                about 80,000             see Sizes                M6
+bank partition      sf_bank      ``u_bank0`` to    22,000 and 8 SRAMs    7,724 and 10 SRAMs       see Sizes                M5
+                                 ``u_bank3``       each
+=================== ============ ================= ===================== ======================== ======================== =============
 
-The way count was set from these figures. At 8 ways the slice has about 4 x 7,000 + 80,000 + 1,600 = 110,000 cells, and at 10 ways about 4 x 7,724 + 80,000 + 1,600 = 112,500 (115,400 with the crossbar's later result registers), so 10 ways, the largest count allowed, comes nearest the planned 118,000. The bank at 8 ways was counted by a trial synthesis in Yosys and ABC, and the other figures by the flow's synthesis at the slow corner. The crossbar is about four times its estimate. Its write-ordering tables hold 32 encoded 64-bit words with their sets and ways (about 5,000 flops), the response buffers 64 flits of 40 bits with their slot state (about 3,700), and the request queues 32 flits of 64 bits with their decoded fields (about 2,800), against 3,400 flops in all in the estimate.
+The way count was set from the first synthesis. At 8 ways the slice had about 4 x 7,000 + 80,000 + 1,600 = 110,000 cells, and at 10 ways about 112,500, so 10 ways, the largest count allowed, came nearest the planned 118,000. The first crossbar was about four times its estimate. Its write-ordering tables held 32 encoded 64-bit words with their sets and ways (about 5,000 flops), the response buffers 64 flits of 40 bits with their slot state (about 3,700), and the request queues 32 flits of 64 bits with their decoded fields (about 2,800), against 3,400 flops in all in the estimate. At 50% utilization that crossbar needed a band that no 1.1:1 outline can hold.
 
-The top contains the port registers, the reset register, the configuration registers with the error log, and any wire stations. The crossbar contains the four 8-entry request queues, one arbiter per bank, the write-ordering table (WOT), the replacement pointers, the response switch with a 16-flit buffer per response port, and the credit counters. A bank contains its SRAMs, the SEC-DED decoders and tag compares, the update logic and encoder, the initialization sweep and the error injection. M8 and M9 carry power only.
+The top contains the port registers, the reset register, the configuration registers with the error log, and any wire stations. The crossbar contains the four 8-entry request queues, one arbiter per bank, the write-ordering table (WOT) without words, the replacement pointers, the answer slot reservation counts, the response switch, the credit counters and the mirror link registers. A bank contains its SRAMs, the SEC-DED decoders and tag compares, the victim table, the update logic and encoder, the write buffer, the answer slots, the initialization sweep and the error injection. M8 and M9 carry power only.
 
-Sizes that more than one level needs are defined in ``sf_pkg`` (``WAYS``, ``QUEUE_DEPTH``, ``RSP_BUFFER_DEPTH``, ``WOT_DEPTH``, ``WINDOW``, ``BANK_LATENCY``). ``WAYS`` is 10, from the range of 6 to 10 that the requirements allow. It is set in the package and never per instance. Capacity follows the way count (4 banks of 128 sets, 5,120 entries at 10 ways), and throughput does not.
+Sizes that more than one level needs are defined in ``sf_pkg`` (``WAYS``, ``QUEUE_DEPTH``, ``WOT_DEPTH``, ``ANSWER_SLOTS``, ``VICTIM_DEPTH``, ``WINDOW``, ``BANK_LATENCY``). ``WAYS`` is 10, from the range of 6 to 10 that the requirements allow. It is set in the package and never per instance. Capacity follows the way count (4 banks of 128 sets, 5,120 entries at 10 ways), and throughput does not.
 
 SRAMs and clock gates are used only through wrappers. ``sf_sram_256x64`` contains one ``fakeram_256x64`` and serves one way. ``sf_clock_gate`` contains the ASAP7 integrated clock gate, with its test enable on ``scan_en``.
 
 Partition ports are named by the link they belong to.
 
-============= ==================================================================
-Prefix        Link
-============= ==================================================================
-``port_req_`` request ports, top to crossbar
-``port_rsp_`` response ports, crossbar to top
-``cmd_``      bank commands, crossbar to bank
-``res_``      bank results, bank to crossbar
-``cfg_``      configuration values to a partition, and CFG packets between crossbar and top
-``err_``      error events, crossbar to top
-============= ==================================================================
+=============== ==================================================================
+Prefix          Link
+=============== ==================================================================
+``port_req_``   request ports, top to crossbar
+``port_rsp_``   response ports, crossbar to top
+``cmd_``        bank commands and answer takes, crossbar to bank
+``res_``        bank results and head answers, bank to crossbar
+``mirror_out_`` the mirror link, from a bank to the crossbar's link register
+``mirror_in_``  the mirror link, from the crossbar's link register to the diagonal bank
+``cfg_``        configuration values to a partition, and CFG packets between crossbar and top
+``err_``        error events, crossbar to top
+=============== ==================================================================
 
 Every level also has ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. Every partition output is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle.
 
@@ -79,65 +81,54 @@ Allocation takes the lowest invalid enabled way, or else the next enabled way at
 Pipeline and latency
 --------------------
 
-The crossbar schedules every bank cycle. A bank cycle is one of three commands.
-
-=============== ================================================================
-Command         Bank cycle
-=============== ================================================================
-lookup          read and compare all ways of one own row (0 to 127)
-failover read   read and compare all ways of one mirror row (128 to 255)
-write           write one encoded word to one way of one row
-=============== ================================================================
-
-The bank is a fixed pipeline that executes its commands in order and never stalls. A command registered on ``cmd_`` at edge *n* is taken by the SRAMs at edge *n* + 1, and its result is registered on ``res_`` at edge *n* + 4 (``BANK_LATENCY``). A lookup passes these edges.
+The crossbar schedules every bank cycle. A bank cycle is a lookup of one own row, a failover read of one mirror row, a primary write of a word from the bank's write buffer, or a mirror write of a word that arrives on the mirror link. The bank is a fixed pipeline that executes its commands in order and never stalls. A command registered on ``cmd_`` at edge *n* is taken by the SRAMs at edge *n* + 1, and its result is registered at edge *n* + 4 (``BANK_LATENCY``). The commands and links are defined in :doc:`the partition interfaces <partitions>`. A lookup passes these edges.
 
 ====== =========== ==============================================================
 Edge   Level       Register
 ====== =========== ==============================================================
 1      top         request port register
-2      crossbar    request queue entry, with bank and set computed
-3      crossbar    bank grant and command (one-cycle arbiter)
-4      bank        SRAM address and control
-5      bank        read data through the ``WAYS`` SEC-DED decoders
+2      crossbar    request queue entry, with bank and set computed, and the
+                   queue's window summary for each bank
+3      crossbar    bank grant and command (one-cycle arbiter at the bank pins)
+4      bank        SRAM address and control, command register
+5      bank        read data through the ``WAYS`` SEC-DED decoders, victim compare
 6      bank        tag compares, hit, victim and way select
-7      bank        result with the encoded update
-8      crossbar    result register, with the target port and buffer slot decoded
-9      crossbar    response switch to the port, or the port's response buffer
+7      bank        result, word into the write buffer, answer into its port's slots
+8      crossbar    response switch, one answer per port from the banks' head answers
+9      crossbar    response port output register
 10     top         response port register, flit on the ``rsp`` pins
 ====== =========== ==============================================================
 
-The mesh stop samples the answer at edge 11, so a lookup without contention takes 10 cycles as the interface specification counts them, to every bank alike. The plan left one cycle of the 10 allowed for wire stations. The first placement of the crossbar missed setup by 237 ps in the response switch, which took the bank results from the partition pins and decided the send, the buffer slot and the reservations in one cycle, so that spare cycle is spent on the result register at edge 8. The top has no wire stations, and its longest paths to the crossbar must close in one cycle.
+The mesh stop samples the answer at edge 11, so a lookup without contention takes 10 cycles as the interface specification counts them, to every bank alike. An answer that reaches an empty set of slots is its port's head answer in the same edge, so the slots add no cycle. The switch register at edge 8 and the output register at edge 9 are the crossbar's two stages on the way from a bank's pins to the port ends of the band. The first pass needed a result register at edge 8 in the crossbar, because its switch took the bank results from the partition pins and decided the send, the buffer slot and the reservations in one cycle (237 ps over after its first placement). The second plan's switch selects among four head answers whose reservations were made at the grant, so edge 8 serves as the switch register.
 
-A failover continues from the lookup's result. The crossbar registers the failing result at edge 8 and issues the failover read to the mirror bank at edge 9. The mirror bank takes it through the same stages and registers its result at edge 13, the crossbar registers it at edge 14 and switches it at edge 15, and the response port register is loaded at edge 16. The failover read is issued from a registered result rather than from the bank's pins, which keeps a remote input out of the grant cycle at the cost of one cycle.
+A failover continues from the lookup's result. The crossbar registers the failing result at edge 8 and issues the failover read to the mirror bank at edge 9. The mirror bank takes it through the same stages and registers its result at edge 13, its word and answer leave on its mirror link in the same edge, the crossbar's link register passes them to the primary bank at edge 14, and the primary bank places the answer in the slot that was reserved for it at edge 15. The switch takes it at edge 16, the crossbar's output register holds it at edge 17, and the response port register is loaded at edge 18. A failover read waits for the mirror bank's cycle when a mirror write reserved it before the failover was known, at most two cycles, so a failover takes 18 to 20 cycles.
 
 ====== ================= ======================= ============================
 Bank   Lookup (cycles)   Failover (cycles)       Failover read served by
 ====== ================= ======================= ============================
-0      10                16                      bank 3
-1      10                16                      bank 2
-2      10                16                      bank 1
-3      10                16                      bank 0
+0      10                18 to 20                bank 3
+1      10                18 to 20                bank 2
+2      10                18 to 20                bank 1
+3      10                18 to 20                bank 0
 ====== ================= ======================= ============================
 
-The count is the same for all banks and ports because all paths cross the same registers, and each step between two of them is one cycle of wire. The farthest bank is no later because the floorplan brings the pins of all four banks, and the crossbar's arbiters and WOT, within about 70 um of the die center. No step then needs a wire station, and none can be added without breaking the 10-cycle bound, since the tenth cycle now holds the crossbar's result register.
-
-Failover reads have the first claim on a bank slot and on the response switch. A mirror bank receives failover reads from one primary bank only, which delivers at most one result a cycle, so failover reads do not wait for a slot. Contention for the response switch is covered under open items below.
+The count is the same for all banks and ports because all paths cross the same registers, and each step between two of them is one cycle of wire. No step needs a wire station, and none can be added to the lookup path without breaking the 10-cycle bound.
 
 Write ordering
 --------------
 
-The WOT has 8 entries per bank. Each granted request takes an entry in its bank's table with its set, a LOOKUP too, and the bank's arbiter grants only while an entry is free and does not grant a request whose set has a live entry. A later request to a set therefore always reads the earlier request's writes, and each table fills by at most one entry a cycle. A result carries at most one encoded word with its way (an update, a corrected word written back, or a repair), and the entry follows these steps.
+The WOT has 8 entries per bank. Each granted request takes an entry in its bank's table with its set, a LOOKUP and a VICTIM_DONE too, and the bank's arbiter grants only while an entry is free and does not grant a request whose set has a live entry. A later request to a set therefore always reads the earlier request's writes, and each table fills by at most one entry a cycle. An entry keeps the set, the step, the port, the transaction ID, the reserved answer size and what a failover read needs (tag, opcode, source and the primary's uncorrectable ways). It holds no word. A result carries at most one encoded word with its way (an update, a corrected word written back, or a repair), and the bank that computed it keeps it in its write buffer at the entry's number. A failover result is computed in the mirror bank and returns at once over the mirror link into the primary bank's write buffer, so a word is only ever held in its primary bank, and a bank's buffer is never written by another bank's entry. The entry follows these steps.
 
-===================== ==================================================== =========================================
+===================== ==================================================== ============================================
 Step                  Enters when                                          Ends when
-===================== ==================================================== =========================================
+===================== ==================================================== ============================================
 granted               the arbiter grants the request (edge 3)              the bank's result arrives
 failover              the result shows a failover                          the mirror bank's result arrives
-primary write         the result carries a word                            the write to the primary row is issued
-mirror write          the primary write of an update has been issued       the write to the mirror row is issued
-===================== ==================================================== =========================================
+primary write         the result carries a word                            the write from the primary's buffer is issued
+mirror write          the primary write of an update has been issued       the send from the primary's buffer is issued
+===================== ==================================================== ============================================
 
-The entry retires, and its set is released, at its result when there is nothing to write, or else when its last write has been issued. The mirror write goes to the diagonal bank, in the same way at row 128 + set, and is issued in a later cycle than the primary write. A mirror copy is thus not written ahead of its primary. Corrected words and repairs go to the primary only.
+The entry retires, and its set is released, at its result when there is nothing to write, or else when its last write has been issued. A mirror write is issued as a send to the primary bank, which puts the word on its mirror link one edge later. The crossbar's link register passes it to the diagonal bank one edge after that, together with a mirror write command for row 128 + set. The send is issued only after the primary write, so a mirror copy is never written ahead of its primary. Corrected words and repairs go to the primary only.
 
 A bank that grants a lookup every cycle keeps five entries live (grants at edges 3 to 7 before the first retires), so the remaining three hold updates that wait for write slots.
 
@@ -146,35 +137,49 @@ Each bank cycle is given to one command in this order.
 ========== =============================================================================
 Priority   Command
 ========== =============================================================================
-1          failover read for this bank's mirror rows
-2          WOT write: a primary write of this bank's table, or a mirror write of the diagonal bank's table
-3          lookup granted by this bank's arbiter
+1          mirror write, whose cycle was reserved when its send was issued two edges earlier
+2          failover read for this bank's mirror rows
+3          primary write of this bank's table
+4          lookup granted by this bank's arbiter
 ========== =============================================================================
 
-Lookups cannot be starved, because writes and failover reads come only from granted requests and no request is granted while the bank's table is full.
+Mirror writes and failover reads to a bank both come from the diagonal bank's table. Lookups cannot be starved, because writes and failover reads come only from granted requests and no request is granted while the bank's table is full.
 
 The arbiter of a bank looks at a window of the first four entries (``WINDOW``) of each request queue and takes the oldest entry that targets its bank. When that entry's set is busy, the port offers nothing to this bank in that cycle, which keeps one port's requests to one bank in their order of arrival. Between ports the arbiter is round-robin.
+
+In the first pass the grant cycle ran from a queue at one end of the band to an arbiter near the center and back to the command register, and crossed about 200 um of the band. In the second plan each queue registers its window summary for every bank at edge 2, next to the queue: the oldest window entry that targets the bank, with the fields that the arbiter and the command need. The arbiters, the WOT and the command registers stand together at the bank pins, so the grant cycle crosses the band once, from the summary registers to the arbiter. A summary that was granted at edge *n* is seen again in the cycle after, before the queue has removed it, so the arbiter masks that port for one cycle after each grant.
+
+Victims
+-------
+
+A replacement removes a line whose old sharers are still to be invalidated by the home agent. The primary bank of the set keeps every line that it has replaced in a victim table of 4 entries (``VICTIM_DEPTH``) until the agent sends VICTIM_DONE for the line. The table is compared with every request's set and tag in the cycle of the SEC-DED decode, so the compare adds no cycle. A request for a line in the table is answered *retry* and changes nothing, and so is an allocation that must replace a valid entry while the table is full. VICTIM_DONE frees its entry and is answered *miss*.
+
+A failover allocation chooses its victim in the mirror bank, which has no view of the primary's table. A READ_SHARED or READ_UNIQUE that goes to failover therefore reserves a victim entry in its primary bank at its lookup result, before the failover read is issued, and is answered *retry* without a failover read when no entry is free. When the failover's result returns over the mirror link, the entry takes the victim line or is freed. Entries are taken at the bank's own lookup results only, one a cycle, so a normal replacement and a failover allocation in one bank can never both count on the last free entry.
+
+Without the table, a READ_UNIQUE of a victim line could be answered *allocated* with no earlier owner while the victim's old sharers still held it. The message model checks that no line has two owners with the table, and that a full table cannot deadlock the slice, since retry answers still drain the queues. The table's 4 entries are set from the invalidation round trip of the bench's agents, which the sustained run uses.
 
 Responses and credits
 ---------------------
 
-Each response port has a 16-flit buffer in the crossbar, and the crossbar holds the port's response credits. Before a request leaves its queue it reserves buffer space for its answer, two flits for READ_SHARED and READ_UNIQUE (which may evict) and one for any other request, including answers that need no bank. A flit that is not used is released at the result. A port's entries are eligible for a grant only while its registered reservation count is 8 or less. Four arbiters can each grant it a two-flit request in the same cycle, which brings the count to at most 8 + 4 x 2 = 16 flits.
+Answers are kept in the bank that produced them. Each bank has 4 answer slots of one flit per response port (``ANSWER_SLOTS``), and an *evicted* answer takes two. The crossbar keeps, beside each bank's arbiter, the count of that bank's reserved slots for each port. A grant reserves two slots for READ_SHARED and READ_UNIQUE (which may evict) and one for any other request, and the arbiter grants a request only when its reservation fits. The four arbiters therefore never share a count, and no answer can arrive without a slot. The reserved size travels with the request and comes back with the answer, so the crossbar releases exactly what it reserved when it takes the answer.
 
-A result that finds the port's buffer empty and a credit held bypasses the buffer, so an uncontended lookup keeps its 10 cycles. With no response credits a port's buffer fills, its reservations stop its queue, and the back-pressure reaches the sender through the request credits. No answer is dropped.
+The response switch takes, for each port that holds the mesh credits for an answer's flits, one answer a cycle from the banks' head answers for that port and from the crossbar's own answers (illegal, disabled and configuration), by round robin, and sends the two flits of an *evicted* answer back to back. Answers of one port from one bank leave in order, except that a failover answer leaves after younger answers to other sets. Answers from different banks leave in any order, as the interface allows. A taken head answer is removed one edge later, so the switch does not take from the same bank and port in two consecutive cycles. One port's answers come from four banks, so a port still sends one flit a cycle when its answers are spread over them.
+
+With no response credits a port's answers stay in the banks' slots, the reservations stop its requests at the arbiters, and the back-pressure reaches the sender through the request credits. No answer is dropped.
 
 The crossbar frees a request queue entry when the entry leaves the queue and returns one ``port_req_credit`` pulse for each. Up to four entries of one port can leave in a cycle while the credit line carries one pulse a cycle, so each port keeps a count of credits still owed.
 
 Throughput
 ----------
 
-One request in four modifies an entry, which costs a lookup and a primary write in its bank and a mirror write in the diagonal bank. A request therefore needs 1 + 0.25 x 2 = 1.5 bank cycles on average. Hashed addresses spread lookups, primary writes and mirror writes evenly over the four banks, so the banks can serve at most 4 / 1.5 = 2.67 requests per cycle.
+One request in four modifies an entry, which costs a lookup and a primary write in its bank and a mirror write in the diagonal bank. A request therefore needs 1 + 0.25 x 2 = 1.5 bank cycles on average. Hashed addresses spread lookups, primary writes and mirror writes evenly over the four banks, so the banks can serve at most 4 / 1.5 = 2.67 requests per cycle. A send uses no bank cycle of the primary bank.
 
-The bound is not reached because a request holds its set from grant to result and a blocked queue head holds up the others. A queue model of four saturated ports with hashed addresses gives about 2.0 requests per cycle (1.93 to 2.03) when each arbiter sees only the queue heads, and 2.46 with the 4-entry window. The window is needed to reach the required 2.0 at all. The response side is not a limit, because 2.46 requests per cycle is about 0.6 answers per port and cycle plus the second flits of evictions, against one flit per port and cycle.
+The bound is not reached because a request holds its set from grant to result and a blocked queue head holds up the others. A queue model of four saturated ports with hashed addresses gives about 2.0 requests per cycle (1.93 to 2.03) when each arbiter sees only the queue heads, and 2.46 with the 4-entry window. The window is needed to reach the required 2.0 at all. The first pass measured 2.736 requests per cycle, above the bound, because its workload modified fewer than one request in four. The sustained run now holds the modifying share at exactly one in four, counted by entry writes, counts bank cycles by kind, and reports retry answers and VICTIM_DONE requests apart from completed requests.
 
 Failover and repair
 -------------------
 
-A lookup whose primary set has no hit and holds an uncorrectable way is answered from the mirror. The crossbar issues a failover read of the mirror row with the ways that were uncorrectable in the primary (``cmd_primary_bad``), and the mirror bank compares and updates as the primary bank would have done, with the primary bank's way-disable mask and replacement pointer. The failover keeps the request's WOT entry until the mirror bank's result, which carries at most one write word.
+A lookup whose primary set has no hit and holds an uncorrectable way is answered from the mirror. The crossbar issues a failover read of the mirror row with the ways that were uncorrectable in the primary (``cmd_primary_bad``), and the mirror bank compares and updates as the primary bank would have done, with the primary bank's way-disable mask and replacement pointer. The failover keeps the request's WOT entry until the mirror bank's result, which carries at most one write word. The word and the answer return over the mirror link to the primary bank, whose buffer and answer slots take them as if its own lookup had produced them.
 
 The word is chosen by these rules.
 
@@ -190,7 +195,7 @@ Configuration
 
 CFG packets on port 0 reach the configuration registers at the top. The crossbar hands a packet to the top on ``cfg_req_``, and the top answers one cycle later on ``cfg_rsp_``. The register values reach the partitions on ``cfg_`` ports (the slice enable and way-disable masks to the crossbar, injection to the banks), and error events come back on ``err_``.
 
-A CFG packet is a barrier on port 0. It leaves port 0's queue only when every older port 0 request has been answered and has issued its writes, and no younger port 0 request is granted before the packet's answer has left on response port 0. A CFG read then sees the error events of all older port 0 requests, and a CFG write acts on all younger ones, including the victim choice of a younger allocation and the injection into a younger write. Requests of ports 1 to 3 are not ordered against CFG packets.
+A CFG packet is a barrier on port 0. It leaves port 0's queue only when every older port 0 request has been answered (no port 0 slot is reserved in any bank) and has issued its writes, and no younger port 0 request is granted before the packet's answer has left on response port 0. A CFG read then sees the error events of all older port 0 requests, and a CFG write acts on all younger ones, including the victim choice of a younger allocation and the injection into a younger write. Requests of ports 1 to 3 are not ordered against CFG packets.
 
 Reset and initialization
 ------------------------
@@ -199,7 +204,7 @@ Reset and initialization
 
 The response credit inputs ``rspN_credit`` pass through two registers without reset on their way to the crossbar. The interface lets a mesh stop return a credit in the first cycle after reset, and the crossbar's counter leaves reset two edges after the pin. The two registers delay the pulse by the same two edges, so it arrives at the counter's first edge out of reset and is counted.
 
-The pin must be held low for at least 8 cycles. The partitions see the reset two edges late and need one edge in reset to clear, so 8 cycles leave margin. After reset each bank writes the all-zero word to all rows of all ways, one row a cycle for 256 cycles, and reports ``res_init_done``. When all four banks have done so, the crossbar returns 8 request credits on each port, one pulse a cycle. A reset in mid-traffic drops all requests in flight. The slice has one clock and one reset, so no part of it can be reset alone.
+The pin must be held low for at least 8 cycles. The partitions see the reset two edges late and need one edge in reset to clear, so 8 cycles leave margin. After reset each bank writes the all-zero word to all rows of all ways, one row a cycle for 256 cycles, and reports ``res_init_done``. When all four banks have done so, the crossbar returns 8 request credits on each port, one pulse a cycle. A reset in mid-traffic drops all requests in flight, every answer in the banks' slots and every victim entry. The slice has one clock and one reset, so no part of it can be reset alone.
 
 Clocks, modes and scan
 ----------------------
@@ -316,14 +321,13 @@ The protocol models of the slice, with what they check and what they found, are 
 Open items
 ----------
 
-A replaced line can be granted to a new owner before its old owner has been invalidated. The slice forgets a victim's sharers once both writes of the replacing entry have issued, while the *evicted* answer that carries them may still wait in a response buffer, and nothing tells the slice when the home agent has invalidated the victim. A READ_UNIQUE of the victim line in that interval is answered *allocated* with no earlier owner. Closing this needs a message that the opcode list of the requirements does not have, such as a victim acknowledgement together with a retry status. It is not built.
-
-Up to four failover answers for one port can reach its response switch in the same cycle, one from each mirror bank, when one port's window has sent four failing requests to four banks in one cycle. When the first three are two-flit eviction answers, the last one takes 21 cycles, or 22 behind the second flit of an answer already started. The interface specification states this limit of the 20-cycle bound. The case needs four uncorrectable primaries at once and is not fixed.
-
 A way that is uncorrectable in both copies is never rewritten, because no readable copy of it exists and the entry that it held is unknown. Every later miss in its set is then answered *uncorrectable* until the next reset. The home agent still snoops every cluster for such answers, so coherence holds, but the set is lost to the slice. The protocol models reach this state.
 
-RTL freeze
-----------
+A failover answer waits in its primary bank's slots behind older answers of its port, so with other answers of that port waiting it can take longer than 20 cycles. The interface specification bounds failover latency without contention.
 
-The RTL is frozen at the RTL of commit 12a5265, declared after the first full pass: every level has been taken to GDS and through sign-off, and the runs call for no change that can be made within this plan. The crossbar's setup miss is set by its west-to-east wiring, and four attempts in the RTL and the floorplan missed the placed target before the freeze: three restructures of the grant cycle, the address hash taken off the input path, and placement regions by port side (see the run records of the crossbar). It is worked on by physical design and timing ECO, and stays open where those do not reach. From the freeze on, a change to the RTL needs a reason from a report, a review or a failing test, which its commit states.
+The replacement race of the first plan is closed by the victim table and VICTIM_DONE, and the failover answers of the first plan that could meet at one port in one cycle now wait in their own banks' slots.
 
+RTL of the second plan
+----------------------
+
+The first full pass froze the RTL at commit 12a5265. The freeze is lifted for the second plan's changes, each of which has its reason in this specification (the outline, the first pass's runs, or a row of the design review). From the second plan's synthesis on, a change to the RTL again needs a reason from a report, a review or a failing test, which its commit states.

@@ -16,7 +16,7 @@ sdc = ["flow/sf_bank/shift.sdc"]
 
 # port budgets of the partition, from its register-to-pin delays
 [[timing.port]]
-name = ["cmd_*", "rst_n", "scan_en", "scan_in*"]
+name = ["cmd_*", "mirror_in_*", "rst_n", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.025, 0.250]
 
@@ -26,7 +26,7 @@ modes = ["func"]
 input_ns = [0.025, 0.500]
 
 [[timing.port]]
-name = ["res_*", "scan_out*"]
+name = ["res_*", "mirror_out_*", "scan_out*"]
 modes = ["func"]
 output_ns = [-0.025, 0.600]
 

@@ -31,12 +31,12 @@ top_supply_layer = "M6"
 
 # port budgets, derived in the crossbar's physical design
 [[timing.port]]
-name = ["cmd_*"]
+name = ["cmd_*", "mirror_in_*"]
 modes = ["func"]
 output_ns = [-0.025, 0.580]
 
 [[timing.port]]
-name = ["res_*"]
+name = ["res_*", "mirror_out_*"]
 modes = ["func"]
 input_ns = [0.025, 0.280]
 

@@ -22,13 +22,13 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# crossbar commands
-set commands [get_ports cmd_*]
+# crossbar commands and the diagonal bank's mirror link from the crossbar's link register
+set commands [get_ports {cmd_* mirror_in_*}]
 set_input_delay {*}$outside -max 250 $commands
 set_input_delay {*}$outside -min 25 $commands
 
-# results to the crossbar
-set results [get_ports res_*]
+# results, head answers and the mirror link to the crossbar
+set results [get_ports {res_* mirror_out_*}]
 set_output_delay {*}$outside -max 600 $results
 set_output_delay {*}$outside -min -25 $results
 

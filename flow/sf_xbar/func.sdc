@@ -28,12 +28,12 @@ set to_top [get_ports {port_req_credit* port_rsp_valid* port_rsp_flit* cfg_req_*
 set_output_delay {*}$outside -max 550 $to_top
 set_output_delay {*}$outside -min -25 $to_top
 
-# bank commands and results
-set commands [get_ports cmd_*]
+# bank commands, results and the mirror link registers
+set commands [get_ports {cmd_* mirror_in_*}]
 set_output_delay {*}$outside -max 580 $commands
 set_output_delay {*}$outside -min -25 $commands
 
-set results [get_ports res_*]
+set results [get_ports {res_* mirror_out_*}]
 set_input_delay {*}$outside -max 280 $results
 set_input_delay {*}$outside -min 25 $results
 
