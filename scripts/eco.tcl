@@ -69,9 +69,10 @@ proc swap_to_fast {inst} {
   return 1
 }
 
-# setup first by flavour swaps along the paths within the margin, round after round; a path's
-# pins include its launching clock branch, whose buffers are swapped too. The timer reads the
-# slack bound in the library's unit (ps)
+# setup first by flavour swaps along the paths within the margin, round after round. A path's
+# pins include its launching clock branch, which is left alone: a faster trunk buffer moves every
+# register below it against the mean, which took the bank's port skew from 9.9 to 36.0 ps in
+# bank-fix-3. The timer reads the slack bound in the library's unit (ps)
 # ECO_SETUP_CASE_ANALYSIS holds ports for the setup work only (the hold repair sees them free)
 proc setup_case_analysis {set} {
   if {![info exists ::env(ECO_SETUP_CASE_ANALYSIS)]} return
@@ -84,6 +85,17 @@ proc setup_case_analysis {set} {
   }
 }
 
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_setup_paths {margin} {
   setup_case_analysis 1
   set swaps 0
@@ -94,7 +106,9 @@ proc swap_setup_paths {margin} {
     foreach path_end $paths {
       foreach pin [[$path_end path] pins] {
         if {[$pin is_top_level_port]} continue
-        incr count [swap_to_fast [sta::sta_to_db_inst [$pin instance]]]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[drives_clock $inst]} continue
+        incr count [swap_to_fast $inst]
       }
     }
     incr swaps $count
