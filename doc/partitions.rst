@@ -100,7 +100,8 @@ Port (at ``sf_bank``)      Dir   Width  Function
 ``res_write_valid``        out   1      the request has a word to write to the primary
 ``res_write_mirror``       out   1      the word is an update, to be written to the mirror copy too
 ``res_evicted``            out   1      the allocation replaced a valid entry
-``res_way``                out   4      way written, the victim's way on an eviction
+``res_way``                out   4      way written, the victim's way on an eviction; undefined
+                                        without ``res_write_valid``
 ``res_answer_valid``       out   4      port *p* has a head answer
 ``res_answer_two``         out   4      the head answer has two flits (status *evicted*)
 ``res_answer_size``        out   4      the head answer's request reserved two answer slots
@@ -146,17 +147,19 @@ Each bank holds 4 answer slots of one flit for each response port (``ANSWER_SLOT
 
 The crossbar keeps, for each bank and port, the number of slots that are reserved. A grant reserves two slots for READ_SHARED and READ_UNIQUE and one for every other opcode, and the bank's arbiter grants a request only while the reservation fits in the 4 slots. ``cmd_size`` and ``res_answer_size`` carry the reserved count with the request, so that the crossbar releases exactly what it reserved when it takes the answer, whatever the answer's length. A bank can therefore never receive an answer that it has no slot for, and a failover answer returns to the slots reserved for it in its primary bank.
 
-The crossbar takes a head answer by registering its flits and a pulse on ``cmd_answer_take`` at edge *t*. The bank removes the head at edge *t* + 1. The crossbar does not take from the same bank and port at *t* + 1, since the head that it sees then is the one that it took.
+The crossbar takes a head answer by registering its flits and a pulse on ``cmd_answer_take`` at edge *t*. The bank removes the head at edge *t* + 1, and ignores a take for a port without an answer. The crossbar does not take from the same bank and port at *t* + 1, since the head that it sees then is the one that it took.
 
 Victim table
 ------------
 
 Each bank has a victim table of 4 entries (``VICTIM_DEPTH``), each with a line's set and tag. It is compared with the request's set and tag beside the SEC-DED decode of every lookup. At the result (edge *n* + 4):
 
-- VICTIM_DONE frees the matching entry and answers *miss*. It writes nothing, logs nothing and never fails over.
+- VICTIM_DONE frees the matching entry and answers *miss*. It writes nothing, logs nothing and never fails over. ``res_bad`` still shows the ways that read as uncorrectable, and the crossbar logs nothing from it while ``res_failover`` is low.
 - Any other request whose line is in the table answers *retry*, writes nothing and logs nothing.
 - An allocating miss that replaces a valid entry takes a free entry for its victim, and answers *retry* instead when none is free.
 - A READ_SHARED or READ_UNIQUE that goes to failover reserves a free entry, and answers *retry* instead when none is free, without going to failover. A reserved entry counts as used. When the failover result returns on ``mirror_in_*``, the entry takes the victim's line address from the second flit if ``mirror_in_evicted`` is set, and is freed otherwise.
+
+Failover reads are not compared with the table, since their primary bank compared the request at its lookup. The victim of a failover result takes its set from ``mirror_in_set`` and its tag from ``mirror_in_second[39:9]``. A failover result arrives only for an entry whose lookup result had ``res_failover`` set, and the bank opens the clock gates of its buffer, slots and table for the link only while it has such a failover outstanding.
 
 Entries are taken only at the bank's own lookup results, one a cycle, so a request sees every entry taken before it. The WOT holds a request's set until its writes have been issued, so no request can meet a victim of its own set that is still being decided.
 

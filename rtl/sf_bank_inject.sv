@@ -53,12 +53,14 @@ module sf_bank_inject
   end
 
   // flip mask of the current write
-  logic                  armed;
-  logic [WORD_WIDTH-1:0] mask;
+  // the mask is applied whether or not the command writes, which keeps the
+  // command decode off the write data; only a write uses the data
+  logic [WORD_WIDTH-1:0] own_flip;
+  logic [WORD_WIDTH-1:0] mirror_flip;
 
-  assign armed = write_mirror_row ? mirror_armed : own_armed;
-  assign mask = write_mirror_row ? mirror_mask : own_mask;
+  assign own_flip = {WORD_WIDTH{own_armed}} & own_mask;
+  assign mirror_flip = {WORD_WIDTH{mirror_armed}} & mirror_mask;
 
-  assign flip = {WORD_WIDTH{write & armed}} & mask;
+  assign flip = write_mirror_row ? mirror_flip : own_flip;
 
 endmodule

@@ -4,9 +4,10 @@ module sf_bank_match
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
+  input  logic                              issue_valid,
   input  logic                              read_valid,
   input  logic                              read_failover,
-  input  logic [1:0]                        read_opcode,
+  input  logic [2:0]                        read_opcode,
   input  logic [4:0]                        read_source,
   input  logic [TAG_WIDTH-1:0]              read_tag,
   input  logic [WAYS-1:0]                   read_way_enable,
@@ -16,7 +17,7 @@ module sf_bank_match
   input  logic [WAYS-1:0]                   read_corrected,
   input  logic [WAYS-1:0]                   read_bad,
   output logic                              match_valid,
-  output logic [1:0]                        match_opcode,
+  output logic [2:0]                        match_opcode,
   output logic [CLUSTERS-1:0]               match_source,
   output logic [TAG_WIDTH-1:0]              match_tag,
   output logic                              match_hit,
@@ -136,7 +137,7 @@ module sf_bank_match
   logic uncorrectable;
   logic allocate;
 
-  assign allocating = (read_opcode == OP_READ_SHARED[1:0]) | (read_opcode == OP_READ_UNIQUE[1:0]);
+  assign allocating = (read_opcode == OP_READ_SHARED[2:0]) | (read_opcode == OP_READ_UNIQUE[2:0]);
   assign failover = ~read_failover & ~hit & (|read_bad);
   assign uncorrectable = read_failover & ~hit & (|(read_bad & read_primary_bad));
   assign allocate = allocating & ~hit & wrap_found & ~failover & ~uncorrectable;
@@ -195,11 +196,16 @@ module sf_bank_match
   );
 
   // match register
+  logic match_open;
   logic match_clk;
+
+  always_ff @(posedge clk) begin
+    match_open <= issue_valid | ~rst_n;
+  end
 
   sf_clock_gate u_match_gate (
     .clk(clk),
-    .enable(read_valid | ~rst_n),
+    .enable(match_open),
     .test_enable(scan_en),
     .gated_clk(match_clk)
   );

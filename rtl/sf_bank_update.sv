@@ -1,43 +1,76 @@
 module sf_bank_update
   import sf_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
-  input  logic                   match_valid,
-  input  logic [1:0]             match_opcode,
-  input  logic [CLUSTERS-1:0]    match_source,
-  input  logic [TAG_WIDTH-1:0]   match_tag,
-  input  logic                   match_hit,
-  input  logic                   match_allocate,
-  input  logic                   match_evict,
-  input  logic [WAY_BITS-1:0]    match_way,
-  input  logic [ENTRY_WIDTH-1:0] match_entry,
-  input  logic                   match_second_valid,
-  input  logic [WAY_BITS-1:0]    match_second_way,
-  input  logic [ENTRY_WIDTH-1:0] match_second_entry,
-  input  logic [WAYS-1:0]        match_bad,
-  input  logic                   match_failover,
-  input  logic                   match_uncorrectable,
-  input  logic                   match_corrected,
-  input  logic [WAY_BITS-1:0]    match_corrected_way,
-  output logic                   res_valid,
-  output logic                   res_hit,
-  output logic [1:0]             res_state,
-  output logic [CLUSTERS-1:0]    res_sharers,
-  output logic                   res_allocated,
-  output logic                   res_evicted,
-  output logic [TAG_WIDTH-1:0]   res_victim_tag,
-  output logic [WAY_BITS-1:0]    res_way,
-  output logic [WAYS-1:0]        res_bad,
-  output logic                   res_failover,
-  output logic                   res_uncorrectable,
-  output logic                   res_corrected,
-  output logic [WAY_BITS-1:0]    res_corrected_way,
-  output logic                   res_write_valid,
-  output logic                   res_write_mirror,
-  output logic [WAY_BITS-1:0]    res_write_way,
-  output logic [WORD_WIDTH-1:0]  res_write_data
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    read_valid,
+  input  logic                    match_valid,
+  input  logic                    match_mirror,
+  input  logic [2:0]              match_wot,
+  input  logic [1:0]              match_port,
+  input  logic [TXN_WIDTH-1:0]    match_txn,
+  input  logic                    match_size,
+  input  logic [1:0]              match_bank,
+  input  logic [6:0]              match_set,
+  input  logic [VICTIM_DEPTH-1:0] match_victim,
+  input  logic [2:0]              match_opcode,
+  input  logic [CLUSTERS-1:0]     match_source,
+  input  logic [TAG_WIDTH-1:0]    match_tag,
+  input  logic                    match_hit,
+  input  logic                    match_allocate,
+  input  logic                    match_evict,
+  input  logic [WAY_BITS-1:0]     match_way,
+  input  logic [ENTRY_WIDTH-1:0]  match_entry,
+  input  logic                    match_second_valid,
+  input  logic [WAY_BITS-1:0]     match_second_way,
+  input  logic [ENTRY_WIDTH-1:0]  match_second_entry,
+  input  logic [WAYS-1:0]         match_bad,
+  input  logic                    match_failover,
+  input  logic                    match_uncorrectable,
+  input  logic                    match_corrected,
+  input  logic [WAY_BITS-1:0]     match_corrected_way,
+  input  logic                    victim_full,
+  input  logic                    send_valid,
+  input  logic [WAY_BITS-1:0]     send_way,
+  input  logic [WORD_WIDTH-1:0]   send_word,
+  output logic                    lookup_write,
+  output logic                    lookup_failover,
+  output logic [WAY_BITS-1:0]     write_way,
+  output logic [WORD_WIDTH-1:0]   write_word,
+  output logic                    answer_valid,
+  output logic                    answer_two,
+  output logic [RSP_WIDTH-1:0]    answer_flit,
+  output logic [RSP_WIDTH-1:0]    answer_second,
+  output logic                    victim_take,
+  output logic                    victim_reserve,
+  output logic                    victim_release,
+  output logic [TAG_WIDTH-1:0]    victim_tag,
+  output logic                    res_valid,
+  output logic                    res_mirror,
+  output logic [2:0]              res_entry,
+  output logic                    res_failover,
+  output logic [WAYS-1:0]         res_bad,
+  output logic                    res_uncorrectable,
+  output logic                    res_corrected,
+  output logic [WAY_BITS-1:0]     res_corrected_way,
+  output logic                    res_write_valid,
+  output logic                    res_write_mirror,
+  output logic                    res_evicted,
+  output logic [WAY_BITS-1:0]     res_way,
+  output logic                    mirror_out_valid,
+  output logic                    mirror_out_failover,
+  output logic [2:0]              mirror_out_entry,
+  output logic [6:0]              mirror_out_set,
+  output logic                    mirror_out_write,
+  output logic [WAY_BITS-1:0]     mirror_out_way,
+  output logic [WORD_WIDTH-1:0]   mirror_out_data,
+  output logic                    mirror_out_evicted,
+  output logic [1:0]              mirror_out_port,
+  output logic                    mirror_out_two,
+  output logic                    mirror_out_size,
+  output logic [RSP_WIDTH-1:0]    mirror_out_flit,
+  output logic [RSP_WIDTH-1:0]    mirror_out_second
 );
 
   logic [CLUSTERS-1:0]  sharers;
@@ -59,15 +92,15 @@ module sf_bank_update
     next_sharers = sharers;
     next_state = state;
     case (match_opcode)
-      OP_READ_SHARED[1:0]: begin
+      OP_READ_SHARED[2:0]: begin
         next_sharers = sharers | match_source;
         next_state = others ? STATE_SHARED : STATE_UNIQUE;
       end
-      OP_READ_UNIQUE[1:0]: begin
+      OP_READ_UNIQUE[2:0]: begin
         next_sharers = match_source;
         next_state = STATE_UNIQUE;
       end
-      OP_EVICT[1:0]: begin
+      OP_EVICT[2:0]: begin
         next_sharers = sharers & ~match_source;
       end
       default: begin
@@ -107,50 +140,146 @@ module sf_bank_update
     .word(second_word)
   );
 
+  // victim table and retry
+  // a lookup of a line in the table, or one that needs a table entry when none
+  // is free, answers retry and has no other effect. VICTIM_DONE only frees its
+  // table entry.
+  logic done;
+  logic allocating;
+  logic retry_line;
+  logic retry_full;
+  logic retry;
+  logic quiet;
+
+  assign done = match_opcode == OP_VICTIM_DONE[2:0];
+  assign allocating = (match_opcode == OP_READ_SHARED[2:0]) | (match_opcode == OP_READ_UNIQUE[2:0]);
+  assign retry_line = (|match_victim) & ~done;
+  assign retry_full = victim_full & (match_evict | (match_failover & allocating));
+  assign retry = ~match_mirror & (retry_line | retry_full);
+  assign quiet = ~match_mirror & (retry_line | retry_full | done);
+
+  // outcome
+  logic failover;
+  logic evicted;
+  logic allocated;
+  logic write_update;
+  logic write_valid;
+  logic corrected;
+
+  assign failover = match_failover & ~quiet;
+  assign evicted = match_evict & ~quiet;
+  assign allocated = match_allocate & ~quiet;
+  assign write_update = update & ~quiet;
+  assign write_valid = write_update | (match_second_valid & ~quiet);
+  assign corrected = match_corrected & ~quiet;
+
+  assign write_way = write_update ? match_way : match_second_way;
+  assign write_word = write_update ? next_word : second_word;
+
+  assign lookup_write = match_valid & ~match_mirror & write_valid;
+  assign lookup_failover = match_valid & failover;
+
+  assign victim_take = match_valid & ~match_mirror & evicted;
+  assign victim_reserve = match_valid & failover & allocating;
+  assign victim_release = match_valid & ~match_mirror & done;
+  assign victim_tag = tag;
+
+  // answer
+  sf_bank_answer u_answer (
+    .retry(retry),
+    .done(done),
+    .uncorrectable(match_uncorrectable),
+    .hit(match_hit),
+    .state(state),
+    .sharers(sharers),
+    .evicted(evicted),
+    .allocated(allocated),
+    .txn(match_txn),
+    .bank(match_bank),
+    .set(match_set),
+    .victim_tag(tag),
+    .flit(answer_flit),
+    .second(answer_second)
+  );
+
+  assign answer_valid = match_valid & ~match_mirror & ~failover;
+  assign answer_two = evicted;
+
   // result flags
+  logic failover_result;
+
+  assign failover_result = match_valid & match_mirror;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_hit <= 1'b0;
-      res_allocated <= 1'b0;
-      res_evicted <= 1'b0;
+      res_mirror <= 1'b0;
       res_failover <= 1'b0;
       res_uncorrectable <= 1'b0;
       res_corrected <= 1'b0;
       res_write_valid <= 1'b0;
       res_write_mirror <= 1'b0;
+      res_evicted <= 1'b0;
+      mirror_out_valid <= 1'b0;
+      mirror_out_failover <= 1'b0;
     end else begin
       res_valid <= match_valid;
-      res_hit <= match_valid & match_hit;
-      res_allocated <= match_valid & match_allocate;
-      res_evicted <= match_valid & match_evict;
-      res_failover <= match_valid & match_failover;
+      res_mirror <= failover_result;
+      res_failover <= lookup_failover;
       res_uncorrectable <= match_valid & match_uncorrectable;
-      res_corrected <= match_valid & match_corrected;
-      res_write_valid <= match_valid & (update | match_second_valid);
-      res_write_mirror <= match_valid & update;
+      res_corrected <= match_valid & corrected;
+      res_write_valid <= match_valid & write_valid;
+      res_write_mirror <= match_valid & write_update;
+      res_evicted <= match_valid & evicted;
+      mirror_out_valid <= failover_result | send_valid;
+      mirror_out_failover <= failover_result;
     end
   end
 
   // result data
+  logic result_open;
   logic result_clk;
+
+  always_ff @(posedge clk) begin
+    result_open <= read_valid | ~rst_n;
+  end
 
   sf_clock_gate u_result_gate (
     .clk(clk),
-    .enable(match_valid | ~rst_n),
+    .enable(result_open),
     .test_enable(scan_en),
     .gated_clk(result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    res_state <= match_hit ? state : STATE_INVALID;
-    res_sharers <= (match_hit | match_evict) ? sharers : '0;
-    res_victim_tag <= tag;
-    res_way <= match_way;
+    res_entry <= match_wot;
     res_bad <= match_bad;
     res_corrected_way <= match_corrected_way;
-    res_write_way <= update ? match_way : match_second_way;
-    res_write_data <= update ? next_word : second_word;
+    res_way <= write_way;
+    mirror_out_entry <= match_wot;
+    mirror_out_set <= match_set;
+    mirror_out_write <= write_valid;
+    mirror_out_evicted <= evicted;
+    mirror_out_port <= match_port;
+    mirror_out_two <= evicted;
+    mirror_out_size <= match_size;
+    mirror_out_flit <= answer_flit;
+    mirror_out_second <= answer_second;
+  end
+
+  // mirror link word, from a failover result or a send
+  // the link register holds each value for one cycle only, so these flops
+  // load in every cycle and need no gate
+  always_ff @(posedge clk) begin
+    mirror_out_way <= failover_result ? write_way : send_way;
+    mirror_out_data <= failover_result ? write_word : send_word;
+  end
+
+  // the crossbar keeps a send off the cycle of a failover result
+  always_ff @(posedge clk) begin
+    if (rst_n && send_valid) begin
+      assert (!failover_result);
+    end
   end
 
 endmodule

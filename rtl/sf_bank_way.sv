@@ -8,7 +8,7 @@ module sf_bank_way
   input  logic                   ram_write,
   input  logic [7:0]             ram_row,
   input  logic [WORD_WIDTH-1:0]  ram_data,
-  input  logic                   read_issued,
+  input  logic                   read_request,
   output logic [ENTRY_WIDTH-1:0] read_entry,
   output logic                   read_corrected,
   output logic                   read_bad
@@ -38,9 +38,17 @@ module sf_bank_way
   );
 
   // read register
+  // each way registers its own gate enable beside the gate, so that no long
+  // wire from the command decode ends at a clock gate
+  logic read_open;
+
+  always_ff @(posedge clk) begin
+    read_open <= read_request | ~rst_n;
+  end
+
   sf_clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_issued | ~rst_n),
+    .enable(read_open),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
