@@ -15,8 +15,8 @@ export SDC_FILE = $(CONSTRAINTS_SDC)
 
 # outline: the core is ten sites and one row inside the die, so that the rails stay inside;
 # the width is half an m5 pitch off the track grid, so that a mirrored copy keeps its pins on the top's tracks
-export BANK_WIDTH = 149.688
-export BANK_HEIGHT = 107.19
+export BANK_WIDTH = 158.328
+export BANK_HEIGHT = 113.67
 export CORE_MARGIN_X = 0.54
 export CORE_MARGIN_Y = 0.27
 export DIE_AREA = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
@@ -25,15 +25,16 @@ export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
 
 # floorplan
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/sf_bank/floorplan.tcl
-export SRAM_CHANNEL = 12
-export SRAM_ROW_GAP = 14.16
-export LOGIC_BAND = 8
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+export SRAM_CHANNEL = 18
+export LOGIC_BAND = 27
+export SRAM_HALO = 2
+export MACRO_ROWS_HALO_X = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
 export PDN_TCL = $(FLOW_ROOT)/sf_bank/pdn.tcl
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/sf_bank/pins.tcl
+export PIN_MIDDLE = 0.5
 export PIN_EAST_MARGIN = 2
 export PIN_PITCH_TRACKS = 2
 export PLACE_PINS_ARGS = -min_distance $(PIN_PITCH_TRACKS) -min_distance_in_tracks

@@ -1,5 +1,6 @@
-# every signal pin is on the south edge toward the east end, on m5:
-# the crossbar commands, then clock, reset, scan and configuration, then the results
+# every signal pin is on the south edge, which faces the crossbar in all four copies, on m5;
+# from west to east: configuration and scan, the crossbar commands, clock and reset, the
+# results and answers, and the mirror link toward the die's centre column
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,20 +18,56 @@ proc pin_names {patterns} {
   }
   return $names
 }
-set groups [list \
-  [pin_names {cmd_*}] \
-  [pin_names {clk rst_n scan_en scan_in* cfg_*}] \
-  [pin_names {res_* scan_out*}]]
+set west_groups [list [pin_names {cfg_* scan_*}]]
+set middle_groups [list [pin_names {cmd_*}] [pin_names {clk rst_n}] [pin_names {res_*}]]
+set east_groups [list [pin_names {mirror_in_*}] [pin_names {mirror_out_*}]]
 
-set total 0
-foreach names $groups {
-  incr total [llength $names]
+# a port of no group goes to the west end
+set grouped [concat {*}$west_groups {*}$middle_groups {*}$east_groups]
+set others {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $grouped} {
+    lappend others [$bterm getName]
+  }
 }
+if {[llength $others]} {
+  utl::warn FLW 933 "pins: [llength $others] ports of no group at the west end, first [lrange $others 0 3]"
+  lset west_groups 0 [concat [lindex $west_groups 0] $others]
+}
+
 # a sixth more room, and four pitches a group, for the supply straps between pins
+proc stretch {names pitch} {
+  if {![llength $names]} {
+    return 0
+  }
+  return [expr {[llength $names] * $pitch * 7 / 6 + 4 * $pitch}]
+}
+proc total {groups pitch} {
+  set length 0
+  foreach names $groups {
+    incr length [stretch $names $pitch]
+  }
+  return $length
+}
+
+# the commands and results are centred on the edge, and the row moves west only if the
+# mirror link would otherwise come closer to the east edge than the margin
+set middle [expr {round([$die xMax] * $::env(PIN_MIDDLE))}]
+set x [expr {$middle - [total $middle_groups $pitch] / 2 - [total $west_groups $pitch]}]
 set east [expr {[$die xMax] - round($::env(PIN_EAST_MARGIN) * $dbu)}]
-set x [expr {$east - $total * $pitch * 7 / 6 - [llength $groups] * 4 * $pitch}]
-foreach names $groups {
-  set length [expr {[llength $names] * $pitch * 7 / 6 + 4 * $pitch}]
+set end [expr {$x + [total [concat $west_groups $middle_groups $east_groups] $pitch]}]
+if {$end > $east} {
+  set x [expr {$x - ($end - $east)}]
+}
+if {$x < [$die xMin]} {
+  utl::error FLW 932 "pins: the south edge is too short for [llength [concat {*}$west_groups {*}$middle_groups {*}$east_groups]] pins"
+}
+
+foreach names [concat $west_groups $middle_groups $east_groups] {
+  if {![llength $names]} {
+    continue
+  }
+  set length [stretch $names $pitch]
   set from [expr {double($x) / $dbu}]
   set to [expr {double($x + $length) / $dbu}]
   set_io_pin_constraint -pin_names $names -region bottom:$from-$to
