@@ -3,6 +3,64 @@ Bank partition physical design
 
 The bank partition ``sf_bank`` is hardened once and placed four times by the top (R0, MY, MX and R180). This document gives its outline, SRAM placement, pins, power grid and port budgets for the R0 view, with the derivation of each number. The build is ``make bank-synth``, ``make bank-floorplan``, ``make bank-place``, ``make bank-cts``, ``make bank-route`` and ``make bank-finish``. The settings are in ``flow/sf_bank/config.mk``, and those of the later stages in ``flow/sf_bank/place.mk``, ``cts.mk`` and ``route.mk``.
 
+Floorplan of the second plan
+----------------------------
+
+The flow builds the floorplan of the second plan. The outline, SRAM placement, routing space and pins of the first pass are kept in the sections after this one, as built.
+
+In the bank's R0 frame the south edge faces the crossbar, and so it does in every copy. The ten SRAMs stand upright in five columns of two against the north edge, and the logic band runs along the south edge under the whole block. Each column turns its pin edge to a vertical channel that runs from the north edge of the core down into the band. Columns 0 and 1 share one channel and columns 2 and 3 another, and column 4 faces the open side east of the block. Upright SRAMs (R0 and MY) have their read data pins at the foot of the pin edge, nearest the band. The read data run down the channels into the band, and the write data, row and enables come up from it, so no net crosses an SRAM column. Above the band there is only wiring. Soft placement blockages cover the channels and the open side, so that the read stages, compares, update logic and every later addition stand in the band.
+
+====== ========== ========== ============= ============================
+Way    x (um)     y (um)     Orientation   Pin edge faces
+====== ========== ========== ============= ============================
+0      0.54       71.28      MY            channel at 17.26 to 35.262
+1      35.262     71.28      R0            channel at 17.26 to 35.262
+2      52.002     71.28      MY            channel at 68.722 to 86.724
+3      86.724     71.28      R0            channel at 68.722 to 86.724
+4      103.464    71.28      MY            open side east of 120.184
+5      0.54       28.08      MY            channel at 17.26 to 35.262
+6      35.262     28.08      R0            channel at 17.26 to 35.262
+7      52.002     28.08      MY            channel at 68.722 to 86.724
+8      86.724     28.08      R0            channel at 68.722 to 86.724
+9      103.464    28.08      MY            open side east of 120.184
+====== ========== ========== ============= ============================
+
+The sizes are derived as follows, for the second plan's 2,400 um\ :sup:`2` of standard cells and taps.
+
+======================= ===================================================================
+Item                    Derivation
+======================= ===================================================================
+core area at 53%        (2,400 + 7,022.4) / 0.53 = 17,778 um\ :sup:`2`
+SRAM stack              two rows on the 2.16 um SRAM grid, 43.2 um apart: 85.2 um
+logic band              every standard cell at 55% over the core width, 2,400 / (0.55 x 157.2)
+                        = 27.8 um, so the lower row starts 13 grid steps up, at 28.08 um
+core height             the upper row ends at 113.28 um, and the core at the next row
+                        boundary, 113.4 um: 113.13 um (419 rows)
+core width              17,778 / 113.13 = 157.15 um, 2,912 sites (157.248 um)
+die                     158.328 x 113.67 um, half an M5 pitch off the track grid
+channel                 333 nets at the mouth (below), 18 um
+open side               the rest of the width, 37.604 um
+======================= ===================================================================
+
+The channel width is set by the nets that run in it. At its mouth a channel carries the read data of its four ways (256 nets), the write data, row and write enable (74 nets after synthesis), the chip enables and a few clock and scan nets, 333 nets in all as placed. An 18 um channel has 875 vertical tracks on M3 and M5, about 610 after the router's derating and the supply straps, so these nets take 55% of them. The rest is left for the turn into the band, where every net needs a via stack and a horizontal stub next to its neighbours, and for the hold buffers at the SRAM inputs. The first pass's 12 um channel would be at 82%. The open side carries 203 nets for ways 4 and 9. In the band, the busiest vertical cut (under ways 2 and 7) is crossed by 280 nets, against 1,299 horizontal tracks on M2 and M4.
+
+The band's 55% leaves room for its own wiring below the placement density of 62%. With the first-pass netlist (1,366 um\ :sup:`2` as placed) the same outline measures 47.2%, which is below the 53% target until the second plan's logic is in.
+
+The write data, row and write enable each reach all ten SRAMs. A placement estimate draws such a net as one tree straight across the SRAM columns, which the router cannot follow, and timing-driven placement buffers it there. Before global placement, every net that reaches more than one SRAM therefore gets a buffer for each channel, which drives only that channel's SRAM pins (``flow/sf_bank/channel_feed.tcl``). The buffers of a channel stand in the rows just below its mouth, fixed through global placement and released to the legalizer and the repair after it (``flow/sf_bank/channel_release.tcl``). The rest of each net then lies in the band.
+
+Every signal pin lies on the south edge, on M5, two tracks apart. The pins are grouped by link and found by their prefix, so that ports of the second plan take their place without a change to ``flow/sf_bank/pins.tcl``. The commands, results and answer heads are centred on the edge, with the clock and reset between them, configuration and scan lie west of them, and the mirror link lies east of them, toward the die's centre column. Each group's stretch is its pin count times the pitch, with a sixth more and four pitches for the M5 straps that cross it. The second plan's stretches below are estimates from its port counts.
+
+======================================== ============ ======================= =======================
+Group (west to east)                     Prefixes     First-pass netlist (um) Second plan (um)
+======================================== ============ ======================= =======================
+configuration and scan                   cfg, scan    59.50 to 62.01          about 49 to 51
+commands                                 cmd          62.01 to 78.19          about 51 to 64
+clock and reset                          clk, rst_n   78.19 to 78.80          about 64 to 65
+results and answer heads                 res          78.80 to 96.32          about 65 to 107
+mirror link, in then out                 mirror_in,   \-                      about 107 to 150
+                                         mirror_out
+======================================== ============ ======================= =======================
+
 Outline
 -------
 

@@ -50,7 +50,7 @@ proc level_settings {root level names} {
   return $settings
 }
 
-set names {MAX_ROUTING_LAYER DIE_WIDTH DIE_HEIGHT KEEPOUT_CENTRE KEEPOUT_SIZE XBAR_ORIGIN BANK_PLACES CHANNEL_LIMIT SCAN_CHAINS}
+set names {MAX_ROUTING_LAYER DIE_WIDTH DIE_HEIGHT KEEPOUT_CENTRE KEEPOUT_SIZE XBAR_ORIGIN BANK_PLACES CHANNEL_LIMIT SCAN_CHAINS SRAM_CHANNEL LOGIC_BAND}
 if {[catch {level_settings $root $level $names} settings]} {
   fail settings "flow/$level/config.mk can't be read: $settings"
   done
@@ -405,9 +405,18 @@ if {$level eq "sf_bank"} {
       lappend srams $inst
     }
   }
-  set lonely {}
+  # upright srams only, so that the read data pins at the foot of the pin edge face the band
+  set channel [expr {round(([dict get $settings SRAM_CHANNEL] + 0.5) * $dbu)}]
+  set band_top [expr {[[$block getCoreArea] yMin] + round([dict get $settings LOGIC_BAND] * $dbu)}]
+  set problems {}
   foreach sram $srams {
     lassign [box [$sram getBBox]] ax1 ay1 ax2 ay2
+    if {[$sram getOrient] ni {R0 MY}} {
+      lappend problems "[$sram getName] is [$sram getOrient]"
+    }
+    if {$ay1 < $band_top} {
+      lappend problems "[$sram getName] reaches into the logic band"
+    }
     set side [pin_side [$sram getOrient]]
     set partner ""
     foreach other $srams {
@@ -415,14 +424,14 @@ if {$level eq "sf_bank"} {
       lassign [box [$other getBBox]] bx1 by1 bx2 by2
       if {$by1 >= $ay2 || $ay1 >= $by2} continue
       set other_side [pin_side [$other getOrient]]
-      if {$side eq "east" && $other_side eq "west" && $bx1 >= $ax2 && $bx1 - $ax2 <= 12.5 * $dbu} {
+      if {$side eq "east" && $other_side eq "west" && $bx1 >= $ax2 && $bx1 - $ax2 <= $channel} {
         set partner $other
       }
-      if {$side eq "west" && $other_side eq "east" && $ax1 >= $bx2 && $ax1 - $bx2 <= 12.5 * $dbu} {
+      if {$side eq "west" && $other_side eq "east" && $ax1 >= $bx2 && $ax1 - $bx2 <= $channel} {
         set partner $other
       }
     }
-    # with an odd count in a row, the last sram faces the logic region to its east
+    # an odd last column faces the open side east of the block
     set open_east [expr {$side eq "east"}]
     foreach other $srams {
       if {$other eq $sram} continue
@@ -432,15 +441,15 @@ if {$level eq "sf_bank"} {
       }
     }
     if {$partner eq "" && !$open_east} {
-      lappend lonely "[$sram getName] ([$sram getOrient])"
+      lappend problems "[$sram getName] ([$sram getOrient]) faces neither a partner across a channel nor the open side"
     }
   }
   if {![llength $srams]} {
     fail macros "no SRAM placed"
-  } elseif {[llength $lonely]} {
-    fail macros "[llength $lonely] SRAM(s) without a partner facing them across a channel of at most 12 um or the logic region: [lrange $lonely 0 3]"
+  } elseif {[llength $problems]} {
+    fail macros "[llength $problems] problem(s): [lrange $problems 0 3]"
   } else {
-    pass macros "[llength $srams] SRAMs in facing pairs or facing the logic region"
+    pass macros "[llength $srams] SRAMs upright above the band, in facing pairs or facing the open side"
   }
 }
 

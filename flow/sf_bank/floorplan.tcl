@@ -88,15 +88,18 @@ foreach sram $srams {
   incr position
 }
 
-# the channels between facing columns carry wiring only, so that the read stages and the
-# logic that joins the ways stand in the band below, where nothing has to cross an sram;
-# global placement keeps cells out of a soft blockage, and repair may still put a buffer there
-foreach column $columns next [lrange $columns 1 end] {
-  if {[lindex $column 1] ne "MY" || $next eq ""} continue
-  set from [expr {[lindex $column 0] + $width}]
-  set to [lindex $next 0]
-  set blockage [odb::dbBlockage_create $block $from $bottom_y $to [$core yMax]]
-  $blockage setSoft
-  utl::info FLW 926 [format "floorplan: channel from %.3f to %.3f um, wiring only" \
-    [expr {double($from) / $dbu}] [expr {double($to) / $dbu}]]
+# above the band there is wiring only, in the channels and beside an open column too, so that
+# the read stages and the logic that joins the ways stand in the band, where nothing has to
+# cross an sram; global placement keeps cells out of a soft blockage, and the legalizer and
+# repair may still put a buffer there
+set free_from [$core xMin]
+foreach column [concat $columns [list [list [$core xMax]]]] {
+  set free_to [lindex $column 0]
+  if {$free_to - $free_from > $site_width} {
+    set blockage [odb::dbBlockage_create $block $free_from $bottom_y $free_to [$core yMax]]
+    $blockage setSoft
+    utl::info FLW 926 [format "floorplan: wiring only from %.3f to %.3f um above the band" \
+      [expr {double($free_from) / $dbu}] [expr {double($free_to) / $dbu}]]
+  }
+  set free_from [expr {$free_to + $width}]
 }
