@@ -42,11 +42,11 @@ channel                 333 nets at the mouth (below), 18 um
 open side               the rest of the width, 37.604 um
 ======================= ===================================================================
 
-The channel width is set by the nets that run in it. At its mouth a channel carries the read data of its four ways (256 nets), the write data, row and write enable (74 nets after synthesis), the chip enables and a few clock and scan nets, 333 nets in all as placed. An 18 um channel has 875 vertical tracks on M3 and M5, about 610 after the router's derating and the supply straps, so these nets take 55% of them. The rest is left for the turn into the band, where every net needs a via stack and a horizontal stub next to its neighbours, and for the hold buffers at the SRAM inputs. The first pass's 12 um channel would be at 82%. The open side carries 203 nets for ways 4 and 9. In the band, the busiest vertical cut (under ways 2 and 7) is crossed by 280 nets, against 1,299 horizontal tracks on M2 and M4.
+The channel width is set by the nets that run in it. At its mouth a channel carries the read data of its four ways (256 nets), the write data, row and write enable (73 nets after synthesis), the chip enables and a few clock and scan nets, 333 nets in all as placed. An 18 um channel has 875 vertical tracks on M3 and M5, about 610 after the router's derating and the supply straps, so these nets take 55% of them. The rest is left for the turn into the band, where every net needs a via stack and a horizontal stub next to its neighbours, and for the hold buffers at the SRAM inputs. The first pass's 12 um channel would be at 82%. The open side carries 203 nets for ways 4 and 9. In the band, the busiest vertical cut (under ways 2 and 7) is crossed by 314 nets after global routing, against 1,299 horizontal tracks on M2 and M4.
 
 The band's 55% leaves room for its own wiring below the placement density of 62%. With the first-pass netlist (1,366 um\ :sup:`2` as placed) the same outline measures 47.2%, which is below the 53% target until the second plan's logic is in.
 
-The write data, row and write enable each reach all ten SRAMs. A placement estimate draws such a net as one tree straight across the SRAM columns, which the router cannot follow, and timing-driven placement buffers it there. Before global placement, every net that reaches more than one SRAM therefore gets a buffer for each channel, which drives only that channel's SRAM pins (``flow/sf_bank/channel_feed.tcl``). The buffers of a channel stand in the rows just below its mouth, fixed through global placement and released to the legalizer and the repair after it (``flow/sf_bank/channel_release.tcl``). The rest of each net then lies in the band.
+The write data, row and write enable each reach all ten SRAMs. A placement estimate draws such a net as one tree straight across the SRAM columns, which the router cannot follow, and timing-driven placement buffers it there. Before global placement, every net that reaches more than one SRAM therefore gets a buffer for each channel, which drives only that channel's SRAM pins (``flow/sf_bank/channel_feed.tcl``). The buffers of a channel stand in the rows just below its mouth, fixed through global placement and released to the legalizer and the repair after it (``flow/sf_bank/channel_release.tcl``). The rest of each net then lies in the band. The SRAMs' clock pins are left to the clock tree.
 
 Every signal pin lies on the south edge, on M5, two tracks apart. The pins are grouped by link and found by their prefix, so that ports of the second plan take their place without a change to ``flow/sf_bank/pins.tcl``. The commands, results and answer heads are centred on the edge, with the clock and reset between them, configuration and scan lie west of them, and the mirror link lies east of them, toward the die's centre column. Each group's stretch is its pin count times the pitch, with a sixth more and four pitches for the M5 straps that cross it. The second plan's stretches below are estimates from its port counts.
 

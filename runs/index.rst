@@ -114,4 +114,7 @@ bank-fix-2         sf_bank   ECO route, stopped    +8.45 est  \-           +6.48
 top-route-25       barcoo_sf detailed route        \-         \-           \-         0          0      \-           :doc:`barcoo_sf_place`
 top-eco-9          barcoo_sf sign-off run          +33.5      0            +11.5      0          0      \-           :doc:`barcoo_sf_place`
 bank-fix-3         sf_bank   sign-off run          +0.25      0            +2.6       0          1      1,519        :doc:`sf_bank_route`
+bank-plan2-1       sf_bank   detailed placement    +41.4      0            +15.5      \-         \-     1,375        :doc:`sf_bank_plan2`
+bank-plan2-5       sf_bank   detailed placement    +58.5      0            +15.2      \-         \-     1,366        :doc:`sf_bank_plan2`
+bank-plan2-6       sf_bank   global route          +36.3      0            +10.1      0          \-     1,367        :doc:`sf_bank_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

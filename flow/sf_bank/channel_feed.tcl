@@ -38,9 +38,24 @@ proc channel_of {inst edges channel site} {
   return $x
 }
 
+# the srams' clock is left to the tree
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
 set fed {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
+  set clocked 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $clock_ports} {
+      set clocked 1
+    }
+  }
+  if {$clocked} continue
   set srams 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [dict exists $edges [$iterm getInst]]} {
