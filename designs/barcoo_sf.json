@@ -10,13 +10,17 @@
     "rtl/sf_bank_inject.sv",
     "rtl/sf_bank_way.sv",
     "rtl/sf_bank_match.sv",
+    "rtl/sf_bank_answer.sv",
     "rtl/sf_bank_update.sv",
+    "rtl/sf_bank_victim.sv",
+    "rtl/sf_bank_buffer.sv",
+    "rtl/sf_bank_slots.sv",
     "rtl/sf_bank.sv",
     "rtl/sf_xbar_queue.sv",
     "rtl/sf_xbar_arbiter.sv",
     "rtl/sf_xbar_wot.sv",
     "rtl/sf_xbar_command.sv",
-    "rtl/sf_xbar_answer.sv",
+    "rtl/sf_xbar_barrier.sv",
     "rtl/sf_xbar_response.sv",
     "rtl/sf_xbar_error.sv",
     "rtl/sf_xbar.sv",
@@ -53,12 +57,12 @@
       "+test=latency",
       "+test=workload",
       "+test=failover",
-      "+test=ordering",
+      "+test=ordering,mirror",
       "+test=reset",
       "+test=config",
-      "+test=backpressure",
+      "+test=backpressure,slots",
       "+test=table",
-      "+test=eviction",
+      "+test=eviction,victim",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -7,7 +7,7 @@
     "rtl/sf_xbar_arbiter.sv",
     "rtl/sf_xbar_wot.sv",
     "rtl/sf_xbar_command.sv",
-    "rtl/sf_xbar_answer.sv",
+    "rtl/sf_xbar_barrier.sv",
     "rtl/sf_xbar_response.sv",
     "rtl/sf_xbar_error.sv",
     "rtl/sf_xbar.sv"
@@ -28,7 +28,6 @@
   "bench": {
     "top": "barcoo_sf_tb",
     "files": [
-      "rtl/sf_pkg.sv",
       "rtl/sf_sram_256x64.sv",
       "rtl/sf_secded_encode.sv",
       "rtl/sf_secded_decode.sv",
@@ -36,7 +35,11 @@
       "rtl/sf_bank_inject.sv",
       "rtl/sf_bank_way.sv",
       "rtl/sf_bank_match.sv",
+      "rtl/sf_bank_answer.sv",
       "rtl/sf_bank_update.sv",
+      "rtl/sf_bank_victim.sv",
+      "rtl/sf_bank_buffer.sv",
+      "rtl/sf_bank_slots.sv",
       "rtl/sf_bank.sv",
       "rtl/sf_top_reset.sv",
       "rtl/sf_top_req_port.sv",
@@ -54,12 +57,12 @@
       "+test=latency",
       "+test=workload",
       "+test=failover",
-      "+test=ordering",
+      "+test=ordering,mirror",
       "+test=reset",
       "+test=config",
-      "+test=backpressure",
+      "+test=backpressure,slots",
       "+test=table",
-      "+test=eviction",
+      "+test=eviction,victim",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -64,7 +64,6 @@ package sf_pkg;
 
   localparam int SWEEP_ROWS = 256;
   localparam int QUEUE_DEPTH = 8;
-  localparam int RSP_BUFFER_DEPTH = 16;
   localparam int WOT_DEPTH = 8;
   localparam int ANSWER_SLOTS = 4;
   localparam int VICTIM_DEPTH = 4;

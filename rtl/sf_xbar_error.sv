@@ -1,51 +1,109 @@
 module sf_xbar_error
   import sf_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic [BANKS-1:0]          result_valid,
-  input  logic [BANKS-1:0]          result_failover,
-  input  logic [BANKS*7-1:0]        result_set,
-  input  logic [BANKS*WAY_BITS-1:0] result_bad_way,
-  input  logic [BANKS-1:0]          res_corrected,
-  input  logic [BANKS*WAY_BITS-1:0] res_corrected_way,
-  input  logic [BANKS-1:0]          res_uncorrectable,
-  input  logic                      failover_issue,
-  input  logic [1:0]                failover_bank,
-  input  logic [6:0]                failover_set,
-  input  logic [WAY_BITS-1:0]       failover_bad_way,
-  output logic                      err_valid,
-  output logic [1:0]                err_kind,
-  output logic [1:0]                err_bank,
-  output logic [7:0]                err_row,
-  output logic [3:0]                err_way,
-  output logic [BANKS-1:0]          err_corrected,
-  output logic                      err_failover,
-  output logic                      err_uncorrectable
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic [BANKS-1:0]                 res_valid,
+  input  logic [BANKS-1:0]                 res_mirror,
+  input  logic [BANKS*3-1:0]               res_entry,
+  input  logic [BANKS-1:0]                 res_corrected,
+  input  logic [BANKS*WAY_BITS-1:0]        res_corrected_way,
+  input  logic [BANKS-1:0]                 res_uncorrectable,
+  input  logic [BANKS*WOT_DEPTH*7-1:0]     table_set,
+  input  logic [BANKS*WOT_DEPTH*WAYS-1:0]  table_bad,
+  input  logic [BANKS-1:0]                 cmd_valid,
+  input  logic [BANKS*2-1:0]               cmd_kind,
+  input  logic [BANKS*8-1:0]               cmd_row,
+  input  logic [BANKS*WAYS-1:0]            cmd_primary_bad,
+  output logic                             idle,
+  output logic                             err_valid,
+  output logic [1:0]                       err_kind,
+  output logic [1:0]                       err_bank,
+  output logic [7:0]                       err_row,
+  output logic [3:0]                       err_way,
+  output logic [BANKS-1:0]                 err_corrected,
+  output logic                             err_failover,
+  output logic                             err_uncorrectable
 );
 
   localparam logic [1:0] KIND_CORRECTED = 2'd1;
   localparam logic [1:0] KIND_FAILOVER = 2'd2;
   localparam logic [1:0] KIND_UNCORRECTABLE = 2'd3;
 
-  logic [BANKS-1:0] corrected;
-  logic [BANKS-1:0] uncorrectable;
+  function automatic logic [WAY_BITS-1:0] lowest_way(input logic [WAYS-1:0] ways);
+    logic [WAY_BITS-1:0] way;
+    way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (ways[w]) begin
+        way = WAY_BITS'(w);
+      end
+    end
+    return way;
+  endfunction
 
-  // events named by bank: a corrected read by the bank that read, the others by the primary bank
-  always_comb begin
-    for (int x = 0; x < BANKS; x++) begin
-      corrected[x] = result_valid[x] & res_corrected[x];
-      uncorrectable[x] = result_valid[x] & result_failover[x] & res_uncorrectable[x];
+  // bank results, registered at the pins
+  logic [BANKS-1:0]          result_valid;
+  logic [BANKS-1:0]          result_mirror;
+  logic [2:0]                result_entry [BANKS];
+  logic [BANKS-1:0]          result_corrected;
+  logic [WAY_BITS-1:0]       result_corrected_way [BANKS];
+  logic [BANKS-1:0]          result_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= '0;
+    end else begin
+      result_valid <= res_valid;
     end
   end
 
-  logic             event_valid;
-  logic [1:0]       event_kind;
-  logic [1:0]       event_bank;
-  logic [7:0]       event_row;
-  logic [3:0]       event_way;
+  always_ff @(posedge clk) begin
+    result_mirror <= res_mirror;
+    result_corrected <= res_corrected;
+    result_uncorrectable <= res_uncorrectable;
+    for (int x = 0; x < BANKS; x++) begin
+      result_entry[x] <= res_entry[x*3 +: 3];
+      result_corrected_way[x] <= res_corrected_way[x*WAY_BITS +: WAY_BITS];
+    end
+  end
+
+  // events of this cycle, with corrected reads named by the bank that read and the others
+  // by the primary bank
+  logic [BANKS-1:0]    corrected;
+  logic [7:0]          corrected_row [BANKS];
+  logic [BANKS-1:0]    failover;
+  logic [6:0]          failover_set [BANKS];
+  logic [WAY_BITS-1:0] failover_way [BANKS];
+  logic [BANKS-1:0]    uncorrectable;
+  logic [6:0]          uncorrectable_set [BANKS];
+  logic [WAY_BITS-1:0] uncorrectable_way [BANKS];
+
+  always_comb begin
+    for (int x = 0; x < BANKS; x++) begin
+      logic [1:0] owner;
+      logic [2:0] entry;
+      logic [2:0] mirror_entry;
+      owner = result_mirror[x] ? 2'(x ^ 3) : 2'(x);
+      entry = result_entry[x];
+      mirror_entry = result_entry[x ^ 3];
+      corrected[x] = result_valid[x] & result_corrected[x];
+      corrected_row[x] = {result_mirror[x], table_set[(owner*WOT_DEPTH + 32'(entry))*7 +: 7]};
+      failover[x] = cmd_valid[x ^ 3] & (cmd_kind[(x ^ 3)*2 +: 2] == CMD_FAILOVER);
+      failover_set[x] = cmd_row[(x ^ 3)*8 +: 7];
+      failover_way[x] = lowest_way(cmd_primary_bad[(x ^ 3)*WAYS +: WAYS]);
+      uncorrectable[x] = result_valid[x ^ 3] & result_mirror[x ^ 3] & result_uncorrectable[x ^ 3];
+      uncorrectable_set[x] = table_set[(x*WOT_DEPTH + 32'(mirror_entry))*7 +: 7];
+      uncorrectable_way[x] = lowest_way(table_bad[(x*WOT_DEPTH + 32'(mirror_entry))*WAYS +: WAYS]);
+    end
+  end
 
   // first event of the cycle, lowest bank first
+  logic       event_valid;
+  logic [1:0] event_kind;
+  logic [1:0] event_bank;
+  logic [7:0] event_row;
+  logic [3:0] event_way;
+
   always_comb begin
     event_valid = 1'b0;
     event_kind = '0;
@@ -57,25 +115,56 @@ module sf_xbar_error
         event_valid = 1'b1;
         event_kind = KIND_CORRECTED;
         event_bank = 2'(k);
-        event_row = {result_failover[k], result_set[k*7 +: 7]};
-        event_way = res_corrected_way[k*WAY_BITS +: WAY_BITS];
+        event_row = corrected_row[k];
+        event_way = result_corrected_way[k];
       end
-      if (failover_issue && failover_bank == 2'(k)) begin
+      if (failover[k]) begin
         event_valid = 1'b1;
         event_kind = KIND_FAILOVER;
         event_bank = 2'(k);
-        event_row = {1'b0, failover_set};
-        event_way = failover_bad_way;
+        event_row = {1'b0, failover_set[k]};
+        event_way = failover_way[k];
       end
-      if (uncorrectable[k ^ 3]) begin
+      if (uncorrectable[k]) begin
         event_valid = 1'b1;
         event_kind = KIND_UNCORRECTABLE;
         event_bank = 2'(k);
-        event_row = {1'b0, result_set[(k^3)*7 +: 7]};
-        event_way = result_bad_way[(k^3)*WAY_BITS +: WAY_BITS];
+        event_row = {1'b0, uncorrectable_set[k]};
+        event_way = uncorrectable_way[k];
       end
     end
   end
+
+  // counted events leave one pulse a cycle, since several banks can report in the same cycle
+  logic [7:0] failover_owed;
+  logic [7:0] uncorrectable_owed;
+  logic [8:0] failover_sum;
+  logic [8:0] uncorrectable_sum;
+
+  always_comb begin
+    failover_sum = 9'(failover_owed);
+    uncorrectable_sum = 9'(uncorrectable_owed);
+    for (int k = 0; k < BANKS; k++) begin
+      failover_sum = failover_sum + 9'(failover[k]);
+      uncorrectable_sum = uncorrectable_sum + 9'(uncorrectable[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failover_owed <= '0;
+      uncorrectable_owed <= '0;
+      err_failover <= 1'b0;
+      err_uncorrectable <= 1'b0;
+    end else begin
+      failover_owed <= (failover_sum > 9'd255) ? 8'd254 : 8'(failover_sum - 9'(failover_sum != '0));
+      uncorrectable_owed <= (uncorrectable_sum > 9'd255) ? 8'd254 : 8'(uncorrectable_sum - 9'(uncorrectable_sum != '0));
+      err_failover <= failover_sum != '0;
+      err_uncorrectable <= uncorrectable_sum != '0;
+    end
+  end
+
+  assign idle = (failover_owed == '0) & (uncorrectable_owed == '0) & ~err_failover & ~err_uncorrectable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,8 +174,6 @@ module sf_xbar_error
       err_row <= '0;
       err_way <= '0;
       err_corrected <= '0;
-      err_failover <= 1'b0;
-      err_uncorrectable <= 1'b0;
     end else begin
       err_valid <= event_valid;
       err_kind <= event_kind;
@@ -94,8 +181,6 @@ module sf_xbar_error
       err_row <= event_row;
       err_way <= event_way;
       err_corrected <= corrected;
-      err_failover <= failover_issue;
-      err_uncorrectable <= |uncorrectable;
     end
   end
 
