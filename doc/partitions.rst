@@ -177,7 +177,7 @@ Priority   Command
 4          lookup granted by this bank's arbiter
 ========== ======================================================================================
 
-Failover reads and mirror writes to a bank both come from the diagonal bank's table. A failover read waits for at most the two cycles that were reserved before its failover was known.
+Failover reads and mirror writes to a bank both come from the diagonal bank's table. While a failover read of a bank's table waits to issue, the crossbar issues no send from that bank, so the read waits for at most the two cycles that were reserved before its failover was known.
 
 Mirror link
 -----------

@@ -1,38 +1,49 @@
--- one set of bank b and its mirror rows in bank b xor 3, one way, one line,
--- requests from ports 0 and 1 (source clusters 0 and 1)
+-- two sets of one bank (one way each) and their mirror rows in the diagonal bank,
+-- lines 0 and 1 in set 0, lines 2 and 3 in set 1
+-- cluster c sends its requests on port c, and its home agent invalidates victims
 
 const
-  PORT0_BUDGET: 3;
-  PORT1_BUDGET: 2;
-  REQUESTS: 5;
-  BUS_DEPTH: 4;
-  RESULT_DEPTH: 2;
-  WOT_ENTRIES: 2;
-  LAST_VERSION: 5;
+  LINES: 4;
+  SETS: 2;
+  WOT_DEPTH: 2;
+  VICTIM_DEPTH: 1;
+  QUEUE_DEPTH: 2;
+  COMMAND_DEPTH: 3;
+  ANSWER_DEPTH: 2;
+  BUDGET0: 1;
+  BUDGET1: 2;
+  LAST_VERSION: 7;
+
+  -- switches for the negative runs of make model
+  VICTIM_TABLE: true;
+  FAILOVER_RESERVES: true;
+  AGENT_WAITS_FOR_ANSWER: true;
 
 type
-  Port: 0..1;
-  Count: 0..3;
-  RequestId: 0..REQUESTS-1;
-  WotIndex: 0..WOT_ENTRIES-1;
-  Choice: 0..10;
-  PlainChoice: 0..3;
+  Cluster: 0..1;
+  Line: 0..LINES-1;
+  SetIndex: 0..SETS-1;
+  WotIndex: 0..WOT_DEPTH-1;
+  VictimIndex: 0..VICTIM_DEPTH-1;
   Version: 0..LAST_VERSION;
+  Budget: 0..BUDGET1;
 
-  Opcode: enum { LOOKUP, READ_SHARED, READ_UNIQUE, EVICT, CFG };
-  Copies: enum { NO_INJECT, INJECT_PRIMARY, INJECT_MIRROR, INJECT_BOTH };
+  Opcode: enum { READ_SHARED, READ_UNIQUE, EVICT, VICTIM_DONE };
   LineState: enum { INVALID, SHARED, UNIQUE };
-  Decode: enum { CLEAN, CORRECTED, UNCORRECTABLE };
+  Decode: enum { CLEAN, UNCORRECTABLE };
   Copy: enum { PRIMARY, MIRROR };
-  Damage: enum { NONE, SINGLE, DOUBLE };
-  Status: enum { ST_MISS, ST_HIT_SHARED, ST_HIT_UNIQUE, ST_ALLOCATED, ST_UNCORRECTABLE, ST_CONFIG };
-  Phase: enum { WAIT_LOOKUP, WAIT_FAILOVER, WRITE_PRIMARY, WRITE_MIRROR };
-  Kind: enum { CMD_LOOKUP, CMD_FAILOVER, CMD_WRITE, ERROR_EVENT, CFG_PACKET };
+  Status: enum { ST_MISS, ST_HIT_SHARED, ST_HIT_UNIQUE, ST_ALLOCATED, ST_EVICTED, ST_RETRY };
+  Phase: enum { WAIT_LOOKUP, WAIT_FAILOVER, WRITE_PRIMARY, SEND, WAIT_LINK };
+  VictimState: enum { FREE, RESERVED, TAKEN };
+  Open: enum { IDLE, SENT, RETRIED };
+  CommandKind: enum { LOOKUP_READ, FAILOVER_READ, PRIMARY_WRITE, SEND_WORD, MIRROR_WRITE };
 
-  Sharers: array [Port] of boolean;
+  Sharers: array [Cluster] of boolean;
 
+  -- line is undefined while the entry is invalid
   Entry: record
     state: LineState;
+    line: Line;
     sharers: Sharers;
   end;
 
@@ -43,100 +54,116 @@ type
     decode: Decode;
   end;
 
-  Message: record
-    kind: Kind;
-    id: RequestId;
-    copy: Copy;
-    entry: Entry;
-    version: Version;
-    from_bad: boolean;
+  Request: record
+    op: Opcode;
+    line: Line;
+    source: Cluster;
   end;
 
-  Result: record
-    id: RequestId;
-    failover: boolean;
-    uncorrectable: boolean;
-    corrected: boolean;
+  -- sharers and victim of an evicted answer are the victim's
+  Answer: record
+    op: Opcode;
+    line: Line;
     status: Status;
     sharers: Sharers;
-    write: boolean;
-    write_mirror: boolean;
-    entry: Entry;
-    version: Version;
-    from_bad: boolean;
+    victim: Line;
   end;
 
   WotEntry: record
     live: boolean;
-    id: RequestId;
-    holds_set: boolean;
+    request: Request;
     phase: Phase;
-    entry: Entry;
-    version: Version;
-    from_bad: boolean;
     both: boolean;
-  end;
-
-  Request: record
-    op: Opcode;
-    copies: Copies;
-    double: boolean;
-    answered: boolean;
-    in_effect: boolean;
-    events: 0..2;
-    expected_status: Status;
-    expected_sharers: Sharers;
+    expected: Answer;
+    reserved: boolean;
     read_version: Version;
   end;
 
+  BufferEntry: record
+    valid: boolean;
+    word: Word;
+  end;
+
+  Victim: record
+    state: VictimState;
+    line: Line;
+    owner: WotIndex;
+  end;
+
+  Command: record
+    kind: CommandKind;
+    entry: WotIndex;
+    set: SetIndex;
+    keep: boolean;
+    word: Word;
+  end;
+
+  MirrorLink: record
+    valid: boolean;
+    entry: WotIndex;
+    set: SetIndex;
+    word: Word;
+  end;
+
+  FailoverLink: record
+    valid: boolean;
+    entry: WotIndex;
+    write: boolean;
+    both: boolean;
+    word: Word;
+    answer: Answer;
+  end;
+
+  VictimJob: record
+    active: boolean;
+    port: Cluster;
+    invalidate: Sharers;
+  end;
+
 var
-  -- ports
-  sent: array [Port] of Count;
-  granted: array [Port] of Count;
-  delivered: array [Port] of Count;
-  requests: array [RequestId] of Request;
+  -- clusters and their home agents
+  cache: array [Line] of array [Cluster] of LineState;
+  open: array [Line] of Open;
+  open_request: array [Line] of Request;
+  budget: array [Cluster] of Budget;
+  wake: array [Line] of boolean;
+  jobs: array [Line] of VictimJob;
+  done_open: array [Line] of 0..2;
+
+  -- request queues and answers at the ports
+  queue: array [Cluster] of array [0..QUEUE_DEPTH-1] of Request;
+  queued: array [Cluster] of 0..QUEUE_DEPTH;
+  answers: array [Cluster] of array [0..ANSWER_DEPTH-1] of Answer;
+  answered: array [Cluster] of 0..ANSWER_DEPTH;
 
   -- crossbar
   wot: array [WotIndex] of WotEntry;
-  cfg_open: boolean;
 
-  -- crossbar to banks and top, in issue order
-  bus: array [0..BUS_DEPTH-1] of Message;
-  bus_count: 0..BUS_DEPTH;
+  -- banks, commands in issue order
+  commands: array [Copy] of array [0..COMMAND_DEPTH-1] of Command;
+  issued: array [Copy] of 0..COMMAND_DEPTH;
+  buffer: array [WotIndex] of BufferEntry;
+  victims: array [VictimIndex] of Victim;
+  word: array [SetIndex] of array [Copy] of Word;
 
-  -- banks and configuration block to crossbar
-  results: array [Copy] of array [0..RESULT_DEPTH-1] of Result;
-  result_count: array [Copy] of 0..RESULT_DEPTH;
-  cfg_answer_valid: boolean;
-  cfg_answer_id: RequestId;
-
-  -- storage and injection
-  word: array [Copy] of Word;
-  armed: array [Copy] of Damage;
-  armed_by: array [Copy] of RequestId;
+  -- mirror link through the crossbar's register, one way each
+  mirror_link: MirrorLink;
+  failover_link: FailoverLink;
 
   -- serial reference
-  golden: Entry;
-  golden_version: Version;
+  golden: array [SetIndex] of Entry;
+  golden_held: array [Line] of boolean;
+  golden_reserved: 0..VICTIM_DEPTH;
+  golden_version: array [SetIndex] of Version;
 
-function Budget(p: Port): Count;
+function SetOf(l: Line): SetIndex;
 begin
-  if p = 0 then return PORT0_BUDGET; else return PORT1_BUDGET; end;
+  return l / 2;
 end;
 
-function PortOf(id: RequestId): Port;
+function Allocates(op: Opcode): boolean;
 begin
-  if id < PORT0_BUDGET then return 0; else return 1; end;
-end;
-
-function IdOf(p: Port; sequence: Count): RequestId;
-begin
-  if p = 0 then return sequence; else return PORT0_BUDGET + sequence; end;
-end;
-
-function SameEntry(a: Entry; b: Entry): boolean;
-begin
-  return a.state = b.state & a.sharers[0] = b.sharers[0] & a.sharers[1] = b.sharers[1];
+  return op = READ_SHARED | op = READ_UNIQUE;
 end;
 
 function NoSharers(s: Sharers): boolean;
@@ -144,518 +171,779 @@ begin
   return !s[0] & !s[1];
 end;
 
--- request outcome on one line, as in the opcode table
-procedure Serve(before: Entry; op: Opcode; source: Port;
-                var status: Status; var sharers: Sharers; var after: Entry);
+function SameEntry(a: Entry; b: Entry): boolean;
+begin
+  if a.state != b.state then return false; end;
+  if a.state = INVALID then return true; end;
+  return a.line = b.line & a.sharers[0] = b.sharers[0] & a.sharers[1] = b.sharers[1];
+end;
+
+procedure ClearSharers(var s: Sharers);
+begin
+  for c: Cluster do s[c] := false; end;
+end;
+
+-- request outcome on the one way of a set, as in the opcode table
+procedure Serve(before: Entry; request: Request;
+                var status: Status; var sharers: Sharers; var after: Entry;
+                var evicts: boolean; var victim: Line);
 begin
   after := before;
-  if before.state = INVALID then
-    status := ST_MISS;
-    for c: Port do sharers[c] := false; end;
-    if op = READ_SHARED | op = READ_UNIQUE then
-      status := ST_ALLOCATED;
-      after.state := UNIQUE;
-      for c: Port do after.sharers[c] := (c = source); end;
+  evicts := false;
+  ClearSharers(sharers);
+
+  if before.state != INVALID then
+    if before.line = request.line then
+      if before.state = SHARED then status := ST_HIT_SHARED; else status := ST_HIT_UNIQUE; end;
+      sharers := before.sharers;
+      if request.op = READ_SHARED then
+        after.sharers[request.source] := true;
+        if after.sharers[1 - request.source] then after.state := SHARED; else after.state := UNIQUE; end;
+      elsif request.op = READ_UNIQUE then
+        after.state := UNIQUE;
+        for c: Cluster do after.sharers[c] := (c = request.source); end;
+      elsif request.op = EVICT then
+        after.sharers[request.source] := false;
+        if NoSharers(after.sharers) then
+          undefine after;
+          after.state := INVALID;
+          ClearSharers(after.sharers);
+        end;
+      end;
+      return;
     end;
+  end;
+
+  status := ST_MISS;
+  if Allocates(request.op) then
+    if before.state = INVALID then
+      status := ST_ALLOCATED;
+    else
+      status := ST_EVICTED;
+      sharers := before.sharers;
+      evicts := true;
+      victim := before.line;
+    end;
+    after.state := UNIQUE;
+    after.line := request.line;
+    for c: Cluster do after.sharers[c] := (c = request.source); end;
+  end;
+end;
+
+function VictimHeld(l: Line): boolean;
+begin
+  return exists v: VictimIndex do victims[v].state = TAKEN & victims[v].line = l end;
+end;
+
+function VictimFree(): boolean;
+begin
+  return exists v: VictimIndex do victims[v].state = FREE end;
+end;
+
+function GoldenFree(): boolean;
+var used: 0..LINES;
+begin
+  used := golden_reserved;
+  for l: Line do
+    if golden_held[l] then used := used + 1; end;
+  end;
+  return used < VICTIM_DEPTH;
+end;
+
+procedure FreeVictim(v: VictimIndex);
+begin
+  undefine victims[v];
+  victims[v].state := FREE;
+  for l: Line do wake[l] := true; end;
+end;
+
+procedure SetRetry(var a: Answer);
+begin
+  wake[a.line] := false;
+  a.status := ST_RETRY;
+  ClearSharers(a.sharers);
+  undefine a.victim;
+end;
+
+-- serial reference at the primary lookup read, with the victim table as part of the state
+procedure Reference(request: Request; failover: boolean; var expected: Answer; var reserved: boolean);
+var
+  s: SetIndex;
+  after: Entry;
+  evicts: boolean;
+begin
+  s := SetOf(request.line);
+  reserved := false;
+  undefine expected;
+  expected.op := request.op;
+  expected.line := request.line;
+
+  if request.op = VICTIM_DONE then
+    expected.status := ST_MISS;
+    ClearSharers(expected.sharers);
+    golden_held[request.line] := false;
     return;
   end;
 
-  if before.state = SHARED then status := ST_HIT_SHARED; else status := ST_HIT_UNIQUE; end;
-  sharers := before.sharers;
+  if VICTIM_TABLE & golden_held[request.line] then
+    SetRetry(expected);
+    return;
+  end;
 
-  if op = READ_SHARED then
-    after.sharers[source] := true;
-    if after.sharers[1 - source] then after.state := SHARED; else after.state := UNIQUE; end;
-  elsif op = READ_UNIQUE then
-    after.state := UNIQUE;
-    for c: Port do after.sharers[c] := (c = source); end;
-  elsif op = EVICT then
-    after.sharers[source] := false;
-    if NoSharers(after.sharers) then after.state := INVALID; end;
+  -- a READ_SHARED or READ_UNIQUE served from the mirror holds a victim entry until its answer
+  if VICTIM_TABLE & FAILOVER_RESERVES & failover & Allocates(request.op) then
+    if !GoldenFree() then
+      SetRetry(expected);
+      return;
+    end;
+  end;
+
+  Serve(golden[s], request, expected.status, expected.sharers, after, evicts, expected.victim);
+  if evicts & VICTIM_TABLE then
+    if !GoldenFree() then
+      SetRetry(expected);
+      return;
+    end;
+    golden_held[expected.victim] := true;
+  elsif VICTIM_TABLE & FAILOVER_RESERVES & failover & Allocates(request.op) then
+    golden_reserved := golden_reserved + 1;
+    reserved := true;
+  end;
+  if !SameEntry(after, golden[s]) then
+    golden[s] := after;
+    golden_version[s] := golden_version[s] + 1;
   end;
 end;
 
-function BusFree(): 0..BUS_DEPTH;
+procedure CheckAnswer(a: Answer; expected: Answer);
 begin
-  return BUS_DEPTH - bus_count;
-end;
-
-procedure Send(kind: Kind; id: RequestId);
-begin
-  assert bus_count < BUS_DEPTH "bus overflow";
-  bus[bus_count].kind := kind;
-  bus[bus_count].id := id;
-  bus_count := bus_count + 1;
-end;
-
-procedure SendEvent(id: RequestId);
-begin
-  Send(ERROR_EVENT, id);
-  requests[id].events := requests[id].events + 1;
-end;
-
-procedure SendWrite(id: RequestId; copy: Copy; entry: Entry; version: Version; from_bad: boolean);
-begin
-  Send(CMD_WRITE, id);
-  bus[bus_count - 1].copy := copy;
-  bus[bus_count - 1].entry := entry;
-  bus[bus_count - 1].version := version;
-  bus[bus_count - 1].from_bad := from_bad;
-end;
-
-procedure PopBus();
-begin
-  for i: 0..BUS_DEPTH-2 do
-    bus[i] := bus[i + 1];
-  end;
-  undefine bus[BUS_DEPTH - 1];
-  bus_count := bus_count - 1;
-end;
-
-procedure PushResult(copy: Copy; r: Result);
-begin
-  assert result_count[copy] < RESULT_DEPTH "result lost";
-  results[copy][result_count[copy]] := r;
-  result_count[copy] := result_count[copy] + 1;
-end;
-
-procedure PopResult(copy: Copy);
-begin
-  for i: 0..RESULT_DEPTH-2 do
-    results[copy][i] := results[copy][i + 1];
-  end;
-  undefine results[copy][RESULT_DEPTH - 1];
-  result_count[copy] := result_count[copy] - 1;
-end;
-
-procedure Deliver(id: RequestId; status: Status; sharers: Sharers);
-var p: Port;
-begin
-  p := PortOf(id);
-  if delivered[p] >= Budget(p) then error "answer with no request outstanding"; end;
-  if id != IdOf(p, delivered[p]) then error "answer out of order"; end;
-  if status != requests[id].expected_status |
-     sharers[0] != requests[id].expected_sharers[0] |
-     sharers[1] != requests[id].expected_sharers[1] then
+  if a.status != expected.status |
+     a.sharers[0] != expected.sharers[0] | a.sharers[1] != expected.sharers[1] then
     error "answer differs from the serial order";
   end;
-  delivered[p] := delivered[p] + 1;
-  requests[id].answered := true;
-  undefine requests[id].expected_status;
-  undefine requests[id].expected_sharers;
-  undefine requests[id].read_version;
-end;
-
-procedure WriteCopy(copy: Copy; id: RequestId; entry: Entry; version: Version);
-begin
-  word[copy].entry := entry;
-  word[copy].version := version;
-  word[copy].decode := CLEAN;
-  if armed[copy] != NONE then
-    if PortOf(id) = 0 & id < armed_by[copy] then
-      error "injection landed on a port 0 request older than its CFG packet";
-    end;
-    if armed[copy] = SINGLE then word[copy].decode := CORRECTED; else word[copy].decode := UNCORRECTABLE; end;
-    armed[copy] := NONE;
-    undefine armed_by[copy];
+  if a.status = ST_EVICTED then
+    if a.victim != expected.victim then error "victim differs from the serial order"; end;
   end;
 end;
 
-function WotFree(): boolean;
+procedure PushCommand(copy: Copy; c: Command);
 begin
-  return exists i: WotIndex do !wot[i].live end;
+  assert issued[copy] < COMMAND_DEPTH "command channel overflow";
+  commands[copy][issued[copy]] := c;
+  issued[copy] := issued[copy] + 1;
 end;
 
-function SetHeld(): boolean;
+procedure PopCommand(copy: Copy);
 begin
-  return exists i: WotIndex do wot[i].live & wot[i].holds_set end;
-end;
-
-function OlderPort0Done(id: RequestId): boolean;
-begin
-  for s: 0..PORT0_BUDGET-1 do
-    if s < id then
-      if !requests[s].answered | requests[s].events != 0 then return false; end;
-      if exists i: WotIndex do wot[i].live & wot[i].id = s end then return false; end;
-      if exists i: 0..BUS_DEPTH-1 do i < bus_count & bus[i].id = s end then return false; end;
-    end;
+  for i: 0..COMMAND_DEPTH-2 do
+    commands[copy][i] := commands[copy][i + 1];
   end;
-  return true;
+  undefine commands[copy][COMMAND_DEPTH - 1];
+  issued[copy] := issued[copy] - 1;
 end;
 
--- arbiter grant
-ruleset p: Port do
-  rule "crossbar grants request"
-    granted[p] < sent[p] &
-    requests[IdOf(p, granted[p])].op != CFG &
-    WotFree() & !SetHeld() &
-    (p = 0 -> !cfg_open) &
-    BusFree() >= 1
+procedure PushAnswer(p: Cluster; a: Answer);
+begin
+  assert answered[p] < ANSWER_DEPTH "answer lost";
+  answers[p][answered[p]] := a;
+  answered[p] := answered[p] + 1;
+end;
+
+procedure PushRequest(p: Cluster; r: Request);
+begin
+  assert queued[p] < QUEUE_DEPTH "request queue overflow";
+  queue[p][queued[p]] := r;
+  queued[p] := queued[p] + 1;
+end;
+
+procedure Retire(e: WotIndex);
+begin
+  undefine wot[e];
+  wot[e].live := false;
+end;
+
+procedure WriteBuffer(e: WotIndex; w: Word);
+begin
+  if buffer[e].valid then error "write buffer entry overwritten while its word waits"; end;
+  buffer[e].valid := true;
+  buffer[e].word := w;
+end;
+
+procedure ClearBuffer(e: WotIndex);
+begin
+  undefine buffer[e];
+  buffer[e].valid := false;
+end;
+
+function SetHeld(s: SetIndex): boolean;
+begin
+  return exists e: WotIndex do wot[e].live & SetOf(wot[e].request.line) = s end;
+end;
+
+function CommandFree(copy: Copy): boolean;
+begin
+  return issued[copy] < COMMAND_DEPTH;
+end;
+
+-- agents issue requests, one open request per line at a time
+ruleset c: Cluster; l: Line; op: Opcode do
+  rule "cluster sends a request"
+    op != VICTIM_DONE &
+    open[l] = IDLE & budget[c] > 0 & queued[c] < QUEUE_DEPTH &
+    ((cache[l][c] = INVALID & Allocates(op)) |
+     (cache[l][c] = SHARED & op != READ_SHARED) |
+     (cache[l][c] = UNIQUE & op = EVICT))
+  ==>
+  var r: Request;
+  begin
+    r.op := op;
+    r.line := l;
+    r.source := c;
+    if op = EVICT then cache[l][c] := INVALID; end;
+    open[l] := SENT;
+    open_request[l] := r;
+    budget[c] := budget[c] - 1;
+    PushRequest(c, r);
+  end;
+end;
+
+-- a retried request is sent again only after a victim entry has been freed, so that no
+-- loop of retry answers can hide a deadlock from the stuck-state check
+ruleset l: Line do
+  rule "agent sends a retried request again"
+    open[l] = RETRIED & wake[l] & queued[open_request[l].source] < QUEUE_DEPTH
+  ==>
+  begin
+    open[l] := SENT;
+    wake[l] := false;
+    PushRequest(open_request[l].source, open_request[l]);
+  end;
+end;
+
+-- victim invalidation, then VICTIM_DONE
+ruleset l: Line; c: Cluster do
+  rule "agent invalidates an old sharer of a victim"
+    jobs[l].active & jobs[l].invalidate[c] &
+    (AGENT_WAITS_FOR_ANSWER -> open[l] != SENT)
+  ==>
+  begin
+    cache[l][c] := INVALID;
+    jobs[l].invalidate[c] := false;
+  end;
+end;
+
+ruleset l: Line do
+  rule "agent sends VICTIM_DONE"
+    jobs[l].active & NoSharers(jobs[l].invalidate) & queued[jobs[l].port] < QUEUE_DEPTH
+  ==>
+  var r: Request;
+  begin
+    r.op := VICTIM_DONE;
+    r.line := l;
+    r.source := jobs[l].port;
+    if done_open[l] = 2 then error "too many VICTIM_DONE requests open"; end;
+    done_open[l] := done_open[l] + 1;
+    PushRequest(jobs[l].port, r);
+    undefine jobs[l];
+    jobs[l].active := false;
+  end;
+end;
+
+-- answers reach the agents in any order
+ruleset p: Cluster; i: 0..ANSWER_DEPTH-1 do
+  rule "agent takes an answer"
+    i < answered[p]
   ==>
   var
-    id: RequestId;
-    slot: WotIndex;
+    a: Answer;
+    c: Cluster;
+    l: Line;
   begin
-    id := IdOf(p, granted[p]);
-    for i: WotIndex do
-      if !wot[i].live then slot := i; end;
+    a := answers[p][i];
+    for k: 0..ANSWER_DEPTH-2 do
+      if k >= i then answers[p][k] := answers[p][k + 1]; end;
     end;
-    wot[slot].live := true;
-    wot[slot].id := id;
-    wot[slot].holds_set := true;
-    wot[slot].phase := WAIT_LOOKUP;
-    Send(CMD_LOOKUP, id);
-    granted[p] := granted[p] + 1;
-  end;
-end;
+    undefine answers[p][ANSWER_DEPTH - 1];
+    answered[p] := answered[p] - 1;
+    l := a.line;
 
--- barrier on port 0
-rule "crossbar hands CFG packet to the top"
-  granted[0] < sent[0] &
-  requests[IdOf(0, granted[0])].op = CFG &
-  !cfg_open &
-  (forall s: 0..PORT0_BUDGET-1 do
-     s < granted[0] -> (requests[s].answered &
-                        !(exists i: WotIndex do wot[i].live & wot[i].id = s end))
-   end) &
-  BusFree() >= 1
-==>
-begin
-  Send(CFG_PACKET, IdOf(0, granted[0]));
-  cfg_open := true;
-  granted[0] := granted[0] + 1;
-end;
-
--- primary bank lookup
-rule "primary bank reads its own row"
-  bus_count > 0 & bus[0].kind = CMD_LOOKUP & result_count[PRIMARY] < RESULT_DEPTH
-==>
-var
-  id: RequestId;
-  source: Port;
-  r: Result;
-  after: Entry;
-  status: Status;
-  sharers: Sharers;
-begin
-  id := bus[0].id;
-  source := PortOf(id);
-  PopBus();
-
-  if source = 0 then
-    for s: 0..PORT0_BUDGET-1 do
-      if s < id & requests[s].op = CFG then
-        assert requests[s].in_effect "port 0 request served ahead of an older CFG packet";
-      end;
-    end;
-  end;
-
-  -- serial reference
-  requests[id].read_version := golden_version;
-  if word[PRIMARY].decode = UNCORRECTABLE & word[MIRROR].decode = UNCORRECTABLE then
-    requests[id].expected_status := ST_UNCORRECTABLE;
-    for c: Port do requests[id].expected_sharers[c] := true; end;
-  else
-    Serve(golden, requests[id].op, source, status, sharers, after);
-    requests[id].expected_status := status;
-    requests[id].expected_sharers := sharers;
-    if !SameEntry(after, golden) then
-      golden := after;
-      golden_version := golden_version + 1;
-    end;
-  end;
-
-  -- bank result
-  r.id := id;
-  r.failover := false;
-  r.uncorrectable := false;
-  r.corrected := false;
-  r.write := false;
-  r.write_mirror := false;
-  if word[PRIMARY].decode = UNCORRECTABLE then
-    r.failover := true;
-  else
-    assert word[PRIMARY].version = requests[id].read_version "lookup read a stale primary word";
-    r.corrected := (word[PRIMARY].decode = CORRECTED);
-    Serve(word[PRIMARY].entry, requests[id].op, source, r.status, r.sharers, after);
-    if !SameEntry(after, word[PRIMARY].entry) then
-      r.write := true;
-      r.write_mirror := true;
-      r.entry := after;
-      r.version := word[PRIMARY].version + 1;
-      r.from_bad := false;
-    elsif r.corrected then
-      r.write := true;
-      r.entry := word[PRIMARY].entry;
-      r.version := word[PRIMARY].version;
-      r.from_bad := false;
-    end;
-  end;
-  PushResult(PRIMARY, r);
-end;
-
--- mirror bank failover read
-rule "mirror bank reads the mirror row"
-  bus_count > 0 & bus[0].kind = CMD_FAILOVER & result_count[MIRROR] < RESULT_DEPTH
-==>
-var
-  id: RequestId;
-  r: Result;
-  after: Entry;
-begin
-  id := bus[0].id;
-  PopBus();
-
-  r.id := id;
-  r.failover := false;
-  r.uncorrectable := false;
-  r.corrected := false;
-  r.write := false;
-  r.write_mirror := false;
-  if word[MIRROR].decode = UNCORRECTABLE then
-    r.uncorrectable := true;
-    r.status := ST_UNCORRECTABLE;
-    for c: Port do r.sharers[c] := true; end;
-  else
-    assert word[MIRROR].version = requests[id].read_version "failover read a stale mirror word";
-    r.corrected := (word[MIRROR].decode = CORRECTED);
-    Serve(word[MIRROR].entry, requests[id].op, PortOf(id), r.status, r.sharers, after);
-    r.write := true;
-    if !SameEntry(after, word[MIRROR].entry) then
-      r.write_mirror := true;
-      r.entry := after;
-      r.version := word[MIRROR].version + 1;
+    if a.op = VICTIM_DONE then
+      if done_open[l] = 0 then error "VICTIM_DONE answer with no VICTIM_DONE open"; end;
+      if a.status != ST_MISS then error "VICTIM_DONE not answered miss"; end;
+      done_open[l] := done_open[l] - 1;
     else
-      r.entry := word[MIRROR].entry;
-      r.version := word[MIRROR].version;
-    end;
-    r.from_bad := false;
-  end;
-  PushResult(MIRROR, r);
-end;
-
--- entry writes
-rule "bank performs a write"
-  bus_count > 0 & bus[0].kind = CMD_WRITE
-==>
-var m: Message;
-begin
-  m := bus[0];
-  PopBus();
-  if m.from_bad then error "a word that decoded as uncorrectable was written back"; end;
-  if m.copy = MIRROR & m.version > word[PRIMARY].version then
-    error "mirror write ahead of its primary";
-  end;
-  WriteCopy(m.copy, m.id, m.entry, m.version);
-end;
-
-rule "error log takes an event"
-  bus_count > 0 & bus[0].kind = ERROR_EVENT
-==>
-var id: RequestId;
-begin
-  id := bus[0].id;
-  PopBus();
-  if requests[id].events = 0 then error "error event without a request"; end;
-  requests[id].events := requests[id].events - 1;
-end;
-
--- configuration block
-rule "configuration block takes a CFG packet"
-  bus_count > 0 & bus[0].kind = CFG_PACKET & !cfg_answer_valid
-==>
-var id: RequestId;
-begin
-  id := bus[0].id;
-  PopBus();
-  if !OlderPort0Done(id) then
-    error "CFG packet took effect before an older port 0 request finished";
-  end;
-  if requests[id].copies = INJECT_PRIMARY | requests[id].copies = INJECT_BOTH then
-    if requests[id].double then armed[PRIMARY] := DOUBLE; else armed[PRIMARY] := SINGLE; end;
-    armed_by[PRIMARY] := id;
-  end;
-  if requests[id].copies = INJECT_MIRROR | requests[id].copies = INJECT_BOTH then
-    if requests[id].double then armed[MIRROR] := DOUBLE; else armed[MIRROR] := SINGLE; end;
-    armed_by[MIRROR] := id;
-  end;
-  requests[id].in_effect := true;
-  requests[id].expected_status := ST_CONFIG;
-  for c: Port do requests[id].expected_sharers[c] := false; end;
-  cfg_answer_valid := true;
-  cfg_answer_id := id;
-end;
-
-rule "crossbar returns the CFG answer"
-  cfg_answer_valid
-==>
-var sharers: Sharers;
-begin
-  if !cfg_open then error "CFG answer while no CFG packet is open"; end;
-  for c: Port do sharers[c] := false; end;
-  Deliver(cfg_answer_id, ST_CONFIG, sharers);
-  cfg_open := false;
-  cfg_answer_valid := false;
-  undefine cfg_answer_id;
-end;
-
--- crossbar takes bank results
-ruleset copy: Copy do
-  rule "crossbar takes a bank result"
-    result_count[copy] > 0 & BusFree() >= 2
-  ==>
-  var
-    r: Result;
-    slot: WotIndex;
-    found: boolean;
-  begin
-    r := results[copy][0];
-    PopResult(copy);
-
-    found := false;
-    for i: WotIndex do
-      if wot[i].live & wot[i].id = r.id &
-         ((copy = PRIMARY & wot[i].phase = WAIT_LOOKUP) |
-          (copy = MIRROR & wot[i].phase = WAIT_FAILOVER)) then
-        slot := i;
-        found := true;
-      end;
-    end;
-    if !found then error "bank result that no entry waits for"; end;
-
-    if r.corrected then SendEvent(r.id); end;
-
-    if r.failover then
-      SendEvent(r.id);
-      Send(CMD_FAILOVER, r.id);
-      wot[slot].phase := WAIT_FAILOVER;
-    else
-      if r.uncorrectable then SendEvent(r.id); end;
-      Deliver(r.id, r.status, r.sharers);
-      if r.write then
-        wot[slot].phase := WRITE_PRIMARY;
-        wot[slot].entry := r.entry;
-        wot[slot].version := r.version;
-        wot[slot].from_bad := r.from_bad;
-        wot[slot].both := r.write_mirror;
+      if open[l] != SENT | open_request[l].op != a.op then error "answer for a request that is not open"; end;
+      c := open_request[l].source;
+      if a.status = ST_RETRY then
+        open[l] := RETRIED;
       else
-        undefine wot[slot];
-        wot[slot].live := false;
+        if a.op = READ_SHARED & (a.status = ST_HIT_SHARED | a.status = ST_HIT_UNIQUE) then
+          for k: Cluster do
+            if k != c & a.sharers[k] & cache[l][k] = UNIQUE then cache[l][k] := SHARED; end;
+          end;
+          if a.sharers[1 - c] then cache[l][c] := SHARED; else cache[l][c] := UNIQUE; end;
+        elsif a.op = READ_UNIQUE & (a.status = ST_HIT_SHARED | a.status = ST_HIT_UNIQUE) then
+          for k: Cluster do
+            if k != c & a.sharers[k] then cache[l][k] := INVALID; end;
+          end;
+          cache[l][c] := UNIQUE;
+        elsif a.status = ST_ALLOCATED | a.status = ST_EVICTED then
+          cache[l][c] := UNIQUE;
+        end;
+        if a.status = ST_EVICTED then
+          if jobs[a.victim].active then error "victim replaced again while its old sharers are invalidated"; end;
+          jobs[a.victim].active := true;
+          jobs[a.victim].port := p;
+          jobs[a.victim].invalidate := a.sharers;
+        end;
+        open[l] := IDLE;
+        wake[l] := false;
+        undefine open_request[l];
       end;
     end;
   end;
 end;
 
--- write issue, primary then mirror
-ruleset i: WotIndex do
-  rule "crossbar issues the primary write"
-    wot[i].live & wot[i].phase = WRITE_PRIMARY & BusFree() >= 1
+-- crossbar grant, the oldest request of a port whose set is not held
+ruleset p: Cluster do
+  rule "crossbar grants a request"
+    queued[p] > 0 &
+    (exists e: WotIndex do !wot[e].live end) &
+    !SetHeld(SetOf(queue[p][0].line)) &
+    CommandFree(PRIMARY)
   ==>
+  var
+    e: WotIndex;
+    c: Command;
   begin
-    SendWrite(wot[i].id, PRIMARY, wot[i].entry, wot[i].version, wot[i].from_bad);
-    if wot[i].both then
-      wot[i].phase := WRITE_MIRROR;
-    else
-      undefine wot[i];
-      wot[i].live := false;
+    for k: WotIndex do
+      if !wot[k].live then e := k; end;
     end;
-  end;
-
-  rule "crossbar issues the mirror write"
-    wot[i].live & wot[i].phase = WRITE_MIRROR & BusFree() >= 1
-  ==>
-  begin
-    SendWrite(wot[i].id, MIRROR, wot[i].entry, wot[i].version, wot[i].from_bad);
-    undefine wot[i];
-    wot[i].live := false;
+    wot[e].live := true;
+    wot[e].request := queue[p][0];
+    wot[e].phase := WAIT_LOOKUP;
+    for k: 0..QUEUE_DEPTH-2 do
+      queue[p][k] := queue[p][k + 1];
+    end;
+    undefine queue[p][QUEUE_DEPTH - 1];
+    queued[p] := queued[p] - 1;
+    undefine c;
+    c.kind := LOOKUP_READ;
+    c.entry := e;
+    PushCommand(PRIMARY, c);
   end;
 end;
 
--- end of traffic
-rule "all requests answered"
-  (forall p: Port do delivered[p] = Budget(p) end) &
-  bus_count = 0 &
-  !(exists i: WotIndex do wot[i].live end)
+-- primary bank lookup, victim compare and result
+rule "primary bank serves a lookup"
+  issued[PRIMARY] > 0 & commands[PRIMARY][0].kind = LOOKUP_READ &
+  answered[wot[commands[PRIMARY][0].entry].request.source] < ANSWER_DEPTH &
+  CommandFree(MIRROR)
+==>
+var
+  e: WotIndex;
+  r: Request;
+  s: SetIndex;
+  a: Answer;
+  expected: Answer;
+  after: Entry;
+  evicts: boolean;
+  taken: boolean;
+  reserved: boolean;
+  w: Word;
+  c: Command;
+begin
+  e := commands[PRIMARY][0].entry;
+  PopCommand(PRIMARY);
+  if !wot[e].live | wot[e].phase != WAIT_LOOKUP then error "lookup for an entry that does not wait for one"; end;
+  r := wot[e].request;
+  s := SetOf(r.line);
+  undefine a;
+  a.op := r.op;
+  a.line := r.line;
+
+  -- VICTIM_DONE frees its entry and never fails over
+  if r.op = VICTIM_DONE then
+    Reference(r, false, expected, reserved);
+    for v: VictimIndex do
+      if victims[v].state = TAKEN & victims[v].line = r.line then
+        FreeVictim(v);
+      end;
+    end;
+    a.status := ST_MISS;
+    ClearSharers(a.sharers);
+    CheckAnswer(a, expected);
+    PushAnswer(r.source, a);
+    Retire(e);
+    return;
+  end;
+
+  if VICTIM_TABLE & VictimHeld(r.line) then
+    Reference(r, false, expected, reserved);
+    SetRetry(a);
+    CheckAnswer(a, expected);
+    PushAnswer(r.source, a);
+    Retire(e);
+    return;
+  end;
+
+  -- uncorrectable primary, served from the mirror
+  if word[s][PRIMARY].decode = UNCORRECTABLE then
+    taken := false;
+    if VICTIM_TABLE & FAILOVER_RESERVES & Allocates(r.op) then
+      for v: VictimIndex do
+        if !taken & victims[v].state = FREE then
+          victims[v].state := RESERVED;
+          victims[v].owner := e;
+          taken := true;
+        end;
+      end;
+      if !taken then
+        Reference(r, true, expected, reserved);
+        SetRetry(a);
+        CheckAnswer(a, expected);
+        PushAnswer(r.source, a);
+        Retire(e);
+        return;
+      end;
+    end;
+    wot[e].read_version := golden_version[s];
+    Reference(r, true, expected, reserved);
+    wot[e].expected := expected;
+    wot[e].reserved := reserved;
+    wot[e].phase := WAIT_FAILOVER;
+    undefine c;
+    c.kind := FAILOVER_READ;
+    c.entry := e;
+    c.set := s;
+    PushCommand(MIRROR, c);
+    return;
+  end;
+
+  if word[s][PRIMARY].version != golden_version[s] then error "lookup read a stale primary word"; end;
+  Reference(r, false, expected, reserved);
+  Serve(word[s][PRIMARY].entry, r, a.status, a.sharers, after, evicts, a.victim);
+  if evicts & VICTIM_TABLE then
+    taken := false;
+    for v: VictimIndex do
+      if !taken & victims[v].state = FREE then
+        victims[v].state := TAKEN;
+        victims[v].line := a.victim;
+        taken := true;
+      end;
+    end;
+    if !taken then
+      SetRetry(a);
+      CheckAnswer(a, expected);
+      PushAnswer(r.source, a);
+      Retire(e);
+      return;
+    end;
+  end;
+  CheckAnswer(a, expected);
+  PushAnswer(r.source, a);
+  if SameEntry(after, word[s][PRIMARY].entry) then
+    Retire(e);
+  else
+    w.entry := after;
+    w.version := word[s][PRIMARY].version + 1;
+    w.decode := CLEAN;
+    WriteBuffer(e, w);
+    wot[e].phase := WRITE_PRIMARY;
+    wot[e].both := true;
+  end;
+end;
+
+-- mirror bank failover read, result over the link to the primary bank
+rule "mirror bank serves a failover read"
+  issued[MIRROR] > 0 & commands[MIRROR][0].kind = FAILOVER_READ & !failover_link.valid
+==>
+var
+  e: WotIndex;
+  s: SetIndex;
+  r: Request;
+  after: Entry;
+  evicts: boolean;
+begin
+  e := commands[MIRROR][0].entry;
+  s := commands[MIRROR][0].set;
+  PopCommand(MIRROR);
+  if !wot[e].live | wot[e].phase != WAIT_FAILOVER then error "failover read for an entry that does not wait for one"; end;
+  r := wot[e].request;
+  if word[s][MIRROR].version != wot[e].read_version then error "failover read a stale mirror word"; end;
+
+  undefine failover_link;
+  failover_link.valid := true;
+  failover_link.entry := e;
+  failover_link.answer.op := r.op;
+  failover_link.answer.line := r.line;
+  Serve(word[s][MIRROR].entry, r, failover_link.answer.status, failover_link.answer.sharers,
+        after, evicts, failover_link.answer.victim);
+
+  -- an update goes to both copies, otherwise the primary way is repaired
+  failover_link.write := true;
+  failover_link.word.entry := after;
+  failover_link.word.decode := CLEAN;
+  if SameEntry(after, word[s][MIRROR].entry) then
+    failover_link.both := false;
+    failover_link.word.version := word[s][MIRROR].version;
+  else
+    failover_link.both := true;
+    failover_link.word.version := word[s][MIRROR].version + 1;
+  end;
+end;
+
+-- crossbar link register into the primary bank: word, answer and victim entry
+rule "primary bank loads a failover result"
+  failover_link.valid &
+  answered[wot[failover_link.entry].request.source] < ANSWER_DEPTH
+==>
+var
+  e: WotIndex;
+  a: Answer;
+  found: boolean;
+begin
+  e := failover_link.entry;
+  if !wot[e].live | wot[e].phase != WAIT_FAILOVER then error "failover result that no entry waits for"; end;
+  a := failover_link.answer;
+
+  if VICTIM_TABLE then
+    found := false;
+    for v: VictimIndex do
+      if FAILOVER_RESERVES & victims[v].state = RESERVED & victims[v].owner = e then
+        found := true;
+        if a.status = ST_EVICTED then
+          victims[v].state := TAKEN;
+          victims[v].line := a.victim;
+          undefine victims[v].owner;
+        else
+          FreeVictim(v);
+        end;
+      end;
+    end;
+    if !FAILOVER_RESERVES & a.status = ST_EVICTED then
+      for v: VictimIndex do
+        if !found & victims[v].state = FREE then
+          victims[v].state := TAKEN;
+          victims[v].line := a.victim;
+          found := true;
+        end;
+      end;
+    end;
+    if FAILOVER_RESERVES & Allocates(wot[e].request.op) & !found then
+      error "failover result with no reserved victim entry";
+    end;
+  end;
+  if wot[e].reserved then
+    golden_reserved := golden_reserved - 1;
+  end;
+
+  CheckAnswer(a, wot[e].expected);
+  PushAnswer(wot[e].request.source, a);
+  WriteBuffer(e, failover_link.word);
+  wot[e].phase := WRITE_PRIMARY;
+  wot[e].both := failover_link.both;
+  undefine wot[e].expected;
+  undefine wot[e].reserved;
+  undefine wot[e].read_version;
+  undefine failover_link;
+  failover_link.valid := false;
+end;
+
+-- primary write, then the send on the mirror link
+ruleset e: WotIndex do
+  rule "crossbar issues the primary write"
+    wot[e].live & wot[e].phase = WRITE_PRIMARY & CommandFree(PRIMARY)
+  ==>
+  var c: Command;
+  begin
+    undefine c;
+    c.kind := PRIMARY_WRITE;
+    c.entry := e;
+    c.set := SetOf(wot[e].request.line);
+    c.keep := wot[e].both;
+    PushCommand(PRIMARY, c);
+    if wot[e].both then
+      wot[e].phase := SEND;
+    else
+      Retire(e);
+    end;
+  end;
+
+  rule "crossbar issues the send"
+    wot[e].live & wot[e].phase = SEND & CommandFree(PRIMARY)
+  ==>
+  var c: Command;
+  begin
+    undefine c;
+    c.kind := SEND_WORD;
+    c.entry := e;
+    c.set := SetOf(wot[e].request.line);
+    PushCommand(PRIMARY, c);
+    wot[e].phase := WAIT_LINK;
+  end;
+end;
+
+rule "primary bank writes its row"
+  issued[PRIMARY] > 0 & commands[PRIMARY][0].kind = PRIMARY_WRITE
+==>
+var
+  e: WotIndex;
+  s: SetIndex;
+  keep: boolean;
+begin
+  e := commands[PRIMARY][0].entry;
+  s := commands[PRIMARY][0].set;
+  keep := commands[PRIMARY][0].keep;
+  PopCommand(PRIMARY);
+  if !buffer[e].valid then error "primary write of an empty buffer entry"; end;
+  word[s][PRIMARY] := buffer[e].word;
+  if !keep then ClearBuffer(e); end;
+end;
+
+rule "primary bank sends a word on the mirror link"
+  issued[PRIMARY] > 0 & commands[PRIMARY][0].kind = SEND_WORD & !mirror_link.valid
+==>
+var e: WotIndex;
+begin
+  e := commands[PRIMARY][0].entry;
+  mirror_link.valid := true;
+  mirror_link.entry := e;
+  mirror_link.set := commands[PRIMARY][0].set;
+  PopCommand(PRIMARY);
+  if !buffer[e].valid then error "send of an empty buffer entry"; end;
+  mirror_link.word := buffer[e].word;
+  ClearBuffer(e);
+end;
+
+-- the crossbar issues the mirror write with the word in its link register
+rule "crossbar issues the mirror write"
+  mirror_link.valid & CommandFree(MIRROR)
+==>
+var
+  e: WotIndex;
+  c: Command;
+begin
+  e := mirror_link.entry;
+  if !wot[e].live | wot[e].phase != WAIT_LINK then error "mirror word that no entry waits for"; end;
+  undefine c;
+  c.kind := MIRROR_WRITE;
+  c.entry := e;
+  c.set := mirror_link.set;
+  c.word := mirror_link.word;
+  PushCommand(MIRROR, c);
+  Retire(e);
+  undefine mirror_link;
+  mirror_link.valid := false;
+end;
+
+rule "mirror bank writes its mirror row"
+  issued[MIRROR] > 0 & commands[MIRROR][0].kind = MIRROR_WRITE
+==>
+var
+  s: SetIndex;
+  w: Word;
+begin
+  s := commands[MIRROR][0].set;
+  w := commands[MIRROR][0].word;
+  PopCommand(MIRROR);
+  if w.version > word[s][PRIMARY].version then error "mirror write ahead of its primary"; end;
+  word[s][MIRROR] := w;
+end;
+
+function Quiet(): boolean;
+begin
+  return (forall l: Line do open[l] = IDLE & !jobs[l].active & done_open[l] = 0 end) &
+         (forall p: Cluster do queued[p] = 0 & answered[p] = 0 end) &
+         (forall e: WotIndex do !wot[e].live end) &
+         issued[PRIMARY] = 0 & issued[MIRROR] = 0 &
+         !mirror_link.valid & !failover_link.valid;
+end;
+
+rule "traffic done"
+  Quiet()
 ==>
 begin
 end;
 
--- request i is given choice 0 to 3 (LOOKUP, READ_SHARED, READ_UNIQUE, EVICT),
--- 4 (CFG read) or 5 to 10 (CFG write of INJECT, primary, mirror or both, single or double)
-procedure Load(id: RequestId; choice: Choice);
+-- set 0 and set 1 start with one line each, and the primary of set 0 may be uncorrectable
+ruleset holder0: 0..2; holder1: 0..2; bad: boolean do
+startstate "resident lines"
 begin
-  requests[id].answered := false;
-  requests[id].events := 0;
-  requests[id].copies := NO_INJECT;
-  requests[id].double := false;
-  if choice = 0 then requests[id].op := LOOKUP;
-  elsif choice = 1 then requests[id].op := READ_SHARED;
-  elsif choice = 2 then requests[id].op := READ_UNIQUE;
-  elsif choice = 3 then requests[id].op := EVICT;
-  else
-    requests[id].op := CFG;
-    requests[id].in_effect := false;
-    if choice = 5 | choice = 6 then requests[id].copies := INJECT_PRIMARY; end;
-    if choice = 7 | choice = 8 then requests[id].copies := INJECT_MIRROR; end;
-    if choice = 9 | choice = 10 then requests[id].copies := INJECT_BOTH; end;
-    requests[id].double := (choice = 6 | choice = 8 | choice = 10);
+  for l: Line do
+    for c: Cluster do cache[l][c] := INVALID; end;
+    open[l] := IDLE;
+    wake[l] := false;
+    jobs[l].active := false;
+    done_open[l] := 0;
+    golden_held[l] := false;
   end;
+  budget[0] := BUDGET0;
+  budget[1] := BUDGET1;
+  for c: Cluster do
+    queued[c] := 0;
+    answered[c] := 0;
+  end;
+  for e: WotIndex do
+    wot[e].live := false;
+    buffer[e].valid := false;
+  end;
+  for v: VictimIndex do
+    victims[v].state := FREE;
+  end;
+  issued[PRIMARY] := 0;
+  issued[MIRROR] := 0;
+  mirror_link.valid := false;
+  failover_link.valid := false;
+  golden_reserved := 0;
+
+  -- holder 0 and 1 own the line alone, 2 shares it between both clusters
+  for s: SetIndex do
+    golden[s].state := UNIQUE;
+    golden[s].line := 2 * s;
+    for c: Cluster do
+      if (s = 0 & holder0 = 2) | (s = 1 & holder1 = 2) then
+        golden[s].state := SHARED;
+        golden[s].sharers[c] := true;
+        cache[golden[s].line][c] := SHARED;
+      else
+        golden[s].sharers[c] := ((s = 0 & holder0 = c) | (s = 1 & holder1 = c));
+        if golden[s].sharers[c] then cache[golden[s].line][c] := UNIQUE; end;
+      end;
+    end;
+    golden_version[s] := 0;
+    for copy: Copy do
+      word[s][copy].entry := golden[s];
+      word[s][copy].version := 0;
+      word[s][copy].decode := CLEAN;
+    end;
+  end;
+  if bad then word[0][PRIMARY].decode := UNCORRECTABLE; end;
+end;
 end;
 
-ruleset first: Choice; second: Choice; third: Choice; other_first: PlainChoice; other_second: PlainChoice do
-startstate "ports hold their requests"
-begin
-  Load(0, first);
-  Load(1, second);
-  Load(2, third);
-  Load(3, other_first);
-  Load(4, other_second);
-  for p: Port do
-    sent[p] := Budget(p);
-    granted[p] := 0;
-    delivered[p] := 0;
-  end;
-  for i: WotIndex do
-    wot[i].live := false;
-  end;
-  cfg_open := false;
-  bus_count := 0;
-  for c: Copy do
-    result_count[c] := 0;
-    word[c].entry.state := INVALID;
-    for k: Port do word[c].entry.sharers[k] := false; end;
-    word[c].version := 0;
-    word[c].decode := CLEAN;
-    armed[c] := NONE;
-  end;
-  cfg_answer_valid := false;
-  golden := word[PRIMARY].entry;
-  golden_version := 0;
-end;
-end;
+invariant "no line has two owners"
+  forall l: Line do forall c: Cluster do
+    cache[l][c] = UNIQUE -> cache[l][1 - c] = INVALID
+  end end;
 
 invariant "mirror never ahead of its primary"
-  word[MIRROR].version <= word[PRIMARY].version;
+  forall s: SetIndex do word[s][MIRROR].version <= word[s][PRIMARY].version end;
 
-invariant "write-ordering entries hold the set alone"
-  forall i: WotIndex do
-    forall j: WotIndex do
-      (i != j & wot[i].live & wot[j].live) -> !(wot[i].holds_set & wot[j].holds_set)
-    end
+invariant "victim entries within the table"
+  forall v: VictimIndex do
+    victims[v].state = RESERVED -> (wot[victims[v].owner].live & wot[victims[v].owner].phase = WAIT_FAILOVER)
   end;
 
-cover "failover read on its way to the mirror bank"
-  exists i: 0..BUS_DEPTH-1 do i < bus_count & bus[i].kind = CMD_FAILOVER end;
+cover "allocation answered retry with the victim table full"
+  exists l: Line do open[l] = RETRIED & !golden_held[l] end;
 
-cover "writeback or repair of the primary copy waiting"
-  exists i: WotIndex do wot[i].live & wot[i].phase = WRITE_PRIMARY & !wot[i].both end;
+cover "request answered retry while its line is a victim"
+  exists l: Line do open[l] = RETRIED & golden_held[l] end;
 
-cover "both copies uncorrectable"
-  word[PRIMARY].decode = UNCORRECTABLE & word[MIRROR].decode = UNCORRECTABLE;
+cover "failover holds a victim entry while another set allocates"
+  (exists v: VictimIndex do victims[v].state = RESERVED end) &
+  (exists e: WotIndex do wot[e].live & SetOf(wot[e].request.line) = 1 & Allocates(wot[e].request.op) end);
 
-cover "CFG packet held behind an older port 0 request"
-  granted[0] < sent[0] & requests[granted[0]].op = CFG & !cfg_open &
-  (exists i: WotIndex do wot[i].live & PortOf(wot[i].id) = 0 end);
-
-cover "port 1 served while a CFG packet is open"
-  cfg_open & (exists i: WotIndex do wot[i].live & PortOf(wot[i].id) = 1 end);
+cover "victim invalidation under way while a request for it waits"
+  exists l: Line do jobs[l].active & open[l] != IDLE end;
