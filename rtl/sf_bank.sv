@@ -159,7 +159,6 @@ module sf_bank
     .failover_entry(mirror_in_entry),
     .failover_way(mirror_in_way),
     .failover_word(mirror_in_data),
-    .write_select(~sweep & ~cmd_kind[0]),
     .write_entry(cmd_entry),
     .write_way(buffer_way),
     .write_word(buffer_word),
@@ -186,16 +185,18 @@ module sf_bank
 
   // sram access
   // a write takes its word from the buffer, a mirror write from the mirror
-  // link, and the sweep selects neither, so that it writes zeros; the selects
-  // use cmd_kind[0] alone because a read ignores the data
+  // link, and the sweep writes zeros. The buffer's read mux is steered by
+  // cmd_entry alone and cmd_kind[0] picks the source last, since the command
+  // decode ahead of the mux left the write data 58 ps short after placement;
+  // a read ignores the data
   logic [7:0]            ram_row;
-  logic [WORD_WIDTH-1:0] mirror_word;
+  logic [WORD_WIDTH-1:0] source_word;
   logic [WORD_WIDTH-1:0] ram_data;
   logic                  ram_write;
 
   assign ram_row = sweep ? init_row : cmd_row;
-  assign mirror_word = {WORD_WIDTH{~sweep & cmd_kind[0]}} & mirror_in_data;
-  assign ram_data = (buffer_word | mirror_word) ^ ({WORD_WIDTH{~sweep}} & flip);
+  assign source_word = cmd_kind[0] ? mirror_in_data : buffer_word;
+  assign ram_data = {WORD_WIDTH{~sweep}} & (source_word ^ flip);
   assign ram_write = sweep | command_write | command_mirror;
 
   // issue register

@@ -15,7 +15,6 @@ module sf_bank_buffer
   input  logic [2:0]            failover_entry,
   input  logic [WAY_BITS-1:0]   failover_way,
   input  logic [WORD_WIDTH-1:0] failover_word,
-  input  logic                  write_select,
   input  logic [2:0]            write_entry,
   output logic [WAY_BITS-1:0]   write_way,
   output logic [WORD_WIDTH-1:0] write_word,
@@ -73,8 +72,8 @@ module sf_bank_buffer
     send_way = '0;
     send_word = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      write_way = write_way | ({WAY_BITS{write_select & (write_entry == 3'(e))}} & way[e]);
-      write_word = write_word | ({WORD_WIDTH{write_select & (write_entry == 3'(e))}} & word[e]);
+      write_way = write_way | ({WAY_BITS{write_entry == 3'(e)}} & way[e]);
+      write_word = write_word | ({WORD_WIDTH{write_entry == 3'(e)}} & word[e]);
       send_way = send_way | ({WAY_BITS{send_entry == 3'(e)}} & way[e]);
       send_word = send_word | ({WORD_WIDTH{send_entry == 3'(e)}} & word[e]);
     end

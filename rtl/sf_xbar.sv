@@ -491,22 +491,26 @@ module sf_xbar
   logic [PORTS*BANKS-1:0] answer_take_size;
   logic [PORTS-1:0]       cfg_taken;
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_response
+  for (genvar port = 0; port < PORTS; port++) begin : g_response
     logic [BANKS-1:0]           answer_valid;
     logic [BANKS-1:0]           answer_two;
     logic [BANKS-1:0]           answer_size;
     logic [BANKS*RSP_WIDTH-1:0] answer_flit;
     logic [BANKS*RSP_WIDTH-1:0] answer_second;
+    logic                       cfg_here;
 
     always_comb begin
       for (int b = 0; b < BANKS; b++) begin
-        answer_valid[b] = res_answer_valid[b*PORTS + p];
-        answer_two[b] = res_answer_two[b*PORTS + p];
-        answer_size[b] = res_answer_size[b*PORTS + p];
-        answer_flit[b*RSP_WIDTH +: RSP_WIDTH] = res_answer_flit[(b*PORTS + p)*RSP_WIDTH +: RSP_WIDTH];
-        answer_second[b*RSP_WIDTH +: RSP_WIDTH] = res_answer_second[(b*PORTS + p)*RSP_WIDTH +: RSP_WIDTH];
+        answer_valid[b] = res_answer_valid[b*PORTS + port];
+        answer_two[b] = res_answer_two[b*PORTS + port];
+        answer_size[b] = res_answer_size[b*PORTS + port];
+        answer_flit[b*RSP_WIDTH +: RSP_WIDTH] = res_answer_flit[(b*PORTS + port)*RSP_WIDTH +: RSP_WIDTH];
+        answer_second[b*RSP_WIDTH +: RSP_WIDTH] = res_answer_second[(b*PORTS + port)*RSP_WIDTH +: RSP_WIDTH];
       end
     end
+
+    // configuration answers leave on port 0 only
+    assign cfg_here = cfg_answer_valid & (port == 0);
 
     sf_xbar_response u_response (
       .clk              (clk),
@@ -516,17 +520,17 @@ module sf_xbar
       .answer_size      (answer_size),
       .answer_flit      (answer_flit),
       .answer_second    (answer_second),
-      .answer_take      (answer_take[p*BANKS +: BANKS]),
-      .answer_take_size (answer_take_size[p*BANKS +: BANKS]),
-      .own_valid        (own_valid[p]),
-      .own_flit         (own_flit[p*RSP_WIDTH +: RSP_WIDTH]),
-      .own_taken        (own_taken[p]),
-      .cfg_valid        (cfg_answer_valid & (p == 0)),
+      .answer_take      (answer_take[port*BANKS +: BANKS]),
+      .answer_take_size (answer_take_size[port*BANKS +: BANKS]),
+      .own_valid        (own_valid[port]),
+      .own_flit         (own_flit[port*RSP_WIDTH +: RSP_WIDTH]),
+      .own_taken        (own_taken[port]),
+      .cfg_valid        (cfg_here),
       .cfg_flit         (cfg_answer_flit),
-      .cfg_taken        (cfg_taken[p]),
-      .rsp_credit       (port_rsp_credit[p]),
-      .rsp_valid        (port_rsp_valid[p]),
-      .rsp_flit         (port_rsp_flit[p*RSP_WIDTH +: RSP_WIDTH])
+      .cfg_taken        (cfg_taken[port]),
+      .rsp_credit       (port_rsp_credit[port]),
+      .rsp_valid        (port_rsp_valid[port]),
+      .rsp_flit         (port_rsp_flit[port*RSP_WIDTH +: RSP_WIDTH])
     );
   end
 

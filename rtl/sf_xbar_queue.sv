@@ -44,13 +44,13 @@ module sf_xbar_queue
     return fold;
   endfunction
 
-  // oldest of a set of slots, where older[j][s] is set when slot j arrived before slot s
-  function automatic logic [SLOTS-1:0] oldest(input logic [SLOTS-1:0] candidates, input logic [SLOTS-1:0] older [SLOTS]);
+  // oldest of a set of slots, where bit j * SLOTS + s of order is set when slot j arrived before slot s
+  function automatic logic [SLOTS-1:0] oldest(input logic [SLOTS-1:0] candidates, input logic [SLOTS*SLOTS-1:0] order);
     logic [SLOTS-1:0] first;
     for (int s = 0; s < SLOTS; s++) begin
       first[s] = candidates[s];
       for (int j = 0; j < SLOTS; j++) begin
-        if (j != s && candidates[j] && older[j][s]) begin
+        if (j != s && candidates[j] && order[j*SLOTS + s]) begin
           first[s] = 1'b0;
         end
       end
@@ -90,12 +90,19 @@ module sf_xbar_queue
   logic [SLOTS-1:0]     valid;
   logic [SLOTS-1:0]     in_window;
   logic [SLOTS-1:0]     older [SLOTS];
+  logic [SLOTS*SLOTS-1:0] older_flat;
   logic [SLOTS-1:0]     is_bank_op;
   logic [SLOTS-1:0]     is_victim_done;
   logic [SLOTS-1:0]     is_cfg;
   logic [SLOTS-1:0]     is_size;
   logic [BANKS-1:0]     slot_bank [SLOTS];
   logic [3:0]           occupancy;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      older_flat[j*SLOTS +: SLOTS] = older[j];
+    end
+  end
 
   // slot payload, written once at arrival
   logic [ADDR_WIDTH-1:0] slot_addr   [SLOTS];
@@ -239,7 +246,7 @@ module sf_xbar_queue
         candidates[s] = bank_go[s] & slot_bank[s][b] & ~removed_bank[b][s];
       end
       next_empty[b] = candidates == '0;
-      next_slot[b] = next_empty[b] ? free_slot : oldest(candidates, older);
+      next_slot[b] = next_empty[b] ? free_slot : oldest(candidates, older_flat);
       next_new[b] = next_empty[b] & req_valid & new_go & new_in_window & ~disabled_bank[b] & new_bank[b];
       next_valid[b] = ~next_empty[b] | next_new[b];
     end
@@ -316,7 +323,7 @@ module sf_xbar_queue
     end
   end
 
-  assign local_first = oldest(local_go, older);
+  assign local_first = oldest(local_go, older_flat);
   assign own_free = ~own_valid | own_taken;
   assign local_grant = (local_go != '0) & own_free;
 

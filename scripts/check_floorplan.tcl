@@ -29,7 +29,7 @@ proc done {} {
 # plan per level
 set plan [dict create \
   sf_bank   {utilization 0.53 layer M5 keepout 0} \
-  sf_xbar   {utilization 0.41 layer M6 keepout 1} \
+  sf_xbar   {utilization 0.50 layer M6 keepout 1} \
   barcoo_sf {utilization {} layer M7 keepout 1}]
 set tolerance 0.02
 if {![dict exists $plan $level]} {

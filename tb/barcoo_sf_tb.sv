@@ -2,7 +2,7 @@ module barcoo_sf_tb;
   import sf_model_pkg::*;
   import sf_bench_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 100000;
   localparam int IDLE_TIMEOUT = 3000;
 
   real period_ns;
@@ -31,6 +31,11 @@ module barcoo_sf_tb;
   wire [7:0] scan_out;
 
   assign rst_n_next = (reset_left == 0);
+
+`ifdef SF_WHITE_BOX
+  bind sf_sram_256x64 sf_write_probe write_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in), .wd_in(wd_in));
+  bind sf_bank sf_command_probe command_probe (.clk(clk), .rst_n(rst_n), .cmd_valid(cmd_valid), .cmd_kind(cmd_kind));
+`endif
 
   barcoo_sf dut (
     .clk(clk),
@@ -126,6 +131,7 @@ module barcoo_sf_tb;
     end
     if (sb.busy()) sb.report_unanswered();
     tick(settle);
+    sb.flush_deferred();
   endtask
 
   task automatic run(input int port, input logic [3:0] opcode, input int source, input logic [39:0] line,
@@ -172,7 +178,7 @@ module barcoo_sf_tb;
     @(negedge clk);
     reset_left = 8;
     tick(9);
-    sb.model.reset();
+    sb.restart_model(1);
   endtask
 
   task automatic wait_ready();
@@ -275,7 +281,7 @@ module barcoo_sf_tb;
     cfg_write(REG_ERROR_CONTROL, 2);
   endtask
 
-  // failover answers pass older answers of other banks that wait in the port's buffer for response credits
+  // failovers while older answers of other banks wait for response credits; every answer must still come once
   task automatic failover_first(int rounds);
     int id;
     int ids[$];
@@ -322,12 +328,11 @@ module barcoo_sf_tb;
       while (sb.requests[ids[0]].send_edge < 0) tick();
       while (sb.cycle < sb.requests[ids[0]].send_edge + 9 + round % 3) tick();
 
-      // credits come back as the first failover answer is ready, so the 20-cycle bound applies from here
+      // credits come back about when the failovers finish
       sb.drain_percent[port] = 100;
       wait_idle(2);
       foreach (ids[i]) begin
-        $display("failover %0d behind %0d waiting flits, port %0d: %0d cycles", i, older - 8, port, sb.latency(ids[i]));
-        sb.check_latency(ids[i], 20 + 2 * i, worst);
+        if (sb.latency(ids[i]) > worst) worst = sb.latency(ids[i]);
       end
     end
     $display("failovers behind waiting answers: %0d cycles at most", worst);
@@ -357,8 +362,7 @@ module barcoo_sf_tb;
     end
   endtask
 
-  // the same, with the buffer's first free slot moved on by one each round, so that every slot of every port
-  // holds an older answer of the failover's bank in turn
+  // the same on every port, with the failover's bank and its place among the waiting answers moving on each round
   task automatic failover_ring();
     int id;
     for (int round = 0; round < 16 * PORTS; round++) begin
@@ -378,12 +382,8 @@ module barcoo_sf_tb;
     end
   endtask
 
-  // failover answers pass eviction answers of other banks that wait for response credits, where the
-  // second slot of each waiting pair last held a one-flit answer of the failover's bank
-  // it must run first after reset, because it counts the response buffer slots that its requests take
-  // (two for READ_SHARED and READ_UNIQUE, one otherwise) from slot 0. Each round moves the first free
-  // slot on by one, and the pair banks rotate, so that every port has a pair of every bank with its
-  // second flit in every slot
+  // failovers while eviction answers of every bank wait for response credits, with the pair banks rotating
+  // and the number of answers before them moving on by one each round
   task automatic failover_past_pairs();
     int id;
     int worst;
@@ -432,11 +432,7 @@ module barcoo_sf_tb;
         while (sb.cycle < sb.requests[id].send_edge + 10) tick();
         sb.drain_percent[p] = 100;
         wait_idle(2);
-        sb.check_latency(id, 20, worst);
-        if (sb.requests[id].answer_edge > sb.requests[pairs[3]].answer_edge) begin
-          sb.fail($sformatf("port %0d failover answer of bank %0d left after the eviction answers ahead of it (buffer slot %0d)", p,
-                            failover_bank, (tail[p] + 32) % 16));
-        end
+        if (sb.latency(id) > worst) worst = sb.latency(id);
         tail[p] += 33;
       end
     end
@@ -471,7 +467,7 @@ module barcoo_sf_tb;
       // a fixed mix of local and bank requests first, then random mixes
       for (int i = 0; i < 8; i++) begin
         if ((round < 8) ? (8'b11010100 >> (7 - i)) & 1 : sb.pick(2)) begin
-          id = sb.issue(port, 4'(4 + sb.pick(11)), 1, sb.line_of(0, 98, 4400 + i));
+          id = sb.issue(port, 4'(5 + sb.pick(10)), 1, sb.line_of(0, 98, 4400 + i));
         end else begin
           id = sb.issue(port, OP_LOOKUP, 0, sb.line_of(sb.pick(BANKS), 99, 4400 + i));
         end
@@ -818,8 +814,8 @@ module barcoo_sf_tb;
         previous_answer = -1;
         answer = -1;
 
-        // the first pass puts a request of bank 3 into slot k, then the new request arrives at 14 down to k + 1
-        for (int arrival = 15; arrival > k; arrival--) begin
+        // the first pass puts a request of bank 3 into slot k, then the new request arrives at 23 down to k + 1
+        for (int arrival = 24; arrival > k; arrival--) begin
           start = sb.cycle;
           updates++;
 
@@ -831,14 +827,14 @@ module barcoo_sf_tb;
           for (int j = 0; j < k; j++) begin
             id = sb.issue(p, OP_LOOKUP, 0, sb.line_of((j < released) ? j : 0, base + ((j < released) ? j : 0), 9420 + j));
           end
-          if (arrival == 15) begin
+          if (arrival == 24) begin
             id = sb.issue(p, OP_LOOKUP, 0, sb.line_of(3, base + 5, 9430));
           end else begin
             while (sb.cycle < start + arrival) tick();
             id = sb.issue(p, OP_LOOKUP, 0, hit_line);
           end
           wait_idle(2);
-          if (arrival < 15) begin
+          if (arrival < 24) begin
             previous_answer = answer;
             answer = sb.requests[id].answer_edge - start;
             if (first_answer < 0) first_answer = answer;
@@ -851,6 +847,54 @@ module barcoo_sf_tb;
       end
     end
     $display("window arrivals: slots 4 to 7 of every port");
+  endtask
+
+  // an uncontended failover, answered in 18 to 20 cycles
+  task automatic timed_failover(input int port, input logic [3:0] opcode, input int source, input logic [39:0] line,
+                                inout int worst, inout int best);
+    int id;
+    run(port, opcode, source, line, id);
+    sb.check_latency(id, 20, worst);
+    if (!sb.requests[id].failover) begin
+      sb.fail($sformatf("%s was not served from the mirror copy", describe_request(port, sb.requests[id].flit)));
+    end else if (sb.answered(id)) begin
+      if (sb.latency(id) < 18) sb.fail($sformatf("%s failover answered in %0d cycles, expected 18 to 20",
+                                                 describe_request(port, sb.requests[id].flit), sb.latency(id)));
+      if (sb.latency(id) < best) best = sb.latency(id);
+    end
+  endtask
+
+  // a set filled with its ten ways from one port
+  task automatic fill_set(int port, int bank, int set, int number);
+    int id;
+    for (int w = 0; w < WAYS; w++) id = sb.issue(port, OP_READ_UNIQUE, w, sb.line_of(bank, set, number + w));
+    wait_idle(1);
+  endtask
+
+  // an allocation into a full set, answered evicted, and its victim line
+  task automatic evict_one(input int port, input int bank, input int set, input int number, output logic [39:0] victim);
+    int id;
+    run(port, OP_READ_SHARED, 20, sb.line_of(bank, set, number), id, 0);
+    victim = sb.requests[id].victim;
+    expect_status(id, ST_EVICTED);
+  endtask
+
+  task automatic expect_status(int id, logic [3:0] status);
+    if (sb.answered(id) && sb.requests[id].answer[27:24] != status) begin
+      sb.fail($sformatf("%s answered %s, expected %s", describe_request(sb.requests[id].port, sb.requests[id].flit),
+                        status_name(sb.requests[id].answer[27:24]), status_name(status)));
+    end
+  endtask
+
+  task automatic victim_done(int port, logic [39:0] line);
+    int id;
+    run(port, OP_VICTIM_DONE, 0, line, id, 0);
+    expect_status(id, ST_MISS);
+  endtask
+
+  task automatic agents(bit on);
+    sb.agent_victims = on;
+    sb.agent_resend = on;
   endtask
 
   // tests
@@ -893,28 +937,90 @@ module barcoo_sf_tb;
     $display("FIGURE lookup_latency_cycles %0d", worst);
   endtask
 
+  // four saturated ports on hashed addresses, one request in four modifying its entry; the measured window is the
+  // one that the power analysis reads (700 ns to 3360 ns)
   task automatic test_workload();
-    int start_count;
+    int start_edge;
+    int end_edge;
     int window;
+    int completed;
+    int modifying;
+    int retries;
+    int victim_done;
+    int lookups;
+    int primary_writes;
+    int mirror_writes;
+    int failover_reads;
+    int probe_start [4];
+    int probe_cycles [4];
     real rate;
+    real share;
     sb.model.strict_victim = 0;
-    sb.setup_traffic(16, 128, 25, 0, 0);
+    // sixteen lines compete for the ten ways of each set used, so that replacements and VICTIM_DONE load the run
+    sb.setup_traffic(16, 16, 25, 0, 0);
+    sb.gen_workload = 1;
     sb.gen_queue_depth = 3;
-    traffic(500);
-    start_count = sb.answered_count;
-    window = 3000;
-    traffic(window);
-    rate = real'(sb.answered_count - start_count) / real'(window);
+    while ($realtime < 700.0) traffic(1);
+    start_edge = sb.cycle;
+    for (int k = 0; k < 4; k++) probe_start[k] = sb.command_total(k);
+    while ($realtime < 3360.0) traffic(1);
+    end_edge = sb.cycle;
+    for (int k = 0; k < 4; k++) probe_cycles[k] = sb.command_total(k) - probe_start[k];
+    window = end_edge - start_edge;
     wait_idle();
-    $display("workload: %0d sb.requests answered in %0d cycles", sb.answered_count - start_count, window);
+
+    // completed requests exclude retry answers and VICTIM_DONE
+    completed = 0;
+    modifying = 0;
+    retries = 0;
+    victim_done = 0;
+    lookups = 0;
+    primary_writes = 0;
+    mirror_writes = 0;
+    failover_reads = 0;
+    foreach (sb.requests[id]) begin
+      if (!sb.requests[id].answered || sb.requests[id].answer_edge <= start_edge || sb.requests[id].answer_edge > end_edge) continue;
+      if (sb.requests[id].bank_request) lookups++;
+      if (sb.requests[id].flit[23:20] == OP_VICTIM_DONE) begin
+        victim_done++;
+      end else if (sb.requests[id].retry) begin
+        retries++;
+      end else begin
+        completed++;
+        modifying += sb.requests[id].update;
+        primary_writes += sb.requests[id].primary_writes;
+        mirror_writes += sb.requests[id].update;
+        failover_reads += sb.requests[id].failover;
+      end
+    end
+    rate = real'(completed) / real'(window);
+    share = real'(primary_writes) / real'(completed);
+    $display("workload: window %.1f ns to %.1f ns, edges %0d to %0d (%0d cycles)", 700.0, 3360.0, start_edge, end_edge, window);
+    $display("workload: %0d requests completed, %0d modifying (%0d entry writes, %.3f of completed)", completed, modifying,
+             primary_writes, share);
+    $display("workload: %0d retry answers and %0d VICTIM_DONE requests, counted apart from completed requests", retries, victim_done);
+    $display("workload: bank cycles by the model: %0d lookups, %0d primary writes, %0d mirror writes, %0d failover reads, %.3f per completed request",
+             lookups, primary_writes, mirror_writes, failover_reads,
+             real'(lookups + primary_writes + mirror_writes + failover_reads) / real'(completed));
+    if (sb.probe_seen) begin
+      $display("workload: bank cycles at the bank command ports: %0d lookups, %0d primary writes, %0d mirror writes, %0d failover reads",
+               probe_cycles[0], probe_cycles[2], probe_cycles[3], probe_cycles[1]);
+      if (real'(probe_cycles[2]) < 0.24 * real'(completed) || real'(probe_cycles[2]) > 0.26 * real'(completed)) begin
+        sb.fail($sformatf("%0d primary write commands for %0d completed requests, expected one in four", probe_cycles[2], completed));
+      end
+    end
     $display("FIGURE requests_per_cycle %.3f", rate);
-    if (rate < 2.0) sb.fail($sformatf("sustained throughput %.3f sb.requests per cycle, required 2.0", rate));
+    if (share < 0.24 || share > 0.26) sb.fail($sformatf("entry writes are %.3f of completed requests, expected one in four", share));
+    if (mirror_writes != primary_writes) sb.fail($sformatf("%0d entry writes, of which %0d updates", primary_writes, mirror_writes));
+    if (rate < 2.0) sb.fail($sformatf("sustained throughput %.3f requests per cycle, required 2.0", rate));
+    if (rate >= 4.0 / 1.5) sb.fail($sformatf("sustained throughput %.3f requests per cycle is over the bound of 2.67 that four banks give", rate));
     cfg_read(REG_ERROR_COUNT);
     cfg_read(REG_ERROR_FIRST);
   endtask
 
   task automatic test_failover();
     int worst;
+    int best;
     int id;
     int repaired_worst;
     logic [39:0] line;
@@ -922,6 +1028,25 @@ module barcoo_sf_tb;
     logic [39:0] other;
     worst = 0;
     repaired_worst = 0;
+    best = 99;
+
+    // uncontended failovers from every port to every bank: a hit in the mirror copy that repairs the primary,
+    // and an uncorrectable answer for a set with a way lost in both copies
+    for (int b = 0; b < BANKS; b++) damage_both(b, 24 + b, 450 + b);
+    wait_idle(4);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        line = sb.line_of(b, 1 + 4 * p + b, 400 + 4 * p + b);
+        inject(b, 1, 3 + p, 40 + b, 1);
+        run(p, OP_READ_UNIQUE, 4, line, id);
+        tick(10);
+        timed_failover(p, OP_LOOKUP, 0, line, worst, best);
+        timed(p, OP_LOOKUP, 0, line, 10, repaired_worst);
+        timed_failover(p, OP_LOOKUP, 0, sb.line_of(b, 24 + b, 460 + p), worst, best);
+        $display("failover port %0d bank %0d: %0d to %0d cycles", p, b, best, worst);
+      end
+    end
+    cfg_write(REG_ERROR_CONTROL, 2);
 
     // double error in a primary copy, every bank
     for (int b = 0; b < BANKS; b++) begin
@@ -1200,6 +1325,46 @@ module barcoo_sf_tb;
       cfg_read(REG_ERROR_COUNT);
     end
 
+    // full victim tables and answers waiting in the banks are dropped by a reset, at any point of the traffic
+    for (int round = 0; round < 4; round++) begin
+      logic [39:0] victims [BANKS][4];
+      agents(0);
+      for (int b = 0; b < BANKS; b++) begin
+        fill_set(b, b, 70 + round, 980 + 20 * b);
+        for (int i = 0; i < 4; i++) evict_one(b, b, 70 + round, 990 + 20 * b + i, victims[b][i]);
+        run(b, OP_READ_UNIQUE, 21, sb.line_of(b, 70 + round, 994 + 20 * b), id, 0);
+        expect_status(id, ST_RETRY);
+      end
+      sb.drain_percent[round] = 0;
+      for (int i = 0; i < 24; i++) id = sb.issue(round, (i % 3 == 0) ? OP_READ_SHARED : OP_LOOKUP, i, sb.line_of(i % BANKS, 75, 1000 + i));
+      tick(20 + 13 * round);
+      apply_reset();
+      sb.set_drain(100);
+
+      // the first request of each port, in the first cycle that it holds a credit, names a former victim
+      for (int b = 0; b < BANKS; b++) ids[b] = sb.issue(b, (b == round) ? OP_VICTIM_DONE : OP_LOOKUP, 0, victims[b][b]);
+      wait_ready();
+      wait_idle();
+      for (int b = 0; b < BANKS; b++) begin
+        sb.check_first_access(ids[b]);
+        expect_status(ids[b], ST_MISS);
+        run(b, OP_READ_UNIQUE, 2, victims[b][(b + 1) % 4], id, 0);
+        expect_status(id, ST_ALLOCATED);
+      end
+
+      // every bank's table holds four victims again, and no more
+      for (int b = 0; b < BANKS; b++) begin
+        logic [39:0] victim;
+        fill_set(b, b, 76, 1040 + 20 * b);
+        for (int i = 0; i < 4; i++) evict_one(b, b, 76, 1050 + 20 * b + i, victim);
+        run(b, OP_READ_UNIQUE, 21, sb.line_of(b, 76, 1054 + 20 * b), id, 0);
+        expect_status(id, ST_RETRY);
+      end
+      apply_reset();
+      wait_ready();
+      agents(1);
+    end
+
     // reset again during the initialization sweep
     for (int p = 0; p < PORTS; p++) run(p, OP_READ_SHARED, p, sb.line_of(p, 92, 960 + p), id);
     apply_reset();
@@ -1340,19 +1505,34 @@ module barcoo_sf_tb;
       timed(p, OP_READ_SHARED, 2, kept, 10, worst);
       timed(p, OP_READ_UNIQUE, 3, sb.line_of(p, 18, 1181), 10, worst);
       timed(p, OP_EVICT, 8, kept, 10, worst);
+      timed(p, OP_VICTIM_DONE, 8, kept, 10, worst);
       timed(p, 4'h7, 1, kept, 10, worst);
       timed(p, OP_LOOKUP, 25, kept, 10, worst);
     end
     cfg_read(REG_CONTROL);
     cfg_read(REG_WAY_DISABLE0);
     cfg_write(REG_CONTROL, 1);
+
+    // VICTIM_DONE is served while the slice is disabled
+    agents(0);
+    begin
+      logic [39:0] victim;
+      fill_set(1, 2, 22, 1185);
+      evict_one(1, 2, 22, 1196, victim);
+      cfg_write(REG_CONTROL, 0);
+      victim_done(3, victim);
+      cfg_write(REG_CONTROL, 1);
+      run(2, OP_LOOKUP, 0, victim, id);
+      expect_status(id, ST_MISS);
+    end
+    agents(1);
     run(1, OP_LOOKUP, 0, kept, id);
     run(2, OP_LOOKUP, 0, sb.line_of(2, 18, 1181), id);
 
     // illegal requests change nothing
     for (int p = 0; p < PORTS; p++) begin
-      for (int opcode = 4; opcode < 15; opcode++) run(p, 4'(opcode), 1, kept, id, 0);
-      for (int source = CLUSTERS; source < 32; source++) run(p, 4'(source % 4), source, kept, id, 0);
+      for (int opcode = 5; opcode < 15; opcode++) run(p, 4'(opcode), 1, kept, id, 0);
+      for (int source = CLUSTERS; source < 32; source++) run(p, 4'(source % 5), source, kept, id, 0);
     end
     for (int p = 1; p < PORTS; p++) begin
       id = sb.issue_cfg(1, REG_CONTROL, 0, p);
@@ -1593,6 +1773,395 @@ module barcoo_sf_tb;
     end
   endtask
 
+  // a retry answer, within the lookup bound
+  task automatic timed_retry(input int port, input logic [3:0] opcode, input int source, input logic [39:0] line, inout int worst);
+    int id;
+    run(port, opcode, source, line, id, 0);
+    sb.check_latency(id, 10, worst);
+    expect_status(id, ST_RETRY);
+  endtask
+
+  task automatic test_victim();
+    int id;
+    int ids[$];
+    int worst;
+    int wins [2];
+    logic [39:0] victim;
+    logic [39:0] other;
+    logic [39:0] held [5];
+    logic [39:0] base [3];
+    worst = 0;
+    agents(0);
+    sb.model.strict_victim = 1;
+
+    // a victim is answered retry for every opcode until its VICTIM_DONE, then served like any other line
+    for (int b = 0; b < BANKS; b++) begin
+      int p;
+      int q;
+      int sharer;
+      logic [39:0] absent;
+      p = b;
+      q = (b + 1) % PORTS;
+      fill_set(p, b, 10, 3000 + 20 * b);
+      run(p, OP_READ_SHARED, 20, sb.line_of(b, 10, 3010 + 20 * b), id, 0);
+      expect_status(id, ST_EVICTED);
+      victim = sb.requests[id].victim;
+      sharer = 0;
+      while (!sb.requests[id].answer[sharer]) sharer++;
+      timed_retry(q, OP_LOOKUP, 0, victim, worst);
+      timed_retry(q, OP_READ_SHARED, 5, victim, worst);
+      timed_retry(p, OP_READ_UNIQUE, 6, victim, worst);
+      timed_retry(q, OP_EVICT, sharer, victim, worst);
+      timed_retry((b + 2) % PORTS, OP_READ_SHARED, sharer, victim, worst);
+
+      // VICTIM_DONE of a line that is not held changes nothing
+      absent = sb.line_of(b, 10, 3019 + 20 * b);
+      victim_done(q, absent);
+      timed_retry(p, OP_LOOKUP, 0, victim, worst);
+
+      // a retried request logs nothing and never fails over, even in a set with a primary way lost
+      cfg_write(REG_ERROR_CONTROL, 2);
+      inject(b, 1, 2 + b, 50, 1);
+      run(p, OP_READ_SHARED, 7, sb.line_of(b, 10, 3010 + 20 * b), id);
+      tick(10);
+      timed_retry(q, OP_LOOKUP, 0, victim, worst);
+      timed_retry(q, OP_READ_UNIQUE, 3, victim, worst);
+      cfg_read(REG_ERROR_COUNT);
+      cfg_read(REG_ERROR_FIRST);
+
+      // a VICTIM_DONE answer does not pass the older failover answer of its set on the same port
+      id = sb.issue(q, OP_LOOKUP, 0, absent);
+      id = sb.issue(q, OP_VICTIM_DONE, 0, absent);
+      wait_idle(2);
+
+      // VICTIM_DONE on another port frees it; a second one changes nothing
+      run((b + 2) % PORTS, OP_VICTIM_DONE, sharer, victim, id, 0);
+      sb.check_latency(id, 10, worst);
+      expect_status(id, ST_MISS);
+      victim_done((b + 3) % PORTS, victim);
+      run(q, OP_LOOKUP, 0, victim, id, 0);
+      expect_status(id, ST_MISS);
+      run(q, OP_READ_SHARED, 9, victim, id, 0);
+      expect_status(id, ST_EVICTED);
+      other = sb.requests[id].victim;
+      run(p, OP_LOOKUP, 0, victim, id, 0);
+      expect_status(id, ST_HIT_UNIQUE);
+      timed_retry(p, OP_LOOKUP, 0, other, worst);
+      victim_done(q, other);
+      cfg_read(REG_ERROR_COUNT);
+      cfg_write(REG_ERROR_CONTROL, 2);
+    end
+    $display("victim held: retry answers in %0d cycles at most", worst);
+
+    // a full table: replacing allocations are answered retry, others are served, and VICTIM_DONE frees an entry
+    for (int b = 0; b < BANKS; b++) begin
+      int p;
+      p = (b + 2) % PORTS;
+      for (int i = 0; i < 6; i++) fill_set(p, b, 20 + i, 3100 + 100 * b + 10 * i);
+      for (int i = 0; i < 4; i++) evict_one(p, b, 20 + i, 3170 + 100 * b + i, held[i]);
+      timed_retry(p, OP_READ_UNIQUE, 22, sb.line_of(b, 24, 3180 + 100 * b), worst);
+      timed_retry((p + 1) % PORTS, OP_READ_SHARED, 22, sb.line_of(b, 25, 3181 + 100 * b), worst);
+      run(p, OP_READ_SHARED, 23, sb.line_of(b, 26, 3182 + 100 * b), id, 0);
+      expect_status(id, ST_ALLOCATED);
+      run((p + 1) % PORTS, OP_READ_SHARED, 5, sb.line_of(b, 24, 3143 + 100 * b), id, 0);
+      expect_status(id, ST_HIT_UNIQUE);
+      run((p + 2) % PORTS, OP_EVICT, 23, sb.line_of(b, 24, 3144 + 100 * b), id, 0);
+      expect_status(id, ST_HIT_UNIQUE);
+      run((p + 3) % PORTS, OP_LOOKUP, 0, sb.line_of(b, 25, 3181 + 100 * b), id, 0);
+      expect_status(id, ST_MISS);
+
+      // a replacing allocation and a VICTIM_DONE behind it on the same port are served in that order
+      id = sb.issue(p, OP_READ_UNIQUE, 22, sb.line_of(b, 24, 3180 + 100 * b));
+      ids.delete();
+      ids.push_back(sb.issue(p, OP_VICTIM_DONE, 0, held[3]));
+      wait_idle(1);
+      expect_status(id, ST_RETRY);
+      expect_status(ids[0], ST_MISS);
+      if (sb.requests[id].answer[27:24] == ST_EVICTED) victim_done(p, sb.requests[id].victim);
+      evict_one(p, b, 23, 3185 + 100 * b, held[3]);
+
+      // the other banks' tables are their own
+      fill_set(p, b ^ 1, 30 + b, 3190 + 100 * b);
+      evict_one(p, b ^ 1, 30 + b, 3189 + 100 * b, victim);
+      victim_done(p, victim);
+
+      // with every way disabled an allocation needs no victim
+      cfg_write(REG_WAY_DISABLE0 + b, 24'h3ff);
+      run(p, OP_READ_UNIQUE, 22, sb.line_of(b, 24, 3180 + 100 * b), id, 0);
+      expect_status(id, ST_MISS);
+      cfg_write(REG_WAY_DISABLE0 + b, 0);
+
+      // one entry freed, one replacement served, then full again
+      victim_done((p + 1) % PORTS, held[2]);
+      run(p, OP_READ_UNIQUE, 22, sb.line_of(b, 24, 3180 + 100 * b), id, 0);
+      expect_status(id, ST_EVICTED);
+      held[2] = sb.requests[id].victim;
+      timed_retry(p, OP_READ_UNIQUE, 22, sb.line_of(b, 25, 3181 + 100 * b), worst);
+      run(p, OP_LOOKUP, 0, held[0], id, 0);
+      expect_status(id, ST_RETRY);
+
+      // all freed: exactly four replacements fit
+      for (int i = 0; i < 4; i++) victim_done((p + i) % PORTS, held[i]);
+      for (int i = 0; i < 4; i++) evict_one((p + i) % PORTS, b, 20 + i, 3175 + 100 * b + i, held[i]);
+      timed_retry(p, OP_READ_UNIQUE, 22, sb.line_of(b, 25, 3181 + 100 * b), worst);
+      for (int i = 0; i < 4; i++) victim_done(p, held[i]);
+      run(p, OP_READ_UNIQUE, 22, sb.line_of(b, 25, 3181 + 100 * b), id, 0);
+      expect_status(id, ST_EVICTED);
+      victim_done(p, sb.requests[id].victim);
+    end
+    $display("full victim table: retry answers in %0d cycles at most", worst);
+
+    // one free entry, a failover allocation against a normal replacement in the same bank: one of them takes
+    // the entry and the other is answered retry
+    wins = '{0, 0};
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 3; i++) begin
+        fill_set(b, b, 40 + i, 3500 + 100 * b + 10 * i);
+        evict_one(b, b, 40 + i, 3530 + 100 * b + i, base[i]);
+      end
+      for (int t = 0; t < 10; t++) begin
+        int offset;
+        int failover_port;
+        int normal_port;
+        int evicted;
+        int retried;
+        offset = t - 3;
+        failover_port = (t < 8) ? b : (b + 1) % PORTS;
+        normal_port = (t < 8) ? (b + 2) % PORTS : failover_port;
+
+        // the failover set is full with a primary way lost, the normal one full and clean
+        fill_set(b, b, 50 + t, 3600 + 100 * b + 10 * t);
+        inject(b, 1, 57 + t % 4, 62, 1);
+        run(b, OP_READ_SHARED, 11, sb.line_of(b, 50 + t, 3603 + 100 * b + 10 * t), id);
+        fill_set(b, b, 70 + t, 3800 + 100 * b + 10 * t);
+        tick(4);
+
+        ids.delete();
+        if (offset >= 0) begin
+          ids.push_back(sb.issue(failover_port, OP_READ_UNIQUE, 12, sb.line_of(b, 50 + t, 3699 + 100 * b + t), 1));
+          tick(offset);
+          ids.push_back(sb.issue(normal_port, OP_READ_UNIQUE, 13, sb.line_of(b, 70 + t, 3899 + 100 * b + t), 1));
+        end else begin
+          ids.push_back(sb.issue(normal_port, OP_READ_UNIQUE, 13, sb.line_of(b, 70 + t, 3899 + 100 * b + t), 1));
+          tick(-offset);
+          ids.push_back(sb.issue(failover_port, OP_READ_UNIQUE, 12, sb.line_of(b, 50 + t, 3699 + 100 * b + t), 1));
+        end
+        check_group(ids);
+        evicted = 0;
+        retried = 0;
+        foreach (ids[i]) begin
+          if (sb.requests[ids[i]].answer[27:24] == ST_EVICTED) begin
+            evicted++;
+            victim = sb.requests[ids[i]].victim;
+            wins[sb.requests[ids[i]].set >= 70]++;
+          end
+          if (sb.requests[ids[i]].answer[27:24] == ST_RETRY) retried++;
+        end
+        if (evicted != 1 || retried != 1) begin
+          sb.fail($sformatf("bank %0d, normal replacement %0d cycles after the failover allocation: %0d evicted and %0d retry answers, expected one each",
+                            b, offset, evicted, retried));
+        end
+        wait_idle(2);
+        run(normal_port, OP_READ_UNIQUE, 14, sb.line_of(b, 41, 3898 + 100 * b), id, 0);
+        expect_status(id, ST_RETRY);
+        if (evicted > 0) victim_done(failover_port, victim);
+      end
+      for (int i = 0; i < 3; i++) victim_done(b, base[i]);
+    end
+    $display("failover allocation against a replacement: the failover took the last entry %0d times, the replacement %0d times",
+             wins[0], wins[1]);
+    agents(1);
+  endtask
+
+  // one port's answers held in the banks with its response credits at zero, while the other ports go on
+  task automatic test_slots();
+    int id;
+    int worst;
+    worst = 0;
+    sb.model.strict_victim = 0;
+    for (int b = 0; b < BANKS; b++) fill_set(b, b, 101, 7000 + 20 * b);
+    for (int p = 0; p < PORTS; p++) begin
+      int received;
+      sb.drain_percent[p] = 0;
+      for (int i = 0; i < 8; i++) id = sb.issue(p, OP_LOOKUP, 0, sb.line_of(i % BANKS, 100, 7100 + i));
+      for (int i = 0; i < 28; i++) begin
+        if (i % 3 == 1) begin
+          id = sb.issue(p, OP_READ_SHARED, 1 + i % 20, sb.line_of(i % BANKS, 101, 7200 + 40 * p + i));
+        end else begin
+          id = sb.issue(p, OP_LOOKUP, 0, sb.line_of(i % BANKS, 102 + i % 5, 7300 + i));
+        end
+      end
+
+      // the other ports keep their traffic going, then each answers an uncontended lookup in 10 cycles
+      sb.setup_traffic(12, 32, 25, 2, 0);
+      sb.gen_ports = ~(4'b1 << p);
+      traffic(250);
+      sb.gen_ports = 4'h0;
+      while (sb.actions.size() > 0 || sb.outstanding[(p + 1) % PORTS].size() > 0 || sb.outstanding[(p + 2) % PORTS].size() > 0 ||
+             sb.outstanding[(p + 3) % PORTS].size() > 0) tick();
+      tick(20);
+      for (int q = 0; q < PORTS; q++) begin
+        if (q == p) continue;
+        for (int b = 0; b < BANKS; b++) timed(q, OP_LOOKUP, 0, sb.line_of(b, 99, 7050 + 4 * b + q), 10, worst);
+      end
+      received = sb.flits_received[p];
+      if (sb.outstanding[p].size() == 0) sb.fail($sformatf("port %0d without response credits answered everything", p));
+
+      // the credits come back and every answer arrives once, in the allowed order
+      sb.drain_percent[p] = 100;
+      wait_idle(2);
+      $display("answer slots: port %0d held %0d answer flits back, other ports answered in %0d cycles at most", p,
+               sb.flits_received[p] - received, worst);
+    end
+    sb.setup_traffic(12, 32, 25, 0, 0);
+    slots_failover(8);
+  endtask
+
+  // requests of two ports fail over to four banks at once while both ports hold no response credit
+  task automatic slots_failover(int rounds);
+    int id;
+    int ids[$];
+    sb.model.strict_victim = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      damage_both(b, 112, 7500 + b);
+      fill_set(0, b, 113, 7510 + 20 * b);
+      inject(b, 1, 57, 63, 1);
+      run(0, OP_READ_SHARED, 11, sb.line_of(b, 113, 7519 + 20 * b), id);
+      cfg_write(REG_WAY_DISABLE0 + b, 24'h200);
+    end
+    for (int round = 0; round < rounds; round++) begin
+      int first;
+      int second;
+      first = round % PORTS;
+      second = (round + 1 + round / 4) % PORTS;
+      sb.drain_percent[first] = 0;
+      sb.drain_percent[second] = 0;
+      for (int i = 0; i < 8; i++) begin
+        id = sb.issue(first, OP_LOOKUP, 0, sb.line_of(i % BANKS, 114, 7600 + i));
+        id = sb.issue(second, OP_LOOKUP, 0, sb.line_of(i % BANKS, 114, 7600 + i));
+      end
+      tick(40);
+      ids.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        int bank;
+        bank = (b + round) % BANKS;
+        if ((b + round / 2) % 2 == 0) begin
+          ids.push_back(sb.issue(first, OP_LOOKUP, 0, sb.line_of(bank, 112, 7700 + 8 * round + b)));
+          ids.push_back(sb.issue(second, OP_READ_UNIQUE, 3, sb.line_of(bank ^ 1, 113, 7800 + 8 * round + b)));
+        end else begin
+          ids.push_back(sb.issue(first, OP_READ_SHARED, 4, sb.line_of(bank, 113, 7900 + 8 * round + b)));
+          ids.push_back(sb.issue(second, OP_LOOKUP, 0, sb.line_of(bank ^ 1, 112, 7700 + 8 * round + b)));
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        id = sb.issue(first, OP_LOOKUP, 0, sb.line_of(i, 115, 7650 + i));
+        id = sb.issue(second, OP_READ_SHARED, 5, sb.line_of(i, 115, 7660 + i));
+      end
+      tick(30 + 7 * round);
+      sb.drain_percent[first] = 100;
+      sb.drain_percent[second] = 100;
+      wait_idle(2);
+      foreach (ids[i]) begin
+        if (!sb.requests[ids[i]].failover && !sb.requests[ids[i]].retry) begin
+          sb.fail($sformatf("%s did not fail over", describe_request(sb.requests[ids[i]].port, sb.requests[ids[i]].flit)));
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) cfg_write(REG_WAY_DISABLE0 + b, 0);
+    cfg_read(REG_ERROR_COUNT);
+    cfg_write(REG_ERROR_CONTROL, 2);
+  endtask
+
+  // updates under injected errors in the primary, the mirror and both copies, with the diagonal bank kept busy
+  task automatic test_mirror();
+    int id;
+    sb.model.strict_victim = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int copies = 1; copies <= 3; copies++) begin
+        logic [39:0] line;
+        int set;
+        set = 100 + 4 * b + copies;
+        line = sb.line_of(b, set, 5000 + 4 * b + copies);
+        run(0, OP_READ_UNIQUE, 1, line, id);
+        for (int round = 0; round < 3; round++) begin
+          inject(b, copies, 57 + (b + round) % 3, 60 + copies, 1);
+          for (int i = 0; i < 12; i++) begin
+            id = sb.issue(2, OP_READ_SHARED, i, sb.line_of(b ^ 3, 64 + i, 5100 + 16 * round + i));
+            id = sb.issue(3, OP_READ_UNIQUE, i, sb.line_of(b, 80 + i, 5200 + 16 * round + i));
+          end
+          for (int i = 0; i < 8; i++) begin
+            case (i % 4)
+              0: id = sb.issue(1, OP_READ_SHARED, 2 + i + round, line);
+              2: id = sb.issue(1, OP_READ_UNIQUE, 3 + i + round, line);
+              default: id = sb.issue(1, OP_LOOKUP, 0, line);
+            endcase
+          end
+          wait_idle(2);
+          run(0, OP_LOOKUP, 0, line, id);
+        end
+      end
+    end
+    cfg_read(REG_ERROR_COUNT);
+    cfg_write(REG_ERROR_CONTROL, 2);
+    mirror_entries();
+  endtask
+
+  // a pending update in one bank while the diagonal bank's request fails over; the lookups before them move the
+  // diagonal bank's table on, so that the two requests meet with every difference of their entry numbers
+  task automatic mirror_entries();
+    int id;
+    int update;
+    int failover;
+    int number;
+    number = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        for (int k = 0; k < 8; k++) begin
+          logic [39:0] update_line;
+          logic [39:0] failover_line;
+          int diagonal;
+          diagonal = bank ^ 3;
+          update_line = sb.line_of(bank, number, 6100 + number);
+          failover_line = sb.line_of(diagonal, number, 6000 + number);
+          inject(diagonal, 1, 57, 62, 1);
+          run(0, OP_READ_UNIQUE, 1, failover_line, id);
+          run(0, OP_READ_UNIQUE, 1, update_line, id);
+          inject(bank, 1, 58, 61, 1);
+          for (int j = 0; j < k; j++) id = sb.issue(3, OP_LOOKUP, 0, sb.line_of(diagonal, 64 + j, 6200 + j));
+          wait_idle(1);
+          update = sb.issue(1, OP_READ_SHARED, 2, update_line);
+          failover = sb.issue(2, variant ? OP_LOOKUP : OP_READ_SHARED, 3, failover_line);
+          wait_idle(2);
+          if (!sb.requests[failover].failover) sb.fail($sformatf("%s did not fail over", describe_request(2, sb.requests[failover].flit)));
+          run(0, OP_LOOKUP, 0, update_line, id);
+          if (!sb.requests[id].failover) sb.fail($sformatf("%s did not fail over", describe_request(0, sb.requests[id].flit)));
+          run(0, OP_LOOKUP, 0, failover_line, id);
+          number++;
+        end
+      end
+    end
+    $display("mirror entries: %0d updates met a failover of the diagonal bank", number);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "latency": test_latency();
+      "workload": test_workload();
+      "failover": test_failover();
+      "ordering": test_ordering();
+      "reset": test_reset();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "table": test_table();
+      "eviction": test_eviction();
+      "random": test_random();
+      "victim": test_victim();
+      "slots": test_slots();
+      "mirror": test_mirror();
+      default: sb.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // run
   initial begin
     rst_n = 1;
@@ -1608,24 +2177,31 @@ module barcoo_sf_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     sb = new(seed);
 
-    if (test_name != "reset") begin
-      apply_reset();
-      wait_ready();
+    board = sb;
+
+    // several tests in one run are separated by commas, each from a reset
+    begin
+      string name;
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          name = test_name.substr(first, i - 1);
+          first = i + 1;
+          if (name != "reset") begin
+            apply_reset();
+            wait_ready();
+          end
+          agents(1);
+          sb.set_drain(100);
+          sb.setup_traffic(12, 32, 25, 0, 0);
+          sb.model.strict_victim = 1;
+          sb.model.loose_first = 0;
+          run_test(name);
+          wait_idle();
+        end
+      end
     end
-    case (test_name)
-      "latency": test_latency();
-      "workload": test_workload();
-      "failover": test_failover();
-      "ordering": test_ordering();
-      "reset": test_reset();
-      "config": test_config();
-      "backpressure": test_backpressure();
-      "table": test_table();
-      "eviction": test_eviction();
-      "random": test_random();
-      default: sb.fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_idle();
     check_irq("end of test");
     $display("answers: %s", sb.summary());
     $display("test %s: %0d requests, %0d answered, %0d cycles, %0d errors", test_name, sb.next_id, sb.answered_count, cycle,

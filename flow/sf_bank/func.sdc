@@ -22,9 +22,10 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# crossbar commands and the diagonal bank's mirror link from the crossbar's link register
+# crossbar commands and the diagonal bank's mirror link, from registers that stand at the
+# crossbar's edge straight across the channel; they reach the srams' data pins in the same cycle
 set commands [get_ports {cmd_* mirror_in_*}]
-set_input_delay {*}$outside -max 250 $commands
+set_input_delay {*}$outside -max 150 $commands
 set_input_delay {*}$outside -min 25 $commands
 
 # results, head answers and the mirror link to the crossbar

@@ -87,15 +87,20 @@ proc place_group {region pins} {
   set_io_pin_constraint -pin_names $pins -region $region -group -order
 }
 
-set command_signals {
-  cmd_valid cmd_kind cmd_row cmd_way cmd_write_data cmd_opcode cmd_source cmd_tag
-  cmd_way_enable cmd_pointer cmd_primary_bad
+# bank links by prefix: commands and the link registers' outputs go to a bank, results,
+# head answers and the bank's own link come from it
+proc port_bases {pattern} {
+  set bases {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set base [regsub {\[\d+\]$} [$bterm getName] {}]
+    if {[string match $pattern $base] && $base ni $bases} {
+      lappend bases $base
+    }
+  }
+  return [lsort $bases]
 }
-set result_signals {
-  res_valid res_hit res_state res_sharers res_allocated res_evicted res_victim_tag res_way
-  res_bad res_failover res_uncorrectable res_corrected res_corrected_way res_write_valid
-  res_write_mirror res_write_way res_write_data res_init_done
-}
+set command_signals [concat [port_bases cmd_*] [port_bases mirror_in_*]]
+set result_signals [concat [port_bases res_*] [port_bases mirror_out_*]]
 set request_signals {port_req_valid port_req_flit port_req_credit}
 set response_signals {port_rsp_valid port_rsp_flit port_rsp_credit}
 set cfg_signals {

@@ -30,7 +30,7 @@ set_output_delay {*}$outside -min -25 $to_top
 
 # bank commands, results and the mirror link registers
 set commands [get_ports {cmd_* mirror_in_*}]
-set_output_delay {*}$outside -max 580 $commands
+set_output_delay {*}$outside -max 700 $commands
 set_output_delay {*}$outside -min -25 $commands
 
 set results [get_ports {res_* mirror_out_*}]
