@@ -14,7 +14,7 @@ The plan was reviewed before design work by working concrete cases through it, a
    * - One port's window sends lookups to all four banks in one cycle, their four results reach the response switch together from banks that cannot stall, and three answers are lost (without bound while response credits are withheld).
      - high
      - First plan: a 16-flit response buffer per port in the crossbar. Second plan: 4 answer slots per port in each bank, and a reservation count per bank and port beside each arbiter. A grant reserves one or two slots.
-     - test=backpressure, test=slots
+     - test=backpressure,slots
    * - With one WOT entry free, all four arbiters grant a modifying request in the same cycle, and three of them hold no entry for their set or their update.
      - high
      - 8 WOT entries per bank. Each arbiter allocates only in its own bank's table, and each granted request takes an entry.
@@ -90,7 +90,7 @@ The plan was reviewed before design work by working concrete cases through it, a
    * - A replaced line can be granted to a new owner before its old owner is invalidated, because the slice forgets the victim's sharers while the eviction answer may still wait in a response buffer.
      - high
      - Closed in the second plan by the victim table, VICTIM_DONE and the *retry* status.
-     - test=victim, test=victim_full and the message model
+     - test=eviction,victim and the message model
    * - A hit answer cannot tell a unique owner, whose copy may be modified, from a single remaining sharer.
      - high
      - Hit statuses *hit shared* (0x1) and *hit unique* (0x2).
@@ -109,8 +109,8 @@ The plan was reviewed before design work by working concrete cases through it, a
      - the pipeline model, test=ordering
    * - Up to four failover answers from four banks can meet on one port in one cycle, so the last can take 21 or 22 cycles.
      - low
-     - Open. The interface states the limit, and the specification lists it.
-     - test=backpressure checks the bound with two cycles for each failover ahead
+     - First plan: open, with the limit stated in the interface. Second plan: each failover answer waits in its own primary bank's slots, and the interface bounds failover latency without contention (18 to 20 cycles).
+     - test=failover (every port to every bank, 18 to 20 cycles), test=backpressure,slots
    * - The replacement pointer moves at the result, four cycles after the grant, so overlapping allocations to one bank do not replace ways in strict turn.
      - low
      - The interface leaves the victim among the full set's enabled ways free when allocations overlap.
@@ -148,15 +148,15 @@ The second plan moves the words, the answers and the victims into the banks. It 
    * - Port 0 holds no response credit and its requests to banks 0 and 1 both fail over. Banks 3 and 2 answer in one cycle into one holding register, and the second answer is lost while its slot in bank 1 stays empty. A two-flit eviction answer overflows the register alone.
      - high
      - A failover answer returns over the mirror link into the slot reserved at the grant in its primary bank. The switch takes it from there like any answer.
-     - test=failover_credits
+     - test=backpressure,slots (two ports failing over to four banks with credits withheld) and test=failover
    * - Bank 0's victim table has one free entry. READ_UNIQUE A fails over into a full set, and before A's victim is recorded, request B evicts in bank 0 and takes the last entry, so A's victim is not held.
      - high
      - An allocating request that goes to failover reserves a victim entry in its primary bank at its lookup result, before the failover read. With no entry free it answers *retry* without a failover read. Entries are taken one a cycle at the bank's own results.
-     - test=victim_race and the message model
+     - test=eviction,victim (a failover allocation against a normal replacement with one entry free, at offsets of -3 to +6 cycles) and the message model
    * - Bank 3's entry 5 waits for its mirror write when bank 0's entry 5 fails over, and bank 3 writes the failover word into its own buffer slot 5, so the mirror write corrupts bank 0's mirror row. With a separate slot, the mirror could be written before the primary.
      - high
      - A failover's word returns at once over the mirror link into its primary bank's buffer at the primary's entry. The primary write is local, and the mirror write is a send from the primary's buffer after it.
-     - test=mirror_entry, the bench's mirror-order assertion, the pipeline model
+     - test=ordering,mirror (64 cases of a pending update against the diagonal bank's failover with the same entry number), the white-box bench's mirror-order assertion, the pipeline model
    * - One request in four modifying costs 1.5 bank cycles per request, so four banks serve at most 2.67 requests per cycle, but the first pass measured 2.736. Its workload modified fewer than one request in four.
      - medium
      - The sustained run holds the modifying share at exactly one in four by entry writes, counts bank cycles by kind, checks the rate against the bound, and reports retry answers and VICTIM_DONE apart.

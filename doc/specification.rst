@@ -225,26 +225,49 @@ The clock enters at the south edge at the center, runs up the channel between ba
 Floorplan
 ---------
 
-Utilization is the area of standard cells and taps, plus the macros in a bank, over the partition's core area less any keep-out, measured at floorplan. It starts at 53% in a bank and 50% in the crossbar. The crossbar at 50% did not route, because its west-to-east wiring needs more horizontal tracks than that band holds, so its band was made taller and the crossbar stands at 40.6% (derived in :doc:`the crossbar and top physical design <physical_xbar_top>`).
+Utilization is the area of standard cells and taps, plus the macros in a bank, over the partition's core area less any keep-out, measured at floorplan. It starts at 53% in a bank and 50% in the crossbar. The outline of the second plan is derived from the areas that its synthesis gave at floorplan (scan flops and taps included), the utilizations, the channels and the die's aspect of 1.05 to 1.15.
 
-A bank's 22,000 cells are estimated at 2,100 um\ :sup:`2`, and its 8 SRAMs of 16.72 x 42 um take 5,618 um\ :sup:`2`. At 53% the core is (2,100 + 5,618) / 0.53 = 14,560 um\ :sup:`2`, 140 x 104 um. The crossbar's cells (about 3,400 flops) are estimated at 2,400 um\ :sup:`2`, which at 50% needs 4,800 um\ :sup:`2` of core. With the 400 um\ :sup:`2` keep-out added, the crossbar needs 5,200 um\ :sup:`2`, 116 x 45 um. Two bank columns and an 11 um channel give a width of 140 + 11 + 140 = 291 um. Two bank rows, the crossbar band and two 6 um channels give a height of 104 + 6 + 45 + 6 + 104 = 265 um. The outline is 291 x 265 um, 1.10:1, and both channel widths are within the 12 um allowed. These sizes were the first estimates. The outline recomputed from the first synthesis is derived in :doc:`the bank's physical design <physical_bank>` and :doc:`the crossbar and top physical design <physical_xbar_top>`, and the table below gives the first plan.
+======================================= =============================================================
+Item                                    Derivation
+======================================= =============================================================
+bank area                               10 SRAMs of 16.72 x 42 um (7,022.4 um\ :sup:`2`) and 2,820.6
+                                        um\ :sup:`2` of cells and taps: 9,843 um\ :sup:`2`
+bank core at 53%                        9,843 / 0.53 = 18,572 um\ :sup:`2`
+bank core height                        the SRAM stack of two rows 43.2 um apart (85.2 um) and a
+                                        logic band of 32.4 um, the cells at 55% over the core's
+                                        width: 117.45 um (435 rows)
+bank core width                         18,572 / 117.45 = 158.13 um, 2,928 sites (158.112 um), 53.0%
+bank die                                with the core's margins: 159.192 x 117.99 um
+die width                               two bank columns and an 11.016 um channel:
+                                        2 x 159.192 + 11.016 = 329.4 um
+crossbar area                           6,813 um\ :sup:`2` of cells and taps (44,186 cells at
+                                        synthesis), and the 400 um\ :sup:`2` keep-out
+crossbar core at 50%                    6,813 / 0.50 + 400 = 14,026 um\ :sup:`2`
+crossbar band                           14,026 um\ :sup:`2` over the 307.152 um wide core is 45.67 um,
+                                        48.0 um with the core's 1.08 um margins (49.8%)
+die height                              two bank rows, the channels of 6.234 um (south) and 7.056 um
+                                        (north) and the band: 2 x 117.99 + 13.29 + 48.0 = 297.27 um
+die                                     329.4 x 297.27 um, 97,922 um\ :sup:`2`, 1.108:1
+======================================= =============================================================
 
-=================================== ======================== ==================== ===============
+The die meets the goals of at most 101,000 um\ :sup:`2` and an aspect of 1.05 to 1.15. The crossbar is 309.312 um wide, between strips of 9.792 and 10.296 um at its ends where the top's port registers stand. Every channel is within the 12 um allowed.
+
+=================================== ======================== ==================== ===================
 Region                              Orientation              x (um)               y (um)
-=================================== ======================== ==================== ===============
-bank 0                              R0                       0 to 140             161 to 265
-bank 1                              MY                       151 to 291           161 to 265
-bank 2                              MX                       0 to 140             0 to 104
-bank 3                              R180                     151 to 291           0 to 104
-crossbar                            R0                       88 to 204            110 to 155
-top, ports 0 and 1, configuration   \-                       0 to 88              110 to 155
-top, ports 2 and 3                  \-                       204 to 291           110 to 155
-sensor keep-out                     \-                       91.9 to 111.9        122.5 to 142.5
-=================================== ======================== ==================== ===============
+=================================== ======================== ==================== ===================
+bank 0                              R0                       0 to 159.192         179.28 to 297.27
+bank 1                              MY                       170.208 to 329.4     179.28 to 297.27
+bank 2                              MX                       0 to 159.192         0 to 117.99
+bank 3                              R180                     170.208 to 329.4     0 to 117.99
+crossbar                            R0                       9.792 to 319.104     124.224 to 172.224
+top, ports 0 and 1, configuration   \-                       0 to 9.792           124.224 to 172.224
+top, ports 2 and 3                  \-                       319.104 to 329.4     124.224 to 172.224
+sensor keep-out                     \-                       105.29 to 125.29     138.635 to 158.635
+=================================== ======================== ==================== ===================
 
-The keep-out is centered 35% of the width from the west edge (0.35 x 291 = 101.85 um) and half the height from the south edge (132.5 um). It therefore lies inside the crossbar, 3.9 um from its west end and 12.5 um from its north and south edges. The crossbar carries it as a hard placement blockage and as routing blockages on M1 to M6, with its rows, rails and straps cut out, and the top routes nothing on M1 to M6 there either. The traffic of ports 0 and 1 and of the configuration link passes above and below it in the two 12.5 um strips. On the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) these hold 520 + 390 = 910 tracks, or about 680 after the global router's 25% layer adjustment, against at least 306 nets that must pass. The crossbar's utilization over its core less the keep-out is 2,400 / (5,220 - 400) = 50%.
+The keep-out is centered 35% of the width from the west edge (0.35 x 329.4 = 115.29 um) and half the height from the south edge (148.635 um). It lies inside the crossbar, 14.4 um above its south edge and 13.6 um below its north edge. The crossbar carries it as a hard placement blockage and as routing blockages on M1 to M6, with its rows, rails and straps cut out, and the top routes nothing on M1 to M6 there either. The traffic of ports 0 and 1 and of the configuration link passes above and below it.
 
-In a bank (as placed in R0) the SRAMs stand in two stacked rows of two facing pairs against the outer corner. The pins of each pair face a 12 um channel, of which 8 um lie outside the 2 um macro halos and hold the read registers, decoders and compares of its two ways, about 150 um\ :sup:`2` in 336 um\ :sup:`2` of rows (45%). Each row of SRAMs is 2 x (16.72 + 12 + 16.72) = 91 um wide and the stack 84 um high, which leaves a 20 um logic band along the crossbar edge. The control logic and the bank's pins lie toward the die's vertical center line, east of x = 112 um for banks 0 and 2, so that all four bank interfaces and the crossbar's arbiters and WOT meet within about 70 um of the die center. This also keeps the diagonal mirror paths short.
+In a bank (as placed in R0) the south edge faces the crossbar. The ten SRAMs stand upright in five columns of two against the north edge, and each column turns its pin edge to a vertical channel that runs down into the logic band along the south edge, so no net crosses an SRAM column (derived in :doc:`the bank's physical design <physical_bank>`). Every bank pin lies on the south edge, with the mirror link toward the die's vertical center line, where the diagonal bank's link is nearest.
 
 The pins of ports 0 and 1 and of ports 2 and 3 lie on M4 and M6 along the crossbar band at the west and east edges. The south-edge pins (``clk``, ``rst_n``, ``err_irq`` and the scan ports) lie on M7 or in the channel between banks 2 and 3.
 

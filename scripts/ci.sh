@@ -1,5 +1,5 @@
 #!/bin/bash
-# the checks of every landing: bench and mutants, the bank through placement,
+# the checks of every landing: bench, coverage and mutants, the bank through placement,
 # early sign-off of every level, the floorplan and flat-timing checks and the four-state run
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -22,12 +22,12 @@ run() {
   fi
 }
 
-# function at every level; mutants are drawn over the whole slice at the top
-run bench_top signoff run signoff/barcoo_sf.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_barcoo_sf" -j 5 &
+# function, coverage and mutants at every level
+run bench_top signoff run signoff/barcoo_sf.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_barcoo_sf" -j 4 &
 bench_top=$!
-run bench_bank signoff run signoff/sf_bank.toml --only lock,design,bench --out "$out/signoff_sf_bank" -j 2 &
+run bench_bank signoff run signoff/sf_bank.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_sf_bank" -j 3 &
 bench_bank=$!
-run bench_xbar signoff run signoff/sf_xbar.toml --only lock,design,bench --out "$out/signoff_sf_xbar" -j 2 &
+run bench_xbar signoff run signoff/sf_xbar.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_sf_xbar" -j 3 &
 bench_xbar=$!
 
 # the bank through placement, then its constraints and floorplan
