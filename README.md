@@ -2,7 +2,9 @@
 
 Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from SystemVerilog RTL to layout on the ASAP7 kit at 1.125 GHz (889 ps). Four credit-based request ports and four response ports connect it to the coherent mesh. A crossbar partition (`sf_xbar`) at the centre steers each request by an address hash to one of four bank partitions (`sf_bank`, placed four times), orders every entry update, and answers with the line's sharer vector. Each bank holds its own sets and a mirror copy of the diagonal bank's sets in ten 256x64 SRAMs, so an entry that fails its SEC-DED check is answered from the mirror and repaired.
 
-<img src="runs/img/sf_bank_6_final.png" width="300" alt="routed bank partition: ten SRAMs in two rows with the logic in their channels and east of them">
+<img src="runs/img/barcoo_sf_merged.png" width="420" alt="the first full pass: the routed top with the four banks' and the crossbar's own layouts merged in, SRAMs in blue, LVT cells in green, SLVT cells in red, the sensor keep-out in magenta">
+
+The picture is the first full pass (top-eco-9 with bank-fix-3 and xbar-eco-8, `make picture`).
 
 The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete, and every level is routed to GDS. The top, built on the partitions' present views and closed by its timing ECO (top-eco-9), passes every check of its own (slack, clocks, slew, routing, DRC, LVS, power, IR drop and the function checks) and stays open only because its partitions do. The bank, closed by two timing ECO rounds inside `make signoff`, meets setup and hold and every other check but one: 1 router marker next to an SRAM's pins. The crossbar, on a band made taller for its wiring and closed by its timing ECO inside `make signoff`, passes its function, routing, slew, layout, LVS, power and IR checks and misses setup by 60 ps, hold by 6.5 ps on one endpoint and clock slew at TT (see Status).
 
