@@ -117,4 +117,9 @@ bank-fix-3         sf_bank   sign-off run          +0.25      0            +2.6 
 bank-plan2-1       sf_bank   detailed placement    +41.4      0            +15.5      \-         \-     1,375        :doc:`sf_bank_plan2`
 bank-plan2-5       sf_bank   detailed placement    +58.5      0            +15.2      \-         \-     1,366        :doc:`sf_bank_plan2`
 bank-plan2-6       sf_bank   global route          +36.3      0            +10.1      0          \-     1,367        :doc:`sf_bank_plan2`
+bank-v2-place-1    sf_bank   detailed placement    -58.4      -9,359       +15.3      \-         \-     2,821        :doc:`plan2_place`
+bank-v2-place-2    sf_bank   detailed placement    +15.1      0            +15.4      \-         \-     2,821        :doc:`plan2_place`
+bank-v2-grt-1      sf_bank   global route, failed  \-         \-           \-         7,832      \-     2,821        :doc:`plan2_place`
+xbar-plan2-place-1 sf_xbar   detailed placement    -142.4     -46,021      +12.7      \-         \-     6,813        :doc:`plan2_place`
+top-v2-place-1     barcoo_sf detailed placement    -52.8      -277         \-         \-         \-     \-           :doc:`plan2_place`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -1,14 +1,49 @@
 # Barcoo-SF
 
-Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from SystemVerilog RTL to layout on the ASAP7 kit at 1.125 GHz (889 ps). Four credit-based request ports and four response ports connect it to the coherent mesh. A crossbar partition (`sf_xbar`) at the centre steers each request by an address hash to one of four bank partitions (`sf_bank`, placed four times), orders every entry update, and answers with the line's sharer vector. Each bank holds its own sets and a mirror copy of the diagonal bank's sets in ten 256x64 SRAMs, so an entry that fails its SEC-DED check is answered from the mirror and repaired.
+Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from SystemVerilog RTL to layout on the ASAP7 kit at 1.125 GHz (889 ps). Four credit-based request ports and four response ports connect it to the coherent mesh. A crossbar partition (`sf_xbar`) at the centre steers each request by an address hash to one of four bank partitions (`sf_bank`, placed four times), orders every entry update and switches the answers to the response ports. Each bank holds its own sets and a mirror copy of the diagonal bank's sets in ten 256x64 SRAMs, so an entry that fails its SEC-DED check is answered from the mirror and repaired. A bank also keeps the words that it will write, the answers that wait for their port, and the lines that it has replaced until the home agent sends VICTIM_DONE.
 
 <img src="runs/img/barcoo_sf_merged.png" width="420" alt="the first full pass: the routed top with the four banks' and the crossbar's own layouts merged in, SRAMs in blue, LVT cells in green, SLVT cells in red, the sensor keep-out in magenta">
 
-The picture is the first full pass (top-eco-9 with bank-fix-3 and xbar-eco-8, `make picture`).
+The picture is the first full pass (top-eco-9 with bank-fix-3 and xbar-eco-8, `make picture`). The second plan has no routed layout yet.
 
-The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete, and every level is routed to GDS. The top, built on the partitions' present views and closed by its timing ECO (top-eco-9), passes every check of its own (slack, clocks, slew, routing, DRC, LVS, power, IR drop and the function checks) and stays open only because its partitions do. The bank, closed by two timing ECO rounds inside `make signoff`, meets setup and hold and every other check but one: 1 router marker next to an SRAM's pins. The crossbar, on a band made taller for its wiring and closed by its timing ECO inside `make signoff`, passes its function, routing, slew, layout, LVS, power and IR checks and misses setup by 60 ps, hold by 6.5 ps on one endpoint and clock slew at TT (see Status).
+The design is **not signed off**. This checkout holds the **second plan**: the first full pass took every level to GDS and showed that its split could not reach the required outline (310.4 x 340.5 um, 0.91:1), so the banks now keep their own words, answers and victims, and the crossbar keeps only the ordering state, the switch and the link registers (specification, Hierarchy and names). The second plan's specification, interface, review, protocol models, RTL, testbench, constraints and floorplans are in place, and each level has been placed. Its judgement before routing is not finished: the crossbar misses its placed timing target, the bank overflows global routing, and the top misses its placed target on the reset input (see Status). The first pass's layouts and figures are those of commit 38c07f0 and are kept below for reference.
 
-## Targets and results
+## Second plan: targets and results
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Lookup latency, every bank from every port | at most 10 cycles | 10 cycles | bench, test=latency |
+| Failover latency, without contention | at most 20 cycles | 18 cycles, 18 to 20 behind reserved mirror writes | bench, test=failover |
+| Sustained throughput, one request in four modifying by entry writes | at least 2.0 requests/cycle, under the 2.67 bound | 2.276 (6,809 completed requests, 1,702 entry writes; 24 retry answers and 172 VICTIM_DONE requests counted apart) | bench, test=workload |
+| Primary before mirror under injected errors | no mirror row written ahead of its primary | met in every run of the white-box bench | extra bench, test=ordering,mirror and test=workload |
+| Coverage, top | 90% lines and branches | 100% lines, 99.4% branches | signoff coverage |
+| Mutants | the command's bars | met at every level: top 100% and 90% (all and control draws), bank 96.7% and 80%, crossbar 90% and 90% | signoff mutants per level |
+| Protocol models | no error, each under 5 minutes | messages 21.5 M states in 114 s, pipeline 4.4 M states in 143 s, both broken copies fail | `make model` |
+| Cells at synthesis | about 118,000 | 120,724: 4 banks of 18,714, crossbar 44,186, top 1,682 of its own | `make bank-synth`, `xbar-synth`, `top-netlist` |
+| Die outline | at most 101,000 um2, aspect 1.05 to 1.15 | 329.4 x 297.27 um, 97,922 um2, 1.108 (planned, and placed at the top) | top-v2-place-1 |
+| Bank, crossbar utilization at floorplan | 53%, 50% | 53.0%, 49.8% | bank-v2-place-2, xbar-plan2-place-1 |
+| Nets that cross an SRAM column above the bank's logic band | 0 | 0 | bank-v2-place-2, `scripts/sram_cuts.tcl` |
+| Bank setup at SS, placed | at least -45 ps | +15.1 ps (hold +15.4 ps at FF) | bank-v2-place-2 |
+| Bank global route | no overflow | 7,832 (horizontal, under and over SRAM columns 1 and 2) | bank-v2-grt-1 |
+| Crossbar setup at SS, placed | at least -45 ps | -142.4 ps, TNS -46.0 ns | xbar-plan2-place-1 |
+| Top setup at SS, placed | at least -45 ps | -52.8 ps, from `rst_n` to the east port registers | top-v2-place-1 |
+
+The bench, coverage and mutant figures were measured on the RTL and bench of commit 843e8ce (`signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants` for each level), and CI repeats them on every landing. Runs bank-v2-place-2, bank-v2-grt-1, xbar-plan2-place-1 and top-v2-place-1 are `make bank-place`, `make bank-cts` with `make sf_bank.do-5_1_grt`, `make xbar-place` and `make top-place` (on the placed partitions' views, `scripts/abstract.sh` from `3_place`) on the flow of commit b139e36, all with `NUM_CORES=4` (runs/index.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+
+## Status
+
+The second plan is being judged at placement and global route, before any detailed route. Open, each with its cause as read from the reports:
+
+- The crossbar (xbar-plan2-place-1) misses its placed target by 97 ps. Its worst paths run from the banks' head answers through the response switch's round-robin and credit select (about 350 ps of logic) into the switch registers, from command registers placed far from their pins against the 150 ps that the bank's SRAM inputs leave them, and from the queues' window logic into their offer registers. The grant cycle itself now crosses the band once and is not among the worst paths.
+- The bank (bank-v2-grt-1) overflows global routing by 7,832, all horizontal, in the logic band under SRAM columns 1 and 2, which stand back to back, and over them where the router pushed the nets that the band could not hold. Its placed timing meets the target.
+- The top (top-v2-place-1) misses its placed target by 7.8 ps on `rst_n`, which reaches the port registers at both ends of the band in its first cycle so that the control outputs drop at the first edge of reset.
+- Not yet run for the second plan: clock tree and detailed routing at any level, extraction, the sign-off runs, flat timing, scan shift on a layout, and the ECO stages. `signoff/pending` still lists the first pass's misses, since the second plan has no layout to judge.
+- Mutants that survive pass the command's bars but each still needs a better test or a reason why it changes nothing at the ports: 2 at the top, 5 in the bank's draw and 5 in the crossbar's (the sign-off reports list them).
+- The message model no longer holds CFG packets, the port 0 barrier or error injection, which the first plan's model checked (doc/protocol_models.rst).
+
+## First full pass (commit 38c07f0)
+
+These figures were measured on the first plan's RTL (commit 12a5265) and layouts, against the limits locked at that commit, and are recorded in `runs/signoff.csv` and the run records. They do not describe the present RTL.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -41,23 +76,7 @@ The design is **not signed off**. The RTL, testbench, protocol models and constr
 | Die outline | about 1.1:1 | 310.4 x 340.5 um (0.91:1) | runs: xbar-grt-3 |
 | Crossbar cells | 40,000 planned (60,000 allowed) | 74,842 at sign-off, buffers and ties aside | runs: xbar-eco-8 |
 
-The bench, coverage and mutant figures were measured with the bench of commit 2d15a80 on the RTL of commit 12a5265, in one run of `signoff run --only lock,design,bench,coverage,mutants` for each level. Run bank-route-7 is the bank's build on the flow of commit 7428d30 (`make bank-finish NUM_CORES=4`); its routes and timing repeat bank-route-3 exactly. Run bank-eco-12 is `make bank-eco` on bank-route-7's database with the ECO scripts of commit cebbf1a (flavour swaps within the 20 ps margin, scan enable low for setup, the launching register of the misses clocked one tree level earlier), run in a second checkout of that commit and then moved to `build/sf_bank_eco`, where it was signed off. Run bank-eco-13 is `make bank-eco` on the same source with the ECO scripts of commit 5fd94b8 (every register launching within 10 ps of a miss clocked one tree level earlier, blockages on the spots of earlier route markers, six route sessions), run and moved the same way; the bank's first-round ECO inputs at the head are those of that commit. Run bank-fix-3, the bank's final layout, is `make bank-fix` on bank-eco-13 with the scripts of commit 9411c0c, run in a second checkout of that commit and then moved to `build/sf_bank_fix`; it repeats bank-fix-1 (commit 8562bd9) wire for wire, with the delay cells' supply pins joined. Run top-route-25 is the top's build (`make top-finish NUM_CORES=6`) against the views of bank-fix-1 and xbar-eco-8, which bank-fix-3's views equal, and top-eco-9 is `make top-eco` on it. Run xbar-route-2 is the crossbar's build on the flow of commit cb70a43 (`make xbar-finish NUM_CORES=10`). Run xbar-eco-7 is `make xbar-eco` on it with the ECO scripts and settings of commit f1e9b5d (flavour swaps for setup, no sizing, 8 threads), signed off in the committed configuration (`build/sf_xbar_eco`). Run top-eco-6 is `make top-eco` (ECO scripts of commit 4210043) on run top-route-22, the top's build from the floorplan (`make top-finish NUM_CORES=6`) against the views of bank-eco-11 and xbar-eco-7 (`make abstract LEVEL=sf_xbar NUM_CORES=6`). Run top-eco-7 is `make top-eco` on run top-route-23, the same build against the views of bank-eco-12 and xbar-eco-8. Run xbar-eco-8 is `make xbar-eco` with the ECO scripts of commit 4210043, run in a second checkout of that commit and then moved to `build/sf_xbar_eco`, where it was signed off. Run xbar-eco-9 is `make xbar-eco` with the ECO scripts of commit f109efe, run in a second checkout of that commit; it was not adopted, and the crossbar's ECO steps at the head are those of xbar-eco-8 (runs/sf_xbar_route.rst). Run xbar-place-10 is the crossbar's placement on the flow and RTL of commit 99f38f6. The sign-off figures of bank-fix-3, xbar-eco-8 and top-eco-9 are recorded in `runs/signoff.csv` (`signoff run ... --record`). Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
-
-## Status
-
-The RTL is frozen at the RTL of commit 12a5265 (specification, RTL freeze), with the die outline derived from the first pass's measured areas in the specification (Floorplan). From here an RTL change needs a reason from a report, a review or a failing test, stated in its commit.
-
-Closed: the interface and specification, the protocol models (`make model`), the RTL of all three levels, the self-checking testbench with its reference model, coverage and mutants, the four-state reset check, the scan shift simulation, placement of every level with the floorplan check, the bank's and the crossbar's routed layouts with their timing ECOs and sign-off runs (the bank passes every check but routing, and the crossbar passes function, equivalence, crossings, placement, grid, routing, slew, DRC, LVS, power and IR), and the top's routed layout with its GDS and timing ECO, which passes every check of its own: slack, clocks, electrical, routing, IR drop, DRC, LVS, power, placement, macros, grid, structure, crossings, equivalence, gate-level, constraint and parasitics.
-
-Open, each listed in `signoff/pending` (the project's own figures under keys without a colon):
-
-- The bank (bank-fix-3, its second timing ECO round in `make signoff`) meets setup by 0.25 ps and hold by 2.6 ps and passes every check but routing: it leaves 1 router marker where rerouted nets turn from M5 to M4 beside the east pin edge of way 9, in the mouth of the gap east of the east SRAM column. The first round (bank-eco-13) clocks the 17 registers that launch within 10 ps of a miss from the net above their leaf buffer, 26 to 31 ps earlier, and left -3.2 ps of setup and -4.6 ps of hold. The second round (`make bank-fix`) runs on that routed database: its skew step moved 7 more registers, `read_tag[30]` among them, and a delay cell went in front of each of 11 pins under the hold margin, where the hold repair had given up on `read_tag[12]/SI` because that net also carries a setup-critical path. Four kinds of fix have each left one to four markers at way 9's pins: strips along the SRAM edges during the route, kept nets and cells at the gap mouth, blockages on the spots of earlier markers, and via keep-outs along the SRAM edges, which the router crossed with cut shorts (bank-fix-2). From these runs, the markers look bound to the gap mouth's width, which an ECO cannot change; no floorplan change was tried (runs/sf_bank_route.rst).
-- The crossbar (xbar-eco-8, its timing ECO in `make signoff`) misses setup by 59.6 ps at SS on 211 endpoints (TNS -2.56 ns), output setup by 21.6 ps on 10 outputs, hold by 6.5 ps at FF on one scan input, and the clock slew limit at TT on 45 pins (worst 75.4 ps); its port skew (37.8 ps at SS) is within the window. Before its ECO (xbar-route-2) it missed setup by 131.9 ps on 903 endpoints, slew on 186 pins, port skew by 54.0 ps and clock slew at TT on 148 pins, and had one router marker. The ECO repairs setup by flavour swaps alone, since sizing for setup sent more nets to the router than it closed in a working session (xbar-eco-5, xbar-eco-6). It moves registers far from their clock leaf to a nearer leaf of the same clock, which brought `g_bank[2].u_command.cmd_valid` into the port-skew window, splits the leaves over the slew limit, and times every net whose pins it changed on its global route. The ECO before (xbar-eco-7) timed those nets on their old extracted wires, which have no wire to the new pins, and missed hold by 18.3 ps on 20 endpoints and port skew by 60.3 ps (runs/sf_xbar_route.rst). After placement the crossbar missed by -250.7 ps on the 87.75 um band (xbar-place-10) and -131.8 ps on the exactly equivalent netlist of commit cece415 (xbar-place-8). Its grant cycle gathers all four port queues, which sit at both ends of the crossbar, into one grant, so the cycle is bound by the wire across about 200 um of the crossbar. Four attempts have missed the placed target: two restructures of the grant cycle, taking the address hash off the input path, placement regions by port side, and a third restructure in three versions (runs/sf_xbar_place.rst). The worst setup path after the ECO runs from a bank answer register through four distribution buffers with fanouts up to 63 into a response entry's clock gate, which is clocked about 120 ps before the register on the gates' branch of the tree. All 45 clock pins over the TT limit lie on six write-ordering leaves that took 2 to 7 registers in after their slew was read; an ECO that also split such leaves (xbar-eco-9) brought every clock pin under the TT limit (worst 52.6 ps) but read -79.5 ps of setup and -35.6 ps of hold on 239 endpoints, since the new group buffers on a parent net of the gates' tree made its leaves later, and was not adopted.
-- The crossbar is about twice its planned cell count and misses its locked cell count. Its band is 113.4 um high instead of 87.75 um, for the horizontal tracks that its west-to-east wiring needs, so it stands at 40.6% utilization instead of the 50% that it started at, and the die is 310.4 x 340.5 um (0.91:1) instead of about 1.1:1 (runs: xbar-route-1, xbar-grt-3; doc/physical_xbar_top.rst).
-- The top (top-eco-9, on the views of bank-fix-1, which bank-fix-3's equal, and xbar-eco-8) passes every check of its own in its full run and is open only on levels, since neither partition passes its own run. The top's timing ECO balances the leaves of the registers' tree first, with delay buffers behind the early leaves' buffers (34 in top-eco-9, which brought the leaves to 407.3 to 454.1 ps at SS); placed in front of the leaves, the buffers' new pins had no extracted wire to read, and the leaves came out later than balanced, which missed hold by 4.9 ps (top-eco-2). The signal nets with a few loads across the crossbar are guided straight over it on M7 (runs/barcoo_sf_place.rst, doc/physical_xbar_top.rst).
-- Flat timing across the hierarchy (`make flat-timing` on top-eco-9, bank-fix-1 and xbar-eco-8, every netlist with its extracted parasitics) meets every path across partition pins, setup by 24.6 ps (from `scan_in[0]` into bank 0) and hold by 11.4 ps at FF. It reads -61.4 ps of setup at SS and -6.5 ps of hold at FF inside the crossbar, where the crossbar's own run reads -59.6 and -6.5 ps. On top-eco-6 it missed hold at SS by 5.1 ps from `scan_in[3]` into bank 3. There the port delays count from the register clocked nearest the mean arrival over the whole slice, a crossbar register 23.4 ps earlier than the top's own registers' mean (runs/barcoo_sf_place.rst).
-- A replaced line can be granted to a new owner before its old owner is invalidated (specification, Open items).
-- Mutants that survive change nothing that the slice's ports show. Whether a way's read register is also loaded in reset, or in every cycle, changes nothing, because its value is used only in the cycle after a read has loaded it. The lost resets of a request port's credit register and of `cfg_req_valid` in the crossbar leave a value from before the reset for one cycle, the crossbar's first cycle in reset, while the request port registers and the configuration block behind them are held in reset.
+The first pass's bank closed by two stacked ECO rounds with one router marker left in the gap east of its SRAMs, and its port skew rose from 9.9 to 36.0 ps because the last round swapped its clock trunk to SLVT (runs/sf_bank_route.rst). Its crossbar missed setup by 59.6 ps, hold by 6.5 ps and the TT clock slew on 45 pins, and its top passed every check of its own. The ECO's flavour swaps now leave the clock tree alone.
 
 ## Using the repository
 
@@ -67,7 +86,8 @@ Required tools: `signoff` (the project's sign-off command, installed on the mach
 |---|---|
 | `make ci` | the test command: bench with coverage and mutants at every level, the bank through placement, early sign-off of every level, the floorplan, flat-timing and keep-out checks on their bad inputs, and the four-state run |
 | `make signoff` | every level rebuilt to GDS in order (bank and its two ECO rounds, its views, crossbar, its views, top and its ECO), then `signoff run` of each level and the project's own checks |
-| `make model` | the two Murphi protocol models (outside CI) |
+| `make model` | the two Murphi protocol models and their two broken copies (outside CI) |
+| `make picture` | the top's final GDS with the partitions' own layouts merged in, as a small picture |
 | `make bank-place`, `xbar-place`, `top-place` | a level through placement (`synth`, `floorplan`, `cts`, `route`, `finish` likewise) |
 | `make bank-eco`, `top-eco`, `xbar-eco` | a level's timing ECO on its routed database, routing again only the nets it touches (each is part of `make signoff`; settings in `flow/LEVEL/eco.mk`) |
 | `make bank-fix` | the bank's last ECO round, on the routed database of `make bank-eco` (part of `make signoff`; settings in `flow/sf_bank/fix.mk`) |
