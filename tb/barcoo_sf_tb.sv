@@ -897,6 +897,143 @@ module barcoo_sf_tb;
     sb.agent_resend = on;
   endtask
 
+  // the mesh stop keeps the next flits it receives, once it has passed on the ones it holds
+  task automatic hold_credits(int port);
+    while (sb.occupancy[port] > 0) tick();
+    sb.drain_percent[port] = 0;
+  endtask
+
+  // one mesh credit returned on a port whose mesh stop holds its flits
+  task automatic one_credit(int port);
+    sb.drain_percent[port] = 100;
+    tick(1);
+    sb.drain_percent[port] = 0;
+  endtask
+
+  // a disabled answer keeps its place among its port's requests to its bank, with the slice disabled and response
+  // credits handed out one at a time. Disabled READ_SHARED of bank 1 go through the port's own answer register one
+  // by one, and while one is there a VICTIM_DONE of bank 1 behind them waits in queue slot (waiting); a disabled
+  // READ_UNIQUE of bank 1 then enters slot (waiting - 2), freed by a VICTIM_DONE of bank 0, and must wait for the
+  // VICTIM_DONE's answer. Above slot 5 the VICTIM_DONE of bank 0 would be outside the window and could not leave.
+  task automatic disabled_order(int port, int waiting);
+    int id;
+    hold_credits(port);
+    for (int i = 0; i < 8; i++) id = sb.issue(port, OP_LOOKUP, 0, sb.line_of(2, 60, 4500 + i));
+    wait_answered(id);
+    id = sb.issue(port, OP_READ_SHARED, 1, sb.line_of(1, 62, 4520));
+    tick(4);
+    for (int i = 1; i < waiting - 1; i++) id = sb.issue(port, OP_READ_SHARED, 1 + i, sb.line_of(1, 62, 4520 + i));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(0, 61, 4510));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(0, 61, 4511));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(1, 63, 4540));
+    id = sb.issue(port, OP_READ_UNIQUE, 2, sb.line_of(1, 64, 4550));
+    tick(30);
+    for (int i = 0; i < waiting + 4; i++) begin
+      one_credit(port);
+      tick(8);
+    end
+    sb.drain_percent[port] = 100;
+    wait_idle(2);
+  endtask
+
+  // a CFG packet in queue slot 6 of port 0, behind six lookups that wait for answer slots of bank 1, is answered
+  // once they have left, with nothing sent after it
+  task automatic cfg_behind_six();
+    int id;
+    hold_credits(0);
+    for (int i = 0; i < 8; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(0, 70 + i, 4600 + i));
+    wait_answered(id);
+    for (int i = 0; i < 4; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(1, 70 + i, 4610 + i));
+    tick(30);
+    for (int i = 0; i < 6; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(1, 80 + i, 4620 + i));
+    id = sb.issue_cfg(0, REG_ERROR_COUNT, '0);
+    tick(30);
+    sb.drain_percent[0] = 100;
+    wait_answered(id, 200);
+    wait_idle(2);
+  endtask
+
+  // an allocation that enters queue slot 7 of port 0 while three answer slots of its bank are taken must wait for
+  // two free slots, since it evicts. The seven lookups ahead of it wait for bank 1's slots and leave one for each
+  // credit, which bank 2 can't take because its head answer is an evicted pair.
+  task automatic size_in_slot_seven();
+    int id;
+    logic [39:0] first;
+    logic [39:0] second;
+    agents(0);
+    first = sb.line_of(2, 75, 4701);
+    second = sb.line_of(2, 75, 4702);
+    cfg_write(REG_WAY_DISABLE0 + 2, 24'h0003fe);
+    run(0, OP_READ_UNIQUE, 1, sb.line_of(2, 75, 4700), id);
+    hold_credits(0);
+    for (int i = 0; i < 8; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(0, 76 + i, 4710 + i));
+    wait_answered(id);
+    id = sb.issue(0, OP_READ_SHARED, 2, first);
+    id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(2, 76, 4730));
+    for (int i = 0; i < 4; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(1, 76 + i, 4720 + i));
+    tick(30);
+    for (int i = 0; i < 7; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(1, 86 + i, 4740 + i));
+    id = sb.issue(0, OP_READ_SHARED, 3, second);
+    tick(30);
+    for (int i = 0; i < 6; i++) begin
+      one_credit(0);
+      tick(10);
+    end
+    sb.drain_percent[0] = 100;
+    wait_idle(2);
+    expect_status(id, ST_EVICTED);
+    victim_done(1, sb.line_of(2, 75, 4700));
+    victim_done(1, first);
+    agents(1);
+    cfg_write(REG_WAY_DISABLE0 + 2, 0);
+  endtask
+
+  // a failover answer that returns while three older answers of its bank wait for credits takes the last
+  // answer slot of its port (set 96 of every bank is damaged in both copies)
+  task automatic failover_last_slot();
+    int id;
+    for (int p = 0; p < PORTS; p++) begin
+      int bank;
+      bank = (p + 2) % BANKS;
+      hold_credits(p);
+      for (int i = 0; i < 8; i++) id = sb.issue(p, OP_LOOKUP, 0, sb.line_of(bank ^ 1, 97 + i, 4800 + i));
+      wait_answered(id);
+      for (int i = 0; i < 3; i++) id = sb.issue(p, OP_LOOKUP, 0, sb.line_of(bank, 97 + i, 4810 + i));
+      id = sb.issue(p, OP_LOOKUP, 5, sb.line_of(bank, 96, 4820 + p));
+      while (sb.requests[id].send_edge < 0) tick();
+      tick(40);
+      sb.drain_percent[p] = 100;
+      wait_idle(2);
+      if (!sb.requests[id].failover) sb.fail($sformatf("port %0d: the lookup of damaged set 96 was not served from the mirror copy", p));
+    end
+  endtask
+
+  // a failover allocation whose only enabled way is unreadable in the primary copy evicts the mirror's line,
+  // which the victim table must then hold under its own tag, not the primary's
+  task automatic failover_victim_tag();
+    int id;
+    logic [39:0] victim;
+    for (int b = 0; b < BANKS; b++) begin
+      victim = sb.line_of(b, 90, 4900 + b);
+      cfg_write(REG_WAY_DISABLE0 + b, 24'h0003fe);
+      run(0, OP_READ_UNIQUE, 1, victim, id);
+      wait_idle(2);
+      inject(b, 1, 12, 13, 1);
+      run(0, OP_READ_SHARED, 2, victim, id);
+      agents(0);
+      run(0, OP_READ_UNIQUE, 3, sb.line_of(b, 90, 4910 + b), id);
+      expect_status(id, ST_EVICTED);
+      if (sb.requests[id].victim != victim) sb.fail($sformatf("bank %0d: failover evicted %010h, expected %010h", b, sb.requests[id].victim, victim));
+      run(1, OP_LOOKUP, 0, victim, id);
+      expect_status(id, ST_RETRY);
+      victim_done(2, victim);
+      run(1, OP_LOOKUP, 0, victim, id);
+      expect_status(id, ST_MISS);
+      agents(1);
+      cfg_write(REG_WAY_DISABLE0 + b, 0);
+    end
+  endtask
+
   // tests
   task automatic test_latency();
     int worst;
@@ -1528,6 +1665,11 @@ module barcoo_sf_tb;
     agents(1);
     run(1, OP_LOOKUP, 0, kept, id);
     run(2, OP_LOOKUP, 0, sb.line_of(2, 18, 1181), id);
+    cfg_write(REG_CONTROL, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int waiting = 2; waiting < 6; waiting++) disabled_order(p, waiting);
+    end
+    cfg_write(REG_CONTROL, 1);
 
     // illegal requests change nothing
     for (int p = 0; p < PORTS; p++) begin
@@ -1548,6 +1690,7 @@ module barcoo_sf_tb;
     sweep_injection(2);
     sweep_injection(3);
     sweep_positions(3, 121, 5, 9);
+    cfg_behind_six();
     $display("config: sb.requests answered in %0d cycles at most", worst);
   endtask
 
@@ -1603,8 +1746,10 @@ module barcoo_sf_tb;
     failover_between_pairs(16);
     failover_behind_own_bank(16);
     failover_ring();
+    failover_last_slot();
     sweep_positions(2, 121, 5, 9);
     local_pileup(16);
+    size_in_slot_seven();
   endtask
 
   task automatic test_table();
@@ -1791,8 +1936,9 @@ module barcoo_sf_tb;
     logic [39:0] held [5];
     logic [39:0] base [3];
     worst = 0;
-    agents(0);
     sb.model.strict_victim = 1;
+    failover_victim_tag();
+    agents(0);
 
     // a victim is answered retry for every opcode until its VICTIM_DONE, then served like any other line
     for (int b = 0; b < BANKS; b++) begin

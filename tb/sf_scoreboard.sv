@@ -568,7 +568,8 @@ package sf_bench_pkg;
 
     function void check_overtaken(int id);
       if (requests[id].overtaken_same >= 0 &&
-          requests[id].answer[27:24] inside {ST_MISS, ST_HIT_SHARED, ST_HIT_UNIQUE, ST_ALLOCATED, ST_EVICTED, ST_UNCORRECTABLE, ST_RETRY}) begin
+          requests[id].answer[27:24] inside {ST_MISS, ST_HIT_SHARED, ST_HIT_UNIQUE, ST_ALLOCATED, ST_EVICTED, ST_DISABLED,
+                                           ST_UNCORRECTABLE, ST_RETRY}) begin
         fail($sformatf("%s (answer %s at edge %0d) was overtaken by the answer to younger %s (%s at edge %0d) of the same set",
                        describe_request(requests[id].port, requests[id].flit), status_name(requests[id].answer[27:24]),
                        requests[id].answer_edge, describe_request(requests[id].port, requests[requests[id].overtaken_same].flit),
@@ -576,7 +577,8 @@ package sf_bench_pkg;
         return;
       end
       if (requests[id].overtaken >= 0 && !requests[id].failover &&
-          requests[id].answer[27:24] inside {ST_MISS, ST_HIT_SHARED, ST_HIT_UNIQUE, ST_ALLOCATED, ST_EVICTED, ST_UNCORRECTABLE, ST_RETRY}) begin
+          requests[id].answer[27:24] inside {ST_MISS, ST_HIT_SHARED, ST_HIT_UNIQUE, ST_ALLOCATED, ST_EVICTED, ST_DISABLED,
+                                           ST_UNCORRECTABLE, ST_RETRY}) begin
         fail($sformatf("%s (answer %s at edge %0d) was overtaken by the answer to younger %s (%s at edge %0d) without failing over",
                        describe_request(requests[id].port, requests[id].flit), status_name(requests[id].answer[27:24]),
                        requests[id].answer_edge, describe_request(requests[id].port, requests[requests[id].overtaken].flit),
@@ -650,7 +652,9 @@ package sf_bench_pkg;
       end
       id = pending_id[key];
       pending_id.delete(key);
-      bank_status = head[27:24] inside {ST_MISS, ST_HIT_SHARED, ST_HIT_UNIQUE, ST_ALLOCATED, ST_EVICTED, ST_UNCORRECTABLE, ST_RETRY};
+      // a disabled answer keeps its place among its port's answers of its bank
+      bank_status = head[27:24] inside {ST_MISS, ST_HIT_SHARED, ST_HIT_UNIQUE, ST_ALLOCATED, ST_EVICTED, ST_DISABLED, ST_UNCORRECTABLE,
+                                        ST_RETRY};
       position = -1;
       foreach (outstanding[port][i]) begin
         if (outstanding[port][i] == id) begin
@@ -1016,6 +1020,10 @@ package sf_bench_pkg;
       if (!probe_armed) return;
       key = $sformatf("%0d %s %0d", (row < 128) ? bank : bank ^ 3, way, row % 128);
       if (row < 128) begin
+        // the two probes of one edge run in either order, so a mirror write seen first is caught here
+        if (mirror_time.exists(key) && mirror_time[key] == now) begin
+          fail($sformatf("mirror row %0d of bank %0d (%s) written in the cycle of its primary write", 128 + row, bank ^ 3, way));
+        end
         primary_word[key] = word;
         primary_time[key] = now;
         probe_primary_writes++;

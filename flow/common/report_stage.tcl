@@ -18,6 +18,19 @@ foreach {corner side} {slow max fast min slow min} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found $side]]]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# clock gate enables, which are timed like any register input
+set enables {}
+foreach inst [get_cells -hierarchical *] {
+  if {[string match ICG* [get_property $inst ref_name]]} {
+    lappend enables {*}[get_pins -of_objects $inst -filter "direction == input && name == ENA"]
+  }
+}
+if {[llength $enables]} {
+  set worst [sta::find_timing_paths -path_delay max -to $enables -group_path_count 1 -corner slow]
+  puts [format "clock gate enables: %d, worst setup slack %.1f ps" [llength $enables] \
+    [sta::time_sta_ui [[lindex $worst 0] slack]]]
+}
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -group_path_count 3
 
