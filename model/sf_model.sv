@@ -608,7 +608,8 @@ package sf_model_pkg;
         end
         replacing = free_way < 0;
       end
-      retry_required = replacing && victims_free(bank) <= 0;
+      // a failover READ_SHARED or READ_UNIQUE reserves its entry before the mirror read shows whether it hits
+      retry_required = (replacing || (failover && opcode inside {OP_READ_SHARED, OP_READ_UNIQUE})) && victims_free(bank) <= 0;
       retry_allowed = retry_required;
       if (replacing && victims_free(bank) <= reserved[bank]) retry_allowed = 1;
       if (failover && opcode inside {OP_READ_SHARED, OP_READ_UNIQUE} && victims_free(bank) <= reserved[bank]) retry_allowed = 1;
@@ -624,8 +625,8 @@ package sf_model_pkg;
         end
       end
       if (retry_required && borrowed < 0) begin
-        return $sformatf("%s %06h, expected retry (replacement in bank %0d set %0d with the victim table full)",
-                         status_name(answer[27:24]), answer[23:0], bank, set);
+        return $sformatf("%s %06h, expected retry (%s in bank %0d set %0d with the victim table full)",
+                         status_name(answer[27:24]), answer[23:0], replacing ? "replacement" : "failover", bank, set);
       end
 
       // served: log the reads
@@ -648,6 +649,7 @@ package sf_model_pkg;
           pending = 1;
           last_uncorrectable = 1;
           repair(bank, set, bad_primary, bad_mirror);
+          if (borrowed >= 0) victims[bank].delete(borrowed);
           return "";
         end
       end
@@ -719,6 +721,7 @@ package sf_model_pkg;
         end
         pointer[bank] = (victim_way + 1) % WAYS;
         if (borrowed >= 0) victims[bank].delete(borrowed);
+        borrowed = -1;
         victims[bank].push_back(victim);
         write_update(bank, set, victim_way, STATE_UNIQUE, tag, mask);
       end
@@ -731,6 +734,7 @@ package sf_model_pkg;
           write_primary_only(bank, set, corrected_way);
         end
       end
+      if (borrowed >= 0) victims[bank].delete(borrowed);
       return "";
     endfunction
 

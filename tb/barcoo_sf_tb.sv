@@ -886,6 +886,30 @@ module barcoo_sf_tb;
     end
   endtask
 
+  task automatic expect_answer(int id, logic [3:0] status, logic [23:0] sharers);
+    expect_status(id, status);
+    if (sb.answered(id) && sb.requests[id].answer[27:24] == status && sb.requests[id].answer[23:0] != sharers) begin
+      sb.fail($sformatf("%s answered %s with sharers %06h, expected %06h", describe_request(sb.requests[id].port, sb.requests[id].flit),
+                        status_name(status), sb.requests[id].answer[23:0], sharers));
+    end
+  endtask
+
+  task automatic expect_victim(int id, logic [39:0] line);
+    if (sb.answered(id) && sb.requests[id].answer[27:24] == ST_EVICTED && sb.requests[id].victim != line) begin
+      sb.fail($sformatf("%s evicted %010h, expected %010h", describe_request(sb.requests[id].port, sb.requests[id].flit),
+                        sb.requests[id].victim, line));
+    end
+  endtask
+
+  // failover events in ERROR_COUNT, read on port 0
+  task automatic read_failovers(output int count);
+    int id;
+    id = sb.issue_cfg(0, REG_ERROR_COUNT, '0);
+    wait_answered(id);
+    count = int'(sb.requests[id].answer[15:8]);
+    tick(2);
+  endtask
+
   task automatic victim_done(int port, logic [39:0] line);
     int id;
     run(port, OP_VICTIM_DONE, 0, line, id, 0);
@@ -931,6 +955,46 @@ module barcoo_sf_tb;
     for (int i = 0; i < waiting + 4; i++) begin
       one_credit(port);
       tick(8);
+    end
+    sb.drain_percent[port] = 100;
+    wait_idle(2);
+  endtask
+
+  // the same order for a disabled request in queue slot 5 behind a VICTIM_DONE of its bank in slot 7. Banks 0 and 2
+  // hold four answers each, so that their VICTIM_DONEs wait for answer slots and leave one for each response credit,
+  // which the response switch hands to the banks in turn after the own answer register. A disabled request of bank 3
+  // holds the own register, and the one in slot 5, of bank 1, takes it over after the VICTIM_DONEs in slots 0 and 1
+  // have left; it holds back the VICTIM_DONE of bank 1 in slot 7 from then on. The new request enters slot 5 and joins
+  // the window when three more entries have left, one cycle before the own register is free again.
+  task automatic disabled_slot_five(int port);
+    int id;
+    hold_credits(port);
+    for (int i = 0; i < 8; i++) id = sb.issue(port, OP_LOOKUP, 0, sb.line_of(2, 60, 4500 + i));
+    wait_answered(id);
+    for (int i = 0; i < 4; i++) begin
+      id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(0, 40 + i, 4560 + i));
+      id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(2, 40 + i, 4570 + i));
+    end
+    tick(30);
+    id = sb.issue(port, OP_READ_SHARED, 1, sb.line_of(3, 62, 4580));
+    tick(10);
+
+    // slots 0 to 7, then the two that refill slots 0 and 1, and the new request
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(0, 44, 4581));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(2, 44, 4582));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(0, 45, 4583));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(2, 45, 4584));
+    id = sb.issue(port, OP_READ_SHARED, 2, sb.line_of(0, 46, 4585));
+    id = sb.issue(port, OP_READ_SHARED, 3, sb.line_of(1, 62, 4586));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(3, 47, 4587));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(1, 63, 4588));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(0, 48, 4589));
+    id = sb.issue(port, OP_VICTIM_DONE, 0, sb.line_of(3, 49, 4590));
+    id = sb.issue(port, OP_READ_UNIQUE, 4, sb.line_of(1, 64, 4591));
+    tick(30);
+    for (int i = 0; i < 7; i++) begin
+      one_credit(port);
+      tick(12);
     end
     sb.drain_percent[port] = 100;
     wait_idle(2);
@@ -1032,6 +1096,247 @@ module barcoo_sf_tb;
       agents(1);
       cfg_write(REG_WAY_DISABLE0 + b, 0);
     end
+  endtask
+
+  // model_replacement_race: a line replaced a moment ago is answered retry until its VICTIM_DONE, and only then can
+  // another cluster allocate it; the retries write nothing
+  task automatic model_replacement_race();
+    int id;
+    int ids[$];
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    line_a = sb.line_of(0, 5, 5100);
+    line_b = sb.line_of(0, 5, 5101);
+    agents(0);
+    cfg_write(REG_WAY_DISABLE0, 24'h0003fe);
+    run(1, OP_READ_UNIQUE, 1, line_a, id, 0);
+    expect_answer(id, ST_ALLOCATED, '0);
+
+    run(1, OP_READ_SHARED, 1, line_b, id, 0);
+    expect_answer(id, ST_EVICTED, 24'h000002);
+    expect_victim(id, line_a);
+    for (int i = 0; i < 5; i++) begin
+      ids.push_back(sb.issue(0, OP_READ_SHARED, 0, line_a));
+      if (i < 4) tick(8);
+    end
+    foreach (ids[i]) begin
+      wait_answered(ids[i]);
+      expect_answer(ids[i], ST_RETRY, '0);
+    end
+    run(2, OP_LOOKUP, 0, line_b, id, 0);
+    expect_answer(id, ST_HIT_UNIQUE, 24'h000002);
+
+    victim_done(1, line_a);
+    run(0, OP_READ_SHARED, 0, line_a, id, 0);
+    expect_answer(id, ST_EVICTED, 24'h000002);
+    expect_victim(id, line_b);
+    victim_done(0, line_b);
+    cfg_write(REG_WAY_DISABLE0, 0);
+    agents(1);
+  endtask
+
+  // model_failover_victim_reserve: with one victim entry left, a failover allocation and a replacement of another set
+  // arrive in one cycle; exactly one of them takes the entry, and the failover's victim stays held either way
+  task automatic model_failover_victim_reserve();
+    int id;
+    int ids[$];
+    int worst;
+    int earlier;
+    int after;
+    int failover_id;
+    int normal_id;
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    logic [39:0] line_c;
+    logic [39:0] line_d;
+    logic [39:0] held [3];
+    logic [39:0] taken;
+    worst = 0;
+    line_a = sb.line_of(0, 105, 5110);
+    line_b = sb.line_of(0, 105, 5111);
+    line_c = sb.line_of(0, 109, 5112);
+    line_d = sb.line_of(0, 109, 5113);
+    agents(0);
+    cfg_write(REG_WAY_DISABLE0, 24'h0003fe);
+    for (int i = 0; i < 3; i++) begin
+      run(2, OP_READ_UNIQUE, 2, sb.line_of(0, 112 + i, 5120 + i), id, 0);
+      run(2, OP_READ_SHARED, 3, sb.line_of(0, 112 + i, 5130 + i), id, 0);
+      expect_status(id, ST_EVICTED);
+      held[i] = sb.requests[id].victim;
+    end
+    inject(0, 1, 3, 40, 1);
+    run(0, OP_READ_UNIQUE, 0, line_a, id, 0);
+    expect_answer(id, ST_ALLOCATED, '0);
+    run(1, OP_READ_UNIQUE, 1, line_c, id, 0);
+    expect_answer(id, ST_ALLOCATED, '0);
+    read_failovers(earlier);
+
+    failover_id = sb.issue(0, OP_READ_SHARED, 0, line_b, 1);
+    normal_id = sb.issue(1, OP_READ_SHARED, 1, line_d, 1);
+    ids = '{failover_id, normal_id};
+    check_group(ids);
+    if (sb.requests[failover_id].send_edge != sb.requests[normal_id].send_edge) sb.fail("READ_SHARED B and D were not sent in one cycle");
+    read_failovers(after);
+    if (sb.requests[failover_id].answer[27:24] == ST_EVICTED) begin
+      expect_answer(failover_id, ST_EVICTED, 24'h000001);
+      expect_victim(failover_id, line_a);
+      expect_status(normal_id, ST_RETRY);
+      sb.check_latency(failover_id, 20, worst);
+      if (!sb.requests[failover_id].failover) sb.fail("READ_SHARED B was evicted without failing over");
+      if (after != earlier + 1) sb.fail($sformatf("failover count went from %0d to %0d, expected one more", earlier, after));
+      taken = line_a;
+    end else begin
+      expect_status(failover_id, ST_RETRY);
+      expect_answer(normal_id, ST_EVICTED, 24'h000002);
+      expect_victim(normal_id, line_c);
+      if (after != earlier) sb.fail($sformatf("failover count went from %0d to %0d on a retry answer", earlier, after));
+      taken = line_c;
+    end
+    $display("model_failover_victim_reserve: READ_SHARED %s took the last victim entry", taken == line_a ? "B (failover)" : "D");
+
+    // A stays retry, whether it is a victim or still fails over, until a VICTIM_DONE frees an entry
+    for (int i = 0; i < 3; i++) begin
+      run(1, OP_READ_UNIQUE, 1, line_a, id, 4);
+      expect_answer(id, ST_RETRY, '0);
+    end
+    victim_done(2, held[0]);
+    run(1, OP_READ_UNIQUE, 1, line_a, id, 0);
+    if (taken == line_a) begin
+      expect_answer(id, ST_RETRY, '0);
+    end else begin
+      expect_answer(id, ST_HIT_UNIQUE, 24'h000001);
+    end
+    victim_done(2, taken);
+    for (int i = 1; i < 3; i++) victim_done(2, held[i]);
+    cfg_write(REG_WAY_DISABLE0, 0);
+    agents(1);
+  endtask
+
+  // model_failover_retry_full_table: a READ_SHARED that needs the mirror copy is answered retry while the victim table
+  // is full, although its line is resident, and logs and writes nothing; a LOOKUP still fails over and repairs
+  task automatic model_failover_retry_full_table();
+    int id;
+    int worst;
+    int count [3];
+    logic [39:0] line_a;
+    logic [39:0] held [4];
+    logic [39:0] victim;
+    worst = 0;
+    line_a = sb.line_of(0, 115, 5140);
+    agents(0);
+    cfg_write(REG_WAY_DISABLE0, 24'h0003fe);
+    inject(0, 1, 3, 40, 1);
+    run(0, OP_READ_UNIQUE, 0, line_a, id, 0);
+    expect_answer(id, ST_ALLOCATED, '0);
+    for (int i = 0; i < 4; i++) begin
+      run(2, OP_READ_UNIQUE, 2, sb.line_of(0, 116 + i, 5150 + i), id, 0);
+      run(2, OP_READ_SHARED, 3, sb.line_of(0, 116 + i, 5160 + i), id, 0);
+      expect_status(id, ST_EVICTED);
+      held[i] = sb.requests[id].victim;
+    end
+    read_failovers(count[0]);
+
+    run(1, OP_READ_SHARED, 1, line_a, id, 0);
+    expect_answer(id, ST_RETRY, '0);
+    read_failovers(count[1]);
+    if (count[1] != count[0]) sb.fail($sformatf("failover count went from %0d to %0d on a retry answer", count[0], count[1]));
+
+    run(1, OP_LOOKUP, 0, line_a, id, 0);
+    expect_answer(id, ST_HIT_UNIQUE, 24'h000001);
+    sb.check_latency(id, 20, worst);
+    if (!sb.requests[id].failover) sb.fail("LOOKUP A behind the retried READ_SHARED was not served from the mirror copy");
+    read_failovers(count[2]);
+    if (count[2] != count[1] + 1) sb.fail($sformatf("failover count went from %0d to %0d, expected one more", count[1], count[2]));
+
+    victim_done(2, held[0]);
+    run(1, OP_READ_SHARED, 1, line_a, id, 0);
+    expect_answer(id, ST_HIT_UNIQUE, 24'h000001);
+    sb.check_latency(id, 10, worst);
+    if (sb.requests[id].failover) sb.fail("READ_SHARED A failed over after the repair");
+
+    // the entry freed by VICTIM_DONE is still free
+    run(2, OP_READ_UNIQUE, 2, sb.line_of(0, 120, 5170), id, 0);
+    run(2, OP_READ_SHARED, 3, sb.line_of(0, 120, 5171), id, 0);
+    expect_status(id, ST_EVICTED);
+    victim = sb.requests[id].victim;
+    victim_done(2, victim);
+    for (int i = 1; i < 4; i++) victim_done(2, held[i]);
+    cfg_write(REG_WAY_DISABLE0, 0);
+    agents(1);
+  endtask
+
+  // model_victim_invalidate_before_answer: the answer of cluster 0's READ_UNIQUE A waits in the slice while cluster 1's
+  // READ_SHARED B evicts A with sharers {0}. The agents must wait for that answer before they invalidate cluster 0 and
+  // send VICTIM_DONE A. Run again with the agents' rule off, the ownership record must show two owners of A.
+  task automatic model_victim_invalidate_before_answer();
+    victim_invalidate_pass(1, 121, 5180);
+    victim_invalidate_pass(0, 122, 5190);
+  endtask
+
+  task automatic victim_invalidate_pass(bit follow_rule, int set, int number);
+    int id;
+    int open;
+    int sent;
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    line_a = sb.line_of(0, set, number);
+    line_b = sb.line_of(0, set, number + 1);
+    sb.agent_victims = 1;
+    sb.agent_resend = 0;
+    sb.agent_wait_open = follow_rule;
+    sb.track_owners = 1;
+    sb.clear_owners();
+    cfg_write(REG_WAY_DISABLE0, 24'h0003fe);
+    run(1, OP_READ_UNIQUE, 1, line_a, id, 0);
+    expect_answer(id, ST_ALLOCATED, '0);
+
+    // port 0's mesh stop keeps its credits, and eight lookups of bank 1 use them up
+    hold_credits(0);
+    for (int i = 0; i < 8; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(1, 30 + i, 5200 + i));
+    wait_answered(id);
+    open = sb.issue(0, OP_READ_UNIQUE, 0, line_a);
+    while (sb.requests[open].send_edge < 0) tick();
+    tick(20);
+    if (sb.answered(open)) sb.fail("READ_UNIQUE A was answered without a response credit");
+
+    run(1, OP_READ_SHARED, 1, line_b, id, 0);
+    expect_answer(id, ST_EVICTED, 24'h000001);
+    expect_victim(id, line_a);
+    if (follow_rule) begin
+      run(2, OP_LOOKUP, 0, line_a, id, 0);
+      expect_answer(id, ST_RETRY, '0);
+    end
+
+    // longer than the agents' round trip
+    sent = sb.next_id;
+    tick(sb.round_trip_max + 16);
+    if (follow_rule && sb.next_id != sent) sb.fail("the agents sent VICTIM_DONE A while cluster 0's READ_UNIQUE A was still open");
+    if (!follow_rule && sb.next_id == sent) sb.fail("the agents without their rule did not send VICTIM_DONE A");
+    sb.drain_percent[0] = 100;
+    wait_answered(open);
+    expect_answer(open, ST_HIT_UNIQUE, 24'h000002);
+    wait_idle(2);
+    if (sb.next_id == sent) sb.fail("no VICTIM_DONE A after the answer of READ_UNIQUE A");
+    for (int i = sent; i < sb.next_id; i++) begin
+      if (sb.requests[i].flit[23:20] == OP_VICTIM_DONE) expect_answer(i, ST_MISS, '0);
+    end
+
+    run(1, OP_READ_SHARED, 1, line_a, id, 0);
+    expect_answer(id, ST_EVICTED, 24'h000002);
+    expect_victim(id, line_b);
+    wait_idle(2);
+    if (follow_rule) begin
+      if (sb.owner_faults != 0) sb.fail(sb.owner_problem);
+      if (sb.holders[line_a] != 24'h000002) sb.fail($sformatf("line A held by clusters %06h, expected cluster 1 alone", sb.holders[line_a]));
+    end else if (sb.owner_faults == 0) begin
+      sb.fail("ownership record shows no second owner of A with the agents' rule off");
+    end else begin
+      $display("model_victim_invalidate_before_answer without the agents' rule: %s", sb.owner_problem);
+    end
+    sb.track_owners = 0;
+    sb.agent_wait_open = 1;
+    cfg_write(REG_WAY_DISABLE0, 0);
+    agents(1);
   endtask
 
   // tests
@@ -1668,6 +1973,7 @@ module barcoo_sf_tb;
     cfg_write(REG_CONTROL, 0);
     for (int p = 0; p < PORTS; p++) begin
       for (int waiting = 2; waiting < 6; waiting++) disabled_order(p, waiting);
+      disabled_slot_five(p);
     end
     cfg_write(REG_CONTROL, 1);
 
@@ -1938,6 +2244,10 @@ module barcoo_sf_tb;
     worst = 0;
     sb.model.strict_victim = 1;
     failover_victim_tag();
+    model_replacement_race();
+    model_failover_victim_reserve();
+    model_failover_retry_full_table();
+    model_victim_invalidate_before_answer();
     agents(0);
 
     // a victim is answered retry for every opcode until its VICTIM_DONE, then served like any other line

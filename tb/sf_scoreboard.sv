@@ -39,6 +39,8 @@ package sf_bench_pkg;
     int port;
     logic [63:0] flit;
     bit victim_done;
+    logic [23:0] sharers;
+    int cutoff;
   } action_t;
 
   // mesh stops, home agents, request bookkeeping and the traffic generators of the bench
@@ -75,11 +77,19 @@ package sf_bench_pkg;
     action_t actions [$];
     bit agent_victims;
     bit agent_resend;
+    bit agent_wait_open;
     int round_trip_min;
     int round_trip_max;
     int resend_min;
     int resend_max;
     int victims_waiting;
+
+    // clusters' copies as the agents see them, kept only where a test asks for it
+    bit track_owners;
+    logic [23:0] holders [logic [39:0]];
+    logic [23:0] unique_holders [logic [39:0]];
+    int owner_faults;
+    string owner_problem;
 
     // requests
     request_t requests [int];
@@ -172,6 +182,9 @@ package sf_bench_pkg;
       seen_reset = 0;
       agent_victims = 1;
       agent_resend = 1;
+      agent_wait_open = 1;
+      track_owners = 0;
+      owner_faults = 0;
       round_trip_min = 24;
       round_trip_max = 64;
       resend_min = 24;
@@ -587,17 +600,105 @@ package sf_bench_pkg;
     endfunction
 
     // home agents
-    function void schedule(int due, int port, logic [63:0] flit, bit victim_done);
+    function void schedule(int due, int port, logic [63:0] flit, bit victim_done, logic [23:0] sharers = '0);
       action_t action;
       action.due = due;
       action.port = port;
       action.flit = flit;
       action.victim_done = victim_done;
+      action.sharers = sharers;
+      action.cutoff = next_id;
       actions.push_back(action);
     endfunction
 
+    // a request of an old sharer for the victim line, sent before the evicted answer arrived and not yet answered
+    function bit sharer_request_open(logic [39:0] line, logic [23:0] sharers, int cutoff);
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (outstanding[p][i]) begin
+          request_t other;
+          other = requests[outstanding[p][i]];
+          if (outstanding[p][i] < cutoff && other.flit[63:24] == line && other.flit[23:20] != OP_VICTIM_DONE &&
+              other.flit[19:15] < CLUSTERS && sharers[other.flit[19:15]]) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // ownership as the agents apply the answers, in the order in which they arrive
+    function void clear_owners();
+      holders.delete();
+      unique_holders.delete();
+      owner_faults = 0;
+      owner_problem = "";
+    endfunction
+
+    function void check_owners(logic [39:0] line);
+      logic [23:0] owner;
+      owner = unique_holders[line];
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (owner[c] && (holders[line] & ~(24'd1 << c)) != 0) begin
+          owner_faults++;
+          if (owner_problem == "") begin
+            owner_problem = $sformatf("line %010h: cluster %0d holds it as unique owner while clusters %06h hold it", line, c,
+                                      holders[line] & ~(24'd1 << c));
+          end
+          return;
+        end
+      end
+    endfunction
+
+    function void drop_copies(logic [39:0] line, logic [23:0] clusters);
+      if (!holders.exists(line)) return;
+      holders[line] &= ~clusters;
+      unique_holders[line] &= ~clusters;
+    endfunction
+
+    function void take_copy(logic [39:0] line, int source, bit unique_copy);
+      logic [23:0] mask;
+      mask = 24'd1 << source;
+      if (!holders.exists(line)) begin
+        holders[line] = '0;
+        unique_holders[line] = '0;
+      end
+      holders[line] |= mask;
+      if (unique_copy) unique_holders[line] |= mask;
+      check_owners(line);
+    endfunction
+
+    function void apply_answer(int id);
+      logic [39:0] line;
+      logic [3:0] status;
+      logic [23:0] named;
+      logic [23:0] mask;
+      int source;
+      line = requests[id].flit[63:24];
+      source = requests[id].flit[19:15];
+      status = requests[id].answer[27:24];
+      named = requests[id].answer[23:0];
+      mask = 24'd1 << source;
+      case (requests[id].flit[23:20])
+        OP_READ_SHARED: begin
+          if (status inside {ST_HIT_SHARED, ST_HIT_UNIQUE}) begin
+            if (holders.exists(line)) unique_holders[line] &= ~(named & ~mask);
+            take_copy(line, source, (named & ~mask) == 0);
+          end else if (status inside {ST_ALLOCATED, ST_EVICTED}) begin
+            take_copy(line, source, 1);
+          end
+        end
+        OP_READ_UNIQUE: begin
+          if (status inside {ST_HIT_SHARED, ST_HIT_UNIQUE}) drop_copies(line, named & ~mask);
+          if (status inside {ST_HIT_SHARED, ST_HIT_UNIQUE, ST_ALLOCATED, ST_EVICTED}) take_copy(line, source, 1);
+        end
+        OP_EVICT: drop_copies(line, mask);
+        default: ;
+      endcase
+    endfunction
+
     // VICTIM_DONE goes out on any port ahead of the requests still waiting there, but not while another port has a
-    // request of the set in flight
+    // request of the set in flight. An old sharer whose own request for the victim line was open when the evicted answer
+    // arrived is invalidated only once that answer is in, because it may hand the line back to that cluster.
     function void run_agents();
       for (int i = 0; i < actions.size(); i++) begin
         int port;
@@ -611,10 +712,15 @@ package sf_bench_pkg;
           for (int p = 0; p < PORTS; p++) begin
             if (set_busy[p][bank * SETS + set] > 0) port = p;
           end
+          if (agent_wait_open && sharer_request_open(actions[i].flit[63:24], actions[i].sharers, actions[i].cutoff)) begin
+            actions[i].due = cycle + 1;
+            continue;
+          end
           if (!set_free(port, bank, set, 0)) begin
             actions[i].due = cycle + 4;
             continue;
           end
+          if (track_owners) drop_copies(actions[i].flit[63:24], actions[i].sharers);
         end
         void'(issue_flit(port, actions[i].flit, 0, actions[i].victim_done));
         actions.delete(i);
@@ -629,7 +735,7 @@ package sf_bench_pkg;
         victims_waiting++;
         if (agent_victims) begin
           schedule(cycle + between(round_trip_min, round_trip_max), pick(PORTS),
-                   request_flit(OP_VICTIM_DONE, requests[id].flit[19:15], 0, requests[id].victim), 1);
+                   request_flit(OP_VICTIM_DONE, requests[id].flit[19:15], 0, requests[id].victim), 1, requests[id].answer[23:0]);
         end
       end
       if (status == ST_RETRY && agent_resend && requests[id].bank_request) begin
@@ -637,6 +743,7 @@ package sf_bench_pkg;
         schedule(cycle + between(resend_min, resend_max), requests[id].port, requests[id].flit, 0);
       end
       if (requests[id].flit[23:20] == OP_VICTIM_DONE && requests[id].bank_request && victims_waiting > 0) victims_waiting--;
+      if (track_owners && requests[id].bank_request) apply_answer(id);
     endfunction
 
     function void handle_answer(int port, logic [39:0] head, logic [39:0] tail, bit two, int edge_number);
