@@ -180,7 +180,7 @@ The slice's answers are those of the serial order, so the fix is a rule for the 
 Bench cases
 -----------
 
-Each counterexample is a testbench case, described as requests and events at the slice's ports in ``tests/cases/``. Every request must get exactly one answer.
+Each counterexample is a testbench case, described as requests and events at the slice's ports in ``tests/cases/``, and run as a task of the same name in the bench's victim run (``+test=eviction,victim``). Every request must get exactly one answer.
 
 ========================================= ====================================================================
 Case                                      What it shows
