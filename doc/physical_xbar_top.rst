@@ -141,6 +141,53 @@ The routed crossbar is closed by the scripted ECO of the other levels (``make xb
 
 Every net whose pins an ECO step changes is timed on its global route until it is routed: the extracted parasitics are read back without those nets (``scripts/eco_spef.tcl``). In run xbar-eco-7 they were read back whole. The split's new buffers then hung on parent nets whose old extracted wires had no wire to the new pins, so the hold repair saw +6.0 ps where sign-off read -18.3 ps. The group buffer made for ``cmd_valid`` alone, at the register, pulled its parent net 130 um east, to 60.3 ps of port skew. The incremental route also put a write-ordering leaf's 80 um run on M4, where the tree's route had it on M6, and its registers' clock slew rose from under the limit to 94 ps at TT.
 
+Crossbar partition of the second plan
+-------------------------------------
+
+The second plan's crossbar is a band of 309.312 x 48.0 um with its origin at die (9.792, 124.224) um, between the two bank rows (derived in the specification, section Floorplan). Its core is inset 1.08 um on each side and is 50.6% full at floorplan, with scan flip-flops and taps. The keep-out lies at crossbar x 95.498 to 115.498 um and y 14.411 to 34.411 um, and the floorplan script treats it as in the first plan, with its 4 um soft ring. The pins of ports 0 to 3, clock, reset and scan are placed as in the first plan.
+
+Bank links
+~~~~~~~~~~
+
+Every bank pin lies on the bank's crossbar edge, and each crossbar pin stands straight across the channel from the matching bank pin, as read from the bank's own placed pins (see Pins above). The crossbar's scripts find every link pin, register and switch by query, so they follow the bank's pin order when it changes. A mirror link runs from a bank to the diagonal one, so every bit of it crosses the band's middle once, as the crossbar's input net or as its output net, and so does each bank's head answer for the ports whose switch stands across the middle.
+
+Placement
+~~~~~~~~~
+
+Global placement alone put the command registers and the link registers in the middle of the band and spread each response switch and each bank's grant logic along the band, so that one path crossed the band up to five times. ``flow/sf_xbar/port_registers.tcl`` therefore fixes the following cells before global placement, which then draws the rest of the logic to them, and ``flow/sf_xbar/port_release.tcl`` releases them before the resizer, so that detailed placement legalizes them with the rest:
+
+- every register that drives a ``cmd_*`` or ``mirror_in_*`` pin, with the inverter and buffer between it and the pin, beside its pin in the rows nearest the edge (``BANK_LINK_PORTS``);
+- each bank's grant logic, the combinational cells on paths from the queues' offer registers to that bank's arbiter and command registers and on no other bank's paths, in a block of 30 um (``GRANT_SPAN``) centred on the bank's command pins, inside the link registers;
+- each response switch, its registers other than the output and take registers and the cells on paths from the head answers' valid and two bits to them, in a block of 16 um (``SWITCH_SPAN``) beside the midpoint between the two pairs of head answer pins, the switches of ports 0 and 1 west of it and those of ports 2 and 3 east of it, ports 0 and 2 in the band's upper half.
+
+The blocks leave 60% of their cells' width free (``GRANT_SPREAD``), for the buffers of the repairs.
+
+Three RTL changes serve the placement, and none changes the function. Each request queue registers the slice enable for itself, since one register next to the configuration pins reached the queues at the band's east end through 340 ps of wire ahead of the window logic. The response switch prepares from flip-flops whether each source may send one flit or two and which of each pair of sources the round robin serves first, so that a head answer's valid bit passes one eligibility gate and one blocking term for each other source. The switch also registers its take pulses (``cmd_answer_take``) apart from its taken flags, which hold the same values, so that the pulses can stand at the banks' pins.
+
+Band capacity
+~~~~~~~~~~~~~
+
+The band's height does not hold its west-to-east wiring. A vertical cut of the 48.0 um band crosses 2,847 horizontal tracks (M2, M4 and M6), 2,135 after the platform's derating of a quarter, and the cut through the keep-out 1,598. As placed, 2,551 to 2,894 nets crossed the band's middle and 1,745 to 2,246 the keep-out's centre (``scripts/net_cuts.tcl``, in the run record Crossbar partition: placement of the second plan). The head answers of all four banks, the mirror links and the write-ordering tables' nets make up 1,860 to 1,970 of the nets at the middle in every placement. The global route overflowed on every placement tried, the one before the cells were fixed included, mostly on M2 and M4 at x 100 to 180 um, and its extra iterations did not reduce the overflow. The first plan's 113.4 um band routed globally at the same derating with 0.38 crossing nets per track at its worst cut, and its 87.75 um band, at 0.55, only with a lighter derating, while this band stands at 0.90 to 1.02 at its middle and 1.09 to 1.41 at the keep-out. The band's height, or the traffic that crosses it, is therefore open.
+
+Port budgets of the second plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank links are budgeted in two groups. The bank's write path takes ``cmd_kind``, ``cmd_row``, ``cmd_entry``, ``mirror_in_data`` and ``mirror_in_way`` to the data, address and enable pins of its SRAMs, and ``cmd_valid`` to their enables, in its own cycle. Every other command and link input reaches only flip-flops in the bank. The crossbar's registers stand beside these pins, and from the clock to the pin they take 130 to 160 ps at SS (the clock-to-output delay, the inverter behind the scan flip-flop's QN and an output buffer into 10 fF).
+
+=============================================== ====== ========== ========== ======= ===================
+Ports                                           Dir    Crossbar   Bank       Sum     Limits at the bank
+                                                       -max (ps)  -max (ps)  (ps)
+=============================================== ====== ========== ========== ======= ===================
+``cmd_valid``, ``cmd_kind``, ``cmd_row``,       out    700        170        870     ``cmd_entry`` to the
+``cmd_entry``, ``mirror_in_data``,                                                   write data
+``mirror_in_way``
+every other ``cmd_*`` and ``mirror_in_*``       out    650        220        870     ``cmd_answer_take`` to
+                                                                                     the answer slots
+``res_*``, ``mirror_out_*``                     in     280        600        880     \-
+=============================================== ====== ========== ========== ======= ===================
+
+The minimum delays stay at -25 ps on the crossbar's outputs and 25 ps on the bank's inputs. The command sums leave 8 ps above the 862 ps for the channel's 6 to 7 um of wire, and the results keep the 18 ps of the first plan. With the bank as placed on the second plan's RTL with 150 ps on every command input, ``cmd_entry`` has 35.4 ps of slack at 150 ps, so 15.4 ps at 170 ps, and ``cmd_answer_take``, the slowest of the other inputs (through the answer slots' shift to their flit registers), has 106.1 ps at 150 ps, so 36.1 ps at 220 ps. The next slowest of the other inputs, ``cmd_send_entry`` and the mirror link's valid, entry and failover bits, have 200 ps or more at 150 ps. Under the new budgets that placement keeps its worst slack of +15.1 ps, on a path inside the bank from an answer slot to ``res_answer_flit``.
+
 Top
 ---
 

@@ -96,17 +96,14 @@ module sf_xbar
 
   // configuration values and initialization
   logic                  init_done;
-  logic                  slice_enable;
   logic [BANKS*WAYS-1:0] way_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_done <= 1'b0;
-      slice_enable <= 1'b1;
       way_enable <= '1;
     end else begin
       init_done <= &res_init_done;
-      slice_enable <= cfg_enable;
       way_enable <= ~cfg_way_disable;
     end
   end
@@ -162,7 +159,7 @@ module sf_xbar
         .req_flit      (port_req_flit[p*REQ_WIDTH +: REQ_WIDTH]),
         .req_credit    (port_req_credit[p]),
         .init_done     (init_done),
-        .slice_enable  (slice_enable),
+        .cfg_enable    (cfg_enable),
         .cfg_hold      (cfg_hold),
         .bank_grant    (bank_grant),
         .bank_answered (bank_answered),
@@ -194,7 +191,7 @@ module sf_xbar
         .req_flit      (port_req_flit[p*REQ_WIDTH +: REQ_WIDTH]),
         .req_credit    (port_req_credit[p]),
         .init_done     (init_done),
-        .slice_enable  (slice_enable),
+        .cfg_enable    (cfg_enable),
         .cfg_hold      (1'b0),
         .bank_grant    (bank_grant),
         .bank_answered (bank_answered),

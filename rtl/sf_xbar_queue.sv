@@ -10,7 +10,7 @@ module sf_xbar_queue
   input  logic [REQ_WIDTH-1:0]       req_flit,
   output logic                       req_credit,
   input  logic                       init_done,
-  input  logic                       slice_enable,
+  input  logic                       cfg_enable,
   input  logic                       cfg_hold,
   input  logic [BANKS-1:0]           bank_grant,
   input  logic [BANKS-1:0]           bank_answered,
@@ -57,6 +57,20 @@ module sf_xbar_queue
     end
     return first;
   endfunction
+
+  // Each queue registers the enable for itself, because one register shared by the queues at
+  // both ends of the band put the band's length ahead of the window logic. The keep stops
+  // synthesis from merging the four copies again.
+  logic slice_enable;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_enable <= 1'b1;
+    end else begin
+      slice_enable <= cfg_enable;
+    end
+  end
 
   // request decode
   logic [ADDR_WIDTH-1:0] new_addr;

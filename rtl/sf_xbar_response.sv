@@ -38,10 +38,40 @@ module sf_xbar_response
   logic [RSP_WIDTH-1:0] second_flit;
 
   // a source taken at the last edge still shows the answer that was taken
+  logic [SOURCES-1:0] taken;
+  logic [SOURCES-1:0] priority_mask;
+
+  // Whether a source may send one flit or two, and which of each pair the round robin serves
+  // first, are prepared from flops, so that a head's valid bit meets only its eligibility gate
+  // and one blocking term for each other source.
+  logic [SOURCES-1:0] open_one;
+  logic [SOURCES-1:0] open_two;
+  logic [SOURCES-1:0] ahead [SOURCES];
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      open_one[s] = ~taken[s] & ~second_pending & credit_one;
+      open_two[s] = ~taken[s] & ~second_pending & credit_two;
+    end
+    for (int j = 0; j < SOURCES; j++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (j == s) begin
+          ahead[j][s] = 1'b0;
+        end else if (priority_mask[j] != priority_mask[s]) begin
+          ahead[j][s] = priority_mask[j];
+        end else begin
+          ahead[j][s] = j < s;
+        end
+      end
+    end
+  end
+
+  // round robin, starting after the source taken last
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] two;
-  logic [SOURCES-1:0] taken;
   logic [SOURCES-1:0] eligible;
+  logic [SOURCES-1:0] pick;
+  logic               send;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -53,31 +83,13 @@ module sf_xbar_response
     two[OWN] = 1'b0;
     two[CFG] = 1'b0;
     for (int s = 0; s < SOURCES; s++) begin
-      eligible[s] = request[s] & ~taken[s] & ~second_pending & (two[s] ? credit_two : credit_one);
+      eligible[s] = request[s] & (two[s] ? open_two[s] : open_one[s]);
     end
-  end
-
-  // round robin, starting after the source taken last
-  logic [SOURCES-1:0] priority_mask;
-  logic [SOURCES-1:0] pick;
-  logic               send;
-
-  always_comb begin
-    logic [SOURCES-1:0] upper;
-    upper = eligible & priority_mask;
-    pick = '0;
-    for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (eligible[s]) begin
-        pick = '0;
-        pick[s] = 1'b1;
-      end
-    end
-    if (upper != '0) begin
-      pick = '0;
-      for (int s = SOURCES - 1; s >= 0; s--) begin
-        if (upper[s]) begin
-          pick = '0;
-          pick[s] = 1'b1;
+    for (int s = 0; s < SOURCES; s++) begin
+      pick[s] = eligible[s];
+      for (int j = 0; j < SOURCES; j++) begin
+        if (eligible[j] && ahead[j][s]) begin
+          pick[s] = 1'b0;
         end
       end
     end
@@ -103,14 +115,13 @@ module sf_xbar_response
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= '0;
       priority_mask <= '1;
       second_pending <= 1'b0;
       credits <= '0;
-      answer_take <= '0;
-      answer_take_size <= '0;
     end else begin
       taken <= pick;
       if (send) begin
@@ -120,6 +131,18 @@ module sf_xbar_response
       end
       second_pending <= send & pick_two;
       credits <= credits + 4'(rsp_credit) - (send ? (pick_two ? 4'd2 : 4'd1) : 4'd0);
+    end
+  end
+
+  // The take pulses are registered apart from the taken flags, which hold the same values, so
+  // that each can stand at its bank's pins while the flags stay with the select. Both blocks
+  // are kept, or synthesis merges the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_take <= '0;
+      answer_take_size <= '0;
+    end else begin
       answer_take <= pick[BANKS-1:0];
       answer_take_size <= pick[BANKS-1:0] & answer_size;
     end

@@ -122,4 +122,9 @@ bank-v2-place-2    sf_bank   detailed placement    +15.1      0            +15.4
 bank-v2-grt-1      sf_bank   global route, failed  \-         \-           \-         7,832      \-     2,821        :doc:`plan2_place`
 xbar-plan2-place-1 sf_xbar   detailed placement    -142.4     -46,021      +12.7      \-         \-     6,813        :doc:`plan2_place`
 top-v2-place-1     barcoo_sf detailed placement    -52.8      -277         \-         \-         \-     \-           :doc:`plan2_place`
+xbar-plan2-place-2 sf_xbar   detailed placement    -155.6     -16,944      +9.9       112,334    \-     7,319        :doc:`sf_xbar_plan2`
+xbar-plan2-place-3 sf_xbar   detailed placement    -101.3     -1,799       +14.9      171,430    \-     7,448        :doc:`sf_xbar_plan2`
+xbar-plan2-place-4 sf_xbar   detailed placement    -93.1      -1,869       +15.0      236,700    \-     7,488        :doc:`sf_xbar_plan2`
+xbar-plan2-cts-1   sf_xbar   clock tree            -20.1      -153         -1.4       \-         \-     8,137        :doc:`sf_xbar_plan2`
+xbar-plan2-grt-1   sf_xbar   global route, stopped \-         \-           \-         congested  \-     \-           :doc:`sf_xbar_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

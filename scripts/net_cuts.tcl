@@ -1,5 +1,7 @@
 # nets that cross each vertical cut of a placed or routed database, against the horizontal tracks
-# that cross it: openroad -exit scripts/net_cuts.tcl with CUTS_DB set (CUTS_COUNT cuts, 60 by default)
+# that cross it: openroad -exit scripts/net_cuts.tcl with CUTS_DB set (CUTS_COUNT cuts, 60 by default).
+# CUTS_AT lists cuts (x in um) at which the crossing nets are also counted by the function of
+# their driver, found through any buffers and inverters that the flow inserted
 read_db $::env(CUTS_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -37,6 +39,104 @@ proc tracks_at {x} {
   return $count
 }
 
+# function of a net: the ports and named registers that its logic cone starts from, whichever
+# comes most often; synthesis and the flow leave combinational cells without a module's name
+proc label_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^(g_port\[\d\])\.} $name -> group]} {
+    return "$group queue"
+  }
+  if {[regexp {^(g_bank\[\d\])\.(u_\w+)} $name -> group unit]} {
+    return "$group $unit"
+  }
+  if {[regexp {^(g_response\[\d\])\.} $name -> group]} {
+    return "$group switch"
+  }
+  if {[regexp {^(u_\w+)\.} $name -> group]} {
+    return $group
+  }
+  if {[regexp {^(mirror_in|init_done|way_enable)} $name -> group]} {
+    return "$group registers"
+  }
+  return ""
+}
+
+proc function_of {net} {
+  set labels {}
+  set queue [list $net]
+  set seen [dict create $net 1]
+  while {[llength $queue] && [dict size $seen] < 400} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        dict incr labels "input [regsub {\[\d+\]$} [$bterm getName] {}]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set label [label_of [$driver getName]]
+      if {$label ne ""} {
+        dict incr labels $label
+        continue
+      }
+      if {[[$driver getMaster] isSequential]} {
+        dict incr labels "other registers"
+        continue
+      }
+      foreach input [$driver getITerms] {
+        set upstream [$input getNet]
+        if {[$input isInputSignal] && $upstream ne "NULL" && ![dict exists $seen $upstream]
+            && [$upstream getSigType] eq "SIGNAL"} {
+          dict set seen $upstream 1
+          lappend queue $upstream
+        }
+      }
+    }
+  }
+  set best "unknown"
+  set most 0
+  dict for {label count} $labels {
+    if {$count > $most} {
+      set best $label
+      set most $count
+    }
+  }
+  return $best
+}
+
+proc class_of {label} {
+  foreach {pattern class} {
+    {input res_answer_*} "head answers from the banks"
+    {input res_*} "results from the banks"
+    {input mirror_out_*} "mirror link from the banks"
+    {mirror_in registers} "mirror link registers"
+    {input port_req_*} "requests"
+    {input port_rsp_*} "response credits"
+    {* queue} "request queues"
+    {* u_arbiter} "arbiters"
+    {* u_wot} "write-ordering tables"
+    {* u_command} "command registers"
+    {* switch} "response switches"
+    {input *} "configuration, reset, scan"
+  } {
+    if {[string match $pattern $label]} {
+      return $class
+    }
+  }
+  return "configuration, errors, other"
+}
+
+set detail_cuts {}
+if {[info exists ::env(CUTS_AT)]} {
+  foreach x $::env(CUTS_AT) {
+    lappend detail_cuts [expr {round($x * $dbu)}]
+  }
+}
+foreach x $detail_cuts {
+  set functions($x) {}
+}
+
 for {set i 0} {$i < $cuts} {incr i} {
   set crossing($i) 0
 }
@@ -63,6 +163,11 @@ foreach net [$block getNets] {
       incr crossing($i)
     }
   }
+  foreach x $detail_cuts {
+    if {$from < $x && $to > $x} {
+      dict incr functions($x) [function_of $net]
+    }
+  }
 }
 
 set worst 0
@@ -79,3 +184,27 @@ for {set i 0} {$i < $cuts} {incr i} {
   }
 }
 puts "worst $worst_line"
+
+# crossing nets by function at the listed cuts
+foreach x $detail_cuts {
+  set total 0
+  dict for {function count} $functions($x) {
+    incr total $count
+  }
+  puts [format "\ncut x %7.2f um: %d nets, %d horizontal tracks" [expr {$x / double($dbu)}] $total [tracks_at $x]]
+  set classes {}
+  dict for {function count} $functions($x) {
+    dict incr classes [class_of $function] $count
+  }
+  foreach row [lsort -integer -decreasing -index 1 [lmap {class count} $classes {list $class $count}]] {
+    puts [format "  %-32s %5d" {*}$row]
+  }
+  set rows {}
+  dict for {function count} $functions($x) {
+    lappend rows [list $function $count]
+  }
+  puts "  by driver:"
+  foreach row [lsort -integer -decreasing -index 1 $rows] {
+    puts [format "    %-30s %5d" {*}$row]
+  }
+}

@@ -16,9 +16,14 @@ sdc = ["flow/sf_bank/shift.sdc"]
 
 # port budgets of the partition, from its register-to-pin delays
 [[timing.port]]
+name = ["cmd_valid", "cmd_kind*", "cmd_row*", "cmd_entry*", "mirror_in_data*", "mirror_in_way*"]
+modes = ["func"]
+input_ns = [0.025, 0.170]
+
+[[timing.port]]
 name = ["cmd_*", "mirror_in_*"]
 modes = ["func"]
-input_ns = [0.025, 0.150]
+input_ns = [0.025, 0.220]
 
 [[timing.port]]
 name = ["rst_n", "scan_en", "scan_in*"]

@@ -31,9 +31,14 @@ top_supply_layer = "M6"
 
 # port budgets, derived in the crossbar's physical design
 [[timing.port]]
-name = ["cmd_*", "mirror_in_*"]
+name = ["cmd_valid*", "cmd_kind*", "cmd_row*", "cmd_entry*", "mirror_in_data*", "mirror_in_way*"]
 modes = ["func"]
 output_ns = [-0.025, 0.700]
+
+[[timing.port]]
+name = ["cmd_*", "mirror_in_*"]
+modes = ["func"]
+output_ns = [-0.025, 0.650]
 
 [[timing.port]]
 name = ["res_*", "mirror_out_*"]

@@ -23,9 +23,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # crossbar commands and the diagonal bank's mirror link, from registers that stand at the
-# crossbar's edge straight across the channel; they reach the srams' data pins in the same cycle
-set commands [get_ports {cmd_* mirror_in_*}]
-set_input_delay {*}$outside -max 150 $commands
+# crossbar's edge straight across the channel. Those that reach the srams' pins in this cycle
+# leave the crossbar 700 ps, and the rest, which reach only flops here, 650 ps
+set sram_commands [get_ports {cmd_valid cmd_kind* cmd_row* cmd_entry* mirror_in_data* mirror_in_way*}]
+set_input_delay {*}$outside -max 170 $sram_commands
+set_input_delay {*}$outside -min 25 $sram_commands
+
+set commands [get_ports {cmd_opcode* cmd_source* cmd_tag* cmd_bank* cmd_port* cmd_txn* cmd_size
+  cmd_way_enable* cmd_pointer* cmd_primary_bad* cmd_send_* cmd_answer_take* mirror_in_valid
+  mirror_in_failover mirror_in_entry* mirror_in_set* mirror_in_write mirror_in_evicted
+  mirror_in_port* mirror_in_two mirror_in_size mirror_in_flit* mirror_in_second*}]
+set_input_delay {*}$outside -max 220 $commands
 set_input_delay {*}$outside -min 25 $commands
 
 # results, head answers and the mirror link to the crossbar

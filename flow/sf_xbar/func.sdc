@@ -28,9 +28,18 @@ set to_top [get_ports {port_req_credit* port_rsp_valid* port_rsp_flit* cfg_req_*
 set_output_delay {*}$outside -max 550 $to_top
 set_output_delay {*}$outside -min -25 $to_top
 
-# bank commands, results and the mirror link registers
-set commands [get_ports {cmd_* mirror_in_*}]
-set_output_delay {*}$outside -max 700 $commands
+# bank commands and the mirror link registers, from registers beside the pins. Those that reach
+# the bank's srams in the bank's own cycle leave the bank 170 ps, and the rest, which reach only
+# flops in the bank, 220 ps
+set sram_commands [get_ports {cmd_valid* cmd_kind* cmd_row* cmd_entry* mirror_in_data* mirror_in_way*}]
+set_output_delay {*}$outside -max 700 $sram_commands
+set_output_delay {*}$outside -min -25 $sram_commands
+
+set commands [get_ports {cmd_opcode* cmd_source* cmd_tag* cmd_bank* cmd_port* cmd_txn* cmd_size*
+  cmd_way_enable* cmd_pointer* cmd_primary_bad* cmd_send_* cmd_answer_take* mirror_in_valid*
+  mirror_in_failover* mirror_in_entry* mirror_in_set* mirror_in_write* mirror_in_evicted*
+  mirror_in_port* mirror_in_two* mirror_in_size* mirror_in_flit* mirror_in_second*}]
+set_output_delay {*}$outside -max 650 $commands
 set_output_delay {*}$outside -min -25 $commands
 
 set results [get_ports {res_* mirror_out_*}]

@@ -1,3 +1,13 @@
 # placement: the cells spread nearly evenly over the band, since the crossbar's wiring, not its
 # cell area, sets its size
 export PLACE_DENSITY = 0.50
+
+# cells fixed through global placement: the bank links' registers at their pins, each bank's
+# grant logic in a block of GRANT_SPAN (um) next to them, and each response switch in a block of
+# SWITCH_SPAN beside the band's midpoint; blocks leave GRANT_SPREAD of their cells' width free
+export BANK_LINK_PORTS = cmd_* mirror_in_*
+export GRANT_SPAN = 30
+export SWITCH_SPAN = 16
+export GRANT_SPREAD = 0.6
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/sf_xbar/port_registers.tcl
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/sf_xbar/port_release.tcl

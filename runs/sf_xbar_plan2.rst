@@ -1,0 +1,84 @@
+Crossbar partition: placement of the second plan
+================================================
+
+The second plan's crossbar was placed in its band of 309.312 x 48.0 um from the second plan's RTL, each run with ``make xbar-place NUM_CORES=4`` and ``make report LEVEL=sf_xbar STAGE=3_place MODE=func``. Figures are at SS with placement parasitics and ideal clocks, scan flip-flops, clock gates, 5% OCV and 27 ps of setup uncertainty, and hold at FF. They are read under the final port budgets (see the crossbar's physical design, section Port budgets of the second plan) unless a row says otherwise. Run xbar-plan2-place-1 is the state before these changes: -142.4 ps and -46.0 ns under its own budgets (700 ps on every command output), -142.4 ps and -41.6 ns under the final ones.
+
+Causes and fixes
+----------------
+
+The queues' offers to the banks missed by up to 83 ps, and every such path started at the one slice enable register, which stood at x 12.8 um beside the configuration pins while the queues of ports 2 and 3 stand at the band's east end::
+
+     3   65.8   65.8 v slice_enable$_SDFF_PN1_/QN (SDFHx4_ASAP7_75t_L)
+     2   52.3  118.1 v place18834/Y (BUFx24_ASAP7_75t_L)
+     8   89.3  207.4 v place18833/Y (BUFx10_ASAP7_75t_L)
+     3  132.9  340.3 v place18827/Y (BUFx2_ASAP7_75t_L)
+
+The enable then went through the window logic to the offer registers (921.4 ps against 838.6 ps required). Each queue now registers the enable itself, from the same input and with the same reset, and the four registers are kept apart in synthesis. From run xbar-plan2-place-2 on, no offer path starts at an enable register. The offer paths that still miss (-26.9 ps in run xbar-plan2-place-4) run from a west bank's reservation counts to an east queue's window.
+
+The response switch's select took 258 ps from a head answer's valid bit to the one-hot pick (six levels), and its fan-out to the 80-bit mux another 170 ps. The switch now prepares from flip-flops whether each source may send one flit or two and which of each pair of sources comes first in the round robin, so that a valid bit passes one eligibility gate and one blocking term for each other source. The module before and after was proven equivalent with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``: 257 of 257 equivalence cells proven), and the bench passes (``signoff run signoff/barcoo_sf.toml --only design,bench``: 15 of 15, 2.276 requests per cycle, lookup 10 cycles, failover 18). In run xbar-plan2-place-2 the same select took 150 ps after a slow first gate, but the switch of port 0 stood at x 80 um and bank 3's valid bit reached it through 145 um of wire (-65.9 ps).
+
+The command outputs missed by up to 110 ps against their 700 ps budget because their registers stood in the band's middle, and ``cmd_row``'s register reached its pin through three buffers (246 ps). ``flow/sf_xbar/port_registers.tcl`` now fixes every register of a ``cmd_*`` or ``mirror_in_*`` pin beside its pin through global placement. Beside the pins the registers take 130 to 160 ps from clock to pin, which sets the new budgets: 700 ps at the crossbar and 170 ps at the bank for the inputs that reach the bank's SRAM pins, and 650 and 220 ps for the rest. The switch's take pulses drove ``cmd_answer_take`` from the switch's own taken flags, which synthesis merges with them, 339 ps from the pin, so they are registered apart and kept.
+
+With the registers at the pins, the grant cycle still crossed the band several times, since global placement put each arbiter's compares and muxes near their data, the queues' offer registers and the write-ordering tables. Run xbar-plan2-place-3, from port 1's offer register at x 86 um to bank 1's ``cmd_tag`` register at x 267 um (-101.3 ps)::
+
+    _47563_ (185.2, 30.5)  _47572_ (88.7, 28.4)  _47573_ (206.9, 28.6)  _48266_ (155.5, 25.6)
+    _48332_ (89.4, 21.1)   _48632_ (86.7, 19.7)  _48633_ (244.8, 20.8)  cmd_tag[3] (267.1, 46.2)
+
+The script therefore also fixes each bank's grant logic (the cells on paths from the offer registers to that bank's arbiter and command registers) in a 30 um block next to its link registers, and each response switch with its select and mux in a 16 um block beside the band's midpoint. In run xbar-plan2-place-4 the worst grant path is -33.3 ps. Fixing the take registers at the banks' pins moved their share of the switch's cycle onto the pick's wire to the pin (-63.0 ps), and an error-log path from the result registers in the middle to ``err_way`` at the west edge now meanders through the blocks (-93.1 ps, 5 endpoints). After the tree and its repair (``make xbar-cts``) both are met, and the worst path is ``rst_n`` into a clock gate of the queue of port 3 (-20.1 ps).
+
+=================== ========================================================= =========== ============ ========= =========
+Run                 Change                                                     Setup WNS   Setup TNS    Hold WNS  Failing
+                                                                               (ps)        (ps)         (ps)      endpoints
+=================== ========================================================= =========== ============ ========= =========
+xbar-plan2-place-1  before the changes                                         -142.4      -41,560      +12.7     1,152
+xbar-plan2-place-2  enable per queue, prepared select, registers of the SRAM   -155.6      -16,944      +9.9      621 (1)
+                    inputs at their pins (budgets 730 and 530 ps)
+xbar-plan2-place-3  every link register at its pin, take pulses apart,         -101.3      -1,799       +14.9     117
+                    switch registers at the midpoint
+xbar-plan2-place-4  grant logic and switches in fixed blocks                   -93.1       -1,869       +15.0     106
+xbar-plan2-cts-1    tree and repair on run 4, propagated clocks                -20.1       -153         -1.4      25
+=================== ========================================================= =========== ============ ========= =========
+
+(1) Under the budgets that the run was placed with (730 ps for the SRAM inputs, 530 ps for the rest) it read -77.3 ps and -6,469 ps on 308 endpoints. Its other link registers stood up to 368 ps from their pins, which the final 650 ps do not allow.
+
+Crossing nets and global route
+------------------------------
+
+``scripts/net_cuts.tcl`` now also counts the nets that cross a given cut by the function of their driver (``CUTS_AT``), found through the flow's buffers and, for combinational cells, by the ports and named registers that their logic starts from. At the keep-out's centre (x 105.5 um) 1,598 horizontal tracks cross, and at the band's middle (x 154.66 um) 2,847:
+
+=============================== ========== ========== ========== ==========
+Nets crossing                   run 1,     run 4,     run 1,     run 4,
+                                keep-out   keep-out   middle     middle
+=============================== ========== ========== ========== ==========
+head answers from the banks     540        658        664        654
+write-ordering tables           337        542        610        650
+request queues                  326        512        338        477
+mirror link from the banks      77         148        589        664
+response switches               85         105        8          195
+mirror link registers           110        44         71         1
+command registers, arbiters     138        98         86         64
+results, configuration, other   132        139        185        189
+all                             1,745      2,246      2,551      2,894
+per horizontal track            1.09       1.41       0.90       1.02
+=============================== ========== ========== ========== ==========
+
+Each bank's head answers for all four ports, each mirror link and each bank's failover fields (from its table to the diagonal bank's command register) cross the middle whatever the placement. Placing the switches at the midpoint and the grant logic at the banks moved the answers of banks 0 and 2 and the far offers of the west queues across the keep-out's cut.
+
+The tree of run xbar-plan2-cts-1 went into the flow's global route (``make sf_xbar.do-5_1_grt``), which overflowed from its first pass and did not recover. Its congestion reports, summed over the congested gcells, read 93,232 after 5 extra iterations, 93,704 after 10, 102,332 after 15 and 97,865 after 20 (about 11,000 gcells each, 96% of the overflow horizontal, most of it at x 100 to 180 um), and the run was stopped in its 21st iteration. To compare the placements, each placed database was routed globally in a session of its own with the same layers, the platform's derating of a quarter and 5 extra iterations (``global_route -congestion_iterations 5 -allow_congestion``)::
+
+    Run                  M2 overflow   M4 overflow   M6 overflow   Total     Wire
+    xbar-plan2-place-1        54,361        36,443         8,717   100,959   845 mm
+    xbar-plan2-place-2        58,546        40,501        10,297   112,334   858 mm
+    xbar-plan2-place-3        99,944        56,827        11,882   171,430   958 mm
+    xbar-plan2-place-4       124,858        89,273        20,256   236,700   1,060 mm
+
+The band overflows in every placement, the one before these changes included, and the fixed registers and blocks, which hold the grant logic at the banks' command pins and the switches at the midpoint, add a quarter to the wire and more than double the overflow. The crossing counts put the cause in the band's height (see the crossbar's physical design, section Band capacity), which stays at 48.0 um.
+
+.. image:: img/sf_xbar_plan2_place.png
+
+The picture is run xbar-plan2-place-4 (``make image LEVEL=sf_xbar STAGE=3_place``, standard cells green, the keep-out empty in its ring). The blocks of the grant logic and of the switches are sparser than the rest, since they keep 60% of their cells' width free.
+
+Not done
+--------
+
+The placed WNS is -93.1 ps, short of -45 ps, and reaches -20.1 ps only after the tree's repair, with hold at -1.4 ps at FF. The global route does not converge on any placement of the 48.0 um band, so no detailed route was tried and no timing exists after global routing. Every run used the bank's pins as placed on the second plan's RTL before its latest pin change, which moved the answer heads and take inputs to the east end of the bank's edge; the crossbar has not been placed against the new pins. The floorplan check passes utilization (50.6% at floorplan), keep-out, layers and scan, and fails its pin item, which still expects the first plan's pins: it finds 1,328 link pins without a planned side and 1,400 bank pins more than 70 um from the die's centre line (the second plan's command pins stand at crossbar x 43 to 55 um and 255 to 267 um). The bank was not placed again with the new budgets, and the bank's slacks in the crossbar's physical design (section Port budgets of the second plan) are from its last placement on the second plan's RTL.
