@@ -10,7 +10,7 @@ handoff_fail = { echo "handoff: FAIL, $(1)" >&2; exit 1; }
 handoff_inputs = $(addprefix $(FINAL_$(1))/6_final.,odb gds v) flow/$(1)/func.sdc flow/$(1)/shift.sdc $(SIGNOFF_DIR)/$(1)/report.json \
   $(if $(filter barcoo_sf,$(1)),$(foreach partition,$(HANDOFF_PARTITIONS),$(FINAL_$(partition))/6_final.gds))
 slow_libraries = $$($(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/build/$(1) ABSTRACTS=$(CURDIR)/$(ABSTRACT_DIR) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p')
+  WORK_HOME=$(CURDIR)/build/$(1) ABSTRACTS=$(abspath $(ABSTRACT_DIR)) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p')
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-budgets
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS ! -path './logs/*' | sort | xargs sha256sum > SHA256SUMS
@@ -21,7 +21,7 @@ $(addprefix handoff-abstract-,$(HANDOFF_PARTITIONS)): handoff-abstract-%:
 	@[ -f $(FINAL_$*)/6_final.odb ] || $(call handoff_fail,$(FINAL_$*)/6_final.odb is missing)
 	@grep -qxF "database    $(FINAL_$*)/6_final.odb ($$(date -r $(FINAL_$*)/6_final.odb '+%Y-%m-%d %H:%M'))" $(ABSTRACT_DIR)/$*.source 2> /dev/null || \
 	  { echo "handoff: the $* views in $(ABSTRACT_DIR) are not from $(FINAL_$*)/6_final.odb, so they are written again"; \
-	    ABSTRACT_SOURCE=$(FINAL_$*) ABSTRACT_DIR=$(CURDIR)/$(ABSTRACT_DIR) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/abstract.sh $*; }
+	    ABSTRACT_SOURCE=$(FINAL_$*) ABSTRACT_DIR=$(abspath $(ABSTRACT_DIR)) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/abstract.sh $*; }
 
 handoff-sf_bank: handoff-abstract-sf_bank
 handoff-sf_xbar: handoff-abstract-sf_xbar
@@ -41,7 +41,7 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	for corner in $(EXTRACTION_CORNERS); do cp $(SIGNOFF_DIR)/$*/parasitics/$$corner.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef; done
 
 	$(if $(filter barcoo_sf,$*), \
-	  python3 scripts/merge_gds.py --top $(FINAL_$*)/6_final.gds --out $(HANDOFF_DIR)/$*/$*.gds \
+	  $(or $(PYTHON_EXE),python3) scripts/merge_gds.py --top $(FINAL_$*)/6_final.gds --out $(HANDOFF_DIR)/$*/$*.gds \
 	    $(foreach partition,$(HANDOFF_PARTITIONS),--partition $(partition)=$(FINAL_$(partition))/6_final.gds), \
 	  cp $(FINAL_$*)/6_final.gds $(HANDOFF_DIR)/$*/$*.gds)
 	$(if $(filter $(HANDOFF_PARTITIONS),$*), \
