@@ -8,58 +8,84 @@ Floorplan of the second plan
 
 The flow builds the floorplan of the second plan. The outline, SRAM placement, routing space and pins of the first pass are kept in the sections after this one, as built.
 
-In the bank's R0 frame the south edge faces the crossbar, and so it does in every copy. The ten SRAMs stand upright in five columns of two against the north edge, and the logic band runs along the south edge under the whole block. Each column turns its pin edge to a vertical channel that runs from the north edge of the core down into the band. Columns 0 and 1 share one channel and columns 2 and 3 another, and column 4 faces the open side east of the block. Upright SRAMs (R0 and MY) have their read data pins at the foot of the pin edge, nearest the band. The read data run down the channels into the band, and the write data, row and enables come up from it, so no net crosses an SRAM column. Above the band there is only wiring. Soft placement blockages cover the channels and the open side, so that the read stages, compares, update logic and every later addition stand in the band.
+In the bank's R0 frame the south edge faces the crossbar, and so it does in every copy. The ten SRAMs stand upright in five columns of two against the north edge, and the logic band runs along the south edge under the whole block. Each column turns its pin edge to a vertical channel that runs from the north edge of the core down into the band. Columns 0 and 1 share one channel and columns 2 and 3 another, and column 4 faces the open side east of the block. Upright SRAMs (R0 and MY) have their read data pins at the foot of the pin edge, nearest the band. The read data run down the channels into the band, and the write data, row and enables come up from it, so no net crosses an SRAM column. Above the band the channels carry wiring only. The answer slots stand in a fence at the foot of the open side, directly above their pins, and the rest of the open side is wiring only as well.
 
 ====== ========== ========== ============= ============================
 Way    x (um)     y (um)     Orientation   Pin edge faces
 ====== ========== ========== ============= ============================
-0      0.54       71.28      MY            channel at 17.26 to 35.262
-1      35.262     71.28      R0            channel at 17.26 to 35.262
-2      52.002     71.28      MY            channel at 68.722 to 86.724
-3      86.724     71.28      R0            channel at 68.722 to 86.724
-4      103.464    71.28      MY            open side east of 120.184
-5      0.54       28.08      MY            channel at 17.26 to 35.262
-6      35.262     28.08      R0            channel at 17.26 to 35.262
-7      52.002     28.08      MY            channel at 68.722 to 86.724
-8      86.724     28.08      R0            channel at 68.722 to 86.724
-9      103.464    28.08      MY            open side east of 120.184
+0      0.54       79.92      MY            channel at 17.26 to 35.262
+1      35.262     79.92      R0            channel at 17.26 to 35.262
+2      52.002     79.92      MY            channel at 68.722 to 86.724
+3      86.724     79.92      R0            channel at 68.722 to 86.724
+4      103.464    79.92      MY            open side east of 120.184
+5      0.54       36.72      MY            channel at 17.26 to 35.262
+6      35.262     36.72      R0            channel at 17.26 to 35.262
+7      52.002     36.72      MY            channel at 68.722 to 86.724
+8      86.724     36.72      R0            channel at 68.722 to 86.724
+9      103.464    36.72      MY            open side east of 120.184
 ====== ========== ========== ============= ============================
 
-The sizes are derived as follows, for the second plan's 2,400 um\ :sup:`2` of standard cells and taps.
+The sizes are derived as follows, for the second plan's 2,820.6 um\ :sup:`2` of standard cells and taps at floorplan.
 
 ======================= ===================================================================
 Item                    Derivation
 ======================= ===================================================================
-core area at 53%        (2,400 + 7,022.4) / 0.53 = 17,778 um\ :sup:`2`
 SRAM stack              two rows on the 2.16 um SRAM grid, 43.2 um apart: 85.2 um
-logic band              every standard cell at 55% over the core width, 2,400 / (0.55 x 157.2)
-                        = 27.8 um, so the lower row starts 13 grid steps up, at 28.08 um
-core height             the upper row ends at 113.28 um, and the core at the next row
-                        boundary, 113.4 um: 113.13 um (419 rows)
-core width              17,778 / 113.13 = 157.15 um, 2,912 sites (157.248 um)
-die                     158.328 x 113.67 um, half an M5 pitch off the track grid
+logic band              set by the wiring that runs along it (below): the lower row starts
+                        17 grid steps up, at 36.72 um, and the band is 36.45 um high
+core height             the upper row ends at 121.92 um, and the core at the next row
+                        boundary, 122.04 um: 121.77 um (451 rows)
+core width              the first outline's 158.112 um (2,928 sites) is kept
+utilization             (2,822.6 + 7,022.4) / (158.112 x 121.77) = 51.1%, taps of the
+                        extra rows included
+die                     159.192 x 122.31 um, half an M5 pitch off the track grid
 channel                 333 nets at the mouth (below), 18 um
-open side               the rest of the width, 37.604 um
+open side               the rest of the width, 38.468 um
 ======================= ===================================================================
 
-The channel width is set by the nets that run in it. At its mouth a channel carries the read data of its four ways (256 nets), the write data, row and write enable (73 nets after synthesis), the chip enables and a few clock and scan nets, 333 nets in all as placed. An 18 um channel has 875 vertical tracks on M3 and M5, about 610 after the router's derating and the supply straps, so these nets take 55% of them. The rest is left for the turn into the band, where every net needs a via stack and a horizontal stub next to its neighbours, and for the hold buffers at the SRAM inputs. The first pass's 12 um channel would be at 82%. The open side carries 203 nets for ways 4 and 9. In the band, the busiest vertical cut (under ways 2 and 7) is crossed by 314 nets after global routing, against 1,299 horizontal tracks on M2 and M4.
+The band is the only place where a net can run east to west, because the SRAMs block M2 and M4 and the bank has no horizontal layer above them. On the first outline of the second plan (a 32.13 um band, 117.99 um die) global routing failed with an overflow of 7,832. Every net between the west channel and the logic east of it crossed columns 1 and 2 in the band, 526 and 605 nets against about 1,500 tracks on M2 and M4, while the band held all 2,820 um\ :sup:`2` of cells (55%), and the router sent the rest over the SRAMs. The answer slots (four ports of four slots), whose heads feed 332 pins, were spread along the whole band. Four changes answer this, and with them the bank routes globally without overflow after the clock tree (run record of the second plan's netlist).
 
-The band's 55% leaves room for its own wiring below the placement density of 62%. With the first-pass netlist (1,366 um\ :sup:`2` as placed) the same outline measures 47.2%, which is below the 53% target until the second plan's logic is in.
+* The answer slots, 696 registers and 4,391 gates (704 um\ :sup:`2`), stand in a fence on the open side, from the band's top edge up to the height at which they fill 40% of it (36.72 to 82.62 um, ``OPEN_SIDE_FILL``). Their inputs are the answer of the update stage and the failover answer of the mirror link, and their outputs the answer heads, so only the nets through the fence's foot (about 1,050) join them to the band.
+* The answer pins and their take inputs lie at the east end of the south edge, under the fence, so that the heads drop straight to their pins. The mirror link lies west of them and the results and commands further west, toward the band's centre, where the compares stand.
+* The band is 4.32 um (two grid steps) taller than its area needs, and global placement spreads the band's cells at a target density of 40%, about their average over the band, instead of packing them at the data flow's centre at 62%. The slice outline allows the bank about 4.6 um of height (below).
+* Global routing derates M4 by a fifth instead of the platform's quarter (``flow/sf_bank/route.tcl``), as it does M5, because M4 carries no cell pins in the band. Without it, 4 of overflow were left in one column of global routing cells just east of the east channel (x 87.8 um), where the band's busiest cut lies.
+
+The fence is an exclusive placement region. Its registers are found by name (``g_port*.u_slots.*``) and its gates by their connections, because synthesis flattens the bank: a gate joins when all its loads are in the fence or are answer pins (a slot's input cone), or when its drivers are in the fence, are pins, or are gates fed by pins alone (the shift muxes, whose selects decode ``cmd_answer_take``). A gate that also serves the band stays in the band. Global placement counts every placement blockage inside each region it places, so with the blockages over the channels the fence had no room left. The flow therefore holds back the rows of the channels and of the open side above the fence during global placement, instead of the blockages, and puts rows and blockages back before the legalizer (``flow/sf_bank/open_side.tcl``, ``flow/sf_bank/channel_release.tcl``). The fence is lifted at the same point, so that clock and repair buffers, which join no group, are legalized where they are inserted.
+
+Only the slots are fenced. With the victim table in the fence and the update stage in the band, the path from the victim table through the update to the slots crossed the fence's edge three times (-144.4 ps at placement). With the write buffer in the fence, the path from ``cmd_entry`` through the buffer's read mux to the SRAMs' write data and chip enables ran up into the fence and back (-65.6 ps). With the victim table, the update stage and every result register in the fence, its foot carried about 2,300 nets against 1,869 vertical tracks, and the band's east end overflowed.
+
+The channel width is set by the nets that run in it. At its mouth a channel carries the read data of its four ways (256 nets), the write data, row and write enable (73 nets after synthesis), the chip enables and a few clock and scan nets, 333 nets in all as placed. An 18 um channel has 875 vertical tracks on M3 and M5, about 610 after the router's derating and the supply straps, so these nets take 55% of them. The rest is left for the turn into the band, where every net needs a via stack and a horizontal stub next to its neighbours, and for the hold buffers at the SRAM inputs.
+
+=============================== ============== =========== ============== ============
+Vertical cut of the band        under ways     First       Second plan,   Second plan,
+                                               outline     first outline  as built
+=============================== ============== =========== ============== ============
+column 1                        1 and 6        190         526            395
+column 2                        2 and 7        314         605            349
+column 3                        3 and 8        145         455            504
+column 4                        4 and 9        73          305            452
+band tracks (M2 and M4)                        1,299       1,501          1,703
+=============================== ============== =========== ============== ============
+
+The counts as built are higher than with the band's cells packed at its centre (212 to 435), because the cells now reach both ends of the band, but the band's local wiring is spread over its whole length, and the overflow fell from 427 to 4 before the change to M4.
 
 The write data, row and write enable each reach all ten SRAMs. A placement estimate draws such a net as one tree straight across the SRAM columns, which the router cannot follow, and timing-driven placement buffers it there. Before global placement, every net that reaches more than one SRAM therefore gets a buffer for each channel, which drives only that channel's SRAM pins (``flow/sf_bank/channel_feed.tcl``). The buffers of a channel stand in the rows just below its mouth, fixed through global placement and released to the legalizer and the repair after it (``flow/sf_bank/channel_release.tcl``). The rest of each net then lies in the band. The SRAMs' clock pins are left to the clock tree.
 
-Every signal pin lies on the south edge, on M5, two tracks apart. The pins are grouped by link and found by their prefix, so that ports of the second plan take their place without a change to ``flow/sf_bank/pins.tcl``. The commands, results and answer heads are centred on the edge, with the clock and reset between them, configuration and scan lie west of them, and the mirror link lies east of them, toward the die's centre column. Each group's stretch is its pin count times the pitch, with a sixth more and four pitches for the M5 straps that cross it. The second plan's stretches below are estimates from its port counts.
+Every signal pin lies on the south edge, on M5, two tracks apart. The pins are grouped by link and found by their prefix. Each group's stretch is its pin count times the pitch, with a sixth more and four pitches for the M5 straps that cross it, and the row ends 2 um from the east edge.
 
-======================================== ============ ======================= =======================
-Group (west to east)                     Prefixes     First-pass netlist (um) Second plan (um)
-======================================== ============ ======================= =======================
-configuration and scan                   cfg, scan    59.50 to 62.01          about 49 to 51
-commands                                 cmd          62.01 to 78.19          about 51 to 64
-clock and reset                          clk, rst_n   78.19 to 78.80          about 64 to 65
-results and answer heads                 res          78.80 to 96.32          about 65 to 107
-mirror link, in then out                 mirror_in,   \-                      about 107 to 150
-                                         mirror_out
-======================================== ============ ======================= =======================
+======================================== ================================= ======= ===================
+Group (west to east)                     Prefixes                          Pins    Stretch x (um)
+======================================== ================================= ======= ===================
+configuration and scan                   cfg, scan                         19      63.00 to 65.51
+commands                                 cmd (without cmd_answer_take)     98      65.51 to 76.87
+clock and reset                          clk, rst_n                        2       76.87 to 77.48
+results                                  res (without res_answer)          30      77.48 to 81.22
+mirror link, in                          mirror_in                         166     81.22 to 100.20
+mirror link, out                         mirror_out                        166     100.20 to 119.18
+answer heads and their take inputs       res_answer, cmd_answer_take       336     119.18 to 157.19
+======================================== ================================= ======= ===================
+
+The outline leaves the slice within its goals. With the bank 122.31 um high the slice is 2 x 122.31 + 61.29 = 305.91 um high and 329.4 um wide, 100,767 um\ :sup:`2` at 1.077:1, against at most 101,000 um\ :sup:`2` and 1.05 to 1.15. A narrower, taller bank at 53% was not taken. The overflow was horizontal wiring along the band, which a narrower bank does not relieve, since the same nets cross the same columns, and it would shorten the open side that holds the slots and widen the crossbar band.
 
 Outline
 -------

@@ -232,12 +232,13 @@ Item                                    Derivation
 ======================================= =============================================================
 bank area                               10 SRAMs of 16.72 x 42 um (7,022.4 um\ :sup:`2`) and 2,820.6
                                         um\ :sup:`2` of cells and taps: 9,843 um\ :sup:`2`
-bank core at 53%                        9,843 / 0.53 = 18,572 um\ :sup:`2`
 bank core height                        the SRAM stack of two rows 43.2 um apart (85.2 um) and a
-                                        logic band of 32.4 um, the cells at 55% over the core's
-                                        width: 117.45 um (435 rows)
-bank core width                         18,572 / 117.45 = 158.13 um, 2,928 sites (158.112 um), 53.0%
-bank die                                with the core's margins: 159.192 x 117.99 um
+                                        logic band of 36.45 um, which its horizontal wiring needs
+                                        (bank-v2-grt-1 overflowed with 32.13 um): 121.77 um
+bank core width                         2,928 sites (158.112 um), the SRAM columns, their channels
+                                        and the open side east of them
+bank utilization                        9,843 / (158.112 x 121.77) = 51.1%, within the 53% +/- 2%
+bank die                                with the core's margins: 159.192 x 122.31 um
 die width                               two bank columns and an 11.016 um channel:
                                         2 x 159.192 + 11.016 = 329.4 um
 crossbar area                           6,813 um\ :sup:`2` of cells and taps (44,186 cells at
@@ -245,29 +246,29 @@ crossbar area                           6,813 um\ :sup:`2` of cells and taps (44
 crossbar core at 50%                    6,813 / 0.50 + 400 = 14,026 um\ :sup:`2`
 crossbar band                           14,026 um\ :sup:`2` over the 307.152 um wide core is 45.67 um,
                                         48.0 um with the core's 1.08 um margins (49.8%)
-die height                              two bank rows, the channels of 6.234 um (south) and 7.056 um
-                                        (north) and the band: 2 x 117.99 + 13.29 + 48.0 = 297.27 um
-die                                     329.4 x 297.27 um, 97,922 um\ :sup:`2`, 1.108:1
+die height                              two bank rows, the channels of 6.33 um (south) and 6.96 um
+                                        (north) and the band: 2 x 122.31 + 13.29 + 48.0 = 305.91 um
+die                                     329.4 x 305.91 um, 100,767 um\ :sup:`2`, 1.077:1
 ======================================= =============================================================
 
-The die meets the goals of at most 101,000 um\ :sup:`2` and an aspect of 1.05 to 1.15. The crossbar is 309.312 um wide, between strips of 9.792 and 10.296 um at its ends where the top's port registers stand. Every channel is within the 12 um allowed.
+The die meets the goals of at most 101,000 um\ :sup:`2` and an aspect of 1.05 to 1.15, with 233 um\ :sup:`2` to spare on the area. The crossbar is 309.312 um wide, between strips of 9.792 and 10.296 um at its ends where the top's port registers stand. Every channel is within the 12 um allowed.
 
 =================================== ======================== ==================== ===================
 Region                              Orientation              x (um)               y (um)
 =================================== ======================== ==================== ===================
-bank 0                              R0                       0 to 159.192         179.28 to 297.27
-bank 1                              MY                       170.208 to 329.4     179.28 to 297.27
-bank 2                              MX                       0 to 159.192         0 to 117.99
-bank 3                              R180                     170.208 to 329.4     0 to 117.99
-crossbar                            R0                       9.792 to 319.104     124.224 to 172.224
-top, ports 0 and 1, configuration   \-                       0 to 9.792           124.224 to 172.224
-top, ports 2 and 3                  \-                       319.104 to 329.4     124.224 to 172.224
-sensor keep-out                     \-                       105.29 to 125.29     138.635 to 158.635
+bank 0                              R0                       0 to 159.192         183.6 to 305.91
+bank 1                              MY                       170.208 to 329.4     183.6 to 305.91
+bank 2                              MX                       0 to 159.192         0 to 122.31
+bank 3                              R180                     170.208 to 329.4     0 to 122.31
+crossbar                            R0                       9.792 to 319.104     128.64 to 176.64
+top, ports 0 and 1, configuration   \-                       0 to 9.792           128.64 to 176.64
+top, ports 2 and 3                  \-                       319.104 to 329.4     128.64 to 176.64
+sensor keep-out                     \-                       105.29 to 125.29     142.955 to 162.955
 =================================== ======================== ==================== ===================
 
-The keep-out is centered 35% of the width from the west edge (0.35 x 329.4 = 115.29 um) and half the height from the south edge (148.635 um). It lies inside the crossbar, 14.4 um above its south edge and 13.6 um below its north edge. The crossbar carries it as a hard placement blockage and as routing blockages on M1 to M6, with its rows, rails and straps cut out, and the top routes nothing on M1 to M6 there either. The traffic of ports 0 and 1 and of the configuration link passes above and below it.
+The keep-out is centered 35% of the width from the west edge (0.35 x 329.4 = 115.29 um) and half the height from the south edge (152.955 um). It lies inside the crossbar, 14.3 um above its south edge and 13.7 um below its north edge. The crossbar carries it as a hard placement blockage and as routing blockages on M1 to M6, with its rows, rails and straps cut out, and the top routes nothing on M1 to M6 there either. The traffic of ports 0 and 1 and of the configuration link passes above and below it.
 
-In a bank (as placed in R0) the south edge faces the crossbar. The ten SRAMs stand upright in five columns of two against the north edge, and each column turns its pin edge to a vertical channel that runs down into the logic band along the south edge, so no net crosses an SRAM column (derived in :doc:`the bank's physical design <physical_bank>`). Every bank pin lies on the south edge, with the mirror link toward the die's vertical center line, where the diagonal bank's link is nearest.
+In a bank (as placed in R0) the south edge faces the crossbar. The ten SRAMs stand upright in five columns of two against the north edge, and each column turns its pin edge to a vertical channel that runs down into the logic band along the south edge, so no net crosses an SRAM column (derived in :doc:`the bank's physical design <physical_bank>`). Every bank pin lies on the south edge. The head answers and their takes lie at the end toward the die's vertical center line, under the answer slots, which stand in a region at the foot of the open side, and the mirror link lies next to them, where the diagonal bank's link is nearest.
 
 The pins of ports 0 and 1 and of ports 2 and 3 lie on M4 and M6 along the crossbar band at the west and east edges. The south-edge pins (``clk``, ``rst_n``, ``err_irq`` and the scan ports) lie on M7 or in the channel between banks 2 and 3.
 

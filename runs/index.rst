@@ -127,4 +127,16 @@ xbar-plan2-place-3 sf_xbar   detailed placement    -101.3     -1,799       +14.9
 xbar-plan2-place-4 sf_xbar   detailed placement    -93.1      -1,869       +15.0      236,700    \-     7,488        :doc:`sf_xbar_plan2`
 xbar-plan2-cts-1   sf_xbar   clock tree            -20.1      -153         -1.4       \-         \-     8,137        :doc:`sf_xbar_plan2`
 xbar-plan2-grt-1   sf_xbar   global route, stopped \-         \-           \-         congested  \-     \-           :doc:`sf_xbar_plan2`
+bank-v2-place-3    sf_bank   detailed placement    -144.4     -30,397      +15.5      \-         \-     2,943        :doc:`sf_bank_plan2`
+bank-v2-place-4    sf_bank   detailed placement    -65.6      -8,041       +15.3      \-         \-     2,989        :doc:`sf_bank_plan2`
+bank-v2-place-5    sf_bank   detailed placement    -40.2 out  \-           \-         28,537 est \-     \-           :doc:`sf_bank_plan2`
+bank-v2-place-6    sf_bank   detailed placement    -92.0      -7,607       +15.5      953 est    \-     2,877        :doc:`sf_bank_plan2`
+bank-v2-place-7    sf_bank   detailed placement    +1.7       0            +15.2      136 est    \-     2,876        :doc:`sf_bank_plan2`
+bank-v2-grt-2      sf_bank   global route, failed  +30.4 tree \-           +9.9 tree  427        \-     \-           :doc:`sf_bank_plan2`
+bank-v2-place-8    sf_bank   detailed placement    -6.7       -16.6        +15.4      9 est      \-     2,897        :doc:`sf_bank_plan2`
+bank-v2-grt-3      sf_bank   global route, failed  +30.1 tree \-           +10.0 tree 26         \-     \-           :doc:`sf_bank_plan2`
+bank-v2-place-9    sf_bank   detailed placement    -79.7      -9,537       +15.4      \-         \-     2,903        :doc:`sf_bank_plan2`
+bank-v2-grt-4      sf_bank   global route, failed  +30.0 tree \-           +9.8 tree  4          \-     \-           :doc:`sf_bank_plan2`
+bank-v2-grt-5      sf_bank   global route, failed  \-         \-           \-         3          \-     \-           :doc:`sf_bank_plan2`
+bank-v2-grt-6      sf_bank   global route          +25.6      0            -5.4       0          \-     3,258        :doc:`sf_bank_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -56,3 +56,82 @@ cells, area                                10,970, 1,366.6 um2  placement
 The worst read path runs from way 2 (upper row) down its channel into the SEC-DED decoder in the band; its read net carries 17.2 fF. The flow's own report after global routing gives the clock slack as +36.3 ps. Global routing with its repair took 2 min 21 s, against 12 to 16 minutes on the first pass's floorplan, and the placement from floorplan to detailed placement about 2 minutes.
 
 Not run: detailed routing, extraction and every sign-off check, so no figure here rests on routed wires. The SRAM's view is typical only, and its read delay does not depend on the load, so the long read nets down the channels cost only their wire delay in these figures, which are estimates.
+
+The second plan's netlist
+-------------------------
+
+The second plan's RTL (18,714 cells, 2,820.6 um\ :sup:`2` of cells and taps at floorplan) was placed on the outline derived for it, 159.192 x 117.99 um with a 32.13 um band. Each run was ``make bank-place NUM_CORES=4`` and ``make report LEVEL=sf_bank STAGE=3_place MODE=func``, with ``scripts/sram_cuts.tcl`` on the placed database, and the runs named grt went on with ``make bank-cts`` and ``make sf_bank.do-5_1_grt``. Setup is at SS with placement parasitics and ideal clocks. The four crossing counts are the nets that cross the band under the columns of ways 1 and 6, 2 and 7, 3 and 8, and 4 and 9. A trial global route of the placed database alone (ten congestion iterations, no clock tree) served to compare placements before the full runs; its overflow came out about a third of the flow's. Setup after the tree is the flow's figure after its repair, which works to a 30 ps margin. From bank-v2-place-9 on, the constraints carry the new command budgets (170 ps for the inputs that reach the SRAM pins, 220 ps for the other commands and the mirror link's inputs, against 150 ps before).
+
+================= ================================================================ ========== ===================== ============
+Run               Change                                                           Setup (ps) Crossings             Overflow
+================= ================================================================ ========== ===================== ============
+bank-v2-place-1   first placement, command budget 250 ps                           -58.4      \-                    \-
+bank-v2-place-2   write data mux steered by ``cmd_entry`` alone, budget 150 ps     +15.1      526, 605, 455, 305    \-
+bank-v2-grt-1     tree and global route of bank-v2-place-2                         +30.5 tree \-                    7,832
+bank-v2-place-3   fence on the open side for the slots, write buffer and victim    -144.4     189, 178, 225, 244    \-
+                  table, answer pins under it
+bank-v2-place-4   and the update stage                                             -65.6      197, 210, 351, 448    \-
+bank-v2-place-5   write buffer back in the band                                    -40.2 out  189, 184, 238, 300    28,537 trial
+bank-v2-place-6   only the slots, in a fence at the open side's foot               -92.0      318, 388, 524, 339    953 trial
+bank-v2-place-7   band 4.32 um taller, ``cmd_answer_take`` under the fence         +1.7       212, 383, 435, 299    136 trial
+bank-v2-grt-2     tree and global route of bank-v2-place-7                         +30.4 tree \-                    427
+bank-v2-place-8   placement density 45% and the fence sized at 42%                 -6.7       \-                    9 trial
+bank-v2-grt-3     tree and global route of bank-v2-place-8                         +30.1 tree \-                    26
+bank-v2-place-9   placement density 40%, fence sized at 40%, new budgets           -79.7      395, 349, 504, 452    \-
+bank-v2-grt-4     tree and global route of bank-v2-place-9                         +30.0 tree \-                    4
+bank-v2-grt-5     global route of bank-v2-grt-4 with 60 congestion iterations      \-         \-                    3
+bank-v2-grt-6     bank-v2-place-9 rebuilt, M4 derated by a fifth in global routing +25.6 grt  395, 349, 504, 452    0
+================= ================================================================ ========== ===================== ============
+
+The setup figure of bank-v2-place-5 is the worst of the SRAM inputs and the outputs only (at ``res_answer_second``), since the register paths were not reported for it.
+
+In bank-v2-place-2 the band held all of the bank's logic at 55%, and global routing (bank-v2-grt-1) found 2,064 of its overflow in the band, all of it horizontal, under columns 1 and 2, which stand back to back. The other 5,768 lay over the same columns above the band, where the SRAMs leave no horizontal track, on nets whose pins all lie in the band and which the router pushed out of it: the channel feeds of the write data on their way to the three mouths, the read data of the west channel on their way to the compares, and the mirror link's inputs. The answer slots were spread along the band from x 20 to 125 um, and 45 of their head nets alone crossed column 2.
+
+::
+
+    M2              309188        119228           38.56%             4 /  1 / 5977
+    M3              368500        188034           51.03%             1 /  3 / 348
+    M4              309420        114338           36.95%             5 /  0 / 1472
+    M5              328708         67560           20.55%             1 /  1 / 35
+
+Global placement twice failed on the fence before bank-v2-place-3. An empty group in the placement ahead of the pins diverged (GPL-0304), so the group is made after the pins are placed. With the soft blockages over the channels in place, the fence's placement counted their 3,842 um\ :sup:`2` as its own fixed area, took a negative free area and diverged (GPL-0305), so the channel rows are held back during global placement instead.
+
+Fencing the victim table and the write buffer with the slots moved the crossings under columns 1 and 2 below 200, but cut paths apart. In bank-v2-place-3 the path from the victim table through the update stage into a slot crossed the fence's edge three times (-144.4 ps), and with the update stage fenced as well (bank-v2-place-4) the path from ``cmd_entry`` through the buffer's way mux to the chip enables ran up into the fence and back (-65.6 ps). With the buffer back in the band (bank-v2-place-5) the inputs met timing, but the fence's foot carried 2,345 nets against 1,869 vertical tracks, and the trial route overflowed by 28,537 at the band's east end. Fencing only the slots (bank-v2-place-6) brought the foot to 1,112 nets and the trial to 953, with ``cmd_answer_take`` 60 um from the slots that it shifts (-92.0 ps). Its pins went under the fence with the answer heads, and the band grew by two grid steps (bank-v2-place-7, +1.7 ps), which left 427 of overflow after the tree, all of it in the band on both sides of the east channel (x 64 to 100 um). The band's ends were empty there: the placer had packed its cells at the data flow's centre at the 62% target. At 45% (bank-v2-place-8) they spread over the band's whole length, and 26 were left, in one column of global routing cells just east of the channel (x 87.8 um).
+
+At 40% (bank-v2-place-9) the target is about the band's own average utilization (39.4% as global placement counts it), so the band's cells fill it evenly from end to end, and the overflow after the tree fell to 4 (M2 1, M4 3), again at x 87.8 um, y 14 to 15.4 um. Sixty congestion iterations in place of thirty left 3 (bank-v2-grt-5), so more negotiation is no cure, and the setting was not kept. The crossing counts rose against bank-v2-place-7, because the cells now reach both ends of the band, while the band's local wiring no longer piles up at its centre.
+
+::
+
+    M2              328251        130167           39.65%             1 /  0 /  1
+    M3              390012        179103           45.92%             0 /  0 /  0
+    M4              328311        116991           35.63%             1 /  0 /  3
+    M5              348222         87650           25.17%             0 /  0 /  0
+
+The placed setup of bank-v2-place-9 (-79.7 ps, TNS -9,537 ps) is set by the new 220 ps budget on ``cmd_answer_take``, whose path through the slots' shift control to every slot register takes 684 ps from the pin. The answer outputs read -28.2 ps and the SRAM inputs +18.4 ps at placement. The repair after the tree brings setup to its 30 ps margin and hold to +9.8 ps.
+
+=============================== ============================== ==============================
+Figure                          bank-v2-place-2, bank-v2-grt-1 bank-v2-place-9, bank-v2-grt-6
+=============================== ============================== ==============================
+die                             159.192 x 117.99 um            159.192 x 122.31 um
+band height                     32.13 um                       36.45 um
+utilization at floorplan        53.0%                          51.1%
+cells, area as placed           2,877.7 um\ :sup:`2`           2,902.8 um\ :sup:`2`
+setup at placement (SS)         +15.1 ps (150 ps budgets)      -79.7 ps (170 and 220 ps)
+hold at placement (FF)          +15.4 ps                       +15.4 ps
+setup, hold after the tree      +30.5 ps, +10.0 ps             +30.0 ps, +9.8 ps
+global-route overflow           7,832                          0
+setup, hold after global route  \-                             +25.6 ps, -5.4 ps
+crossings of the band           526, 605, 455, 305             395, 349, 504, 452
+nets through the fence's foot   \-                             1,045 against 1,869 tracks
+=============================== ============================== ==============================
+
+The last overflow lay at the band's busiest vertical cut, just east of the east channel, where the read data of ways 3, 4, 8 and 9, the mirror link's inputs and the write buffer's nets pass toward the compares at the band's centre, and the band has no height left to give (two grid steps are 4.32 of the 4.6 um that the slice outline allows). M4 carries no cell pins in the band, so global routing derates it by a fifth instead of a quarter, as it already did M5. The placement was built again from the floorplan (a comment had changed) and came out identical, and with that setting global routing ended without overflow (bank-v2-grt-6). Its repair left setup at +25.6 ps and hold at -5.4 ps at one endpoint, the chip enable of way 8's SRAM (RSZ-0064), and added 61 setup and 8 hold buffers.
+
+::
+
+    M2              328251        119536           36.42%             0 /  0 /  0
+    M3              390012        162657           41.71%             0 /  0 /  0
+    M4              331815        124237           37.44%             0 /  0 /  0
+    M5              348222         87585           25.15%             0 /  0 /  0
+
+Not run: detailed routing, extraction and every sign-off check, so whether the detailed router can use the fifth of M4 that global routing now counts on is open, and so is the hold miss at way 8's chip enable. The layout picture in ``runs/img/sf_bank_place.png`` still shows bank-plan2-6.

@@ -16,7 +16,7 @@ export SDC_FILE = $(CONSTRAINTS_SDC)
 # outline: the core is ten sites and one row inside the die, so that the rails stay inside;
 # the width is half an m5 pitch off the track grid, so that a mirrored copy keeps its pins on the top's tracks
 export BANK_WIDTH = 159.192
-export BANK_HEIGHT = 117.99
+export BANK_HEIGHT = 122.31
 export CORE_MARGIN_X = 0.54
 export CORE_MARGIN_Y = 0.27
 export DIE_AREA = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
@@ -26,7 +26,7 @@ export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
 # floorplan
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/sf_bank/floorplan.tcl
 export SRAM_CHANNEL = 18
-export LOGIC_BAND = 32
+export LOGIC_BAND = 36
 export SRAM_HALO = 2
 export MACRO_ROWS_HALO_X = $(SRAM_HALO)
 export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
@@ -47,7 +47,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
-export PLACE_DENSITY = 0.62
+# the band's cells are spread over its whole length, since packed at the data flow's centre
+# they left the band's ends empty and overflowed its tracks beside the channels
+export PLACE_DENSITY = 0.40
 
 # scan
 export SCAN_CHAINS = 1

@@ -91,7 +91,8 @@ foreach sram $srams {
 # above the band there is wiring only, in the channels and beside an open column too, so that
 # the read stages and the logic that joins the ways stand in the band, where nothing has to
 # cross an sram; global placement keeps cells out of a soft blockage, and the legalizer and
-# repair may still put a buffer there
+# repair may still put a buffer there; the answer slots get a fence at the foot of the open
+# side ahead of global placement (flow/sf_bank/open_side.tcl)
 set free_from [$core xMin]
 foreach column [concat $columns [list [list [$core xMax]]]] {
   set free_to [lindex $column 0]

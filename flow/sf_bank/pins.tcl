@@ -1,6 +1,7 @@
 # every signal pin is on the south edge, which faces the crossbar in all four copies, on m5;
 # from west to east: configuration and scan, the crossbar commands, clock and reset, the
-# results and answers, and the mirror link toward the die's centre column
+# results, the mirror link, and the answer heads with their take inputs beneath the fence on
+# the open side, where the answer slots stand
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,17 +11,17 @@ set track [$block findTrackGrid [$tech findLayer M5]]
 set m5_pitch [expr {[lindex [$track getGridX] 1] - [lindex [$track getGridX] 0]}]
 set pitch [expr {$m5_pitch * $::env(PIN_PITCH_TRACKS)}]
 
-proc pin_names {patterns} {
+proc pin_names {patterns {except {}}} {
   set names {}
   foreach pattern $patterns {
     set ports [lmap port [get_ports -quiet $pattern] {get_name $port}]
-    lappend names {*}[lsort -dictionary $ports]
+    lappend names {*}[lsort -dictionary [lsearch -all -inline -not -glob $ports $except]]
   }
   return $names
 }
 set west_groups [list [pin_names {cfg_* scan_*}]]
-set middle_groups [list [pin_names {cmd_*}] [pin_names {clk rst_n}] [pin_names {res_*}]]
-set east_groups [list [pin_names {mirror_in_*}] [pin_names {mirror_out_*}]]
+set middle_groups [list [pin_names {cmd_*} cmd_answer_take*] [pin_names {clk rst_n}] [pin_names {res_*} res_answer_*]]
+set east_groups [list [pin_names {mirror_in_*}] [pin_names {mirror_out_*}] [pin_names {cmd_answer_take* res_answer_*}]]
 
 # a port of no group goes to the west end
 set grouped [concat {*}$west_groups {*}$middle_groups {*}$east_groups]
@@ -51,7 +52,7 @@ proc total {groups pitch} {
 }
 
 # the commands and results are centred on the edge, and the row moves west only if the
-# mirror link would otherwise come closer to the east edge than the margin
+# answer heads would otherwise come closer to the east edge than the margin
 set middle [expr {round([$die xMax] * $::env(PIN_MIDDLE))}]
 set x [expr {$middle - [total $middle_groups $pitch] / 2 - [total $west_groups $pitch]}]
 set east [expr {[$die xMax] - round($::env(PIN_EAST_MARGIN) * $dbu)}]

@@ -2,6 +2,10 @@
 # m3 and m5; m5 has no pins there, so it is derated less than the platform's quarter
 set_global_routing_layer_adjustment M5 0.15
 
+# the band's busiest cut, east of the east channel, is crossed on m2 and m4; m4 carries no
+# cell pins in the band, so it is derated by a fifth
+set_global_routing_layer_adjustment M4 0.20
+
 set block [ord::get_db_block]
 
 # the tree's root nets carry the tree builder's non-default rule; with it, the incremental
