@@ -6,7 +6,7 @@ Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from
 
 The picture is the first full pass (top-eco-9 with bank-fix-3 and xbar-eco-8, `make picture`). The second plan has no routed layout yet.
 
-The design is **not signed off**. This checkout holds the **second plan**: the first full pass took every level to GDS and showed that its split could not reach the required outline (310.4 x 340.5 um, 0.91:1), so the banks now keep their own words, answers and victims, and the crossbar keeps only the ordering state, the switch and the link registers (specification, Hierarchy and names). The second plan's specification, interface, review, protocol models, RTL, testbench, constraints and floorplans are in place, and each level has been placed. Its judgement before routing is not finished: the crossbar misses its placed timing target, the bank overflows global routing, and the top misses its placed target on the reset input (see Status). The first pass's layouts and figures are those of commit 38c07f0 and are kept below for reference.
+The design is **not signed off**. This checkout holds the **second plan**: the first full pass took every level to GDS and showed that its split could not reach the required outline (310.4 x 340.5 um, 0.91:1), so the banks now keep their own words, answers and victims, and the crossbar keeps only the ordering state, the switch and the link registers (specification, Hierarchy and names). The second plan's specification, interface, review, protocol models, RTL, testbench, constraints and floorplans are in place, and each level has been placed. Its judgement before routing is not passed: the crossbar's band does not route globally and misses its placed timing target, the bank routes globally but misses its placed target on one input, and the top misses its placed target on the reset input (see Status). The first pass's layouts and figures are those of commit 38c07f0 and are kept below for reference.
 
 ## Second plan: targets and results
 
@@ -17,28 +17,29 @@ The design is **not signed off**. This checkout holds the **second plan**: the f
 | Sustained throughput, one request in four modifying by entry writes | at least 2.0 requests/cycle, under the 2.67 bound | 2.276 (6,809 completed requests, 1,702 entry writes; 24 retry answers and 172 VICTIM_DONE requests counted apart) | bench, test=workload |
 | Primary before mirror under injected errors | no mirror row written ahead of its primary | met in every run of the white-box bench | extra bench, test=ordering,mirror and test=workload |
 | Coverage, top | 90% lines and branches | 100% lines, 99.4% branches | signoff coverage |
-| Mutants | the command's bars | met at every level: top 100% and 90% (all and control draws), bank 96.7% and 80%, crossbar 90% and 90% | signoff mutants per level |
+| Mutants | the command's bars | met at every level: top 30 of 30 and 19 of 20 (all and control draws), bank 30 of 30 and 17 of 20, crossbar 30 of 30 and 20 of 20; the 4 survivors only hold a clock gate open or reload an unchanged value | signoff mutants per level |
 | Protocol models | no error, each under 5 minutes | messages 21.5 M states in 114 s, pipeline 4.4 M states in 143 s, both broken copies fail | `make model` |
 | Cells at synthesis | about 118,000 | 120,724: 4 banks of 18,714, crossbar 44,186, top 1,682 of its own | `make bank-synth`, `xbar-synth`, `top-netlist` |
-| Die outline | at most 101,000 um2, aspect 1.05 to 1.15 | 329.4 x 297.27 um, 97,922 um2, 1.108 (planned, and placed at the top) | top-v2-place-1 |
-| Bank, crossbar utilization at floorplan | 53%, 50% | 53.0%, 49.8% | bank-v2-place-2, xbar-plan2-place-1 |
-| Nets that cross an SRAM column above the bank's logic band | 0 | 0 | bank-v2-place-2, `scripts/sram_cuts.tcl` |
-| Bank setup at SS, placed | at least -45 ps | +15.1 ps (hold +15.4 ps at FF) | bank-v2-place-2 |
-| Bank global route | no overflow | 7,832 (horizontal, under and over SRAM columns 1 and 2) | bank-v2-grt-1 |
-| Crossbar setup at SS, placed | at least -45 ps | -142.4 ps, TNS -46.0 ns | xbar-plan2-place-1 |
+| Die outline | at most 101,000 um2, aspect 1.05 to 1.15 | 329.4 x 305.91 um, 100,767 um2, 1.077 (planned in `flow/barcoo_sf/plan.mk`; the top was placed at the earlier 297.27 um height) | specification, Floorplan; top-v2-place-1 |
+| Bank, crossbar utilization at floorplan | 53%, 50% | 51.1% (the band made taller for its wiring), 49.8% | bank-v2-place-9, xbar-plan2-place-1 |
+| Nets that cross an SRAM column above the bank's logic band | 0 | 0 | bank-v2-place-9, `scripts/sram_cuts.tcl` |
+| Bank setup at SS, placed | at least -45 ps | -79.7 ps on `cmd_answer_take` through the answer slots' shift control; +15.1 ps before the slots moved and the budgets split | bank-v2-place-9, bank-v2-place-2 |
+| Bank global route | no overflow | 0, setup +25.6 ps and hold -5.4 ps after the repair; 7,832 before the answer slots moved to the open side | bank-v2-grt-6, bank-v2-grt-1 |
+| Crossbar setup at SS, placed | at least -45 ps | -93.1 ps, TNS -1.9 ns; -20.1 ps after its tree's repair | xbar-plan2-place-4, xbar-plan2-cts-1 |
+| Crossbar global route | no overflow | does not converge (about 98,000 and rising after 21 iterations); 0.90 to 1.41 crossing nets per horizontal track | xbar-plan2-grt-1, `scripts/net_cuts.tcl` |
 | Top setup at SS, placed | at least -45 ps | -52.8 ps, from `rst_n` to the east port registers | top-v2-place-1 |
 
-The bench, coverage and mutant figures were measured on the RTL and bench of commit 843e8ce (`signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants` for each level), and CI repeats them on every landing. Runs bank-v2-place-2, bank-v2-grt-1, xbar-plan2-place-1 and top-v2-place-1 are `make bank-place`, `make bank-cts` with `make sf_bank.do-5_1_grt`, `make xbar-place` and `make top-place` (on the placed partitions' views, `scripts/abstract.sh` from `3_place`) on the flow of commit b139e36, all with `NUM_CORES=4` (runs/index.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench and coverage figures were measured on the RTL and bench of commit fc10e25 (`signoff run signoff/barcoo_sf.toml --only design,bench,coverage`), and the mutant figures by `signoff run signoff/LEVEL.toml --only mutants` on the bench of commits e408c3e and fc10e25; CI repeats all of them on every landing. The bank's runs are `make bank-place`, `make bank-cts` and `make sf_bank.do-5_1_grt`, the crossbar's `make xbar-place` and `make xbar-cts`, and the top's `make top-place` on the placed partitions' views (`scripts/abstract.sh` from `3_place`), each run's commit and settings in its record (runs/index.rst, runs/plan2_place.rst, runs/sf_bank_plan2.rst, runs/sf_xbar_plan2.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
 The second plan is being judged at placement and global route, before any detailed route. Open, each with its cause as read from the reports:
 
-- The crossbar (xbar-plan2-place-1) misses its placed target by 97 ps. Its worst paths run from the banks' head answers through the response switch's round-robin and credit select (about 350 ps of logic) into the switch registers, from command registers placed far from their pins against the 150 ps that the bank's SRAM inputs leave them, and from the queues' window logic into their offer registers. The grant cycle itself now crosses the band once and is not among the worst paths.
-- The bank (bank-v2-grt-1) overflows global routing by 7,832, all horizontal, in the logic band under SRAM columns 1 and 2, which stand back to back, and over them where the router pushed the nets that the band could not hold. Its placed timing meets the target.
-- The top (top-v2-place-1) misses its placed target by 7.8 ps on `rst_n`, which reaches the port registers at both ends of the band in its first cycle so that the control outputs drop at the first edge of reset.
+- The crossbar's 48.0 um band does not route globally on any placement (xbar-plan2-grt-1 and the trial routes of every placement in runs/sf_xbar_plan2.rst). The nets that cross the band's middle are 0.90 to 1.02 per horizontal track and those that pass the keep-out 1.09 to 1.41, against 0.38 in the first plan's band that routed: the banks' head answers (about 660 nets), the write-ordering tables' nets (about 630), chiefly the failover fields that each table sends to the diagonal bank's command register, the mirror links (about 600 to 660) and the queues' offers (340 to 480). The aspect and area goals leave the band no height to spare, so that wiring must shrink: the failover fields can travel on the primary bank's own mirror link, and the head answers can be narrowed. Its placed setup reads -93.1 ps after three fixes at their causes (an enable register per queue, a switch whose flit choice comes from flip-flops, registers fixed by their pins), and the grant cycle, which now crosses the band once, reads -33.3 ps.
+- The bank routes globally with no overflow (bank-v2-grt-6) once its answer slots stand in a region on the open side with the answer pins under them, its band is 4.32 um taller, its cells are spread at 40% density and M4 is derated by 0.20 as M5 is, which a detailed route has yet to confirm. Its placed setup reads -79.7 ps on `cmd_answer_take`, whose path through the slots' shift control takes 684 ps from the pin, and one SRAM chip enable misses hold by 5.4 ps after the repair.
+- The top (top-v2-place-1, on the earlier 297.27 um outline) misses its placed target by 7.8 ps on `rst_n`, which reaches the port registers at both ends of the band in its first cycle so that the control outputs drop at the first edge of reset. A clock tree of the top needs partition views with their own trees.
 - Not yet run for the second plan: clock tree and detailed routing at any level, extraction, the sign-off runs, flat timing, scan shift on a layout, and the ECO stages. `signoff/pending` still lists the first pass's misses, since the second plan has no layout to judge.
-- Mutants that survive pass the command's bars but each still needs a better test or a reason why it changes nothing at the ports: 2 at the top, 5 in the bank's draw and 5 in the crossbar's (the sign-off reports list them).
+- Mutants that survive: at the top, an answer slot's clock gate held open (it only reloads empty slots); in the bank's draw, a victim release repeated while no request reaches the match stage, a write buffer entry's clock gate held open, and a free victim entry rewritten with the values it holds. None changes anything at the ports.
 - The message model no longer holds CFG packets, the port 0 barrier or error injection, which the first plan's model checked (doc/protocol_models.rst).
 
 ## First full pass (commit 38c07f0)
