@@ -82,3 +82,40 @@ Not done
 --------
 
 The placed WNS is -93.1 ps, short of -45 ps, and reaches -20.1 ps only after the tree's repair, with hold at -1.4 ps at FF. The global route does not converge on any placement of the 48.0 um band, so no detailed route was tried and no timing exists after global routing. Every run used the bank's pins as placed on the second plan's RTL before its latest pin change, which moved the answer heads and take inputs to the east end of the bank's edge; the crossbar has not been placed against the new pins. The floorplan check passes utilization (50.6% at floorplan), keep-out, layers and scan, and fails its pin item, which still expects the first plan's pins: it finds 1,328 link pins without a planned side and 1,400 bank pins more than 70 um from the die's centre line (the second plan's command pins stand at crossbar x 43 to 55 um and 255 to 267 um). The bank was not placed again with the new budgets, and the bank's slacks in the crossbar's physical design (section Port budgets of the second plan) are from its last placement on the second plan's RTL.
+
+Against the bank's final pins (xbar-plan2-place-5)
+--------------------------------------------------
+
+The bank then moved its head answers, takes and mirror link to the end of its edge toward the die's centre line, and grew to 122.31 um, which moves the crossbar to y 128.64 um in the slice plan. The crossbar was placed again with the same scripts (``make xbar-place NUM_CORES=6``), and the same trial global route (5 extra iterations, overflow allowed) and ``scripts/net_cuts.tcl`` were run on it.
+
+=========================== ==================== ====================
+Figure                      xbar-plan2-place-4   xbar-plan2-place-5
+=========================== ==================== ====================
+setup WNS, TNS at SS        -93.1 ps, -1,869 ps  -54.4 ps, -1,145 ps
+hold WNS at FF              +15.0 ps             +14.8 ps
+clock gate enables (64)     \-                   +56.5 ps, worst
+nets at the keep-out cut    2,246 (1.41)         1,986 (1.24)
+nets at the middle cut      2,894 (1.02)         2,894 (1.02)
+worst cut                   \-                   3,247 at x 147.0 um (1.14)
+trial global route overflow 236,700              198,185
+=========================== ==================== ====================
+
+At the middle the write-ordering tables drive 677 crossing nets, the mirror links 661, the head answers 640 and the queues 482. With the answers' pins at the centre the switches sit beside them, so the worst setup path is now the grant cycle itself, from port 3's offer register at the east end through about 150 ps of wire and 600 ps of set compare, round robin and command multiplexer to bank 2's command register:
+
+::
+
+     2    1.97   29.45   63.89   63.89 ^ g_port[3].g_plain.u_queue.offer_set[20]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+     1   21.35   40.79   52.48  146.43 ^ place18080/Y (BUFx6f_ASAP7_75t_L)
+     ...
+     1    1.96   28.66   49.41  892.43 v _46151_/Y (OR3x1_ASAP7_75t_L)
+                                -54.4   slack (VIOLATED)
+
+The trial route's layers show that the band lacks horizontal tracks as a whole, not in one spot:
+
+::
+
+    M2              348581        403768          115.83%            16 /  1 / 101347
+    M4              383363        397314          103.64%            14 /  1 / 73520
+    M6              236548        203641           86.09%             9 /  0 / 19917
+
+Horizontal demand is about 104% of the M2, M4 and M6 tracks after the platform's derating, so the band needs roughly a third less crossing wiring to route. The aspect and area goals leave it no height to spare (the slice is at 100,767 um\ :sup:`2` of the 101,000 allowed).
