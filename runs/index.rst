@@ -140,4 +140,5 @@ bank-v2-grt-4      sf_bank   global route, failed  +30.0 tree \-           +9.8 
 bank-v2-grt-5      sf_bank   global route, failed  \-         \-           \-         3          \-     \-           :doc:`sf_bank_plan2`
 bank-v2-grt-6      sf_bank   global route          +25.6      0            -5.4       0          \-     3,258        :doc:`sf_bank_plan2`
 xbar-plan2-place-5 sf_xbar   detailed placement    -54.4      -1,145       +14.8      198,185    \-     \-           :doc:`sf_xbar_plan2`
+top-v2-place-2     barcoo_sf detailed placement    -32.8 own  \-           \-         \-         \-     \-           :doc:`plan2_place`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

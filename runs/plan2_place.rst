@@ -43,4 +43,6 @@ Crossbar. The crossbar's cells and taps take 6,813 um\ :sup:`2` at floorplan, 49
 
 Top. The top placed on the views of the two placed partitions. Its worst path is ``rst_n`` (355 ps input delay, south edge) to the request port registers at the east end, which are held in reset while the pin is low so that the control outputs drop at the first edge of reset. Hold at placement reads the partitions' views with ideal clocks at the top and is not judged before the top's clock tree.
 
-Not run: clock tree and global route of the crossbar and the top, detailed routing at any level, and every sign-off check on a layout.
+The top was placed again (top-v2-place-2) on the final outline, 329.4 x 305.91 um, with the views of bank-v2-grt-6's tree (``4_cts``) and of xbar-plan2-place-5 (``3_place``, no tree). Its own paths read -32.8 ps at SS, again from ``rst_n`` to port 3's credit register, and its outputs +21.9 ps (``err_irq``). The paths between partitions read -159.9 ps, from a bank's head answer into the crossbar, where the crossbar's view, having no tree, subtracts 326 ps of clock delay from the required time. Those paths are judged only once both partitions' views carry their trees.
+
+Not run: clock tree and global route of the top, detailed routing at any level, and every sign-off check on a layout.

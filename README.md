@@ -6,7 +6,7 @@ Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from
 
 The picture is the first full pass (top-eco-9 with bank-fix-3 and xbar-eco-8, `make picture`). The second plan has no routed layout yet.
 
-The design is **not signed off**. This checkout holds the **second plan**: the first full pass took every level to GDS and showed that its split could not reach the required outline (310.4 x 340.5 um, 0.91:1), so the banks now keep their own words, answers and victims, and the crossbar keeps only the ordering state, the switch and the link registers (specification, Hierarchy and names). The second plan's specification, interface, review, protocol models, RTL, testbench, constraints and floorplans are in place, and each level has been placed. Its judgement before routing is not passed: the crossbar's band does not route globally and misses its placed timing target, the bank routes globally but misses its placed target on one input, and the top misses its placed target on the reset input (see Status). The first pass's layouts and figures are those of commit 38c07f0 and are kept below for reference.
+The design is **not signed off**. This checkout holds the **second plan**: the first full pass took every level to GDS and showed that its split could not reach the required outline (310.4 x 340.5 um, 0.91:1), so the banks now keep their own words, answers and victims, and the crossbar keeps only the ordering state, the switch and the link registers (specification, Hierarchy and names). The second plan's specification, interface, review, protocol models, RTL, testbench, constraints and floorplans are in place, and each level has been placed. Its judgement before routing is not passed: the crossbar's band does not route globally and misses its placed timing target, and the bank routes globally but misses its placed target on one input (see Status). The first pass's layouts and figures are those of commit 38c07f0 and are kept below for reference.
 
 ## Second plan: targets and results
 
@@ -27,9 +27,9 @@ The design is **not signed off**. This checkout holds the **second plan**: the f
 | Bank global route | no overflow | 0, setup +25.6 ps and hold -5.4 ps after the repair; 7,832 before the answer slots moved to the open side | bank-v2-grt-6, bank-v2-grt-1 |
 | Crossbar setup at SS, placed | at least -45 ps | -54.4 ps, TNS -1.1 ns, on the grant cycle from port 3's offer to bank 2's command register; clock-gate enables +56.5 ps | xbar-plan2-place-5 |
 | Crossbar global route | no overflow | 198,185 in a trial route (horizontal demand about 104% of the tracks); the flow's route of an earlier placement did not converge | xbar-plan2-place-5, xbar-plan2-grt-1, `scripts/net_cuts.tcl` |
-| Top setup at SS, placed | at least -45 ps | -52.8 ps, from `rst_n` to the east port registers | top-v2-place-1 |
+| Top setup at SS, placed | at least -45 ps | -32.8 ps on its own paths, from `rst_n` to an east port register (-52.8 ps on the earlier outline); paths between partitions wait for views with trees | top-v2-place-2, top-v2-place-1 |
 
-The bench and coverage figures were measured on the RTL and bench of commit fc10e25 (`signoff run signoff/barcoo_sf.toml --only design,bench,coverage`), and the mutant figures by `signoff run signoff/LEVEL.toml --only mutants` on the bench of commits e408c3e and fc10e25; CI repeats all of them on every landing. The bank's runs are `make bank-place`, `make bank-cts` and `make sf_bank.do-5_1_grt`, the crossbar's `make xbar-place` and `make xbar-cts`, and the top's `make top-place` on the placed partitions' views (`scripts/abstract.sh` from `3_place`), each run's commit and settings in its record (runs/index.rst, runs/plan2_place.rst, runs/sf_bank_plan2.rst, runs/sf_xbar_plan2.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench and coverage figures were measured on the RTL and bench of commit fc10e25 (`signoff run signoff/barcoo_sf.toml --only design,bench,coverage`), and the mutant figures by `signoff run signoff/LEVEL.toml --only mutants` on the bench of commits e408c3e and fc10e25; CI repeats all of them on every landing. The bank's runs are `make bank-place`, `make bank-cts` and `make sf_bank.do-5_1_grt`, the crossbar's `make xbar-place` and `make xbar-cts`, and the top's `make top-place` on the partitions' views (`scripts/abstract.sh` from their latest stage), each run's commit and settings in its record (runs/index.rst, runs/plan2_place.rst, runs/sf_bank_plan2.rst, runs/sf_xbar_plan2.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
@@ -37,7 +37,7 @@ The second plan is being judged at placement and global route, before any detail
 
 - The crossbar's 48.0 um band does not route globally on any placement (xbar-plan2-grt-1 and the trial routes of every placement in runs/sf_xbar_plan2.rst). The nets that cross the band's middle are 0.90 to 1.02 per horizontal track and those that pass the keep-out 1.09 to 1.41, against 0.38 in the first plan's band that routed: the banks' head answers (about 660 nets), the write-ordering tables' nets (about 630), chiefly the failover fields that each table sends to the diagonal bank's command register, the mirror links (about 600 to 660) and the queues' offers (340 to 480). The aspect and area goals leave the band no height to spare, so that wiring must shrink: the failover fields can travel on the primary bank's own mirror link, and the head answers can be narrowed. Its placed setup reads -54.4 ps against the bank's final pins (xbar-plan2-place-5, from -142.4 ps in xbar-plan2-place-1) after three fixes at their causes (an enable register per queue, a switch whose flit choice comes from flip-flops, registers fixed by their pins), and its worst path is now the grant cycle, which crosses the band once, from an east port's offer to a west bank's command register.
 - The bank routes globally with no overflow (bank-v2-grt-6) once its answer slots stand in a region on the open side with the answer pins under them, its band is 4.32 um taller, its cells are spread at 40% density and M4 is derated by 0.20 as M5 is, which a detailed route has yet to confirm. Its placed setup reads -79.7 ps on `cmd_answer_take`, whose path through the slots' shift control takes 684 ps from the pin, and one SRAM chip enable misses hold by 5.4 ps after the repair.
-- The top (top-v2-place-1, on the earlier 297.27 um outline) misses its placed target by 7.8 ps on `rst_n`, which reaches the port registers at both ends of the band in its first cycle so that the control outputs drop at the first edge of reset. A clock tree of the top needs partition views with their own trees.
+- The top's own paths meet the placed target on the final outline (-32.8 ps, top-v2-place-2); its worst is `rst_n`, which reaches the port registers at both ends of the band in its first cycle so that the control outputs drop at the first edge of reset. Its paths between partitions, and its clock tree, need partition views that carry their own trees.
 - Not yet run for the second plan: clock tree and detailed routing at any level, extraction, the sign-off runs, flat timing, scan shift on a layout, and the ECO stages. `signoff/pending` still lists the first pass's misses, since the second plan has no layout to judge.
 - Mutants that survive: at the top, an answer slot's clock gate held open (it only reloads empty slots); in the bank's draw, a victim release repeated while no request reaches the match stage, a write buffer entry's clock gate held open, and a free victim entry rewritten with the values it holds. None changes anything at the ports.
 - The message model no longer holds CFG packets, the port 0 barrier or error injection, which the first plan's model checked (doc/protocol_models.rst).
