@@ -45,4 +45,8 @@ Top. The top placed on the views of the two placed partitions. Its worst path is
 
 The top was placed again (top-v2-place-2) on the final outline, 329.4 x 305.91 um, with the views of bank-v2-grt-6's tree (``4_cts``) and of xbar-plan2-place-5 (``3_place``, no tree). Its own paths read -32.8 ps at SS, again from ``rst_n`` to port 3's credit register, and its outputs +21.9 ps (``err_irq``). The paths between partitions read -159.9 ps, from a bank's head answer into the crossbar, where the crossbar's view, having no tree, subtracts 326 ps of clock delay from the required time. Those paths are judged only once both partitions' views carry their trees.
 
+.. image:: img/barcoo_sf_plan2_place.png
+
+The picture is top-v2-place-2 (``make image LEVEL=barcoo_sf STAGE=3_place``): the top's own cells stand in the strips at the band's ends and in the channels.
+
 Not run: clock tree and global route of the top, detailed routing at any level, and every sign-off check on a layout.

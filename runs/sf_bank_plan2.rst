@@ -134,4 +134,4 @@ The last overflow lay at the band's busiest vertical cut, just east of the east 
     M4              331815        124237           37.44%             0 /  0 /  0
     M5              348222         87585           25.15%             0 /  0 /  0
 
-Not run: detailed routing, extraction and every sign-off check, so whether the detailed router can use the fifth of M4 that global routing now counts on is open, and so is the hold miss at way 8's chip enable. The layout picture in ``runs/img/sf_bank_place.png`` still shows bank-plan2-6.
+Not run: detailed routing, extraction and every sign-off check, so whether the detailed router can use the fifth of M4 that global routing now counts on is open, and so is the hold miss at way 8's chip enable. The layout picture in ``runs/img/sf_bank_place.png`` still shows bank-plan2-6, and ``runs/img/sf_bank_v2_place.png`` shows bank-v2-place-9, with the answer slots in their region at the foot of the open side.
