@@ -135,3 +135,5 @@ The last overflow lay at the band's busiest vertical cut, just east of the east 
     M5              348222         87585           25.15%             0 /  0 /  0
 
 Not run: detailed routing, extraction and every sign-off check, so whether the detailed router can use the fifth of M4 that global routing now counts on is open, and so is the hold miss at way 8's chip enable. The layout picture in ``runs/img/sf_bank_place.png`` still shows bank-plan2-6, and ``runs/img/sf_bank_v2_place.png`` shows bank-v2-place-9, with the answer slots in their region at the foot of the open side.
+
+The tree of bank-v2-grt-6 was read at TT in an OpenSTA session (the kit's LVT and SLVT TT views, the global route's parasitics, propagated clocks under ``func.sdc``): of its 2,826 register and clock-gate clock pins the worst slew is 51.1 ps (``g_port[2].u_slots.full[3]``), and none is over the 60 ps TT limit. The tree's buffer pins were not read, and this is no sign-off figure.
