@@ -20,7 +20,7 @@ The design is **not signed off**. This checkout holds the **second plan**: the f
 | Mutants | the command's bars | met at every level: top 30 of 30 and 19 of 20 (all and control draws), bank 30 of 30 and 17 of 20, crossbar 30 of 30 and 20 of 20; the 4 survivors only hold a clock gate open or reload an unchanged value | signoff mutants per level |
 | Protocol models | no error, each under 5 minutes | messages 21.5 M states in 114 s, pipeline 4.4 M states in 143 s, both broken copies fail | `make model` |
 | Cells at synthesis | about 118,000 | 120,724: 4 banks of 18,714, crossbar 44,186, top 1,682 of its own | `make bank-synth`, `xbar-synth`, `top-netlist` |
-| Die outline | at most 101,000 um2, aspect 1.05 to 1.15 | 329.4 x 305.91 um, 100,767 um2, 1.077 (planned in `flow/barcoo_sf/plan.mk`; the top was placed at the earlier 297.27 um height) | specification, Floorplan; top-v2-place-1 |
+| Die outline | at most 101,000 um2, aspect 1.05 to 1.15 | 329.4 x 305.91 um, 100,767 um2, 1.077 (planned in `flow/barcoo_sf/plan.mk`, and the top placed on it) | specification, Floorplan; top-v2-place-2 |
 | Bank, crossbar utilization at floorplan | 53%, 50% | 51.1% (the band made taller for its wiring), 49.8% | bank-v2-place-9, xbar-plan2-place-1 |
 | Nets that cross an SRAM column above the bank's logic band | 0 | 0 | bank-v2-place-9, `scripts/sram_cuts.tcl` |
 | Bank setup at SS, placed | at least -45 ps | -79.7 ps on `cmd_answer_take` through the answer slots' shift control; +15.1 ps before the slots moved and the budgets split | bank-v2-place-9, bank-v2-place-2 |
@@ -29,7 +29,7 @@ The design is **not signed off**. This checkout holds the **second plan**: the f
 | Crossbar global route | no overflow | 198,185 in a trial route (horizontal demand about 104% of the tracks); the flow's route of an earlier placement did not converge | xbar-plan2-place-5, xbar-plan2-grt-1, `scripts/net_cuts.tcl` |
 | Top setup at SS, placed | at least -45 ps | -32.8 ps on its own paths, from `rst_n` to an east port register (-52.8 ps on the earlier outline); paths between partitions wait for views with trees | top-v2-place-2, top-v2-place-1 |
 
-The bench and coverage figures were measured on the RTL and bench of commit fc10e25 (`signoff run signoff/barcoo_sf.toml --only design,bench,coverage`), and the mutant figures by `signoff run signoff/LEVEL.toml --only mutants` on the bench of commits e408c3e and fc10e25; CI repeats all of them on every landing. The bank's runs are `make bank-place`, `make bank-cts` and `make sf_bank.do-5_1_grt`, the crossbar's `make xbar-place` and `make xbar-cts`, and the top's `make top-place` on the partitions' views (`scripts/abstract.sh` from their latest stage), each run's commit and settings in its record (runs/index.rst, runs/plan2_place.rst, runs/sf_bank_plan2.rst, runs/sf_xbar_plan2.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench, coverage and mutant figures were repeated by CI on commit 7b7aa37. They were first measured on the RTL and bench of commit fc10e25 (`signoff run signoff/barcoo_sf.toml --only design,bench,coverage`), and the mutant figures by `signoff run signoff/LEVEL.toml --only mutants` on the bench of commits e408c3e and fc10e25; CI repeats all of them on every landing. The bank's runs are `make bank-place`, `make bank-cts` and `make sf_bank.do-5_1_grt`, the crossbar's `make xbar-place` and `make xbar-cts`, and the top's `make top-place` on the partitions' views (`scripts/abstract.sh` from their latest stage), each run's commit and settings in its record (runs/index.rst, runs/plan2_place.rst, runs/sf_bank_plan2.rst, runs/sf_xbar_plan2.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
