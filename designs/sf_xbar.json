@@ -44,6 +44,7 @@
       "rtl/sf_top_reset.sv",
       "rtl/sf_top_req_port.sv",
       "rtl/sf_top_rsp_port.sv",
+      "rtl/sf_top_link.sv",
       "rtl/sf_config.sv",
       "rtl/barcoo_sf.sv",
       "model/sf_model.sv",

@@ -258,6 +258,18 @@ module barcoo_sf
     .err_irq             (err_irq)
   );
 
+  // offer and failover payloads that the crossbar sends over the banks
+  logic [FAR_OFFERS*TAG_WIDTH-1:0]  offer_relay_tag;
+  logic [FAR_OFFERS*3-1:0]          offer_relay_opcode;
+  logic [FAR_OFFERS*5-1:0]          offer_relay_source;
+  logic [FAR_OFFERS*TXN_WIDTH-1:0]  offer_relay_txn;
+  logic [BANKS*TAG_WIDTH-1:0]       failover_relay_tag;
+  logic [BANKS*3-1:0]               failover_relay_opcode;
+  logic [BANKS*5-1:0]               failover_relay_source;
+  logic [BANKS*2-1:0]               failover_relay_port;
+  logic [BANKS*TXN_WIDTH-1:0]       failover_relay_txn;
+  logic [BANKS-1:0]                 failover_relay_size;
+
   // crossbar
   sf_xbar u_xbar (
     .clk                 (clk),
@@ -322,6 +334,32 @@ module barcoo_sf
     .res_answer_flit     (res_answer_flit),
     .res_answer_second   (res_answer_second),
     .res_init_done       (res_init_done),
+    .offer_out_tag       (offer_relay_tag),
+    .offer_out_opcode    (offer_relay_opcode),
+    .offer_out_source    (offer_relay_source),
+    .offer_out_txn       (offer_relay_txn),
+    .offer_in_tag        (offer_relay_tag),
+    .offer_in_opcode     (offer_relay_opcode),
+    .offer_in_source     (offer_relay_source),
+    .offer_in_txn        (offer_relay_txn),
+    .failover_out_tag    (failover_relay_tag),
+    .failover_out_opcode (failover_relay_opcode),
+    .failover_out_source (failover_relay_source),
+    .failover_out_port   (failover_relay_port),
+    .failover_out_txn    (failover_relay_txn),
+    .failover_out_size   (failover_relay_size),
+    .failover_in_tag     (failover_relay_tag),
+    .failover_in_opcode  (failover_relay_opcode),
+    .failover_in_source  (failover_relay_source),
+    .failover_in_port    (failover_relay_port),
+    .failover_in_txn     (failover_relay_txn),
+    .failover_in_size    (failover_relay_size)
+  );
+
+  // mirror link, a wire station between each bank and the diagonal bank
+  sf_top_link u_link (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
     .mirror_out_valid    (mirror_out_valid),
     .mirror_out_failover (mirror_out_failover),
     .mirror_out_entry    (mirror_out_entry),

@@ -8,6 +8,10 @@ package sf_pkg;
   localparam int SETS = 128;
   localparam int CLUSTERS = 24;
 
+  // Ports 0 and 1 and banks 0 and 2 are on the west side, the others on the east. An offer from
+  // a queue to a bank on the other side is carried by the top, at index port * 2 + bank / 2.
+  localparam int FAR_OFFERS = PORTS * BANKS / 2;
+
   // flits
   localparam int REQ_WIDTH = 64;
   localparam int RSP_WIDTH = 40;

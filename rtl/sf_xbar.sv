@@ -63,32 +63,26 @@ module sf_xbar
   input  logic [BANKS*PORTS*RSP_WIDTH-1:0] res_answer_flit,
   input  logic [BANKS*PORTS*RSP_WIDTH-1:0] res_answer_second,
   input  logic [BANKS-1:0]                 res_init_done,
-  input  logic [BANKS-1:0]                 mirror_out_valid,
-  input  logic [BANKS-1:0]                 mirror_out_failover,
-  input  logic [BANKS*3-1:0]               mirror_out_entry,
-  input  logic [BANKS*7-1:0]               mirror_out_set,
-  input  logic [BANKS-1:0]                 mirror_out_write,
-  input  logic [BANKS*WAY_BITS-1:0]        mirror_out_way,
-  input  logic [BANKS*WORD_WIDTH-1:0]      mirror_out_data,
-  input  logic [BANKS-1:0]                 mirror_out_evicted,
-  input  logic [BANKS*2-1:0]               mirror_out_port,
-  input  logic [BANKS-1:0]                 mirror_out_two,
-  input  logic [BANKS-1:0]                 mirror_out_size,
-  input  logic [BANKS*RSP_WIDTH-1:0]       mirror_out_flit,
-  input  logic [BANKS*RSP_WIDTH-1:0]       mirror_out_second,
-  output logic [BANKS-1:0]                 mirror_in_valid,
-  output logic [BANKS-1:0]                 mirror_in_failover,
-  output logic [BANKS*3-1:0]               mirror_in_entry,
-  output logic [BANKS*7-1:0]               mirror_in_set,
-  output logic [BANKS-1:0]                 mirror_in_write,
-  output logic [BANKS*WAY_BITS-1:0]        mirror_in_way,
-  output logic [BANKS*WORD_WIDTH-1:0]      mirror_in_data,
-  output logic [BANKS-1:0]                 mirror_in_evicted,
-  output logic [BANKS*2-1:0]               mirror_in_port,
-  output logic [BANKS-1:0]                 mirror_in_two,
-  output logic [BANKS-1:0]                 mirror_in_size,
-  output logic [BANKS*RSP_WIDTH-1:0]       mirror_in_flit,
-  output logic [BANKS*RSP_WIDTH-1:0]       mirror_in_second
+  output logic [FAR_OFFERS*TAG_WIDTH-1:0]  offer_out_tag,
+  output logic [FAR_OFFERS*3-1:0]          offer_out_opcode,
+  output logic [FAR_OFFERS*5-1:0]          offer_out_source,
+  output logic [FAR_OFFERS*TXN_WIDTH-1:0]  offer_out_txn,
+  input  logic [FAR_OFFERS*TAG_WIDTH-1:0]  offer_in_tag,
+  input  logic [FAR_OFFERS*3-1:0]          offer_in_opcode,
+  input  logic [FAR_OFFERS*5-1:0]          offer_in_source,
+  input  logic [FAR_OFFERS*TXN_WIDTH-1:0]  offer_in_txn,
+  output logic [BANKS*TAG_WIDTH-1:0]       failover_out_tag,
+  output logic [BANKS*3-1:0]               failover_out_opcode,
+  output logic [BANKS*5-1:0]               failover_out_source,
+  output logic [BANKS*2-1:0]               failover_out_port,
+  output logic [BANKS*TXN_WIDTH-1:0]       failover_out_txn,
+  output logic [BANKS-1:0]                 failover_out_size,
+  input  logic [BANKS*TAG_WIDTH-1:0]       failover_in_tag,
+  input  logic [BANKS*3-1:0]               failover_in_opcode,
+  input  logic [BANKS*5-1:0]               failover_in_source,
+  input  logic [BANKS*2-1:0]               failover_in_port,
+  input  logic [BANKS*TXN_WIDTH-1:0]       failover_in_txn,
+  input  logic [BANKS-1:0]                 failover_in_size
 );
 
   // chains are stitched after placement
@@ -215,6 +209,22 @@ module sf_xbar
     end
   end
 
+  // The payloads of offers to the other side leave through the top, which carries them over the
+  // banks on m6, since the band has no horizontal tracks to spare. Valid, set and size, which
+  // the arbiter decides on, stay in the band.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if ((p < PORTS / 2) == (b % 2 == 1)) begin
+          offer_out_tag[(p*2 + b/2)*TAG_WIDTH +: TAG_WIDTH] = offer_tag[(p*BANKS + b)*TAG_WIDTH +: TAG_WIDTH];
+          offer_out_opcode[(p*2 + b/2)*3 +: 3] = offer_opcode[(p*BANKS + b)*3 +: 3];
+          offer_out_source[(p*2 + b/2)*5 +: 5] = offer_source[(p*BANKS + b)*5 +: 5];
+          offer_out_txn[(p*2 + b/2)*TXN_WIDTH +: TXN_WIDTH] = offer_txn[(p*BANKS + b)*TXN_WIDTH +: TXN_WIDTH];
+        end
+      end
+    end
+  end
+
   // arbiter, write-ordering table and command register of each bank, placed at the bank's pins
   logic [BANKS-1:0]                 grant_valid;
   logic [BANKS*2-1:0]               grant_port;
@@ -254,6 +264,14 @@ module sf_xbar
   logic [BANKS*WAYS-1:0]            failover_bad;
   logic [BANKS-1:0]                 failover_issued_earlier;
 
+  // a table's failover payload reaches the diagonal bank's command register through the top
+  assign failover_out_tag = failover_tag;
+  assign failover_out_opcode = failover_opcode;
+  assign failover_out_source = failover_source;
+  assign failover_out_port = failover_port;
+  assign failover_out_txn = failover_txn;
+  assign failover_out_size = failover_size;
+
   logic [BANKS-1:0]                 primary_request;
   logic [BANKS-1:0]                 primary_take;
   logic [BANKS*3-1:0]               primary_entry;
@@ -276,15 +294,23 @@ module sf_xbar
     logic [PORTS*TXN_WIDTH-1:0] bank_offer_txn;
     logic [PORTS-1:0]           bank_offer_size;
 
+    // the payload of an offer from the other side comes back from the top
     always_comb begin
       for (int p = 0; p < PORTS; p++) begin
         bank_offer_valid[p] = offer_valid[p*BANKS + b];
         bank_offer_set[p*7 +: 7] = offer_set[(p*BANKS + b)*7 +: 7];
-        bank_offer_tag[p*TAG_WIDTH +: TAG_WIDTH] = offer_tag[(p*BANKS + b)*TAG_WIDTH +: TAG_WIDTH];
-        bank_offer_opcode[p*3 +: 3] = offer_opcode[(p*BANKS + b)*3 +: 3];
-        bank_offer_source[p*5 +: 5] = offer_source[(p*BANKS + b)*5 +: 5];
-        bank_offer_txn[p*TXN_WIDTH +: TXN_WIDTH] = offer_txn[(p*BANKS + b)*TXN_WIDTH +: TXN_WIDTH];
         bank_offer_size[p] = offer_size[p*BANKS + b];
+        if ((p < PORTS / 2) == (b % 2 == 1)) begin
+          bank_offer_tag[p*TAG_WIDTH +: TAG_WIDTH] = offer_in_tag[(p*2 + b/2)*TAG_WIDTH +: TAG_WIDTH];
+          bank_offer_opcode[p*3 +: 3] = offer_in_opcode[(p*2 + b/2)*3 +: 3];
+          bank_offer_source[p*5 +: 5] = offer_in_source[(p*2 + b/2)*5 +: 5];
+          bank_offer_txn[p*TXN_WIDTH +: TXN_WIDTH] = offer_in_txn[(p*2 + b/2)*TXN_WIDTH +: TXN_WIDTH];
+        end else begin
+          bank_offer_tag[p*TAG_WIDTH +: TAG_WIDTH] = offer_tag[(p*BANKS + b)*TAG_WIDTH +: TAG_WIDTH];
+          bank_offer_opcode[p*3 +: 3] = offer_opcode[(p*BANKS + b)*3 +: 3];
+          bank_offer_source[p*5 +: 5] = offer_source[(p*BANKS + b)*5 +: 5];
+          bank_offer_txn[p*TXN_WIDTH +: TXN_WIDTH] = offer_txn[(p*BANKS + b)*TXN_WIDTH +: TXN_WIDTH];
+        end
       end
     end
 
@@ -385,12 +411,12 @@ module sf_xbar
       .failover_request        (failover_request[DIAGONAL]),
       .failover_entry          (failover_entry[DIAGONAL*3 +: 3]),
       .failover_set            (failover_set[DIAGONAL*7 +: 7]),
-      .failover_tag            (failover_tag[DIAGONAL*TAG_WIDTH +: TAG_WIDTH]),
-      .failover_opcode         (failover_opcode[DIAGONAL*3 +: 3]),
-      .failover_source         (failover_source[DIAGONAL*5 +: 5]),
-      .failover_port           (failover_port[DIAGONAL*2 +: 2]),
-      .failover_txn            (failover_txn[DIAGONAL*TXN_WIDTH +: TXN_WIDTH]),
-      .failover_size           (failover_size[DIAGONAL]),
+      .failover_tag            (failover_in_tag[DIAGONAL*TAG_WIDTH +: TAG_WIDTH]),
+      .failover_opcode         (failover_in_opcode[DIAGONAL*3 +: 3]),
+      .failover_source         (failover_in_source[DIAGONAL*5 +: 5]),
+      .failover_port           (failover_in_port[DIAGONAL*2 +: 2]),
+      .failover_txn            (failover_in_txn[DIAGONAL*TXN_WIDTH +: TXN_WIDTH]),
+      .failover_size           (failover_in_size[DIAGONAL]),
       .failover_bad            (failover_bad[DIAGONAL*WAYS +: WAYS]),
       .failover_way_enable     (way_enable[DIAGONAL*WAYS +: WAYS]),
       .failover_pointer        (pointer[DIAGONAL*WAY_BITS +: WAY_BITS]),
@@ -427,34 +453,6 @@ module sf_xbar
       .cmd_pointer             (cmd_pointer[b*WAY_BITS +: WAY_BITS]),
       .cmd_primary_bad         (cmd_primary_bad[b*WAYS +: WAYS])
     );
-  end
-
-  // mirror link, one register per bank driven to the diagonal bank
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mirror_in_valid <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        mirror_in_valid[b ^ 3] <= mirror_out_valid[b];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      mirror_in_failover[b ^ 3] <= mirror_out_failover[b];
-      mirror_in_entry[(b ^ 3)*3 +: 3] <= mirror_out_entry[b*3 +: 3];
-      mirror_in_set[(b ^ 3)*7 +: 7] <= mirror_out_set[b*7 +: 7];
-      mirror_in_write[b ^ 3] <= mirror_out_write[b];
-      mirror_in_way[(b ^ 3)*WAY_BITS +: WAY_BITS] <= mirror_out_way[b*WAY_BITS +: WAY_BITS];
-      mirror_in_data[(b ^ 3)*WORD_WIDTH +: WORD_WIDTH] <= mirror_out_data[b*WORD_WIDTH +: WORD_WIDTH];
-      mirror_in_evicted[b ^ 3] <= mirror_out_evicted[b];
-      mirror_in_port[(b ^ 3)*2 +: 2] <= mirror_out_port[b*2 +: 2];
-      mirror_in_two[b ^ 3] <= mirror_out_two[b];
-      mirror_in_size[b ^ 3] <= mirror_out_size[b];
-      mirror_in_flit[(b ^ 3)*RSP_WIDTH +: RSP_WIDTH] <= mirror_out_flit[b*RSP_WIDTH +: RSP_WIDTH];
-      mirror_in_second[(b ^ 3)*RSP_WIDTH +: RSP_WIDTH] <= mirror_out_second[b*RSP_WIDTH +: RSP_WIDTH];
-    end
   end
 
   // configuration packets

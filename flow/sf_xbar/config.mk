@@ -22,6 +22,8 @@ export FOOTPRINT_TCL = $(FLOW_ROOT)/sf_xbar/floorplan.tcl
 export KEEPOUT_RING = 4
 export PDN_TCL = $(FLOW_ROOT)/sf_xbar/pdn.tcl
 export BANK_PIN_PLACEMENT ?= $(PROJECT_ROOT)/build/sf_bank/3_2_place_iop.tcl
+# the payloads that the top carries over the banks use this much of each end of both long edges
+export RELAY_SPAN = 50
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -87,8 +87,7 @@ proc place_group {region pins} {
   set_io_pin_constraint -pin_names $pins -region $region -group -order
 }
 
-# bank links by prefix: commands and the link registers' outputs go to a bank, results,
-# head answers and the bank's own link come from it
+# bank links by prefix: commands go to a bank, results and head answers come from it
 proc port_bases {pattern} {
   set bases {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -99,8 +98,8 @@ proc port_bases {pattern} {
   }
   return [lsort $bases]
 }
-set command_signals [concat [port_bases cmd_*] [port_bases mirror_in_*]]
-set result_signals [concat [port_bases res_*] [port_bases mirror_out_*]]
+set command_signals [port_bases cmd_*]
+set result_signals [port_bases res_*]
 set request_signals {port_req_valid port_req_flit port_req_credit}
 set response_signals {port_rsp_valid port_rsp_flit port_rsp_credit}
 set cfg_signals {
@@ -195,6 +194,37 @@ if {!$bank_pins_placed} {
       place_group $edge:[expr {$from - $origin_x}]-[expr {$to - $origin_x}] $pins
     }
   }
+}
+
+# Offer and failover payloads for the other side leave and come back through the top, which
+# carries them over the banks on m6: those for an upper bank over the upper banks, from and to
+# the top edge, and those for a lower bank on the bottom edge. They use the ends of each edge,
+# beyond the bank interfaces, outputs toward the die's edge and inputs toward the arbiters.
+# Offer slot port * 2 + bank / 2 and failover slot (source table) as in the RTL.
+proc relay_pins {bases slots slices} {
+  set names {}
+  foreach base $bases {
+    foreach slot $slots {
+      lappend names {*}[bus_slice $base $slot $slices]
+    }
+  }
+  return $names
+}
+set offer_out {offer_out_tag offer_out_opcode offer_out_source offer_out_txn}
+set offer_in {offer_in_tag offer_in_opcode offer_in_source offer_in_txn}
+set failover_out {failover_out_tag failover_out_opcode failover_out_source failover_out_port failover_out_txn failover_out_size}
+set failover_in {failover_in_tag failover_in_opcode failover_in_source failover_in_port failover_in_txn failover_in_size}
+set relay_end [expr {$::env(RELAY_SPAN) + 1.0}]
+set relay_split [expr {$::env(RELAY_SPAN) / 2.0 + 1.0}]
+set relay_east [expr {$die_width - $relay_end}]
+set relay_east_split [expr {$die_width - $relay_split}]
+foreach {edge west_offers east_offers west_table east_table} {top {0 2} {4 6} 0 1 bottom {1 3} {5 7} 2 3} {
+  place_group $edge:1.0-$relay_split [relay_pins $offer_out $west_offers 8]
+  place_group $edge:$relay_split-$relay_end [concat [relay_pins $offer_in $east_offers 8] \
+    [relay_pins $failover_out $west_table 4] [relay_pins $failover_in $east_table 4]]
+  place_group $edge:$relay_east_split-[expr {$die_width - 1.0}] [relay_pins $offer_out $east_offers 8]
+  place_group $edge:$relay_east-$relay_east_split [concat [relay_pins $offer_in $west_offers 8] \
+    [relay_pins $failover_out $east_table 4] [relay_pins $failover_in $west_table 4]]
 }
 
 # clock, reset and scan face the channel between the lower banks

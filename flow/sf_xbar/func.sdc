@@ -28,23 +28,29 @@ set to_top [get_ports {port_req_credit* port_rsp_valid* port_rsp_flit* cfg_req_*
 set_output_delay {*}$outside -max 550 $to_top
 set_output_delay {*}$outside -min -25 $to_top
 
-# bank commands and the mirror link registers, from registers beside the pins. Those that reach
-# the bank's srams in the bank's own cycle leave the bank 170 ps, and the rest, which reach only
-# flops in the bank, 220 ps
-set sram_commands [get_ports {cmd_valid* cmd_kind* cmd_row* cmd_entry* mirror_in_data* mirror_in_way*}]
+# bank commands, from registers beside the pins. Those that reach the bank's srams in the bank's
+# own cycle leave the bank 170 ps, and the rest, which reach only flops in the bank, 220 ps
+set sram_commands [get_ports {cmd_valid* cmd_kind* cmd_row* cmd_entry*}]
 set_output_delay {*}$outside -max 700 $sram_commands
 set_output_delay {*}$outside -min -25 $sram_commands
 
 set commands [get_ports {cmd_opcode* cmd_source* cmd_tag* cmd_bank* cmd_port* cmd_txn* cmd_size*
-  cmd_way_enable* cmd_pointer* cmd_primary_bad* cmd_send_* cmd_answer_take* mirror_in_valid*
-  mirror_in_failover* mirror_in_entry* mirror_in_set* mirror_in_write* mirror_in_evicted*
-  mirror_in_port* mirror_in_two* mirror_in_size* mirror_in_flit* mirror_in_second*}]
+  cmd_way_enable* cmd_pointer* cmd_primary_bad* cmd_send_* cmd_answer_take*}]
 set_output_delay {*}$outside -max 650 $commands
 set_output_delay {*}$outside -min -25 $commands
 
-set results [get_ports {res_* mirror_out_*}]
+set results [get_ports {res_*}]
 set_input_delay {*}$outside -max 280 $results
 set_input_delay {*}$outside -min 25 $results
+
+# payloads that the top carries over the banks: 240 ps to leave, and 210 ps of the top's wire
+set relay_out [get_ports {offer_out_* failover_out_*}]
+set_output_delay {*}$outside -max 650 $relay_out
+set_output_delay {*}$outside -min -25 $relay_out
+
+set relay_in [get_ports {offer_in_* failover_in_*}]
+set_input_delay {*}$outside -max 450 $relay_in
+set_input_delay {*}$outside -min 25 $relay_in
 
 # reset and scan
 set control [get_ports {rst_n scan_en scan_in*}]

@@ -5,7 +5,7 @@ export PLACE_DENSITY = 0.50
 # cells fixed through global placement: the bank links' registers at their pins, each bank's
 # grant logic in a block of GRANT_SPAN (um) next to them, and each response switch in a block of
 # SWITCH_SPAN beside the band's midpoint; blocks leave GRANT_SPREAD of their cells' width free
-export BANK_LINK_PORTS = cmd_* mirror_in_*
+export BANK_LINK_PORTS = cmd_*
 export GRANT_SPAN = 30
 export SWITCH_SPAN = 16
 export GRANT_SPREAD = 0.6
