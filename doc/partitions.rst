@@ -1,9 +1,9 @@
 Partition interfaces
 ====================
 
-The slice is built from three levels: the top (``barcoo_sf``), one crossbar partition (``sf_xbar``, instance ``u_xbar``) and four copies of the bank partition (``sf_bank``, instances ``u_bank0`` to ``u_bank3``). Every partition output is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle. Buses that serve several ports or banks are flat vectors, with port or bank *i* in slice *i* (for example ``port_req_flit[64*i +: 64]``). At ``sf_xbar`` the ports of the bank links have the names that they have at ``sf_bank``, with the directions reversed and widened to the four banks, bank *b* in slice *b* (``res_answer_flit`` of bank *b* is ``res_answer_flit[160*b +: 160]``). ``W`` is ``WAYS`` from ``sf_pkg``.
+The slice is built from three levels: the top (``barcoo_sf``), one crossbar partition (``sf_xbar``, instance ``u_xbar``) and four copies of the bank partition (``sf_bank``, instances ``u_bank0`` to ``u_bank3``). Every partition output except ``failover_out_*`` is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle. Buses that serve several ports or banks are flat vectors, with port or bank *i* in slice *i* (for example ``port_req_flit[64*i +: 64]``). At ``sf_xbar`` the ports of the bank links have the names that they have at ``sf_bank``, with the directions reversed and widened to the four banks, bank *b* in slice *b* (``res_answer_flit`` of bank *b* is ``res_answer_flit[160*b +: 160]``). ``W`` is ``WAYS`` from ``sf_pkg``.
 
-The crossbar decides every bank cycle and keeps the ordering state. A bank keeps everything that its own results produce: the encoded words waiting to be written (write buffer), the answers waiting for their response port (answer slots) and the lines that it has replaced (victim table). Words reach the diagonal bank over the mirror link, which the crossbar carries through one register and never stores.
+The crossbar decides every bank cycle and keeps the ordering state. A bank keeps everything that its own results produce: the encoded words waiting to be written (write buffer), the answers waiting for their response port (answer slots) and the lines that it has replaced (victim table). Words reach the diagonal bank over the mirror link, which passes through one register in the top (the link register) and is never stored.
 
 Common ports
 ------------
@@ -136,9 +136,9 @@ Results and the write buffer
 
 A lookup registers its result on ``res_*`` at edge *n* + 4, and in the same edge its word, if any, into write buffer entry ``cmd_entry`` and its answer, if any, into the answer slots of ``cmd_port``. A lookup that goes to failover writes neither. The buffer has 8 entries (``WOT_DEPTH``) of a word and its way, indexed by the primary bank's WOT entry, and is written only by the bank's own lookups and by failover results for its own entries.
 
-A failover read registers its control result on ``res_*`` (with ``res_mirror`` set) and its word and answer on ``mirror_out_*`` at edge *n* + 4. The crossbar's link register passes them to the primary bank's ``mirror_in_*`` at edge *n* + 5, and the primary bank loads the word into its buffer entry ``mirror_in_entry`` and the answer into its slots at edge *n* + 6. The crossbar may issue the primary write of that entry from edge *n* + 6 on.
+A failover read registers its control result on ``res_*`` (with ``res_mirror`` set) and its word and answer on ``mirror_out_*`` at edge *n* + 4. The top's link register passes them to the primary bank's ``mirror_in_*`` at edge *n* + 5, and the primary bank loads the word into its buffer entry ``mirror_in_entry`` and the answer into its slots at edge *n* + 6. The crossbar may issue the primary write of that entry from edge *n* + 6 on.
 
-A send command at edge *j* puts the entry's word and way on ``mirror_out_*`` at *j* + 1, the crossbar's link register drives the diagonal bank's ``mirror_in_*`` at *j* + 2, and the crossbar issues the mirror write to the diagonal bank at edge *j* + 2. So the crossbar reserves the diagonal bank's cycle *j* + 2 when it issues the send, and issues a send only at an edge after the primary write of that entry. The crossbar must not issue a send to a bank at edge *c* + 3 when it issued a failover read to that bank at edge *c*, because the failover result takes the bank's mirror link at *c* + 4.
+A send command at edge *j* puts the entry's word and way on ``mirror_out_*`` at *j* + 1, the top's link register drives the diagonal bank's ``mirror_in_*`` at *j* + 2, and the crossbar issues the mirror write to the diagonal bank at edge *j* + 2. So the crossbar reserves the diagonal bank's cycle *j* + 2 when it issues the send, and issues a send only at an edge after the primary write of that entry. The crossbar must not issue a send to a bank at edge *c* + 3 when it issued a failover read to that bank at edge *c*, because the failover result takes the bank's mirror link at *c* + 4.
 
 Answer slots
 ------------
@@ -182,4 +182,30 @@ Failover reads and mirror writes to a bank both come from the diagonal bank's ta
 Mirror link
 -----------
 
-The crossbar registers each bank's ``mirror_out_*`` in one link register per bank and drives it on the diagonal bank's ``mirror_in_*`` (bank *b* receives bank *b* xor 3's link). The register holds a value for one cycle only, and the crossbar uses none of its contents. A mirror row is written only by a mirror write, whose word left the primary bank's write buffer after the primary write was issued.
+The top registers each bank's ``mirror_out_*`` in one link register per bank (``sf_top_link``, instance ``u_link``) and drives it on the diagonal bank's ``mirror_in_*`` (bank *b* receives bank *b* xor 3's link). Only the valid bit is reset, by the same reset register as the partitions. The register holds a value for one cycle only, and nothing in the slice reads its contents on the way. The crossbar has no mirror link ports. A mirror row is written only by a mirror write, whose word left the primary bank's write buffer after the primary write was issued.
+
+Payloads carried by the top
+---------------------------
+
+An offer from a request queue to a bank on the other side of the die, and the failover read that a table sends to the diagonal bank's command register, would cross the crossbar band from west to east, where the band has no tracks to spare (see :doc:`the specification <specification>`, section Floorplan). Their payloads therefore leave the crossbar and come back through the top, which carries them over the banks. Ports 0 and 1 and banks 0 and 2 are on the west side, and the other ports and banks on the east side. The top connects each ``offer_out_*`` and ``failover_out_*`` slot to the ``offer_in_*`` or ``failover_in_*`` slot of the same index by a wire and adds no register, so the function and every cycle are those of a connection inside the crossbar. The valid bit, set and size of an offer, which the arbiter decides on, and the failover request, entry, set and bad ways stay inside the crossbar.
+
+Offer slot *p* x 2 + *b* / 2 (``FAR_OFFERS`` = 8 slots, integer division) carries the offer of port *p*'s queue to bank *b* for each port and bank on opposite sides, from slot 0 (port 0 to bank 1) to slot 7 (port 3 to bank 2). Failover slot *b* carries the failover read of bank *b*'s table, and the command register of bank *b* reads slot *b* xor 3.
+
+========================= ===== ====== ==============================================================
+Port (at ``sf_xbar``)     Dir   Width  Function
+========================= ===== ====== ==============================================================
+``offer_out_tag``         out   248    tag of each far offer, slot *s* in slice *s*
+``offer_out_opcode``      out   24     opcode
+``offer_out_source``      out   40     source cluster
+``offer_out_txn``         out   96     transaction ID
+``offer_in_*``            in    \-     ``offer_out_*`` of the same slot, through the top
+``failover_out_tag``      out   124    tag of the failover read of each table, table *b* in slice *b*
+``failover_out_opcode``   out   12     opcode
+``failover_out_source``   out   20     source cluster
+``failover_out_port``     out   8      response port of the answer
+``failover_out_txn``      out   48     transaction ID of the answer
+``failover_out_size``     out   4      the answer holds two answer slots
+``failover_in_*``         in    \-     ``failover_out_*`` of the same slot, through the top
+========================= ===== ====== ==============================================================
+
+``offer_out_*`` comes straight from the queues' offer registers. ``failover_out_*`` is the one partition output that is not driven by a flip-flop directly. It is selected from the table's entry registers by the oldest failover waiting in the table, as it was when the whole path lay inside the crossbar.

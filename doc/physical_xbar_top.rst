@@ -149,15 +149,15 @@ The second plan's crossbar is a band of 309.312 x 48.0 um with its origin at die
 Bank links
 ~~~~~~~~~~
 
-Every bank pin lies on the bank's crossbar edge, and each crossbar pin stands straight across the channel from the matching bank pin, as read from the bank's own placed pins (see Pins above). The crossbar's scripts find every link pin, register and switch by query, so they follow the bank's pin order when it changes. A mirror link runs from a bank to the diagonal one, so every bit of it crosses the band's middle once, as the crossbar's input net or as its output net, and so does each bank's head answer for the ports whose switch stands across the middle.
+Every bank pin lies on the bank's crossbar edge, and each crossbar pin stands straight across the channel from the matching bank pin, as read from the bank's own placed pins (see Pins above). The crossbar's scripts find every link pin, register and switch by query, so they follow the bank's pin order when it changes. Each bank's head answer for the ports whose switch stands across the middle crosses the band's middle once. The mirror link runs from a bank to the diagonal one through the top's link register and has no crossbar pins (see Relay ports below). In the runs named in this section it still passed through the crossbar, so every bit of it crossed the band's middle once, as the crossbar's input net or as its output net.
 
 Placement
 ~~~~~~~~~
 
-Global placement alone put the command registers and the link registers in the middle of the band and spread each response switch and each bank's grant logic along the band, so that one path crossed the band up to five times. ``flow/sf_xbar/port_registers.tcl`` therefore fixes the following cells before global placement, which then draws the rest of the logic to them, and ``flow/sf_xbar/port_release.tcl`` releases them before the resizer, so that detailed placement legalizes them with the rest:
+Global placement alone put the command registers and the mirror link registers in the middle of the band and spread each response switch and each bank's grant logic along the band, so that one path crossed the band up to five times. ``flow/sf_xbar/port_registers.tcl`` therefore fixes the following cells before global placement, which then draws the rest of the logic to them, and ``flow/sf_xbar/port_release.tcl`` releases them before the resizer, so that detailed placement legalizes them with the rest:
 
-- every register that drives a ``cmd_*`` or ``mirror_in_*`` pin, with the inverter and buffer between it and the pin, beside its pin in the rows nearest the edge (``BANK_LINK_PORTS``);
-- each bank's grant logic, the combinational cells on paths from the queues' offer registers to that bank's arbiter and command registers and on no other bank's paths, in a block of 30 um (``GRANT_SPAN``) centred on the bank's command pins, inside the link registers;
+- every register that drives a ``cmd_*`` pin, with the inverter and buffer between it and the pin, beside its pin in the rows nearest the edge (``BANK_LINK_PORTS``), and up to run xbar-plan2-place-5 the mirror link registers beside their ``mirror_in_*`` pins as well;
+- each bank's grant logic, the combinational cells on paths from the queues' offer registers to that bank's arbiter and command registers and on no other bank's paths, in a block of 30 um (``GRANT_SPAN``) centred on the bank's command pins, inside the command registers;
 - each response switch, its registers other than the output and take registers and the cells on paths from the head answers' valid and two bits to them, in a block of 16 um (``SWITCH_SPAN``) beside the midpoint between the two pairs of head answer pins, the switches of ports 0 and 1 west of it and those of ports 2 and 3 east of it, ports 0 and 2 in the band's upper half.
 
 The blocks leave 60% of their cells' width free (``GRANT_SPREAD``), for the buffers of the repairs.
@@ -167,26 +167,66 @@ Three RTL changes serve the placement, and none changes the function. Each reque
 Band capacity
 ~~~~~~~~~~~~~
 
-The band's height does not hold its west-to-east wiring. A vertical cut of the 48.0 um band crosses 2,847 horizontal tracks (M2, M4 and M6), 2,135 after the platform's derating of a quarter, and the cut through the keep-out 1,598. As placed, 2,551 to 2,894 nets crossed the band's middle and 1,745 to 2,246 the keep-out's centre (``scripts/net_cuts.tcl``, in the run record Crossbar partition: placement of the second plan). The head answers of all four banks, the mirror links and the write-ordering tables' nets make up 1,860 to 1,970 of the nets at the middle in every placement. The global route overflowed on every placement tried, the one before the cells were fixed included, mostly on M2 and M4 at x 100 to 180 um, and its extra iterations did not reduce the overflow. The first plan's 113.4 um band routed globally at the same derating with 0.38 crossing nets per track at its worst cut, and its 87.75 um band, at 0.55, only with a lighter derating, while this band stands at 0.90 to 1.02 at its middle and 1.09 to 1.41 at the keep-out. The band's height, or the traffic that crosses it, is therefore open.
+The band's height does not hold its west-to-east wiring. A vertical cut of the 48.0 um band crosses 2,847 horizontal tracks (M2, M4 and M6), 2,135 after the platform's derating of a quarter, and the cut through the keep-out 1,598. As placed, 2,551 to 2,894 nets crossed the band's middle and 1,745 to 2,246 the keep-out's centre (``scripts/net_cuts.tcl``, in the run record Crossbar partition: placement of the second plan). The head answers of all four banks, the mirror links and the write-ordering tables' nets make up 1,860 to 1,970 of the nets at the middle in every placement. The global route overflowed on every placement tried, the one before the cells were fixed included, mostly on M2 and M4 at x 100 to 180 um, and its extra iterations did not reduce the overflow. The first plan's 113.4 um band routed globally at the same derating with 0.38 crossing nets per track at its worst cut, and its 87.75 um band, at 0.55, only with a lighter derating, while this band stands at 0.90 to 1.02 at its middle and 1.09 to 1.41 at the keep-out. The aspect and area goals leave the band no height to add, so the traffic that crosses it is cut instead (see Relay ports below).
+
+Relay ports
+~~~~~~~~~~~
+
+The write-ordering tables' failover payloads, the mirror link and the queues' offers to the far banks make up, with the head answers, most of the nets that cross the band's middle and its keep-out (counted by function for run xbar-plan2-place-5 in :doc:`the specification <specification>`, section Floorplan). The banks route only to M5, so the top has M6 and M7 over them. The mirror link's registers therefore stand in the top, and the payloads of offers and failover reads for the far side leave the crossbar and come back through the top, which carries them over the banks on M6 (see :doc:`the partition interfaces <partitions>`, section Payloads carried by the top). The offers' valid bits, sets and sizes and the failover requests, entries, sets and bad ways stay in the band.
+
+An offer travels over the bank row of the bank that it goes to, and a failover payload over the row of the table that sends it. The pins lie on the crossbar's north edge for the upper row and on its south edge for the lower row, on M5, within 50 um (``RELAY_SPAN``) of the edge's ends and beyond the bank interfaces. In each span the offers leave in the outer half, toward the die's edge, next to the queues at that end. The inner half, toward the arbiters, takes the offers for the bank on that side and the failover pins of the tables and command registers on that side.
+
+=========================================================== ====== ======================
+Pins                                                        Edge   Position (crossbar x,
+                                                                   um)
+=========================================================== ====== ======================
+``offer_out_*`` slots 0 and 2 (ports 0 and 1 to bank 1)     north  1.0 to 26.0
+``offer_in_*`` slots 4 and 6 (ports 2 and 3 to bank 0),     north  26.0 to 51.0
+``failover_out_*`` slot 0, ``failover_in_*`` slot 1
+``offer_in_*`` slots 0 and 2, ``failover_out_*`` slot 1,    north  258.312 to 283.312
+``failover_in_*`` slot 0
+``offer_out_*`` slots 4 and 6                               north  283.312 to 308.312
+``offer_out_*`` slots 1 and 3 (ports 0 and 1 to bank 3)     south  1.0 to 26.0
+``offer_in_*`` slots 5 and 7 (ports 2 and 3 to bank 2),     south  26.0 to 51.0
+``failover_out_*`` slot 2, ``failover_in_*`` slot 3
+``offer_in_*`` slots 1 and 3, ``failover_out_*`` slot 3,    south  258.312 to 283.312
+``failover_in_*`` slot 2
+``offer_out_*`` slots 5 and 7                               south  283.312 to 308.312
+=========================================================== ====== ======================
+
+A failover input crosses the band's height to its command register, which stands at the diagonal bank's pins, and crosses no vertical cut. The crossing counts and a global route of the band with these pins are not yet measured.
 
 Port budgets of the second plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank links are budgeted in two groups. The bank's write path takes ``cmd_kind``, ``cmd_row``, ``cmd_entry``, ``mirror_in_data`` and ``mirror_in_way`` to the data, address and enable pins of its SRAMs, and ``cmd_valid`` to their enables, in its own cycle. Every other command and link input reaches only flip-flops in the bank. The crossbar's registers stand beside these pins, and from the clock to the pin they take 130 to 160 ps at SS (the clock-to-output delay, the inverter behind the scan flip-flop's QN and an output buffer into 10 fF).
+The bank links are budgeted in two groups. The bank's write path takes ``cmd_kind``, ``cmd_row``, ``cmd_entry``, ``mirror_in_data`` and ``mirror_in_way`` to the data, address and enable pins of its SRAMs, and ``cmd_valid`` to their enables, in its own cycle. Every other command and link input reaches only flip-flops in the bank. The crossbar's command registers stand beside their pins, and from the clock to the pin they take 130 to 160 ps at SS (the clock-to-output delay, the inverter behind the scan flip-flop's QN and an output buffer into 10 fF).
 
 =============================================== ====== ========== ========== ======= ===================
 Ports                                           Dir    Crossbar   Bank       Sum     Limits at the bank
                                                        -max (ps)  -max (ps)  (ps)
 =============================================== ====== ========== ========== ======= ===================
 ``cmd_valid``, ``cmd_kind``, ``cmd_row``,       out    700        170        870     ``cmd_entry`` to the
-``cmd_entry``, ``mirror_in_data``,                                                   write data
-``mirror_in_way``
-every other ``cmd_*`` and ``mirror_in_*``       out    650        220        870     ``cmd_answer_take`` to
+``cmd_entry``                                                                        write data
+every other ``cmd_*``                           out    650        220        870     ``cmd_answer_take`` to
                                                                                      the answer slots
-``res_*``, ``mirror_out_*``                     in     280        600        880     \-
+``res_*``                                       in     280        600        880     \-
 =============================================== ====== ========== ========== ======= ===================
 
 The minimum delays stay at -25 ps on the crossbar's outputs and 25 ps on the bank's inputs. The command sums leave 8 ps above the 862 ps for the channel's 6 to 7 um of wire, and the results keep the 18 ps of the first plan. With the bank as placed on the second plan's RTL with 150 ps on every command input, ``cmd_entry`` has 35.4 ps of slack at 150 ps, so 15.4 ps at 170 ps, and ``cmd_answer_take``, the slowest of the other inputs (through the answer slots' shift to their flit registers), has 106.1 ps at 150 ps, so 36.1 ps at 220 ps. The next slowest of the other inputs, ``cmd_send_entry`` and the mirror link's valid, entry and failover bits, have 200 ps or more at 150 ps. Under the new budgets that placement keeps its worst slack of +15.1 ps, on a path inside the bank from an answer slot to ``res_answer_flit``.
+
+The relay ports leave the crossbar and return to it, so both ends of each path are budgeted here.
+
+======================================== ====== ========== ========== ==========================================
+Ports                                    Dir    -max (ps)  -min (ps)  Inside the crossbar
+======================================== ====== ========== ========== ==========================================
+``offer_out_*``, ``failover_out_*``      out    650        -25        212 ps from the clock to the pin
+``offer_in_*``, ``failover_in_*``        in     450        25         412 ps from the pin to the arbiter's or
+                                                                      command register's input
+======================================== ====== ========== ========== ==========================================
+
+The top has 650 + 450 - 862 = 238 ps for its wire and buffers between the two pins of a slot, which stand 232 to 282 um apart along the edge. The 212 ps to leave cover an offer register's clock to output and an output buffer, and for ``failover_out_*`` the table's selection of its entry as well, since that output is not driven by a flip-flop directly. No run has measured these paths yet.
+
+The bank keeps its budgets on the mirror link (170 ps on ``mirror_in_data`` and ``mirror_in_way``, 220 ps on the rest of ``mirror_in_*``, 600 ps on ``mirror_out_*``), and the top's link registers meet them in the top's flat timing. A link register has 600 ps from the sending bank's pin to its input, and 692 ps from its clock to the diagonal bank's data and way pins (642 ps to the others). That timing is not yet measured either.
 
 Top
 ---
@@ -213,6 +253,13 @@ Ports                                     Edge    Layer  Position (die, um)
 Pins on one layer stand at least four tracks apart (``PORT_PIN_TRACKS``). One track apart, the vias that leave neighbouring pins at the die's edge collided (73 of the 172 markers of run top-route-2).
 
 The global router has one layer range for clock nets and one for all others. Over the crossbar only M7 is free to the top, and with the clocks on M4 to M7 it put the upper banks' clock trunk and the signal nets that cross the crossbar on M3 or M5 through the crossbar's obstruction (overflow), which the detailed router then took round by a strip or left with markers (runs top-route-4 and top-route-9). ``flow/barcoo_sf/route.tcl`` therefore sets the clock range to M6 and M7 for every global route of the stage, takes the leaf nets of the registers' tree out of it, and puts in it the signal nets that have pins both above and below the crossbar (about 20: configuration outputs to all four banks, scan and reset nets). Each net gets its own kind back before the repair that follows. The first global route then has no overflow, and the trunk and those nets cross the crossbar on M7. The repair after global routing fixes slew, capacitance and setup, the last with scan enable held low as in the functional mode; antenna repair is skipped, since the kit has no antenna rules. Ahead of detailed routing, ``flow/barcoo_sf/guides.tcl`` widens the M7 guides of the nets that cross the crossbar by three routing columns on each side: the global router counted the tracks beside an M7 strap of the crossbar's grid as free, or left a repaired net on M3 through the crossbar, and the detailed router then kept that net's wire too close to the strap on every pass (runs top-route-13 to top-route-15). Signal nets with up to four loads, no port, a load on the far side of the crossbar from their driver and no pin beside the crossbar get the same straight M7 guide as the crossing clock nets (see Clock tree below): in run top-route-18 the global route took the upper banks' reset and a configuration net round by the west strip (345 um, 216 um of it on M6), and the reset missed setup into bank 1 by 11.7 ps. A net with a pin on the crossbar's west or east edge keeps its global route, since a guide from that pin to the column would run over the crossbar on M6 (run top-route-19). Detailed routing stops after 30 passes.
+
+Link registers and relays
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds the mirror link's registers (``u_link``), 166 flip-flops for each bank's link and 664 in all. Only the valid bits are reset, from the same reset register as the partitions. Each link runs from a bank's ``mirror_out_*`` pins to its register and on to the diagonal bank's ``mirror_in_*`` pins, so one of its two nets crosses the band, and the top has only M7 over the crossbar. These nets come under the routing rules for nets across the crossbar (see Pins above), which were written for about 20 such nets, and the link adds 664. The registers are placed by global placement with the rest of the top's cells.
+
+The relays are plain wires from each ``offer_out_*`` and ``failover_out_*`` pin of the crossbar to the pin of the same slot at the other end of the same edge (see Relay ports above): 408 nets for the offers and 216 for the failover payloads, 312 over each bank row. Over the banks the top routes horizontally on M6 only, and the power mesh's via stacks from M8 down to the banks' M5 straps land on M6 under the M8 straps (see Power below), so the relays take the M6 tracks between them. The top has no rows over the banks, so a relay's buffers can stand only in the channels and strips. The channel between the bank columns lies about halfway along every relay. The placement, routes and delays of the link and the relays are not yet measured.
 
 Power
 ~~~~~

@@ -21,7 +21,7 @@ bank partition      sf_bank      ``u_bank0`` to    22,000 and 8 SRAMs    7,724 a
 
 The way count was set from the first synthesis. At 8 ways the slice had about 4 x 7,000 + 80,000 + 1,600 = 110,000 cells, and at 10 ways about 112,500, so 10 ways, the largest count allowed, came nearest the planned 118,000. The first crossbar was about four times its estimate. Its write-ordering tables held 32 encoded 64-bit words with their sets and ways (about 5,000 flops), the response buffers 64 flits of 40 bits with their slot state (about 3,700), and the request queues 32 flits of 64 bits with their decoded fields (about 2,800), against 3,400 flops in all in the estimate. At 50% utilization that crossbar needed a band that no 1.1:1 outline can hold.
 
-The top contains the port registers, the reset register, the configuration registers with the error log, and any wire stations. The crossbar contains the four 8-entry request queues, one arbiter per bank, the write-ordering table (WOT) without words, the replacement pointers, the answer slot reservation counts, the response switch, the credit counters and the mirror link registers. A bank contains its SRAMs, the SEC-DED decoders and tag compares, the victim table, the update logic and encoder, the write buffer, the answer slots, the initialization sweep and the error injection. M8 and M9 carry power only.
+The top contains the port registers, the reset register, the configuration registers with the error log, and the wire stations, which are the mirror link registers. It also carries the payloads of the crossbar's offers and failover reads to the far side over the banks, by wire. The crossbar contains the four 8-entry request queues, one arbiter per bank, the write-ordering table (WOT) without words, the replacement pointers, the answer slot reservation counts, the response switch and the credit counters. A bank contains its SRAMs, the SEC-DED decoders and tag compares, the victim table, the update logic and encoder, the write buffer, the answer slots, the initialization sweep and the error injection. M8 and M9 carry power only.
 
 Sizes that more than one level needs are defined in ``sf_pkg`` (``WAYS``, ``QUEUE_DEPTH``, ``WOT_DEPTH``, ``ANSWER_SLOTS``, ``VICTIM_DEPTH``, ``WINDOW``, ``BANK_LATENCY``). ``WAYS`` is 10, from the range of 6 to 10 that the requirements allow. It is set in the package and never per instance. Capacity follows the way count (4 banks of 128 sets, 5,120 entries at 10 ways), and throughput does not.
 
@@ -36,13 +36,15 @@ Prefix          Link
 ``port_rsp_``   response ports, crossbar to top
 ``cmd_``        bank commands and answer takes, crossbar to bank
 ``res_``        bank results and head answers, bank to crossbar
-``mirror_out_`` the mirror link, from a bank to the crossbar's link register
-``mirror_in_``  the mirror link, from the crossbar's link register to the diagonal bank
+``mirror_out_`` the mirror link, from a bank to the top's link register
+``mirror_in_``  the mirror link, from the top's link register to the diagonal bank
+``offer_``      payloads of offers to a bank on the far side, crossbar to top and back
+``failover_``   payloads of failover reads for the diagonal bank, crossbar to top and back
 ``cfg_``        configuration values to a partition, and CFG packets between crossbar and top
 ``err_``        error events, crossbar to top
 =============== ==================================================================
 
-Every level also has ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. Every partition output is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle.
+Every level also has ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. Every partition output except ``failover_out_*`` is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle.
 
 Entries and code
 ----------------
@@ -101,7 +103,7 @@ Edge   Level       Register
 
 The mesh stop samples the answer at edge 11, so a lookup without contention takes 10 cycles as the interface specification counts them, to every bank alike. An answer that reaches an empty set of slots is its port's head answer in the same edge, so the slots add no cycle. The switch register at edge 8 and the output register at edge 9 are the crossbar's two stages on the way from a bank's pins to the port ends of the band. The first pass needed a result register at edge 8 in the crossbar, because its switch took the bank results from the partition pins and decided the send, the buffer slot and the reservations in one cycle (237 ps over after its first placement). The second plan's switch selects among four head answers whose reservations were made at the grant, so edge 8 serves as the switch register.
 
-A failover continues from the lookup's result. The crossbar registers the failing result at edge 8 and issues the failover read to the mirror bank at edge 9. The mirror bank takes it through the same stages and registers its result at edge 13, its word and answer leave on its mirror link in the same edge, the crossbar's link register passes them to the primary bank at edge 14, and the primary bank places the answer in the slot that was reserved for it at edge 15. The switch takes it at edge 16, the crossbar's output register holds it at edge 17, and the response port register is loaded at edge 18. A failover read waits for the mirror bank's cycle when a mirror write reserved it before the failover was known, at most two cycles, so a failover takes 18 to 20 cycles.
+A failover continues from the lookup's result. The crossbar registers the failing result at edge 8 and issues the failover read to the mirror bank at edge 9. The mirror bank takes it through the same stages and registers its result at edge 13, its word and answer leave on its mirror link in the same edge, the top's link register passes them to the primary bank at edge 14, and the primary bank places the answer in the slot that was reserved for it at edge 15. The switch takes it at edge 16, the crossbar's output register holds it at edge 17, and the response port register is loaded at edge 18. A failover read waits for the mirror bank's cycle when a mirror write reserved it before the failover was known, at most two cycles, so a failover takes 18 to 20 cycles.
 
 ====== ================= ======================= ============================
 Bank   Lookup (cycles)   Failover (cycles)       Failover read served by
@@ -112,7 +114,7 @@ Bank   Lookup (cycles)   Failover (cycles)       Failover read served by
 3      10                18 to 20                bank 0
 ====== ================= ======================= ============================
 
-The count is the same for all banks and ports because all paths cross the same registers, and each step between two of them is one cycle of wire. No step needs a wire station, and none can be added to the lookup path without breaking the 10-cycle bound.
+The count is the same for all banks and ports because all paths cross the same registers, and each step between two of them is one cycle of wire. An offer to a bank on the far side (edge 2 to edge 3) and the payload of a failover read (edge 8 to edge 9) leave the crossbar and return through the top by wire within their cycle. The mirror link's register in the top is the slice's only wire station, and it is one of the edges counted above. No other step needs one, and none can be added to the lookup path without breaking the 10-cycle bound.
 
 Write ordering
 --------------
@@ -128,7 +130,7 @@ primary write         the result carries a word                            the w
 mirror write          the primary write of an update has been issued       the send from the primary's buffer is issued
 ===================== ==================================================== ============================================
 
-The entry retires, and its set is released, at its result when there is nothing to write, or else when its last write has been issued. A mirror write is issued as a send to the primary bank, which puts the word on its mirror link one edge later. The crossbar's link register passes it to the diagonal bank one edge after that, together with a mirror write command for row 128 + set. The send is issued only after the primary write, so a mirror copy is never written ahead of its primary. Corrected words and repairs go to the primary only.
+The entry retires, and its set is released, at its result when there is nothing to write, or else when its last write has been issued. A mirror write is issued as a send to the primary bank, which puts the word on its mirror link one edge later. The top's link register passes it to the diagonal bank one edge after that, together with the crossbar's mirror write command for row 128 + set. The send is issued only after the primary write, so a mirror copy is never written ahead of its primary. Corrected words and repairs go to the primary only.
 
 A bank that grants a lookup every cycle keeps five entries live (grants at edges 3 to 7 before the first retires), so the remaining three hold updates that wait for write slots.
 
@@ -271,6 +273,10 @@ The keep-out is centered 35% of the width from the west edge (0.35 x 329.4 = 115
 In a bank (as placed in R0) the south edge faces the crossbar. The ten SRAMs stand upright in five columns of two against the north edge, and each column turns its pin edge to a vertical channel that runs down into the logic band along the south edge, so no net crosses an SRAM column (derived in :doc:`the bank's physical design <physical_bank>`). Every bank pin lies on the south edge. The head answers and their takes lie at the end toward the die's vertical center line, under the answer slots, which stand in a region at the foot of the open side, and the mirror link lies next to them, where the diagonal bank's link is nearest.
 
 The pins of ports 0 and 1 and of ports 2 and 3 lie on M4 and M6 along the crossbar band at the west and east edges. The south-edge pins (``clk``, ``rst_n``, ``err_irq`` and the scan ports) lie on M7 or in the channel between banks 2 and 3.
+
+The band holds the crossbar's cells at 50%, but not all the wiring that crosses it from west to east. In the crossbar's placement against the bank's final pins (run xbar-plan2-place-5), 2,894 nets crossed the band's vertical middle against 2,847 horizontal tracks of M2, M4 and M6 (1.02 per track), and 1,986 crossed the cut at the keep-out against 1,598 tracks (1.24). At the middle the write-ordering tables drove 677 of them, chiefly the failover payload to the diagonal bank's command register, the mirror link 661, the head answers 640 and the queues' offers 482. At the keep-out the mirror link drove 578, the queues 521 and the tables 509. A trial global route overflowed by 198,185, with a horizontal demand of about 104% of the tracks (M2 115.8%, M4 103.6%, M6 86.1%). The area and aspect goals leave the band no height to add, since the slice is 100,767 um\ :sup:`2` of the 101,000 allowed.
+
+The banks route only to M5, so M6 and M7 over the banks belong to the top, while over the crossbar the top has only M7. The mirror link, which was only a register stage in the crossbar, therefore passes through a link register in the top, and the payloads of offers and failover reads for the far side leave the crossbar and cross over the banks on M6 (see :doc:`the partition interfaces <partitions>`). An offer runs over the bank row of the bank that it goes to, and a failover payload over the row of the table that sends it, between pins on the crossbar's north or south edge within 50 um of its ends (``RELAY_SPAN``). The fields that the arbiters and command registers decide on stay in the band, and every cycle is unchanged. The crossing counts and the global route with these changes are not yet measured.
 
 Die outline from the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
