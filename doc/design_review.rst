@@ -131,7 +131,7 @@ The plan was reviewed before design work by working concrete cases through it, a
 Review of the second plan
 -------------------------
 
-The second plan moves the words, the answers and the victims into the banks. It was reviewed in the same way before its RTL was written, by working cases through the plan, and the rows below give what failed and what it changed. The same table also takes the findings of the first full pass, read as a block owner reads a design before hand-off, each with its fix at the cause.
+The second plan moves the words, the answers and the victims into the banks. It was reviewed in the same way before its RTL was written, by working cases through the plan, and the rows below give what failed and what it changed. The same table also takes the findings of the first full pass, read as a block owner reads a design before hand-off, each with its fix at the cause. Later changes of the architecture are reviewed in the same way and added with the run that showed their case.
 
 .. list-table::
    :header-rows: 1
@@ -189,4 +189,8 @@ The second plan moves the words, the answers and the victims into the banks. It 
      - low
      - A picture of the top with the partitions' own layouts merged in, made by a committed script.
      - ``make picture``
+   * - Second plan's crossbar placement (run xbar-plan2-place-5): 2,894 nets cross the band's vertical middle against 2,847 horizontal tracks of M2, M4 and M6 (1.02 per track), and 1,986 cross the keep-out's cut against 1,598 (1.24). The write-ordering tables drive 677 of the middle's nets, chiefly the failover payload to the diagonal bank's command register, the mirror link 661, the head answers 640 and the queues' offers 482. A trial global route overflows by 198,185, with a horizontal demand of about 104% of the tracks, and the outline goals leave the band no height to add.
+     - high
+     - The mirror link's register moves from the crossbar to the top as a wire station, with the same edges. The payloads of offers and failover reads for the far side leave the crossbar and return through the top, which carries them over the banks on M6 and adds no register. The fields that the arbiters and command registers decide on stay in the band.
+     - the crossing-net counts at placement (``scripts/net_cuts.tcl``) and the crossbar's trial global route, not yet measured, and the full bench at the top, unchanged on commit 1573699 (15 of 15, lookup 10 cycles, failover 18, 2.276 requests per cycle)
 
