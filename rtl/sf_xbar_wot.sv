@@ -269,29 +269,37 @@ module sf_xbar_wot
   // failover read and primary write
   always_comb begin
     failover_read_set = '0;
-    failover_read_tag = '0;
-    failover_read_opcode = '0;
-    failover_read_source = '0;
-    failover_read_port = '0;
-    failover_read_txn = '0;
-    failover_read_size = 1'b0;
     failover_read_bad = '0;
     primary_entry = '0;
     primary_set = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (failover_read_entry == 3'(i)) begin
         failover_read_set = entry_set[i];
-        failover_read_tag = entry_tag[i];
-        failover_read_opcode = entry_opcode[i];
-        failover_read_source = entry_source[i];
-        failover_read_port = entry_port[i];
-        failover_read_txn = entry_txn[i];
-        failover_read_size = entry_size[i];
         failover_read_bad = entry_bad[i];
       end
       if (primary_pick[i]) begin
         primary_entry = primary_entry | 3'(i);
         primary_set = primary_set | entry_set[i];
+      end
+    end
+  end
+
+  // The head's payload leaves the crossbar for the diagonal bank's command register through the
+  // top, so it is held in flops, loaded at each edge from the entry that is the head after it.
+  // An entry's payload is written one edge after its grant, long before its failover.
+  logic [2:0] next_head;
+
+  assign next_head = fifo_count == 4'(failover_take) ? lookup_entry : fifo[fifo_head + 3'(failover_take)];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (next_head == 3'(i)) begin
+        failover_read_tag <= entry_tag[i];
+        failover_read_opcode <= entry_opcode[i];
+        failover_read_source <= entry_source[i];
+        failover_read_port <= entry_port[i];
+        failover_read_txn <= entry_txn[i];
+        failover_read_size <= entry_size[i];
       end
     end
   end

@@ -43,7 +43,8 @@ set results [get_ports {res_*}]
 set_input_delay {*}$outside -max 280 $results
 set_input_delay {*}$outside -min 25 $results
 
-# payloads that the top carries over the banks: 240 ps to leave, and 210 ps of the top's wire
+# payloads that the top carries over the banks: 212 ps to leave the crossbar, and 238 ps for the
+# top's wire
 set relay_out [get_ports {offer_out_* failover_out_*}]
 set_output_delay {*}$outside -max 650 $relay_out
 set_output_delay {*}$outside -min -25 $relay_out
