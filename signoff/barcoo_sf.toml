@@ -55,6 +55,6 @@ sources.VSS = [["M9", 19.2, 22.2], ["M9", 19.2, 26.2], ["M9", 19.2, 30.2], ["M9"
 # mirror-order assertion (no mirror row written before its primary) and bank cycles by kind
 [[extra_bench]]
 top = "barcoo_sf_tb"
-files = ["model/sf_model.sv", "tb/sf_scoreboard.sv", "tb/sf_write_probe.sv", "tb/sf_command_probe.sv", "tb/barcoo_sf_tb.sv"]
+files = ["model/sf_model.sv", "tb/sf_scoreboard.sv", "tb/sf_write_probe.sv", "tb/sf_command_probe.sv", "tb/sf_failover_probe.sv", "tb/barcoo_sf_tb.sv"]
 defines = ["SF_WHITE_BOX"]
 plusargs = ["+test=ordering,mirror", "+test=workload"]

@@ -35,6 +35,26 @@ module barcoo_sf_tb;
 `ifdef SF_WHITE_BOX
   bind sf_sram_256x64 sf_write_probe write_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in), .wd_in(wd_in));
   bind sf_bank sf_command_probe command_probe (.clk(clk), .rst_n(rst_n), .cmd_valid(cmd_valid), .cmd_kind(cmd_kind));
+  bind sf_xbar_wot sf_failover_probe failover_probe (
+    .clk(clk),
+    .rst_n(rst_n),
+    .failover_request(failover_request),
+    .failover_take(failover_take),
+    .fifo_count(fifo_count),
+    .failover_read_entry(failover_read_entry),
+    .failover_read_tag(failover_read_tag),
+    .failover_read_opcode(failover_read_opcode),
+    .failover_read_source(failover_read_source),
+    .failover_read_port(failover_read_port),
+    .failover_read_txn(failover_read_txn),
+    .failover_read_size(failover_read_size),
+    .head_tag(entry_tag[failover_read_entry]),
+    .head_opcode(entry_opcode[failover_read_entry]),
+    .head_source(entry_source[failover_read_entry]),
+    .head_port(entry_port[failover_read_entry]),
+    .head_txn(entry_txn[failover_read_entry]),
+    .head_size(entry_size[failover_read_entry])
+  );
 `endif
 
   barcoo_sf dut (
@@ -2659,6 +2679,11 @@ module barcoo_sf_tb;
       end
     end
     check_irq("end of test");
+`ifdef SF_WHITE_BOX
+    $display("failover queues: %0d reads taken while another waited (tables 0 to 3: %0d %0d %0d %0d), %0d cycles with one waiting",
+             sb.deep_take_total(), sb.failover_deep_takes[0], sb.failover_deep_takes[1], sb.failover_deep_takes[2],
+             sb.failover_deep_takes[3], sb.failover_waits.sum());
+`endif
     $display("answers: %s", sb.summary());
     $display("test %s: %0d requests, %0d answered, %0d cycles, %0d errors", test_name, sb.next_id, sb.answered_count, cycle,
              sb.errors);

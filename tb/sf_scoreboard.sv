@@ -141,6 +141,11 @@ package sf_bench_pkg;
     int probe_primary_writes;
     int probe_mirror_writes;
 
+    // white-box probe of the tables' failover queues, counted over the whole run
+    bit failover_probe_seen;
+    int failover_waits [BANKS];
+    int failover_deep_takes [BANKS];
+
     function new(int seed_value);
       seed = seed_value;
       random_state = 32'h1234567 ^ (seed * 32'h01000193);
@@ -194,6 +199,9 @@ package sf_bench_pkg;
       inject_mask = '0;
       probe_primary_writes = 0;
       probe_mirror_writes = 0;
+      failover_probe_seen = 0;
+      foreach (failover_waits[b]) failover_waits[b] = 0;
+      foreach (failover_deep_takes[b]) failover_deep_takes[b] = 0;
       setup_traffic(12, 32, 25, 0, 0);
     endfunction
 
@@ -1155,6 +1163,20 @@ package sf_bench_pkg;
     function void bank_command(int bank, int kind);
       probe_seen = 1;
       commands[bank][kind]++;
+    endfunction
+
+    // a cycle with a failover waiting in a table, and whether one was taken while another waited behind it
+    function void failover_wait(int table_number, bit take, int waiting);
+      failover_probe_seen = 1;
+      failover_waits[table_number]++;
+      if (take && waiting >= 2) failover_deep_takes[table_number]++;
+    endfunction
+
+    function int deep_take_total();
+      int total;
+      total = 0;
+      foreach (failover_deep_takes[b]) total += failover_deep_takes[b];
+      return total;
     endfunction
 
     function int command_total(int kind);
