@@ -2580,6 +2580,7 @@ module barcoo_sf_tb;
     cfg_read(REG_ERROR_COUNT);
     cfg_write(REG_ERROR_CONTROL, 2);
     mirror_entries();
+    failover_queue(24);
   endtask
 
   // a pending update in one bank while the diagonal bank's request fails over; the lookups before them move the
@@ -2617,6 +2618,62 @@ module barcoo_sf_tb;
       end
     end
     $display("mirror entries: %0d updates met a failover of the diagonal bank", number);
+  endtask
+
+  // failovers of one table that wait two deep behind the mirror writes of the table's own updates, then are taken back
+  // to back; each round damages the primaries again, so every lookup fails over to a good mirror copy and repairs it
+  task automatic failover_queue(int rounds);
+    int id;
+    int ids[$];
+    int first_takes;
+    int failovers;
+    logic [39:0] damaged [BANKS][PORTS];
+    logic [39:0] updated [BANKS][PORTS];
+    first_takes = sb.deep_take_total();
+    failovers = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        damaged[b][p] = sb.line_of(b, 116 + p, 8000 + 8 * b + p);
+        updated[b][p] = sb.line_of(b, 120 + p, 8100 + 8 * b + p);
+        id = sb.issue(p, OP_READ_UNIQUE, 1, updated[b][p]);
+      end
+    end
+    wait_idle(2);
+    for (int round = 0; round < rounds; round++) begin
+      int bank;
+      bank = round % BANKS;
+      for (int p = 0; p < PORTS; p++) begin
+        inject(bank, 1, 3 + p + round % 16, 40 + p, 1);
+        run(p, OP_READ_UNIQUE, 2 + (round + p) % 8, damaged[bank][p], id, 0);
+      end
+      wait_idle(2);
+
+      // updates of every port first, then one lookup of a damaged set from every port in one cycle
+      for (int p = 0; p < PORTS; p++) begin
+        id = sb.issue(p, OP_READ_UNIQUE, 10 + (round + p) % 8, updated[bank][p]);
+        ids.push_back(id);
+      end
+      tick(round / BANKS);
+      for (int p = 0; p < PORTS; p++) ids.push_back(sb.issue(p, OP_LOOKUP, 0, damaged[bank][p]));
+      wait_idle(2);
+      for (int i = 0; i < 2 * PORTS; i++) begin
+        id = ids.pop_front();
+        if (i < PORTS && !sb.requests[id].update) begin
+          sb.fail($sformatf("%s did not update its entry", describe_request(sb.requests[id].port, sb.requests[id].flit)));
+        end else if (i >= PORTS && !sb.requests[id].failover) begin
+          sb.fail($sformatf("%s did not fail over", describe_request(sb.requests[id].port, sb.requests[id].flit)));
+        end
+        failovers += sb.requests[id].failover;
+      end
+    end
+`ifdef SF_WHITE_BOX
+    if (!sb.failover_probe_seen) sb.fail("no failover probe reported from the ordering tables");
+    if (sb.deep_take_total() == first_takes) sb.fail("no failover read was taken while another waited in its table");
+    $display("failover queue: %0d failovers, %0d taken while another waited in the table", failovers,
+             sb.deep_take_total() - first_takes);
+`else
+    $display("failover queue: %0d failovers", failovers);
+`endif
   endtask
 
   task automatic run_test(string name);
