@@ -1,7 +1,7 @@
 Partition interfaces
 ====================
 
-The slice is built from three levels: the top (``barcoo_sf``), one crossbar partition (``sf_xbar``, instance ``u_xbar``) and four copies of the bank partition (``sf_bank``, instances ``u_bank0`` to ``u_bank3``). Every partition output except ``failover_out_*`` is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle. Buses that serve several ports or banks are flat vectors, with port or bank *i* in slice *i* (for example ``port_req_flit[64*i +: 64]``). At ``sf_xbar`` the ports of the bank links have the names that they have at ``sf_bank``, with the directions reversed and widened to the four banks, bank *b* in slice *b* (``res_answer_flit`` of bank *b* is ``res_answer_flit[160*b +: 160]``). ``W`` is ``WAYS`` from ``sf_pkg``.
+The slice is built from three levels: the top (``barcoo_sf``), one crossbar partition (``sf_xbar``, instance ``u_xbar``) and four copies of the bank partition (``sf_bank``, instances ``u_bank0`` to ``u_bank3``). Every partition output is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle. Buses that serve several ports or banks are flat vectors, with port or bank *i* in slice *i* (for example ``port_req_flit[64*i +: 64]``). At ``sf_xbar`` the ports of the bank links have the names that they have at ``sf_bank``, with the directions reversed and widened to the four banks, bank *b* in slice *b* (``res_answer_flit`` of bank *b* is ``res_answer_flit[160*b +: 160]``). ``W`` is ``WAYS`` from ``sf_pkg``.
 
 The crossbar decides every bank cycle and keeps the ordering state. A bank keeps everything that its own results produce: the encoded words waiting to be written (write buffer), the answers waiting for their response port (answer slots) and the lines that it has replaced (victim table). Words reach the diagonal bank over the mirror link, which passes through one register in the top (the link register) and is never stored.
 
@@ -208,4 +208,4 @@ Port (at ``sf_xbar``)     Dir   Width  Function
 ``failover_in_*``         in    \-     ``failover_out_*`` of the same slot, through the top
 ========================= ===== ====== ==============================================================
 
-``offer_out_*`` comes straight from the queues' offer registers. ``failover_out_*`` is the one partition output that is not driven by a flip-flop directly. It is selected from the table's entry registers by the oldest failover waiting in the table, as it was when the whole path lay inside the crossbar.
+``offer_out_*`` comes straight from the queues' offer registers. ``failover_out_*`` comes from registers that hold the payload of the oldest failover waiting in the table. They are loaded at each edge from the entry that is the oldest after that edge, so they show the same payload in the same cycles as a selection from the entry registers would.

@@ -44,7 +44,7 @@ Prefix          Link
 ``err_``        error events, crossbar to top
 =============== ==================================================================
 
-Every level also has ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. Every partition output except ``failover_out_*`` is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle.
+Every level also has ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. Every partition output is driven by a flip-flop, and every partition input reaches a flip-flop or an SRAM pin within the same cycle.
 
 Entries and code
 ----------------

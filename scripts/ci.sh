@@ -1,7 +1,7 @@
 #!/bin/bash
 # the checks of every landing: bench, coverage and mutants, the bank through placement,
-# early sign-off of every level, the floorplan, flat-timing and mirror-order checks on their bad
-# inputs, and the four-state run
+# early sign-off of every level, the floorplan, flat-timing, mirror-order and failover-payload
+# checks on their bad inputs, and the four-state run
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -56,6 +56,7 @@ flow_top=$!
 run xcheck tests/xcheck/run.sh || failed+=(xcheck)
 run keepout_bad tests/check_keepout_bad.sh || failed+=(keepout_bad)
 run mirror_order_bad tests/mirror_order_bad.sh || failed+=(mirror_order_bad)
+run failover_payload_bad tests/failover_payload_bad.sh || failed+=(failover_payload_bad)
 
 for job in bench_top bench_bank bench_xbar flow_bank flow_xbar flow_top; do
   wait "${!job}" || failed+=("$job")

@@ -68,8 +68,9 @@ from_ns = 700
 to_ns = 3360
 macro_mw.fakeram_256x64 = 1.33
 
-# the same bench with probes bound to the banks' command ports and sram write ports: the
-# mirror-order assertion (no mirror row written before its primary) and bank cycles by kind
+# the same bench with probes bound to the banks' command ports, the sram write ports and the
+# write-ordering tables: the mirror-order assertion (no mirror row written before its primary),
+# bank cycles by kind, and the failover payload of each table's oldest waiting failover
 [[extra_bench]]
 top = "barcoo_sf_tb"
 files = ["rtl/sf_xbar_queue.sv", "rtl/sf_xbar_arbiter.sv", "rtl/sf_xbar_wot.sv", "rtl/sf_xbar_command.sv", "rtl/sf_xbar_barrier.sv", "rtl/sf_xbar_response.sv", "rtl/sf_xbar_error.sv", "rtl/sf_xbar.sv", "rtl/sf_top_reset.sv", "rtl/sf_top_req_port.sv", "rtl/sf_top_rsp_port.sv", "rtl/sf_top_link.sv", "rtl/sf_config.sv", "rtl/barcoo_sf.sv", "model/sf_model.sv", "tb/sf_scoreboard.sv", "tb/sf_write_probe.sv", "tb/sf_command_probe.sv", "tb/sf_failover_probe.sv", "tb/barcoo_sf_tb.sv"]

@@ -87,8 +87,9 @@ workload = "test=workload"
 from_ns = 700
 to_ns = 3360
 
-# the same bench with probes bound to the banks' command ports and sram write ports: the
-# mirror-order assertion (no mirror row written before its primary) and bank cycles by kind
+# the same bench with probes bound to the banks' command ports, the sram write ports and the
+# write-ordering tables: the mirror-order assertion (no mirror row written before its primary),
+# bank cycles by kind, and the failover payload of each table's oldest waiting failover
 [[extra_bench]]
 top = "barcoo_sf_tb"
 files = ["rtl/sf_sram_256x64.sv", "rtl/sf_secded_encode.sv", "rtl/sf_secded_decode.sv", "rtl/sf_bank_lowest.sv", "rtl/sf_bank_inject.sv", "rtl/sf_bank_way.sv", "rtl/sf_bank_match.sv", "rtl/sf_bank_answer.sv", "rtl/sf_bank_update.sv", "rtl/sf_bank_victim.sv", "rtl/sf_bank_buffer.sv", "rtl/sf_bank_slots.sv", "rtl/sf_bank.sv", "rtl/sf_top_reset.sv", "rtl/sf_top_req_port.sv", "rtl/sf_top_rsp_port.sv", "rtl/sf_top_link.sv", "rtl/sf_config.sv", "rtl/barcoo_sf.sv", "model/sf_model.sv", "tb/sf_scoreboard.sv", "tb/sf_write_probe.sv", "tb/sf_command_probe.sv", "tb/sf_failover_probe.sv", "tb/barcoo_sf_tb.sv"]
