@@ -226,7 +226,7 @@ Ports                                    Dir    -max (ps)  -min (ps)  Inside the
 
 The top has 650 + 450 - 862 = 238 ps for its wire and buffers between the two pins of a slot, which stand 232 to 282 um apart along the edge. The 212 ps to leave cover an offer register's clock to output and an output buffer, and for ``failover_out_*`` the table's selection of its entry as well, since that output is not driven by a flip-flop directly. No run has measured these paths yet.
 
-The bank keeps its budgets on the mirror link (170 ps on ``mirror_in_data`` and ``mirror_in_way``, 220 ps on the rest of ``mirror_in_*``, 600 ps on ``mirror_out_*``), and the top's link registers meet them in the top's flat timing. A link register has 600 ps from the sending bank's pin to its input, and 692 ps from its clock to the diagonal bank's data and way pins (642 ps to the others). That timing is not yet measured either.
+The bank keeps its budgets on the mirror link (inputs that arrive 170 ps after the clock on ``mirror_in_data`` and ``mirror_in_way`` and 220 ps on the rest of ``mirror_in_*``, and 600 ps left outside the bank after ``mirror_out_*``), and the top's link registers meet them in the top's flat timing. The sending bank's output arrives about 289 ps after the clock, which leaves 573 ps for the wire to the link register's input, and the register must reach the diagonal bank's data and way pins within 170 ps of its clock, so it stands beside them. That timing is not yet measured either.
 
 Top
 ---
@@ -257,7 +257,7 @@ The global router has one layer range for clock nets and one for all others. Ove
 Link registers and relays
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top holds the mirror link's registers (``u_link``), 166 flip-flops for each bank's link and 664 in all. Only the valid bits are reset, from the same reset register as the partitions. Each link runs from a bank's ``mirror_out_*`` pins to its register and on to the diagonal bank's ``mirror_in_*`` pins, so one of its two nets crosses the band, and the top has only M7 over the crossbar. These nets come under the routing rules for nets across the crossbar (see Pins above), which were written for about 20 such nets, and the link adds 664. The registers are placed by global placement with the rest of the top's cells.
+The top holds the mirror link's registers (``u_link``), 166 flip-flops for each bank's link and 664 in all. Only the valid bits are reset, from the same reset register as the partitions. Each link runs from a bank's ``mirror_out_*`` pins to its register and on to the diagonal bank's ``mirror_in_*`` pins, so one of its two nets crosses the band, and the top has only M7 over the crossbar. These nets come under the routing rule that puts nets across the crossbar on M6 and M7 (see Pins above), but not under the straight guides that were written for about 20 such nets, which would crowd the rows of their pins. ``flow/barcoo_sf/link_place.tcl`` fixes each bank's 166 registers, with the inverter after each, in the 4 um channel beside the ``mirror_in_*`` pins that they drive, before global placement. The relays' nets and the link's nets from the sending banks run over the partitions, where the top has no rows, so the top's repair leaves them alone, and the drivers at their ends are sized for them (the crossbar's relay outputs for 60 fF).
 
 The relays are plain wires from each ``offer_out_*`` and ``failover_out_*`` pin of the crossbar to the pin of the same slot at the other end of the same edge (see Relay ports above): 408 nets for the offers and 216 for the failover payloads, 312 over each bank row. Over the banks the top routes horizontally on M6 only, and the power mesh's via stacks from M8 down to the banks' M5 straps land on M6 under the M8 straps (see Power below), so the relays take the M6 tracks between them. The top has no rows over the banks, so a relay's buffers can stand only in the channels and strips. The channel between the bank columns lies about halfway along every relay. The placement, routes and delays of the link and the relays are not yet measured.
 

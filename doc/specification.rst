@@ -243,40 +243,43 @@ bank utilization                        9,843 / (158.112 x 121.77) = 51.1%, with
 bank die                                with the core's margins: 159.192 x 122.31 um
 die width                               two bank columns and an 11.016 um channel:
                                         2 x 159.192 + 11.016 = 329.4 um
-crossbar area                           6,813 um\ :sup:`2` of cells and taps (44,186 cells at
-                                        synthesis), and the 400 um\ :sup:`2` keep-out
-crossbar core at 50%                    6,813 / 0.50 + 400 = 14,026 um\ :sup:`2`
-crossbar band                           14,026 um\ :sup:`2` over the 307.152 um wide core is 45.67 um,
-                                        48.0 um with the core's 1.08 um margins (49.8%)
-die height                              two bank rows, the channels of 6.33 um (south) and 6.96 um
-                                        (north) and the band: 2 x 122.31 + 13.29 + 48.0 = 305.91 um
-die                                     329.4 x 305.91 um, 100,767 um\ :sup:`2`, 1.077:1
+crossbar area                           6,786 um\ :sup:`2` of cells and taps (45,790 cells at
+                                        synthesis, with the link and relays), and the 400 um\ :sup:`2`
+                                        keep-out
+crossbar band                           set by its wiring, not its cells: the height that the area
+                                        goal leaves with channels of about 4 um, 53.76 um, so the
+                                        crossbar starts at 43% and not 50% (see below)
+die height                              the area goal over the die width, on the rows' 0.27 um grid:
+                                        101,000 / 329.4 = 306.62 um, so 306.45 um
+channels                                4.026 um (south) and 4.044 um (north), each 14 rows, which hold
+                                        the top's link registers, clock root and reset registers
+die                                     329.4 x 306.45 um, 100,944 um\ :sup:`2`, 1.075:1
 ======================================= =============================================================
 
-The die meets the goals of at most 101,000 um\ :sup:`2` and an aspect of 1.05 to 1.15, with 233 um\ :sup:`2` to spare on the area. The crossbar is 309.312 um wide, between strips of 9.792 and 10.296 um at its ends where the top's port registers stand. Every channel is within the 12 um allowed.
+The die meets the goals of at most 101,000 um\ :sup:`2` and an aspect of 1.05 to 1.15, with 56 um\ :sup:`2` to spare on the area. The crossbar is 309.312 um wide, between strips of 9.792 and 10.296 um at its ends where the top's port registers stand. Every channel is within the 12 um allowed.
 
 =================================== ======================== ==================== ===================
 Region                              Orientation              x (um)               y (um)
 =================================== ======================== ==================== ===================
-bank 0                              R0                       0 to 159.192         183.6 to 305.91
-bank 1                              MY                       170.208 to 329.4     183.6 to 305.91
+bank 0                              R0                       0 to 159.192         184.14 to 306.45
+bank 1                              MY                       170.208 to 329.4     184.14 to 306.45
 bank 2                              MX                       0 to 159.192         0 to 122.31
 bank 3                              R180                     170.208 to 329.4     0 to 122.31
-crossbar                            R0                       9.792 to 319.104     128.64 to 176.64
-top, ports 0 and 1, configuration   \-                       0 to 9.792           128.64 to 176.64
-top, ports 2 and 3                  \-                       319.104 to 329.4     128.64 to 176.64
-sensor keep-out                     \-                       105.29 to 125.29     142.955 to 162.955
+crossbar                            R0                       9.792 to 319.104     126.336 to 180.096
+top, ports 0 and 1, configuration   \-                       0 to 9.792           126.336 to 180.096
+top, ports 2 and 3                  \-                       319.104 to 329.4     126.336 to 180.096
+sensor keep-out                     \-                       105.29 to 125.29     143.225 to 163.225
 =================================== ======================== ==================== ===================
 
-The keep-out is centered 35% of the width from the west edge (0.35 x 329.4 = 115.29 um) and half the height from the south edge (152.955 um). It lies inside the crossbar, 14.3 um above its south edge and 13.7 um below its north edge. The crossbar carries it as a hard placement blockage and as routing blockages on M1 to M6, with its rows, rails and straps cut out, and the top routes nothing on M1 to M6 there either. The traffic of ports 0 and 1 and of the configuration link passes above and below it.
+The keep-out is centered 35% of the width from the west edge (0.35 x 329.4 = 115.29 um) and half the height from the south edge (153.225 um). It lies inside the crossbar, 16.9 um above its south edge and 16.9 um below its north edge. The crossbar carries it as a hard placement blockage and as routing blockages on M1 to M6, with its rows, rails and straps cut out, and the top routes nothing on M1 to M6 there either. The traffic of ports 0 and 1 and of the configuration link passes above and below it.
 
 In a bank (as placed in R0) the south edge faces the crossbar. The ten SRAMs stand upright in five columns of two against the north edge, and each column turns its pin edge to a vertical channel that runs down into the logic band along the south edge, so no net crosses an SRAM column (derived in :doc:`the bank's physical design <physical_bank>`). Every bank pin lies on the south edge. The head answers and their takes lie at the end toward the die's vertical center line, under the answer slots, which stand in a region at the foot of the open side, and the mirror link lies next to them, where the diagonal bank's link is nearest.
 
 The pins of ports 0 and 1 and of ports 2 and 3 lie on M4 and M6 along the crossbar band at the west and east edges. The south-edge pins (``clk``, ``rst_n``, ``err_irq`` and the scan ports) lie on M7 or in the channel between banks 2 and 3.
 
-The band holds the crossbar's cells at 50%, but not all the wiring that crosses it from west to east. In the crossbar's placement against the bank's final pins (run xbar-plan2-place-5), 2,894 nets crossed the band's vertical middle against 2,847 horizontal tracks of M2, M4 and M6 (1.02 per track), and 1,986 crossed the cut at the keep-out against 1,598 tracks (1.24). At the middle the write-ordering tables drove 677 of them, chiefly the failover payload to the diagonal bank's command register, the mirror link 661, the head answers 640 and the queues' offers 482. At the keep-out the mirror link drove 578, the queues 521 and the tables 509. A trial global route overflowed by 198,185, with a horizontal demand of about 104% of the tracks (M2 115.8%, M4 103.6%, M6 86.1%). The area and aspect goals leave the band no height to add, since the slice is 100,767 um\ :sup:`2` of the 101,000 allowed.
+A band that holds the crossbar's cells at 50% does not hold the wiring that crosses it from west to east. In the crossbar's placement against the bank's final pins (run xbar-plan2-place-5), 2,894 nets crossed the band's vertical middle against 2,847 horizontal tracks of M2, M4 and M6 (1.02 per track), and 1,986 crossed the cut at the keep-out against 1,598 tracks (1.24). At the middle the write-ordering tables drove 677 of them, chiefly the failover payload to the diagonal bank's command register, the mirror link 661, the head answers 640 and the queues' offers 482. At the keep-out the mirror link drove 578, the queues 521 and the tables 509. A trial global route overflowed by 198,185, with a horizontal demand of about 104% of the tracks (M2 115.8%, M4 103.6%, M6 86.1%). The area and aspect goals leave the band no height to add, since the slice is 100,767 um\ :sup:`2` of the 101,000 allowed.
 
-The banks route only to M5, so M6 and M7 over the banks belong to the top, while over the crossbar the top has only M7. The mirror link, which was only a register stage in the crossbar, therefore passes through a link register in the top, and the payloads of offers and failover reads for the far side leave the crossbar and cross over the banks on M6 (see :doc:`the partition interfaces <partitions>`). An offer runs over the bank row of the bank that it goes to, and a failover payload over the row of the table that sends it, between pins on the crossbar's north or south edge within 50 um of its ends (``RELAY_SPAN``). The fields that the arbiters and command registers decide on stay in the band, and every cycle is unchanged. The crossing counts and the global route with these changes are not yet measured.
+The banks route only to M5, so M6 and M7 over the banks belong to the top, while over the crossbar the top has only M7. The mirror link, which was only a register stage in the crossbar, therefore passes through a link register in the top, and the payloads of offers and failover reads for the far side leave the crossbar and cross over the banks on M6 (see :doc:`the partition interfaces <partitions>`). An offer runs over the bank row of the bank that it goes to, and a failover payload over the row of the table that sends it, between pins on the crossbar's north or south edge within 50 um of its ends (``RELAY_SPAN``). The fields that the arbiters and command registers decide on stay in the band, and every cycle is unchanged. With these changes the middle's crossing nets fell to 1,538 and those at the keep-out to 1,195 (run xbar-relay-place-1), and the trial global route's overflow from 198,185 to 24,587, still concentrated where each bank's grant logic, table and the near queues meet (x 60 to 80 um and 240 to 260 um of the crossbar) and beside the keep-out. The channels were then narrowed to about 4 um, which is what the top places in them, and the band took the height freed and the 0.54 um that the area goal still allowed: at 53.76 um the trial route's overflow is 3,047 with the platform's derating of a quarter and 581 with M4 to M6 derated by 0.15 (run xbar-relay-place-3). The band so starts at 43% utilization and not at the 50% of the requirements, since its wiring and not its cells sets its height.
 
 Die outline from the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

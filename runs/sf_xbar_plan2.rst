@@ -119,3 +119,40 @@ The trial route's layers show that the band lacks horizontal tracks as a whole, 
     M6              236548        203641           86.09%             9 /  0 / 19917
 
 Horizontal demand is about 104% of the M2, M4 and M6 tracks after the platform's derating, so the band needs roughly a third less crossing wiring to route. The aspect and area goals leave it no height to spare (the slice is at 100,767 um\ :sup:`2` of the 101,000 allowed).
+
+Wiring carried by the top, and a taller band
+--------------------------------------------
+
+The counts above put the band's overflow in the nets that cross it, so the next runs moved crossing wiring out of the band instead of spreading cells in it. The mirror link, which was only a register stage, became a wire station of the top (``sf_top_link``), and the payloads of the queues' offers and of the tables' failover reads for the far side leave the crossbar and come back through the top, which carries them over the banks on M6 (commit 1573699, described in the partition interfaces, section Payloads carried by the top). The bench is unchanged by the move (15 of 15, lookup 10, failover 18, 2.276 requests per cycle). Each run was ``make xbar-place NUM_CORES=6`` and ``make report LEVEL=sf_xbar STAGE=3_place MODE=func``, with ``scripts/net_cuts.tcl`` and the same trial global route as above (five extra iterations, the platform's derating of a quarter).
+
+In xbar-relay-place-1 (48.0 um band) the middle's crossing nets fell from 2,894 to 1,538 and those at the keep-out from 1,986 to 1,195, and the trial route's overflow from 198,185 to 24,587. Its worst setup path was new: the failover payload reached its relay output through the table's queue head and entry multiplexer in 524 ps against the 212 ps that its budget leaves::
+
+     2    2.20   35.09   53.39   53.39 ^ g_bank[2].u_wot.fifo_head[0]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_SL)
+    25   24.46   39.69   41.81   95.21 ^ place15712/Y (BUFx10_ASAP7_75t_L)
+     ...
+     1   10.38   67.08   50.43  522.72 ^ output3045/Y (BUFx2_ASAP7_75t_L)
+                                -311.78   slack (VIOLATED)
+
+So the payload is now held in flip-flops, loaded at each edge from the entry that is the queue's head after it (commit d0f4fc8). A copy of that logic that loads the head from before the take passed the whole bench, so the bench gained a probe on each table and a test in which failovers wait two deep (``tests/failover_payload_bad.sh`` shows the probe failing on that copy).
+
+The overflow left after the move lay in two columns (x 60 to 80 um, 10,058, and x 240 to 260 um, 6,331) and beside the keep-out (x 90 to 120 um, 4,319), evenly over the band's height, where each bank's grant logic, its table and the near queues meet. Thirty iterations in place of five left it at 24,887, so it is not a matter of negotiation. At the hot column x 67.6 um the queues drove 891 crossing nets and the tables 775. Widening the grant blocks from 30 to 60 um (xbar-relay-place-2) spread their cells by name and not by connection, which lengthened the grant cycle to -363.1 ps and raised the overflow to 45,206, so the span went back to 30 um.
+
+The channels between the partitions were then narrowed to about 4 um (14 rows each, which hold the top's link registers, clock root and reset registers), and the band took the height freed and the 0.54 um that the area goal still allowed: 53.76 um, on a die of 329.4 x 306.45 um (100,944 um2, 1.075:1), with the partitions in the same columns. The crossbar so starts at 43% utilization at floorplan instead of 50%.
+
+=========================== ==================== ==================== ====================
+Figure                      xbar-relay-place-1   xbar-relay-place-2   xbar-relay-place-3
+=========================== ==================== ==================== ====================
+band height                 48.0 um              48.0 um              53.76 um
+grant block span            30 um                60 um                30 um
+setup WNS, TNS at SS        -311.8 ps, -63.5 ns  -363.1 ps, -78.9 ns  -135.8 ps, -5.3 ns
+hold WNS at FF              +11.7 ps             +14.5 ps             +15.1 ps
+clock gate enables (64)     +136.2 ps            +115.2 ps            +143.1 ps
+nets at the keep-out cut    1,195 of 1,600       918 of 1,600         1,008 of 1,969
+nets at the middle cut      1,538 of 2,847       1,630 of 2,847       1,589 of 3,218
+worst cut                   2,396 at x 67.6 um   2,531 at x 67.6 um   2,210 at x 67.6 um
+                            (0.84)               (0.89)               (0.69)
+trial route overflow        24,587               45,206               3,047
+trial route, 30 iterations  24,887               \-                   2,548
+=========================== ==================== ==================== ====================
+
+Setup in xbar-relay-place-1 is set by the failover payload path, which xbar-relay-place-3 no longer has; its worst path there is a placement-stage slew (an AO21x1 driving 21.6 fF with a 276 ps slew) on bank 1's arbiter, which the repair after the tree removes.

@@ -72,6 +72,10 @@ input_ns = [0.025, 3.0]
 output_ns = [-0.025, 3.0]
 
 [[timing.port]]
+name = ["offer_out_*", "failover_out_*"]
+load_ff = 60
+
+[[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10

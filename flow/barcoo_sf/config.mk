@@ -42,7 +42,9 @@ export FOOTPRINT_TCL = $(FLOW_ROOT)/barcoo_sf/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/barcoo_sf/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+# two rows from the partitions' north and south edges, so that the 4 um channels keep ten rows for
+# the link registers, the clock root and the repair buffers
+export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_ROOT)/barcoo_sf/pdn.tcl
 # strap pieces over the partition pins in the channels come off after the grid is built
 export POST_PDN_TCL = $(FLOW_ROOT)/barcoo_sf/pdn_post.tcl
@@ -58,10 +60,17 @@ export IO_PLACER_V = M5 M7
 export PORT_PIN_TRACKS = 4
 export PLACE_PINS_ARGS = -min_distance $(PORT_PIN_TRACKS) -min_distance_in_tracks
 
-# placement
-export PLACE_DENSITY = 0.55
+# placement: once the channels were 4 um, global placement after the port buffers diverged
+# (GPL-0305) at densities of 0.55 and 0.70 with its overflow stuck at 11 to 13%; it stops at 15%,
+# and the legalizer places the rest. Which region kept the overflow up was not found
+export PLACE_DENSITY = 0.70
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
 # timing-driven global placement stops in its rebuffering (RSZ-2008) on a port net that crosses the partitions
 export GPL_TIMING_DRIVEN = 0
+# the crossbar's relays run between pins at the two ends of its edges and are routed over the banks
+# on M6, but the placer's congestion estimate spreads each over the channel beside the crossbar,
+# where it read 16% of the tiles overflowed and diverged (GPL-0305)
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # scan: the top's own chains; the others run through the partitions
 export SCAN_CHAINS = 2

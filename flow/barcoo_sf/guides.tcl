@@ -105,6 +105,16 @@ foreach net [$block getNets] {
   if {$type eq "CLOCK" && $across < [llength $loads]} continue
   if {$across == 0} continue
 
+  # the mirror link's 664 nets are left to the router, since their guides along the rows of their
+  # pins would overflow those rows
+  set link 0
+  foreach iterm [concat [list $driver] $loads] {
+    if {[string match u_link.* [[$iterm getInst] getName]]} {
+      set link 1
+    }
+  }
+  if {$link} continue
+
   # a signal net with a pin beside the crossbar, on its west or east edge, is left to the router,
   # since its guide to the column would run over the crossbar on M6 (run top-route-19)
   set beside 0

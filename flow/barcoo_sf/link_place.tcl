@@ -1,61 +1,154 @@
-# The mirror link's registers stand in a fence in the channel beside the pins that they drive,
+# The mirror link's registers stand in the channel beside the pins that they drive,
 # since those inputs reach the receiving bank's srams in its own cycle (170 ps from the clock);
 # the sending side has 290 ps of the cycle left for the wire across the band
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# registers by the bank that they drive, with the extent of their load pins
-set banks {}
-foreach inst [$block getInsts] {
-  if {![string match u_link.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+# registers by the bank that they drive, through the inverter that follows a flop with only QN,
+# with the extent of their load pins
+proc bank_loads {inst depth} {
+  set found {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
-      set bank [$load getInst]
-      if {[[$bank getMaster] getType] ne "BLOCK" || ![$load isInputSignal]} continue
-      lassign [$load getAvgXY] found x y
-      dict lappend banks [$bank getName] [list $inst $x $y]
+      if {![$load isInputSignal]} continue
+      set next [$load getInst]
+      if {[[$next getMaster] getType] eq "BLOCK"} {
+        lappend found [list $load {}]
+      } elseif {$depth > 0 && ![[$next getMaster] isSequential]} {
+        foreach pair [bank_loads $next [expr {$depth - 1}]] {
+          lappend found [list [lindex $pair 0] [concat [list $next] [lindex $pair 1]]]
+        }
+      }
     }
+  }
+  return $found
+}
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {![string match u_link.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  foreach pair [bank_loads $inst 2] {
+    lassign $pair load between
+    lassign [$load getAvgXY] found x y
+    dict lappend banks [[$load getInst] getName] [list $inst $x $y $between]
   }
 }
 if {[dict size $banks] != 4} {
   utl::error FLW 971 "link: registers drive [dict size $banks] banks, 4 expected"
 }
 
-# a fence of the registers' area at 40% in the channel, centred on the pins, as tall as the
-# channel less a row at each side
+# Each bank's registers, with the inverter after each, are packed in the channel beside the pins
+# that they drive, over the pins' span, from the row next to the bank outward, a free site after
+# each cell for the repair's upsizing. They are fixed (FIRM): as a fence of the placer, the four
+# small groups made global placement diverge (GPL-0305)
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set xbar_box [[$block findInst u_xbar] getBBox]
+set ::link_blocked {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [[$inst getMaster] getType] ne "BLOCK"} {
+    set box [$inst getBBox]
+    set near [expr {round(10.0 * $dbu)}]
+    if {([$box yMin] >= [$xbar_box yMax] && [$box yMin] < [$xbar_box yMax] + $near) ||
+        ([$box yMax] <= [$xbar_box yMin] && [$box yMax] > [$xbar_box yMin] - $near)} {
+      lappend ::link_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc free_at {x y width height} {
+  foreach box $::link_blocked {
+    lassign $box a b c d
+    if {$x < $c && $x + $width > $a && $y < $d && $y + $height > $b} {
+      return 0
+    }
+  }
+  return 1
+}
+
 dict for {bank entries} $banks {
   set bank_box [[$block findInst $bank] getBBox]
   set xs [lmap entry $entries {lindex $entry 1}]
   set pin_y [lindex $entries 0 2]
-  set area 0
-  set cells {}
-  foreach entry $entries {
-    set inst [lindex $entry 0]
-    if {$inst in $cells} continue
-    lappend cells $inst
-    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-  }
-  set xbar_box [[$block findInst u_xbar] getBBox]
   if {$pin_y < ([$bank_box yMin] + [$bank_box yMax]) / 2} {
-    set y1 [expr {([$xbar_box yMax] / $row_height + 1) * $row_height}]
-    set y2 [expr {([$bank_box yMin] / $row_height - 1) * $row_height}]
+    set rows [lsort -integer -decreasing [lmap row [$block getRows] {
+      set box [$row getBBox]
+      expr {[$box yMin] >= [$xbar_box yMax] && [$box yMax] <= [$bank_box yMin] ? [$box yMin] : -1}
+    }]]
   } else {
-    set y1 [expr {([$bank_box yMax] / $row_height + 1) * $row_height}]
-    set y2 [expr {([$xbar_box yMin] / $row_height - 1) * $row_height}]
+    set rows [lsort -integer -increasing [lmap row [$block getRows] {
+      set box [$row getBBox]
+      expr {[$box yMin] >= [$bank_box yMax] && [$box yMax] <= [$xbar_box yMin] ? [$box yMin] : -1}
+    }]]
   }
-  set width [expr {round($area / 0.40 / ($y2 - $y1))}]
+  set rows [lsearch -all -inline -not -exact $rows -1]
+  set orients {}
+  foreach row [$block getRows] {
+    dict set orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set cells {}
+  set length 0
+  foreach entry [lsort -integer -index 1 $entries] {
+    foreach inst [concat [list [lindex $entry 0]] [lindex $entry 3]] {
+      if {$inst ni $cells} {
+        lappend cells $inst
+        incr length [expr {[[$inst getMaster] getWidth] + $site}]
+      }
+    }
+  }
+
+  # the pins' span, or wider where the cells need it, with a quarter of the rows' length to spare
   set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set x1 [expr {$centre - $width / 2}]
-  set x2 [expr {$x1 + $width}]
-  set region [odb::dbRegion_create $block link_$bank]
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  $region setRegionType EXCLUSIVE
-  set group [odb::dbGroup_create $region link_$bank]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1.25 * $length / ([llength $rows] - 2))}]
+  set x1 [expr {(round($centre - $span / 2) / $site) * $site}]
+  set x2 [expr {round($centre + $span / 2)}]
+  set row_index 0
+  set x $x1
   foreach inst $cells {
-    $group addInst $inst
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    while {1} {
+      if {$row_index >= [llength $rows]} {
+        utl::error FLW 973 "link: the channel beside $bank has no room for its registers"
+      }
+      set y [lindex $rows $row_index]
+      if {$x + $width > $x2} {
+        incr row_index
+        set x $x1
+        continue
+      }
+      if {[free_at $x $y $width $height]} break
+      incr x $site
+    }
+    $inst setOrient [dict get $orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend ::link_blocked [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    set x [expr {$x + $width + $site}]
   }
-  utl::info FLW 972 [format "link: %d registers for %s in (%.2f %.2f) to (%.2f %.2f) um" [llength $cells] $bank \
-    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+  utl::info FLW 972 [format "link: %d cells for %s fixed in %d rows from x %.2f to %.2f um" [llength $cells] $bank \
+    [expr {$row_index + 1}] [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
 }
+
+# The relays and the link's long nets run over the partitions, where the top has no rows, so the
+# repair would put its buffers where the legalizer can't place them (236 of them in the first
+# placement with the relays). The partitions' own output drivers are sized for these loads
+set kept 0
+foreach net [$block getNets] {
+  set long 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set inst [[$iterm getInst] getName]
+    if {$inst eq "u_xbar" && [regexp {^(offer|failover)_(out|in)_} $name]} {
+      set long 1
+    }
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK" && [string match mirror_out_* $name]} {
+      set long 1
+    }
+  }
+  if {$long} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 974 "link: $kept relay and link nets kept from the repair"

@@ -49,6 +49,9 @@ set relay_out [get_ports {offer_out_* failover_out_*}]
 set_output_delay {*}$outside -max 650 $relay_out
 set_output_delay {*}$outside -min -25 $relay_out
 
+# each relay output drives about 300 um of the top's M6 with no buffer on the way
+set_load 60 $relay_out
+
 set relay_in [get_ports {offer_in_* failover_in_*}]
 set_input_delay {*}$outside -max 450 $relay_in
 set_input_delay {*}$outside -min 25 $relay_in
