@@ -32,13 +32,11 @@ module sf_bank_slots
   logic [SLOTS-1:0]     two;
   logic [SLOTS-1:0]     size;
 
-  // occupancy after the take
+  // occupancy
   logic [2:0] count;
-  logic [1:0] removed;
-  logic [2:0] kept;
+  logic [1:0] taken_length;
   logic [1:0] lookup_length;
   logic [1:0] failover_length;
-  logic [2:0] occupied;
 
   always_comb begin
     count = '0;
@@ -47,11 +45,9 @@ module sf_bank_slots
     end
   end
 
-  assign removed = (take & full[0]) ? (two[0] ? 2'd2 : 2'd1) : 2'd0;
-  assign kept = count - 3'(removed);
+  assign taken_length = full[0] ? (two[0] ? 2'd2 : 2'd1) : 2'd0;
   assign lookup_length = lookup_valid ? (lookup_two ? 2'd2 : 2'd1) : 2'd0;
   assign failover_length = failover_valid ? (failover_two ? 2'd2 : 2'd1) : 2'd0;
-  assign occupied = kept + 3'(lookup_length) + 3'(failover_length);
 
   // one-hot source of each slot: a kept slot moves down past the taken
   // answer, and the arrivals fill the slots above the kept ones in order, the
@@ -65,26 +61,67 @@ module sf_bank_slots
   localparam int FAILOVER_FLIT = 5;
   localparam int FAILOVER_SECOND = 6;
 
+  // The take and the lookup's answer arrive late in the cycle, so the sources
+  // for every outcome of the two are decoded from the flops and the failover
+  // arrival ahead of them, and they only pick one set, the lookup last. The
+  // sets are kept, or synthesis folds the two back into their decode.
+  (* keep *) logic [SOURCES-1:0] outcome_source [2][3][SLOTS];
+  (* keep *) logic [SLOTS-1:0]   outcome_full [2][3];
+
+  for (genvar taken = 0; taken < 2; taken++) begin : g_take
+    logic [1:0] removed;
+    logic [2:0] kept;
+
+    assign removed = (taken == 1) ? taken_length : 2'd0;
+    assign kept = count - 3'(removed);
+
+    for (genvar length = 0; length < 3; length++) begin : g_lookup
+      logic [2:0] occupied;
+
+      assign occupied = kept + 3'(length) + 3'(failover_length);
+
+      for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+        logic [2:0] position;
+        logic       moving;
+
+        assign position = 3'(i) - kept;
+        assign moving = 3'(i) < kept;
+
+        assign outcome_source[taken][length][i][SHIFT_0] = moving & (removed == 2'd0);
+        assign outcome_source[taken][length][i][SHIFT_1] = moving & (removed == 2'd1);
+        assign outcome_source[taken][length][i][SHIFT_2] = moving & (removed == 2'd2);
+        assign outcome_source[taken][length][i][LOOKUP_FLIT] = ~moving & (length != 0) & (position == 3'd0);
+        assign outcome_source[taken][length][i][LOOKUP_SECOND] = ~moving & (length == 2) & (position == 3'd1);
+        assign outcome_source[taken][length][i][FAILOVER_FLIT] = ~moving & (position == 3'(length));
+        assign outcome_source[taken][length][i][FAILOVER_SECOND] = ~moving & (position == 3'(length) + 3'd1);
+        assign outcome_full[taken][length][i] = 3'(i) < occupied;
+      end
+    end
+  end
+
+  (* keep *) logic [SOURCES-1:0] lookup_source [3][SLOTS];
+  (* keep *) logic [SLOTS-1:0]   lookup_full [3];
+
+  for (genvar length = 0; length < 3; length++) begin : g_length
+    assign lookup_full[length] = take ? outcome_full[1][length] : outcome_full[0][length];
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      assign lookup_source[length][i] = take ? outcome_source[1][length][i] : outcome_source[0][length][i];
+    end
+  end
+
+  // slot muxes
   logic [RSP_WIDTH-1:0] next_flit [SLOTS];
   logic [SLOTS-1:0]     next_two;
   logic [SLOTS-1:0]     next_size;
   logic [SLOTS-1:0]     next_full;
 
+  assign next_full = lookup_length[1] ? lookup_full[2] : lookup_length[0] ? lookup_full[1] : lookup_full[0];
+
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic [2:0]         position;
-    logic               moving;
-    logic [SOURCES-1:0] source;
+    (* keep *) logic [SOURCES-1:0] source;
 
-    assign position = 3'(i) - kept;
-    assign moving = 3'(i) < kept;
-
-    assign source[SHIFT_0] = moving & (removed == 2'd0);
-    assign source[SHIFT_1] = moving & (removed == 2'd1);
-    assign source[SHIFT_2] = moving & (removed == 2'd2);
-    assign source[LOOKUP_FLIT] = ~moving & lookup_valid & (position == 3'd0);
-    assign source[LOOKUP_SECOND] = ~moving & lookup_valid & lookup_two & (position == 3'd1);
-    assign source[FAILOVER_FLIT] = ~moving & (position == 3'(lookup_length));
-    assign source[FAILOVER_SECOND] = ~moving & (position == 3'(lookup_length) + 3'd1);
+    assign source = lookup_length[1] ? lookup_source[2][i] : lookup_length[0] ? lookup_source[1][i] : lookup_source[0][i];
 
     always_comb begin
       next_flit[i] = ({RSP_WIDTH{source[LOOKUP_FLIT]}} & lookup_flit)
@@ -101,8 +138,6 @@ module sf_bank_slots
         end
       end
     end
-
-    assign next_full[i] = 3'(i) < occupied;
   end
 
   always_ff @(posedge clk) begin

@@ -141,4 +141,7 @@ bank-v2-grt-5      sf_bank   global route, failed  \-         \-           \-   
 bank-v2-grt-6      sf_bank   global route          +25.6      0            -5.4       0          \-     3,258        :doc:`sf_bank_plan2`
 xbar-plan2-place-5 sf_xbar   detailed placement    -54.4      -1,145       +14.8      198,185    \-     \-           :doc:`sf_xbar_plan2`
 top-v2-place-2     barcoo_sf detailed placement    -32.8 own  \-           \-         \-         \-     \-           :doc:`plan2_place`
+bank-v2-place-10   sf_bank   detailed placement    -51.5      -2,806       +15.5      \-         \-     2,901        :doc:`sf_bank_plan2`
+bank-v2-place-11   sf_bank   detailed placement    -45.1      -1,938       +15.4      \-         \-     \-           :doc:`sf_bank_plan2`
+bank-v2-place-12   sf_bank   detailed placement    -47.7      -93.8        +15.6      \-         \-     2,880        :doc:`sf_bank_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

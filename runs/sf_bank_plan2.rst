@@ -137,3 +137,33 @@ The last overflow lay at the band's busiest vertical cut, just east of the east 
 Not run: detailed routing, extraction and every sign-off check, so whether the detailed router can use the fifth of M4 that global routing now counts on is open, and so is the hold miss at way 8's chip enable. The layout picture in ``runs/img/sf_bank_place.png`` still shows bank-plan2-6, and ``runs/img/sf_bank_v2_place.png`` shows bank-v2-place-9, with the answer slots in their region at the foot of the open side.
 
 The tree of bank-v2-grt-6 was read at TT in an OpenSTA session (the kit's LVT and SLVT TT views, the global route's parasitics, propagated clocks under ``func.sdc``): of its 2,826 register and clock-gate clock pins the worst slew is 51.1 ps (``g_port[2].u_slots.full[3]``), and none is over the 60 ps TT limit. The tree's buffer pins were not read, and this is no sign-off figure.
+
+The answer take decoded ahead of the slots
+------------------------------------------
+
+In bank-v2-place-9 the path from ``cmd_answer_take`` reached every slot register of its port through the whole occupancy decode: the take set the count of slots removed, the count of slots kept, each slot's position and the one-hot source of each slot, and only then the slot multiplexers (NOR2, AO21, NAND2, AND3 and AND2 from 347 to 708 ps, then two buffers to the 40 loads of each source bit). Of that decode, only the choice between the two outcomes needs the take. The slots (``rtl/sf_bank_slots.sv``) now decode the sources for every outcome from their own flip-flops and the failover arrival, and the late signals only pick one set. Each version was proved equivalent to the slots of bank-v2-place-9, register for register, with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``), which also found the difference in a copy with the take's two sets swapped. Each run was ``make bank-place NUM_CORES=4`` and ``make report LEVEL=sf_bank STAGE=3_place MODE=func``.
+
+In bank-v2-place-10 only the take picked between two decoded sets. The take paths left the worst list, but the lookup's answer, which arrives from the update stage at about 520 ps, now passed the take's choice as well and missed by 51.5 ps (it had 44.3 ps in bank-v2-place-9):
+
+::
+
+     2   12.34  164.04   93.71  415.79 ^ _24555_/Y (NAND2x1_ASAP7_75t_SL)
+    38   37.54   29.44   49.47  522.77 ^ load_slew3842/Y (BUFx24_ASAP7_75t_L)
+     3   11.83  154.95   76.67  651.58 ^ _31911_/Y (AOI21x1_ASAP7_75t_L)
+    29   34.42  157.68   81.69  733.27 ^ place2862/Y (BUFx3_ASAP7_75t_L)
+                 18.86    0.03  884.58 ^ g_port[0].u_slots.flit[2][26]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+In bank-v2-place-11 the sets were decoded for each outcome of the take and of the lookup's length (none, one or two slots), the take picking first and the lookup last. Synthesis, which times every input alike, folded both choices back into one decode, and the take reached the slots through seven gates again (-45.1 ps). Since bank-v2-place-12 the decoded sets, the take's choice and the final sources are kept nets (``(* keep *)``). The take paths then met timing with 0.2 ps to spare before the tree, through a three-gate choice, and the slots are smaller than before (4,066 gates against 4,391). The worst paths were the answer outputs, from head registers that the placer had spread up to the top of the fence.
+
+======================================= ============== ============== ============== ==============
+Figure                                  place-9        place-10       place-11       place-12
+======================================= ============== ============== ============== ==============
+setup WNS, TNS at SS (ps)               -79.7, -9,537  -51.5, -2,806  -45.1, -1,938  -47.7, -93.8
+worst path                              take to slot   lookup to slot take to slot   head to output
+worst take path (ps)                    -79.7          \-             -45.1          +0.2
+hold WNS at FF (ps)                     +15.4          +15.5          +15.4          +15.6
+endpoints within 50 ps of a miss        310            \-             90             10
+cells, area (um\ :sup:`2`)              2,902.8        2,901.3        \-             2,880.1
+======================================= ============== ============== ============== ==============
+
+The bench passed 15 of 15 on the RTL of bank-v2-place-12 (``signoff run signoff/sf_bank.toml --only lock,design,bench``), with a lookup of 10 cycles, a failover of 18 and 2.276 requests per cycle, all unchanged, and coverage and mutants (``--only coverage,mutants``) gave 100% of lines and branches, 30 of 30 mutants and 17 of 20 in the control draw, the same three survivors as before, none in the slots. Not run: the tree and global route of bank-v2-place-10 to bank-v2-place-12.
