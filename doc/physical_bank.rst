@@ -45,14 +45,14 @@ open side               the rest of the width, 38.468 um
 
 The band is the only place where a net can run east to west, because the SRAMs block M2 and M4 and the bank has no horizontal layer above them. On the first outline of the second plan (a 32.13 um band, 117.99 um die) global routing failed with an overflow of 7,832. Every net between the west channel and the logic east of it crossed columns 1 and 2 in the band, 526 and 605 nets against about 1,500 tracks on M2 and M4, while the band held all 2,820 um\ :sup:`2` of cells (55%), and the router sent the rest over the SRAMs. The answer slots (four ports of four slots), whose heads feed 332 pins, were spread along the whole band. Four changes answer this, and with them the bank routes globally without overflow after the clock tree (run record of the second plan's netlist).
 
-* The answer slots, 696 registers and 4,391 gates (704 um\ :sup:`2`), stand in a fence on the open side, from the band's top edge up to the height at which they fill 40% of it (36.72 to 82.62 um, ``OPEN_SIDE_FILL``). Their inputs are the answer of the update stage and the failover answer of the mirror link, and their outputs the answer heads, so only the nets through the fence's foot (about 1,050) join them to the band.
+* The answer slots, 696 registers and 4,066 gates (675 um\ :sup:`2`), stand in a fence on the open side, from the band's top edge up to the height at which they fill 40% of it (36.72 to 81.00 um, ``OPEN_SIDE_FILL``). Their inputs are the answer of the update stage and the failover answer of the mirror link, and their outputs the answer heads, so only the nets through the fence's foot (about 1,050) join them to the band. The head registers (slots 0 and 1 of each port) and the gates that serve them alone fill the fence's lowest rows (36.72 to 57.24 um), since the answer outputs leave the bank 262 ps after the clock.
 * The answer pins and their take inputs lie at the east end of the south edge, under the fence, so that the heads drop straight to their pins. The mirror link lies west of them and the results and commands further west, toward the band's centre, where the compares stand.
 * The band is 4.32 um (two grid steps) taller than its area needs, and global placement spreads the band's cells at a target density of 40%, about their average over the band, instead of packing them at the data flow's centre at 62%. The slice outline allows the bank about 4.6 um of height (below).
 * Global routing derates M4 by a fifth instead of the platform's quarter (``flow/sf_bank/route.tcl``), as it does M5, because M4 carries no cell pins in the band. Without it, 4 of overflow were left in one column of global routing cells just east of the east channel (x 87.8 um), where the band's busiest cut lies.
 
-The fence is an exclusive placement region. Its registers are found by name (``g_port*.u_slots.*``) and its gates by their connections, because synthesis flattens the bank: a gate joins when all its loads are in the fence or are answer pins (a slot's input cone), or when its drivers are in the fence, are pins, or are gates fed by pins alone (the shift muxes, whose selects decode ``cmd_answer_take``). A gate that also serves the band stays in the band. Global placement counts every placement blockage inside each region it places, so with the blockages over the channels the fence had no room left. The flow therefore holds back the rows of the channels and of the open side above the fence during global placement, instead of the blockages, and puts rows and blockages back before the legalizer (``flow/sf_bank/open_side.tcl``, ``flow/sf_bank/channel_release.tcl``). The fence is lifted at the same point, so that clock and repair buffers, which join no group, are legalized where they are inserted.
+The fence is two exclusive placement regions, the heads below the rest. Its registers are found by name (``g_port*.u_slots.*``, the heads by their slot index) and its gates by their connections, because synthesis flattens the bank: a gate joins when all its loads are in the fence or are answer pins (a slot's input cone), or when its drivers are in the fence, are pins, or are gates fed by pins alone (the shift muxes, whose selects pick a decoded set by ``cmd_answer_take``). A gate that also serves the band stays in the band, and a gate whose loads are all head registers or answer pins joins the heads. Global placement counts every placement blockage inside each region it places, so with the blockages over the channels the fence had no room left. The flow therefore holds back the rows of the channels and of the open side above the fence during global placement, instead of the blockages, and puts rows and blockages back before the legalizer (``flow/sf_bank/open_side.tcl``, ``flow/sf_bank/channel_release.tcl``). The fence is lifted at the same point, so that clock and repair buffers, which join no group, are legalized where they are inserted.
 
-Only the slots are fenced. With the victim table in the fence and the update stage in the band, the path from the victim table through the update to the slots crossed the fence's edge three times (-144.4 ps at placement). With the write buffer in the fence, the path from ``cmd_entry`` through the buffer's read mux to the SRAMs' write data and chip enables ran up into the fence and back (-65.6 ps). With the victim table, the update stage and every result register in the fence, its foot carried about 2,300 nets against 1,869 vertical tracks, and the band's east end overflowed.
+With the slots spread over the whole fence, head registers stood up to 76 um above their pins, and the worst answer output read -47.7 ps at placement against -7.6 ps with the heads in the lowest rows. Only the slots are fenced. With the victim table in the fence and the update stage in the band, the path from the victim table through the update to the slots crossed the fence's edge three times (-144.4 ps at placement). With the write buffer in the fence, the path from ``cmd_entry`` through the buffer's read mux to the SRAMs' write data and chip enables ran up into the fence and back (-65.6 ps). With the victim table, the update stage and every result register in the fence, its foot carried about 2,300 nets against 1,869 vertical tracks, and the band's east end overflowed.
 
 The channel width is set by the nets that run in it. At its mouth a channel carries the read data of its four ways (256 nets), the write data, row and write enable (73 nets after synthesis), the chip enables and a few clock and scan nets, 333 nets in all as placed. An 18 um channel has 875 vertical tracks on M3 and M5, about 610 after the router's derating and the supply straps, so these nets take 55% of them. The rest is left for the turn into the band, where every net needs a via stack and a horizontal stub next to its neighbours, and for the hold buffers at the SRAM inputs.
 

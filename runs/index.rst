@@ -144,4 +144,5 @@ top-v2-place-2     barcoo_sf detailed placement    -32.8 own  \-           \-   
 bank-v2-place-10   sf_bank   detailed placement    -51.5      -2,806       +15.5      \-         \-     2,901        :doc:`sf_bank_plan2`
 bank-v2-place-11   sf_bank   detailed placement    -45.1      -1,938       +15.4      \-         \-     \-           :doc:`sf_bank_plan2`
 bank-v2-place-12   sf_bank   detailed placement    -47.7      -93.8        +15.6      \-         \-     2,880        :doc:`sf_bank_plan2`
+bank-v2-place-13   sf_bank   detailed placement    -7.6       -8.4         +15.4      \-         \-     2,871        :doc:`sf_bank_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -167,3 +167,32 @@ cells, area (um\ :sup:`2`)              2,902.8        2,901.3        \-        
 ======================================= ============== ============== ============== ==============
 
 The bench passed 15 of 15 on the RTL of bank-v2-place-12 (``signoff run signoff/sf_bank.toml --only lock,design,bench``), with a lookup of 10 cycles, a failover of 18 and 2.276 requests per cycle, all unchanged, and coverage and mutants (``--only coverage,mutants``) gave 100% of lines and branches, 30 of 30 mutants and 17 of 20 in the control draw, the same three survivors as before, none in the slots. Not run: the tree and global route of bank-v2-place-10 to bank-v2-place-12.
+
+Head registers at the fence's foot
+----------------------------------
+
+The answer outputs leave the bank 262 ps after the clock (600 ps for the crossbar), and in bank-v2-place-12 the placer had spread every slot of every port over the whole fence, 36.7 to 80.7 um up, so that head registers stood up to 76 um above their pins. The worst of them needed a 37 fF wire buffer on its own output and an inverter into a 76 um drop:
+
+::
+
+     3    4.09   44.67   75.98   75.98 v g_port[1].u_slots.flit[1][0]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+     2   37.45   20.38   43.81  119.79 v wire3871/Y (BUFx24_ASAP7_75t_L)
+     1   11.07  140.00   61.15  204.81 ^ _29483_/Y (INVx1_ASAP7_75t_L)
+     1   10.77   69.93   50.30  307.84 ^ output927/Y (BUFx2_ASAP7_75t_L)
+                 70.06    1.88  309.72 ^ res_answer_second[40] (out)
+
+The fence is now two regions (``flow/sf_bank/open_side.tcl``). The head registers (slots 0 and 1, and the head's valid, two and size flags) and the gates whose loads are all heads or answer pins, 2,279 cells, fill the lowest rows at the same 40% fill, 36.72 to 57.24 um, and the other slots stand above them up to 81.00 um. The legalizer step lifts both regions (``flow/sf_bank/channel_release.tcl``). In bank-v2-place-13 the heads lie 37.0 to 56.7 um up and the other slots 57.2 to 75.9 um, and only two endpoints are within 50 ps of a miss.
+
+=============================== ====================== ======================
+Figure                          bank-v2-place-12       bank-v2-place-13
+=============================== ====================== ======================
+setup WNS, TNS at SS            -47.7 ps, -93.8 ps     -7.6 ps, -8.4 ps
+worst path                      ``res_answer_second``  ``res_answer_two``
+worst take path                 +0.2 ps                more than +50 ps
+hold WNS at FF                  +15.6 ps               +15.4 ps
+head registers, height          36.7 to 79.9 um        37.0 to 56.7 um
+cells, area                     2,880.1 um\ :sup:`2`   2,870.6 um\ :sup:`2`
+utilization as placed           51.5%                  51.4%
+=============================== ====================== ======================
+
+The floor of -45 ps set for placement is met with 37 ps to spare. Not run at this point: the tree and global route, and the band's crossing counts (``scripts/sram_cuts.tcl``).

@@ -11,8 +11,9 @@ unset_dont_touch [get_nets channel_net_*]
 # rows come back for the clock buffers beside the sram clock pins and the hold buffers, and
 # the blockages over them, which keep the repair's buffers out
 set block [ord::get_db_block]
-set region [$block findRegion open_side]
-if {$region ne "NULL"} {
+foreach name {open_side open_side_heads} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} continue
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }

@@ -104,27 +104,80 @@ while {$changed} {
   }
 }
 
-# fence: the full width of the open side, as high as the members need at the fill below
-set area 0
+# the head registers drive the answer pins with 262 ps of the cycle, so they and the gates
+# that serve them alone stand in the fence's lowest rows, the rest of the slots above them;
+# spread over the whole fence, heads stood up to 76 um above their pins (-47.7 ps at placement)
+set heads {}
 foreach inst [dict keys $members] {
-  set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  if {[regexp {\.u_slots\.(flit\\?\[[01]\\?\]|(full|two|size)\\?\[0\\?\])} [$inst getName]]} {
+    dict set heads $inst 1
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [dict keys $members] {
+    if {[dict exists $heads $inst] || [[$inst getMaster] isSequential]} continue
+    set loads 0
+    set loads_inside 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+          if {![dict exists $heads [$other getInst]]} {
+            set loads_inside 0
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        incr loads
+      }
+    }
+    if {$loads && $loads_inside} {
+      dict set heads $inst 1
+      set changed 1
+    }
+  }
+}
+
+# fence: the full width of the open side, each part as high as its cells need at the fill below
+proc cell_area {insts} {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return $area
 }
 set box [$open_side getBBox]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set height [expr {$area / ($::env(OPEN_SIDE_FILL) * [$box getDX])}]
-set height [expr {min((int($height) / $row_height + 1) * $row_height, [$box getDY])}]
-set fence_top [expr {[$box yMin] + $height}]
-set region [odb::dbRegion_create $block open_side]
-odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] $fence_top
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region open_side]
-foreach inst [dict keys $members] {
-  $group addInst $inst
+proc strip_height {area width row_height} {
+  set height [expr {$area / ($::env(OPEN_SIDE_FILL) * $width)}]
+  return [expr {(int($height) / $row_height + 1) * $row_height}]
 }
-utl::info FLW 945 [format "open side: %d registers and %d gates, %.1f um2, fence %.3f to %.3f um high" \
+set rest {}
+foreach inst [dict keys $members] {
+  if {![dict exists $heads $inst]} {
+    lappend rest $inst
+  }
+}
+set heads_top [expr {[$box yMin] + [strip_height [cell_area [dict keys $heads]] [$box getDX] $row_height]}]
+set fence_top [expr {min($heads_top + [strip_height [cell_area $rest] [$box getDX] $row_height], [$box yMax])}]
+foreach {name bottom top insts} [list open_side_heads [$box yMin] $heads_top [dict keys $heads] open_side $heads_top $fence_top $rest] {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [$box xMin] $bottom [$box xMax] $top
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
+set area [cell_area [dict keys $members]]
+utl::info FLW 945 [format "open side: %d registers and %d gates, %.1f um2, fence %.3f to %.3f um high, heads %d cells below %.3f um" \
   $registers [expr {[dict size $members] - $registers}] [expr {double($area) / $dbu / $dbu}] \
-  [expr {double([$box yMin]) / $dbu}] [expr {double($fence_top) / $dbu}]]
+  [expr {double([$box yMin]) / $dbu}] [expr {double($fence_top) / $dbu}] [dict size $heads] [expr {double($heads_top) / $dbu}]]
 
 # global placement counts every placement blockage inside the fence as well, which leaves the
 # fence no room, so the channels and the open side above the fence are kept free by taking
