@@ -209,15 +209,15 @@ Every DFFHQN flip-flop is replaced after the floorplan by the SDFH scan flip-flo
 Clock tree
 ----------
 
-The tree builder would put the SRAMs on a tree of their own with the clock gates, clocked apart from the registers. Their clock pins are therefore taken off the clock before the tree is built (``flow/common/cts_pre.tcl``). Afterward each SRAM is driven by a buffer of its own (BUFx6f_ASAP7_75t_L) beside its clock pin, fed from the nearest ungated net of the tree that clocks flip-flops or clock gates, and further buffers are added in front of it, five at most, until its clock arrives within 15 ps of the registers' mean arrival at the slow corner (``flow/common/cts_post.tcl``). The constraints are then read again, so that the port delays follow the built tree, before timing repair. After the repair, every signal net with more than 64 loads is split (``flow/sf_bank/cts_post.tcl``). Its loads are sorted from west to east and cut into groups of at most 32, and each group gets a BUFx12f_ASAP7_75t_L of its own at the group's centroid. Repair buffers a broadcast net such as ``cfg_inject_load``, which loads 129 gates ahead of the injection registers, as one wide net whose slew holds with placement parasitics but not once it is routed. Before routing, clock wires are estimated as M5 wires (``flow/common/rc.tcl``), since the tree is routed on M4 and M5.
+The tree builder would put the SRAMs on a tree of their own with the clock gates, clocked apart from the registers. Their clock pins are therefore taken off the clock before the tree is built (``flow/common/cts_pre.tcl``). Afterward each SRAM is driven by a buffer of its own (BUFx6f_ASAP7_75t_L) beside its clock pin, fed from the nearest ungated net of the tree that clocks flip-flops or clock gates and whose driver stands in the band (``flow/sf_bank/cts_post.tcl``). A clock pin above the band is reached only down its channel and along the band, so a driver in the answer slots' fence, though nearer in a straight line, is about twice as far by the route. A leaf net is itself clocked at about the registers' mean, and the wire up the channel with the buffer beside the pin adds about 80 ps, so a chain that arrives more than 15 ps after the mean at the slow corner is fed from the net one tree buffer further up, at most three times. A chain that arrives early gets further buffers in front of it, four at most, until it arrives within 15 ps of the mean. The constraints are then read again, so that the port delays follow the built tree, before timing repair. After the repair, every signal net with more than 64 loads is split. Its loads are sorted from west to east and cut into groups of at most 32, and each group gets a BUFx12f_ASAP7_75t_L of its own at the group's centroid. Repair buffers a broadcast net such as ``cfg_inject_load``, which loads 129 gates ahead of the injection registers, as one wide net whose slew holds with placement parasitics but not once it is routed. Before routing, clock wires are estimated as M5 wires (``flow/common/rc.tcl``), since the tree is routed on M4 and M5.
 
-The top balances its own tree against the bank's insertion delay, the clock arrival at the bank's registers measured from the ``clk`` pin. With placement parasitics it is as follows.
+The top balances its own tree against the bank's insertion delay, the clock arrival at the bank's registers measured from the ``clk`` pin. With placement parasitics, in the tree of bank-v2-grt-7, it is as follows. The mean is the one that the port budgets count from.
 
 =============== ================= ================= =====================
 Corner          Registers (ps)    Mean (ps)         SRAM clock pins (ps)
 =============== ================= ================= =====================
-SS              243 to 279        260               249 to 262
-FF              149 to 172        161               152 to 165
+SS              208 to 291        244               249 to 264
+FF              128 to 199        152               155 to 168
 =============== ================= ================= =====================
 
 Results

@@ -162,7 +162,7 @@ setup WNS, TNS at SS (ps)               -79.7, -9,537  -51.5, -2,806  -45.1, -1,
 worst path                              take to slot   lookup to slot take to slot   head to output
 worst take path (ps)                    -79.7          \-             -45.1          +0.2
 hold WNS at FF (ps)                     +15.4          +15.5          +15.4          +15.6
-endpoints within 50 ps of a miss        310            \-             90             10
+failing endpoints                       310            \-             90             10
 cells, area (um\ :sup:`2`)              2,902.8        2,901.3        \-             2,880.1
 ======================================= ============== ============== ============== ==============
 
@@ -181,14 +181,14 @@ The answer outputs leave the bank 262 ps after the clock (600 ps for the crossba
      1   10.77   69.93   50.30  307.84 ^ output927/Y (BUFx2_ASAP7_75t_L)
                  70.06    1.88  309.72 ^ res_answer_second[40] (out)
 
-The fence is now two regions (``flow/sf_bank/open_side.tcl``). The head registers (slots 0 and 1, and the head's valid, two and size flags) and the gates whose loads are all heads or answer pins, 2,279 cells, fill the lowest rows at the same 40% fill, 36.72 to 57.24 um, and the other slots stand above them up to 81.00 um. The legalizer step lifts both regions (``flow/sf_bank/channel_release.tcl``). In bank-v2-place-13 the heads lie 37.0 to 56.7 um up and the other slots 57.2 to 75.9 um, and only two endpoints are within 50 ps of a miss.
+The fence is now two regions (``flow/sf_bank/open_side.tcl``). The head registers (slots 0 and 1, and the head's valid, two and size flags) and the gates whose loads are all heads or answer pins, 2,279 cells, fill the lowest rows at the same 40% fill, 36.72 to 57.24 um, and the other slots stand above them up to 81.00 um. The legalizer step lifts both regions (``flow/sf_bank/channel_release.tcl``). In bank-v2-place-13 the heads lie 37.0 to 56.7 um up and the other slots 57.2 to 75.9 um, and only two endpoints fail, the worst an answer output.
 
 =============================== ====================== ======================
 Figure                          bank-v2-place-12       bank-v2-place-13
 =============================== ====================== ======================
 setup WNS, TNS at SS            -47.7 ps, -93.8 ps     -7.6 ps, -8.4 ps
 worst path                      ``res_answer_second``  ``res_answer_two``
-worst take path                 +0.2 ps                more than +50 ps
+worst take path                 +0.2 ps                met
 hold WNS at FF                  +15.6 ps               +15.4 ps
 head registers, height          36.7 to 79.9 um        37.0 to 56.7 um
 cells, area                     2,880.1 um\ :sup:`2`   2,870.6 um\ :sup:`2`
@@ -196,3 +196,46 @@ utilization as placed           51.5%                  51.4%
 =============================== ====================== ======================
 
 The floor of -45 ps set for placement is met with 37 ps to spare. Not run at this point: the tree and global route, and the band's crossing counts (``scripts/sram_cuts.tcl``).
+
+Hold at way 8's chip enable: the SRAM clocks
+--------------------------------------------
+
+The global route of bank-v2-grt-6 was repeated from its own tree database, in a scratch folder, with the repair's hold trace on (``set_debug_level RSZ repair_hold 3`` ahead of the flow's hook), and ended exactly as before (+25.6 ps setup, -5.42 ps hold). The failing path starts at ``scan_en``, which the flow leaves free so that the shift paths get hold repair, and runs through the gate in the SRAM wrapper that holds the chip enable low during shift. Sign-off holds ``scan_en`` at 0 in mode func and at 1 in mode shift, so it times this path in neither mode, but the cause lies elsewhere. Two things kept the repair from mending it.
+
+Way 8's SRAM was clocked 131 ps after the registers' mean at FF (295 against 164 ps), so each of its inputs needed that much more hold delay than at an SRAM clocked at the mean. The tree step had hung it from the nearest leaf of the tree, a leaf in the answer slots' fence at (151.7, 79.7) um that is itself clocked at the mean, and the wire to the buffer beside the clock pin, 69 um in a straight line, with that buffer adds about 80 ps. After global routing the wire has to go down into the band, along it and up the channel, and it came out 55 ps slower at FF than at the tree. Ways 3, 4, 8 and 9 hung from that leaf and ways 0 and 5 from a leaf at the band's west end, and already after the tree they were clocked at 340 to 362 ps against a mean of 263 ps at SS (ways 1, 2, 6 and 7, hung from the tree of the clock gates, at 250 to 262 ps). The repair after global routing began with 506 hold misses, the worst -52.2 ps at way 8's write data, and 273 of bank-v2-grt-6's 1,918 hold buffers stand in chains directly at the pins of those six SRAMs (way 8: 123, way 3: 106), none at the other four.
+
+The chip enable joins three branches in the wrapper's gate (``scan_en``, the mirror way and the buffer way from ``cmd_entry``), and the stretch after the gate also carries the setup path from ``cmd_entry``, with 53.0 ps against the 30 ps margin, which leaves no room for another buffer there. The repair mends each endpoint along its worst path at that moment. Its last pass at this pin followed the ``mirror_in_way`` branch, left the ``scan_en`` branch at -5.96 ps, and the repair then stopped for want of progress:
+
+::
+
+    [DEBUG RSZ-repair_hold] repair end g_way[8].u_way.u_sram.u_ram/ce_in hold_slack=-6.180 setup_slack=96.734
+    [DEBUG RSZ-repair_hold]  mirror_in_way[1] hold_slack=-6.180/7.299 setup_slack=280.192/266.186 fanouts=1
+    [DEBUG RSZ-repair_hold]  _19246_/Y hold_slack=-4.684/-5.956 setup_slack=53.036/60.180 fanouts=1
+        final |       0 |       8 |            0 |    +0.6% |  -5.956 |  -5.956 | g_way[8].u_way.u_sram.u_ram/ce_in
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The bank's tree step (``flow/sf_bank/cts_post.tcl``, which no longer sources the common one) now takes an SRAM's clock only from a tree net whose driver stands in the band, and feeds a chain that arrives more than 15 ps after the mean from the net one tree buffer further up, at most three times, before it pads an early one with buffers. In bank-v2-grt-7 (``make bank-cts NUM_CORES=4`` and ``make sf_bank.do-5_1_grt NUM_CORES=4`` on bank-v2-place-13) every SRAM was clocked within 15 ps of the mean after the tree:
+
+::
+
+    [INFO FLW-0942] cts: g_way\[8\].u_way.u_sram.u_ram clocked from delaynet_3_clk, 0 levels up, 2 buffers, 256 ps against a mean of 263 ps
+    [INFO FLW-0942] cts: g_way\[0\].u_way.u_sram.u_ram clocked from clknet_0_clk_regs, 2 levels up, 2 buffers, 249 ps against a mean of 263 ps
+
+====================================== ====================== ======================
+Figure                                 bank-v2-grt-6          bank-v2-grt-7
+====================================== ====================== ======================
+SRAM clocks at SS after the tree       250 to 362 ps          249 to 264 ps
+SRAM clocks at FF after global route   163 to 299 ps          165 to 176 ps
+registers' mean at FF, global route    164 ps                 164 ps
+hold at way 8's chip enable (FF)       -5.4 ps                +72.8 ps
+worst hold at any SRAM input (FF)      -5.4 ps                +24.4 ps
+hold buffers after the tree            1,032                  903
+hold misses ahead of the route repair  506, worst -52.2 ps    238, worst -43.9 ps
+hold buffers in all, at SRAM pins      1,918, 273             1,280, 0
+setup, hold after the tree's repair    +30.0 ps, +9.8 ps      +30.0 ps, +10.0 ps
+setup, hold at the end of the repair   +29.8 ps, -6.0 ps      +30.0 ps, +10.0 ps
+setup, hold after global route         +25.6 ps, -5.4 ps      +1.6 ps, -4.8 ps
+overflow                               0                      0
+====================================== ====================== ======================
+
+Global routing used M2 36.4%, M3 41.3%, M4 38.2% and M5 22.7% of the derated tracks, with no overflow. Setup after global route is set by ``mirror_out_data[29]``, whose register stands 51 um from its pin. The three hold misses left (-4.75 ps at ``issue_set[1]``, -1.42 and -1.30 ps) are command inputs to the issue register, and appear only after the repair, which had left them at +10.0 ps or more. The next section takes them up. Not run: detailed routing.

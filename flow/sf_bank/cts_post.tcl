@@ -1,12 +1,156 @@
-source $::env(FLOW_ROOT)/common/cts_post.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set_propagated_clock [all_clocks]
+source $::env(FLOW_ROOT)/common/clock_tree.tcl
+
+# ungated nets of the tree below a root, through buffers, that clock flops or clock gates
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$master getType] eq "CORE" && [$master isSequential]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# sram clocks
+# each sram gets a buffer beside its clock pin, fed from the nearest ungated net of the tree whose
+# driver stands in the band. A pin above the band is reached only down its channel and along the
+# band, so a driver in the answer slots' fence looked near but was routed about twice as far
+# (bank-v2-grt-6: way 8 clocked 131 ps after the registers' mean at FF)
+set band_top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set y [[$inst getBBox] yMin]
+    if {$band_top eq "" || $y < $band_top} {
+      set band_top $y
+    }
+  }
+}
+
+set count 0
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm root_name
+  set root [$block findNet $root_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach net [tree_leaves $root] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    if {$y >= $band_top} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+  }
+
+  set macro [$iterm getInst]
+  set bbox [$macro getBBox]
+  set side [expr {$pin_x > ([$bbox xMin] + [$bbox xMax]) / 2 ? 1 : -1}]
+  set x [expr {$pin_x + $side * round(2.5 * $dbu)}]
+  set net [odb::dbNet_create $block "macro_clock_$count"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$count"]
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $best
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  $iterm connect $net
+  incr count
+  set ::macro_clock_chain([$macro getName]) [list $iterm $buffer $best $x $pin_y]
+}
+detailed_placement
+estimate_parasitics -placement
+set mean [register_mean]
+
+# a leaf is already clocked at about the mean, and the wire up the channel and the buffer beside the
+# pin add some 80 ps, so a chain that comes out late is fed one tree buffer further up, at most
+# three times; one that comes out early gets buffers in front of it
+foreach name [array names ::macro_clock_chain] {
+  lassign $::macro_clock_chain($name) iterm first source x y
+  set arrival [pin_arrival $iterm]
+  set raised 0
+  while {$arrival > $mean + 15 && $raised < 3} {
+    set driver [net_driver $source]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set source [[$driver findITerm A] getNet]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $source
+    incr raised
+    estimate_parasitics -placement
+    set arrival [pin_arrival $iterm]
+  }
+  set ::macro_clock_chain($name) [list $iterm $first $source $x $y $raised]
+}
+set mean [register_mean]
+
+foreach name [array names ::macro_clock_chain] {
+  lassign $::macro_clock_chain($name) iterm first source x y raised
+  set arrival [pin_arrival $iterm]
+  set added 0
+  while {$arrival < $mean - 15 && $added < 4} {
+    set net [odb::dbNet_create $block "macro_clock_$count"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$count"]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $source
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set first $buffer
+    incr count
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+    set arrival [pin_arrival $iterm]
+  }
+  utl::info FLW 942 [format "cts: %s clocked from %s, %d levels up, %d buffers, %.0f ps against a mean of %.0f ps" \
+    $name [$source getName] $raised [expr {$added + 1}] $arrival $mean]
+}
+
+repair_after_tree
 
 # wide nets split by place
 # repair buffers a broadcast net (cfg_inject_load) as one wide net, whose slew holds with placement
 # parasitics but not once it is routed, so the loads of every net above the limit are cut into
 # groups that lie side by side, each behind a buffer of its own
 set limit $::env(CTS_MAX_FANOUT)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set wide {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
