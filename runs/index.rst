@@ -146,4 +146,5 @@ bank-v2-place-11   sf_bank   detailed placement    -45.1      -1,938       +15.4
 bank-v2-place-12   sf_bank   detailed placement    -47.7      -93.8        +15.6      \-         \-     2,880        :doc:`sf_bank_plan2`
 bank-v2-place-13   sf_bank   detailed placement    -7.6       -8.4         +15.4      \-         \-     2,871        :doc:`sf_bank_plan2`
 bank-v2-grt-7      sf_bank   global route          +1.6       0            -4.8       0          \-     3,166        :doc:`sf_bank_plan2`
+bank-v2-grt-8      sf_bank   global route          +5.6       0            +10.0      0          \-     3,166        :doc:`sf_bank_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -239,3 +239,43 @@ overflow                               0                      0
 ====================================== ====================== ======================
 
 Global routing used M2 36.4%, M3 41.3%, M4 38.2% and M5 22.7% of the derated tracks, with no overflow. Setup after global route is set by ``mirror_out_data[29]``, whose register stands 51 um from its pin. The three hold misses left (-4.75 ps at ``issue_set[1]``, -1.42 and -1.30 ps) are command inputs to the issue register, and appear only after the repair, which had left them at +10.0 ps or more. The next section takes them up. Not run: detailed routing.
+
+Hold after the final reroute
+----------------------------
+
+The three hold misses of bank-v2-grt-7 all end at the issue register, whose command inputs have 25 ps of minimum delay and whose flops at the band's east end are clocked about 48 ps after the registers' mean at FF. They met hold by 10 ps or more at the end of the flow's repair and missed only after the reroute that follows it. A copy of the stage that wrote the database between the two (scratch folder, same inputs, same result) shows the cause in the input's own net. Its global route was redone once the repair had changed the net, and came out shorter, so the flop's input switched earlier:
+
+::
+
+    after the repair
+      28.37   74.80   24.05  197.09 v input268/Y (BUFx2_ASAP7_75t_L)
+             141.64   39.60  236.69 v issue_set[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             14.59   slack (MET)
+    after the reroute
+      22.79   61.53   24.49  197.88 v input268/Y (BUFx2_ASAP7_75t_L)
+              83.62   18.95  216.82 v issue_set[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             -4.75   slack (VIOLATED)
+
+The repair times hold on the old routes of the nets that its own setup pass has changed, and those nets are routed again only after it. A hook after global routing (``flow/sf_bank/route_hold.tcl``) now repairs hold a second time on the new routes, inside an incremental global route, after reading the constraints again so that the port delays count from the registers' mean on the global routes, as sign-off will count them on the final wires (the reference register chosen at the tree was clocked 17 ps before that mean at FF). In bank-v2-grt-8 (``make sf_bank.do-5_1_grt NUM_CORES=4``; the new file counts as a floorplan input for the stage digests, so the bank was rebuilt from the floorplan, with placement and tree identical to bank-v2-place-13 and bank-v2-grt-7) the hook found six misses and added seven hold buffers:
+
+::
+
+    worst slack min -1.35
+    [INFO RSZ-0046] Found 6 endpoints with hold violations.
+        final |       0 |       7 |            0 |    +0.0% |  10.044 |   0.000 | g_port[2].u_slots.flit[3][8]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    worst slack max 5.64
+    worst slack min 10.04
+
+=============================== ================== ==================
+Figure at global route          bank-v2-grt-7      bank-v2-grt-8
+=============================== ================== ==================
+setup WNS at SS                 +1.6 ps            +5.6 ps
+setup TNS                       0                  0
+hold WNS at FF                  -4.75 ps           +10.04 ps
+hold misses                     3                  0
+overflow                        0                  0
+hold buffers added by the hook  \-                 7
+=============================== ================== ==================
+
+The flow's own stage report (``5_global_route.rpt``) is written ahead of the hook and still shows bank-v2-grt-7's figures. The slacks above are the hook's, and a separate session on the database with ``func.sdc`` read again gave the same (+5.64 ps, +10.04 ps). Setup is set by ``mirror_out_data[29]``, whose register stands 51 um from its pin. With these figures the bank went on to detailed routing.
