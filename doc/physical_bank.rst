@@ -48,7 +48,7 @@ The band is the only place where a net can run east to west, because the SRAMs b
 * The answer slots, 696 registers and 4,066 gates (675 um\ :sup:`2`), stand in a fence on the open side, from the band's top edge up to the height at which they fill 40% of it (36.72 to 81.00 um, ``OPEN_SIDE_FILL``). Their inputs are the answer of the update stage and the failover answer of the mirror link, and their outputs the answer heads, so only the nets through the fence's foot (about 1,050) join them to the band. The head registers (slots 0 and 1 of each port) and the gates that serve them alone fill the fence's lowest rows (36.72 to 57.24 um), since the answer outputs leave the bank 262 ps after the clock.
 * The answer pins and their take inputs lie at the east end of the south edge, under the fence, so that the heads drop straight to their pins. The mirror link lies west of them and the results and commands further west, toward the band's centre, where the compares stand.
 * The band is 4.32 um (two grid steps) taller than its area needs, and global placement spreads the band's cells at a target density of 40%, about their average over the band, instead of packing them at the data flow's centre at 62%. The slice outline allows the bank about 4.6 um of height (below).
-* Global routing derates M4 by a fifth instead of the platform's quarter (``flow/sf_bank/route.tcl``), as it does M5, because M4 carries no cell pins in the band. Without it, 4 of overflow were left in one column of global routing cells just east of the east channel (x 87.8 um), where the band's busiest cut lies.
+* Global routing derates M4 by a fifth instead of the platform's quarter (``flow/sf_bank/route.tcl``), as it does M5, because M4 carries no cell pins in the band. Without it, 4 of overflow were left in one column of global routing cells just east of the east channel (x 87.8 um), where the band's busiest cut lies. The detailed route honoured it, with one marker left, a read data wire against way 8's edge (run bank-v2-route-1).
 
 The fence is two exclusive placement regions, the heads below the rest. Its registers are found by name (``g_port*.u_slots.*``, the heads by their slot index) and its gates by their connections, because synthesis flattens the bank: a gate joins when all its loads are in the fence or are answer pins (a slot's input cone), or when its drivers are in the fence, are pins, or are gates fed by pins alone (the shift muxes, whose selects pick a decoded set by ``cmd_answer_take``). A gate that also serves the band stays in the band, and a gate whose loads are all head registers or answer pins joins the heads. Global placement counts every placement blockage inside each region it places, so with the blockages over the channels the fence had no room left. The flow therefore holds back the rows of the channels and of the open side above the fence during global placement, instead of the blockages, and puts rows and blockages back before the legalizer (``flow/sf_bank/open_side.tcl``, ``flow/sf_bank/channel_release.tcl``). The fence is lifted at the same point, so that clock and repair buffers, which join no group, are legalized where they are inserted.
 

@@ -147,4 +147,5 @@ bank-v2-place-12   sf_bank   detailed placement    -47.7      -93.8        +15.6
 bank-v2-place-13   sf_bank   detailed placement    -7.6       -8.4         +15.4      \-         \-     2,871        :doc:`sf_bank_plan2`
 bank-v2-grt-7      sf_bank   global route          +1.6       0            -4.8       0          \-     3,166        :doc:`sf_bank_plan2`
 bank-v2-grt-8      sf_bank   global route          +5.6       0            +10.0      0          \-     3,166        :doc:`sf_bank_plan2`
+bank-v2-route-1    sf_bank   detailed route        -16.6      -156.5       +5.0       0          1      3,167        :doc:`sf_bank_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -279,3 +279,42 @@ hold buffers added by the hook  \-                 7
 =============================== ================== ==================
 
 The flow's own stage report (``5_global_route.rpt``) is written ahead of the hook and still shows bank-v2-grt-7's figures. The slacks above are the hook's, and a separate session on the database with ``func.sdc`` read again gave the same (+5.64 ps, +10.04 ps). Setup is set by ``mirror_out_data[29]``, whose register stands 51 um from its pin. With these figures the bank went on to detailed routing.
+
+Detailed route of the second plan
+---------------------------------
+
+Run bank-v2-route-1 was ``make bank-route NUM_CORES=4`` on bank-v2-grt-8 and took 44 min 33 s, on a machine shared with other jobs. The violations fell from 13,537 after the first pass to 53 after the sixth and 1 after the twelfth, and that one stayed through the router's last pass (51 passes in all):
+
+::
+
+    violation type: Metal Spacing
+        srcs: inst:g_way\[8\].u_way.u_sram.u_ram net:g_way\[8\].u_way.ram_word\[53\]
+        bbox = (86.7110, 50.9400) - (86.7240, 50.9580) on Layer M2
+
+It is a wire of way 8's read data that ends 13 nm from the SRAM's west edge beside its own pin, the same kind as the first pass's last marker. Every other net routed cleanly, so global routing's count on a fifth of M4 in the band held: the routed wires use M2 58,850 um, M3 93,880 um, M4 84,120 um and M5 49,113 um (285,965 um, 308,029 vias).
+
+Timing was read in a session of its own on the routed database, with the wires extracted by OpenROAD (the kit's ``rcx_patterns.rules``, read for both corners), the constraints of each mode read again and scan enable held as sign-off holds it:
+
+================================ ===================== ======================
+Figure                           bank-v2-grt-8         bank-v2-route-1
+================================ ===================== ======================
+parasitics                       global routes         extracted wires
+setup WNS, TNS at SS, func       +5.6 ps, 0            -16.6 ps, -156.5 ps
+hold WNS at FF, func             +10.0 ps              +5.0 ps
+setup, hold, shift               \-                    +6,254.7 ps, +9.6 ps
+router markers                   \-                    1 (M2 spacing, way 8)
+cells, area                      23,859, 3,166.5 um2   the same and 45,972 fillers
+================================ ===================== ======================
+
+Setup came out 22 ps slower on the routed wires than on the global routes, within the 30 ps margin that the repair keeps, but the reroute after the repair at global routing had left only 5.6 ps of it. The worst paths are the write data, from ``cmd_entry`` through the write buffer's read multiplexer, spread along the band, to ``wd_in`` of ways 2, 3, 4 and 9 (-16.6 to -12.8 ps at a 170 ps budget, where placement had left -0.8 ps), and the read of way 9 into the compare register (-9.1 ps):
+
+::
+
+      50.06   33.79   37.77  514.49 v place3680/Y (BUFx10_ASAP7_75t_SL)
+       0.90   24.55  136.72  651.21 v _23575_/Y (OA211x2_ASAP7_75t_L)
+      19.78   59.09   33.78  923.10 v _23582_/Y (AND2x4_ASAP7_75t_L)
+      24.38   58.80   46.70 1033.15 v channel_feed_6971/Y (BUFx4f_ASAP7_75t_SL)
+              69.24   25.93 1059.08 v g_way[4].u_way.u_sram.u_ram/wd_in[30] (fakeram_256x64)
+                              -16.55   slack (VIOLATED)
+
+These figures are no sign-off: the extraction was OpenROAD's rather than sign-off's, the SRAM model is typical only, and the sign-off command was not run. Not run either: the finishing stage, the timing ECO rounds (``make bank-eco``, ``make bank-fix``), which were written for the first plan's layout, and a second routing of the marked net. The picture ``runs/img/sf_bank_v2_route.png`` shows bank-v2-route-1.
