@@ -25,7 +25,7 @@ Way    x (um)     y (um)     Orientation   Pin edge faces
 9      103.464    36.72      MY            open side east of 120.184
 ====== ========== ========== ============= ============================
 
-The sizes are derived as follows, for the second plan's 2,820.6 um\ :sup:`2` of standard cells and taps at floorplan.
+The sizes are derived as follows, for the second plan's 2,793.8 um\ :sup:`2` of standard cells and taps at floorplan.
 
 ======================= ===================================================================
 Item                    Derivation
@@ -36,7 +36,7 @@ logic band              set by the wiring that runs along it (below): the lower 
 core height             the upper row ends at 121.92 um, and the core at the next row
                         boundary, 122.04 um: 121.77 um (451 rows)
 core width              the first outline's 158.112 um (2,928 sites) is kept
-utilization             (2,822.6 + 7,022.4) / (158.112 x 121.77) = 51.1%, taps of the
+utilization             (2,793.8 + 7,022.4) / (158.112 x 121.77) = 51.0%, taps of the
                         extra rows included
 die                     159.192 x 122.31 um, half an M5 pitch off the track grid
 channel                 333 nets at the mouth (below), 18 um

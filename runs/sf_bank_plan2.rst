@@ -168,6 +168,8 @@ cells, area (um\ :sup:`2`)              2,902.8        2,901.3        \-        
 
 The bench passed 15 of 15 on the RTL of bank-v2-place-12 (``signoff run signoff/sf_bank.toml --only lock,design,bench``), with a lookup of 10 cycles, a failover of 18 and 2.276 requests per cycle, all unchanged, and coverage and mutants (``--only coverage,mutants``) gave 100% of lines and branches, 30 of 30 mutants and 17 of 20 in the control draw, the same three survivors as before, none in the slots. Not run: the tree and global route of bank-v2-place-10 to bank-v2-place-12.
 
+The smaller slots take the cells and taps at floorplan from 2,822.6 to 2,793.8 um\ :sup:`2`, and utilization at floorplan from 51.13% to 50.985%. The project's floorplan check (``scripts/check_floorplan.tcl``, bank target 53% with 2 points of tolerance) therefore now fails utilization by 0.015 points on bank-v2-place-13 (``FAIL utilization: 0.510 against 0.53 +/- 0.02``), while pins, layers, SRAMs and scan pass. Early sign-off (``signoff run signoff/sf_bank.toml --early build/sf_bank/3_place.odb``) passed lock, placement, exceptions, constrained and sdc. No cell was added to make up the area.
+
 Head registers at the fence's foot
 ----------------------------------
 
