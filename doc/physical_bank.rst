@@ -25,7 +25,7 @@ Way    x (um)     y (um)     Orientation   Pin edge faces
 9      103.464    36.72      MY            open side east of 120.184
 ====== ========== ========== ============= ============================
 
-The sizes are derived as follows, for the second plan's 2,820.6 um\ :sup:`2` of standard cells and taps at floorplan.
+The sizes are derived as follows, for the second plan's 2,793.8 um\ :sup:`2` of standard cells and taps at floorplan.
 
 ======================= ===================================================================
 Item                    Derivation
@@ -36,7 +36,7 @@ logic band              set by the wiring that runs along it (below): the lower 
 core height             the upper row ends at 121.92 um, and the core at the next row
                         boundary, 122.04 um: 121.77 um (451 rows)
 core width              the first outline's 158.112 um (2,928 sites) is kept
-utilization             (2,822.6 + 7,022.4) / (158.112 x 121.77) = 51.1%, taps of the
+utilization             (2,793.8 + 7,022.4) / (158.112 x 121.77) = 51.0%, taps of the
                         extra rows included
 die                     159.192 x 122.31 um, half an M5 pitch off the track grid
 channel                 333 nets at the mouth (below), 18 um
@@ -45,14 +45,14 @@ open side               the rest of the width, 38.468 um
 
 The band is the only place where a net can run east to west, because the SRAMs block M2 and M4 and the bank has no horizontal layer above them. On the first outline of the second plan (a 32.13 um band, 117.99 um die) global routing failed with an overflow of 7,832. Every net between the west channel and the logic east of it crossed columns 1 and 2 in the band, 526 and 605 nets against about 1,500 tracks on M2 and M4, while the band held all 2,820 um\ :sup:`2` of cells (55%), and the router sent the rest over the SRAMs. The answer slots (four ports of four slots), whose heads feed 332 pins, were spread along the whole band. Four changes answer this, and with them the bank routes globally without overflow after the clock tree (run record of the second plan's netlist).
 
-* The answer slots, 696 registers and 4,391 gates (704 um\ :sup:`2`), stand in a fence on the open side, from the band's top edge up to the height at which they fill 40% of it (36.72 to 82.62 um, ``OPEN_SIDE_FILL``). Their inputs are the answer of the update stage and the failover answer of the mirror link, and their outputs the answer heads, so only the nets through the fence's foot (about 1,050) join them to the band.
+* The answer slots, 696 registers and 4,066 gates (675 um\ :sup:`2`), stand in a fence on the open side, from the band's top edge up to the height at which they fill 40% of it (36.72 to 81.00 um, ``OPEN_SIDE_FILL``). Their inputs are the answer of the update stage and the failover answer of the mirror link, and their outputs the answer heads, so only the nets through the fence's foot (about 1,050) join them to the band. The head registers (slots 0 and 1 of each port) and the gates that serve them alone fill the fence's lowest rows (36.72 to 57.24 um), since the answer outputs leave the bank 262 ps after the clock.
 * The answer pins and their take inputs lie at the east end of the south edge, under the fence, so that the heads drop straight to their pins. The mirror link lies west of them and the results and commands further west, toward the band's centre, where the compares stand.
 * The band is 4.32 um (two grid steps) taller than its area needs, and global placement spreads the band's cells at a target density of 40%, about their average over the band, instead of packing them at the data flow's centre at 62%. The slice outline allows the bank about 4.6 um of height (below).
-* Global routing derates M4 by a fifth instead of the platform's quarter (``flow/sf_bank/route.tcl``), as it does M5, because M4 carries no cell pins in the band. Without it, 4 of overflow were left in one column of global routing cells just east of the east channel (x 87.8 um), where the band's busiest cut lies.
+* Global routing derates M4 by a fifth instead of the platform's quarter (``flow/sf_bank/route.tcl``), as it does M5, because M4 carries no cell pins in the band. Without it, 4 of overflow were left in one column of global routing cells just east of the east channel (x 87.8 um), where the band's busiest cut lies. The detailed route honoured it, with one marker left, a read data wire against way 8's edge (run bank-v2-route-1).
 
-The fence is an exclusive placement region. Its registers are found by name (``g_port*.u_slots.*``) and its gates by their connections, because synthesis flattens the bank: a gate joins when all its loads are in the fence or are answer pins (a slot's input cone), or when its drivers are in the fence, are pins, or are gates fed by pins alone (the shift muxes, whose selects decode ``cmd_answer_take``). A gate that also serves the band stays in the band. Global placement counts every placement blockage inside each region it places, so with the blockages over the channels the fence had no room left. The flow therefore holds back the rows of the channels and of the open side above the fence during global placement, instead of the blockages, and puts rows and blockages back before the legalizer (``flow/sf_bank/open_side.tcl``, ``flow/sf_bank/channel_release.tcl``). The fence is lifted at the same point, so that clock and repair buffers, which join no group, are legalized where they are inserted.
+The fence is two exclusive placement regions, the heads below the rest. Its registers are found by name (``g_port*.u_slots.*``, the heads by their slot index) and its gates by their connections, because synthesis flattens the bank: a gate joins when all its loads are in the fence or are answer pins (a slot's input cone), or when its drivers are in the fence, are pins, or are gates fed by pins alone (the shift muxes, whose selects pick a decoded set by ``cmd_answer_take``). A gate that also serves the band stays in the band, and a gate whose loads are all head registers or answer pins joins the heads. Global placement counts every placement blockage inside each region it places, so with the blockages over the channels the fence had no room left. The flow therefore holds back the rows of the channels and of the open side above the fence during global placement, instead of the blockages, and puts rows and blockages back before the legalizer (``flow/sf_bank/open_side.tcl``, ``flow/sf_bank/channel_release.tcl``). The fence is lifted at the same point, so that clock and repair buffers, which join no group, are legalized where they are inserted.
 
-Only the slots are fenced. With the victim table in the fence and the update stage in the band, the path from the victim table through the update to the slots crossed the fence's edge three times (-144.4 ps at placement). With the write buffer in the fence, the path from ``cmd_entry`` through the buffer's read mux to the SRAMs' write data and chip enables ran up into the fence and back (-65.6 ps). With the victim table, the update stage and every result register in the fence, its foot carried about 2,300 nets against 1,869 vertical tracks, and the band's east end overflowed.
+With the slots spread over the whole fence, head registers stood up to 76 um above their pins, and the worst answer output read -47.7 ps at placement against -7.6 ps with the heads in the lowest rows. Only the slots are fenced. With the victim table in the fence and the update stage in the band, the path from the victim table through the update to the slots crossed the fence's edge three times (-144.4 ps at placement). With the write buffer in the fence, the path from ``cmd_entry`` through the buffer's read mux to the SRAMs' write data and chip enables ran up into the fence and back (-65.6 ps). With the victim table, the update stage and every result register in the fence, its foot carried about 2,300 nets against 1,869 vertical tracks, and the band's east end overflowed.
 
 The channel width is set by the nets that run in it. At its mouth a channel carries the read data of its four ways (256 nets), the write data, row and write enable (73 nets after synthesis), the chip enables and a few clock and scan nets, 333 nets in all as placed. An 18 um channel has 875 vertical tracks on M3 and M5, about 610 after the router's derating and the supply straps, so these nets take 55% of them. The rest is left for the turn into the band, where every net needs a via stack and a horizontal stub next to its neighbours, and for the hold buffers at the SRAM inputs.
 
@@ -143,7 +143,7 @@ The SRAMs block every layer up to M4, and M2 and M4 are the only horizontal rout
 
 The platform derates every routing layer by a quarter for global routing. M5 is derated by 15% only (``flow/sf_bank/route.tcl``). The wiring between the lower channels and the gap crosses the channel mouths vertically on M3 and M5, and M5 has no pins there, so the detailed router can use more of its tracks.
 
-A net that joins a channel to the control logic at the height of an SRAM row cannot run straight east, and goes round through the gap or the band instead. The placement estimate draws it straight across the SRAMs. On the critical read paths the global routes carried about twice the wire capacitance of the estimate (23 against 10 fF for the last gate ahead of ``u_match.match_entry``), and the bank lost about 290 ps of setup slack between the clock tree and global routing. Global routing therefore assigns layers with the wire resistance in view (``ENABLE_RESISTANCE_AWARE``), since M4 and M5 have about 20 ohm/um and M2 and M3 36 to 46 ohm/um. With it, the repair after global routing closes setup at that stage, and without it the bank stayed about 100 ps short. Setup repair after the clock tree and after global routing works to a 30 ps margin (``SETUP_SLACK_MARGIN``), because detailed routing has come out slower than global routing, and slew repair to a 15% margin (``SLEW_MARGIN``).
+A net that joins a channel to the control logic at the height of an SRAM row cannot run straight east, and goes round through the gap or the band instead. The placement estimate draws it straight across the SRAMs. On the critical read paths the global routes carried about twice the wire capacitance of the estimate (23 against 10 fF for the last gate ahead of ``u_match.match_entry``), and the bank lost about 290 ps of setup slack between the clock tree and global routing. Global routing therefore assigns layers with the wire resistance in view (``ENABLE_RESISTANCE_AWARE``), since M4 and M5 have about 20 ohm/um and M2 and M3 36 to 46 ohm/um. With it, the repair after global routing closes setup at that stage, and without it the bank stayed about 100 ps short. Setup repair after the clock tree and after global routing works to a 30 ps margin (``SETUP_SLACK_MARGIN``), because detailed routing has come out slower than global routing, and slew repair to a 15% margin (``SLEW_MARGIN``). The repair after global routing times hold on the old routes of the nets that its own setup pass has changed, and these are routed again only after it, so a second hold repair follows on the new routes, with the port delays read again so that they count from the registers' mean on the global routes (``flow/sf_bank/route_hold.tcl``).
 
 The detailed routes across the SRAM field are longer than the global routes: run bank-route-3 read +19.2 ps at global routing and -63.5 ps on its extracted wires. A repair on the extracted wires after detailed routing, in a session of its own ahead of the fill cells, with every signal wire taken off and routed again from the updated guides, brought setup to +10.2 ps and hold to -0.3 ps on those wires (run bank-route-6), but its second detailed route was slow to close: 45 markers after pass 45, in a knot of shorts at the east edge of the east SRAM column at the gap (x 108 to 110 um, y 49.5 to 51 um), and 14 after pass 47, at about 15 minutes a pass with 16 passes left. That step is therefore not in the flow. Routing only the nets that kept a marker, with the other wires in place, did not clear the marker at the west edge of way 8 in run bank-route-3, and a second detailed route in the routing session itself stopped on signal 11. The bank is therefore closed by a timing ECO on its routed database instead (``make bank-eco``, settings in ``flow/sf_bank/eco.mk``), which ``make signoff`` runs after ``bank-finish``. It swaps the cells of every path within 20 ps of a setup miss to SLVT first, with scan enable held low as sign-off's functional mode holds it, since a swap of flavour keeps the wires, shortens the SRAM clock chains where the write data miss hold, clocks every register that launches a path within 10 ps of a setup miss from the net above its leaf buffer when its own input has at least 100 ps of setup (``flow/sf_bank/eco_skew.tcl``; 17 registers, 26 to 31 ps earlier, in run bank-eco-13), repairs on the extracted wires, and routes again only the nets that it touched, in up to six sessions of 16 passes after which the nets with markers left are routed once more from their guides, with the tracks of earlier markers next to an SRAM blocked from the SRAM's edge to just past the marker. The nets through the mouth of the gap east of the east SRAM column and the nets on SRAM pins keep their wires and cells. A second round on that result (``make bank-fix``, settings in ``flow/sf_bank/fix.mk``) mends the last misses with few new wires: it runs the skew step again, puts a delay cell in front of each pin under the 6 ps hold margin whose own setup has room for it (``flow/sf_bank/fix_hold.tcl``), since the hold repair leaves such a pin where its net also carries a setup-critical path, and leaves the SRAM clock chains alone. The final database is ``build/sf_bank_fix``, from which the bank's views for the top are written.
 
@@ -209,15 +209,15 @@ Every DFFHQN flip-flop is replaced after the floorplan by the SDFH scan flip-flo
 Clock tree
 ----------
 
-The tree builder would put the SRAMs on a tree of their own with the clock gates, clocked apart from the registers. Their clock pins are therefore taken off the clock before the tree is built (``flow/common/cts_pre.tcl``). Afterward each SRAM is driven by a buffer of its own (BUFx6f_ASAP7_75t_L) beside its clock pin, fed from the nearest ungated net of the tree that clocks flip-flops or clock gates, and further buffers are added in front of it, five at most, until its clock arrives within 15 ps of the registers' mean arrival at the slow corner (``flow/common/cts_post.tcl``). The constraints are then read again, so that the port delays follow the built tree, before timing repair. After the repair, every signal net with more than 64 loads is split (``flow/sf_bank/cts_post.tcl``). Its loads are sorted from west to east and cut into groups of at most 32, and each group gets a BUFx12f_ASAP7_75t_L of its own at the group's centroid. Repair buffers a broadcast net such as ``cfg_inject_load``, which loads 129 gates ahead of the injection registers, as one wide net whose slew holds with placement parasitics but not once it is routed. Before routing, clock wires are estimated as M5 wires (``flow/common/rc.tcl``), since the tree is routed on M4 and M5.
+The tree builder would put the SRAMs on a tree of their own with the clock gates, clocked apart from the registers. Their clock pins are therefore taken off the clock before the tree is built (``flow/common/cts_pre.tcl``). Afterward each SRAM is driven by a buffer of its own (BUFx6f_ASAP7_75t_L) beside its clock pin, fed from the nearest ungated net of the tree that clocks flip-flops or clock gates and whose driver stands in the band (``flow/sf_bank/cts_post.tcl``). A clock pin above the band is reached only down its channel and along the band, so a driver in the answer slots' fence, though nearer in a straight line, is about twice as far by the route. A leaf net is itself clocked at about the registers' mean, and the wire up the channel with the buffer beside the pin adds about 80 ps, so a chain that arrives more than 15 ps after the mean at the slow corner is fed from the net one tree buffer further up, at most three times. A chain that arrives early gets further buffers in front of it, four at most, until it arrives within 15 ps of the mean. The constraints are then read again, so that the port delays follow the built tree, before timing repair. After the repair, every signal net with more than 64 loads is split. Its loads are sorted from west to east and cut into groups of at most 32, and each group gets a BUFx12f_ASAP7_75t_L of its own at the group's centroid. Repair buffers a broadcast net such as ``cfg_inject_load``, which loads 129 gates ahead of the injection registers, as one wide net whose slew holds with placement parasitics but not once it is routed. Before routing, clock wires are estimated as M5 wires (``flow/common/rc.tcl``), since the tree is routed on M4 and M5.
 
-The top balances its own tree against the bank's insertion delay, the clock arrival at the bank's registers measured from the ``clk`` pin. With placement parasitics it is as follows.
+The top balances its own tree against the bank's insertion delay, the clock arrival at the bank's registers measured from the ``clk`` pin. With placement parasitics, in the tree of bank-v2-grt-7, it is as follows. The mean is the one that the port budgets count from.
 
 =============== ================= ================= =====================
 Corner          Registers (ps)    Mean (ps)         SRAM clock pins (ps)
 =============== ================= ================= =====================
-SS              243 to 279        260               249 to 262
-FF              149 to 172        161               152 to 165
+SS              208 to 291        244               249 to 264
+FF              128 to 199        152               155 to 168
 =============== ================= ================= =====================
 
 Results

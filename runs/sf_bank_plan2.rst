@@ -137,3 +137,186 @@ The last overflow lay at the band's busiest vertical cut, just east of the east 
 Not run: detailed routing, extraction and every sign-off check, so whether the detailed router can use the fifth of M4 that global routing now counts on is open, and so is the hold miss at way 8's chip enable. The layout picture in ``runs/img/sf_bank_place.png`` still shows bank-plan2-6, and ``runs/img/sf_bank_v2_place.png`` shows bank-v2-place-9, with the answer slots in their region at the foot of the open side.
 
 The tree of bank-v2-grt-6 was read at TT in an OpenSTA session (the kit's LVT and SLVT TT views, the global route's parasitics, propagated clocks under ``func.sdc``): of its 2,826 register and clock-gate clock pins the worst slew is 51.1 ps (``g_port[2].u_slots.full[3]``), and none is over the 60 ps TT limit. The tree's buffer pins were not read, and this is no sign-off figure.
+
+The answer take decoded ahead of the slots
+------------------------------------------
+
+In bank-v2-place-9 the path from ``cmd_answer_take`` reached every slot register of its port through the whole occupancy decode: the take set the count of slots removed, the count of slots kept, each slot's position and the one-hot source of each slot, and only then the slot multiplexers (NOR2, AO21, NAND2, AND3 and AND2 from 347 to 708 ps, then two buffers to the 40 loads of each source bit). Of that decode, only the choice between the two outcomes needs the take. The slots (``rtl/sf_bank_slots.sv``) now decode the sources for every outcome from their own flip-flops and the failover arrival, and the late signals only pick one set. Each version was proved equivalent to the slots of bank-v2-place-9, register for register, with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``), which also found the difference in a copy with the take's two sets swapped. Each run was ``make bank-place NUM_CORES=4`` and ``make report LEVEL=sf_bank STAGE=3_place MODE=func``.
+
+In bank-v2-place-10 only the take picked between two decoded sets. The take paths left the worst list, but the lookup's answer, which arrives from the update stage at about 520 ps, now passed the take's choice as well and missed by 51.5 ps (it had 44.3 ps in bank-v2-place-9):
+
+::
+
+     2   12.34  164.04   93.71  415.79 ^ _24555_/Y (NAND2x1_ASAP7_75t_SL)
+    38   37.54   29.44   49.47  522.77 ^ load_slew3842/Y (BUFx24_ASAP7_75t_L)
+     3   11.83  154.95   76.67  651.58 ^ _31911_/Y (AOI21x1_ASAP7_75t_L)
+    29   34.42  157.68   81.69  733.27 ^ place2862/Y (BUFx3_ASAP7_75t_L)
+                 18.86    0.03  884.58 ^ g_port[0].u_slots.flit[2][26]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+In bank-v2-place-11 the sets were decoded for each outcome of the take and of the lookup's length (none, one or two slots), the take picking first and the lookup last. Synthesis, which times every input alike, folded both choices back into one decode, and the take reached the slots through seven gates again (-45.1 ps). Since bank-v2-place-12 the decoded sets, the take's choice and the final sources are kept nets (``(* keep *)``). The take paths then met timing with 0.2 ps to spare before the tree, through a three-gate choice, and the slots are smaller than before (4,066 gates against 4,391). The worst paths were the answer outputs, from head registers that the placer had spread up to the top of the fence.
+
+======================================= ============== ============== ============== ==============
+Figure                                  place-9        place-10       place-11       place-12
+======================================= ============== ============== ============== ==============
+setup WNS, TNS at SS (ps)               -79.7, -9,537  -51.5, -2,806  -45.1, -1,938  -47.7, -93.8
+worst path                              take to slot   lookup to slot take to slot   head to output
+worst take path (ps)                    -79.7          \-             -45.1          +0.2
+hold WNS at FF (ps)                     +15.4          +15.5          +15.4          +15.6
+failing endpoints                       310            \-             90             10
+cells, area (um\ :sup:`2`)              2,902.8        2,901.3        \-             2,880.1
+======================================= ============== ============== ============== ==============
+
+The bench passed 15 of 15 on the RTL of bank-v2-place-12 (``signoff run signoff/sf_bank.toml --only lock,design,bench``), with a lookup of 10 cycles, a failover of 18 and 2.276 requests per cycle, all unchanged, and coverage and mutants (``--only coverage,mutants``) gave 100% of lines and branches, 30 of 30 mutants and 17 of 20 in the control draw, the same three survivors as before, none in the slots. Not run: the tree and global route of bank-v2-place-10 to bank-v2-place-12.
+
+The smaller slots take the cells and taps at floorplan from 2,822.6 to 2,793.8 um\ :sup:`2`, and utilization at floorplan from 51.13% to 50.985%. The project's floorplan check (``scripts/check_floorplan.tcl``, bank target 53% with 2 points of tolerance) therefore now fails utilization by 0.015 points on bank-v2-place-13 (``FAIL utilization: 0.510 against 0.53 +/- 0.02``), while pins, layers, SRAMs and scan pass. Early sign-off (``signoff run signoff/sf_bank.toml --early build/sf_bank/3_place.odb``) passed lock, placement, exceptions, constrained and sdc. No cell was added to make up the area.
+
+Head registers at the fence's foot
+----------------------------------
+
+The answer outputs leave the bank 262 ps after the clock (600 ps for the crossbar), and in bank-v2-place-12 the placer had spread every slot of every port over the whole fence, 36.7 to 80.7 um up, so that head registers stood up to 76 um above their pins. The worst of them needed a 37 fF wire buffer on its own output and an inverter into a 76 um drop:
+
+::
+
+     3    4.09   44.67   75.98   75.98 v g_port[1].u_slots.flit[1][0]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+     2   37.45   20.38   43.81  119.79 v wire3871/Y (BUFx24_ASAP7_75t_L)
+     1   11.07  140.00   61.15  204.81 ^ _29483_/Y (INVx1_ASAP7_75t_L)
+     1   10.77   69.93   50.30  307.84 ^ output927/Y (BUFx2_ASAP7_75t_L)
+                 70.06    1.88  309.72 ^ res_answer_second[40] (out)
+
+The fence is now two regions (``flow/sf_bank/open_side.tcl``). The head registers (slots 0 and 1, and the head's valid, two and size flags) and the gates whose loads are all heads or answer pins, 2,279 cells, fill the lowest rows at the same 40% fill, 36.72 to 57.24 um, and the other slots stand above them up to 81.00 um. The legalizer step lifts both regions (``flow/sf_bank/channel_release.tcl``). In bank-v2-place-13 the heads lie 37.0 to 56.7 um up and the other slots 57.2 to 75.9 um, and only two endpoints fail, the worst an answer output.
+
+=============================== ====================== ======================
+Figure                          bank-v2-place-12       bank-v2-place-13
+=============================== ====================== ======================
+setup WNS, TNS at SS            -47.7 ps, -93.8 ps     -7.6 ps, -8.4 ps
+worst path                      ``res_answer_second``  ``res_answer_two``
+worst take path                 +0.2 ps                met
+hold WNS at FF                  +15.6 ps               +15.4 ps
+head registers, height          36.7 to 79.9 um        37.0 to 56.7 um
+cells, area                     2,880.1 um\ :sup:`2`   2,870.6 um\ :sup:`2`
+utilization as placed           51.5%                  51.4%
+=============================== ====================== ======================
+
+The floor of -45 ps set for placement is met with 37 ps to spare. Not run at this point: the tree and global route, and the band's crossing counts (``scripts/sram_cuts.tcl``).
+
+Hold at way 8's chip enable: the SRAM clocks
+--------------------------------------------
+
+The global route of bank-v2-grt-6 was repeated from its own tree database, in a scratch folder, with the repair's hold trace on (``set_debug_level RSZ repair_hold 3`` ahead of the flow's hook), and ended exactly as before (+25.6 ps setup, -5.42 ps hold). The failing path starts at ``scan_en``, which the flow leaves free so that the shift paths get hold repair, and runs through the gate in the SRAM wrapper that holds the chip enable low during shift. Sign-off holds ``scan_en`` at 0 in mode func and at 1 in mode shift, so it times this path in neither mode, but the cause lies elsewhere. Two things kept the repair from mending it.
+
+Way 8's SRAM was clocked 131 ps after the registers' mean at FF (295 against 164 ps), so each of its inputs needed that much more hold delay than at an SRAM clocked at the mean. The tree step had hung it from the nearest leaf of the tree, a leaf in the answer slots' fence at (151.7, 79.7) um that is itself clocked at the mean, and the wire to the buffer beside the clock pin, 69 um in a straight line, with that buffer adds about 80 ps. After global routing the wire has to go down into the band, along it and up the channel, and it came out 55 ps slower at FF than at the tree. Ways 3, 4, 8 and 9 hung from that leaf and ways 0 and 5 from a leaf at the band's west end, and already after the tree they were clocked at 340 to 362 ps against a mean of 263 ps at SS (ways 1, 2, 6 and 7, hung from the tree of the clock gates, at 250 to 262 ps). The repair after global routing began with 506 hold misses, the worst -52.2 ps at way 8's write data, and 273 of bank-v2-grt-6's 1,918 hold buffers stand in chains directly at the pins of those six SRAMs (way 8: 123, way 3: 106), none at the other four.
+
+The chip enable joins three branches in the wrapper's gate (``scan_en``, the mirror way and the buffer way from ``cmd_entry``), and the stretch after the gate also carries the setup path from ``cmd_entry``, with 53.0 ps against the 30 ps margin, which leaves no room for another buffer there. The repair mends each endpoint along its worst path at that moment. Its last pass at this pin followed the ``mirror_in_way`` branch, left the ``scan_en`` branch at -5.96 ps, and the repair then stopped for want of progress:
+
+::
+
+    [DEBUG RSZ-repair_hold] repair end g_way[8].u_way.u_sram.u_ram/ce_in hold_slack=-6.180 setup_slack=96.734
+    [DEBUG RSZ-repair_hold]  mirror_in_way[1] hold_slack=-6.180/7.299 setup_slack=280.192/266.186 fanouts=1
+    [DEBUG RSZ-repair_hold]  _19246_/Y hold_slack=-4.684/-5.956 setup_slack=53.036/60.180 fanouts=1
+        final |       0 |       8 |            0 |    +0.6% |  -5.956 |  -5.956 | g_way[8].u_way.u_sram.u_ram/ce_in
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The bank's tree step (``flow/sf_bank/cts_post.tcl``, which no longer sources the common one) now takes an SRAM's clock only from a tree net whose driver stands in the band, and feeds a chain that arrives more than 15 ps after the mean from the net one tree buffer further up, at most three times, before it pads an early one with buffers. In bank-v2-grt-7 (``make bank-cts NUM_CORES=4`` and ``make sf_bank.do-5_1_grt NUM_CORES=4`` on bank-v2-place-13) every SRAM was clocked within 15 ps of the mean after the tree:
+
+::
+
+    [INFO FLW-0942] cts: g_way\[8\].u_way.u_sram.u_ram clocked from delaynet_3_clk, 0 levels up, 2 buffers, 256 ps against a mean of 263 ps
+    [INFO FLW-0942] cts: g_way\[0\].u_way.u_sram.u_ram clocked from clknet_0_clk_regs, 2 levels up, 2 buffers, 249 ps against a mean of 263 ps
+
+====================================== ====================== ======================
+Figure                                 bank-v2-grt-6          bank-v2-grt-7
+====================================== ====================== ======================
+SRAM clocks at SS after the tree       250 to 362 ps          249 to 264 ps
+SRAM clocks at FF after global route   163 to 299 ps          165 to 176 ps
+registers' mean at FF, global route    164 ps                 164 ps
+hold at way 8's chip enable (FF)       -5.4 ps                +72.8 ps
+worst hold at any SRAM input (FF)      -5.4 ps                +24.4 ps
+hold buffers after the tree            1,032                  903
+hold misses ahead of the route repair  506, worst -52.2 ps    238, worst -43.9 ps
+hold buffers in all, at SRAM pins      1,918, 273             1,280, 0
+setup, hold after the tree's repair    +30.0 ps, +9.8 ps      +30.0 ps, +10.0 ps
+setup, hold at the end of the repair   +29.8 ps, -6.0 ps      +30.0 ps, +10.0 ps
+setup, hold after global route         +25.6 ps, -5.4 ps      +1.6 ps, -4.8 ps
+overflow                               0                      0
+====================================== ====================== ======================
+
+Global routing used M2 36.4%, M3 41.3%, M4 38.2% and M5 22.7% of the derated tracks, with no overflow. Setup after global route is set by ``mirror_out_data[29]``, whose register stands 51 um from its pin. The three hold misses left (-4.75 ps at ``issue_set[1]``, -1.42 and -1.30 ps) are command inputs to the issue register, and appear only after the repair, which had left them at +10.0 ps or more. The next section takes them up. Not run: detailed routing.
+
+Hold after the final reroute
+----------------------------
+
+The three hold misses of bank-v2-grt-7 all end at the issue register, whose command inputs have 25 ps of minimum delay and whose flops at the band's east end are clocked about 48 ps after the registers' mean at FF. They met hold by 10 ps or more at the end of the flow's repair and missed only after the reroute that follows it. A copy of the stage that wrote the database between the two (scratch folder, same inputs, same result) shows the cause in the input's own net. Its global route was redone once the repair had changed the net, and came out shorter, so the flop's input switched earlier:
+
+::
+
+    after the repair
+      28.37   74.80   24.05  197.09 v input268/Y (BUFx2_ASAP7_75t_L)
+             141.64   39.60  236.69 v issue_set[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             14.59   slack (MET)
+    after the reroute
+      22.79   61.53   24.49  197.88 v input268/Y (BUFx2_ASAP7_75t_L)
+              83.62   18.95  216.82 v issue_set[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             -4.75   slack (VIOLATED)
+
+The repair times hold on the old routes of the nets that its own setup pass has changed, and those nets are routed again only after it. A hook after global routing (``flow/sf_bank/route_hold.tcl``) now repairs hold a second time on the new routes, inside an incremental global route, after reading the constraints again so that the port delays count from the registers' mean on the global routes, as sign-off will count them on the final wires (the reference register chosen at the tree was clocked 17 ps before that mean at FF). In bank-v2-grt-8 (``make sf_bank.do-5_1_grt NUM_CORES=4``; the new file counts as a floorplan input for the stage digests, so the bank was rebuilt from the floorplan, with placement and tree identical to bank-v2-place-13 and bank-v2-grt-7) the hook found six misses and added seven hold buffers:
+
+::
+
+    worst slack min -1.35
+    [INFO RSZ-0046] Found 6 endpoints with hold violations.
+        final |       0 |       7 |            0 |    +0.0% |  10.044 |   0.000 | g_port[2].u_slots.flit[3][8]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    worst slack max 5.64
+    worst slack min 10.04
+
+=============================== ================== ==================
+Figure at global route          bank-v2-grt-7      bank-v2-grt-8
+=============================== ================== ==================
+setup WNS at SS                 +1.6 ps            +5.6 ps
+setup TNS                       0                  0
+hold WNS at FF                  -4.75 ps           +10.04 ps
+hold misses                     3                  0
+overflow                        0                  0
+hold buffers added by the hook  \-                 7
+=============================== ================== ==================
+
+The flow's own stage report (``5_global_route.rpt``) is written ahead of the hook and still shows bank-v2-grt-7's figures. The slacks above are the hook's, and a separate session on the database with ``func.sdc`` read again gave the same (+5.64 ps, +10.04 ps). Setup is set by ``mirror_out_data[29]``, whose register stands 51 um from its pin. With these figures the bank went on to detailed routing.
+
+Detailed route of the second plan
+---------------------------------
+
+Run bank-v2-route-1 was ``make bank-route NUM_CORES=4`` on bank-v2-grt-8 and took 44 min 33 s, on a machine shared with other jobs. The violations fell from 13,537 after the first pass to 53 after the sixth and 1 after the twelfth, and that one stayed through the router's last pass (51 passes in all):
+
+::
+
+    violation type: Metal Spacing
+        srcs: inst:g_way\[8\].u_way.u_sram.u_ram net:g_way\[8\].u_way.ram_word\[53\]
+        bbox = (86.7110, 50.9400) - (86.7240, 50.9580) on Layer M2
+
+It is a wire of way 8's read data that ends 13 nm from the SRAM's west edge beside its own pin, the same kind as the first pass's last marker. Every other net routed cleanly, so global routing's count on a fifth of M4 in the band held: the routed wires use M2 58,850 um, M3 93,880 um, M4 84,120 um and M5 49,113 um (285,965 um, 308,029 vias).
+
+Timing was read in a session of its own on the routed database, with the wires extracted by OpenROAD (the kit's ``rcx_patterns.rules``, read for both corners), the constraints of each mode read again and scan enable held as sign-off holds it:
+
+================================ ===================== ======================
+Figure                           bank-v2-grt-8         bank-v2-route-1
+================================ ===================== ======================
+parasitics                       global routes         extracted wires
+setup WNS, TNS at SS, func       +5.6 ps, 0            -16.6 ps, -156.5 ps
+hold WNS at FF, func             +10.0 ps              +5.0 ps
+setup, hold, shift               \-                    +6,254.7 ps, +9.6 ps
+router markers                   \-                    1 (M2 spacing, way 8)
+cells, area                      23,859, 3,166.5 um2   the same and 45,972 fillers
+================================ ===================== ======================
+
+Setup came out 22 ps slower on the routed wires than on the global routes, within the 30 ps margin that the repair keeps, but the reroute after the repair at global routing had left only 5.6 ps of it. The worst paths are the write data, from ``cmd_entry`` through the write buffer's read multiplexer, spread along the band, to ``wd_in`` of ways 2, 3, 4 and 9 (-16.6 to -12.8 ps at a 170 ps budget, where placement had left -0.8 ps), and the read of way 9 into the compare register (-9.1 ps):
+
+::
+
+      50.06   33.79   37.77  514.49 v place3680/Y (BUFx10_ASAP7_75t_SL)
+       0.90   24.55  136.72  651.21 v _23575_/Y (OA211x2_ASAP7_75t_L)
+      19.78   59.09   33.78  923.10 v _23582_/Y (AND2x4_ASAP7_75t_L)
+      24.38   58.80   46.70 1033.15 v channel_feed_6971/Y (BUFx4f_ASAP7_75t_SL)
+              69.24   25.93 1059.08 v g_way[4].u_way.u_sram.u_ram/wd_in[30] (fakeram_256x64)
+                              -16.55   slack (VIOLATED)
+
+These figures are no sign-off: the extraction was OpenROAD's rather than sign-off's, the SRAM model is typical only, and the sign-off command was not run. Not run either: the finishing stage, the timing ECO rounds (``make bank-eco``, ``make bank-fix``), which were written for the first plan's layout, and a second routing of the marked net. The picture ``runs/img/sf_bank_v2_route.png`` shows bank-v2-route-1.
