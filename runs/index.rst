@@ -148,4 +148,10 @@ bank-v2-place-13   sf_bank   detailed placement    -7.6       -8.4         +15.4
 bank-v2-grt-7      sf_bank   global route          +1.6       0            -4.8       0          \-     3,166        :doc:`sf_bank_plan2`
 bank-v2-grt-8      sf_bank   global route          +5.6       0            +10.0      0          \-     3,166        :doc:`sf_bank_plan2`
 bank-v2-route-1    sf_bank   detailed route        -16.6      -156.5       +5.0       0          1      3,167        :doc:`sf_bank_plan2`
+xbar-relay-place-1 sf_xbar   detailed placement    -311.8     -63,451      +11.7      24,587     \-     7,190        :doc:`sf_xbar_plan2`
+xbar-relay-place-2 sf_xbar   detailed placement    -363.1     -78,911      +14.5      45,206     \-     7,321        :doc:`sf_xbar_plan2`
+xbar-relay-place-3 sf_xbar   detailed placement    -135.8     -5,282       +15.1      3,047      \-     7,219        :doc:`sf_xbar_plan2`
+xbar-relay-cts-3   sf_xbar   clock tree            -9.3       -120         +11.8      \-         \-     7,673        :doc:`sf_xbar_plan2`
+xbar-relay-grt-3   sf_xbar   global route, stopped \-         \-           \-         4,324      \-     \-           :doc:`sf_xbar_plan2`
+xbar-relay-place-4 sf_xbar   detailed placement    -91.5      -5,420       +10.1      6,251      \-     7,389        :doc:`sf_xbar_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

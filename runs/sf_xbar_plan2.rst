@@ -156,3 +156,9 @@ trial route, 30 iterations  24,887               \-                   2,548
 =========================== ==================== ==================== ====================
 
 Setup in xbar-relay-place-1 is set by the failover payload path, which xbar-relay-place-3 no longer has; its worst path there is a placement-stage slew (an AO21x1 driving 21.6 fF with a 276 ps slew) on bank 1's arbiter, which the repair after the tree removes.
+
+The tree of xbar-relay-place-3 (``make xbar-cts NUM_CORES=6``, run xbar-relay-cts-3) read -9.3 ps of setup (TNS -120 ps) and +11.8 ps of hold at FF under ``make report LEVEL=sf_xbar STAGE=4_cts MODE=func``, with placement parasitics and the tree's own latencies, and clock-gate enables at +156.9 ps; its repair added 3,328 hold buffers. The flow's global route of that tree (run xbar-relay-grt-3, M2 and M3 derated by a quarter and M4 to M6 by a fifth) held at 3,903 to 4,324 overflow from its 20th to its 30th iteration and started a further series, so it was stopped. Its overflow lay at x 60 to 80 um (2,713) and x 240 to 260 um (1,578) of the crossbar, from the band's south edge to its north edge::
+
+    congestion-25.rpt  4324  60:1896 70:817 160:24 240:871 250:707
+
+Those columns hold each side's grant logic, write-ordering tables and command registers, between the near queues and, on the west, the keep-out, and at x 67.6 um the queues drive 692 crossing nets, the tables 775 and the arbiters 273. Spreading the grant blocks to 40% density (``GRANT_SPREAD`` 1.5, run xbar-relay-place-4) made it worse, 6,251 in the trial route against 3,047, so the setting stays at 0.6. The band needs about a tenth more height, which the area goal gives only if the banks grow shorter.
