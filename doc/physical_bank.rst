@@ -13,41 +13,40 @@ In the bank's R0 frame the south edge faces the crossbar, and so it does in ever
 ====== ========== ========== ============= ============================
 Way    x (um)     y (um)     Orientation   Pin edge faces
 ====== ========== ========== ============= ============================
-0      0.54       79.92      MY            channel at 17.26 to 35.262
-1      35.262     79.92      R0            channel at 17.26 to 35.262
-2      52.002     79.92      MY            channel at 68.722 to 86.724
-3      86.724     79.92      R0            channel at 68.722 to 86.724
-4      103.464    79.92      MY            open side east of 120.184
-5      0.54       36.72      MY            channel at 17.26 to 35.262
-6      35.262     36.72      R0            channel at 17.26 to 35.262
-7      52.002     36.72      MY            channel at 68.722 to 86.724
-8      86.724     36.72      R0            channel at 68.722 to 86.724
-9      103.464    36.72      MY            open side east of 120.184
+0      0.54       77.76      MY            channel at 17.26 to 35.262
+1      35.262     77.76      R0            channel at 17.26 to 35.262
+2      52.002     77.76      MY            channel at 68.722 to 86.724
+3      86.724     77.76      R0            channel at 68.722 to 86.724
+4      103.464    77.76      MY            open side east of 120.184
+5      0.54       34.56      MY            channel at 17.26 to 35.262
+6      35.262     34.56      R0            channel at 17.26 to 35.262
+7      52.002     34.56      MY            channel at 68.722 to 86.724
+8      86.724     34.56      R0            channel at 68.722 to 86.724
+9      103.464    34.56      MY            open side east of 120.184
 ====== ========== ========== ============= ============================
 
-The sizes are derived as follows, for the second plan's 2,793.8 um\ :sup:`2` of standard cells and taps at floorplan.
+The sizes are derived as follows, for the second plan's 2,792.6 um\ :sup:`2` of standard cells and taps at floorplan.
 
 ======================= ===================================================================
 Item                    Derivation
 ======================= ===================================================================
 SRAM stack              two rows on the 2.16 um SRAM grid, 43.2 um apart: 85.2 um
 logic band              set by the wiring that runs along it (below): the lower row starts
-                        17 grid steps up, at 36.72 um, and the band is 36.45 um high
-core height             the upper row ends at 121.92 um, and the core at the next row
-                        boundary, 122.04 um: 121.77 um (451 rows)
+                        16 grid steps up, at 34.56 um, and the band is 34.29 um high
+core height             the upper row ends at 119.76 um, and the core at the next row
+                        boundary, 119.88 um: 119.61 um (443 rows)
 core width              the first outline's 158.112 um (2,928 sites) is kept
-utilization             (2,793.8 + 7,022.4) / (158.112 x 121.77) = 51.0%, taps of the
-                        extra rows included
-die                     159.192 x 122.31 um, half an M5 pitch off the track grid
+utilization             (2,792.6 + 7,022.4) / (158.112 x 119.61) = 51.9%
+die                     159.192 x 120.15 um, half an M5 pitch off the track grid
 channel                 333 nets at the mouth (below), 18 um
 open side               the rest of the width, 38.468 um
 ======================= ===================================================================
 
 The band is the only place where a net can run east to west, because the SRAMs block M2 and M4 and the bank has no horizontal layer above them. On the first outline of the second plan (a 32.13 um band, 117.99 um die) global routing failed with an overflow of 7,832. Every net between the west channel and the logic east of it crossed columns 1 and 2 in the band, 526 and 605 nets against about 1,500 tracks on M2 and M4, while the band held all 2,820 um\ :sup:`2` of cells (55%), and the router sent the rest over the SRAMs. The answer slots (four ports of four slots), whose heads feed 332 pins, were spread along the whole band. Four changes answer this, and with them the bank routes globally without overflow after the clock tree (run record of the second plan's netlist).
 
-* The answer slots, 696 registers and 4,066 gates (675 um\ :sup:`2`), stand in a fence on the open side, from the band's top edge up to the height at which they fill 40% of it (36.72 to 81.00 um, ``OPEN_SIDE_FILL``). Their inputs are the answer of the update stage and the failover answer of the mirror link, and their outputs the answer heads, so only the nets through the fence's foot (about 1,050) join them to the band. The head registers (slots 0 and 1 of each port) and the gates that serve them alone fill the fence's lowest rows (36.72 to 57.24 um), since the answer outputs leave the bank 262 ps after the clock.
+* The answer slots, 696 registers and 4,066 gates (675 um\ :sup:`2`), stand in a fence on the open side, from the band's top edge up to the height at which they fill 40% of it (34.56 to 78.84 um, ``OPEN_SIDE_FILL``). Their inputs are the answer of the update stage and the failover answer of the mirror link, and their outputs the answer heads, so only the nets through the fence's foot (about 1,100) join them to the band. The head registers (slots 0 and 1 of each port) and the gates that serve them alone fill the fence's lowest rows (34.56 to 55.08 um), since the answer outputs leave the bank 262 ps after the clock.
 * The answer pins and their take inputs lie at the east end of the south edge, under the fence, so that the heads drop straight to their pins. The mirror link lies west of them and the results and commands further west, toward the band's centre, where the compares stand.
-* The band is 4.32 um (two grid steps) taller than its area needs, and global placement spreads the band's cells at a target density of 40%, about their average over the band, instead of packing them at the data flow's centre at 62%. The slice outline allows the bank about 4.6 um of height (below).
+* The band is 2.16 um (one grid step) higher than its area needs, and global placement spreads the band's cells at a target density of 40% instead of packing them at the data flow's centre at 62%. The placer raises the target to the band's own average (42%), so the cells fill the band evenly from end to end. With the band at 32.13 um, global routing overflowed by 948 at the busiest cut (below), and keeping cells out of that cut only moved the overflow to the cuts on both sides of it.
 * Global routing derates M4 by a fifth instead of the platform's quarter (``flow/sf_bank/route.tcl``), as it does M5, because M4 carries no cell pins in the band. Without it, 4 of overflow were left in one column of global routing cells just east of the east channel (x 87.8 um), where the band's busiest cut lies. The detailed route honoured it, with one marker left, a read data wire against way 8's edge (run bank-v2-route-1).
 
 The fence is two exclusive placement regions, the heads below the rest. Its registers are found by name (``g_port*.u_slots.*``, the heads by their slot index) and its gates by their connections, because synthesis flattens the bank: a gate joins when all its loads are in the fence or are answer pins (a slot's input cone), or when its drivers are in the fence, are pins, or are gates fed by pins alone (the shift muxes, whose selects pick a decoded set by ``cmd_answer_take``). A gate that also serves the band stays in the band, and a gate whose loads are all head registers or answer pins joins the heads. Global placement counts every placement blockage inside each region it places, so with the blockages over the channels the fence had no room left. The flow therefore holds back the rows of the channels and of the open side above the fence during global placement, instead of the blockages, and puts rows and blockages back before the legalizer (``flow/sf_bank/open_side.tcl``, ``flow/sf_bank/channel_release.tcl``). The fence is lifted at the same point, so that clock and repair buffers, which join no group, are legalized where they are inserted.
@@ -60,14 +59,14 @@ The channel width is set by the nets that run in it. At its mouth a channel carr
 Vertical cut of the band        under ways     First       Second plan,   Second plan,
                                                outline     first outline  as built
 =============================== ============== =========== ============== ============
-column 1                        1 and 6        190         526            395
-column 2                        2 and 7        314         605            349
-column 3                        3 and 8        145         455            504
-column 4                        4 and 9        73          305            452
-band tracks (M2 and M4)                        1,299       1,501          1,703
+column 1                        1 and 6        190         526            343
+column 2                        2 and 7        314         605            393
+column 3                        3 and 8        145         455            477
+column 4                        4 and 9        73          305            423
+band tracks (M2 and M4)                        1,299       1,501          1,602
 =============================== ============== =========== ============== ============
 
-The counts as built are higher than with the band's cells packed at its centre (212 to 435), because the cells now reach both ends of the band, but the band's local wiring is spread over its whole length, and the overflow fell from 427 to 4 before the change to M4.
+The counts as built are higher than with the band's cells packed at its centre (212 to 435), because the cells now reach both ends of the band, but the band's local wiring is spread over its whole length. On a 36.45 um band this took the overflow from 427 to 4 before the change to M4. Column 3 is the busiest cut, where the read data of the east channel's ways and the mirror link's inputs, whose pins lie right below it, pass toward the compares.
 
 The write data, row and write enable each reach all ten SRAMs. A placement estimate draws such a net as one tree straight across the SRAM columns, which the router cannot follow, and timing-driven placement buffers it there. Before global placement, every net that reaches more than one SRAM therefore gets a buffer for each channel, which drives only that channel's SRAM pins (``flow/sf_bank/channel_feed.tcl``). The buffers of a channel stand in the rows just below its mouth, fixed through global placement and released to the legalizer and the repair after it (``flow/sf_bank/channel_release.tcl``). The rest of each net then lies in the band. The SRAMs' clock pins are left to the clock tree.
 
@@ -85,7 +84,7 @@ mirror link, out                         mirror_out                        166  
 answer heads and their take inputs       res_answer, cmd_answer_take       336     119.18 to 157.19
 ======================================== ================================= ======= ===================
 
-The outline leaves the slice within its goals. With the bank 122.31 um high the slice is 2 x 122.31 + 61.29 = 305.91 um high and 329.4 um wide, 100,767 um\ :sup:`2` at 1.077:1, against at most 101,000 um\ :sup:`2` and 1.05 to 1.15. A narrower, taller bank at 53% was not taken. The overflow was horizontal wiring along the band, which a narrower bank does not relieve, since the same nets cross the same columns, and it would shorten the open side that holds the slots and widen the crossbar band.
+The bank's height is set by the slice outline as well. On the 329.4 x 306.45 um die, whose area and aspect leave no height to add, the two rows of banks stand 306.45 - 2 x 120.15 = 66.15 um apart, which the crossbar's band and the channels beside it share. The band gave up one grid step (2.16 um) for that room, and a second step did not route. A narrower, taller bank at 53% was not taken. The overflow was horizontal wiring along the band, which a narrower bank does not relieve, since the same nets cross the same columns, and it would shorten the open side that holds the slots and widen the crossbar band.
 
 Outline
 -------

@@ -148,4 +148,10 @@ bank-v2-place-13   sf_bank   detailed placement    -7.6       -8.4         +15.4
 bank-v2-grt-7      sf_bank   global route          +1.6       0            -4.8       0          \-     3,166        :doc:`sf_bank_plan2`
 bank-v2-grt-8      sf_bank   global route          +5.6       0            +10.0      0          \-     3,166        :doc:`sf_bank_plan2`
 bank-v2-route-1    sf_bank   detailed route        -16.6      -156.5       +5.0       0          1      3,167        :doc:`sf_bank_plan2`
+bank-v2-place-14   sf_bank   detailed placement    -23.2      -502.7       +15.3      \-         \-     2,866        :doc:`sf_bank_plan2`
+bank-v2-grt-9      sf_bank   global route, failed  +29.9 tree \-           +9.7 tree  948        \-     \-           :doc:`sf_bank_plan2`
+bank-v2-place-15   sf_bank   detailed placement    +7.4       0            +15.5      \-         \-     2,866        :doc:`sf_bank_plan2`
+bank-v2-grt-10     sf_bank   global route          -0.9       -0.9         +8.3       0          \-     3,171        :doc:`sf_bank_plan2`
+bank-v2-place-16   sf_bank   detailed placement    -2.2       -2.2         +15.5      \-         \-     2,864        :doc:`sf_bank_plan2`
+bank-v2-grt-11     sf_bank   global route, failed  +29.8 tree \-           +10.0 tree 1,172      \-     \-           :doc:`sf_bank_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -320,3 +320,52 @@ Setup came out 22 ps slower on the routed wires than on the global routes, withi
                               -16.55   slack (VIOLATED)
 
 These figures are no sign-off: the extraction was OpenROAD's rather than sign-off's, the SRAM model is typical only, and the sign-off command was not run. Not run either: the finishing stage, the timing ECO rounds (``make bank-eco``, ``make bank-fix``), which were written for the first plan's layout, and a second routing of the marked net. The picture ``runs/img/sf_bank_v2_route.png`` shows bank-v2-route-1.
+
+A shorter bank
+--------------
+
+The crossbar's band routes globally only with more height than the slice outline leaves it, and the bank's utilization at floorplan (50.985%) is below the floorplan check's range since the slots shrank. Both ask for a shorter bank, with rows taken off the logic band and the width, core margins, SRAM columns and pins as before. The SRAM origins stand on the 2.16 um grid (eight rows, the least common multiple of the row height and the M4 track pitch), and the upper row against the north edge of the core, so the band changes only in steps of eight rows. A bank 12 rows shorter (119.07 um) has the same 32.13 um band as one 16 rows shorter (117.99 um), and four empty rows above the SRAMs. One 6 rows shorter (120.69 um) has the same 34.29 um band as one 8 rows shorter (120.15 um). The runs were therefore made at 117.99 and 120.15 um (``BANK_HEIGHT``, with ``LOGIC_BAND`` 32 and 34), each with ``make bank-place NUM_CORES=4``, ``make report LEVEL=sf_bank STAGE=3_place MODE=func``, the floorplan check and ``scripts/sram_cuts.tcl`` on the placed database, ``make bank-cts NUM_CORES=4`` and ``make sf_bank.do-5_1_grt NUM_CORES=4``. The crossing counts of bank-v2-place-13 were read afterwards from its placed database.
+
+=============================== ================== ================== ================== ==================
+Figure                          place-13, grt-8    place-14, grt-9    place-15, grt-10   place-16, grt-11
+=============================== ================== ================== ================== ==================
+die height                      122.31 um          117.99 um          120.15 um          117.99 um
+band height, lower SRAM row     36.45, 36.72 um    32.13, 32.40 um    34.29, 34.56 um    32.13, 32.40 um
+utilization at floorplan        50.985% (fails)    52.847%            51.899%            52.847%
+setup WNS, TNS at placement     -7.6, -8.4 ps      -23.2, -502.7 ps   +7.4 ps, 0         -2.2, -2.2 ps
+hold WNS at placement (FF)      +15.4 ps           +15.3 ps           +15.5 ps           +15.5 ps
+crossings of the band           307, 431, 512, 438 314, 422, 503, 434 343, 393, 477, 423 332, 435, 578, 427
+band tracks (M2 and M4)         1,703              1,501              1,602              1,501
+setup, hold after the tree      +30.0, +10.0 ps    +29.9, +9.7 ps     +31.1, +10.0 ps    +29.8, +10.0 ps
+hold buffers of the tree step   903                787                832                886
+global-route overflow           0                  948                0                  1,172
+setup, hold after global route  +5.6, +10.0 ps     \-                 -0.9, +8.3 ps      \-
+=============================== ================== ================== ================== ==================
+
+The floorplan check passes every item on both heights (``PASS utilization: 0.528 against 0.53 +/- 0.02`` and ``0.519``). The worst placed path at 117.99 um is ``cmd_answer_take`` into the slots' shift control (-23.2 ps), within the -45 ps floor, and at 120.15 um every path meets timing at placement.
+
+At 117.99 um global routing ends with 948 of overflow, all but 40 of it horizontal, and stops (GRT-0116):
+
+::
+
+    M2              309424        128905           41.66%             2 /  1 / 380
+    M3              368500        190464           51.69%             1 /  1 / 20
+    M4              312365        128713           41.21%             3 /  0 / 528
+    M5              328708         95163           28.95%             1 /  1 / 20
+
+The congestion report of the last iteration places it at the band's busiest cut, just east of the east channel at the west edge of ways 3 and 8 (x 84 to 96 um: 450 of 704), over the whole height of the band and up onto way 8's lower edge, where the router sends nets across the SRAM, and less of it at the channel's west side (x 64 to 72 um: 88). It is the cut where the last 4 of bank-v2-grt-4 lay. The read data of the east channel's four ways, the mirror link's inputs, whose pins lie right below it (x 81.22 to 100.20 um), and the write buffer's nets pass it toward the compares. About as many nets cross the column of ways 3 and 8 as on the taller bank (503 against 512), while the band has an eighth fewer horizontal tracks (1,501 against 1,703).
+
+In bank-v2-place-16 the band was kept free of cells over the first 9.29 um of that column (86.724 to 96.012 um) in global placement. A blockage there was counted by both parts of the slots' fence, which then took 72% and 65% density instead of 45% and 44%, so the band's rows were cut there instead and joined again ahead of the legalizer, with a soft blockage over the gap. The cut's own overflow fell to 18, but the cells that it displaced crowded the band on both sides of it (x 64 to 72 um: 259, x 104 to 112 um: 165), the crossings of the column rose from 503 to 578, and the overflow rose to 1,172 (M2 496, M3 49, M4 606, M5 21). The band at 32.13 um is short of horizontal tracks along its length and not at one cut, so the change was not kept.
+
+At 120.15 um global routing ends without overflow (M2 36.8%, M3 43.1%, M4 40.1% and M5 25.9% of the derated tracks, as against 36.4%, 41.3%, 38.2% and 22.7% at 122.31 um):
+
+::
+
+    M2              319006        117513           36.84%             0 /  0 /  0
+    M3              378648        163107           43.08%             0 /  0 /  0
+    M4              321952        129000           40.07%             0 /  0 /  0
+    M5              337862         87416           25.87%             0 /  0 /  0
+
+Setup after global route is set by the write data from ``cmd_entry[1]`` through the write buffer's read multiplexer and way 4's channel feed to ``wd_in[29]`` (-1.08 ps before the second hold repair, -0.90 ps after it, one endpoint), the path that also set bank-v2-route-1. The second hold repair found six misses, the worst -9.96 ps at ``issue_tag[29]``, added eight hold buffers and left +8.3 ps after the legalizer. Every SRAM was clocked 250 to 264 ps against a mean of 263 ps at SS after the tree.
+
+The bank is therefore 120.15 um high, which leaves the two rows of banks 306.45 - 2 x 120.15 = 66.15 um apart, 4.32 um more than at 122.31 um. With the same channels the crossbar's band could be 58.08 um, 8% higher than its present 53.76 um. The slice plan still gives the bank 122.31 um. Not run at 120.15 um: detailed routing, extraction and every sign-off check. Detailed routing came out 22 ps slower than global routing on the write data in bank-v2-route-1, so a miss of about that size is to be expected there.

@@ -16,7 +16,9 @@ export SDC_FILE = $(CONSTRAINTS_SDC)
 # outline: the core is ten sites and one row inside the die, so that the rails stay inside;
 # the width is half an m5 pitch off the track grid, so that a mirrored copy keeps its pins on the top's tracks
 export BANK_WIDTH = 159.192
-export BANK_HEIGHT = 122.31
+# the height moves in steps of eight rows (2.16 um, the srams' grid), since the upper sram
+# row stands against the north edge of the core
+export BANK_HEIGHT = 120.15
 export CORE_MARGIN_X = 0.54
 export CORE_MARGIN_Y = 0.27
 export DIE_AREA = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
@@ -26,7 +28,7 @@ export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
 # floorplan
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/sf_bank/floorplan.tcl
 export SRAM_CHANNEL = 18
-export LOGIC_BAND = 36
+export LOGIC_BAND = 34
 export SRAM_HALO = 2
 export MACRO_ROWS_HALO_X = $(SRAM_HALO)
 export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
