@@ -154,4 +154,10 @@ xbar-relay-place-3 sf_xbar   detailed placement    -135.8     -5,282       +15.1
 xbar-relay-cts-3   sf_xbar   clock tree            -9.3       -120         +11.8      \-         \-     7,673        :doc:`sf_xbar_plan2`
 xbar-relay-grt-3   sf_xbar   global route, stopped \-         \-           \-         4,324      \-     \-           :doc:`sf_xbar_plan2`
 xbar-relay-place-4 sf_xbar   detailed placement    -91.5      -5,420       +10.1      6,251      \-     7,389        :doc:`sf_xbar_plan2`
+bank-v2-place-14   sf_bank   detailed placement    -23.2      -502.7       +15.3      \-         \-     2,866        :doc:`sf_bank_plan2`
+bank-v2-grt-9      sf_bank   global route, failed  +29.9 tree \-           +9.7 tree  948        \-     \-           :doc:`sf_bank_plan2`
+bank-v2-place-15   sf_bank   detailed placement    +7.4       0            +15.5      \-         \-     2,866        :doc:`sf_bank_plan2`
+bank-v2-grt-10     sf_bank   global route          -0.9       -0.9         +8.3       0          \-     3,171        :doc:`sf_bank_plan2`
+bank-v2-place-16   sf_bank   detailed placement    -2.2       -2.2         +15.5      \-         \-     2,864        :doc:`sf_bank_plan2`
+bank-v2-grt-11     sf_bank   global route, failed  +29.8 tree \-           +10.0 tree 1,172      \-     \-           :doc:`sf_bank_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
