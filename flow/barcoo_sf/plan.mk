@@ -8,8 +8,8 @@ export KEEPOUT_SIZE = 20 20
 
 # banks: origin and orientation of each copy; the east column sits where the mirrored
 # bank's m5 pins land on the top's tracks
-export BANK_SIZE = 159.192 122.31
-export BANK_PLACES = u_bank0 0 184.14 R0 u_bank1 170.208 184.14 MY u_bank2 0 0 MX u_bank3 170.208 0 R180
+export BANK_SIZE = 159.192 120.15
+export BANK_PLACES = u_bank0 0 186.3 R0 u_bank1 170.208 186.3 MY u_bank2 0 0 MX u_bank3 170.208 0 R180
 
 # the bank's command and result pins on its crossbar edge, in its own x, until its pins are placed
 export BANK_COMMAND_PINS = 111.3 125.6
@@ -19,8 +19,8 @@ export BANK_RESULT_PINS = 130.1 144.9
 # The band takes all the height that the area goal leaves, with channels of about 4 um: its wiring,
 # not its cells, sets its size
 export XBAR_WIDTH = 309.312
-export XBAR_HEIGHT = 53.76
-export XBAR_ORIGIN = 9.792 126.336
+export XBAR_HEIGHT = 57.984
+export XBAR_ORIGIN = 9.792 124.224
 export XBAR_CORE_MARGIN = 1.08
 
 # largest plain channel between partitions
