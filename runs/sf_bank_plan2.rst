@@ -369,3 +369,5 @@ At 120.15 um global routing ends without overflow (M2 36.8%, M3 43.1%, M4 40.1% 
 Setup after global route is set by the write data from ``cmd_entry[1]`` through the write buffer's read multiplexer and way 4's channel feed to ``wd_in[29]`` (-1.08 ps before the second hold repair, -0.90 ps after it, one endpoint), the path that also set bank-v2-route-1. The second hold repair found six misses, the worst -9.96 ps at ``issue_tag[29]``, added eight hold buffers and left +8.3 ps after the legalizer. Every SRAM was clocked 250 to 264 ps against a mean of 263 ps at SS after the tree.
 
 The bank is therefore 120.15 um high, which leaves the two rows of banks 306.45 - 2 x 120.15 = 66.15 um apart, 4.32 um more than at 122.31 um. With the same channels the crossbar's band could be 58.08 um, 8% higher than its present 53.76 um. The slice plan still gives the bank 122.31 um. Not run at 120.15 um: detailed routing, extraction and every sign-off check. Detailed routing came out 22 ps slower than global routing on the write data in bank-v2-route-1, so a miss of about that size is to be expected there.
+
+The placement was built a second time from synthesis in the checkout with the committed settings, and gave the same figures at placement, after the tree and after global routing. The picture ``runs/img/sf_bank_v2_short_place.png`` shows bank-v2-place-15, with the answer slots' fence from the band's top edge at 34.56 um.
