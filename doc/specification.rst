@@ -232,27 +232,29 @@ Utilization is the area of standard cells and taps, plus the macros in a bank, o
 ======================================= =============================================================
 Item                                    Derivation
 ======================================= =============================================================
-bank area                               10 SRAMs of 16.72 x 42 um (7,022.4 um\ :sup:`2`) and 2,820.6
-                                        um\ :sup:`2` of cells and taps: 9,843 um\ :sup:`2`
+bank area                               10 SRAMs of 16.72 x 42 um (7,022.4 um\ :sup:`2`) and 2,792.6
+                                        um\ :sup:`2` of cells and taps: 9,815 um\ :sup:`2`
 bank core height                        the SRAM stack of two rows 43.2 um apart (85.2 um) and a
-                                        logic band of 36.45 um, which its horizontal wiring needs
-                                        (bank-v2-grt-1 overflowed with 32.13 um): 121.77 um
+                                        logic band of 34.29 um, the least that its horizontal wiring
+                                        routes in (a band one 2.16 um SRAM grid step lower overflowed,
+                                        bank-v2-grt-9): 119.61 um
 bank core width                         2,928 sites (158.112 um), the SRAM columns, their channels
                                         and the open side east of them
-bank utilization                        9,843 / (158.112 x 121.77) = 51.1%, within the 53% +/- 2%
-bank die                                with the core's margins: 159.192 x 122.31 um
+bank utilization                        9,815 / (158.112 x 119.61) = 51.9%, within the 53% +/- 2%
+bank die                                with the core's margins: 159.192 x 120.15 um
 die width                               two bank columns and an 11.016 um channel:
                                         2 x 159.192 + 11.016 = 329.4 um
 crossbar area                           6,786 um\ :sup:`2` of cells and taps (45,790 cells at
                                         synthesis, with the link and relays), and the 400 um\ :sup:`2`
                                         keep-out
-crossbar band                           set by its wiring, not its cells: the height that the area
-                                        goal leaves with channels of about 4 um, 53.76 um, so the
-                                        crossbar starts at 43% and not 50% (see below)
 die height                              the area goal over the die width, on the rows' 0.27 um grid:
                                         101,000 / 329.4 = 306.62 um, so 306.45 um
-channels                                4.026 um (south) and 4.044 um (north), each 14 rows, which hold
-                                        the top's link registers, clock root and reset registers
+crossbar band                           set by its wiring, not its cells: what the two bank rows and
+                                        channels of about 4 um leave, 306.45 - 2 x 120.15 - 8.17 =
+                                        57.984 um on the 0.192 um grid, so the crossbar starts near 40%
+                                        and not at 50% (see below)
+channels                                4.074 um (south) and 4.092 um (north), each 15 rows, which
+                                        hold the top's link registers, clock root and reset registers
 die                                     329.4 x 306.45 um, 100,944 um\ :sup:`2`, 1.075:1
 ======================================= =============================================================
 
@@ -261,17 +263,17 @@ The die meets the goals of at most 101,000 um\ :sup:`2` and an aspect of 1.05 to
 =================================== ======================== ==================== ===================
 Region                              Orientation              x (um)               y (um)
 =================================== ======================== ==================== ===================
-bank 0                              R0                       0 to 159.192         184.14 to 306.45
-bank 1                              MY                       170.208 to 329.4     184.14 to 306.45
-bank 2                              MX                       0 to 159.192         0 to 122.31
-bank 3                              R180                     170.208 to 329.4     0 to 122.31
-crossbar                            R0                       9.792 to 319.104     126.336 to 180.096
-top, ports 0 and 1, configuration   \-                       0 to 9.792           126.336 to 180.096
-top, ports 2 and 3                  \-                       319.104 to 329.4     126.336 to 180.096
+bank 0                              R0                       0 to 159.192         186.3 to 306.45
+bank 1                              MY                       170.208 to 329.4     186.3 to 306.45
+bank 2                              MX                       0 to 159.192         0 to 120.15
+bank 3                              R180                     170.208 to 329.4     0 to 120.15
+crossbar                            R0                       9.792 to 319.104     124.224 to 182.208
+top, ports 0 and 1, configuration   \-                       0 to 9.792           124.224 to 182.208
+top, ports 2 and 3                  \-                       319.104 to 329.4     124.224 to 182.208
 sensor keep-out                     \-                       105.29 to 125.29     143.225 to 163.225
 =================================== ======================== ==================== ===================
 
-The keep-out is centered 35% of the width from the west edge (0.35 x 329.4 = 115.29 um) and half the height from the south edge (153.225 um). It lies inside the crossbar, 16.9 um above its south edge and 16.9 um below its north edge. The crossbar carries it as a hard placement blockage and as routing blockages on M1 to M6, with its rows, rails and straps cut out, and the top routes nothing on M1 to M6 there either. The traffic of ports 0 and 1 and of the configuration link passes above and below it.
+The keep-out is centered 35% of the width from the west edge (0.35 x 329.4 = 115.29 um) and half the height from the south edge (153.225 um). It lies inside the crossbar, 19.0 um above its south edge and 19.0 um below its north edge. The crossbar carries it as a hard placement blockage and as routing blockages on M1 to M6, with its rows, rails and straps cut out, and the top routes nothing on M1 to M6 there either. The traffic of ports 0 and 1 and of the configuration link passes above and below it.
 
 In a bank (as placed in R0) the south edge faces the crossbar. The ten SRAMs stand upright in five columns of two against the north edge, and each column turns its pin edge to a vertical channel that runs down into the logic band along the south edge, so no net crosses an SRAM column (derived in :doc:`the bank's physical design <physical_bank>`). Every bank pin lies on the south edge. The head answers and their takes lie at the end toward the die's vertical center line, under the answer slots, which stand in a region at the foot of the open side, and the mirror link lies next to them, where the diagonal bank's link is nearest.
 

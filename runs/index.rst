@@ -160,4 +160,9 @@ bank-v2-place-15   sf_bank   detailed placement    +7.4       0            +15.5
 bank-v2-grt-10     sf_bank   global route          -0.9       -0.9         +8.3       0          \-     3,171        :doc:`sf_bank_plan2`
 bank-v2-place-16   sf_bank   detailed placement    -2.2       -2.2         +15.5      \-         \-     2,864        :doc:`sf_bank_plan2`
 bank-v2-grt-11     sf_bank   global route, failed  +29.8 tree \-           +10.0 tree 1,172      \-     \-           :doc:`sf_bank_plan2`
+xbar-relay-place-5 sf_xbar   detailed placement    -91.9      -2,549       +10.1      0          \-     7,433        :doc:`sf_xbar_plan2`
+xbar-relay-cts-5   sf_xbar   clock tree            -14.8      -62          +10.4      \-         \-     \-           :doc:`sf_xbar_plan2`
+xbar-relay-grt-5   sf_xbar   global route, failed  \-         \-           \-         28         \-     \-           :doc:`sf_xbar_plan2`
+xbar-relay-place-6 sf_xbar   detailed placement    -75.8      -3,630       +10.2      42         \-     7,418        :doc:`sf_xbar_plan2`
+xbar-relay-cts-6   sf_xbar   clock tree            +7.4       0            +10.5      \-         \-     7,878        :doc:`sf_xbar_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -162,3 +162,33 @@ The tree of xbar-relay-place-3 (``make xbar-cts NUM_CORES=6``, run xbar-relay-ct
     congestion-25.rpt  4324  60:1896 70:817 160:24 240:871 250:707
 
 Those columns hold each side's grant logic, write-ordering tables and command registers, between the near queues and, on the west, the keep-out, and at x 67.6 um the queues drive 692 crossing nets, the tables 775 and the arbiters 273. Spreading the grant blocks to 40% density (``GRANT_SPREAD`` 1.5, run xbar-relay-place-4) made it worse, 6,251 in the trial route against 3,047, so the setting stays at 0.6. The band needs about a tenth more height, which the area goal gives only if the banks grow shorter.
+
+The banks' logic bands then gave up room: the bank's SRAMs stand on a 2.16 um grid, so its band shrinks in steps of eight rows, and one step (a bank of 120.15 um, bank-v2-grt-10) still routes while two do not (bank-v2-grt-9, see the bank's record). The two bank rows so leave the crossbar 4.32 um more, and its band became 57.984 um between channels of 4.074 and 4.092 um, on the same 329.4 x 306.45 um die. A band of 60.288 um, which a bank two steps shorter would have allowed, was placed and routed first to see how much height the wiring needs (run xbar-relay-place-5 on a plan with 119.07 um banks, which is not buildable), and then the band of the plan (xbar-relay-place-6). Both ran in build folders of their own, with the settings of xbar-relay-place-3 and the relay outputs' 60 fF load.
+
+============================= ==================== ==================== ====================
+Figure                        xbar-relay-place-3   xbar-relay-place-5   xbar-relay-place-6
+============================= ==================== ==================== ====================
+band height                   53.76 um             60.288 um            57.984 um
+utilization at floorplan      43%                  38%                  40%
+setup WNS, TNS at SS, placed  -135.8 ps, -5.3 ns   -91.9 ps, -2.5 ns    -75.8 ps, -3.6 ns
+trial route, 30 iterations,   1,066                0                    42
+M4 to M6 derated by a fifth
+after the tree: setup, hold   -9.3 ps, +11.8 ps    -14.8 ps, +10.4 ps   +7.4 ps, +10.5 ps
+hold buffers of the tree step 3,328                \-                   241
+flow's global route overflow  about 4,000,         28 (M2 2, M4 14,     running
+                              stopped              M5 6, M6 6)
+============================= ==================== ==================== ====================
+
+In xbar-relay-place-5 the flow's global route (run xbar-relay-grt-5, ``make xbar-route NUM_CORES=5`` with ``GLOBAL_ROUTE_ARGS`` allowing congestion for the trial) ended its iterations at 28, and the incremental route after the repair stopped the stage on its congestion (GRT-0116), so no detailed route followed. The placed setup of both runs is set by two kinds of path that the tree's repair removes: the grant cycle from a queue's offer register to a command register, and a relay output whose driving inverter was left at x1 on a long wire::
+
+     1   17.67  225.36   90.10  181.92 ^ _80374_/Y (INVx1_ASAP7_75t_L)
+     1   62.35   61.06   96.74  278.66 ^ place8230/Y (BUFx24_ASAP7_75t_L)
+                                -91.93   slack (VIOLATED)
+
+After the tree of xbar-relay-place-6 (run xbar-relay-cts-6) setup is met at SS (+7.4 ps, TNS 0) and hold at FF (+10.5 ps), with clock-gate enables at +153.6 ps, under ``make report LEVEL=sf_xbar STAGE=4_cts MODE=func`` with placement parasitics.
+
+.. image:: img/sf_xbar_relay_place.png
+
+The picture is run xbar-relay-place-6 (``make image LEVEL=sf_xbar STAGE=3_place`` in its build folder, LVT cells green, SLVT red, the keep-out empty in its ring).
+
+Not run for the 57.984 um band at the time of this record: the flow's global route and detailed routing of xbar-relay-cts-6, so the band's routability rests on the trial route (42 overflow) and on xbar-relay-grt-5 at 60.288 um (28). No detailed route of the crossbar exists yet, the crossbar's tree has not been read at TT, and the top has not been placed on the 57.984 um plan.
