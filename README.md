@@ -6,7 +6,7 @@ Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from
 
 The picture is the first full pass (top-eco-9 with bank-fix-3 and xbar-eco-8, `make picture`). The second plan has no routed layout yet.
 
-The design is **not signed off**. This checkout holds the **second plan**: the first full pass took every level to GDS and showed that its split could not reach the required outline (310.4 x 340.5 um, 0.91:1), so the banks now keep their own words, answers and victims, and the crossbar keeps only the ordering state, the switch and the link registers (specification, Hierarchy and names). The second plan's specification, interface, review, protocol models, RTL, testbench, constraints and floorplans are in place, and each level has been placed. Its judgement before routing is not passed: the crossbar's band does not route globally and misses its placed timing target, and the bank routes globally but misses its placed target on one input (see Status). The first pass's layouts and figures are those of commit 38c07f0 and are kept below for reference.
+The design is **not signed off**. This checkout holds the **second plan**: the first full pass took every level to GDS and showed that its split could not reach the required outline (310.4 x 340.5 um, 0.91:1), so the banks now keep their own words, answers and victims, and the crossbar keeps only the ordering state, the switch and the link registers (specification, Hierarchy and names). The second plan's specification, interface, review, protocol models, RTL, testbench, constraints and floorplans are in place. The crossbar's band could not route at the outline until the mirror link's registers moved into the top and the payloads that cross the band were carried by the top over the banks, and the band took the height that narrower channels and shorter bank logic bands gave up. On that plan the bank and the crossbar route globally and meet timing after their trees, but no level is routed in detail yet (see Status). The first pass's layouts and figures are those of commit 38c07f0 and are kept below for reference.
 
 ## Second plan: targets and results
 
@@ -16,29 +16,30 @@ The design is **not signed off**. This checkout holds the **second plan**: the f
 | Failover latency, without contention | at most 20 cycles | 18 cycles, 18 to 20 behind reserved mirror writes | bench, test=failover |
 | Sustained throughput, one request in four modifying by entry writes | at least 2.0 requests/cycle, under the 2.67 bound | 2.276 (6,809 completed requests, 1,702 entry writes; 24 retry answers and 172 VICTIM_DONE requests counted apart) | bench, test=workload |
 | Primary before mirror under injected errors | no mirror row written ahead of its primary | met in every run of the white-box bench | extra bench, test=ordering,mirror and test=workload |
-| Coverage, top | 90% lines and branches | 100% lines, 99.4% branches | signoff coverage |
+| Coverage, top | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Mutants | the command's bars | met at every level: top 30 of 30 and 19 of 20 (all and control draws), bank 30 of 30 and 17 of 20, crossbar 30 of 30 and 20 of 20; the 4 survivors only hold a clock gate open or reload an unchanged value | signoff mutants per level |
 | Protocol models | no error, each under 5 minutes | messages 21.5 M states in 114 s, pipeline 4.4 M states in 143 s, both broken copies fail | `make model` |
-| Cells at synthesis | about 118,000 | 120,724: 4 banks of 18,714, crossbar 44,186, top 1,682 of its own | `make bank-synth`, `xbar-synth`, `top-netlist` |
-| Die outline | at most 101,000 um2, aspect 1.05 to 1.15 | 329.4 x 305.91 um, 100,767 um2, 1.077 (planned in `flow/barcoo_sf/plan.mk`, and the top placed on it) | specification, Floorplan; top-v2-place-2 |
-| Bank, crossbar utilization at floorplan | 53%, 50% | 51.1% (the band made taller for its wiring), 49.8% | bank-v2-place-9, xbar-plan2-place-1 |
-| Nets that cross an SRAM column above the bank's logic band | 0 | 0 | bank-v2-place-9, `scripts/sram_cuts.tcl` |
-| Bank setup at SS, placed | at least -45 ps | -79.7 ps on `cmd_answer_take` through the answer slots' shift control; +15.1 ps before the slots moved and the budgets split | bank-v2-place-9, bank-v2-place-2 |
-| Bank global route | no overflow | 0, setup +25.6 ps and hold -5.4 ps after the repair; 7,832 before the answer slots moved to the open side | bank-v2-grt-6, bank-v2-grt-1 |
-| Crossbar setup at SS, placed | at least -45 ps | -54.4 ps, TNS -1.1 ns, on the grant cycle from port 3's offer to bank 2's command register; clock-gate enables +56.5 ps | xbar-plan2-place-5 |
-| Crossbar global route | no overflow | 198,185 in a trial route (horizontal demand about 104% of the tracks); the flow's route of an earlier placement did not converge | xbar-plan2-place-5, xbar-plan2-grt-1, `scripts/net_cuts.tcl` |
-| Top setup at SS, placed | at least -45 ps | -32.8 ps on its own paths, from `rst_n` to an east port register (-52.8 ps on the earlier outline); paths between partitions wait for views with trees | top-v2-place-2, top-v2-place-1 |
+| Cells at synthesis | about 118,000 | 127,264: 4 banks of 19,620 (10 SRAMs each), crossbar 45,790, top 2,989 of its own with the mirror link's 664 registers | `make bank-synth`, `xbar-synth`, `top-netlist` |
+| Die outline | at most 101,000 um2, aspect 1.05 to 1.15 | 329.4 x 306.45 um, 100,944 um2, 1.075 (planned in `flow/barcoo_sf/plan.mk`) | specification, Floorplan |
+| Bank, crossbar utilization at floorplan | 53%, 50% | 51.9%; 40%, since the crossbar's band is set by the wiring that crosses it (listed in `signoff/pending`) | bank-v2-place-15, xbar-relay-place-6 |
+| Nets that cross an SRAM column above the bank's logic band | 0 | 0 | bank-v2-place-15, `scripts/sram_cuts.tcl` |
+| Bank setup at SS, placed | at least -45 ps | +7.4 ps (-79.7 ps before the answer slots were decoded from their flops) | bank-v2-place-15, bank-v2-place-9 |
+| Bank global route | no overflow | 0, setup -0.9 ps and hold +8.3 ps after the repair | bank-v2-grt-10 |
+| Bank detailed route | no marker | 1 marker (M2 spacing at an SRAM edge), setup -16.6 ps and hold +5.0 ps on extracted wires, on the 122.31 um bank before it was made shorter | bank-v2-route-1 |
+| Crossbar setup at SS, placed | at least -45 ps | -75.8 ps, TNS -3.6 ns, on the grant cycle and on relay outputs left weakly driven; +7.4 ps and hold +10.5 ps after the tree | xbar-relay-place-6, xbar-relay-cts-6 |
+| Crossbar global route | no overflow | 42 in a trial route of the 57.984 um band; the flow's route of a 60.288 um band ended at 28 (198,185 on the first 48.0 um band) | xbar-relay-place-6, xbar-relay-grt-5, xbar-plan2-place-5 |
+| Top setup at SS, placed | at least -45 ps | -2.8 ps on its own paths, hold -0.4 ps, on the plan with the 53.76 um band; not yet placed on the final plan | top-relay-place-1 |
 
-The bench, coverage and mutant figures were repeated by CI on commit 7b7aa37. They were first measured on the RTL and bench of commit fc10e25 (`signoff run signoff/barcoo_sf.toml --only design,bench,coverage`), and the mutant figures by `signoff run signoff/LEVEL.toml --only mutants` on the bench of commits e408c3e and fc10e25; CI repeats all of them on every landing. The bank's runs are `make bank-place`, `make bank-cts` and `make sf_bank.do-5_1_grt`, the crossbar's `make xbar-place` and `make xbar-cts`, and the top's `make top-place` on the partitions' views (`scripts/abstract.sh` from their latest stage), each run's commit and settings in its record (runs/index.rst, runs/plan2_place.rst, runs/sf_bank_plan2.rst, runs/sf_xbar_plan2.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench, coverage and mutant figures were repeated after the relays moved into the top (`signoff run ... --only lock,design,bench,coverage,mutants` at the top and the crossbar on commit 67cdb88's RTL), and CI repeats them on every landing; they were last repeated by CI on commit 7b7aa37 before that. They were first measured on the RTL and bench of commit fc10e25 (`signoff run signoff/barcoo_sf.toml --only design,bench,coverage`), and the mutant figures by `signoff run signoff/LEVEL.toml --only mutants` on the bench of commits e408c3e and fc10e25; CI repeats all of them on every landing. The bank's runs are `make bank-place`, `make bank-cts` and `make sf_bank.do-5_1_grt`, the crossbar's `make xbar-place` and `make xbar-cts`, and the top's `make top-place` on the partitions' views (`scripts/abstract.sh` from their latest stage), each run's commit and settings in its record (runs/index.rst, runs/plan2_place.rst, runs/sf_bank_plan2.rst, runs/sf_xbar_plan2.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
-The second plan is being judged at placement and global route, before any detailed route. Open, each with its cause as read from the reports:
+The second plan is being judged at placement and global route, before any detailed route of the crossbar. Open, each with its cause as read from the reports:
 
-- The crossbar's 48.0 um band does not route globally on any placement (xbar-plan2-grt-1 and the trial routes of every placement in runs/sf_xbar_plan2.rst). The nets that cross the band's middle are 0.90 to 1.02 per horizontal track and those that pass the keep-out 1.09 to 1.41, against 0.38 in the first plan's band that routed: the banks' head answers (about 660 nets), the write-ordering tables' nets (about 630), chiefly the failover fields that each table sends to the diagonal bank's command register, the mirror links (about 600 to 660) and the queues' offers (340 to 480). The aspect and area goals leave the band no height to spare, so that wiring must shrink: the failover fields can travel on the primary bank's own mirror link, and the head answers can be narrowed. Its placed setup reads -54.4 ps against the bank's final pins (xbar-plan2-place-5, from -142.4 ps in xbar-plan2-place-1) after three fixes at their causes (an enable register per queue, a switch whose flit choice comes from flip-flops, registers fixed by their pins), and its worst path is now the grant cycle, which crosses the band once, from an east port's offer to a west bank's command register.
-- The bank routes globally with no overflow (bank-v2-grt-6) once its answer slots stand in a region on the open side with the answer pins under them, its band is 4.32 um taller, its cells are spread at 40% density and M4 is derated by 0.20 as M5 is, which a detailed route has yet to confirm. Its placed setup reads -79.7 ps on `cmd_answer_take`, whose path through the slots' shift control takes 684 ps from the pin, and one SRAM chip enable misses hold by 5.4 ps after the repair.
-- The top's own paths meet the placed target on the final outline (-32.8 ps, top-v2-place-2); its worst is `rst_n`, which reaches the port registers at both ends of the band in its first cycle so that the control outputs drop at the first edge of reset. Its paths between partitions, and its clock tree, need partition views that carry their own trees.
-- Not yet run for the second plan: clock tree and detailed routing at any level, extraction, the sign-off runs, flat timing, scan shift on a layout, and the ECO stages. `signoff/pending` still lists the first pass's misses, since the second plan has no layout to judge.
+- The crossbar's first 48.0 um band did not route globally (198,185 overflow in a trial route, xbar-plan2-place-5): about one net crossed its middle for every horizontal track. The mirror link's registers therefore moved into the top as wire stations, and the payloads of the queues' offers and of the tables' failover reads to the far side leave the crossbar and return through the top, which routes them over the banks on M6 (doc/partitions.rst, Payloads carried by the top). That cut the middle's crossing nets from 2,894 to 1,538 and the overflow to 24,587 (xbar-relay-place-1). The rest lay where each side's grant logic, tables and queues meet, so the band took all the height the outline allows: channels of about 4 um, and banks one SRAM grid step shorter, which still route (bank-v2-grt-10). On the resulting 57.984 um band the trial route ends at 42 and timing is met after the tree (xbar-relay-place-6, xbar-relay-cts-6). The flow's global route and a detailed route of that band have not been run to the end; a 60.288 um band ended the flow's global route at 28 (xbar-relay-grt-5). Its placed setup (-75.8 ps) misses the -45 ps target on the grant cycle and on relay outputs that placement left weakly driven.
+- The bank of the final plan (120.15 um, logic band 34.29 um) routes globally with no overflow (bank-v2-grt-10). The 122.31 um bank was routed in detail with one router marker and -16.6 ps of setup on extracted wires (bank-v2-route-1), on the write data from `cmd_entry` to the SRAMs.
+- The top needed a coarser placement grid once the channels were 4 um (top-relay-place-1, on the 53.76 um plan); it has not been placed on the final plan, and its routing of the relays and the link over the banks is not yet judged. Its paths between partitions and its clock tree need partition views with their own trees.
+- Not yet run for the second plan: detailed routing of the crossbar and the top, extraction, the sign-off runs, flat timing, scan shift on a layout, and the ECO stages. `signoff/pending` lists each level's state.
 - Mutants that survive: at the top, an answer slot's clock gate held open (it only reloads empty slots); in the bank's draw, a victim release repeated while no request reaches the match stage, a write buffer entry's clock gate held open, and a free victim entry rewritten with the values it holds. None changes anything at the ports.
 - The message model no longer holds CFG packets, the port 0 barrier or error injection, which the first plan's model checked (doc/protocol_models.rst).
 
