@@ -12,6 +12,8 @@ set_timing_derate -late -net_delay 1.05
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# each relay output drives about 300 um of the top's M6
+set_load 60 [get_ports {offer_out_* failover_out_*}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
