@@ -60,18 +60,6 @@ export IO_PLACER_V = M5 M7
 export PORT_PIN_TRACKS = 4
 export PLACE_PINS_ARGS = -min_distance $(PORT_PIN_TRACKS) -min_distance_in_tracks
 
-# placement: once the channels were 4 um, global placement after the port buffers diverged
-# (GPL-0305) at densities of 0.55 and 0.70 with its overflow stuck at 11 to 13%; it stops at 15%,
-# and the legalizer places the rest. Which region kept the overflow up was not found
-export PLACE_DENSITY = 0.70
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
-# timing-driven global placement stops in its rebuffering (RSZ-2008) on a port net that crosses the partitions
-export GPL_TIMING_DRIVEN = 0
-# the crossbar's relays run between pins at the two ends of its edges and are routed over the banks
-# on M6, but the placer's congestion estimate spreads each over the channel beside the crossbar,
-# where it read 16% of the tiles overflowed and diverged (GPL-0305)
-export GPL_ROUTABILITY_DRIVEN = 0
-
 # scan: the top's own chains; the others run through the partitions
 export SCAN_CHAINS = 2
 export SCAN_OWN_CHAINS = 6 7

@@ -69,16 +69,23 @@ proc free_at {x y width height} {
 dict for {bank entries} $banks {
   set bank_box [[$block findInst $bank] getBBox]
   set xs [lmap entry $entries {lindex $entry 1}]
+  set low [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
   set pin_y [lindex $entries 0 2]
+
+  # Only the channel's own rows, which pass under the pins. The rows of the gap between the bank
+  # columns reach into the halo against the bank, and 58 cells of each bank stood there off any row
   if {$pin_y < ([$bank_box yMin] + [$bank_box yMax]) / 2} {
     set rows [lsort -integer -decreasing [lmap row [$block getRows] {
       set box [$row getBBox]
-      expr {[$box yMin] >= [$xbar_box yMax] && [$box yMax] <= [$bank_box yMin] ? [$box yMin] : -1}
+      expr {[$box yMin] >= [$xbar_box yMax] && [$box yMax] <= [$bank_box yMin]
+            && [$box xMin] <= $low && [$box xMax] >= $high ? [$box yMin] : -1}
     }]]
   } else {
     set rows [lsort -integer -increasing [lmap row [$block getRows] {
       set box [$row getBBox]
-      expr {[$box yMin] >= [$bank_box yMax] && [$box yMax] <= [$xbar_box yMin] ? [$box yMin] : -1}
+      expr {[$box yMin] >= [$bank_box yMax] && [$box yMax] <= [$xbar_box yMin]
+            && [$box xMin] <= $low && [$box xMax] >= $high ? [$box yMin] : -1}
     }]]
   }
   set rows [lsearch -all -inline -not -exact $rows -1]
@@ -98,8 +105,8 @@ dict for {bank entries} $banks {
   }
 
   # the pins' span, or wider where the cells need it, with a quarter of the rows' length to spare
-  set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1.25 * $length / ([llength $rows] - 2))}]
+  set centre [expr {($low + $high) / 2}]
+  set span [expr {max($high - $low, 1.25 * $length / ([llength $rows] - 2))}]
   set x1 [expr {(round($centre - $span / 2) / $site) * $site}]
   set x2 [expr {round($centre + $span / 2)}]
   set row_index 0
