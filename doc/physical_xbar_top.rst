@@ -234,7 +234,9 @@ Top
 Placement and rows
 ~~~~~~~~~~~~~~~~~~
 
-The top's core is the whole die. The partitions are placed as fixed macros at the origins above, the rows are cut around them with a 2 um halo, and the top's own cells (about 2,200 cells and 574 flip-flops) are placed in the two strips and the channels. The top routes signals on M2 to M7.
+The top's core is the whole die. The partitions are placed as fixed macros at the origins above, and the rows are cut around them with a halo of 2 um at their west and east edges and 0.54 um (two rows) at their north and south edges, so that each channel of about 4 um keeps ten rows across the die. The top's own cells (about 1,660 cells with 574 flip-flops, and 447 port buffers) are placed in the two strips, the channels and the gap between the bank columns, and the mirror link's registers stand in the channels (see Link registers and relays below). The top routes signals on M2 to M7.
+
+About 4% of the die is left for the top's cells, 4,050 um\ :sup:`2` of rows in strips and channels 3 to 8 um wide. Global placement runs at a density of 0.55 on a bin grid of 256 by 256 bins (1.29 x 1.20 um). The placer derives its grid from the average cell, 0.15 um\ :sup:`2` here, and chose 512 by 512. On that grid it diverged near 35% overflow (GPL-0305) at every density tried from 0.45 to 0.70 without its routability mode, even with the link cells, the channel rows or the relay and link nets taken out, and in its routability mode once the link nets were present. On 256 by 256 it converges in about 600 iterations (run top-relay-place-1).
 
 Pins
 ~~~~
@@ -252,14 +254,18 @@ Ports                                     Edge    Layer  Position (die, um)
 
 Pins on one layer stand at least four tracks apart (``PORT_PIN_TRACKS``). One track apart, the vias that leave neighbouring pins at the die's edge collided (73 of the 172 markers of run top-route-2).
 
-The global router has one layer range for clock nets and one for all others. Over the crossbar only M7 is free to the top, and with the clocks on M4 to M7 it put the upper banks' clock trunk and the signal nets that cross the crossbar on M3 or M5 through the crossbar's obstruction (overflow), which the detailed router then took round by a strip or left with markers (runs top-route-4 and top-route-9). ``flow/barcoo_sf/route.tcl`` therefore sets the clock range to M6 and M7 for every global route of the stage, takes the leaf nets of the registers' tree out of it, and puts in it the signal nets that have pins both above and below the crossbar (about 20: configuration outputs to all four banks, scan and reset nets). Each net gets its own kind back before the repair that follows. The first global route then has no overflow, and the trunk and those nets cross the crossbar on M7. The repair after global routing fixes slew, capacitance and setup, the last with scan enable held low as in the functional mode; antenna repair is skipped, since the kit has no antenna rules. Ahead of detailed routing, ``flow/barcoo_sf/guides.tcl`` widens the M7 guides of the nets that cross the crossbar by three routing columns on each side: the global router counted the tracks beside an M7 strap of the crossbar's grid as free, or left a repaired net on M3 through the crossbar, and the detailed router then kept that net's wire too close to the strap on every pass (runs top-route-13 to top-route-15). Signal nets with up to four loads, no port, a load on the far side of the crossbar from their driver and no pin beside the crossbar get the same straight M7 guide as the crossing clock nets (see Clock tree below): in run top-route-18 the global route took the upper banks' reset and a configuration net round by the west strip (345 um, 216 um of it on M6), and the reset missed setup into bank 1 by 11.7 ps. A net with a pin on the crossbar's west or east edge keeps its global route, since a guide from that pin to the column would run over the crossbar on M6 (run top-route-19). Detailed routing stops after 30 passes.
+The global router has one layer range for clock nets and one for all others. Over the crossbar only M7 is free to the top, and with the clocks on M4 to M7 it put the upper banks' clock trunk and the signal nets that cross the crossbar on M3 or M5 through the crossbar's obstruction (overflow), which the detailed router then took round by a strip or left with markers (runs top-route-4 and top-route-9). ``flow/barcoo_sf/route.tcl`` therefore sets the clock range to M6 and M7 for every global route of the stage, takes the leaf nets of the registers' tree out of it, and puts in it the signal nets that have pins both above and below the crossbar (717 in run top-relay-grt-1: the mirror link's 664 nets from the sending banks, and configuration outputs to all four banks, scan and reset nets). Each net gets its own kind back before the repair that follows. In run top-route-9, with about 20 such nets, the first global route then had no overflow, and the trunk and those nets crossed the crossbar on M7. The repair after global routing fixes slew, capacitance and setup, the last with scan enable held low as in the functional mode; antenna repair is skipped, since the kit has no antenna rules. Ahead of detailed routing, ``flow/barcoo_sf/guides.tcl`` widens the M7 guides of the nets that cross the crossbar by three routing columns on each side: the global router counted the tracks beside an M7 strap of the crossbar's grid as free, or left a repaired net on M3 through the crossbar, and the detailed router then kept that net's wire too close to the strap on every pass (runs top-route-13 to top-route-15). Signal nets with up to four loads, no port, a load on the far side of the crossbar from their driver and no pin beside the crossbar get the same straight M7 guide as the crossing clock nets (see Clock tree below): in run top-route-18 the global route took the upper banks' reset and a configuration net round by the west strip (345 um, 216 um of it on M6), and the reset missed setup into bank 1 by 11.7 ps. A net with a pin on the crossbar's west or east edge keeps its global route, since a guide from that pin to the column would run over the crossbar on M6 (run top-route-19). Detailed routing stops after 30 passes.
 
 Link registers and relays
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top holds the mirror link's registers (``u_link``), 166 flip-flops for each bank's link and 664 in all. Only the valid bits are reset, from the same reset register as the partitions. Each link runs from a bank's ``mirror_out_*`` pins to its register and on to the diagonal bank's ``mirror_in_*`` pins, so one of its two nets crosses the band, and the top has only M7 over the crossbar. These nets come under the routing rule that puts nets across the crossbar on M6 and M7 (see Pins above), but not under the straight guides that were written for about 20 such nets, which would crowd the rows of their pins. ``flow/barcoo_sf/link_place.tcl`` fixes each bank's 166 registers, with the inverter after each, in the 4 um channel beside the ``mirror_in_*`` pins that they drive, before global placement. The relays' nets and the link's nets from the sending banks run over the partitions, where the top has no rows, so the top's repair leaves them alone, and the drivers at their ends are sized for them (the crossbar's relay outputs for 60 fF).
+The top holds the mirror link's registers (``u_link``), 166 flip-flops for each bank's link and 664 in all. Only the valid bits are reset, from the same reset register as the partitions. Each link runs from a bank's ``mirror_out_*`` pins to its register and on to the diagonal bank's ``mirror_in_*`` pins, so one of its two nets crosses the band, and the top has only M7 over the crossbar. These nets come under the routing rule that puts nets across the crossbar on M6 and M7 (see Pins above), but not under the straight guides that were written for about 20 such nets, which would crowd the rows of their pins. ``flow/barcoo_sf/link_place.tcl`` fixes each bank's 166 registers, with the inverter after each, in the 4 um channel beside the ``mirror_in_*`` pins that they drive, before global placement. The relays' nets and the link's nets from the sending banks run over the partitions, where the top has no rows, so the top's repair leaves them alone. The crossbar's relay outputs are sized for their load (60 fF), and the banks' ``mirror_out_*`` drivers are not yet (see below).
 
-The relays are plain wires from each ``offer_out_*`` and ``failover_out_*`` pin of the crossbar to the pin of the same slot at the other end of the same edge (see Relay ports above): 408 nets for the offers and 216 for the failover payloads, 312 over each bank row. Over the banks the top routes horizontally on M6 only, and the power mesh's via stacks from M8 down to the banks' M5 straps land on M6 under the M8 straps (see Power below), so the relays take the M6 tracks between them. The top has no rows over the banks, so a relay's buffers can stand only in the channels and strips. The channel between the bank columns lies about halfway along every relay. The placement, routes and delays of the link and the relays are not yet measured.
+The relays are plain wires from each ``offer_out_*`` and ``failover_out_*`` pin of the crossbar to the pin of the same slot at the other end of the same edge (see Relay ports above): 408 nets for the offers and 216 for the failover payloads, 312 over each bank row. Over the banks the top routes horizontally on M6 only, and the power mesh's via stacks from M8 down to the banks' M5 straps land on M6 under the M8 straps (see Power below), so the relays take the M6 tracks between them. The top has no rows over the banks, so a relay's buffers can stand only in the channels and strips. The channel between the bank columns lies about halfway along every relay.
+
+Each bank's 332 link cells take 7 of the channel's 10 rows over 42 um, beside its ``mirror_in_*`` pins (die x 69.7 to 111.7 um and 217.6 to 259.7 um). The sending bank's ``mirror_out_*`` drivers reach them through about 190 um of wire that crosses the band, and at placement 454 link register inputs read a slew of up to 425 ps at SS against the limit of 320 ps (run top-relay-place-1). The setup slack into the link registers is 337 ps there.
+
+The global router of the route stage (FastRoute) gives the top no capacity on M7 over the crossbar: 40 link nets routed alone went round the crossbar through the end strips, and with the strips closed each gcell that they crossed over the crossbar showed a capacity of 0. In a trial global route of the whole placed top (run top-relay-grt-1) 469 of the 664 link nets went round through the strips and 193 crossed with overflow, at a median of 3.4 times their half-perimeter, for a total overflow of 237,787 (M6 142,547, M7 93,214). The router of ``global_route -use_cugr`` crosses the band on M7 (run top-relay-grt-2): 501 link nets cross, their wire falls from 390,000 to 204,000 um and the top's from 928,000 to 564,000 um, but 3,412 nets still overflow, chiefly on M6 over the banks. There the mesh's via stacks leave 0 to 3 of the 6.7 M6 tracks of each 0.57 um gcell after derating, which the relays (155,000 um of M6) and the link nets' horizontal runs (118,000 um) share. The relays run over their bank row on M6 with M7 jogs between rows, at a median of 1.8 times their half-perimeter. None crosses the crossbar in run top-relay-grt-1, and 21 cross the band and back on M7 in run top-relay-grt-2.
 
 Power
 ~~~~~

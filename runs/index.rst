@@ -141,4 +141,7 @@ bank-v2-grt-5      sf_bank   global route, failed  \-         \-           \-   
 bank-v2-grt-6      sf_bank   global route          +25.6      0            -5.4       0          \-     3,258        :doc:`sf_bank_plan2`
 xbar-plan2-place-5 sf_xbar   detailed placement    -54.4      -1,145       +14.8      198,185    \-     \-           :doc:`sf_xbar_plan2`
 top-v2-place-2     barcoo_sf detailed placement    -32.8 own  \-           \-         \-         \-     \-           :doc:`plan2_place`
+top-relay-place-1  barcoo_sf detailed placement    -2.8 own   -2.8 own     -0.4 own   \-         \-     721          :doc:`barcoo_sf_relay`
+top-relay-grt-1    barcoo_sf global route, trial   \-         \-           \-         237,787    \-     721          :doc:`barcoo_sf_relay`
+top-relay-grt-2    barcoo_sf global route, trial   \-         \-           \-         3,412 nets \-     721          :doc:`barcoo_sf_relay`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

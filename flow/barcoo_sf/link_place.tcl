@@ -139,7 +139,9 @@ dict for {bank entries} $banks {
 
 # The relays and the link's long nets run over the partitions, where the top has no rows, so the
 # repair would put its buffers where the legalizer can't place them (236 of them in the first
-# placement with the relays). The partitions' own output drivers are sized for these loads
+# placement with the relays). The crossbar's relay outputs are sized for these loads, but the banks'
+# mirror_out drivers are not: 454 link register inputs read up to 425 ps of slew at placement (run
+# top-relay-place-1)
 set kept 0
 foreach net [$block getNets] {
   set long 0
