@@ -47,6 +47,10 @@ input_ns = [0.025, 3.0]
 output_ns = [-0.025, 3.0]
 
 [[timing.port]]
+name = ["mirror_out_*"]
+load_ff = 40
+
+[[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10

@@ -18,6 +18,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# the mirror link leaves for a register in the top on the far side of the crossbar, about 190 um away
+set_load 40 [get_ports mirror_out_*]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
