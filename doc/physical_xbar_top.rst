@@ -259,7 +259,7 @@ The global router has one layer range for clock nets and one for all others. Ove
 Link registers and relays
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top holds the mirror link's registers (``u_link``), 166 flip-flops for each bank's link and 664 in all. Only the valid bits are reset, from the same reset register as the partitions. Each link runs from a bank's ``mirror_out_*`` pins to its register and on to the diagonal bank's ``mirror_in_*`` pins, so one of its two nets crosses the band, and the top has only M7 over the crossbar. These nets come under the routing rule that puts nets across the crossbar on M6 and M7 (see Pins above), but not under the straight guides that were written for about 20 such nets, which would crowd the rows of their pins. ``flow/barcoo_sf/link_place.tcl`` fixes each bank's 166 registers, with the inverter after each, in the 4 um channel beside the ``mirror_in_*`` pins that they drive, before global placement. The relays' nets and the link's nets from the sending banks run over the partitions, where the top has no rows, so the top's repair leaves them alone. The crossbar's relay outputs are sized for their load (60 fF), and the banks' ``mirror_out_*`` drivers are not yet (see below).
+The top holds the mirror link's registers (``u_link``), 166 flip-flops for each bank's link and 664 in all. Only the valid bits are reset, from the same reset register as the partitions. Each link runs from a bank's ``mirror_out_*`` pins to its register and on to the diagonal bank's ``mirror_in_*`` pins, so one of its two nets crosses the band, and the top has only M7 over the crossbar. These nets come under the routing rule that puts nets across the crossbar on M6 and M7 (see Pins above), but not under the straight guides that were written for about 20 such nets, which would crowd the rows of their pins. ``flow/barcoo_sf/link_place.tcl`` fixes each bank's 166 registers, with the inverter after each, in the 4 um channel beside the ``mirror_in_*`` pins that they drive, before global placement. The relays' nets and the link's nets from the sending banks run over the partitions, where the top has no rows, so the top's repair leaves them alone. The crossbar's relay outputs are sized for their load (60 fF), and the banks' ``mirror_out_*`` drivers for theirs (40 fF) from commit 7f737c2 on, which no bank run has used yet (see below).
 
 The relays are plain wires from each ``offer_out_*`` and ``failover_out_*`` pin of the crossbar to the pin of the same slot at the other end of the same edge (see Relay ports above): 408 nets for the offers and 216 for the failover payloads, 312 over each bank row. Over the banks the top routes horizontally on M6 only, and the power mesh's via stacks from M8 down to the banks' M5 straps land on M6 under the M8 straps (see Power below), so the relays take the M6 tracks between them. The top has no rows over the banks, so a relay's buffers can stand only in the channels and strips. The channel between the bank columns lies about halfway along every relay.
 
