@@ -165,6 +165,7 @@ xbar-relay-cts-5   sf_xbar   clock tree            -14.8      -62          +10.4
 xbar-relay-grt-5   sf_xbar   global route, failed  \-         \-           \-         28         \-     \-           :doc:`sf_xbar_plan2`
 xbar-relay-place-6 sf_xbar   detailed placement    -75.8      -3,630       +10.2      42         \-     7,418        :doc:`sf_xbar_plan2`
 xbar-relay-cts-6   sf_xbar   clock tree            +7.4       0            +10.5      \-         \-     7,878        :doc:`sf_xbar_plan2`
+xbar-relay-grt-6   sf_xbar   global route, stopped \-         \-           \-         773-1,222  \-     \-           :doc:`sf_xbar_plan2`
 top-relay-place-1  barcoo_sf detailed placement    -2.8 own   -2.8 own     -0.4 own   \-         \-     721          :doc:`barcoo_sf_relay`
 top-relay-grt-1    barcoo_sf global route, trial   \-         \-           \-         237,787    \-     721          :doc:`barcoo_sf_relay`
 top-relay-grt-2    barcoo_sf global route, trial   \-         \-           \-         3,412 nets \-     721          :doc:`barcoo_sf_relay`

@@ -192,3 +192,9 @@ After the tree of xbar-relay-place-6 (run xbar-relay-cts-6) setup is met at SS (
 The picture is run xbar-relay-place-6 (``make image LEVEL=sf_xbar STAGE=3_place`` in its build folder, LVT cells green, SLVT red, the keep-out empty in its ring).
 
 Not run for the 57.984 um band at the time of this record: the flow's global route and detailed routing of xbar-relay-cts-6, so the band's routability rests on the trial route (42 overflow) and on xbar-relay-grt-5 at 60.288 um (28). No detailed route of the crossbar exists yet, the crossbar's tree has not been read at TT, and the top has not been placed on the 57.984 um plan.
+
+The flow's global route of xbar-relay-cts-6 (run xbar-relay-grt-6, ``make xbar-route NUM_CORES=6`` with overflow allowed in every global route for the trial, a change of the worktree's ``route.tcl`` that is not committed) did not converge: its congestion reports read 920, 1,222, 773, 920 and 1,054 at iterations 5 to 25, and 920 again in its second series, three fifths of it at x 60 to 70 um, the west columns beside the keep-out, and a fifth at x 240 to 260 um::
+
+    congestion-15.rpt 773 60:499 70:95 240:134 250:44
+
+It was stopped there, before detailed routing. The west column is worse than the east because the keep-out's 20 um stand in the west half, so the west banks' grant logic, tables and command registers have 28 um less of the band to spread over. The 60.288 um band ended the same route at 28, so the plan's 57.984 um band lacks about a twentieth of its tracks in those columns.
