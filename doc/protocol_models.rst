@@ -22,7 +22,7 @@ Clusters 0 and 1 hold the lines in their caches (invalid, shared or unique). Clu
 
 Cluster 0 sends one request and cluster 1 two, not counting requests sent again after *retry*. Each set starts with one resident line, owned by cluster 0, by cluster 1 or shared by both, and the primary copy of set 0 starts clean or uncorrectable. This gives 18 start states.
 
-The crossbar grants the oldest request of a port when a WOT entry is free and no entry holds its set. Commands reach each bank over one ordered channel. The primary bank serves the lookup: it compares the victim table, computes the result, loads the word into its write buffer entry and the answer into the port's answer channel. A lookup that goes to failover sends a failover read to the mirror bank, whose result returns over the mirror link into the primary bank's buffer, answers and victim table. The crossbar then issues the primary write and the send, the primary bank puts the word on the mirror link, and the crossbar issues the mirror write with the word from its link register. Answers reach the agents in any order. Every receiver checks that its state expects the message, and any other message is an error.
+The crossbar grants the oldest request of a port when a WOT entry is free and no entry holds its set. Commands reach each bank over one ordered channel. The primary bank serves the lookup: it compares the victim table, computes the result, loads the word into its write buffer entry and the answer into the port's answer channel. A lookup that goes to failover sends a failover read to the mirror bank, whose result returns over the mirror link into the primary bank's buffer, answers and victim table. The crossbar then issues the primary write and the send, the primary bank puts the word on the mirror link, and the crossbar issues the mirror write with the word from the link register, which stands in the top. Answers reach the agents in any order. Every receiver checks that its state expects the message, and any other message is an error.
 
 Checks
 ~~~~~~
@@ -50,7 +50,7 @@ Decisions
 - A request is placed in the serial order at its primary lookup read. A failover answer belongs to that place, because the set is held until the last write of the request has been issued.
 - The reference follows the victim table rules of the partition interfaces: a READ_SHARED or READ_UNIQUE whose primary copy is uncorrectable is answered *retry* when no victim entry is free, and holds an entry from its lookup until its failover result arrives. The interface specification does not yet say so (see the counterexamples).
 - A home agent invalidates an old sharer of a victim only when no request of that line is open, that is, after the answer of a request sent before the replacement has arrived (see the counterexamples).
-- The WOT entry of an update retires when the crossbar issues the mirror write from its link register. The model has no timing, so an earlier retirement would let a younger failover read overtake the mirror word. The pipeline model shows that the design can retire the entry at the send.
+- The WOT entry of an update retires when the crossbar issues the mirror write of the word in the link register. The model has no timing, so an earlier retirement would let a younger failover read overtake the mirror word. The pipeline model shows that the design can retire the entry at the send.
 
 Left out
 ~~~~~~~~

@@ -24,9 +24,10 @@ set_load 40 [get_ports mirror_out_*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# crossbar commands and the diagonal bank's mirror link, from registers that stand at the
-# crossbar's edge straight across the channel. Those that reach the srams' pins in this cycle
-# leave the crossbar 700 ps, and the rest, which reach only flops here, 650 ps
+# crossbar commands, from registers at the crossbar's edge straight across the channel, and the
+# diagonal bank's mirror link, from the top's link registers beside these pins. Those that reach
+# the srams' pins in this cycle leave the outside 700 ps, and the rest, which reach only flops
+# here, 650 ps
 set sram_commands [get_ports {cmd_valid cmd_kind* cmd_row* cmd_entry* mirror_in_data* mirror_in_way*}]
 set_input_delay {*}$outside -max 170 $sram_commands
 set_input_delay {*}$outside -min 25 $sram_commands
