@@ -169,4 +169,5 @@ xbar-relay-grt-6   sf_xbar   global route, stopped \-         \-           \-   
 top-relay-place-1  barcoo_sf detailed placement    -2.8 own   -2.8 own     -0.4 own   \-         \-     721          :doc:`barcoo_sf_relay`
 top-relay-grt-1    barcoo_sf global route, trial   \-         \-           \-         237,787    \-     721          :doc:`barcoo_sf_relay`
 top-relay-grt-2    barcoo_sf global route, trial   \-         \-           \-         3,412 nets \-     721          :doc:`barcoo_sf_relay`
+bank-v2-route-2    sf_bank   detailed route        \-         \-           \-         0          0      \-           :doc:`sf_bank_plan2`
 ================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

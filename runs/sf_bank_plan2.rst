@@ -371,3 +371,10 @@ Setup after global route is set by the write data from ``cmd_entry[1]`` through 
 The bank is therefore 120.15 um high, which leaves the two rows of banks 306.45 - 2 x 120.15 = 66.15 um apart, 4.32 um more than at 122.31 um. With the same channels the crossbar's band could be 58.08 um, 8% higher than its present 53.76 um. The slice plan still gives the bank 122.31 um. Not run at 120.15 um: detailed routing, extraction and every sign-off check. Detailed routing came out 22 ps slower than global routing on the write data in bank-v2-route-1, so a miss of about that size is to be expected there.
 
 The placement was built a second time from synthesis in the checkout with the committed settings, and gave the same figures at placement, after the tree and after global routing. The picture ``runs/img/sf_bank_v2_short_place.png`` shows bank-v2-place-15, with the answer slots' fence from the band's top edge at 34.56 um.
+
+Detailed route of the 120.15 um bank
+------------------------------------
+
+Run bank-v2-route-2 was ``make bank-route NUM_CORES=10`` on bank-v2-grt-10, in the build of commit a87b39a (before the mirror link's outputs were loaded with 40 fF in commit 7f737c2). Detailed routing took 24 min and ended with no violation after its seventh optimization pass (14,371 after the first), and the fill stage followed. The routed wires use M2 56,498 um, M3 93,436 um, M4 86,995 um and M5 55,603 um. So the band of 34.29 um routes in detail, as the 36.45 um band did with one marker (bank-v2-route-1).
+
+Not read: timing on the routed wires. A session that extracted them and read both modes' constraints in one go gave figures that do not agree with the earlier run's method (setup in shift mode read -3.3 ns, which the 10 ns shift clock cannot give), so they are not recorded. Not run either: extraction by sign-off, the sign-off command, the ECO stages and the bank's run with the 40 fF load.
