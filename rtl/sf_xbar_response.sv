@@ -41,18 +41,11 @@ module sf_xbar_response
   logic [SOURCES-1:0] taken;
   logic [SOURCES-1:0] priority_mask;
 
-  // Whether a source may send one flit or two, and which of each pair the round robin serves
-  // first, are prepared from flops, so that a head's valid bit meets only its eligibility gate
-  // and one blocking term for each other source.
-  logic [SOURCES-1:0] open_one;
-  logic [SOURCES-1:0] open_two;
+  // Which of each pair the round robin serves first is prepared from flops, so that a head's
+  // valid bit meets only one blocking term for each other source.
   logic [SOURCES-1:0] ahead [SOURCES];
 
   always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      open_one[s] = ~taken[s] & ~second_pending & credit_one;
-      open_two[s] = ~taken[s] & ~second_pending & credit_two;
-    end
     for (int j = 0; j < SOURCES; j++) begin
       for (int s = 0; s < SOURCES; s++) begin
         if (j == s) begin
@@ -67,9 +60,12 @@ module sf_xbar_response
   end
 
   // round robin, starting after the source taken last
+  // The turn stops at the first waiting head, which then keeps the port's credits until it can
+  // leave. Skipping a two-flit head that lacks its second credit would let a stream of one-flit
+  // answers hold it back for ever, since the count would never reach two.
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] two;
-  logic [SOURCES-1:0] eligible;
+  logic [SOURCES-1:0] turn;
   logic [SOURCES-1:0] pick;
   logic               send;
 
@@ -83,19 +79,19 @@ module sf_xbar_response
     two[OWN] = 1'b0;
     two[CFG] = 1'b0;
     for (int s = 0; s < SOURCES; s++) begin
-      eligible[s] = request[s] & (two[s] ? open_two[s] : open_one[s]);
-    end
-    for (int s = 0; s < SOURCES; s++) begin
-      pick[s] = eligible[s];
+      turn[s] = request[s] & ~taken[s];
       for (int j = 0; j < SOURCES; j++) begin
-        if (eligible[j] && ahead[j][s]) begin
-          pick[s] = 1'b0;
+        if (request[j] && !taken[j] && ahead[j][s]) begin
+          turn[s] = 1'b0;
         end
       end
     end
+    for (int s = 0; s < SOURCES; s++) begin
+      pick[s] = turn[s] & ~second_pending & (two[s] ? credit_two : credit_one);
+    end
   end
 
-  assign send = eligible != '0;
+  assign send = pick != '0;
 
   logic [RSP_WIDTH-1:0] pick_flit;
   logic [RSP_WIDTH-1:0] pick_second;
