@@ -5,6 +5,12 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 LEVELS := sf_bank sf_xbar barcoo_sf
 
+# a level's stages always run on its own thread count, since placement and routing results
+# depend on it; NUM_CORES serves the analyses only
+STAGE_CORES_sf_bank := 6
+STAGE_CORES_sf_xbar := 8
+STAGE_CORES_barcoo_sf := 6
+
 include flow/common/dont_use.mk
 
 orfs = scripts/stage_stamp.sh $(1) && $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -14,7 +20,7 @@ orfs = scripts/stage_stamp.sh $(1) && $(MAKE) --no-print-directory -C $(FLOW_HOM
   LOG_DIR=$(CURDIR)/build/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
   OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(STAGE_CORES_$(1)) \
   DONT_USE_CELLS="$(DONT_USE)" \
   $(ORFS_ARGS) $(2)
 

@@ -17,10 +17,13 @@ digest() {
   done | sha256sum | cut -d' ' -f1
 }
 if [ "$round" = eco ]; then
-  sourced=$(grep -ho 'scripts/[A-Za-z0-9_]*\.tcl' flow/"$level"/eco_*.tcl 2>/dev/null | sort -u || true)
+  # only the steps that the round's settings name count, not the last round's
+  steps=$(grep -hoE '(scripts|flow/[a-z_]+)/[A-Za-z0-9_]+\.tcl' "flow/$level/eco.mk" 2>/dev/null | sort -u || true)
+  # shellcheck disable=SC2086
+  sourced=$(grep -hoE 'scripts/[A-Za-z0-9_]+\.tcl' $steps /dev/null 2>/dev/null | sort -u || true)
   # shellcheck disable=SC2086
   now=$(digest build/"$level"/stage?.digest scripts/eco.mk scripts/eco.tcl scripts/eco_route.tcl \
-    "flow/$level/func.sdc" "flow/$level/eco.mk" flow/"$level"/eco_*.tcl $sourced)
+    "flow/$level/func.sdc" "flow/$level/eco.mk" $steps $sourced)
 elif [ "$round" = fix ]; then
   # the round's steps, named in its settings, and the scripts that they source
   steps=$(grep -hoE '(scripts|flow/[a-z_]+)/[A-Za-z0-9_]+\.tcl' "flow/$level/fix.mk" 2>/dev/null | sort -u || true)

@@ -4,20 +4,17 @@ signoff:
 	$(MAKE) --no-print-directory signoff-build
 	$(MAKE) --no-print-directory -k -j1 signoff-checks NUM_CORES=$(NUM_CORES)
 
-# levels in order: the crossbar places its bank pins from the bank's, and the top reads both abstracts
-# thread counts are fixed per level, since the router's result depends on them
-BANK_CORES ?= 4
-XBAR_CORES ?= 6
-TOP_CORES ?= 6
+# levels in order: the crossbar places its bank pins from the bank's, and the top reads both abstracts;
+# each level's stages and ECO rounds run on the thread counts that the Makefile and eco.mk fix
 signoff-build:
-	$(MAKE) --no-print-directory bank-finish NUM_CORES=$(BANK_CORES)
+	$(MAKE) --no-print-directory bank-finish
 	$(MAKE) --no-print-directory bank-eco
 	$(MAKE) --no-print-directory bank-fix
-	$(MAKE) --no-print-directory abstract LEVEL=sf_bank NUM_CORES=$(BANK_CORES)
-	$(MAKE) --no-print-directory xbar-finish NUM_CORES=$(XBAR_CORES)
+	$(MAKE) --no-print-directory abstract LEVEL=sf_bank
+	$(MAKE) --no-print-directory xbar-finish
 	$(MAKE) --no-print-directory xbar-eco
-	$(MAKE) --no-print-directory abstract LEVEL=sf_xbar NUM_CORES=$(XBAR_CORES)
-	$(MAKE) --no-print-directory top-finish NUM_CORES=$(TOP_CORES)
+	$(MAKE) --no-print-directory abstract LEVEL=sf_xbar
+	$(MAKE) --no-print-directory top-finish
 	$(MAKE) --no-print-directory top-eco
 
 # the top's run reads the partitions' runs, so those come first

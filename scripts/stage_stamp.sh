@@ -18,7 +18,8 @@ digest() {
 }
 
 # inputs by the first stage that reads them; settings of a later stage live in
-# that stage's own file, so that changing them keeps the earlier databases
+# that stage's own file, so that changing them keeps the earlier databases; the flow
+# reads only the functional constraints, and the other modes serve the analyses
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
 late_files=(
   flow/common/scan_stitch.tcl flow/common/rc.tcl "flow/$level/place.mk" "flow/$level/channel_feed.tcl" "flow/$level/channel_release.tcl"
@@ -29,7 +30,7 @@ late_files=(
 )
 analysis_files=(flow/common/image.py flow/common/image_def.tcl flow/common/report_stage.tcl "flow/$level/eco.mk" flow/"$level"/eco_*.tcl)
 stage_files=(
-  [1]="${sources[*]} flow/common/platform.mk flow/common/dont_use.mk flow/$level/config.mk $(echo flow/"$level"/*.sdc)"
+  [1]="${sources[*]} flow/common/platform.mk flow/common/dont_use.mk flow/$level/config.mk flow/$level/func.sdc"
   [2]="$(for file in flow/common/* flow/barcoo_sf/plan.mk flow/"$level"/*; do
            case " ${late_files[*]} ${analysis_files[*]} flow/common/platform.mk flow/common/dont_use.mk flow/$level/config.mk " in
              *" $file "*) ;;
