@@ -167,7 +167,7 @@ static IR drop, crossbar, VDD and VSS        0.5%      not yet measured (``signo
 Sensor keep-out
 ---------------
 
-The chip's thermal and process monitor needs a 20 x 20 um keep-out, centred 35% of the die width from the west edge and 50% of the die height from the south edge: x 105.29 to 125.29 um and y 143.225 to 163.225 um. No cell and no routing on M1 to M6 is allowed inside it. It lies inside the crossbar, which carries it as a hard placement blockage and as routing obstructions on M1 to M6, and the top repeats both. Only the top's M7 wires and straps and the M8 and M9 mesh pass over it.
+The chip's thermal and process monitor needs a 20 x 20 um keep-out, centred 35% of the die width from the west edge and 50% of the die height from the south edge, where the table in Floorplan and pins places it. No cell and no routing on M1 to M6 is allowed inside it. It lies inside the crossbar, which carries it as a hard placement blockage and as routing obstructions on M1 to M6, and the top repeats both. Only the top's M7 wires and straps and the M8 and M9 mesh pass over it.
 
 =============================================== ==================================================================
 Figure                                          Final layout
