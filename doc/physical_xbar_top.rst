@@ -6,33 +6,12 @@ The slice is built as a hierarchy of hard macros on ASAP7. The crossbar partitio
 Slice floorplan
 ---------------
 
-The die width is set by the two bank columns and the channel between them, and the height by the two bank rows, two channels and the crossbar band.
-
-=================== ===================== ===================== ======= =================
-Region              x (um)                y (um)                Orient. Size (um)
-=================== ===================== ===================== ======= =================
-die                 0 to 310.392          0 to 340.47           \-      310.392 x 340.47
-``u_bank2``         0 to 149.688          0 to 107.19           MX      149.688 x 107.19
-``u_bank3``         160.704 to 310.392    0 to 107.19           R180    149.688 x 107.19
-``u_xbar``          9.792 to 300.528      113.28 to 226.68      R0      290.736 x 113.4
-``u_bank0``         0 to 149.688          233.28 to 340.47      R0      149.688 x 107.19
-``u_bank1``         160.704 to 310.392    233.28 to 340.47      MY      149.688 x 107.19
-top, west strip     0 to 9.792            107.19 to 233.28      \-      \-
-top, east strip     300.528 to 310.392    107.19 to 233.28      \-      \-
-sensor keep-out     98.637 to 118.637     160.235 to 180.235    \-      20 x 20
-=================== ===================== ===================== ======= =================
-
-The channels are 11.016 um between the bank columns and 6.09 um (south) and 6.6 um (north) between the crossbar and the bank rows, all within the 12 um limit. The bank columns are 11.016 um rather than 11 um apart, because a mirrored bank's M5 pins fall on the top's M5 tracks (0.048 um pitch, 0.012 um offset) only when its origin is a multiple of 0.048 um. The crossbar origin is a multiple of 0.576 um in x and 0.192 um in y, so that its M3 to M7 tracks coincide with the top's. The die height and the upper bank row's origin are whole numbers of rows (1,261 and 864 rows of 0.27 um), and the die width is a whole number of sites.
-
-Aspect ratio
-~~~~~~~~~~~~
-
-The die is 0.912:1 (W:H). The specification asks for about 1.1:1, which these sizes do not allow without giving up another requirement. The width is fixed by the banks at 2 x 149.688 + 11.016 = 310.392 um. The height is 2 x 107.19 um of banks, 12.69 um of channels and the crossbar band, and the band is set by the crossbar's wiring rather than its cell area (see the crossbar's outline below). A 1.1:1 outline would need a die no higher than 282.2 um and a band of 55.4 um, which holds the crossbar's cells only at 86% utilization and its west-to-east wiring not at all. The strips are kept at about 10 um, because the band's height, not its width, carries the crossbar's traffic.
+The slice plan, with the die, each partition's origin and orientation, the strips, the channels and the keep-out, is derived and given in :doc:`the specification <specification>`, section Floorplan. The east bank column's origin (166.752 um) is a multiple of 0.048 um, because a mirrored bank's M5 pins fall on the top's M5 tracks (0.048 um pitch, 0.012 um offset) only at such an origin. The crossbar origin is a multiple of 0.576 um in x and 0.192 um in y, so that its M3 to M7 tracks coincide with the top's. The die height and the upper bank row's origin are whole numbers of rows (1,144 and 699 rows of 0.27 um), and the die width is a whole number of sites.
 
 Sensor keep-out
 ~~~~~~~~~~~~~~~
 
-The keep-out is 20 x 20 um, centred 35% of the die width from the west edge and 50% of the die height from the south edge. It lies inside the crossbar, 88.8 um from the crossbar's west end (crossbar x 88.845 to 108.845 um, y 46.955 to 66.955 um). Both levels compute it from the die size and the crossbar origin, so a change of the plan moves it consistently.
+The keep-out is 20 x 20 um, centred 35% of the die width from the west edge and 50% of the die height from the south edge, and lies inside the crossbar. Both levels compute it from the die size and the crossbar origin, so a change of the plan moves it consistently.
 
 In the crossbar the keep-out is a hard placement blockage and a routing obstruction on each of M1 to M6. The rows that cross it are cut into a west and an east part, so that no cell, tap, endcap or rail lands inside. The power grid generator treats the obstructions as blockages, so the M5 and M6 straps stop at its edges. The top repeats the placement blockage and the M1 to M6 obstructions. Only M7 straps and signal wires of the top, and the M8 and M9 mesh, pass over it.
 
@@ -234,7 +213,7 @@ Top
 Placement and rows
 ~~~~~~~~~~~~~~~~~~
 
-The top's core is the whole die. The partitions are placed as fixed macros at the origins above, and the rows are cut around them with a halo of 2 um at their west and east edges and 0.54 um (two rows) at their north and south edges, so that each channel of about 4 um keeps ten rows across the die. The top's own cells (about 1,660 cells with 574 flip-flops, and 447 port buffers) are placed in the two strips, the channels and the gap between the bank columns, and the mirror link's registers stand in the channels (see Link registers and relays below). The top routes signals on M2 to M7.
+The top's core is the whole die. The partitions are placed as fixed macros at the plan's origins, and the rows are cut around them with a halo of 2 um at their west and east edges and 0.54 um (two rows) at their north and south edges, so that each channel of about 4 um keeps ten rows across the die. The top's own cells (about 1,660 cells with 574 flip-flops, and 447 port buffers) are placed in the two strips, the channels and the gap between the bank columns, and the mirror link's registers stand in the channels (see Link registers and relays below). The top routes signals on M2 to M7.
 
 About 4% of the die is left for the top's cells, 4,050 um\ :sup:`2` of rows in strips and channels 3 to 8 um wide. Global placement runs at a density of 0.55 on a bin grid of 256 by 256 bins (1.29 x 1.20 um). The placer derives its grid from the average cell, 0.15 um\ :sup:`2` here, and chose 512 by 512. On that grid it diverged near 35% overflow (GPL-0305) at every density tried from 0.45 to 0.70 without its routability mode, even with the link cells, the channel rows or the relay and link nets taken out, and in its routability mode once the link nets were present. On 256 by 256 it converges in about 600 iterations (run top-relay-place-1).
 
