@@ -173,30 +173,32 @@ The bank's share of the static IR drop is 0.5% of the supply, and the specificat
 Timing constraints
 ------------------
 
-The constraints are ``flow/sf_bank/func.sdc`` for mode func (889 ps) and ``flow/sf_bank/shift.sdc`` for mode shift (10 ns). Both use 27 ps setup and 8 ps hold uncertainty, 5% early and late derates on cells and nets, a further 10% on the SRAM, whose Liberty is a typical view only, a BUFx4_ASAP7_75t_L driver on every input and 10 fF on every output. Mode func holds ``scan_en`` at 0 and mode shift at 1. Port delays count from the mean clock arrival at the bank's registers.
+The constraints are ``flow/sf_bank/func.sdc`` for mode func (889 ps) and ``flow/sf_bank/shift.sdc`` for mode shift (10 ns). Both use 27 ps setup and 8 ps hold uncertainty, 5% early and late derates on cells and nets, a further 10% on the SRAM, whose Liberty is a typical view only, a BUFx4_ASAP7_75t_L driver on every input, 40 fF on each ``mirror_out_*`` output for its wire to the top's link register, and 10 fF on every other output. Mode func holds ``scan_en`` at 0 and mode shift at 1. Port delays count from the mean clock arrival at the bank's registers.
 
 Port budgets
 ------------
 
-Every bank output is driven by a register, and every input reaches a register or an SRAM pin in the same cycle. The crossbar drives ``cmd_*`` from registers and takes ``res_*`` into its response switch. The budgets below split each boundary path between the two partitions.
+Every bank output is driven by a register, and every input reaches a register or an SRAM pin in the same cycle. The crossbar drives ``cmd_*`` from registers and takes ``res_*`` into its response switch, and the mirror link runs from ``mirror_out_*`` through the top's link register to the diagonal bank's ``mirror_in_*``. The budgets below split each boundary path between the two ends.
 
-=============================================== ====== ========= ========= =========================
-Ports                                            Dir    max (ps)  min (ps)  Bank's share (ps)
-=============================================== ====== ========= ========= =========================
-``cmd_*``                                        in     250       25        612 (pin to register or SRAM)
-``rst_n``, ``scan_en``, ``scan_in``              in     250       25        612
-``cfg_*``                                        in     500       25        362
-``res_*``, ``scan_out``                          out    600       -25       262 (register to pin)
-every port, mode shift                           both   3,000     25, -25
-=============================================== ====== ========= ========= =========================
+========================================================= ====== ========= ========= ==============================
+Ports                                                     Dir    max (ps)  min (ps)  Bank's share (ps)
+========================================================= ====== ========= ========= ==============================
+``cmd_valid``, ``cmd_kind``, ``cmd_row``, ``cmd_entry``   in     170       25        692 (pin to register or SRAM)
+``mirror_in_data``, ``mirror_in_way``                     in     170       25        692
+every other ``cmd_*`` and ``mirror_in_*``                 in     220       25        642 (pin to register)
+``rst_n``, ``scan_en``, ``scan_in``                       in     250       25        612
+``cfg_*``                                                 in     500       25        362
+``res_*``, ``mirror_out_*``, ``scan_out``                 out    600       -25       262 (register to pin)
+every port, mode shift                                    both   3,000     25, -25
+========================================================= ====== ========= ========= ==============================
 
 The bank's share is the period less the budget and the 27 ps setup uncertainty.
 
-Inputs. On the sending side a path is a scan flip-flop's clock to output (SDFHx1 at SS into the 1 to 2 fF of a buffer, about 60 ps with the 5% derate), one output buffer (about 35 ps) and at most 40 um of wire across the 6 um channel (about 30 ps), about 125 ps in all. A 250 ps budget leaves the sender 223 ps after uncertainty. The bank's longest input path runs from ``cmd_kind`` through the command decode and the write-data gate to the write data of all ten SRAMs, whose pins lie up to about 180 um of wire from the command pins. As placed it takes 522 ps to the SRAM pin, and with the SRAM's 50 ps setup it leaves 40 ps of the 612 ps share. ``rst_n`` comes from the top's reset register and reaches the read clock gates and the SRAM controls, so it has the same budget (238 ps as placed).
+Inputs. The commands and link inputs in the first two rows reach the data, address and enable pins of the SRAMs in their own cycle, and the rest reach only flip-flops, so the first get the larger share. The split is derived in :doc:`the crossbar and top physical design <physical_xbar_top>`, section Port budgets of the second plan. ``rst_n`` comes from the top's reset register and reaches the read clock gates and the SRAM controls. It keeps 250 ps, as do the scan inputs.
 
 Configuration inputs come from the configuration block at the top's west end, up to about 150 um of wire away, and only load the injection registers in the bank (248 ps as placed). They get 500 ps.
 
-Outputs. Each result register sits near the pins. Its clock to output and the buffers to the pin take 160 ps as placed (187 ps for ``scan_out``), within the bank's 262 ps. The crossbar gets 600 ps less its own uncertainty for the response switch and its buffers.
+Outputs. Each result register sits near the pins. Its clock to output and the buffers to the pin take 160 ps as placed (187 ps for ``scan_out``), within the bank's 262 ps. The crossbar gets 600 ps less its own uncertainty for the response switch and its buffers, and the top the same for its wire to the link register.
 
 Minimum delays. The earliest a sending register can change its output is its clock to output at FF with the early derate (about 27 ps for SDFHx1), so inputs carry 25 ps as their minimum delay, and outputs -25 ps, which asks the bank for the same 25 ps.
 
