@@ -111,14 +111,15 @@ Opcode          On a hit                                                On a mis
 =============== ======================================================= ===========================================
 LOOKUP          *hit shared* or *hit unique*, no change                  *miss*, no change
 READ_SHARED     hit status and the old sharers, *s* is added; the state  allocated with *s* as unique owner
-                becomes shared unless *s* is then the only sharer
+                becomes shared, or unique when *s* is then the only
+                sharer
 READ_UNIQUE     hit status and the old sharers, *s* becomes the only     allocated with *s* as unique owner
                 sharer and the state becomes unique
 EVICT           hit status and the old sharers, *s* is removed; the      *miss*, no change
                 entry becomes invalid when no sharer is left
 =============== ======================================================= ===========================================
 
-An EVICT from a cluster that is not a sharer answers the hit status and changes nothing.
+An EVICT from a cluster that is not a sharer answers the hit status and changes nothing. A request whose outcome leaves its entry as it was writes nothing.
 
 Victims
 ~~~~~~~
