@@ -128,7 +128,7 @@ Each bank keeps the line address of every line that it has replaced in a victim 
 
 - A LOOKUP, READ_SHARED, READ_UNIQUE or EVICT of a line in the victim table is answered *retry* and changes nothing.
 - An allocating miss that must replace a valid entry while every entry of its bank's victim table is in use is answered *retry* and changes nothing. An allocation into an invalid way needs no victim entry.
-- VICTIM_DONE is answered *miss*. It frees the table entry of its line, and changes nothing when the line is not in the table.
+- VICTIM_DONE is answered *miss*. It frees the table entry of its line, and changes nothing when the line is not in the table. It writes no entry, logs no error event and is never served from the mirror copy.
 - A READ_SHARED or READ_UNIQUE whose primary copy must be served from the mirror copy is answered *retry* while every victim entry of its bank is in use, whatever the mirror copy holds. Otherwise it holds a victim entry from its lookup until its failover answer, and that entry counts as in use. The entry is released when nothing was replaced.
 - A request that is answered *retry* writes no entry, logs no error event and is never served from the mirror copy. It may be sent again at any time, and has no effect until it is answered otherwise.
 
