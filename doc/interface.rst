@@ -165,6 +165,7 @@ Every request receives exactly one answer, matched to it by its transaction ID. 
 
 - Requests from one port to the same bank are served in the order in which they arrived, and their answers leave that port in that order, except that an answer that fails over leaves later than the answers of younger requests to other sets.
 - Requests from one port to different banks may be served in any order, and their answers may leave in any order.
+- A *disabled* answer keeps its place among the answers of its port's requests to the bank that its line maps to. An *illegal* answer may leave in any order against the port's other answers.
 - Requests from different ports are served in some order of the slice's choosing, including requests to the same set or the same line. Every answer is the one that a serial execution of all requests in that order gives, with the victim tables as part of the state. The order between ports is free.
 - A port sends at most one answer flit per cycle, and the two flits of an *evicted* answer leave on consecutive cycles.
 
