@@ -247,7 +247,9 @@ Every entry is stored twice, once in its own bank (the primary copy) and once in
 - A hit in a readable way is a valid answer, whatever the other ways hold.
 - When no way hits in either copy and some way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, the event is logged, and the pending flag is set.
 
-ERROR_COUNT counts one corrected event for each bank read in which at least one word was corrected, one failover event for each failover, and one uncorrectable event for each *uncorrectable* answer. ERROR_FIRST keeps the first event after reset or after a clear. Of events in the same cycle, the one of the lowest bank is kept. For a corrected event, bank, row and way name the corrected word (the lowest corrected way of that read). For a failover and an uncorrectable answer they name the primary bank, the set (row 0 to 127) and the lowest uncorrectable way of the primary.
+When several words of one read are corrected, the lowest corrected way is written back. A way that is uncorrectable in the mirror copy alone does not make a failover's answer *uncorrectable*, and a failover that replaces a line passes over it to the next enabled way that the mirror copy can read.
+
+ERROR_COUNT counts one corrected event for each bank read in which at least one word was corrected, one failover event for each failover, and one uncorrectable event for each *uncorrectable* answer. ERROR_FIRST keeps the first event after reset or after a clear. An event is logged in the cycle of its read's result, and a failover event when its failover read is issued, which is after the corrected event of the lookup that started it. Of events in the same cycle, the one of the lowest bank is kept. For a corrected event, bank, row and way name the corrected word (the lowest corrected way of that read). For a failover and an uncorrectable answer they name the primary bank, the set (row 0 to 127) and the lowest uncorrectable way of the primary.
 
 Error injection
 ~~~~~~~~~~~~~~~
