@@ -213,9 +213,10 @@ Index Name              Bits      Reset   Function
 4     WAY_DISABLE3      [9:0]     0       bank 3
 5     INJECT            [0]       0       arm, reads as zero
                         [2:1]     0       bank whose entries are damaged
-                        [4:3]     0       copies: 1 primary, 2 mirror, 3 both
+                        [4:3]     0       copies: 0 none, 1 primary, 2 mirror, 3 both
                         [10:5]    0       first bit position, 0 to 63
                         [16:11]   0       second bit position, 0 to 63
+                                          when both positions are equal, that bit is flipped once
                         [17]      0       flip the second bit as well
 6     ERROR_FIRST       [0]       0       an error has been logged (read only)
                         [2:1]     0       kind: 1 corrected, 2 failover, 3 uncorrectable
