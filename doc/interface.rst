@@ -231,7 +231,7 @@ Index Name              Bits      Reset   Function
                         [2]       0       an uncorrectable answer is pending (read only)
 ===== ================= ========= ======= ===========================================================
 
-Bits of a register that are not listed read as zero. ``err_irq`` is high while the interrupt enable and the pending flag are both 1.
+Bits of a register that are not listed read as zero. ``err_irq`` is high while the interrupt enable and the pending flag are both 1. ``err_irq`` changes in the cycle in which the interrupt enable or the pending flag changes, before the answer of the request that changed it leaves the slice.
 
 Configuration ordering
 ~~~~~~~~~~~~~~~~~~~~~~
