@@ -151,7 +151,7 @@ While the slice is disabled, the entries are not updated, so they no longer reco
 Latency
 ~~~~~~~
 
-Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 10 cycles on every port and for every bank. An answer from the mirror copy (failover) takes 18 to 20 cycles without contention, 20 when the mirror bank's cycles are already taken by two mirror writes. Contention means other answers waiting for the same response port, or a response port without credits. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
+Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 10 cycles on every port and for every bank. An answer from the mirror copy (failover) takes 18 to 20 cycles without contention, 20 when the mirror bank's cycles are already taken by two mirror writes. Contention means other requests for the same bank in the same cycle, a request of the same port granted to that bank in the previous cycle, a write or failover read that takes the bank's cycle, an older request to the same set still in flight, answer slots of the port in that bank all reserved, a full write-ordering table in that bank, other answers waiting for the same response port, or a response port without credits. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
 
 Throughput
 ~~~~~~~~~~
