@@ -111,14 +111,15 @@ Opcode          On a hit                                                On a mis
 =============== ======================================================= ===========================================
 LOOKUP          *hit shared* or *hit unique*, no change                  *miss*, no change
 READ_SHARED     hit status and the old sharers, *s* is added; the state  allocated with *s* as unique owner
-                becomes shared unless *s* is then the only sharer
+                becomes shared, or unique when *s* is then the only
+                sharer
 READ_UNIQUE     hit status and the old sharers, *s* becomes the only     allocated with *s* as unique owner
                 sharer and the state becomes unique
 EVICT           hit status and the old sharers, *s* is removed; the      *miss*, no change
                 entry becomes invalid when no sharer is left
 =============== ======================================================= ===========================================
 
-An EVICT from a cluster that is not a sharer answers the hit status and changes nothing.
+An EVICT from a cluster that is not a sharer answers the hit status and changes nothing. A request whose outcome leaves its entry as it was writes nothing.
 
 Victims
 ~~~~~~~
@@ -127,13 +128,13 @@ Each bank keeps the line address of every line that it has replaced in a victim 
 
 - A LOOKUP, READ_SHARED, READ_UNIQUE or EVICT of a line in the victim table is answered *retry* and changes nothing.
 - An allocating miss that must replace a valid entry while every entry of its bank's victim table is in use is answered *retry* and changes nothing. An allocation into an invalid way needs no victim entry.
-- VICTIM_DONE is answered *miss*. It frees the table entry of its line, and changes nothing when the line is not in the table.
+- VICTIM_DONE is answered *miss*. It frees the table entry of its line, and changes nothing when the line is not in the table. It writes no entry, logs no error event and is never served from the mirror copy.
 - A READ_SHARED or READ_UNIQUE whose primary copy must be served from the mirror copy is answered *retry* while every victim entry of its bank is in use, whatever the mirror copy holds. Otherwise it holds a victim entry from its lookup until its failover answer, and that entry counts as in use. The entry is released when nothing was replaced.
 - A request that is answered *retry* writes no entry, logs no error event and is never served from the mirror copy. It may be sent again at any time, and has no effect until it is answered otherwise.
 
 Without the table a READ_UNIQUE of a victim could be answered *allocated* while the victim's old sharers still held it. The home agent must therefore treat *retry* as "send the request again later", and must not assume that a line is free before its VICTIM_DONE has been answered. A cluster named in an *evicted* answer whose own request for the victim line is still open is invalidated only after that request's answer has arrived, and VICTIM_DONE waits for it, because the open answer may grant the cluster the line again. A failover answer that replaces a line takes its victim entry as a normal replacement does.
 
-Allocation takes the lowest invalid way that is enabled. When every enabled way of the set is valid, one enabled way is replaced, chosen by a round-robin pointer of the bank. The pointer moves to the way above each victim when the allocating request's result is known, so that requests answered one at a time replace the enabled ways in turn. Which enabled way is replaced when several allocations to one bank overlap is not specified. The answer is then *evicted* with the victim's sharers, followed by the victim's line address, so that the home agent can invalidate it. With every way of the bank disabled, an allocating miss answers *miss* and allocates nothing. A disabled way is never allocated, but it is still compared, so that its entries are answered and updated until they are evicted.
+Allocation takes the lowest invalid way that is enabled. When every enabled way of the set is valid, one enabled way is replaced, chosen by a round-robin pointer of the bank. The pointer moves to the way above each victim when the allocating request's result is known, and at no other time. Which enabled way is replaced when several allocations to one bank overlap is not specified. The answer is then *evicted* with the victim's sharers, followed by the victim's line address, so that the home agent can invalidate it. With every way of the bank disabled, an allocating miss answers *miss* and allocates nothing. A disabled way is never allocated, but it is still compared, so that its entries are answered and updated until they are evicted.
 
 Illegal requests
 ~~~~~~~~~~~~~~~~
@@ -150,7 +151,7 @@ While the slice is disabled, the entries are not updated, so they no longer reco
 Latency
 ~~~~~~~
 
-Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 10 cycles on every port and for every bank. An answer from the mirror copy (failover) takes 18 to 20 cycles without contention, 20 when the mirror bank's cycles are already taken by two mirror writes. Contention means other answers waiting for the same response port, or a response port without credits. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
+Latency is counted from the clock edge at which the slice samples ``reqN_valid`` to the edge at which the mesh stop samples ``rspN_valid`` for the answer. Without contention, a request that needs a bank is answered in 10 cycles on every port and for every bank. An answer from the mirror copy (failover) takes 18 to 20 cycles without contention, 20 when the mirror bank's cycles are already taken by two mirror writes. Contention means other requests for the same bank in the same cycle, a request of the same port granted to that bank in the previous cycle, a write or failover read that takes the bank's cycle, an older request to the same set still in flight, answer slots of the port in that bank all reserved, a full write-ordering table in that bank, other answers waiting for the same response port, or a response port without credits. Illegal, disabled and configuration answers need no bank and are also answered within 10 cycles without contention.
 
 Throughput
 ~~~~~~~~~~
@@ -164,6 +165,7 @@ Every request receives exactly one answer, matched to it by its transaction ID. 
 
 - Requests from one port to the same bank are served in the order in which they arrived, and their answers leave that port in that order, except that an answer that fails over leaves later than the answers of younger requests to other sets.
 - Requests from one port to different banks may be served in any order, and their answers may leave in any order.
+- A *disabled* answer keeps its place among the answers of its port's requests to the bank that its line maps to. An *illegal* answer may leave in any order against the port's other answers.
 - Requests from different ports are served in some order of the slice's choosing, including requests to the same set or the same line. Every answer is the one that a serial execution of all requests in that order gives, with the victim tables as part of the state. The order between ports is free.
 - A port sends at most one answer flit per cycle, and the two flits of an *evicted* answer leave on consecutive cycles.
 
@@ -211,9 +213,10 @@ Index Name              Bits      Reset   Function
 4     WAY_DISABLE3      [9:0]     0       bank 3
 5     INJECT            [0]       0       arm, reads as zero
                         [2:1]     0       bank whose entries are damaged
-                        [4:3]     0       copies: 1 primary, 2 mirror, 3 both
+                        [4:3]     0       copies: 0 none, 1 primary, 2 mirror, 3 both
                         [10:5]    0       first bit position, 0 to 63
                         [16:11]   0       second bit position, 0 to 63
+                                          when both positions are equal, that bit is flipped once
                         [17]      0       flip the second bit as well
 6     ERROR_FIRST       [0]       0       an error has been logged (read only)
                         [2:1]     0       kind: 1 corrected, 2 failover, 3 uncorrectable
@@ -228,7 +231,7 @@ Index Name              Bits      Reset   Function
                         [2]       0       an uncorrectable answer is pending (read only)
 ===== ================= ========= ======= ===========================================================
 
-Bits of a register that are not listed read as zero. ``err_irq`` is high while the interrupt enable and the pending flag are both 1.
+Bits of a register that are not listed read as zero. ``err_irq`` is high while the interrupt enable and the pending flag are both 1. ``err_irq`` changes in the cycle in which the interrupt enable or the pending flag changes, before the answer of the request that changed it leaves the slice.
 
 Configuration ordering
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +248,9 @@ Every entry is stored twice, once in its own bank (the primary copy) and once in
 - A hit in a readable way is a valid answer, whatever the other ways hold.
 - When no way hits in either copy and some way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, the event is logged, and the pending flag is set.
 
-ERROR_COUNT counts one corrected event for each bank read in which at least one word was corrected, one failover event for each failover, and one uncorrectable event for each *uncorrectable* answer. ERROR_FIRST keeps the first event after reset or after a clear. Of events in the same cycle, the one of the lowest bank is kept. For a corrected event, bank, row and way name the corrected word (the lowest corrected way of that read). For a failover and an uncorrectable answer they name the primary bank, the set (row 0 to 127) and the lowest uncorrectable way of the primary.
+When several words of one read are corrected, the lowest corrected way is written back. A way that is uncorrectable in the mirror copy alone does not make a failover's answer *uncorrectable*, and a failover that replaces a line passes over it to the next enabled way that the mirror copy can read.
+
+ERROR_COUNT counts one corrected event for each bank read in which at least one word was corrected, one failover event for each failover, and one uncorrectable event for each *uncorrectable* answer. ERROR_FIRST keeps the first event after reset or after a clear. An event is logged in the cycle of its read's result, and a failover event when its failover read is issued, which is after the corrected event of the lookup that started it. Of events in the same cycle, the one of the lowest bank is kept. For a corrected event, bank, row and way name the corrected word (the lowest corrected way of that read). For a failover and an uncorrectable answer they name the primary bank, the set (row 0 to 127) and the lowest uncorrectable way of the primary.
 
 Error injection
 ~~~~~~~~~~~~~~~
