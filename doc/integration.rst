@@ -152,7 +152,7 @@ top          rails and M5 straps in its own rows, M7     M8 straps 0.544 um wide
                                                          80/11 um apart for each net
 ============ =========================================== ================================================
 
-The bumps stand on a 40 um grid in alternate columns, VSS in the columns from x = 19.2 um and VDD in those from x = 59.2 um, in rows from y = 30.2 um. Three M9 straps of a net lie under each 16 um pad of that net. Via stacks join the M8 straps to the banks' M5 straps, and over the crossbar M7 straps join the crossbar's M6 straps to M8.
+The bumps stand on a 40 um grid in alternate columns, VSS in the columns from x = 19.2 um and VDD in those from x = 59.2 um, in eight rows from y = 14.44 um, centred on the die. Three M9 straps of a net lie under each 16 um pad of that net. Via stacks join the M8 straps to the banks' M5 straps, and over the crossbar M7 straps join the crossbar's M6 straps to M8.
 
 The static IR-drop limit of 3% of the supply on each rail is shared between the levels, since their drops add: 2.5% for the top, from the bumps to the partitions' pins, and 0.5% inside each partition. The SRAMs are taken at 4.5 mW each at full activity (estimate).
 
@@ -263,7 +263,6 @@ Known limits and open items
 
 - The block is not signed off, and no level of the second plan is routed. The open items of each level are listed in the sign-off's pending list, and every figure above that needs the final layout is not yet measured.
 - The crossbar starts at 40% utilization and not at 50%, because its band's height is set by the wiring that crosses it from west to east.
-- The sign-off's bump points in the top's power configuration run in rows up to y = 318.2 um, which was inside the first full pass's die (340.47 um high) but lies beyond the second plan's 308.88 um. The bump plan must be set again for this die before the top's IR drop is signed off.
 - The SRAM has a typical view only, so every timing figure through an SRAM and the partitions' slow and fast models are estimates.
 - ``budgets.csv`` gives a group's derivation only where the constraints have a comment right above that group. The groups without one (the crossbar's ``res_*``, ``to_top`` and relay inputs, the bank's commands other than those to the SRAMs, ``scan_out``) are derived in the physical design documents named above.
 - The hand-off and its measurements have been run only on the first full pass's databases.

@@ -249,7 +249,7 @@ The global router of the route stage (FastRoute) gives the top no capacity on M7
 Power
 ~~~~~
 
-VDD and VSS come from bumps on a 40 um grid, in alternate columns, VSS from x = 19.2 um and VDD from x = 59.2 um, in rows from y = 30.2 um. The top's mesh has M9 straps 1.8 um wide, 80/11 um apart for each net and alternating, so that three straps of a net lie under each 16 um pad of that net (two under the first VSS column, at the die's west end), and M8 straps 0.544 um wide every 1.08 um, alternating, so that every bank M5 strap meets an M8 strap of its net every 2.16 um. Via stacks join the M8 straps to the banks' M5 straps and to the top's own M5 straps where they cross. Over a bank, ``flow/barcoo_sf/pdn_post.tcl`` keeps them under every second M8 strap of each net over the SRAMs, every sixth over the logic band, and all within 2.2 um of the bank's middle, so that M6 has free rows for the relays and the link; the bank's own drop with its current fed at those stacks rose from 0.28% to 0.34% against its 0.5% share (run top-final-ir-1). The stacks' cuts stand 80 nm apart in both directions, and the M8 width keeps the stacks' M6 landing within the 640 nm that M6 allows across its direction. Over the crossbar, M7 straps (0.544 um wide, 11.4 um apart for each net, each centred in a column of the global router's 0.57 um grid) cross the crossbar's M6 straps and meet the M8 straps. In the strips, the top's own rows have M1 and M2 rails and M5 straps, stacked up to M8. The M6 to M7 vias use a cut pitch of 0.34 um along the strap and 0.08 um across it, and the M8 to M9 vias 0.114 um, to meet the via spacing rules.
+VDD and VSS come from bumps on a 40 um grid, in alternate columns, VSS from x = 19.2 um and VDD from x = 59.2 um, in eight rows from y = 14.44 um, centred on the die. The top's mesh has M9 straps 1.8 um wide, 80/11 um apart for each net and alternating, so that three straps of a net lie under each 16 um pad of that net (two under the first VSS column, at the die's west end), and M8 straps 0.544 um wide every 1.08 um, alternating, so that every bank M5 strap meets an M8 strap of its net every 2.16 um. Via stacks join the M8 straps to the banks' M5 straps and to the top's own M5 straps where they cross. Over a bank, ``flow/barcoo_sf/pdn_post.tcl`` keeps them under every second M8 strap of each net over the SRAMs, every sixth over the logic band, and all within 2.2 um of the bank's middle, so that M6 has free rows for the relays and the link; the bank's own drop with its current fed at those stacks rose from 0.28% to 0.34% against its 0.5% share (run top-final-ir-1). The stacks' cuts stand 80 nm apart in both directions, and the M8 width keeps the stacks' M6 landing within the 640 nm that M6 allows across its direction. Over the crossbar, M7 straps (0.544 um wide, 11.4 um apart for each net, each centred in a column of the global router's 0.57 um grid) cross the crossbar's M6 straps and meet the M8 straps. In the strips, the top's own rows have M1 and M2 rails and M5 straps, stacked up to M8. The M6 to M7 vias use a cut pitch of 0.34 um along the strap and 0.08 um across it, and the M8 to M9 vias 0.114 um, to meet the via spacing rules.
 
 The static drop at the top is dominated by the two top layers, since sign-off takes each bank's current at its pins and the mesh carries it from the bumps: with one M9 strap 16 um apart under each pad, half of the 24.8 mV of run top-route-10 fell on that strap between the pad and the bank's centre row. The sign-off bump points (``power.sources`` in ``signoff/barcoo_sf.toml``) are five points 4 um apart on each strap under a pad.
 
