@@ -60,7 +60,7 @@
       "+test=failover",
       "+test=ordering,mirror",
       "+test=reset",
-      "+test=config",
+      "+test=config,all_ways_disabled",
       "+test=backpressure,slots",
       "+test=table",
       "+test=eviction,victim",

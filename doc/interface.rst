@@ -133,7 +133,7 @@ Each bank keeps the line address of every line that it has replaced in a victim 
 
 Without the table a READ_UNIQUE of a victim could be answered *allocated* while the victim's old sharers still held it. The home agent must therefore treat *retry* as "send the request again later", and must not assume that a line is free before its VICTIM_DONE has been answered. A cluster named in an *evicted* answer whose own request for the victim line is still open is invalidated only after that request's answer has arrived, and VICTIM_DONE waits for it, because the open answer may grant the cluster the line again. A failover answer that replaces a line takes its victim entry as a normal replacement does.
 
-Allocation takes the lowest invalid way that is enabled. When every enabled way of the set is valid, one enabled way is replaced, chosen by a round-robin pointer of the bank. The pointer moves to the way above each victim when the allocating request's result is known, so that requests answered one at a time replace the enabled ways in turn. Which enabled way is replaced when several allocations to one bank overlap is not specified. The answer is then *evicted* with the victim's sharers, followed by the victim's line address, so that the home agent can invalidate it. With every way of the bank disabled, an allocating miss answers *miss* and allocates nothing. A disabled way is never allocated, but it is still compared, so that its entries are answered and updated until they are evicted.
+Allocation takes the lowest invalid way that is enabled. When every enabled way of the set is valid, one enabled way is replaced, chosen by a round-robin pointer of the bank. The pointer moves to the way above each victim when the allocating request's result is known, so that requests answered one at a time replace the enabled ways in turn. Which enabled way is replaced when several allocations to one bank overlap is not specified. The answer is then *evicted* with the victim's sharers, followed by the victim's line address, so that the home agent can invalidate it. While every way of a bank is disabled, a LOOKUP, READ_SHARED or READ_UNIQUE that misses in it is answered *disabled* with every sharer bit set and allocates nothing, as in a disabled slice, so that the home agent snoops every cluster. Before a way of such a bank is enabled again, every cluster must write back and drop every line of the bank, as before the slice enable is set again (see Disabled slice), because a line taken in the meantime has an owner that no entry records. A disabled way is never allocated, but it is still compared, so that its entries are answered and updated until they are evicted.
 
 Illegal requests
 ~~~~~~~~~~~~~~~~

@@ -78,7 +78,7 @@ Bank   Position     Rows 128 to 255 mirror
 3      south-east   bank 0
 ====== ============ =========================================
 
-Allocation takes the lowest invalid enabled way, or else the next enabled way at or after the bank's round-robin pointer. The crossbar keeps one pointer per bank and sends it with each command (``cmd_pointer``), together with the bank's enabled ways (``cmd_way_enable``). A failover read therefore chooses its victim in the mirror bank as the primary bank would. A disabled way is never allocated but is still compared, so its entries are answered and updated until they are evicted.
+Allocation takes the lowest invalid enabled way, or else the next enabled way at or after the bank's round-robin pointer. The crossbar keeps one pointer per bank and sends it with each command (``cmd_pointer``), together with the bank's enabled ways (``cmd_way_enable``). A failover read therefore chooses its victim in the mirror bank as the primary bank would. A disabled way is never allocated but is still compared, so its entries are answered and updated until they are evicted. With no way enabled in ``cmd_way_enable``, a LOOKUP, READ_SHARED or READ_UNIQUE that misses is answered *disabled*, by a failover read as by a lookup, since both carry the primary bank's mask.
 
 Pipeline and latency
 --------------------

@@ -683,6 +683,12 @@ package sf_model_pkg;
           default: ;
         endcase
         if (new_state != old_state || new_sharers != old_sharers) write_update(bank, set, hit_way, new_state, tag, new_sharers);
+      end else if (enabled == 0 && opcode != OP_EVICT) begin
+        // with every way of the bank disabled a miss cannot be recorded, so the home agent snoops every cluster
+        if (answer[27:24] != ST_DISABLED || answer[23:0] != ALL_SHARERS) begin
+          return undo($sformatf("%s %06h, expected disabled (every way of bank %0d disabled)", status_name(answer[27:24]),
+                                answer[23:0], bank));
+        end
       end else if (!allocating) begin
         if (answer[27:24] != ST_MISS || answer[23:0] != 0) begin
           return undo($sformatf("%s %06h, expected miss", status_name(answer[27:24]), answer[23:0]));

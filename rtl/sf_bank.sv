@@ -361,6 +361,7 @@ module sf_bank
   logic [TAG_WIDTH-1:0]   match_tag;
   logic                   match_hit;
   logic                   match_allocate;
+  logic                   match_disabled;
   logic                   match_evict;
   logic [WAY_BITS-1:0]    match_way;
   logic [ENTRY_WIDTH-1:0] match_entry;
@@ -395,6 +396,7 @@ module sf_bank
     .match_tag(match_tag),
     .match_hit(match_hit),
     .match_allocate(match_allocate),
+    .match_disabled(match_disabled),
     .match_evict(match_evict),
     .match_way(match_way),
     .match_entry(match_entry),
@@ -464,6 +466,7 @@ module sf_bank
     .match_tag(match_tag),
     .match_hit(match_hit),
     .match_allocate(match_allocate),
+    .match_disabled(match_disabled),
     .match_evict(match_evict),
     .match_way(match_way),
     .match_entry(match_entry),

@@ -9,6 +9,7 @@ module sf_bank_answer
   input  logic [CLUSTERS-1:0]  sharers,
   input  logic                 evicted,
   input  logic                 allocated,
+  input  logic                 disabled,
   input  logic [TXN_WIDTH-1:0] txn,
   input  logic [1:0]           bank,
   input  logic [6:0]           set,
@@ -40,6 +41,9 @@ module sf_bank_answer
     end else if (allocated) begin
       status = ST_ALLOCATED;
       vector = '0;
+    end else if (disabled) begin
+      status = ST_DISABLED;
+      vector = '1;
     end else begin
       status = ST_MISS;
       vector = '0;

@@ -22,6 +22,7 @@ module sf_bank_match
   output logic [TAG_WIDTH-1:0]              match_tag,
   output logic                              match_hit,
   output logic                              match_allocate,
+  output logic                              match_disabled,
   output logic                              match_evict,
   output logic [WAY_BITS-1:0]               match_way,
   output logic [ENTRY_WIDTH-1:0]            match_entry,
@@ -132,15 +133,19 @@ module sf_bank_match
   end
 
   // outcome
+  // with every way of the bank disabled no entry can record a miss, so a LOOKUP, READ_SHARED or
+  // READ_UNIQUE that misses is answered disabled and the home agent snoops every cluster
   logic allocating;
   logic failover;
   logic uncorrectable;
   logic allocate;
+  logic disabled;
 
   assign allocating = (read_opcode == OP_READ_SHARED[2:0]) | (read_opcode == OP_READ_UNIQUE[2:0]);
   assign failover = ~read_failover & ~hit & (|read_bad);
   assign uncorrectable = read_failover & ~hit & (|(read_bad & read_primary_bad));
   assign allocate = allocating & ~hit & wrap_found & ~failover & ~uncorrectable;
+  assign disabled = (allocating | (read_opcode == OP_LOOKUP[2:0])) & ~hit & ~(|read_way_enable) & ~failover & ~uncorrectable;
 
   // way select
   logic [WAYS-1:0]        select;
@@ -224,6 +229,7 @@ module sf_bank_match
     match_tag <= read_tag;
     match_hit <= hit;
     match_allocate <= allocate;
+    match_disabled <= disabled;
     match_evict <= allocate & ~free_found;
     match_way <= hit ? hit_way : victim_way;
     match_entry <= selected_entry;

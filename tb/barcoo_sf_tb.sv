@@ -2361,10 +2361,10 @@ module barcoo_sf_tb;
       evict_one(p, b ^ 1, 30 + b, 3189 + 100 * b, victim);
       victim_done(p, victim);
 
-      // with every way disabled an allocation needs no victim
+      // with every way disabled an allocation needs no victim, and is answered disabled
       cfg_write(REG_WAY_DISABLE0 + b, 24'h3ff);
       run(p, OP_READ_UNIQUE, 22, sb.line_of(b, 24, 3180 + 100 * b), id, 0);
-      expect_status(id, ST_MISS);
+      expect_status(id, ST_DISABLED);
       cfg_write(REG_WAY_DISABLE0 + b, 0);
 
       // one entry freed, one replacement served, then full again
@@ -2680,6 +2680,88 @@ module barcoo_sf_tb;
 `endif
   endtask
 
+  // every way of bank 1 disabled: a miss is answered as by a disabled slice, so that the home agent snoops every
+  // cluster, while the disabled ways are still compared and updated; a failover read takes the primary's mask, and
+  // a way lost in both copies still answers uncorrectable
+  task automatic test_all_ways_disabled();
+    int id;
+    int worst;
+    int failover_worst;
+    int failover_best;
+    logic [39:0] line;
+    logic [39:0] kept;
+    logic [39:0] damaged;
+    logic [39:0] lost;
+    worst = 0;
+    failover_worst = 0;
+    failover_best = 99;
+    line = sb.line_of(1, 30, 9700);
+    kept = sb.line_of(1, 31, 9701);
+    damaged = sb.line_of(1, 32, 9702);
+    lost = sb.line_of(1, 33, 9703);
+
+    // a resident line, a way uncorrectable in the primary only, and a way lost in both copies
+    run(0, OP_READ_UNIQUE, 2, kept, id);
+    inject(1, 1, 6, 44, 1);
+    run(0, OP_READ_UNIQUE, 2, damaged, id);
+    inject(1, 3, 7, 45, 1);
+    run(0, OP_READ_UNIQUE, 2, lost, id);
+    tick(10);
+    cfg_write(REG_ERROR_CONTROL, 2);
+
+    // two clusters ask for one line that no way can hold
+    cfg_write(REG_WAY_DISABLE0 + 1, 24'h0003ff);
+    run(0, OP_READ_UNIQUE, 3, line, id);
+    expect_answer(id, ST_DISABLED, ALL_SHARERS);
+    sb.check_latency(id, 10, worst);
+    run(1, OP_READ_UNIQUE, 4, line, id);
+    expect_answer(id, ST_DISABLED, ALL_SHARERS);
+    sb.check_latency(id, 10, worst);
+    run(2, OP_LOOKUP, 0, line, id);
+    expect_answer(id, ST_DISABLED, ALL_SHARERS);
+    sb.check_latency(id, 10, worst);
+    run(3, OP_READ_SHARED, 5, line, id);
+    expect_answer(id, ST_DISABLED, ALL_SHARERS);
+    sb.check_latency(id, 10, worst);
+    run(3, OP_EVICT, 3, line, id);
+    expect_answer(id, ST_MISS, '0);
+
+    // the other banks allocate as before
+    run(2, OP_READ_UNIQUE, 3, sb.line_of(2, 30, 9704), id);
+    expect_answer(id, ST_ALLOCATED, '0);
+
+    // hits in the disabled ways
+    run(1, OP_LOOKUP, 0, kept, id);
+    expect_answer(id, ST_HIT_UNIQUE, 24'h000004);
+    run(2, OP_READ_SHARED, 6, kept, id);
+    expect_answer(id, ST_HIT_UNIQUE, 24'h000004);
+    run(3, OP_EVICT, 2, kept, id);
+    expect_answer(id, ST_HIT_SHARED, 24'h000044);
+    run(0, OP_LOOKUP, 0, kept, id);
+    expect_answer(id, ST_HIT_SHARED, 24'h000040);
+
+    // a miss served from the mirror copy, which repairs the primary, and a set with a way lost in both copies
+    timed_failover(1, OP_READ_SHARED, 7, sb.line_of(1, 32, 9705), failover_worst, failover_best);
+    expect_answer(sb.next_id - 1, ST_DISABLED, ALL_SHARERS);
+    run(1, OP_LOOKUP, 0, sb.line_of(1, 32, 9705), id);
+    expect_answer(id, ST_DISABLED, ALL_SHARERS);
+    sb.check_latency(id, 10, worst);
+    run(1, OP_LOOKUP, 0, damaged, id);
+    expect_answer(id, ST_HIT_UNIQUE, 24'h000004);
+    timed_failover(2, OP_READ_UNIQUE, 8, sb.line_of(1, 33, 9706), failover_worst, failover_best);
+    expect_answer(sb.next_id - 1, ST_UNCORRECTABLE, ALL_SHARERS);
+    cfg_read(REG_ERROR_COUNT);
+    cfg_read(REG_ERROR_FIRST);
+
+    // enabled again, the slice does not check that the clusters have written the bank's lines back
+    cfg_write(REG_WAY_DISABLE0 + 1, 24'h000000);
+    run(0, OP_READ_UNIQUE, 5, line, id);
+    expect_answer(id, ST_ALLOCATED, '0);
+    run(1, OP_LOOKUP, 0, line, id);
+    expect_answer(id, ST_HIT_UNIQUE, 24'h000020);
+    $display("all ways disabled: answers in %0d cycles at most, failovers in %0d to %0d", worst, failover_best, failover_worst);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "latency": test_latency();
@@ -2695,6 +2777,7 @@ module barcoo_sf_tb;
       "victim": test_victim();
       "slots": test_slots();
       "mirror": test_mirror();
+      "all_ways_disabled": test_all_ways_disabled();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask
