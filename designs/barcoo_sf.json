@@ -57,10 +57,10 @@
     "plusargs": [
       "+test=latency",
       "+test=workload",
-      "+test=failover",
+      "+test=failover,uncorrectable_repair",
       "+test=ordering,mirror",
       "+test=reset",
-      "+test=config",
+      "+test=config,all_ways_disabled",
       "+test=backpressure,slots",
       "+test=table",
       "+test=eviction,victim",

@@ -134,7 +134,7 @@ Each bank keeps the line address of every line that it has replaced in a victim 
 
 Without the table a READ_UNIQUE of a victim could be answered *allocated* while the victim's old sharers still held it. The home agent must therefore treat *retry* as "send the request again later", and must not assume that a line is free before its VICTIM_DONE has been answered. A cluster named in an *evicted* answer whose own request for the victim line is still open is invalidated only after that request's answer has arrived, and VICTIM_DONE waits for it, because the open answer may grant the cluster the line again. A failover answer that replaces a line takes its victim entry as a normal replacement does.
 
-Allocation takes the lowest invalid way that is enabled. When every enabled way of the set is valid, one enabled way is replaced, chosen by a round-robin pointer of the bank. The pointer moves to the way above each victim when the allocating request's result is known, and at no other time. Which enabled way is replaced when several allocations to one bank overlap is not specified. The answer is then *evicted* with the victim's sharers, followed by the victim's line address, so that the home agent can invalidate it. With every way of the bank disabled, an allocating miss answers *miss* and allocates nothing. A disabled way is never allocated, but it is still compared, so that its entries are answered and updated until they are evicted.
+Allocation takes the lowest invalid way that is enabled. When every enabled way of the set is valid, one enabled way is replaced, chosen by a round-robin pointer of the bank. The pointer moves to the way above each victim when the allocating request's result is known, and at no other time. Which enabled way is replaced when several allocations to one bank overlap is not specified. The answer is then *evicted* with the victim's sharers, followed by the victim's line address, so that the home agent can invalidate it. While every way of a bank is disabled, a LOOKUP, READ_SHARED or READ_UNIQUE that misses in it is answered *disabled* with every sharer bit set and allocates nothing, as in a disabled slice, so that the home agent snoops every cluster. Before a way of such a bank is enabled again, every cluster must write back and drop every line of the bank, as before the slice enable is set again (see Disabled slice), because a line taken in the meantime has an owner that no entry records. A disabled way is never allocated, but it is still compared, so that its entries are answered and updated until they are evicted.
 
 Illegal requests
 ~~~~~~~~~~~~~~~~
@@ -246,7 +246,7 @@ Every entry is stored twice, once in its own bank (the primary copy) and once in
 - A word with one flipped bit is corrected. The answer uses the corrected value, the event is logged as *corrected*, and the corrected word is written back to the primary copy when the request writes nothing else.
 - When no way of the primary set hits and a way of it is uncorrectable, the request is served from the mirror copy (failover). The failover is logged, the answer is the one that the mirror copy gives, and the answer takes at most 20 cycles. A request that modifies the entry writes its update to both copies. Otherwise the lowest way that is uncorrectable in the primary and readable in the mirror is rewritten in the primary from the mirror. Further damaged ways are repaired by later failovers.
 - A hit in a readable way is a valid answer, whatever the other ways hold.
-- When no way hits in either copy and some way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, the event is logged, and the pending flag is set.
+- When no way hits in either copy and some way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, the event is logged, and the pending flag is set. The primary copy is still repaired, or its corrected word written back, as for any other failover.
 
 When several words of one read are corrected, the lowest corrected way is written back. A way that is uncorrectable in the mirror copy alone does not make a failover's answer *uncorrectable*, and a failover that replaces a line passes over it to the next enabled way that the mirror copy can read.
 
