@@ -3,9 +3,10 @@
 set_global_routing_layer_adjustment M5 0.15
 
 # the band's busiest cut, east of the east channel, is crossed on m2 and m4; m4 carries no
-# cell pins in the band, so it is derated as m5 is. At a fifth the cut overflowed by 53 once
-# the mirror link's outputs were loaded with 40 fF and their drivers grew
-set_global_routing_layer_adjustment M4 0.15
+# cell pins in the band, so it is derated least. That cut overflowed by 53 at a fifth once the
+# mirror link's outputs were loaded with 40 fF, and by one track a routing cell (24) at 0.15
+# once the bank answered misses in a fully disabled bank and kept failover write-backs
+set_global_routing_layer_adjustment M4 0.10
 
 set block [ord::get_db_block]
 
