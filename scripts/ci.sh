@@ -1,7 +1,7 @@
 #!/bin/bash
 # the checks of every landing: bench, coverage and mutants, the bank through placement,
-# early sign-off of every level, the floorplan, flat-timing, mirror-order and failover-payload
-# checks on their bad inputs, and the four-state run
+# early sign-off of every level, the floorplan and SLVT share of the placed bank, the flat-timing,
+# SLVT, mirror-order and failover-payload checks on their bad inputs, and the four-state run
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,7 +36,9 @@ bench_xbar=$!
   run place_bank make bank-place NUM_CORES=4 &&
   run early_bank signoff run signoff/sf_bank.toml --early build/sf_bank/3_place.odb --out "$out/early_sf_bank" -j 2 &&
   run floorplan_bank env CHECK_LEVEL=sf_bank CHECK_DB=build/sf_bank/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl &&
-  run flat_timing_bad tests/flat_timing_bad.sh build/sf_bank/3_place.odb
+  run flat_timing_bad tests/flat_timing_bad.sh build/sf_bank/3_place.odb &&
+  run slvt_bank make --no-print-directory check-slvt SLVT_DBS=sf_bank:build/sf_bank/3_place.odb &&
+  run slvt_bad tests/check_slvt_bad.sh build/sf_bank/3_place.odb
 ) &
 flow_bank=$!
 

@@ -15,9 +15,7 @@ proc stop {text} {
   exit 1
 }
 
-# threshold flavour by the kit's cell name ending
-set flavours {SL SLVT L LVT R RVT}
-set flavour_pattern {_ASAP7_75t_(SL|L|R)$}
+source [file join [file dirname [info script]] vt_mix.tcl]
 
 set blocks {}
 foreach entry $::env(LAYOUT_DBS) {
@@ -62,18 +60,6 @@ proc intersection {a b} {
     return {}
   }
   list [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}]
-}
-
-proc physical_only {master} {
-  if {[$master isFiller]} {
-    return 1
-  }
-  foreach terminal [$master getMTerms] {
-    if {[$terminal getSigType] ni {POWER GROUND}} {
-      return 0
-    }
-  }
-  return 1
 }
 
 # hard placement blockages inside the core, which the specification takes out of the core area
@@ -153,19 +139,8 @@ foreach instance [$top getInsts] {
 note [format "%-10s %6s %8s %8s %8s %8s %8s %8s" level copies cells SLVT LVT RVT other SLVT_pct]
 set slice {}
 foreach level [dict keys $blocks] {
-  set counts [dict create SLVT 0 LVT 0 RVT 0 other 0]
-  foreach instance [[dict get $blocks $level final] getInsts] {
-    set master [$instance getMaster]
-    if {[$master isBlock] || [physical_only $master]} {
-      continue
-    }
-    if {[regexp $flavour_pattern [$master getName] -> suffix]} {
-      dict incr counts [dict get $flavours $suffix]
-    } else {
-      dict incr counts other
-    }
-  }
-  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set counts [vt_counts [dict get $blocks $level final]]
+  set total [vt_total $counts]
   set copies [expr {$level eq "barcoo_sf" ? 1 : ([dict exists $placed $level] ? [dict get $placed $level] : 0)}]
   if {!$copies} {
     stop "the top places no $level"

@@ -26,7 +26,7 @@ SIGNOFF_FLOORPLANS := $(addprefix signoff-floorplan-,sf_bank sf_xbar barcoo_sf)
 SIGNOFF_SCANS := $(addprefix signoff-scan-,sf_bank sf_xbar barcoo_sf)
 
 # the hand-off comes last, since it reads the sign-off's extraction of every level
-signoff-checks: $(SIGNOFF_RUNS) flat-timing $(SIGNOFF_FLOORPLANS) $(SIGNOFF_SCANS) signoff-xcheck check-keepout handoff
+signoff-checks: $(SIGNOFF_RUNS) flat-timing $(SIGNOFF_FLOORPLANS) $(SIGNOFF_SCANS) signoff-xcheck check-keepout check-slvt handoff
 
 $(SIGNOFF_RUNS): signoff-run-%:
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(NUM_CORES)
