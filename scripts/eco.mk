@@ -35,8 +35,8 @@ build/$(1)/6_final.odb:
 
 # the source's SDC was written by the flow after the tree, and the later steps read it;
 # the route runs in sessions of its own until no kept wire stops it
-build/$(1)_eco/5_2_route.odb: build/$(1)/6_final.odb scripts/eco.tcl scripts/eco_route.tcl flow/$(1)/func.sdc \
-  flow/$(1)/eco.mk $$($(1).ECO_TCL)
+build/$(1)_eco/5_2_route.odb: build/$(1)/6_final.odb scripts/eco.tcl scripts/vt_mix.tcl scripts/slvt.mk scripts/eco_route.tcl \
+  flow/$(1)/func.sdc flow/$(1)/eco.mk $$($(1).ECO_TCL)
 	rm -rf build/$(1)_eco
 	mkdir -p build/$(1)_eco/logs build/$(1)_eco/reports build/$(1)_eco/objects
 	cp build/$(1)/6_final.sdc build/$(1)_eco/5_1_grt.sdc
@@ -47,7 +47,7 @@ build/$(1)_eco/5_2_route.odb: build/$(1)/6_final.odb scripts/eco.tcl scripts/eco
 	  ECO_CHAIN_SETUP_FLOOR=$$($(1).ECO_CHAIN_SETUP_FLOOR) ECO_KEEP_OUT="$$($(1).ECO_KEEP_OUT)" \
 	  ECO_TCL="$$($(1).ECO_TCL)" ECO_KEEP_MACRO_NETS=$$(or $$($(1).ECO_KEEP_MACRO_NETS),1) \
 	  ECO_CASE_ANALYSIS="$$($(1).ECO_CASE_ANALYSIS)" ECO_SETUP_MOVES=$$($(1).ECO_SETUP_MOVES) \
-	  ECO_SETUP_CASE_ANALYSIS="$$($(1).ECO_SETUP_CASE_ANALYSIS)"
+	  ECO_SETUP_CASE_ANALYSIS="$$($(1).ECO_SETUP_CASE_ANALYSIS)" ECO_SLVT_LIMIT=$$(SLVT_LIMIT)
 	for attempt in $$$$(seq $$($(1).ECO_ROUTE_ATTEMPTS)); do \
 	  rm -f build/$(1)_eco/5_2_eco.retry; \
 	  $$(call orfs_eco_$(1),run) RUN_SCRIPT=$$(CURDIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$$$attempt \

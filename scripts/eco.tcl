@@ -56,6 +56,23 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [pin_key $net]
 }
 
+# swaps stop at the requirements' SLVT share, counted as make signoff counts it; the count is
+# renewed at each caller, since the repair and the level's own steps add and resize cells
+source [file join [file dirname [info script]] vt_mix.tcl]
+set slvt_limit $::env(ECO_SLVT_LIMIT)
+set slvt_refused {}
+proc count_slvt {} {
+  set counts [vt_counts $::block]
+  set ::slvt_cells [dict get $counts SLVT]
+  set ::vt_cells [vt_total $counts]
+}
+proc slvt_room {} {
+  expr {int(floor($::slvt_limit * $::vt_cells / 100.0)) - $::slvt_cells}
+}
+count_slvt
+utl::info FLW 990 [format "eco: %d of %d cells in SLVT at the start, room for %d more under %s%%" \
+  $slvt_cells $vt_cells [slvt_room] $slvt_limit]
+
 proc swap_to_fast {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master match footprint]} {
@@ -65,7 +82,12 @@ proc swap_to_fast {inst} {
   if {[[ord::get_db] findMaster $fast] eq "NULL" || [get_lib_cells -quiet */$fast] eq ""} {
     return 0
   }
+  if {[slvt_room] <= 0} {
+    dict set ::slvt_refused [$inst getName] 1
+    return 0
+  }
   replace_cell [$inst getName] $fast
+  incr ::slvt_cells
   return 1
 }
 
@@ -98,6 +120,7 @@ proc drives_clock {inst} {
 
 proc swap_setup_paths {margin} {
   setup_case_analysis 1
+  count_slvt
   set swaps 0
   for {set round 0} {$round < 20} {incr round} {
     set count 0
@@ -118,13 +141,14 @@ proc swap_setup_paths {margin} {
   return [list $swaps $round]
 }
 lassign [swap_setup_paths $::env(ECO_SETUP_MARGIN)] swaps round
-utl::info FLW 972 "eco: $swaps flavour swaps for setup in $round rounds"
+utl::info FLW 972 "eco: $swaps flavour swaps for setup in $round rounds, [dict size $slvt_refused] cells refused at the SLVT limit"
 report_worst_slack -max
 
 # drivers of pins over the slew limit are swapped the same way
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set slew_report [utl::teeStringEnd]
+count_slvt
 foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} continue
@@ -228,7 +252,13 @@ foreach script $::env(ECO_TCL) {
   source $script
 }
 
-# repair on the extracted wires
+# repair on the extracted wires; once the swaps have used the SLVT room, the repair may not
+# choose SLVT cells either
+count_slvt
+if {[slvt_room] <= 0} {
+  utl::info FLW 991 "eco: no SLVT room left, so the repair uses no SLVT cell"
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 # sizing and buffering for setup send their nets back to the router; a level can bound the
 # repair's moves (ECO_SETUP_MOVES, 0 for none) where its routes are crowded
@@ -249,17 +279,13 @@ foreach name $kept_nets {
   [$block findNet $name] setDoNotTouch 0
 }
 
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
+# the repair's own choices can still cross the limit, and then the round stops without a database
+count_slvt
+utl::info FLW 976 [format "eco: %d of %d cells in SLVT (%.2f%%)" $slvt_cells $vt_cells [expr {100.0 * $slvt_cells / $vt_cells}]]
+if {[slvt_room] < 0} {
+  utl::error FLW 992 [format "eco: %d of %d cells in SLVT after the repair, over the %s%% limit" $slvt_cells $vt_cells \
+    $slvt_limit]
 }
-utl::info FLW 976 [format "eco: %d of %d core cells in SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 # only new and resized cells are legalized; every other cell keeps its place
 set status_before [dict create]

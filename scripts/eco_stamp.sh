@@ -19,8 +19,8 @@ digest() {
 if [ "$round" = eco ]; then
   sourced=$(grep -ho 'scripts/[A-Za-z0-9_]*\.tcl' flow/"$level"/eco_*.tcl 2>/dev/null | sort -u || true)
   # shellcheck disable=SC2086
-  now=$(digest build/"$level"/stage?.digest scripts/eco.mk scripts/eco.tcl scripts/eco_route.tcl \
-    "flow/$level/func.sdc" "flow/$level/eco.mk" flow/"$level"/eco_*.tcl $sourced)
+  now=$(digest build/"$level"/stage?.digest scripts/eco.mk scripts/eco.tcl scripts/vt_mix.tcl scripts/slvt.mk \
+    scripts/eco_route.tcl "flow/$level/func.sdc" "flow/$level/eco.mk" flow/"$level"/eco_*.tcl $sourced)
 elif [ "$round" = fix ]; then
   # the round's steps, named in its settings, and the scripts that they source
   steps=$(grep -hoE '(scripts|flow/[a-z_]+)/[A-Za-z0-9_]+\.tcl' "flow/$level/fix.mk" 2>/dev/null | sort -u || true)
@@ -28,8 +28,8 @@ elif [ "$round" = fix ]; then
   sourced=$(grep -hoE 'scripts/[A-Za-z0-9_]+\.tcl' $steps /dev/null 2>/dev/null | sort -u || true)
   # without the first round's digest the value differs from any that a built folder holds
   # shellcheck disable=SC2086
-  now=$(digest "build/${level}_eco/eco.digest" scripts/eco_fix.mk scripts/eco.tcl scripts/eco_route.tcl \
-    scripts/eco_unblock.tcl "flow/$level/func.sdc" "flow/$level/fix.mk" $steps $sourced)
+  now=$(digest "build/${level}_eco/eco.digest" scripts/eco_fix.mk scripts/eco.tcl scripts/vt_mix.tcl scripts/slvt.mk \
+    scripts/eco_route.tcl scripts/eco_unblock.tcl "flow/$level/func.sdc" "flow/$level/fix.mk" $steps $sourced)
 else
   echo "eco_stamp: unknown round $round" >&2
   exit 1

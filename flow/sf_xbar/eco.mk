@@ -26,8 +26,9 @@ sf_xbar.ECO_TCL = $(CURDIR)/flow/sf_xbar/eco_keepout.tcl $(CURDIR)/flow/sf_xbar/
 
 # setup is repaired by flavour swaps alone, which keep every wire: they take the paths within
 # the 20 ps margin to SLVT (setup -131.9 to -79.8 ps on xbar-route-2's extracted wires, 194
-# endpoints left, in an own timing run). Sizing and buffering for setup send each changed
-# cell's nets to the router: 600 moves (xbar-eco-5, 2,602 nets) and a bound of 300 iterations,
+# endpoints left, in an own timing run), up to the SLVT limit of scripts/slvt.mk, where they
+# stop and leave the remaining misses. Sizing and buffering for setup send each changed cell's
+# nets to the router: 600 moves (xbar-eco-5, 2,602 nets) and a bound of 300 iterations,
 # whose last pass resized 308 cells more (xbar-eco-6, 2,321 nets), left more than the router
 # closes in a working session
 sf_xbar.ECO_SETUP_MOVES = 0
