@@ -49,7 +49,7 @@ instances() {
   sed -n -E "s/^ *$1 +([^ (]+) *\(.*/\1/p" "$top_dir/6_final.v" | sed 's/^\\//'
 }
 
-# the flow frees scan enable, while each mode's constraints set it
+# the flow frees scan enable, while the functional mode holds it low
 unset SCAN_EN_FREE
 
 failures=0

@@ -113,7 +113,7 @@ foreach clock [all_clocks] {
   elapsed "tree of $name traced"
 
   # insertion delay at the sinks' rising edge, late and early, by the level that holds them
-  # a sink that the mode stops (the srams while scan enable is high) has no arrival, and is counted apart
+  # a sink that the mode stops by case analysis has no arrival, and is counted apart
   set groups {}
   set stopped {}
   foreach sink $sinks {

@@ -34,6 +34,22 @@ if {[llength $enables]} {
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -group_path_count 3
 
+# scan enable, in the modes that leave it free
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+  foreach {corner side} {slow max fast min} {
+    set worst [sta::find_timing_paths -from $scan_enable -path_delay $side -group_path_count 1 -corner $corner]
+    if {[llength $worst]} {
+      puts [format "scan enable %s %s: worst slack %.1f ps at %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+        [sta::time_sta_ui [[lindex $worst 0] slack]] [get_full_name [[lindex $worst 0] pin]]]
+    } else {
+      puts "scan enable $corner: no path, as the mode holds it"
+    }
+  }
+  report_checks -from $scan_enable -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
+  report_checks -from $scan_enable -path_delay min -corner fast
+}
+
 # cells by kind and flavour
 set block [ord::get_db_block]
 set counts {}

@@ -2,9 +2,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan enable is high while the chain shifts
-set_case_analysis 1 [get_ports scan_en]
-
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
@@ -21,6 +18,7 @@ set_load 40 [get_ports mirror_out_*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# every input, scan enable included, is given 3 ns of the shift cycle outside
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 25 $inputs
