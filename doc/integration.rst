@@ -81,7 +81,7 @@ Port                      Dir    Width   Edge        Input (ps)   Output (ps)  F
 ``rspN_flit``             out    40      west, east  \-           0 to 355     response flit
 ``rspN_credit``           in     1       west, east  0 to 355     \-           response credit pulse
 ``err_irq``               out    1       south       \-           0 to 490     error interrupt, level
-``scan_en``               in     1       south       0 to 355     \-           scan shift enable
+``scan_en``               in     1       south       0 to 355     \-           scan shift enable, 7 ns before ``clk`` in shift (see Scan)
 ``scan_in``               in     8       south       0 to 355     \-           scan chain inputs
 ``scan_out``              out    8       south       \-           0 to 355     scan chain outputs
 ========================= ====== ======= =========== ============ ============ ===================================
@@ -133,7 +133,18 @@ Chain      Through                      Length and polarity
 6, 7       the top's own flip-flops     not yet measured (``scripts/scan_shift.sh``)
 ========== ============================ ============================================
 
-The shift mode's constraints hold ``scan_en`` at 1 and give every port 3,000 ps of the 10 ns period.
+The shift mode's constraints give every port 0 to 3,000 ps of the 10 ns period outside the block. ``scan_en`` is timed there like any other input, from its pin to the scan flip-flops' SE pins, the clock gates' test enables and the SRAMs' enables, while the functional mode holds it at 0. A tester may therefore change ``scan_en`` from a rising edge of ``clk`` up to 3 ns after it, and must allow at least 7 ns, the shift period less that budget, between the change at the pin and the next rising edge. The longest path measured needs 1.04 ns of the 7 ns: the top's buffered net takes 0.60 ns from the pin to ``u_bank0``'s ``scan_en`` pin, where the bank's timing model asks for 0.37 ns of setup, and the clock uncertainty and the model's clock insertion take the rest.
+
+=================================== ================= ================= ====================
+Level, placed                       Setup slack, SS   Hold slack, FF    Time needed after a
+                                                                        change of ``scan_en``
+=================================== ================= ================= ====================
+top, with the partitions' models    +5,964 ps         +79 ps            1.04 ns
+bank alone                          +6,583 ps         +50 ps            0.42 ns
+crossbar alone                      +6,433 ps         +69 ps            0.57 ns
+=================================== ================= ================= ====================
+
+The figures were measured by ``make report LEVEL=LEVEL STAGE=3_place MODE=shift`` on the levels placed from commit 9cec0d3, the top with the models that ``scripts/abstract.sh`` wrote from the placed partitions. They rest on placement parasitics and ideal clocks, and the SRAM's typical-only view, so they are estimates until the routed levels are signed off.
 
 Power
 -----

@@ -87,7 +87,7 @@ Required tools: `signoff` (the project's sign-off command, installed on the mach
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants at every level, the bank through placement, early sign-off of every level, the floorplan, flat-timing and keep-out checks on their bad inputs, and the four-state run |
+| `make ci` | the test command: bench with coverage and mutants at every level, the bank through placement, early sign-off of every level, the floorplan and SLVT share of the placed bank, the flat-timing, SLVT and keep-out checks on their bad inputs, and the four-state run |
 | `make signoff` | every level rebuilt to GDS in order (bank and its two ECO rounds, its views, crossbar, its views, top and its ECO), then `signoff run` of each level and the project's own checks; not yet run on the second plan, whose crossbar does not route |
 | `make handoff` | the hand-off views of every level's final database in `build/handoff/`: GDS (the top's with the partitions merged), LEF and Liberty of the partitions, netlists, SPEF per corner, stand-alone SDC per mode, pin order and partition budgets; run so far on the first pass's databases only |
 | `make handoff-route` | each bank's lookup route, register by register from the request port register through the crossbar and the bank and back to the response port register, with wire length and delay at SS per step on the final netlists and the sign-off's extraction, and the farthest bank named (part of `make handoff`) |
@@ -99,6 +99,7 @@ Required tools: `signoff` (the project's sign-off command, installed on the mach
 | `make abstract LEVEL=sf_bank` | a partition's LEF and one Liberty view per corner, each written in a session of its own |
 | `make flat-timing` | the whole slice timed flat from every level's final netlist and extracted parasitics |
 | `make check-keepout` | no cell and no M1 to M6 shape inside the sensor keep-out, on the final GDS of the crossbar and the top |
+| `make check-slvt` | at most 35% of the cells in SLVT in every level's final database and in the slice (part of `make signoff`); `SLVT_DBS=sf_bank:build/sf_bank/3_place.odb` checks another database |
 | `make report LEVEL=sf_bank STAGE=3_place MODE=func` | timing of a stage under a mode's constraints |
 | `make scan LEVEL=sf_bank STAGE=3_place` | scan shift through every chain |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`sf_bank`, `sf_xbar`, `barcoo_sf`) |
@@ -114,6 +115,7 @@ Builds go to `build/`, which is not committed. A stage is rebuilt when the conte
 | `scripts/check_floorplan.tcl` | utilization, keep-out, pin sides and layers, SRAM and partition orientation, channels, routing layers, scan chains of a placed level | a crossbar database with one cell moved into the keep-out (`tests/cases/keepout_intruder.tcl`): `FAIL keepout: ... 1 cell(s) inside` |
 | `scripts/check_keepout.py` | no cell and no M1 to M6 shape inside the keep-out on a level's final GDS, through the whole hierarchy | small layouts with an M3 rectangle or a cell inside, built at run time (`tests/check_keepout_bad.sh`) |
 | `scripts/flat_timing.tcl` | setup and hold of the whole slice from the levels' netlists and each copy's parasitics, per mode and corner; no file missing and no driver unannotated | the bank with one net taken out of its parasitics (`tests/flat_timing_bad.sh`): `1 unannotated ... such as _12870_/Y` |
+| `scripts/check_slvt.tcl` | at most 35% of the cells in SLVT, in each level's final database and in the slice with each bank counted four times; cells are the standard cells with a signal pin, so SRAMs, partitions, fill, decap and taps are left out. Every ECO round stops its flavour swaps at the same bound | small databases built at run time (`tests/check_slvt_bad.sh`): one SLVT inverter over the limit gives `FAIL slvt: over the 35% limit: sf_bank 38.10% (8 of 21)`, and a top at 40% of its own cells fails likewise; the placed bank, at 12.86%, fails at a limit of 12.85% |
 | `scripts/scan_shift.sh` | every chain shifts a random stream from `scan_in` to `scan_out` at 10 ns with its traced length and polarity, and no flop is off a chain | a bank netlist with two scan inputs swapped (`tests/cases/scan_broken.sh`): the chain shortens to 533 flops and 575 flops are on no chain; the crossbar's netlist with one flop's SE tied low: chain 1 fails with 3,345 unknown bits |
 | `tests/xcheck/run.sh` | no control output is unknown after reset, in four-state Icarus | a copy with the pending flag's reset removed: `err_irq` unknown from cycle 276 |
 
