@@ -33,7 +33,7 @@ bench_xbar=$!
 
 # the bank through placement, then its constraints and floorplan
 (
-  run place_bank make bank-place NUM_CORES=4 &&
+  run place_bank make bank-place &&
   run early_bank signoff run signoff/sf_bank.toml --early build/sf_bank/3_place.odb --out "$out/early_sf_bank" -j 2 &&
   run floorplan_bank env CHECK_LEVEL=sf_bank CHECK_DB=build/sf_bank/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl &&
   run flat_timing_bad tests/flat_timing_bad.sh build/sf_bank/3_place.odb &&
@@ -45,12 +45,12 @@ flow_bank=$!
 # the crossbar and the top from their synthesized netlists; the top keeps the
 # partitions as black boxes until their abstracts are built
 (
-  run synth_xbar make xbar-synth NUM_CORES=2 &&
+  run synth_xbar make xbar-synth &&
   run early_xbar signoff run signoff/sf_xbar.toml --early build/sf_xbar/1_2_yosys.v --out "$out/early_sf_xbar" -j 2
 ) &
 flow_xbar=$!
 (
-  run synth_top make top-netlist NUM_CORES=2 &&
+  run synth_top make top-netlist &&
   run early_top signoff run signoff/barcoo_sf.toml --early build/barcoo_sf/1_2_yosys.v --out "$out/early_barcoo_sf" -j 2
 ) &
 flow_top=$!
