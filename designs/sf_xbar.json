@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=latency",
       "+test=workload",
-      "+test=failover",
+      "+test=failover,uncorrectable_repair",
       "+test=ordering,mirror",
       "+test=reset",
       "+test=config,all_ways_disabled",

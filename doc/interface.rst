@@ -243,7 +243,7 @@ Every entry is stored twice, once in its own bank (the primary copy) and once in
 - A word with one flipped bit is corrected. The answer uses the corrected value, the event is logged as *corrected*, and the corrected word is written back to the primary copy when the request writes nothing else.
 - When no way of the primary set hits and a way of it is uncorrectable, the request is served from the mirror copy (failover). The failover is logged, the answer is the one that the mirror copy gives, and the answer takes at most 20 cycles. A request that modifies the entry writes its update to both copies. Otherwise the lowest way that is uncorrectable in the primary and readable in the mirror is rewritten in the primary from the mirror. Further damaged ways are repaired by later failovers.
 - A hit in a readable way is a valid answer, whatever the other ways hold.
-- When no way hits in either copy and some way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, the event is logged, and the pending flag is set.
+- When no way hits in either copy and some way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, the event is logged, and the pending flag is set. The primary copy is still repaired, or its corrected word written back, as for any other failover.
 
 ERROR_COUNT counts one corrected event for each bank read in which at least one word was corrected, one failover event for each failover, and one uncorrectable event for each *uncorrectable* answer. ERROR_FIRST keeps the first event after reset or after a clear. Of events in the same cycle, the one of the lowest bank is kept. For a corrected event, bank, row and way name the corrected word (the lowest corrected way of that read). For a failover and an uncorrectable answer they name the primary bank, the set (row 0 to 127) and the lowest uncorrectable way of the primary.
 

@@ -97,7 +97,9 @@ Port (at ``sf_bank``)      Dir   Width  Function
 ``res_uncorrectable``      out   1      failover read: no hit and some way uncorrectable in both copies
 ``res_corrected``          out   1      some way was corrected
 ``res_corrected_way``      out   4      lowest corrected way
-``res_write_valid``        out   1      the request has a word to write to the primary
+``res_write_valid``        out   1      the request has a word to write to the primary; with
+                                        ``res_failover``, a corrected word, written only when the
+                                        failover result has none
 ``res_write_mirror``       out   1      the word is an update, to be written to the mirror copy too
 ``res_evicted``            out   1      the allocation replaced a valid entry
 ``res_way``                out   4      way written, the victim's way on an eviction; undefined
@@ -134,7 +136,7 @@ Every INJECT write gives one ``cfg_inject_load`` pulse to every bank, with ``cfg
 Results and the write buffer
 ----------------------------
 
-A lookup registers its result on ``res_*`` at edge *n* + 4, and in the same edge its word, if any, into write buffer entry ``cmd_entry`` and its answer, if any, into the answer slots of ``cmd_port``. A lookup that goes to failover writes neither. The buffer has 8 entries (``WOT_DEPTH``) of a word and its way, indexed by the primary bank's WOT entry, and is written only by the bank's own lookups and by failover results for its own entries.
+A lookup registers its result on ``res_*`` at edge *n* + 4, and in the same edge its word, if any, into write buffer entry ``cmd_entry`` and its answer, if any, into the answer slots of ``cmd_port``. A lookup that goes to failover writes no answer, and writes a word only when it corrected one, which stays in the buffer unless the failover result brings a word of its own. The buffer has 8 entries (``WOT_DEPTH``) of a word and its way, indexed by the primary bank's WOT entry, and is written only by the bank's own lookups and by failover results for its own entries.
 
 A failover read registers its control result on ``res_*`` (with ``res_mirror`` set) and its word and answer on ``mirror_out_*`` at edge *n* + 4. The top's link register passes them to the primary bank's ``mirror_in_*`` at edge *n* + 5, and the primary bank loads the word into its buffer entry ``mirror_in_entry`` and the answer into its slots at edge *n* + 6. The crossbar may issue the primary write of that entry from edge *n* + 6 on.
 

@@ -119,14 +119,15 @@ The count is the same for all banks and ports because all paths cross the same r
 Write ordering
 --------------
 
-The WOT has 8 entries per bank. Each granted request takes an entry in its bank's table with its set, a LOOKUP and a VICTIM_DONE too, and the bank's arbiter grants only while an entry is free and does not grant a request whose set has a live entry. A later request to a set therefore always reads the earlier request's writes, and each table fills by at most one entry a cycle. An entry keeps the set, the step, the port, the transaction ID, the reserved answer size and what a failover read needs (tag, opcode, source and the primary's uncorrectable ways). It holds no word. A result carries at most one encoded word with its way (an update, a corrected word written back, or a repair), and the bank that computed it keeps it in its write buffer at the entry's number. A failover result is computed in the mirror bank and returns at once over the mirror link into the primary bank's write buffer, so a word is only ever held in its primary bank, and a bank's buffer is never written by another bank's entry. The entry follows these steps.
+The WOT has 8 entries per bank. Each granted request takes an entry in its bank's table with its set, a LOOKUP and a VICTIM_DONE too, and the bank's arbiter grants only while an entry is free and does not grant a request whose set has a live entry. A later request to a set therefore always reads the earlier request's writes, and each table fills by at most one entry a cycle. An entry keeps the set, the step, the port, the transaction ID, the reserved answer size and what a failover read needs (tag, opcode, source and the primary's uncorrectable ways). It holds no word. A request writes at most one encoded word with its way (an update, a corrected word written back, or a repair), and the bank that computed it keeps it in its write buffer at the entry's number. A failover result is computed in the mirror bank and returns at once over the mirror link into the primary bank's write buffer, so a word is only ever held in its primary bank, and a bank's buffer is never written by another bank's entry. The entry follows these steps.
 
 ===================== ==================================================== ============================================
 Step                  Enters when                                          Ends when
 ===================== ==================================================== ============================================
 granted               the arbiter grants the request (edge 3)              the bank's result arrives
 failover              the result shows a failover                          the mirror bank's result arrives
-primary write         the result carries a word                            the write from the primary's buffer is issued
+primary write         the result carries a word, or a failover result      the write from the primary's buffer is issued
+                      carries none while the lookup left one
 mirror write          the primary write of an update has been issued       the send from the primary's buffer is issued
 ===================== ==================================================== ============================================
 
@@ -181,16 +182,16 @@ The bound is not reached because a request holds its set from grant to result an
 Failover and repair
 -------------------
 
-A lookup whose primary set has no hit and holds an uncorrectable way is answered from the mirror. The crossbar issues a failover read of the mirror row with the ways that were uncorrectable in the primary (``cmd_primary_bad``), and the mirror bank compares and updates as the primary bank would have done, with the primary bank's way-disable mask and replacement pointer. The failover keeps the request's WOT entry until the mirror bank's result, which carries at most one write word. The word and the answer return over the mirror link to the primary bank, whose buffer and answer slots take them as if its own lookup had produced them.
+A lookup whose primary set has no hit and holds an uncorrectable way is answered from the mirror. The crossbar issues a failover read of the mirror row with the ways that were uncorrectable in the primary (``cmd_primary_bad``), and the mirror bank compares and updates as the primary bank would have done, with the primary bank's way-disable mask and replacement pointer. The failover keeps the request's WOT entry until the mirror bank's result, which carries at most one write word. The word and the answer return over the mirror link to the primary bank, whose buffer and answer slots take them as if its own lookup had produced them. The lookup that failed over leaves a corrected word, if it read one, in its buffer entry and reports it with ``res_write_valid``. The WOT keeps this flag per entry, so that a failover result without a word of its own schedules the primary write of that word instead of retiring the entry, while a failover result with a word replaces it in the buffer.
 
 The word is chosen by these rules.
 
 - A request that modifies the set writes its update to both copies, primary first. A repair of another way is left to a later failover.
 - Otherwise the lowest way that is uncorrectable in the primary and clean or corrected in the mirror is repaired, in the primary only. Further damaged ways are repaired by later failovers.
 - A word that decoded as uncorrectable is never written back. Without this a detected error could return as a valid entry with a random tag.
-- A correctable primary word is corrected in the answer and written back to the primary when the result has no other write. A corrected mirror word is not written back.
+- A correctable primary word is corrected in the answer and written back to the primary when the request has no other write, also after a failover. A corrected mirror word is not written back.
 
-A hit in a clean or corrected way is a valid answer whatever the other ways hold, and needs no failover. When no way hits and a way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, and the event is logged. Error injection can damage the primary, the mirror or both copies of a bank's entries, so that this case can be tested.
+A hit in a clean or corrected way is a valid answer whatever the other ways hold, and needs no failover. When no way hits and a way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, and the event is logged. The repair or write-back above is still made. Error injection can damage the primary, the mirror or both copies of a bank's entries, so that this case can be tested.
 
 Configuration
 -------------

@@ -648,7 +648,7 @@ package sf_model_pkg;
           log_event(KIND_UNCORRECTABLE, bank, set, lowest_bad);
           pending = 1;
           last_uncorrectable = 1;
-          repair(bank, set, bad_primary, bad_mirror);
+          if (!repair(bank, set, bad_primary, bad_mirror) && corrected_way >= 0) write_primary_only(bank, set, corrected_way);
           if (borrowed >= 0) victims[bank].delete(borrowed);
           return "";
         end
@@ -734,9 +734,7 @@ package sf_model_pkg;
 
       // a request with nothing to write repairs or writes back one primary word
       if (!last_update) begin
-        if (failover) begin
-          repair(bank, set, bad_primary, bad_mirror);
-        end else if (corrected_way >= 0) begin
+        if (!(failover && repair(bank, set, bad_primary, bad_mirror)) && corrected_way >= 0) begin
           write_primary_only(bank, set, corrected_way);
         end
       end
@@ -770,13 +768,14 @@ package sf_model_pkg;
       return problem;
     endfunction
 
-    function void repair(int bank, int set, logic [WAYS-1:0] bad_primary, logic [WAYS-1:0] bad_mirror);
+    function bit repair(int bank, int set, logic [WAYS-1:0] bad_primary, logic [WAYS-1:0] bad_mirror);
       for (int w = 0; w < WAYS; w++) begin
         if (bad_primary[w] && !bad_mirror[w]) begin
           write_primary_only(bank, set, w);
-          return;
+          return 1;
         end
       end
+      return 0;
     endfunction
 
   endclass

@@ -233,7 +233,7 @@ module sf_bank_match
     match_evict <= allocate & ~free_found;
     match_way <= hit ? hit_way : victim_way;
     match_entry <= selected_entry;
-    match_second_valid <= second_found & ~failover & ~uncorrectable;
+    match_second_valid <= second_found;
     match_second_way <= second_way;
     match_second_entry <= second_entry;
     match_bad <= read_bad;

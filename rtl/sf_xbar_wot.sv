@@ -76,6 +76,7 @@ module sf_xbar_wot
   logic [2:0]           entry_opcode [ENTRIES];
   logic [4:0]           entry_source [ENTRIES];
   logic [WAYS-1:0]      entry_bad    [ENTRIES];
+  logic [ENTRIES-1:0]   entry_writeback;
 
   // lowest free entry
   always_comb begin
@@ -140,6 +141,8 @@ module sf_xbar_wot
   assign send_take = (step_send != '0) & ~failover_request & ~send_blocked;
 
   // step update, where an entry retires at a result with nothing to write or at its last write
+  // A failover result without a word of its own still writes the primary when the lookup before it
+  // left a corrected word in the primary bank's buffer entry.
   logic [ENTRIES-1:0] result_write;
   logic [ENTRIES-1:0] result_mirror;
   logic [ENTRIES-1:0] retire;
@@ -147,10 +150,10 @@ module sf_xbar_wot
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       result_write[i] = (lookup_hit[i] & ~lookup_failover & lookup_write_valid)
-                        | (failover_hit[i] & failover_write_valid);
+                        | (failover_hit[i] & (failover_write_valid | entry_writeback[i]));
       result_mirror[i] = lookup_hit[i] ? lookup_write_mirror : failover_write_mirror;
       retire[i] = (lookup_hit[i] & ~lookup_failover & ~lookup_write_valid)
-                  | (failover_hit[i] & ~failover_write_valid)
+                  | (failover_hit[i] & ~failover_write_valid & ~entry_writeback[i])
                   | (primary_take & primary_pick[i] & ~update[i])
                   | mirror_pick[i];
     end
@@ -243,11 +246,13 @@ module sf_xbar_wot
     assign entry_source[i] = source;
   end
 
-  // ways that the primary found uncorrectable, for the failover read
+  // ways that the primary found uncorrectable, for the failover read, and whether the lookup left a
+  // corrected word to write back
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (lookup_hit[i] && lookup_failover) begin
         entry_bad[i] <= lookup_bad;
+        entry_writeback[i] <= lookup_write_valid;
       end
     end
   end

@@ -2762,6 +2762,137 @@ module barcoo_sf_tb;
     $display("all ways disabled: answers in %0d cycles at most, failovers in %0d to %0d", worst, failover_best, failover_worst);
   endtask
 
+  // A failover answered uncorrectable still writes its primary: the lowest way that is uncorrectable there and
+  // readable in the mirror, or else the word that the primary lookup corrected. A failover result with a word of its
+  // own writes only that word. Ways 0 to 2 of one set per case and bank: way 0 lost in both copies, way 1
+  // uncorrectable in the primary only, way 2 with one flipped bit in the primary.
+  task automatic test_uncorrectable_repair();
+    int id;
+    int worst;
+    int best;
+    int looked;
+    logic [39:0] lines [3];
+    logic [39:0] absent;
+    logic [23:0] expected;
+    worst = 0;
+    best = 99;
+    looked = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        bit lost;
+        bit bad;
+        bit flipped;
+        int set;
+        lost = variant != 3;
+        bad = variant != 1;
+        flipped = variant != 0;
+        set = 40 + 4 * b + variant;
+        for (int w = 0; w < 3; w++) begin
+          lines[w] = sb.line_of(b, set, 9800 + 16 * b + 4 * variant + w);
+          run(b, OP_READ_UNIQUE, 1, lines[w], id);
+        end
+        absent = sb.line_of(b, set, 9803 + 16 * b + 4 * variant);
+        if (lost) begin
+          inject(b, 3, 10 + b, 50 - variant, 1);
+          run(b, OP_READ_UNIQUE, 2, lines[0], id);
+        end
+        if (bad) begin
+          inject(b, 1, 20 + b, 40 - variant, 1);
+          run(b, OP_READ_UNIQUE, 2, lines[1], id);
+        end
+        if (flipped) begin
+          inject(b, 1, 30 + b, 0, 0);
+          run(b, OP_READ_UNIQUE, 2, lines[2], id);
+        end
+        tick(10);
+        cfg_write(REG_ERROR_CONTROL, 2);
+
+        // the failover: a miss answered uncorrectable, or a READ_SHARED that hits in the mirror and updates
+        if (lost) begin
+          timed_failover(b, OP_LOOKUP, 0, absent, worst, best);
+          expect_answer(sb.next_id - 1, ST_UNCORRECTABLE, ALL_SHARERS);
+        end else begin
+          timed_failover(b, OP_READ_SHARED, 3, lines[1], worst, best);
+          expect_answer(sb.next_id - 1, ST_HIT_UNIQUE, 24'h000004);
+        end
+        cfg_read(REG_ERROR_FIRST);
+
+        // what the failover wrote is read from the primary in 10 cycles
+        if (bad) begin
+          timed(b, OP_LOOKUP, 0, lines[1], 10, looked);
+          expect_answer(sb.next_id - 1, lost ? ST_HIT_UNIQUE : ST_HIT_SHARED, lost ? 24'h000004 : 24'h00000c);
+        end
+        if (flipped) begin
+          timed(b, OP_LOOKUP, 0, lines[2], 10, looked);
+          expect_answer(sb.next_id - 1, ST_HIT_UNIQUE, 24'h000004);
+          timed(b, OP_LOOKUP, 0, lines[2], 10, looked);
+        end
+
+        // one failover in all, and a second corrected read only where the failover wrote another word
+        expected = {8'(lost), 8'd1, 8'(flipped ? (bad ? 2 : 1) : 0)};
+        id = sb.issue_cfg(0, REG_ERROR_COUNT, '0);
+        wait_answered(id);
+        if (sb.answered(id) && sb.requests[id].answer[23:0] != expected) begin
+          string damage;
+          damage = "";
+          if (lost) damage = {damage, ", way 0 lost in both copies"};
+          if (bad) damage = {damage, ", way 1 uncorrectable in the primary"};
+          if (flipped) damage = {damage, ", way 2 with one flipped bit in the primary"};
+          sb.fail($sformatf("bank %0d set %0d%s: ERROR_COUNT %06h, expected %06h", b, set, damage, sb.requests[id].answer[23:0],
+                            expected));
+        end
+        tick(2);
+      end
+    end
+    cfg_write(REG_ERROR_CONTROL, 2);
+    $display("uncorrectable repair: failovers in %0d to %0d cycles, lookups after them in %0d at most", best, worst, looked);
+    repair_every_entry();
+  endtask
+
+  // The repair and the write-back after an uncorrectable answer, in every entry of every table. Lookups of sets with a
+  // way lost in both copies hold the lower entries while they fail over, one granted a cycle from the four ports, and
+  // the failover that writes is sent behind them, so that it takes the next entry. Set 67 has way 0 uncorrectable in the
+  // primary only, and set 68 way 0 lost in both copies and one flipped bit in way 1.
+  task automatic repair_every_entry();
+    int id;
+    int looked;
+    logic [39:0] repaired;
+    logic [39:0] flipped;
+    looked = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < 7; j++) begin
+        inject(b, 3, 8 + j, 48 - j, 1);
+        run(b, OP_READ_UNIQUE, 1, sb.line_of(b, 60 + j, 9900 + j), id);
+      end
+      repaired = sb.line_of(b, 67, 9910);
+      flipped = sb.line_of(b, 68, 9911);
+      run(b, OP_READ_UNIQUE, 1, repaired, id);
+      run(b, OP_READ_UNIQUE, 1, sb.line_of(b, 68, 9912), id);
+      run(b, OP_READ_UNIQUE, 1, flipped, id);
+      inject(b, 3, 9, 50, 1);
+      run(b, OP_READ_UNIQUE, 2, sb.line_of(b, 68, 9912), id);
+      for (int held = 0; held < 8; held++) begin
+        for (int writeback = 0; writeback < 2; writeback++) begin
+          inject(b, 1, 12 + held, writeback ? 0 : 52 - held, !writeback);
+          run(b, OP_READ_UNIQUE, 2 + held % 2, writeback ? flipped : repaired, id);
+          cfg_write(REG_ERROR_CONTROL, 2);
+          for (int j = 0; j < held; j++) id = sb.issue(j % PORTS, OP_LOOKUP, 0, sb.line_of(b, 60 + j, 9920 + j));
+          tick(held + 1);
+          id = sb.issue(3, OP_LOOKUP, 0, sb.line_of(b, writeback ? 68 : 67, 9930 + held));
+          wait_idle(2);
+          expect_answer(id, writeback ? ST_UNCORRECTABLE : ST_MISS, writeback ? ALL_SHARERS : '0);
+          if (!sb.requests[id].failover) begin
+            sb.fail($sformatf("%s was not served from the mirror copy", describe_request(3, sb.requests[id].flit)));
+          end
+          timed(b, OP_LOOKUP, 0, writeback ? flipped : repaired, 10, looked);
+          cfg_read(REG_ERROR_COUNT);
+        end
+      end
+    end
+    cfg_write(REG_ERROR_CONTROL, 2);
+    $display("repair in every entry: lookups after the failovers in %0d cycles at most", looked);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "latency": test_latency();
@@ -2778,6 +2909,7 @@ module barcoo_sf_tb;
       "slots": test_slots();
       "mirror": test_mirror();
       "all_ways_disabled": test_all_ways_disabled();
+      "uncorrectable_repair": test_uncorrectable_repair();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask
