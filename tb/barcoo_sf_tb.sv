@@ -2846,6 +2846,51 @@ module barcoo_sf_tb;
     end
     cfg_write(REG_ERROR_CONTROL, 2);
     $display("uncorrectable repair: failovers in %0d to %0d cycles, lookups after them in %0d at most", best, worst, looked);
+    repair_every_entry();
+  endtask
+
+  // The repair and the write-back after an uncorrectable answer, in every entry of every table. Lookups of sets with a
+  // way lost in both copies hold the lower entries while they fail over, one granted a cycle from the four ports, and
+  // the failover that writes is sent behind them, so that it takes the next entry. Set 67 has way 0 uncorrectable in the
+  // primary only, and set 68 way 0 lost in both copies and one flipped bit in way 1.
+  task automatic repair_every_entry();
+    int id;
+    int looked;
+    logic [39:0] repaired;
+    logic [39:0] flipped;
+    looked = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < 7; j++) begin
+        inject(b, 3, 8 + j, 48 - j, 1);
+        run(b, OP_READ_UNIQUE, 1, sb.line_of(b, 60 + j, 9900 + j), id);
+      end
+      repaired = sb.line_of(b, 67, 9910);
+      flipped = sb.line_of(b, 68, 9911);
+      run(b, OP_READ_UNIQUE, 1, repaired, id);
+      run(b, OP_READ_UNIQUE, 1, sb.line_of(b, 68, 9912), id);
+      run(b, OP_READ_UNIQUE, 1, flipped, id);
+      inject(b, 3, 9, 50, 1);
+      run(b, OP_READ_UNIQUE, 2, sb.line_of(b, 68, 9912), id);
+      for (int held = 0; held < 8; held++) begin
+        for (int writeback = 0; writeback < 2; writeback++) begin
+          inject(b, 1, 12 + held, writeback ? 0 : 52 - held, !writeback);
+          run(b, OP_READ_UNIQUE, 2 + held % 2, writeback ? flipped : repaired, id);
+          cfg_write(REG_ERROR_CONTROL, 2);
+          for (int j = 0; j < held; j++) id = sb.issue(j % PORTS, OP_LOOKUP, 0, sb.line_of(b, 60 + j, 9920 + j));
+          tick(held + 1);
+          id = sb.issue(3, OP_LOOKUP, 0, sb.line_of(b, writeback ? 68 : 67, 9930 + held));
+          wait_idle(2);
+          expect_answer(id, writeback ? ST_UNCORRECTABLE : ST_MISS, writeback ? ALL_SHARERS : '0);
+          if (!sb.requests[id].failover) begin
+            sb.fail($sformatf("%s was not served from the mirror copy", describe_request(3, sb.requests[id].flit)));
+          end
+          timed(b, OP_LOOKUP, 0, writeback ? flipped : repaired, 10, looked);
+          cfg_read(REG_ERROR_COUNT);
+        end
+      end
+    end
+    cfg_write(REG_ERROR_CONTROL, 2);
+    $display("repair in every entry: lookups after the failovers in %0d cycles at most", looked);
   endtask
 
   task automatic run_test(string name);
