@@ -313,20 +313,33 @@ package sf_bench_pkg;
       end
       if (tracing) $display("trace: %s does not match (%s), places %0d to %0d", describe_request(requests[id].port, requests[id].flit),
                             problem, lower, journal.size());
+      // When no place fits, the places are tried again with every answer that came in before this one moved ahead
+      // of it as well, because a request that waits in its queue on one port, such as a VICTIM_DONE, can reach the
+      // bank after requests sent later on another port.
       if (lower >= journal.size()) return 0;
-      prefix = checkpoint.copy();
-      for (int k = 0; k < lower; k++) void'(run_on(prefix, journal[k]));
-      for (int j = lower; j < journal.size(); j++) begin
+      for (int step = 0; step < 2 * (journal.size() - lower); step++) begin
+        int j;
+        bit wide;
+        bit widened;
         int moved [$];
         int rest [$];
         bit feasible;
+        wide = step >= journal.size() - lower;
+        j = lower + step % (journal.size() - lower);
+        if (j == lower) begin
+          prefix = checkpoint.copy();
+          for (int k = 0; k < lower; k++) void'(run_on(prefix, journal[k]));
+        end
         if (!(requests[journal[j]].cfg || (requests[journal[j]].bank_request && requests[journal[j]].bank == requests[id].bank))) begin
           void'(run_on(prefix, journal[j]));
           continue;
         end
         feasible = 1;
+        widened = 0;
         for (int k = j; k < journal.size(); k++) begin
-          if (must_follow(id, journal[k])) begin
+          if (must_follow(id, journal[k]) ||
+              (wide && requests[journal[k]].answer_edge < requests[id].answer_edge && !must_follow(journal[k], id))) begin
+            if (!must_follow(id, journal[k])) widened = 1;
             foreach (rest[r]) begin
               if (must_follow(journal[k], rest[r])) feasible = 0;
             end
@@ -335,7 +348,7 @@ package sf_bench_pkg;
             rest.push_back(journal[k]);
           end
         end
-        if (feasible) begin
+        if (feasible && (!wide || widened)) begin
           trial = prefix.copy();
           matched = 1;
           foreach (moved[k]) begin
