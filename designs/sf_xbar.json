@@ -61,7 +61,7 @@
       "+test=ordering,mirror",
       "+test=reset",
       "+test=config",
-      "+test=backpressure,slots",
+      "+test=backpressure,slots,credit_starvation",
       "+test=table",
       "+test=eviction,victim",
       "+test=random +seed=1",

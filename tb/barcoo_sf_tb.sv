@@ -2680,6 +2680,63 @@ module barcoo_sf_tb;
 `endif
   endtask
 
+  // lookups of random lines from port 1, to banks 1 to 3 in turn, with about six always in its queue. Banks drawn at
+  // random can leave one bank alone with answers for a while, and then a credit waits for a second one.
+  task automatic one_flit_stream(int cycles, inout int number);
+    int id;
+    repeat (cycles) begin
+      while (sb.send_queue[1].size() == 0 && sb.credits[1] > 2) begin
+        id = sb.issue(1, OP_LOOKUP, sb.pick(CLUSTERS), sb.line_of(1 + number % 3, sb.pick(SETS), number));
+        number++;
+      end
+      tick();
+    end
+  endtask
+
+  // an evicted answer of bank 0 on port 1 among one-flit answers of banks 1 to 3, while port 1's mesh stop passes on
+  // each flit 24 cycles after it arrived and returns its credit then, so that the slice gets its credits one at a time
+  task automatic test_credit_starvation();
+    int id;
+    int evicted;
+    int number;
+    int ids [$];
+    int hold;
+    int bound;
+    int worst;
+    int stream_end;
+
+    // set 5 of bank 0 filled from port 2
+    for (int w = 0; w < WAYS; w++) ids.push_back(sb.issue(2, OP_READ_UNIQUE, w, sb.line_of(0, 5, 6000 + w)));
+    wait_idle(1);
+    foreach (ids[i]) expect_status(ids[i], ST_ALLOCATED);
+
+    hold = 24;
+    sb.hold_cycles[1] = hold;
+    number = 6100;
+    one_flit_stream(100, number);
+    evicted = sb.issue(1, OP_READ_SHARED, 9, sb.line_of(0, 5, 6010));
+    one_flit_stream(1400, number);
+    stream_end = sb.cycle;
+    wait_answered(evicted);
+
+    // The bound is the 10 cycles of a lookup without contention plus one credit round trip (the hold, and 7 edges
+    // in the slice from the switch to the stop and back) for each of the three lookups that can be ahead of it
+    // outside the window of four, since the queue holds about six, and one for its own head. A head that holds the turn waits behind at most the five other
+    // sources, one flit each here, and their flits with its own two fit in the stop's 8 entries, so every credit
+    // that they need is back within one round trip.
+    bound = 10 + 4 * (hold + 7);
+    if (sb.answered(evicted)) begin
+      $display("credit starvation: evicted answer on port 1 sent at edge %0d, answered at edge %0d after %0d cycles, bound %0d, lookups until edge %0d",
+               sb.requests[evicted].send_edge, sb.requests[evicted].answer_edge, sb.latency(evicted), bound, stream_end);
+    end
+    expect_status(evicted, ST_EVICTED);
+    worst = 0;
+    sb.check_latency(evicted, bound, worst);
+    wait_idle(2);
+    while (sb.occupancy[1] > 0) tick();
+    sb.hold_cycles[1] = 0;
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "latency": test_latency();
@@ -2695,6 +2752,7 @@ module barcoo_sf_tb;
       "victim": test_victim();
       "slots": test_slots();
       "mirror": test_mirror();
+      "credit_starvation": test_credit_starvation();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask

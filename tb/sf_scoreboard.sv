@@ -58,6 +58,8 @@ package sf_bench_pkg;
     int occupancy [PORTS];
     int owed [PORTS];
     int drain_percent [PORTS];
+    int hold_cycles [PORTS];
+    int arrival_edges [PORTS][$];
     bit expect_tail [PORTS];
     logic [39:0] head_flit [PORTS];
     int head_edge [PORTS];
@@ -156,6 +158,7 @@ package sf_bench_pkg;
         occupancy[p] = 0;
         owed[p] = 0;
         drain_percent[p] = 100;
+        hold_cycles[p] = 0;
         expect_tail[p] = 0;
         launched_id[p] = -1;
         driven_flit[p] = '0;
@@ -846,6 +849,7 @@ package sf_bench_pkg;
         for (int p = 0; p < PORTS; p++) begin
           credits[p] = 0;
           occupancy[p] = 0;
+          arrival_edges[p].delete();
           expect_tail[p] = 0;
           credit_pulses[p] = 0;
           first_credit_edge[p] = -1;
@@ -904,7 +908,15 @@ package sf_bench_pkg;
             end
           end
 
-          if (occupancy[p] > 0 && pick(100) < drain_percent[p]) begin
+          // a stop with a hold time passes each flit on exactly that many edges after it arrived
+          if (hold_cycles[p] > 0) begin
+            if (rsp_valid[p]) arrival_edges[p].push_back(cycle);
+            if (arrival_edges[p].size() > 0 && arrival_edges[p][0] + hold_cycles[p] <= cycle) begin
+              void'(arrival_edges[p].pop_front());
+              occupancy[p]--;
+              owed[p]++;
+            end
+          end else if (occupancy[p] > 0 && pick(100) < drain_percent[p]) begin
             occupancy[p]--;
             owed[p]++;
           end
