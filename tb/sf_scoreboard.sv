@@ -58,6 +58,8 @@ package sf_bench_pkg;
     int occupancy [PORTS];
     int owed [PORTS];
     int drain_percent [PORTS];
+    int hold_cycles [PORTS];
+    int arrival_edges [PORTS][$];
     bit expect_tail [PORTS];
     logic [39:0] head_flit [PORTS];
     int head_edge [PORTS];
@@ -156,6 +158,7 @@ package sf_bench_pkg;
         occupancy[p] = 0;
         owed[p] = 0;
         drain_percent[p] = 100;
+        hold_cycles[p] = 0;
         expect_tail[p] = 0;
         launched_id[p] = -1;
         driven_flit[p] = '0;
@@ -313,20 +316,33 @@ package sf_bench_pkg;
       end
       if (tracing) $display("trace: %s does not match (%s), places %0d to %0d", describe_request(requests[id].port, requests[id].flit),
                             problem, lower, journal.size());
+      // When no place fits, the places are tried again with every answer that came in before this one moved ahead
+      // of it as well, because a request that waits in its queue on one port, such as a VICTIM_DONE, can reach the
+      // bank after requests sent later on another port.
       if (lower >= journal.size()) return 0;
-      prefix = checkpoint.copy();
-      for (int k = 0; k < lower; k++) void'(run_on(prefix, journal[k]));
-      for (int j = lower; j < journal.size(); j++) begin
+      for (int step = 0; step < 2 * (journal.size() - lower); step++) begin
+        int j;
+        bit wide;
+        bit widened;
         int moved [$];
         int rest [$];
         bit feasible;
+        wide = step >= journal.size() - lower;
+        j = lower + step % (journal.size() - lower);
+        if (j == lower) begin
+          prefix = checkpoint.copy();
+          for (int k = 0; k < lower; k++) void'(run_on(prefix, journal[k]));
+        end
         if (!(requests[journal[j]].cfg || (requests[journal[j]].bank_request && requests[journal[j]].bank == requests[id].bank))) begin
           void'(run_on(prefix, journal[j]));
           continue;
         end
         feasible = 1;
+        widened = 0;
         for (int k = j; k < journal.size(); k++) begin
-          if (must_follow(id, journal[k])) begin
+          if (must_follow(id, journal[k]) ||
+              (wide && requests[journal[k]].answer_edge < requests[id].answer_edge && !must_follow(journal[k], id))) begin
+            if (!must_follow(id, journal[k])) widened = 1;
             foreach (rest[r]) begin
               if (must_follow(journal[k], rest[r])) feasible = 0;
             end
@@ -335,7 +351,7 @@ package sf_bench_pkg;
             rest.push_back(journal[k]);
           end
         end
-        if (feasible) begin
+        if (feasible && (!wide || widened)) begin
           trial = prefix.copy();
           matched = 1;
           foreach (moved[k]) begin
@@ -833,6 +849,7 @@ package sf_bench_pkg;
         for (int p = 0; p < PORTS; p++) begin
           credits[p] = 0;
           occupancy[p] = 0;
+          arrival_edges[p].delete();
           expect_tail[p] = 0;
           credit_pulses[p] = 0;
           first_credit_edge[p] = -1;
@@ -891,7 +908,15 @@ package sf_bench_pkg;
             end
           end
 
-          if (occupancy[p] > 0 && pick(100) < drain_percent[p]) begin
+          // a stop with a hold time passes each flit on exactly that many edges after it arrived
+          if (hold_cycles[p] > 0) begin
+            if (rsp_valid[p]) arrival_edges[p].push_back(cycle);
+            if (arrival_edges[p].size() > 0 && arrival_edges[p][0] + hold_cycles[p] <= cycle) begin
+              void'(arrival_edges[p].pop_front());
+              occupancy[p]--;
+              owed[p]++;
+            end
+          end else if (occupancy[p] > 0 && pick(100) < drain_percent[p]) begin
             occupancy[p]--;
             owed[p]++;
           end
