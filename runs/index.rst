@@ -194,4 +194,9 @@ bank-v3-cts-1       sf_bank   clock tree            +29.5      0            +9.9
 bank-v3-grt-2       sf_bank   global route          -24.2      \-           +5.8       0          \-     \-           :doc:`sf_bank_plan2`
 bank-v3-route-1     sf_bank   detailed route        -55.8      -1,983       +0.1       0          0      \-           :doc:`sf_bank_plan2`
 bank-v3-fix-3       sf_bank   sign-off run          +4.6       0            +3.9       0          0      3,094        :doc:`sf_bank_plan2`
+xbar-rsp-place-1    sf_xbar   detailed placement    +0.8       0            +9.8       \-         \-     \-           :doc:`plan2_fixes`
+xbar-rsp-grt-1      sf_xbar   global route          +1.9       0            +10.4      0          \-     \-           :doc:`plan2_fixes`
+xbar-rsp-route-1    sf_xbar   detailed route, stop  \-         \-           \-         0          21,991 \-           :doc:`plan2_fixes`
+bank-v4-grt-1       sf_bank   global route, failed  \-         \-           \-         24         \-     \-           :doc:`plan2_fixes`
+bank-v4-grt-2       sf_bank   global route          +23.1      0            +11.4      0          \-     \-           :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -24,10 +24,10 @@ The design is **not signed off**. This checkout holds the **second plan**: the f
 | Bank, crossbar utilization at floorplan | 53%, 50% | 51.9%; 39.3%, since the crossbar's band is set by the wiring that crosses it (listed in `signoff/pending`) | bank-v2-place-15, xbar-relay-place-12 |
 | Nets that cross an SRAM column above the bank's logic band | 0 | 0 | bank-v2-place-15, `scripts/sram_cuts.tcl` |
 | Bank setup at SS, placed | at least -45 ps | +7.4 ps (-79.7 ps before the answer slots were decoded from their flops) | bank-v2-place-15, bank-v2-place-9 |
-| Bank global route | no overflow | 0 with M4 derated by 15% once the mirror link's outputs carried 40 fF (53 at a fifth) | bank-v3-grt-2, bank-v3-grt-1 |
+| Bank global route | no overflow | 0 with M4 derated by a tenth on the mended RTL, +23.1 ps setup and +11.4 ps hold on its wires (24 at 0.15, one track in each of 12 routing cells of the band's busiest cut) | bank-v4-grt-2, bank-v4-grt-1 |
 | Bank detailed route and sign-off | no marker, SIGNOFF PASS | no router marker and no DRC marker; sign-off reads setup +4.6 ps at SS, hold +3.9 ps at FF, port skew 42.98 ps (limit 44.45), clock slew 30.5 ps at TT, IR 0.357%, LVS and equivalence passed; SIGNOFF FAIL on `rtl` (7 victim-table registers that synthesis names differently, in `signoff/pending`), `record` and a stale pending row | bank-v3-fix-3 |
-| Crossbar setup at SS, placed | at least -45 ps | -3.9 ps, TNS -15.1 ps on the 60.288 um band, with the tree step's setup repair run at placement too; -8.6 ps and hold +10.4 ps after the tree | xbar-relay-place-12, xbar-relay-cts-12 |
-| Crossbar global route | no overflow | 0 in the flow's route after the tree on the 60.288 um band, with its repair and incremental routes (89 to 129 while the west grant blocks stood centred on their pins; 773 to 1,222 on the 57.984 um band; 198,185 on the first 48.0 um band) | xbar-relay-grt-12, xbar-relay-grt-8a, xbar-relay-grt-6, xbar-plan2-place-5 |
+| Crossbar setup at SS, placed | at least -45 ps | +0.8 ps on the 60.288 um band with the mended response switch, +5.5 ps and hold +10.4 ps after the tree (on the write-ordering table before its write-back change) | xbar-rsp-place-1, xbar-rsp-cts-1 |
+| Crossbar global route | no overflow | 0 in the flow's route after the tree on the 60.288 um band, with its repair and incremental routes, +1.9 ps setup and +10.4 ps hold on its wires (xbar-rsp-grt-1; 89 to 129 while the west grant blocks stood centred on their pins; 773 to 1,222 on the 57.984 um band; 198,185 on the first 48.0 um band) | xbar-rsp-grt-1, xbar-relay-grt-12, xbar-relay-grt-8a, xbar-relay-grt-6, xbar-plan2-place-5 |
 | Top setup at SS, placed | at least -45 ps | -14.9 ps on its own paths, hold -0.5 ps, on the 57.984 um band's plan (the top has not been placed on the present plan) | top-final-place-1 |
 | Top global route | no overflow | 16,105 after layer assignment in a trial route (524 in its first stage), on M6 over the banks and in the channel rows; 2 of 660 link nets round the die's ends | top-final-grt-13 |
 
