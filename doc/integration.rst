@@ -57,9 +57,9 @@ Ports 0 and 1 enter at the west edge and ports 2 and 3 at the east edge, on M4 a
 =============================================== ================= ======================================
 Figure                                          Required          Final layout
 =============================================== ================= ======================================
-bank utilization at floorplan                   53%               not yet measured (``scripts/layout_figures.tcl``)
-crossbar utilization at floorplan               50%               not yet measured (``scripts/layout_figures.tcl``)
-widest plain channel between partitions         at most 12 um     not yet measured (``scripts/layout_figures.tcl``)
+bank utilization at floorplan                   53%               not yet measured (``make check-slvt``)
+crossbar utilization at floorplan               50%               not yet measured (``make check-slvt``)
+widest plain channel between partitions         at most 12 um     not yet measured (``make check-slvt``)
 =============================================== ================= ======================================
 
 Utilization is the area of standard cells and taps, plus the macros in a bank, over the partition's core less the keep-out, at floorplan. The crossbar is planned at 40%, since its band is sized for the wiring that crosses it (see Known limits).
@@ -183,7 +183,7 @@ The chip's thermal and process monitor needs a 20 x 20 um keep-out, centred 35% 
 =============================================== ==================================================================
 Figure                                          Final layout
 =============================================== ==================================================================
-position, and cells inside, in every level      not yet measured (``scripts/layout_figures.tcl``)
+position, and cells inside, in every level      not yet measured (``make check-slvt``)
 shapes on M1 to M6 inside, through the          not yet measured (``make check-keepout``)
 merged GDS
 =============================================== ==================================================================
@@ -191,15 +191,15 @@ merged GDS
 Vt mix
 ------
 
-SLVT cells may make up at most 35% of the cells. LVT is the base flavour for flip-flops and clock buffers.
+SLVT cells may make up at most 35% of the cells. LVT is the base flavour for flip-flops and clock buffers. ``make check-slvt`` (``scripts/check_slvt.tcl``) counts the standard cells that have a signal pin, leaving out SRAMs, partitions, fill, decap and taps, and fails above the limit. Every ECO round stops its flavour swaps at the limit.
 
 =============================================== ========= ===========================================
 Share of SLVT cells                             Limit     Final layout
 =============================================== ========= ===========================================
-bank                                            35%       not yet measured (``scripts/layout_figures.tcl``)
-crossbar                                        35%       not yet measured (``scripts/layout_figures.tcl``)
-top, own cells                                  35%       not yet measured (``scripts/layout_figures.tcl``)
-slice, each bank counted four times             35%       not yet measured (``scripts/layout_figures.tcl``)
+bank                                            35%       not yet measured (``make check-slvt``)
+crossbar                                        35%       not yet measured (``make check-slvt``)
+top, own cells                                  35%       not yet measured (``make check-slvt``)
+slice, each bank counted four times             35%       not yet measured (``make check-slvt``)
 =============================================== ========= ===========================================
 
 Partition budgets
