@@ -199,4 +199,5 @@ xbar-rsp-grt-1      sf_xbar   global route          +1.9       0            +10.
 xbar-rsp-route-1    sf_xbar   detailed route, stop  \-         \-           \-         0          21,991 \-           :doc:`plan2_fixes`
 bank-v4-grt-1       sf_bank   global route, failed  \-         \-           \-         24         \-     \-           :doc:`plan2_fixes`
 bank-v4-grt-2       sf_bank   global route          +23.1      0            +11.4      0          \-     \-           :doc:`plan2_fixes`
+bank-v4-route-1     sf_bank   detailed route        -36.8      -977         \-         0          0      \-           :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

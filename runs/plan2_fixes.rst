@@ -56,4 +56,8 @@ SLVT share of the cells             \-               14.4%            14.6%
 utilization                         52.4%            53.8%            54.1%
 =================================== ================ ================ ================
 
-The first global route (bank-v4-grt-1) ended at 24 overflow, one M2 and one M4 track in each of 12 routing cells of one column at x 87.8 um, y 5 to 33 um: the logic band's cut east of the east channel, which had overflowed by 53 before M4 was derated to 0.15. The router's own hint was a tenth, and M4 was 36% used elsewhere, so M4 is now derated by a tenth, and the route (bank-v4-grt-2) has no overflow (M2 35.3%, M3 41.9%, M4 36.4%, M5 23.4%). The detailed route read 15,354 and 5,661 markers after its first two passes.
+The first global route (bank-v4-grt-1) ended at 24 overflow, one M2 and one M4 track in each of 12 routing cells of one column at x 87.8 um, y 5 to 33 um: the logic band's cut east of the east channel, which had overflowed by 53 before M4 was derated to 0.15. The router's own hint was a tenth, and M4 was 36% used elsewhere, so M4 is now derated by a tenth, and the route (bank-v4-grt-2) has no overflow (M2 35.3%, M3 41.9%, M4 36.4%, M5 23.4%). The detailed route (bank-v4-route-1, 6 threads, 1 h 13 min, 11.8 GB) read 15,354, 5,661, 5,483 and 1,052 markers after its first four passes and ended with none. The flow's final report on the extracted wires reads -36.8 ps of setup (TNS -977 ps), worst from ``g_way[4].u_way.read_bad`` to ``u_match.match_entry[53]``; the earlier RTL's route read -55.8 ps before its ECO rounds (bank-v3-route-1). The ECO rounds and sign-off have not been run on it.
+
+.. image:: img/sf_bank_v4_route.png
+
+The picture is bank-v4-route-1 (``make image LEVEL=sf_bank STAGE=6_final``, SRAMs blue, LVT cells green, SLVT red, routing grey).

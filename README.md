@@ -25,7 +25,7 @@ The design is **not signed off**. This checkout holds the **second plan**: the f
 | Nets that cross an SRAM column above the bank's logic band | 0 | 0 | bank-v2-place-15, `scripts/sram_cuts.tcl` |
 | Bank setup at SS, placed | at least -45 ps | +7.4 ps (-79.7 ps before the answer slots were decoded from their flops) | bank-v2-place-15, bank-v2-place-9 |
 | Bank global route | no overflow | 0 with M4 derated by a tenth on the mended RTL, +23.1 ps setup and +11.4 ps hold on its wires (24 at 0.15, one track in each of 12 routing cells of the band's busiest cut) | bank-v4-grt-2, bank-v4-grt-1 |
-| Bank detailed route and sign-off | no marker, SIGNOFF PASS | not yet run on the mended RTL; on the earlier RTL no router or DRC marker and setup +4.6 ps at SS, hold +3.9 ps at FF, port skew 42.98 ps (limit 44.45), clock slew 30.5 ps at TT, IR 0.357%, LVS and equivalence passed, SIGNOFF FAIL on `rtl` (7 victim-table registers that synthesis names differently) | bank-v3-fix-3 |
+| Bank detailed route and sign-off | no marker, SIGNOFF PASS | on the mended RTL no router marker and -36.8 ps in the flow's final report, before its ECO rounds, not signed off (bank-v4-route-1); on the earlier RTL no router or DRC marker and setup +4.6 ps at SS, hold +3.9 ps at FF, port skew 42.98 ps (limit 44.45), clock slew 30.5 ps at TT, IR 0.357%, LVS and equivalence passed, SIGNOFF FAIL on `rtl` (7 victim-table registers that synthesis names differently) | bank-v3-fix-3 |
 | Crossbar setup at SS, placed | at least -45 ps | +0.8 ps on the 60.288 um band with the mended response switch, +5.5 ps and hold +10.4 ps after the tree (on the write-ordering table before its write-back change) | xbar-rsp-place-1, xbar-rsp-cts-1 |
 | Crossbar global route | no overflow | 0 in the flow's route after the tree on the 60.288 um band, with its repair and incremental routes, +1.9 ps setup and +10.4 ps hold on its wires (xbar-rsp-grt-1; 89 to 129 while the west grant blocks stood centred on their pins; 773 to 1,222 on the 57.984 um band; 198,185 on the first 48.0 um band) | xbar-rsp-grt-1, xbar-relay-grt-12, xbar-relay-grt-8a, xbar-relay-grt-6, xbar-plan2-place-5 |
 | Top setup at SS, placed | at least -45 ps | -14.9 ps on its own paths, hold -0.5 ps, on the 57.984 um band's plan (the top has not been placed on the present plan) | top-final-place-1 |
@@ -38,7 +38,7 @@ The bench, coverage and mutant figures were repeated after the relays moved into
 The second plan is being judged at placement and global route, before any detailed route of the crossbar. Open, each with its cause as read from the reports:
 
 - The crossbar's first 48.0 um band did not route globally (198,185 overflow in a trial route, xbar-plan2-place-5): about one net crossed its middle for every horizontal track. The mirror link's registers therefore moved into the top as wire stations, and the payloads of the queues' offers and of the tables' failover reads to the far side leave the crossbar and return through the top, which routes them over the banks on M6 (doc/partitions.rst, Payloads carried by the top). That cut the middle's crossing nets from 2,894 to 1,538 and the overflow to 24,587 (xbar-relay-place-1). The rest lay where each side's grant logic, tables and queues meet, so the band took all the height the outline allows: channels of about 4 um, and banks one SRAM grid step shorter, which still route (bank-v2-grt-10). On the resulting 57.984 um band the flow's global route after the tree did not converge (773 to 1,222, xbar-relay-grt-6), while a 60.288 um band ended it at 28 (xbar-relay-grt-5). The bank columns then moved from 11.016 to 7.56 um apart, so that the band became 60.288 um on a 325.944 x 308.88 um die that still meets both goals. There the flow's global route after the tree held near 90 to 130 (xbar-relay-grt-8a, -11), all in a column 4 um wide at the middle of the west banks' command pins, where the grant logic, centred on the pins, drew the payloads that it selects from the west across the pins and back. With the west grant blocks moved west of their pins (where the keep-out hems them in), the registers of the response ports and relay outputs fixed at their pins, and M4 to M6 derated by 0.15, the crossbar places at -3.9 ps with the tree step's setup repair run at placement too, reads -8.6 ps and hold +10.4 ps after its tree, and routes globally with no overflow (xbar-relay-place-12, xbar-relay-cts-12, xbar-relay-grt-12). A trial detailed route of it (xbar-relay-route-12) went from 51,058 router markers after its first pass to 16,684 after its fifth and was stopped there. With the mended response switch the same settings place at +0.8 ps and meet timing on the global routes (+1.9 ps, hold +10.4 ps, xbar-rsp-grt-1), and the detailed route read 45,989, 22,987 and 21,991 markers after three passes of about 50 minutes, spread over M2 to M5, when it was stopped (xbar-rsp-route-1). Whether the band routes in detail is not yet known, and the crossbar must be built again for the write-ordering table's write-back change.
-- The bank is rebuilt from synthesis on the mended RTL (bank-v4, `make bank-finish` on 6 threads): +22.3 ps after its tree, and +23.1 ps and hold +11.4 ps on its global routes with no overflow once M4 is derated by a tenth (bank-v4-grt-2). Its detailed route, ECO rounds and sign-off are still to run; the earlier RTL's bank was closed by its two ECO rounds to setup +4.6 ps, hold +3.9 ps and port skew 42.98 ps (bank-v3-fix-3), but its layout is not one that `make signoff` rebuilds now. The ECO rounds' own steps (`flow/sf_bank/eco_skew.tcl`, `eco_sinks.tcl`, `eco_ram_clock.tcl`, `fix_hold.tcl`) were tuned on that route's misses and still run in `make bank-eco` and `make bank-fix`.
+- The bank is rebuilt from synthesis on the mended RTL (bank-v4, `make bank-finish` on 6 threads): +22.3 ps after its tree, and +23.1 ps and hold +11.4 ps on its global routes with no overflow once M4 is derated by a tenth (bank-v4-grt-2). Its detailed route ends with no marker and the flow's final report reads -36.8 ps on its extracted wires (bank-v4-route-1); its ECO rounds and sign-off are still to run; the earlier RTL's bank was closed by its two ECO rounds to setup +4.6 ps, hold +3.9 ps and port skew 42.98 ps (bank-v3-fix-3), but its layout is not one that `make signoff` rebuilds now. The ECO rounds' own steps (`flow/sf_bank/eco_skew.tcl`, `eco_sinks.tcl`, `eco_ram_clock.tcl`, `fix_hold.tcl`) were tuned on that route's misses and still run in `make bank-eco` and `make bank-fix`.
 - The top does not route yet. On the 57.984 um band's plan it places at -14.9 ps on its own paths (top-final-place-1), and its trial global route ends at 16,105 after layer assignment (top-final-grt-13), mostly on M6 over the banks and in the channel rows. Three faults of the global router's model were found and undone in the top's route settings: it copied the crossbar's M6 obstruction onto M7 when M7 was its top layer, so no link net crossed the crossbar, and it halved M6 over the banks and M7 over the crossbar for vias that the top never drops there. The mesh's via stacks over the banks are thinned within the banks' IR share. The link nets, driven by the banks' `mirror_out` drivers over 300 um with no buffer, read up to -563 ps on global-route wiring. The top has not been placed on the present plan, and the sign-off bump points (in `signoff/barcoo_sf.toml`) run past the present die's 308.88 um height.
 - Not yet run for the second plan: detailed routing of the crossbar and the top, extraction, the sign-off runs, flat timing, scan shift on a layout, and the ECO stages. `signoff/pending` lists each level's state.
 - Mutants that survive: at the top, an answer slot's clock gate held open (it only reloads empty slots); in the bank's draw, a victim release repeated while no request reaches the match stage, a write buffer entry's clock gate held open, and a free victim entry rewritten with the values it holds. None changes anything at the ports.
