@@ -1037,37 +1037,35 @@ module barcoo_sf_tb;
     wait_idle(2);
   endtask
 
-  // an allocation that enters queue slot 7 of port 0 while three answer slots of its bank are taken must wait for
-  // two free slots, since it evicts. The seven lookups ahead of it wait for bank 1's slots and leave one for each
-  // credit, which bank 2 can't take because its head answer is an evicted pair.
+  // an allocation that enters queue slot 7 of port 0 reserves two answer slots of its bank, so that of three lookups
+  // to the bank behind it only two are granted while its evicted answer waits for credits. Port 0's stop is full, and
+  // the seven lookups ahead of it wait for bank 1's slots, which four single credits free. Bank 2 has no answer
+  // waiting until then, because the response switch would keep the credits for an evicted pair at its head.
   task automatic size_in_slot_seven();
     int id;
-    logic [39:0] first;
-    logic [39:0] second;
+    int evicted;
     agents(0);
-    first = sb.line_of(2, 75, 4701);
-    second = sb.line_of(2, 75, 4702);
     cfg_write(REG_WAY_DISABLE0 + 2, 24'h0003fe);
     run(0, OP_READ_UNIQUE, 1, sb.line_of(2, 75, 4700), id);
     hold_credits(0);
     for (int i = 0; i < 8; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(0, 76 + i, 4710 + i));
     wait_answered(id);
-    id = sb.issue(0, OP_READ_SHARED, 2, first);
-    id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(2, 76, 4730));
     for (int i = 0; i < 4; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(1, 76 + i, 4720 + i));
     tick(30);
     for (int i = 0; i < 7; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(1, 86 + i, 4740 + i));
-    id = sb.issue(0, OP_READ_SHARED, 3, second);
+    evicted = sb.issue(0, OP_READ_SHARED, 2, sb.line_of(2, 75, 4701));
     tick(30);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
       one_credit(0);
       tick(10);
     end
+    tick(20);
+    for (int i = 0; i < 3; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(2, 90 + i, 4760 + i));
+    tick(30);
     sb.drain_percent[0] = 100;
     wait_idle(2);
-    expect_status(id, ST_EVICTED);
+    expect_status(evicted, ST_EVICTED);
     victim_done(1, sb.line_of(2, 75, 4700));
-    victim_done(1, first);
     agents(1);
     cfg_write(REG_WAY_DISABLE0 + 2, 0);
   endtask
