@@ -62,7 +62,7 @@
       "+test=reset",
       "+test=config",
       "+test=backpressure,slots,credit_starvation",
-      "+test=table",
+      "+test=table,table_depth",
       "+test=eviction,victim",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -2678,6 +2678,23 @@ module barcoo_sf_tb;
 `endif
   endtask
 
+  // lookups from every port take the first table entries of a bank, an allocation from port 0 behind them takes the
+  // next one, and port 0's next request for the same line must wait until the allocation has retired. The number of
+  // lookups moves the allocation through entries 1 to 7.
+  task automatic test_table_depth();
+    int id;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int depth = 1; depth < 8; depth++) begin
+        logic [39:0] line;
+        line = sb.line_of(b, 110 + depth, 6500 + 10 * b + depth);
+        for (int i = 0; i < depth; i++) id = sb.issue((i + 1) % PORTS, OP_LOOKUP, 0, sb.line_of(b, 100 + i, 6600 + i));
+        id = sb.issue(0, OP_READ_UNIQUE, 3, line);
+        id = sb.issue(0, OP_READ_SHARED, 4, line);
+        wait_idle(2);
+      end
+    end
+  endtask
+
   // lookups of random lines from port 1, to banks 1 to 3 in turn, with about six always in its queue. Banks drawn at
   // random can leave one bank alone with answers for a while, and then a credit waits for a second one.
   task automatic one_flit_stream(int cycles, inout int number);
@@ -2751,6 +2768,7 @@ module barcoo_sf_tb;
       "slots": test_slots();
       "mirror": test_mirror();
       "credit_starvation": test_credit_starvation();
+      "table_depth": test_table_depth();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask
