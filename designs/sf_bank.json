@@ -61,8 +61,8 @@
       "+test=ordering,mirror",
       "+test=reset",
       "+test=config,all_ways_disabled",
-      "+test=backpressure,slots",
-      "+test=table",
+      "+test=backpressure,slots,credit_starvation",
+      "+test=table,table_depth",
       "+test=eviction,victim",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -1037,37 +1037,35 @@ module barcoo_sf_tb;
     wait_idle(2);
   endtask
 
-  // an allocation that enters queue slot 7 of port 0 while three answer slots of its bank are taken must wait for
-  // two free slots, since it evicts. The seven lookups ahead of it wait for bank 1's slots and leave one for each
-  // credit, which bank 2 can't take because its head answer is an evicted pair.
+  // an allocation that enters queue slot 7 of port 0 reserves two answer slots of its bank, so that of three lookups
+  // to the bank behind it only two are granted while its evicted answer waits for credits. Port 0's stop is full, and
+  // the seven lookups ahead of it wait for bank 1's slots, which four single credits free. Bank 2 has no answer
+  // waiting until then, because the response switch would keep the credits for an evicted pair at its head.
   task automatic size_in_slot_seven();
     int id;
-    logic [39:0] first;
-    logic [39:0] second;
+    int evicted;
     agents(0);
-    first = sb.line_of(2, 75, 4701);
-    second = sb.line_of(2, 75, 4702);
     cfg_write(REG_WAY_DISABLE0 + 2, 24'h0003fe);
     run(0, OP_READ_UNIQUE, 1, sb.line_of(2, 75, 4700), id);
     hold_credits(0);
     for (int i = 0; i < 8; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(0, 76 + i, 4710 + i));
     wait_answered(id);
-    id = sb.issue(0, OP_READ_SHARED, 2, first);
-    id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(2, 76, 4730));
     for (int i = 0; i < 4; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(1, 76 + i, 4720 + i));
     tick(30);
     for (int i = 0; i < 7; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(1, 86 + i, 4740 + i));
-    id = sb.issue(0, OP_READ_SHARED, 3, second);
+    evicted = sb.issue(0, OP_READ_SHARED, 2, sb.line_of(2, 75, 4701));
     tick(30);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
       one_credit(0);
       tick(10);
     end
+    tick(20);
+    for (int i = 0; i < 3; i++) id = sb.issue(0, OP_LOOKUP, 0, sb.line_of(2, 90 + i, 4760 + i));
+    tick(30);
     sb.drain_percent[0] = 100;
     wait_idle(2);
-    expect_status(id, ST_EVICTED);
+    expect_status(evicted, ST_EVICTED);
     victim_done(1, sb.line_of(2, 75, 4700));
-    victim_done(1, first);
     agents(1);
     cfg_write(REG_WAY_DISABLE0 + 2, 0);
   endtask
@@ -2893,6 +2891,23 @@ module barcoo_sf_tb;
     $display("repair in every entry: lookups after the failovers in %0d cycles at most", looked);
   endtask
 
+  // lookups from every port take the first table entries of a bank, an allocation from port 0 behind them takes the
+  // next one, and port 0's next request for the same line must wait until the allocation has retired. The number of
+  // lookups moves the allocation through entries 1 to 7.
+  task automatic test_table_depth();
+    int id;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int depth = 1; depth < 8; depth++) begin
+        logic [39:0] line;
+        line = sb.line_of(b, 110 + depth, 6500 + 10 * b + depth);
+        for (int i = 0; i < depth; i++) id = sb.issue((i + 1) % PORTS, OP_LOOKUP, 0, sb.line_of(b, 100 + i, 6600 + i));
+        id = sb.issue(0, OP_READ_UNIQUE, 3, line);
+        id = sb.issue(0, OP_READ_SHARED, 4, line);
+        wait_idle(2);
+      end
+    end
+  endtask
+
   // lookups of random lines from port 1, to banks 1 to 3 in turn, with about six always in its queue. Banks drawn at
   // random can leave one bank alone with answers for a while, and then a credit waits for a second one.
   task automatic one_flit_stream(int cycles, inout int number);
@@ -2968,6 +2983,7 @@ module barcoo_sf_tb;
       "all_ways_disabled": test_all_ways_disabled();
       "uncorrectable_repair": test_uncorrectable_repair();
       "credit_starvation": test_credit_starvation();
+      "table_depth": test_table_depth();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask
