@@ -166,7 +166,7 @@ Responses and credits
 
 Answers are kept in the bank that produced them. Each bank has 4 answer slots of one flit per response port (``ANSWER_SLOTS``), and an *evicted* answer takes two. The crossbar keeps, beside each bank's arbiter, the count of that bank's reserved slots for each port. A grant reserves two slots for READ_SHARED and READ_UNIQUE (which may evict) and one for any other request, and the arbiter grants a request only when its reservation fits. The four arbiters therefore never share a count, and no answer can arrive without a slot. The reserved size travels with the request and comes back with the answer, so the crossbar releases exactly what it reserved when it takes the answer.
 
-The response switch takes, for each port that holds the mesh credits for an answer's flits, one answer a cycle from the banks' head answers for that port and from the crossbar's own answers (illegal, disabled and configuration), by round robin, and sends the two flits of an *evicted* answer back to back. Answers of one port from one bank leave in order, except that a failover answer leaves after younger answers to other sets. Answers from different banks leave in any order, as the interface allows. A taken head answer is removed one edge later, so the switch does not take from the same bank and port in two consecutive cycles. One port's answers come from four banks, so a port still sends one flit a cycle when its answers are spread over them.
+The response switch takes, for each port, one answer a cycle from the banks' head answers for that port and from the crossbar's own answers (illegal, disabled and configuration), by round robin, and sends the two flits of an *evicted* answer back to back. The round robin stops at the first waiting source in its order, and that source keeps the turn until the port holds the mesh credits for all its flits. An *evicted* answer therefore never waits behind one-flit answers that arrive later, even when the mesh stop returns one credit at a time. Answers of one port from one bank leave in order, except that a failover answer leaves after younger answers to other sets. Answers from different banks leave in any order, as the interface allows. A taken head answer is removed one edge later, so the switch does not take from the same bank and port in two consecutive cycles. One port's answers come from four banks, so a port still sends one flit a cycle when its answers are spread over them.
 
 With no response credits a port's answers stay in the banks' slots, the reservations stop its requests at the arbiters, and the back-pressure reaches the sender through the request credits. No answer is dropped.
 
