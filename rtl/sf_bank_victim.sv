@@ -28,9 +28,10 @@ module sf_bank_victim
 
   logic [DEPTH-1:0]     line_valid;
   logic [DEPTH-1:0]     reserved;
-  logic [6:0]           line_set   [DEPTH];
-  logic [TAG_WIDTH-1:0] line_tag   [DEPTH];
-  logic [2:0]           owner      [DEPTH];
+  // packed, so that synthesis keeps one register per entry and bit under the entry's name
+  logic [DEPTH-1:0][6:0]           line_set;
+  logic [DEPTH-1:0][TAG_WIDTH-1:0] line_tag;
+  logic [DEPTH-1:0][2:0]           owner;
 
   // compare
   for (genvar i = 0; i < DEPTH; i++) begin : g_compare
