@@ -205,7 +205,7 @@ Ports                                    Dir    -max (ps)  -min (ps)  Inside the
 
 The top has 650 + 450 - 862 = 238 ps for its wire and buffers between the two pins of a slot, which stand 232 to 282 um apart along the edge. The 212 ps to leave cover an offer register's clock to output and an output buffer, and for ``failover_out_*`` the table's selection of its entry as well, since that output is not driven by a flip-flop directly. No run has measured these paths yet.
 
-The bank keeps its budgets on the mirror link (inputs that arrive 170 ps after the clock on ``mirror_in_data`` and ``mirror_in_way`` and 220 ps on the rest of ``mirror_in_*``, and 600 ps left outside the bank after ``mirror_out_*``), and the top's link registers meet them in the top's flat timing. The sending bank's output arrives about 289 ps after the clock, which leaves 573 ps for the wire to the link register's input, and the register must reach the diagonal bank's data and way pins within 170 ps of its clock, so it stands beside them. That timing is not yet measured either.
+The bank keeps its budgets on the mirror link (inputs that arrive 170 ps after the clock on ``mirror_in_data`` and ``mirror_in_way`` and 220 ps on the rest of ``mirror_in_*``, and 600 ps left outside the bank after ``mirror_out_*``), and the top's link registers meet them in the top's flat timing. The bank's 600 ps budget lets the sending bank's output arrive up to 289 ps after the clock, which leaves 573 ps for the wire to the link register's input, and the register must reach the diagonal bank's data and way pins within 170 ps of its clock, so it stands beside them. That timing is not yet measured either.
 
 Top
 ---
