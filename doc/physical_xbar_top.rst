@@ -51,7 +51,7 @@ core less keep-out                        31,701 um2
 utilization at floorplan                  40.6%
 ========================================= =================
 
-The width leaves a strip of about 10 um at each end of the band for the top's own cells. The height is a whole number of rows (412 rows of 0.27 um in the core), and the width a multiple of 0.432 um, which is a common multiple of the site width and the M5 pitch. The placement density is 0.44, a little above the band's utilization, so that the cells spread evenly over the band. At 0.50 the placer packed both ends of the band and left its middle sparse.
+The width leaves a strip of about 10 um at each end of the band for the top's own cells. The height is a whole number of rows (412 rows of 0.27 um in the core), and the width a multiple of 0.432 um, which is a common multiple of the site width and the M5 pitch. The placement density is 0.50, so that the cells spread nearly evenly over the band. The placer packs both ends of the band and leaves its middle sparser, where the nets that cross the band pass.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -139,7 +139,7 @@ Global placement alone put the command registers and the mirror link registers i
 - each bank's grant logic, the combinational cells on paths from the queues' offer registers to that bank's arbiter and command registers and on no other bank's paths, in a block of 30 um (``GRANT_SPAN``) inside the command registers, centred on the bank's command pins for the east banks and west of them for the west banks, whose pins have the keep-out between them and the band's middle;
 - each response switch, its registers other than the output and take registers and the cells on paths from the head answers' valid and two bits to them, in a block of 16 um (``SWITCH_SPAN``) beside the midpoint between the two pairs of head answer pins, the switches of ports 0 and 1 west of it and those of ports 2 and 3 east of it, ports 0 and 2 in the band's upper half.
 
-The blocks leave 1.2 times their cells' width free (``GRANT_SPREAD``), which is about the band's own density and leaves room for the buffers of the repairs. With 60% free, their rows needed more M2 and M3 tracks than the rows hold. Detailed placement ends with the same setup repair as the tree step (``flow/sf_xbar/place_repair.tcl``), so that the floorplan is judged with its paths sized. On the 60.288 um band it took the flow's worst setup slack from -24.7 to +0.3 ps with 12 changes, and the sign-off constraints then read -2.0 ps (run xbar-relay-place-8).
+The blocks leave 60% of their cells' width free (``GRANT_SPREAD``), for the buffers of the repairs. Detailed placement ends with the same setup repair as the tree step (``flow/sf_xbar/place_repair.tcl``), so that the floorplan is judged with its paths sized. On the 60.288 um band it took the flow's worst setup slack from -24.7 to +0.3 ps with 12 changes, and the sign-off constraints then read -2.0 ps (run xbar-relay-place-8).
 
 Three RTL changes serve the placement, and none changes the function. Each request queue registers the slice enable for itself, since one register next to the configuration pins reached the queues at the band's east end through 340 ps of wire ahead of the window logic. The response switch prepares from flip-flops whether each source may send one flit or two and which of each pair of sources the round robin serves first, so that a head answer's valid bit passes one eligibility gate and one blocking term for each other source. The switch also registers its take pulses (``cmd_answer_take``) apart from its taken flags, which hold the same values, so that the pulses can stand at the banks' pins.
 

@@ -1,7 +1,8 @@
-# placement: the cells spread evenly over the band, since the crossbar's wiring, not its cell
-# area, sets its size. At 0.50 against the band's 40% the placer packed the sides and left the
-# middle sparse, and the router's markers stayed in the packed parts (xbar-rsp-route-1)
-export PLACE_DENSITY = 0.44
+# placement: the cells spread nearly evenly over the band, since the crossbar's wiring, not its
+# cell area, sets its size. At 0.44, with the blocks below at 1.2 times their width free, the
+# cells filled the band's sparse middle, where the crossing nets pass, and the flow's global
+# route kept its overflow through two rounds of 30 extra iterations (xbar-dense-grt-1)
+export PLACE_DENSITY = 0.50
 
 # cells fixed through global placement: the registers of the bank links, the response ports and
 # the relay outputs at their pins, each bank's grant logic in a block of GRANT_SPAN (um) next to
@@ -12,9 +13,7 @@ export PLACE_DENSITY = 0.44
 export BANK_LINK_PORTS = cmd_* port_rsp_valid* port_rsp_flit* offer_out_* failover_out_*
 export GRANT_SPAN = 30
 export SWITCH_SPAN = 16
-# the blocks leave 1.2 times their cells' width free, about the band's own density: at 0.6 their
-# rows asked for more M2 and M3 tracks than the rows hold (route guides of xbar-rsp-grt-1)
-export GRANT_SPREAD = 1.2
+export GRANT_SPREAD = 0.6
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/sf_xbar/port_registers.tcl
 export PRE_RESIZE_TCL = $(FLOW_ROOT)/sf_xbar/port_release.tcl
 
