@@ -55,7 +55,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=latency",
+      "+test=latency,lookup_stream",
       "+test=workload",
       "+test=failover,uncorrectable_repair",
       "+test=ordering,mirror",

@@ -2908,6 +2908,25 @@ module barcoo_sf_tb;
     end
   endtask
 
+  // one lookup a cycle to one bank, from the four ports in turn and each to its own set
+  // None of them meets contention as the interface defines it, so each is answered in 10 cycles. From the sixth on,
+  // each is granted while the five before it still hold entries of the bank's write-ordering table.
+  task automatic test_lookup_stream();
+    int ids [$];
+    int worst;
+    worst = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      ids.delete();
+      for (int i = 0; i < 16; i++) begin
+        ids.push_back(sb.issue(i % PORTS, OP_LOOKUP, i, sb.line_of(b, 40 + i, 6800 + 20 * b + i)));
+        tick();
+      end
+      wait_idle(2);
+      foreach (ids[i]) sb.check_latency(ids[i], 10, worst);
+    end
+    $display("lookup stream: %0d cycles at most", worst);
+  endtask
+
   // lookups of random lines from port 1, to banks 1 to 3 in turn, with about six always in its queue. Banks drawn at
   // random can leave one bank alone with answers for a while, and then a credit waits for a second one.
   task automatic one_flit_stream(int cycles, inout int number);
@@ -2984,6 +3003,7 @@ module barcoo_sf_tb;
       "uncorrectable_repair": test_uncorrectable_repair();
       "credit_starvation": test_credit_starvation();
       "table_depth": test_table_depth();
+      "lookup_stream": test_lookup_stream();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask
