@@ -200,4 +200,6 @@ xbar-rsp-route-1    sf_xbar   detailed route, stop  \-         \-           \-  
 bank-v4-grt-1       sf_bank   global route, failed  \-         \-           \-         24         \-     \-           :doc:`plan2_fixes`
 bank-v4-grt-2       sf_bank   global route          +23.1      0            +11.4      0          \-     \-           :doc:`plan2_fixes`
 bank-v4-route-1     sf_bank   detailed route        -36.8      -977         \-         0          0      \-           :doc:`plan2_fixes`
+xbar-dense-place-1  sf_xbar   detailed placement    -0.5       -0.5         +9.7       \-         \-     \-           :doc:`plan2_fixes`
+xbar-dense-grt-1    sf_xbar   global route, stop    \-         \-           \-         not read   \-     \-           :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -61,3 +61,18 @@ The first global route (bank-v4-grt-1) ended at 24 overflow, one M2 and one M4 t
 .. image:: img/sf_bank_v4_route.png
 
 The picture is bank-v4-route-1 (``make image LEVEL=sf_bank STAGE=6_final``, SRAMs blue, LVT cells green, SLVT red, routing grey).
+
+Crossbar on the mended RTL, spread placement (xbar-dense-place-1, xbar-dense-grt-1)
+------------------------------------------------------------------------------------
+
+The crossbar was built from synthesis on the RTL of commit f9d3da2 (the write-ordering table's write-back included) at 10 threads (``make xbar-route``). Ahead of it, the global routes of xbar-rsp-grt-1 were drawn per layer from the flow's guide file (``scripts/guide_usage.py``, one track for every routing cell that a net's guide covers, against the layer's tracks in a 0.57 um cell):
+
+.. image:: img/sf_xbar_rsp_guides.png
+
+From the top: M2, M3, M4, M5 and M6, yellow where the guides ask for more than 90% of the tracks, red over 70%. The solid bars on M2 and M3 are the packed blocks of ``port_registers.tcl``, the bank link registers beside their pins and the grant and switch blocks at 60% of their cells' width free, and the columns on M4 to M6 lead to the bank pin groups at x 40 to 60 um and 230 to 260 um. Over the whole band 18.5% of the M2 cells and 10.1% of the M3 cells were above 90%. This run therefore placed at a density of 0.44 in place of 0.50, a little above the band's 39% utilization, with the blocks at 1.2 times their cells' width free in place of 0.6:
+
+.. image:: img/sf_xbar_dense_place.png
+
+The picture is xbar-dense-place-1 (``make image LEVEL=sf_xbar STAGE=3_place``, LVT cells green, SLVT red). The blocks took 56, 57 and 87 rows, and the cells now fill the band's middle. Placed, the sign-off constraints read -0.5 ps of setup and +9.7 ps of hold (``make report LEVEL=sf_xbar STAGE=3_place MODE=func``), against +0.8 ps and +9.8 ps for xbar-rsp-place-1.
+
+The flow's global route after the tree did not converge. Its first route kept overflow through all 30 extra iterations, and the router then took the non-default rule off one clock net (``GRT-0273``, ``clknet_0_g_port[0].g_cfg.u_queue.g_slot[0].slot_clk``) and began another 30, which ended the same way, and a third round on the next clock net. xbar-rsp-grt-1 had converged in its 10th extra iteration. The run was stopped after 45 minutes of the route stage, before the router wrote a congestion report, so the overflow's place was not read. The middle of the band, which the placement at 0.50 leaves sparse, is where the nets that cross the band pass, and filling it with cells took the capacity that the first route had used there. Both settings are back at 0.50 and 0.6, and the crossbar is built again with them (xbar-wot-*).
