@@ -259,23 +259,54 @@ if {[slvt_room] <= 0} {
   utl::info FLW 991 "eco: no SLVT room left, so the repair uses no SLVT cell"
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+# a repair stops (RSZ-0074) on a net whose global route, restored from its detailed wires, misses
+# one of its pins: the wire of a net routed again by the previous round can reach a pin from a
+# neighbouring routing cell (bank-v4-fix-1, g_way[0].u_way.ram_data[41]). Such a net keeps its
+# wires and cells, and the repair runs again.
+set held_nets {}
+proc repair_keeping {args} {
+  global held_nets
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt > 20 || ![regexp {RSZ-0074[^\n]* net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      error $message
+    }
+    $net setDoNotTouch 1
+    lappend held_nets [$net getName]
+    utl::warn FLW 934 "eco: [$net getName] keeps its wires, since its restored global route misses a pin"
+  }
+}
+
+repair_keeping repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 # sizing and buffering for setup send their nets back to the router; a level can bound the
 # repair's moves (ECO_SETUP_MOVES, 0 for none) where its routes are crowded
 set setup_moves [expr {[info exists ::env(ECO_SETUP_MOVES)] ? $::env(ECO_SETUP_MOVES) : ""}]
 setup_case_analysis 1
 if {$setup_moves eq ""} {
-  repair_timing -setup -setup_margin $::env(ECO_SIZE_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+  repair_keeping repair_timing -setup -setup_margin $::env(ECO_SIZE_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 } elseif {$setup_moves > 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SIZE_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose \
+  repair_keeping repair_timing -setup -setup_margin $::env(ECO_SIZE_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose \
     -max_iterations $setup_moves
 }
 setup_case_analysis 0
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_keeping repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach name [dict keys $kept_insts] {
   [$block findInst $name] setDoNotTouch 0
 }
-foreach name $kept_nets {
+foreach name [concat $kept_nets $held_nets] {
   [$block findNet $name] setDoNotTouch 0
 }
 
