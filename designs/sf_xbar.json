@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=latency,lookup_stream",
       "+test=workload",
-      "+test=failover,uncorrectable_repair",
+      "+test=failover,uncorrectable_repair,no_mirror_victim",
       "+test=ordering,mirror",
       "+test=reset",
       "+test=config,all_ways_disabled",

@@ -130,7 +130,7 @@ Each bank keeps the line address of every line that it has replaced in a victim 
 - An allocating miss that must replace a valid entry while every entry of its bank's victim table is in use is answered *retry* and changes nothing. An allocation into an invalid way needs no victim entry.
 - VICTIM_DONE is answered *miss*. It frees the table entry of its line, and changes nothing when the line is not in the table. It writes no entry, logs no error event and is never served from the mirror copy.
 - A READ_SHARED or READ_UNIQUE whose primary copy must be served from the mirror copy is answered *retry* while every victim entry of its bank is in use, whatever the mirror copy holds. Otherwise it holds a victim entry from its lookup until its failover answer, and that entry counts as in use. The entry is released when nothing was replaced.
-- A request that is answered *retry* writes no entry, logs no error event and is never served from the mirror copy. It may be sent again at any time, and has no effect until it is answered otherwise.
+- A request that is answered *retry* writes no entry, logs no error event and is never served from the mirror copy, except a failover allocation that finds no victim that the mirror copy can read (see Errors), which only logs its failover and repairs the primary copy. It may be sent again at any time, and has no other effect until it is answered otherwise.
 
 Without the table a READ_UNIQUE of a victim could be answered *allocated* while the victim's old sharers still held it. The home agent must therefore treat *retry* as "send the request again later", and must not assume that a line is free before its VICTIM_DONE has been answered. A cluster named in an *evicted* answer whose own request for the victim line is still open is invalidated only after that request's answer has arrived, and VICTIM_DONE waits for it, because the open answer may grant the cluster the line again. A failover answer that replaces a line takes its victim entry as a normal replacement does.
 
@@ -248,7 +248,7 @@ Every entry is stored twice, once in its own bank (the primary copy) and once in
 - A hit in a readable way is a valid answer, whatever the other ways hold.
 - When no way hits in either copy and some way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, the event is logged, and the pending flag is set. The primary copy is still repaired, or its corrected word written back, as for any other failover.
 
-When several words of one read are corrected, the lowest corrected way is written back. A way that is uncorrectable in the mirror copy alone does not make a failover's answer *uncorrectable*, and a failover that replaces a line passes over it to the next enabled way that the mirror copy can read.
+When several words of one read are corrected, the lowest corrected way is written back. A way that is uncorrectable in the mirror copy alone does not make a failover's answer *uncorrectable*, and a failover that replaces a line passes over it to the next enabled way that the mirror copy can read. When every enabled way of the set is uncorrectable in the mirror copy alone, a READ_SHARED or READ_UNIQUE that misses in both copies can choose no victim: it is answered *retry*, allocates nothing and releases its victim entry, while its failover is logged and the primary copy is repaired, or its corrected word written back, as for any other failover. Sent again, it allocates from the repaired primary copy.
 
 ERROR_COUNT counts one corrected event for each bank read in which at least one word was corrected, one failover event for each failover, and one uncorrectable event for each *uncorrectable* answer. ERROR_FIRST keeps the first event after reset or after a clear. An event is logged in the cycle of its read's result, and a failover event when its failover read is issued, which is after the corrected event of the lookup that started it. Of events in the same cycle, the one of the lowest bank is kept. For a corrected event, bank, row and way name the corrected word (the lowest corrected way of that read). For a failover and an uncorrectable answer they name the primary bank, the set (row 0 to 127) and the lowest uncorrectable way of the primary.
 

@@ -191,7 +191,7 @@ The word is chosen by these rules.
 - A word that decoded as uncorrectable is never written back. Without this a detected error could return as a valid entry with a random tag.
 - A correctable primary word is corrected in the answer and written back to the primary when the request has no other write, also after a failover. A corrected mirror word is not written back.
 
-A hit in a clean or corrected way is a valid answer whatever the other ways hold, and needs no failover. When no way hits and a way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, and the event is logged. The repair or write-back above is still made. Error injection can damage the primary, the mirror or both copies of a bank's entries, so that this case can be tested.
+A hit in a clean or corrected way is a valid answer whatever the other ways hold, and needs no failover. When no way hits and a way is uncorrectable in both copies, the answer is *uncorrectable* with every sharer bit set, nothing is allocated, and the event is logged. The repair or write-back above is still made. A failover READ_SHARED or READ_UNIQUE that misses while every enabled way is uncorrectable in the mirror copy alone can see no victim there, since the mirror bank cannot read those ways' lines and sharers: the mirror bank answers it *retry* (``match_no_victim``), its primary bank frees the victim entry that it reserved, and the repair or write-back above is still made, so that the request sent again allocates from the primary. Each such retry repairs one more primary way, so a request is answered otherwise after at most as many retries as the set has ways uncorrectable in the primary alone. Error injection can damage the primary, the mirror or both copies of a bank's entries, so that this case can be tested.
 
 Configuration
 -------------

@@ -652,6 +652,18 @@ package sf_model_pkg;
           if (borrowed >= 0) victims[bank].delete(borrowed);
           return "";
         end
+        // an allocation whose enabled ways are all unreadable in the mirror copy sees no victim there: it is
+        // answered retry, and the primary is repaired as by any other failover
+        if (hit_way < 0 && allocating && (enabled & ~bad_mirror) == 0) begin
+          if (answer[27:24] != ST_RETRY || answer[23:0] != 0) begin
+            return undo($sformatf("%s %06h, expected retry (no enabled way of bank %0d set %0d readable in the mirror copy)",
+                                  status_name(answer[27:24]), answer[23:0], bank, set));
+          end
+          last_retry = 1;
+          if (!repair(bank, set, bad_primary, bad_mirror) && corrected_way >= 0) write_primary_only(bank, set, corrected_way);
+          if (borrowed >= 0) victims[bank].delete(borrowed);
+          return "";
+        end
       end
 
       if (hit_way >= 0) begin

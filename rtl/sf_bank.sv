@@ -371,6 +371,7 @@ module sf_bank
   logic [WAYS-1:0]        match_bad;
   logic                   match_failover;
   logic                   match_uncorrectable;
+  logic                   match_no_victim;
   logic                   match_corrected;
   logic [WAY_BITS-1:0]    match_corrected_way;
 
@@ -406,6 +407,7 @@ module sf_bank
     .match_bad(match_bad),
     .match_failover(match_failover),
     .match_uncorrectable(match_uncorrectable),
+    .match_no_victim(match_no_victim),
     .match_corrected(match_corrected),
     .match_corrected_way(match_corrected_way)
   );
@@ -476,6 +478,7 @@ module sf_bank
     .match_bad(match_bad),
     .match_failover(match_failover),
     .match_uncorrectable(match_uncorrectable),
+    .match_no_victim(match_no_victim),
     .match_corrected(match_corrected),
     .match_corrected_way(match_corrected_way),
     .victim_full(victim_full),

@@ -32,6 +32,7 @@ module sf_bank_match
   output logic [WAYS-1:0]                   match_bad,
   output logic                              match_failover,
   output logic                              match_uncorrectable,
+  output logic                              match_no_victim,
   output logic                              match_corrected,
   output logic [WAY_BITS-1:0]               match_corrected_way
 );
@@ -140,12 +141,16 @@ module sf_bank_match
   logic uncorrectable;
   logic allocate;
   logic disabled;
+  logic no_victim;
 
   assign allocating = (read_opcode == OP_READ_SHARED[2:0]) | (read_opcode == OP_READ_UNIQUE[2:0]);
   assign failover = ~read_failover & ~hit & (|read_bad);
   assign uncorrectable = read_failover & ~hit & (|(read_bad & read_primary_bad));
   assign allocate = allocating & ~hit & wrap_found & ~failover & ~uncorrectable;
   assign disabled = (allocating | (read_opcode == OP_LOOKUP[2:0])) & ~hit & ~(|read_way_enable) & ~failover & ~uncorrectable;
+  // a failover allocation whose enabled ways are all uncorrectable in the mirror copy can see no victim, so it is
+  // answered retry; the primary is still repaired, and the request allocates when it is sent again
+  assign no_victim = read_failover & allocating & ~hit & (|read_way_enable) & ~wrap_found & ~uncorrectable;
 
   // way select
   logic [WAYS-1:0]        select;
@@ -239,6 +244,7 @@ module sf_bank_match
     match_bad <= read_bad;
     match_failover <= failover;
     match_uncorrectable <= uncorrectable;
+    match_no_victim <= no_victim;
     match_corrected <= corrected_found;
     match_corrected_way <= corrected_way;
   end

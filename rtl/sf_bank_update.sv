@@ -29,6 +29,7 @@ module sf_bank_update
   input  logic [WAYS-1:0]         match_bad,
   input  logic                    match_failover,
   input  logic                    match_uncorrectable,
+  input  logic                    match_no_victim,
   input  logic                    match_corrected,
   input  logic [WAY_BITS-1:0]     match_corrected_way,
   input  logic                    victim_full,
@@ -185,9 +186,9 @@ module sf_bank_update
   assign victim_release = match_valid & ~match_mirror & done;
   assign victim_tag = tag;
 
-  // answer
+  // answer; a failover allocation that found no victim in the mirror copy is answered retry as well
   sf_bank_answer u_answer (
-    .retry(retry),
+    .retry(retry | match_no_victim),
     .done(done),
     .uncorrectable(match_uncorrectable),
     .hit(match_hit),

@@ -2891,6 +2891,69 @@ module barcoo_sf_tb;
     $display("repair in every entry: lookups after the failovers in %0d cycles at most", looked);
   endtask
 
+  // A failover READ_UNIQUE or READ_SHARED in a set whose only enabled way is uncorrectable in the mirror copy alone,
+  // while a disabled way is uncorrectable in the primary alone: the failover can choose no victim that it can read,
+  // so it is answered retry, logs its failover and repairs the primary, and the request sent again allocates from the
+  // repaired primary in 10 cycles, so that a READ_UNIQUE of the same line from another cluster on another port finds
+  // the first requester as unique owner. Every bank, both opcodes.
+  task automatic test_no_mirror_victim();
+    int id;
+    int looked;
+    logic [39:0] lines [4];
+    logic [39:0] fresh;
+    looked = 0;
+    sb.agent_resend = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        logic [3:0] opcode;
+        int set;
+        set = 90 + 2 * b + variant;
+        opcode = variant ? OP_READ_SHARED : OP_READ_UNIQUE;
+        for (int w = 0; w < 4; w++) begin
+          lines[w] = sb.line_of(b, set, 9950 + 8 * b + 4 * variant + w);
+          run(b, OP_READ_UNIQUE, 1, lines[w], id);
+          expect_answer(id, ST_ALLOCATED, '0);
+        end
+        // way 2 uncorrectable in the mirror copy alone, and then the only enabled way
+        inject(b, 2, 11 + b, 45 - variant, 1);
+        run(b, OP_READ_UNIQUE, 3, lines[2], id);
+        expect_answer(id, ST_HIT_UNIQUE, 24'h000002);
+        cfg_write(REG_WAY_DISABLE0 + b, 24'h0003fb);
+        // way 1 uncorrectable in the primary copy alone
+        inject(b, 1, 21 + b, 35 - variant, 1);
+        run(b, OP_READ_UNIQUE, 3, lines[1], id);
+        expect_answer(id, ST_HIT_UNIQUE, 24'h000002);
+        cfg_write(REG_ERROR_CONTROL, 2);
+
+        fresh = sb.line_of(b, set, 9990 + 2 * b + variant);
+        run(b, opcode, 5, fresh, id);
+        expect_answer(id, ST_RETRY, '0);
+        if (sb.answered(id) && !sb.requests[id].failover) begin
+          sb.fail($sformatf("%s was not served from the mirror copy", describe_request(b, sb.requests[id].flit)));
+        end
+        run(b, opcode, 5, fresh, id);
+        sb.check_latency(id, 10, looked);
+        expect_answer(id, ST_EVICTED, 24'h000008);
+        expect_victim(id, lines[2]);
+        wait_idle(2);
+        run((b + 1) % PORTS, OP_READ_UNIQUE, 6, fresh, id);
+        expect_answer(id, ST_HIT_UNIQUE, 24'h000020);
+
+        // one failover event in all
+        id = sb.issue_cfg(0, REG_ERROR_COUNT, '0);
+        wait_answered(id);
+        if (sb.answered(id) && sb.requests[id].answer[23:0] != 24'h000100) begin
+          sb.fail($sformatf("bank %0d set %0d: ERROR_COUNT %06h, expected 000100", b, set, sb.requests[id].answer[23:0]));
+        end
+        tick(2);
+        cfg_write(REG_WAY_DISABLE0 + b, 0);
+        cfg_write(REG_ERROR_CONTROL, 2);
+      end
+    end
+    sb.agent_resend = 1;
+    $display("no mirror victim: resent allocations answered in %0d cycles at most", looked);
+  endtask
+
   // lookups from every port take the first table entries of a bank, an allocation from port 0 behind them takes the
   // next one, and port 0's next request for the same line must wait until the allocation has retired. The number of
   // lookups moves the allocation through entries 1 to 7.
@@ -3004,6 +3067,7 @@ module barcoo_sf_tb;
       "credit_starvation": test_credit_starvation();
       "table_depth": test_table_depth();
       "lookup_stream": test_lookup_stream();
+      "no_mirror_victim": test_no_mirror_victim();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask
