@@ -57,9 +57,9 @@ Ports 0 and 1 enter at the west edge and ports 2 and 3 at the east edge, on M4 a
 =============================================== ================= ======================================
 Figure                                          Required          Final layout
 =============================================== ================= ======================================
-bank utilization at floorplan                   53%               not yet measured (``make check-slvt``)
-crossbar utilization at floorplan               50%               not yet measured (``make check-slvt``)
-widest plain channel between partitions         at most 12 um     not yet measured (``make check-slvt``)
+bank utilization at floorplan                   53%               not yet measured (``scripts/layout_figures.tcl``)
+crossbar utilization at floorplan               50%               not yet measured (``scripts/layout_figures.tcl``)
+widest plain channel between partitions         at most 12 um     not yet measured (``scripts/layout_figures.tcl``)
 =============================================== ================= ======================================
 
 Utilization is the area of standard cells and taps, plus the macros in a bank, over the partition's core less the keep-out, at floorplan. The crossbar is planned at 40%, since its band is sized for the wiring that crosses it (see Known limits).
@@ -183,7 +183,7 @@ The chip's thermal and process monitor needs a 20 x 20 um keep-out, centred 35% 
 =============================================== ==================================================================
 Figure                                          Final layout
 =============================================== ==================================================================
-position, and cells inside, in every level      not yet measured (``make check-slvt``)
+position, and cells inside, in every level      not yet measured (``scripts/layout_figures.tcl``)
 shapes on M1 to M6 inside, through the          not yet measured (``make check-keepout``)
 merged GDS
 =============================================== ==================================================================

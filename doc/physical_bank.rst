@@ -173,7 +173,7 @@ The bank's share of the static IR drop is 0.5% of the supply, and the specificat
 Timing constraints
 ------------------
 
-The constraints are ``flow/sf_bank/func.sdc`` for mode func (889 ps) and ``flow/sf_bank/shift.sdc`` for mode shift (10 ns). Both use 27 ps setup and 8 ps hold uncertainty, 5% early and late derates on cells and nets, a further 10% on the SRAM, whose Liberty is a typical view only, a BUFx4_ASAP7_75t_L driver on every input, 40 fF on each ``mirror_out_*`` output for its wire to the top's link register, and 10 fF on every other output. Mode func holds ``scan_en`` at 0 and mode shift at 1. Port delays count from the mean clock arrival at the bank's registers.
+The constraints are ``flow/sf_bank/func.sdc`` for mode func (889 ps) and ``flow/sf_bank/shift.sdc`` for mode shift (10 ns). Both use 27 ps setup and 8 ps hold uncertainty, 5% early and late derates on cells and nets, a further 10% on the SRAM, whose Liberty is a typical view only, a BUFx4_ASAP7_75t_L driver on every input, 40 fF on each ``mirror_out_*`` output for its wire to the top's link register, and 10 fF on every other output. Mode func holds ``scan_en`` at 0, and mode shift times it as an input. Port delays count from the mean clock arrival at the bank's registers.
 
 Port budgets
 ------------

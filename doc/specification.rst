@@ -214,12 +214,12 @@ Clocks, modes and scan
 
 There is one clock port, ``clk``, and two modes. Both use the clock name ``clk``, 27 ps setup and 8 ps hold uncertainty, and 5% OCV derates.
 
-====== ========= ======================== =====================================================
-Mode   Period    ``scan_en``              Port delays
-====== ========= ======================== =====================================================
-func   889 ps    0 by case analysis       355 ps on requests, responses and other ports, 490 ps on ``err_irq``
-shift  10 ns     1 by case analysis       3 ns on every port
-====== ========= ======================== =====================================================
+====== ========= ================================ =====================================================
+Mode   Period    ``scan_en``                      Port delays
+====== ========= ================================ =====================================================
+func   889 ps    0 by case analysis               355 ps on requests, responses and other ports, 490 ps on ``err_irq``
+shift  10 ns     timed as an input, 0 to 3 ns     3 ns on every port
+====== ========= ================================ =====================================================
 
 The design is full scan. Every flop is an ASAP7 SDFH scan flop, which has only a QN output, so each flop inverts the data shifted through it and a chain of odd length inverts its data. The slice has 8 chains: one in each bank, two in the crossbar and two in the top. They are stitched in placement order by the project's OpenDB scripts, because OpenROAD's scan replacement crashes on the ASAP7 library. Each partition declares its scan ports in its RTL, with the outputs tied low until the chains are stitched. The SRAM chip enables are held off while ``scan_en`` is high. Clock gates have their test enable on ``scan_en``, so gated flops shift too.
 
