@@ -202,4 +202,11 @@ bank-v4-grt-2       sf_bank   global route          +23.1      0            +11.
 bank-v4-route-1     sf_bank   detailed route        -36.8      -977         \-         0          0      \-           :doc:`plan2_fixes`
 xbar-dense-place-1  sf_xbar   detailed placement    -0.5       -0.5         +9.7       \-         \-     \-           :doc:`plan2_fixes`
 xbar-dense-grt-1    sf_xbar   global route, stop    \-         \-           \-         not read   \-     \-           :doc:`plan2_fixes`
+xbar-wot-place-1    sf_xbar   detailed placement    -3.3       -17.8        +9.7       \-         \-     \-           :doc:`plan2_fixes`
+xbar-wot-cts-1      sf_xbar   clock tree            -11.5      -23.5        +10.4      \-         \-     \-           :doc:`plan2_fixes`
+xbar-wot-grt-1      sf_xbar   global route, failed  \-         \-           \-         45         \-     \-           :doc:`plan2_fixes`
+bank-v4-eco-1       sf_bank   ECO round             -79.0      -79.0        \-         0          0      \-           :doc:`plan2_fixes`
+bank-v4-fix-2       sf_bank   ECO round             -79.0      -79.0        \-         0          0      \-           :doc:`plan2_fixes`
+bank-v5-route-1     sf_bank   detailed route        -39.0      -1,287       \-         0          1      \-           :doc:`plan2_fixes`
+bank-v5-fix-1       sf_bank   sign-off run          +16.7      0            +6.1       0          0      3,081        :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

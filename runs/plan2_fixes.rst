@@ -6,18 +6,10 @@ Three RTL defects found at the ports were mended, and every level is laid out ag
 RTL changes
 -----------
 
-================================================== ============================================ ============================================================
-Change                                             Test                                         Before the mend, after it
-================================================== ============================================ ============================================================
-Response switch: the round robin stops at the      ``test=credit_starvation`` (port 1's stop   the *evicted* answer left after 1,463 cycles (bound 134); 35
-first waiting head, which keeps the port's credits returns one credit 24 cycles after each
-until it can leave (commit 3f3ef67)                flit, with six lookups always queued)
-Bank: a miss with every way of the bank disabled   ``test=all_ways_disabled``                   13 errors, the first ``READ_UNIQUE ... (bank 1 set 30) src 3:
-is answered *disabled* with every sharer bit set                                                miss 000000, expected disabled``; passes
-Failover: an *uncorrectable* failover still        ``test=uncorrectable_repair``                32 errors, the first ``LOOKUP ... answered in 18 cycles, limit
-repairs the primary from the mirror, or writes                                                  10`` and ``ERROR_COUNT 010200, expected 010100``; passes
-back the word that the primary lookup corrected
-================================================== ============================================ ============================================================
+- Response switch: the round robin stops at the first waiting head, which keeps the port's credits until it can leave (commit 3f3ef67). Test ``test=credit_starvation`` (port 1's stop returns one credit 24 cycles after each flit, with six lookups always queued): before the mend the *evicted* answer left after 1,463 cycles (bound 134), after it after 35.
+- Bank: a miss with every way of the bank disabled is answered *disabled* with every sharer bit set. Test ``test=all_ways_disabled``: before, 13 errors, the first ``READ_UNIQUE ... (bank 1 set 30) src 3: miss 000000, expected disabled``; after, it passes.
+- Failover: an *uncorrectable* failover still repairs the primary from the mirror, or writes back the word that the primary lookup corrected. Test ``test=uncorrectable_repair``: before, 32 errors, the first ``LOOKUP ... answered in 18 cycles, limit 10`` and ``ERROR_COUNT 010200, expected 010100``; after, it passes.
+- Failover allocation: with every enabled way uncorrectable in the mirror copy alone, the allocation is answered *retry* and the primary is still repaired (commit 7c7ff53). Test ``test=no_mirror_victim`` (every bank, READ_UNIQUE and READ_SHARED): before, it fails at bank 0 set 90 with ``miss 000000, expected retry (no enabled way of bank 0 set 90 readable in the mirror copy)``; after, it passes, and the request sent again is answered in 10 cycles.
 
 The write-back needs no new port: the primary lookup that fails over keeps its corrected word in its own write buffer entry and reports it with ``res_write_valid`` beside ``res_failover``, and the write-ordering table remembers it for the entry and schedules a primary-only write when the failover result carries no word of its own. With the new response switch, random seeds 2 and 3 first failed in the scoreboard (a VICTIM_DONE held in one port's queue reached its bank after requests sent later on another port, and the model had freed the line); the scoreboard now tries such an answer against that order too, and every bench run passes.
 
@@ -75,4 +67,66 @@ From the top: M2, M3, M4, M5 and M6, yellow where the guides ask for more than 9
 
 The picture is xbar-dense-place-1 (``make image LEVEL=sf_xbar STAGE=3_place``, LVT cells green, SLVT red). The blocks took 56, 57 and 87 rows, and the cells now fill the band's middle. Placed, the sign-off constraints read -0.5 ps of setup and +9.7 ps of hold (``make report LEVEL=sf_xbar STAGE=3_place MODE=func``), against +0.8 ps and +9.8 ps for xbar-rsp-place-1.
 
-The flow's global route after the tree did not converge. Its first route kept overflow through all 30 extra iterations, and the router then took the non-default rule off one clock net (``GRT-0273``, ``clknet_0_g_port[0].g_cfg.u_queue.g_slot[0].slot_clk``) and began another 30, which ended the same way, and a third round on the next clock net. xbar-rsp-grt-1 had converged in its 10th extra iteration. The run was stopped after 45 minutes of the route stage, before the router wrote a congestion report, so the overflow's place was not read. The middle of the band, which the placement at 0.50 leaves sparse, is where the nets that cross the band pass, and filling it with cells took the capacity that the first route had used there. Both settings are back at 0.50 and 0.6, and the crossbar is built again with them (xbar-wot-*).
+The flow's global route after the tree did not converge. Its first route kept overflow through all 30 extra iterations, and the router then took the non-default rule off one clock net (``GRT-0273``, ``clknet_0_g_port[0].g_cfg.u_queue.g_slot[0].slot_clk``) and began another 30, which ended the same way, and a third round on the next clock net. xbar-rsp-grt-1 had converged in its 10th extra iteration. The run was stopped after 45 minutes of the route stage, before the router wrote a congestion report, so the overflow's place was not read. The middle of the band, which the placement at 0.50 leaves sparse, is where the nets that cross the band pass, and filling it with cells took the capacity that the first route had used there. Both settings are back at 0.50 and 0.6, and the crossbar is built again with them (the xbar-wot runs).
+
+Crossbar on the mended RTL at density 0.50 (xbar-wot-place-1, -cts-1, -grt-1)
+-------------------------------------------------------------------------------
+
+The crossbar was built again from synthesis on the RTL of commit 9ccb1e9 (the write-ordering table's write-back included), with placement density 0.50 and the blocks at 0.6 of their cells' width free, at 10 threads (``make xbar-route``).
+
+=================================== ================ ================
+Figure (``make report MODE=func``)  placed           after the tree
+=================================== ================ ================
+setup at SS                         -3.3 ps          -11.5 ps
+setup TNS at SS                     -17.8 ps         -23.5 ps
+hold at FF                          +9.7 ps          +10.4 ps
+=================================== ================ ================
+
+.. image:: img/sf_xbar_wot_place.png
+
+The picture is xbar-wot-place-1 (``make image LEVEL=sf_xbar STAGE=3_place``, LVT cells green, SLVT red).
+
+The flow's global route after the tree (xbar-wot-grt-1) did not converge. Its congestion reports after 5, 10, 20 and 30 extra iterations listed 48, 56, 43 and 33 routing cells over capacity, and after the 30th it stopped with GRT-0116 at 45 overflow (M2 6, M4 19, M5 5, M6 15; usage M2 61.8%, M3 52.1%, M4 60.6%, M5 29.2%, M6 45.4%), each cell over by one track. 29 of the 34 cells of the final report lie at x 40 to 50 um, beside the west banks' grant blocks, and 5 at x 240 to 250 um. The router disabled the non-default rule of nine clock nets on the way (GRT-0273) and suggested a derate of 13% in place of 15% on M4 to M6. The stage took 3 h 1 min (pin access 5 min). xbar-rsp-grt-1, on the RTL before the write-back change with the same settings, converged in its 10th extra iteration; the write-back change added the corrected-word flag per table entry and its scheduling. No detailed route was started.
+
+Bank on the mended RTL through its ECO rounds (bank-v4-eco-1, bank-v4-fix-1, bank-v4-fix-2)
+---------------------------------------------------------------------------------------------
+
+bank-v4-route-1 (RTL of commit ef38a6a) went through ``make bank-eco`` at 4 threads in 1 h 54 min. The flavour swaps took the functional setup from -36.8 to -25.4 ps (828 swaps, 20.3% SLVT after the round), and the repair estimated +5.75 ps with 41 nets to route again. Two route sessions (58 and 46 minutes) left no marker. The flow's final report of the round then read -79.0 ps on one endpoint, the output ``mirror_out_data[48]``, where a 114 um net from ``place3498`` to ``place2287`` carried 110 ps of wire delay and 330 ps of slew; the repair's incremental global route had reported that it could not restore the routes of that buffer's two nets from their wires (GRT-0304, ``net3485`` and ``net548``). That cause was not followed further, since the RTL changed again (victim table packing, commit 6074b32) and the bank was rebuilt.
+
+The last round (``make bank-fix``) stopped in its repair on RSZ-0074, a net whose global route, restored from its wires, missed a pin (``g_way[0].u_way.ram_data[41]``, bank-v4-fix-1). ``scripts/eco.tcl`` now leaves such a net and its wires alone and runs the repair again (commit 1065b5f); with that, the round held 5 nets, completed in 28 minutes, routed no net again, and the flow's final report read the same -79.0 ps on ``mirror_out_data[48]`` (bank-v4-fix-2). Neither database was signed off.
+
+Bank with the packed victim table (bank-v5-route-1, bank-v5-eco-1, bank-v5-fix-1, bank-v5-signoff-1)
+-----------------------------------------------------------------------------------------------------
+
+The bank was built from synthesis on the RTL of commit 6074b32 (victim table entries as packed arrays) with ``make bank-finish`` at 6 threads (3 h 23 min), and then through ``make bank-eco`` (50 min) and ``make bank-fix`` (21 min) at 6 threads, with the ECO scripts of commit ed330eb.
+
+- Global route: no overflow (M2 34.9%, M3 42.1%, M4 35.8%, M5 21.7%).
+- Detailed route (2 h 45 min, 11.8 GB): 14,485, 5,275 and 4,961 markers after the first three passes, 81 after the tenth and 5 after the seventeenth; from the 33rd pass to the last one short on M4 at (35.29, 46.70) um stayed. The flow's final report read -39.0 ps (TNS -1,287 ps), worst from the input ``cmd_entry[2]`` to way 4's SRAM write data through a channel feed buffer.
+- First ECO round: 666 flavour swaps took the functional setup (scan enable held at 0) from -39.0 to -34.1 ps, the repair estimated -15.7 ps with 4 endpoints left and 35 nets to route again; the route sessions left no marker. No register was moved on its tree. 4,165 of 20,940 cells in SLVT (19.9%).
+- Last round: 2 swaps, way 4's SRAM clocked one buffer later (its inputs -0.2 ps, its read paths +138.3 ps, hold +76.2 ps), estimated +17.0 ps; no register moved, no delay cell; 2 nets routed again, no marker.
+
+The flow's final reports of both rounds read -35.0 ps, on a path from ``scan_en`` to a clock gate's SE pin, which the flow's constraints leave free at the functional period; sign-off's functional mode holds ``scan_en`` at 0 and its shift mode times it at 10 ns.
+
+``signoff run signoff/sf_bank.toml -j 5`` on bank-v5-fix-1 (bank-v5-signoff-1, bench of commit 7c7ff53):
+
+=================================== ============================================================================
+Check                               Result
+=================================== ============================================================================
+setup at SS, functional             +16.7 ps (``mirror_out_data[11]`` output), +17.6 ps register and SRAM paths
+hold at FF                          +6.1 ps (``u_buffer`` scan path)
+port skew at SS, TT, FF             34.0, 36.9, 38.6 ps (at most 44.45)
+clock slew at TT                    29.3 ps (at most 60)
+worst slew, capacitance             309.6 ps (at most 320), 17.9 fF
+IR drop, VDD and VSS                0.376%, 0.383% (at most 0.5%)
+power, sustained workload at TT     57.4 mW
+router markers, shorts, opens       0, 0, 0
+DRC, LVS, equivalence               pass
+SLVT share (``make check-slvt``)    19.90% (4,167 of 20,941)
+bench, coverage, mutants            15 of 15; 100% lines and branches; 30 of 30 and 17 of 20
+=================================== ============================================================================
+
+The verdict is SIGNOFF FAIL, and it was expected: the bench and the RTL of commit 7c7ff53 answer *retry* to a failover allocation that finds no victim the mirror copy can read, which this netlist, synthesized before that change, does not. The gate-level runs of ``test=failover,uncorrectable_repair,no_mirror_victim`` fail on the synthesized and the final netlist, and the RTL check finds 476 of 2,786 registers whose next states differ, all through the one register that the RTL has and the netlist lacks (``match_no_victim``). The RTL check no longer finds the victim table's set bits misnamed, as it did on bank-v3-fix-3. The record check differs from the record of bank-v3-fix-3 (timed endpoints, wire length, exceptions). The bank is built again on the RTL of commit 7c7ff53 (bank-v6).
+
+.. image:: img/sf_bank_v5_fix.png
+
+The picture is bank-v5-fix-1 (``make image LEVEL=sf_bank_fix STAGE=6_final``, SRAMs blue, LVT cells green, SLVT red, routing grey).
