@@ -5,8 +5,11 @@ set_global_routing_layer_adjustment M5 0.15
 # the band's busiest cut, east of the east channel, is crossed on m2 and m4; m4 carries no
 # cell pins in the band, so it is derated least. That cut overflowed by 53 at a fifth once the
 # mirror link's outputs were loaded with 40 fF, and by one track a routing cell (24) at 0.15
-# once the bank answered misses in a fully disabled bank and kept failover write-backs
-set_global_routing_layer_adjustment M4 0.10
+# once the bank answered misses in a fully disabled bank and kept failover write-backs; at a
+# tenth the bank with the failover retry placed 53 of the 96 cells over capacity after five
+# extra iterations in that cut, needed 28 to clear them, and the incremental route after the
+# repair did not converge in 50 minutes (bank-v6-grt-1); M4 used 36% of its tracks in bank-v5's route
+set_global_routing_layer_adjustment M4 0.05
 
 set block [ord::get_db_block]
 
