@@ -209,4 +209,6 @@ bank-v4-eco-1       sf_bank   ECO round             -79.0      -79.0        \-  
 bank-v4-fix-2       sf_bank   ECO round             -79.0      -79.0        \-         0          0      \-           :doc:`plan2_fixes`
 bank-v5-route-1     sf_bank   detailed route        -39.0      -1,287       \-         0          1      \-           :doc:`plan2_fixes`
 bank-v5-fix-1       sf_bank   sign-off run          +16.7      0            +6.1       0          0      3,081        :doc:`plan2_fixes`
+bank-v6-grt-1       sf_bank   global route, stop    \-         \-           \-         0          \-     \-           :doc:`plan2_fixes`
+bank-v6-grt-2       sf_bank   global route, stop    -20.5      \-           \-         17         \-     \-           :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

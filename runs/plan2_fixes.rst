@@ -130,3 +130,17 @@ The verdict is SIGNOFF FAIL, and it was expected: the bench and the RTL of commi
 .. image:: img/sf_bank_v5_fix.png
 
 The picture is bank-v5-fix-1 (``make image LEVEL=sf_bank_fix STAGE=6_final``, SRAMs blue, LVT cells green, SLVT red, routing grey).
+
+Bank on the present RTL (bank-v6-grt-1, bank-v6-grt-2, stopped)
+-----------------------------------------------------------------
+
+The bank was built from synthesis on the RTL of commit 7c7ff53 (the failover retry) with ``make bank-finish`` at 6 threads. Placement and the tree took 24 minutes; after the tree the sign-off constraints read +28.7 ps of setup and +12.1 ps of hold on placement parasitics (``make report LEVEL=sf_bank STAGE=4_cts MODE=func``), against +23.7 and +15.3 ps for bank-v5.
+
+- bank-v6-grt-1, M4 derated by a tenth: 96 routing cells over capacity after 5 extra iterations, 53 of them at x 85 to 90 um, the logic band's cut east of the east channel, and 1 left after 25; the route converged after 28. Its repair then found 1,155 endpoints under the 30 ps setup margin of the flow's constraints (bank-v5: 409) and 382 under the hold margin (bank-v5: 188), and the incremental global route after it ran 50 minutes without a result (bank-v5: 10 seconds), so the run was stopped.
+- bank-v6-grt-2, M4 derated by 0.05 (commit 2532247): 27 cells over capacity after 5 extra iterations, 6 after 10, 1 after 15, and no overflow at the end (M2 34.0%, M3 41.0%, M4 35.0%, M5 24.9%). The repair found 1,603 endpoints under the setup margin, the worst at ``scan_out`` at -20.5 ps, and worked on them for 55 minutes; the hold repair then found 476 endpoints, and during it the incremental route reported GRT-0232 (routing congestion too high) with 17 routing cells over capacity by one track at x 65 to 70 um, y 0 to 35 um, and went on maze routing for another 20 minutes. The run was stopped there, 1 h 47 min into the stage.
+
+The cause of the difference from bank-v5, whose placement of the RTL without the retry repaired in under 4 minutes, has not been found; the flow's constraints time ``scan_en`` and ``scan_out`` at the functional period, and the repair spent its time on paths that end at ``scan_out``. No detailed route was started, so the bank on the present RTL has no layout.
+
+.. image:: img/sf_bank_v6_cts.png
+
+The picture is bank-v6 after its tree (``make image LEVEL=sf_bank STAGE=4_cts``, SRAMs blue, LVT cells green, SLVT red).
