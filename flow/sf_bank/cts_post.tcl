@@ -87,22 +87,44 @@ foreach entry $::macro_clock_pins {
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$count"]
   [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $best
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   $iterm connect $net
   incr count
-  set ::macro_clock_chain([$macro getName]) [list $iterm $buffer $best $x $pin_y]
+  # a pin far up its channel gets a second buffer at the channel's mouth, which the tree net
+  # reaches in the band and which drives the wire up the channel. Hung straight on the tree, that
+  # wire loaded the tree's first levels: in bank-v6 four chains fed from clknet_0_clk_regs and
+  # clknet_1_1_0_clk_regs ran up two channels to y 119 um, and on the global routes one leaf
+  # buffer read 170 ps after its driver at FF, which the repair after global routing answered
+  # with 1,603 setup and 476 hold endpoints; with the buffer at the mouth the same placement
+  # read -24.1 ps and hold -42.1 ps at global route, in place of -106.1 ps and -114.7 ps
+  set first $buffer
+  set first_y $pin_y
+  set mouth_y [expr {$band_top + round($::env(MACRO_CLOCK_MOUTH) * $dbu)}]
+  if {$pin_y - $mouth_y > round($::env(MACRO_CLOCK_FEED_DISTANCE) * $dbu)} {
+    set feed_net [odb::dbNet_create $block "macro_clock_$count"]
+    $feed_net setSigType CLOCK
+    set feed [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$count"]
+    [$feed findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    $feed setLocation $x $mouth_y
+    $feed setPlacementStatus PLACED
+    incr count
+    set first $feed
+    set first_y $mouth_y
+  }
+  [$first findITerm A] connect $best
+  set ::macro_clock_chain([$macro getName]) [list $iterm $first $best $x $first_y [expr {$first eq $buffer ? 1 : 2}]]
 }
 detailed_placement
 estimate_parasitics -placement
 set mean [register_mean]
 
-# a leaf is already clocked at about the mean, and the wire up the channel and the buffer beside the
-# pin add some 80 ps, so a chain that comes out late is fed one tree buffer further up, at most
+# a leaf is already clocked at about the mean, and the wire up the channel and the sram's buffers
+# add some 80 ps, so a chain that comes out late is fed one tree buffer further up, at most
 # three times; one that comes out early gets buffers in front of it
 foreach name [array names ::macro_clock_chain] {
-  lassign $::macro_clock_chain($name) iterm first source x y
+  lassign $::macro_clock_chain($name) iterm first source x y buffers
   set arrival [pin_arrival $iterm]
   set raised 0
   while {$arrival > $mean + 15 && $raised < 3} {
@@ -115,12 +137,12 @@ foreach name [array names ::macro_clock_chain] {
     estimate_parasitics -placement
     set arrival [pin_arrival $iterm]
   }
-  set ::macro_clock_chain($name) [list $iterm $first $source $x $y $raised]
+  set ::macro_clock_chain($name) [list $iterm $first $source $x $y $buffers $raised]
 }
 set mean [register_mean]
 
 foreach name [array names ::macro_clock_chain] {
-  lassign $::macro_clock_chain($name) iterm first source x y raised
+  lassign $::macro_clock_chain($name) iterm first source x y buffers raised
   set arrival [pin_arrival $iterm]
   set added 0
   while {$arrival < $mean - 15 && $added < 4} {
@@ -141,7 +163,7 @@ foreach name [array names ::macro_clock_chain] {
     set arrival [pin_arrival $iterm]
   }
   utl::info FLW 942 [format "cts: %s clocked from %s, %d levels up, %d buffers, %.0f ps against a mean of %.0f ps" \
-    $name [$source getName] $raised [expr {$added + 1}] $arrival $mean]
+    $name [$source getName] $raised [expr {$added + $buffers}] $arrival $mean]
 }
 
 repair_after_tree

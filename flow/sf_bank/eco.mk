@@ -24,7 +24,7 @@ sf_bank.ECO_KEEP_OUT =
 sf_bank.ECO_TCL = $(CURDIR)/flow/sf_bank/eco_skew.tcl
 
 # thread count of the round's sessions, repair and route alike
-sf_bank.ECO_CORES = 6
+sf_bank.ECO_CORES = 12
 
 # width of the routing blockage along each SRAM edge during the route (um)
 sf_bank.ECO_EDGE_STRIP = 0.04

@@ -102,9 +102,10 @@ Required tools: `signoff` (the project's sign-off command, installed on the mach
 | `make check-slvt` | at most 35% of the cells in SLVT in every level's final database and in the slice (part of `make signoff`); `SLVT_DBS=sf_bank:build/sf_bank/3_place.odb` checks another database |
 | `make report LEVEL=sf_bank STAGE=3_place MODE=func` | timing of a stage under a mode's constraints |
 | `make scan LEVEL=sf_bank STAGE=3_place` | scan shift through every chain |
+| `make grt-probe LEVEL=sf_bank` | global route of a level's tree database without the flow's repair, with timing on placement and on global-route parasitics (in `build/LEVEL_probe`) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`sf_bank`, `sf_xbar`, `barcoo_sf`) |
 
-Builds go to `build/`, which is not committed. Each level's stages run on a thread count fixed in the Makefile (bank 6, crossbar 10, top 6) and its ECO rounds on the one in its `eco.mk`, since placement and routing results depend on it; `NUM_CORES` sets only the analyses. A stage is rebuilt when the content of its own inputs changes (`scripts/stage_stamp.sh`), so a fresh checkout of an unchanged design reuses the databases in `build/`.
+Builds go to `build/`, which is not committed. Each level's stages run on a thread count fixed in the Makefile (bank 12, crossbar 10, top 6) and its ECO rounds on the one in its `eco.mk`, since placement and routing results depend on it; `NUM_CORES` sets only the analyses. A stage is rebuilt when the content of its own inputs changes (`scripts/stage_stamp.sh`), so a fresh checkout of an unchanged design reuses the databases in `build/`.
 
 ## The project's own checks
 
