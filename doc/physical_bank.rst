@@ -210,7 +210,7 @@ Every DFFHQN flip-flop is replaced after the floorplan by the SDFH scan flip-flo
 Clock tree
 ----------
 
-The tree builder would put the SRAMs on a tree of their own with the clock gates, clocked apart from the registers. Their clock pins are therefore taken off the clock before the tree is built (``flow/common/cts_pre.tcl``). Afterward each SRAM is driven by a buffer of its own (BUFx6f_ASAP7_75t_L) beside its clock pin, fed from the nearest ungated net of the tree that clocks flip-flops or clock gates and whose driver stands in the band (``flow/sf_bank/cts_post.tcl``). A clock pin above the band is reached only down its channel and along the band, so a driver in the answer slots' fence, though nearer in a straight line, is about twice as far by the route. A leaf net is itself clocked at about the registers' mean, and the wire up the channel with the buffer beside the pin adds about 80 ps, so a chain that arrives more than 15 ps after the mean at the slow corner is fed from the net one tree buffer further up, at most three times. A chain that arrives early gets further buffers in front of it, four at most, until it arrives within 15 ps of the mean. The constraints are then read again, so that the port delays follow the built tree, before timing repair. After the repair, every signal net with more than 64 loads is split. Its loads are sorted from west to east and cut into groups of at most 32, and each group gets a BUFx12f_ASAP7_75t_L of its own at the group's centroid. Repair buffers a broadcast net such as ``cfg_inject_load``, which loads 129 gates ahead of the injection registers, as one wide net whose slew holds with placement parasitics but not once it is routed. Before routing, clock wires are estimated as M5 wires (``flow/common/rc.tcl``), since the tree is routed on M4 and M5.
+The tree builder would put the SRAMs on a tree of their own with the clock gates, clocked apart from the registers. Their clock pins are therefore taken off the clock before the tree is built (``flow/common/cts_pre.tcl``). Afterward each SRAM is driven by a buffer of its own (BUFx6f_ASAP7_75t_L) beside its clock pin, fed from the nearest ungated net of the tree that clocks flip-flops or clock gates and whose driver stands in the band (``flow/sf_bank/cts_post.tcl``). A clock pin above the band is reached only down its channel and along the band, so a driver in the answer slots' fence, though nearer in a straight line, is about twice as far by the route. A clock pin more than 20 um above the lowest SRAM's edge gets a second buffer 1 um inside its channel's mouth, which the tree net reaches in the band and which drives the wire up the channel (``MACRO_CLOCK_FEED_DISTANCE``, ``MACRO_CLOCK_MOUTH``), so that the channel wire does not load the tree's upper nets, on which a chain that arrives late is hung. A leaf net is itself clocked at about the registers' mean, and the wire up the channel with the SRAM's buffers adds about 80 ps, so a chain that arrives more than 15 ps after the mean at the slow corner is fed from the net one tree buffer further up, at most three times. A chain that arrives early gets further buffers in front of it, four at most, until it arrives within 15 ps of the mean. The constraints are then read again, so that the port delays follow the built tree, before timing repair. After the repair, every signal net with more than 64 loads is split. Its loads are sorted from west to east and cut into groups of at most 32, and each group gets a BUFx12f_ASAP7_75t_L of its own at the group's centroid. Repair buffers a broadcast net such as ``cfg_inject_load``, which loads 129 gates ahead of the injection registers, as one wide net whose slew holds with placement parasitics but not once it is routed. Before routing, clock wires are estimated as M5 wires (``flow/common/rc.tcl``), since the tree is routed on M4 and M5. The tree builder's distance between buffers is 40 um (``CTS_BUF_DISTANCE``), since the nets of its first levels span the band and the east block. Both measures were judged by a global route of the tree database without the repair (``make grt-probe``): on the placement of the present RTL, setup and hold on the global routes read -106.1 and -114.7 ps with the SRAM chains hung straight on the tree, -24.1 and -42.1 ps with the buffer at the mouth, and -13.1 and -33.0 ps with the 40 um buffer distance as well (run record "Rebuild after the port defects", section The bank's tree and the repair after global routing).
 
 The top balances its own tree against the bank's insertion delay, the clock arrival at the bank's registers measured from the ``clk`` pin. With placement parasitics, in the tree of bank-v2-grt-7, it is as follows. The mean is the one that the port budgets count from.
 

@@ -211,4 +211,7 @@ bank-v5-route-1     sf_bank   detailed route        -39.0      -1,287       \-  
 bank-v5-fix-1       sf_bank   sign-off run          +16.7      0            +6.1       0          0      3,081        :doc:`plan2_fixes`
 bank-v6-grt-1       sf_bank   global route, stop    \-         \-           \-         0          \-     \-           :doc:`plan2_fixes`
 bank-v6-grt-2       sf_bank   global route, stop    -20.5      \-           \-         17         \-     \-           :doc:`plan2_fixes`
+bank-v6-probe       sf_bank   global route, probe   -106.1     \-           -114.7     0          \-     \-           :doc:`plan2_fixes`
+bank-v8b-probe      sf_bank   global route, probe   -13.1      \-           -33.0      0          \-     \-           :doc:`plan2_fixes`
+bank-v8-grt-1       sf_bank   global route          +20.0      0            +10.0      0          \-     \-           :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

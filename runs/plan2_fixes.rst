@@ -139,8 +139,29 @@ The bank was built from synthesis on the RTL of commit 7c7ff53 (the failover ret
 - bank-v6-grt-1, M4 derated by a tenth: 96 routing cells over capacity after 5 extra iterations, 53 of them at x 85 to 90 um, the logic band's cut east of the east channel, and 1 left after 25; the route converged after 28. Its repair then found 1,155 endpoints under the 30 ps setup margin of the flow's constraints (bank-v5: 409) and 382 under the hold margin (bank-v5: 188), and the incremental global route after it ran 50 minutes without a result (bank-v5: 10 seconds), so the run was stopped.
 - bank-v6-grt-2, M4 derated by 0.05 (commit 2532247): 27 cells over capacity after 5 extra iterations, 6 after 10, 1 after 15, and no overflow at the end (M2 34.0%, M3 41.0%, M4 35.0%, M5 24.9%). The repair found 1,603 endpoints under the setup margin, the worst at ``scan_out`` at -20.5 ps, and worked on them for 55 minutes; the hold repair then found 476 endpoints, and during it the incremental route reported GRT-0232 (routing congestion too high) with 17 routing cells over capacity by one track at x 65 to 70 um, y 0 to 35 um, and went on maze routing for another 20 minutes. The run was stopped there, 1 h 47 min into the stage.
 
-The cause of the difference from bank-v5, whose placement of the RTL without the retry repaired in under 4 minutes, has not been found; the flow's constraints time ``scan_en`` and ``scan_out`` at the functional period, and the repair spent its time on paths that end at ``scan_out``. No detailed route was started, so the bank on the present RTL has no layout.
+The cause of the difference from bank-v5, whose placement of the RTL without the retry repaired in under 4 minutes, was not found in that session (it is given in the next section); the flow's constraints time ``scan_en`` and ``scan_out`` at the functional period, and the repair spent its time on paths that end at ``scan_out``. No detailed route was started, so the bank on the present RTL has no layout.
 
 .. image:: img/sf_bank_v6_cts.png
 
 The picture is bank-v6 after its tree (``make image LEVEL=sf_bank STAGE=4_cts``, SRAMs blue, LVT cells green, SLVT red).
+
+The bank's tree and the repair after global routing (bank-v8)
+-------------------------------------------------------------
+
+``make grt-probe LEVEL=sf_bank`` (``scripts/grt_probe.tcl``) routes a level's tree database globally with the route stage's settings and without its repair, and times it under the flow's constraints (scan enable free) on placement parasitics and on the global routes. Its runs, in the builds named:
+
+=================== ================================================= ================== ==================
+Run                 Tree database                                      Placement (ps)     Global routes (ps)
+=================== ================================================= ================== ==================
+bank-v6-probe       bank-v6                                            +24.8 / +9.9       -106.1 / -114.7
+bank-v5-probe       bank-v5, M4 derated by 0.05 (its run: a tenth)     +30.1 / +10.0      -47.6 / -66.8
+bank-v7-probe       bank-v6's placement, SRAM clock fed at the mouth   +29.8 / +9.9       -24.1 / -42.1
+bank-v8-probe       from synthesis at 12 threads, the same tree hook   +29.8 / +9.9       -24.1 / -42.1
+bank-v8b-probe      bank-v8 with a buffer distance of 40 um            +29.6 / +10.0      -13.1 / -33.0
+=================== ================================================= ================== ==================
+
+Figures are setup at SS / hold at FF. In bank-v6-probe the worst hold path ends at the scan input of ``g_port[2].u_slots.slot_open``, whose leaf buffer ``clkbuf_leaf_7_clk_regs`` reads 193.7 ps after the register tree's first-level buffer ``clkbuf_1_1_0_clk_regs`` (wire and cell, FF). That net drove 11 leaf buffers across the band and the east block, and also the clock chains of ways 3 and 8, which the tree hook had hung one level up because they came out late, each through a buffer beside its clock pin, 76 and 119 um up the channel at x 84 um. Ways 0 and 5 hung two levels up, on ``clknet_0_clk_regs``, whose global route grew from 20 boxes in bank-v5 to 51 and reached the north edge. The hold and setup misses of the repair after global routing in bank-v6-grt-2 came from these delays; bank-v5's placement, with one chain hung on an upper net, read -23.2 ps of setup and -15.6 ps of hold in its own run. The same net had given a leaf buffer 193 ps of slew in bank-v3 (run record "Bank partition: floorplan of the second plan on the first-pass netlist", section Closure with the mirror link's 40 fF load).
+
+Commit 5a5ba77 therefore feeds an SRAM clock pin more than 20 um above the lowest SRAM's edge through a second buffer 1 um inside its channel's mouth, which drives the wire up the channel, so that the tree nets stay in the band (bank-v7-probe), and sets the tree builder's distance between buffers to 40 um (bank-v8b-probe). The slowest arc left on the global routes is ``clkbuf_1_1__f_clk_regs`` to ``clkbuf_leaf_8_clk_regs``, 97.3 ps, a first-level net of 12 loads over the east block. The bank's stages and ECO rounds run on 12 threads from this commit; bank-v7 and bank-v8 gave the same figures at 6 and 12 threads up to their trees.
+
+bank-v8 is ``make bank-finish`` at 12 threads on the RTL of commit 7c7ff53 and the flow of commit 5a5ba77, built from synthesis. After its tree the flow read +29.7 ps of setup and +10.0 ps of hold (flow constraints). Global route (stage 20 min): converged after 15 extra iterations, no overflow (M2 34.6%, M3 41.9%, M4 34.4%, M5 23.7%); the repair found 482 setup endpoints under the 30 ps margin, the worst at -12.6 ps, and left +20.1 ps, and 128 hold endpoints, the worst at -32.9 ps, and left +10.0 ps; after the second hold repair +20.0 / +10.0 ps (bank-v8-grt-1).
