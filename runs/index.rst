@@ -214,4 +214,5 @@ bank-v6-grt-2       sf_bank   global route, stop    -20.5      \-           \-  
 bank-v6-probe       sf_bank   global route, probe   -106.1     \-           -114.7     0          \-     \-           :doc:`plan2_fixes`
 bank-v8b-probe      sf_bank   global route, probe   -13.1      \-           -33.0      0          \-     \-           :doc:`plan2_fixes`
 bank-v8-grt-1       sf_bank   global route          +20.0      0            +10.0      0          \-     \-           :doc:`plan2_fixes`
+bank-v8-route-1     sf_bank   detailed route        -49.5      -1,986       +2.8       0          0      3,159        :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

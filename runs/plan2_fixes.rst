@@ -165,3 +165,9 @@ Figures are setup at SS / hold at FF. In bank-v6-probe the worst hold path ends 
 Commit 5a5ba77 therefore feeds an SRAM clock pin more than 20 um above the lowest SRAM's edge through a second buffer 1 um inside its channel's mouth, which drives the wire up the channel, so that the tree nets stay in the band (bank-v7-probe), and sets the tree builder's distance between buffers to 40 um (bank-v8b-probe). The slowest arc left on the global routes is ``clkbuf_1_1__f_clk_regs`` to ``clkbuf_leaf_8_clk_regs``, 97.3 ps, a first-level net of 12 loads over the east block. The bank's stages and ECO rounds run on 12 threads from this commit; bank-v7 and bank-v8 gave the same figures at 6 and 12 threads up to their trees.
 
 bank-v8 is ``make bank-finish`` at 12 threads on the RTL of commit 7c7ff53 and the flow of commit 5a5ba77, built from synthesis. After its tree the flow read +29.7 ps of setup and +10.0 ps of hold (flow constraints). Global route (stage 20 min): converged after 15 extra iterations, no overflow (M2 34.6%, M3 41.9%, M4 34.4%, M5 23.7%); the repair found 482 setup endpoints under the 30 ps margin, the worst at -12.6 ps, and left +20.1 ps, and 128 hold endpoints, the worst at -32.9 ps, and left +10.0 ps; after the second hold repair +20.0 / +10.0 ps (bank-v8-grt-1).
+
+Detailed route (bank-v8-route-1): 1 h 32 min at 12 threads, 13.6 GB; 15,718, 6,216 and 5,822 router markers after the first three passes, 107 after the seventh, 13 after the fifteenth and none after the seventeenth. Fill, merge and the final report followed (the whole ``make bank-finish`` 2 h 12 min). The flow's final report reads -49.5 ps of setup (TNS -1,985.7 ps, 185 endpoints), the worst from the input ``cmd_send_entry[2]`` to ``u_update.mirror_out_data[55]``, and +2.8 ps of hold; these are the flow's constraints, which leave scan enable free. The bank's ECO rounds (``make bank-eco``, ``make bank-fix``) and its sign-off had not ended when this record was written, so the bank on the present RTL has a routed layout but no sign-off yet.
+
+.. image:: img/sf_bank_v8_route.png
+
+The picture is bank-v8-route-1 (``make image LEVEL=sf_bank STAGE=6_final``, SRAMs blue, LVT cells and fill green, SLVT red, routing grey).
