@@ -31,7 +31,8 @@ build/$(1)_fix/5_2_route.odb: build/$(1)_eco/6_final.gds scripts/eco.tcl scripts
 	  ECO_HOLD_MARGIN=$$($(1).FIX_HOLD_MARGIN) ECO_SLEW_MARGIN=$$($(1).FIX_SLEW_MARGIN) \
 	  ECO_CHAIN_SETUP_FLOOR=$$($(1).FIX_CHAIN_SETUP_FLOOR) ECO_KEEP_OUT="$$($(1).FIX_KEEP_OUT)" \
 	  ECO_TCL="$$($(1).FIX_TCL)" ECO_KEEP_MACRO_NETS=1 ECO_CASE_ANALYSIS= ECO_SETUP_MOVES=$$($(1).FIX_SETUP_MOVES) \
-	  ECO_SETUP_CASE_ANALYSIS="$$($(1).FIX_SETUP_CASE_ANALYSIS)" ECO_SLVT_LIMIT=$$(SLVT_LIMIT)
+	  ECO_SETUP_CASE_ANALYSIS="$$($(1).FIX_SETUP_CASE_ANALYSIS)" ECO_SLVT_LIMIT=$$(SLVT_LIMIT) \
+	  ECO_SPLIT_BUFFER=$$($(1).FIX_SPLIT_BUFFER) ECO_SPLIT_SLEW=$$($(1).FIX_SPLIT_SLEW)
 	for attempt in $$$$(seq $$($(1).FIX_ROUTE_ATTEMPTS)); do \
 	  rm -f build/$(1)_fix/5_2_eco.retry; \
 	  $$(call orfs_fix_$(1),run) RUN_SCRIPT=$$(CURDIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$$$attempt \
