@@ -144,7 +144,7 @@ The platform derates every routing layer by a quarter for global routing. M5 is 
 
 A net that joins a channel to the control logic at the height of an SRAM row cannot run straight east, and goes round through the gap or the band instead. The placement estimate draws it straight across the SRAMs. On the critical read paths the global routes carried about twice the wire capacitance of the estimate (23 against 10 fF for the last gate ahead of ``u_match.match_entry``), and the bank lost about 290 ps of setup slack between the clock tree and global routing. Global routing therefore assigns layers with the wire resistance in view (``ENABLE_RESISTANCE_AWARE``), since M4 and M5 have about 20 ohm/um and M2 and M3 36 to 46 ohm/um. With it, the repair after global routing closes setup at that stage, and without it the bank stayed about 100 ps short. Setup repair after the clock tree and after global routing works to a 30 ps margin (``SETUP_SLACK_MARGIN``), because detailed routing has come out slower than global routing, and slew repair to a 15% margin (``SLEW_MARGIN``). The repair after global routing times hold on the old routes of the nets that its own setup pass has changed, and these are routed again only after it, so a second hold repair follows on the new routes, with the port delays read again so that they count from the registers' mean on the global routes (``flow/sf_bank/route_hold.tcl``).
 
-The detailed routes across the SRAM field are longer than the global routes: run bank-route-3 read +19.2 ps at global routing and -63.5 ps on its extracted wires. A repair on the extracted wires after detailed routing, in a session of its own ahead of the fill cells, with every signal wire taken off and routed again from the updated guides, brought setup to +10.2 ps and hold to -0.3 ps on those wires (run bank-route-6), but its second detailed route was slow to close: 45 markers after pass 45, in a knot of shorts at the east edge of the east SRAM column at the gap (x 108 to 110 um, y 49.5 to 51 um), and 14 after pass 47, at about 15 minutes a pass with 16 passes left. That step is therefore not in the flow. Routing only the nets that kept a marker, with the other wires in place, did not clear the marker at the west edge of way 8 in run bank-route-3, and a second detailed route in the routing session itself stopped on signal 11. The bank is therefore closed by a timing ECO on its routed database instead (``make bank-eco``, settings in ``flow/sf_bank/eco.mk``), which ``make signoff`` runs after ``bank-finish``. It swaps the cells of every path within 20 ps of a setup miss to SLVT first, with scan enable held low as sign-off's functional mode holds it, since a swap of flavour keeps the wires, shortens the SRAM clock chains where the write data miss hold, clocks every register that launches a path within 10 ps of a setup miss from the net above its leaf buffer when its own input has at least 100 ps of setup (``flow/sf_bank/eco_skew.tcl``; 17 registers, 26 to 31 ps earlier, in run bank-eco-13), repairs on the extracted wires, and routes again only the nets that it touched, in up to six sessions of 16 passes after which the nets with markers left are routed once more from their guides, with the tracks of earlier markers next to an SRAM blocked from the SRAM's edge to just past the marker. The nets through the mouth of the gap east of the east SRAM column and the nets on SRAM pins keep their wires and cells. A second round on that result (``make bank-fix``, settings in ``flow/sf_bank/fix.mk``) mends the last misses with few new wires: it runs the skew step again, puts a delay cell in front of each pin under the 6 ps hold margin whose own setup has room for it (``flow/sf_bank/fix_hold.tcl``), since the hold repair leaves such a pin where its net also carries a setup-critical path, and leaves the SRAM clock chains alone. The final database is ``build/sf_bank_fix``, from which the bank's views for the top are written.
+The detailed routes across the SRAM field are longer than the global routes: run bank-route-3 read +19.2 ps at global routing and -63.5 ps on its extracted wires. A repair on the extracted wires after detailed routing, in a session of its own ahead of the fill cells, with every signal wire taken off and routed again from the updated guides, brought setup to +10.2 ps and hold to -0.3 ps on those wires (run bank-route-6), but its second detailed route was slow to close: 45 markers after pass 45, in a knot of shorts at the east edge of the east SRAM column at the gap (x 108 to 110 um, y 49.5 to 51 um), and 14 after pass 47, at about 15 minutes a pass with 16 passes left. That step is therefore not in the flow. Routing only the nets that kept a marker, with the other wires in place, did not clear the marker at the west edge of way 8 in run bank-route-3, and a second detailed route in the routing session itself stopped on signal 11. The bank is therefore closed by a timing ECO on its routed database instead (``make bank-eco``, settings in ``flow/sf_bank/eco.mk``), which ``make signoff`` runs after ``bank-finish``. It swaps the cells of every path within 20 ps of a setup miss to SLVT first, with scan enable held low as sign-off's functional mode holds it, since a swap of flavour keeps the wires, shortens the SRAM clock chains where the write data miss hold, clocks every register that launches a path within 10 ps of a setup miss from the net above its leaf buffer when its own input has at least 100 ps of setup (``flow/sf_bank/eco_skew.tcl``; 17 registers, 26 to 31 ps earlier, in run bank-eco-13), repairs on the extracted wires, and routes again only the nets that it touched, in up to six sessions of 16 passes after which the nets with markers left are routed once more from their guides, with the tracks of earlier markers next to an SRAM blocked from the SRAM's edge to just past the marker. The nets through the mouth of the gap east of the east SRAM column and the nets on SRAM pins keep their wires and cells. A second round on that result (``make bank-fix``, settings in ``flow/sf_bank/fix.mk``) mends the last misses with few new wires: it splits each net of nine or more pins whose far loads read over 300 ps of slew on the extracted wires, putting a buffer at the far group's load nearest the driver for the loads farther than half the farthest one's distance (``flow/sf_bank/eco_split.tcl``), since the repair's slew fix judges a net on its placement estimate and leaves such a net as it was, runs the skew step again, puts a delay cell in front of each pin under the 6 ps hold margin whose own setup has room for it (``flow/sf_bank/fix_hold.tcl``), since the hold repair leaves such a pin where its net also carries a setup-critical path, and clocks an SRAM whose write data miss setup one buffer later where its read paths and its inputs' hold have room (``flow/sf_bank/eco_ram_clock.tcl``). The final database is ``build/sf_bank_fix``, from which the bank's views for the top are written.
 
 Pins
 ----
