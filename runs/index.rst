@@ -218,4 +218,8 @@ bank-v8-route-1     sf_bank   detailed route        -49.5      -1,986       +2.8
 bank-v8-eco-1       sf_bank   ECO round             -71.5      -1,426       \-         0          0      \-           :doc:`plan2_fixes`
 bank-v8-fix-1       sf_bank   sign-off run          -50.7      -625.9       -6.3       0          0      \-           :doc:`plan2_fixes`
 bank-v8-eco-2       sf_bank   ECO round             -102.3     \-           \-         0          0      \-           :doc:`plan2_fixes`
+bank-v8-fix-2       sf_bank   sign-off, timing      -23.6      -266         +6.2       0          0      \-           :doc:`plan2_fixes`
+bank-v8-route-2     sf_bank   detailed route        -42.1      -1,968       -0.06      0          0      \-           :doc:`plan2_fixes`
+bank-v8-eco-4       sf_bank   ECO round             -35.4      -105.4       \-         0          0      \-           :doc:`plan2_fixes`
+bank-v8-fix-3       sf_bank   sign-off run          +9.7       0            +6.5       0          0      3,084        :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

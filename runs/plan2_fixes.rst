@@ -214,3 +214,51 @@ A trial ``repair_design -max_wire_length 40`` on bank-v8's placement (one OpenRO
 .. image:: img/sf_bank_v8_fix.png
 
 The picture is bank-v8-fix-1 (``make image LEVEL=sf_bank_fix STAGE=6_final``, SRAMs blue, LVT cells and fill green, SLVT red, routing grey).
+
+The bank's last round with the far-load split (bank-v8-fix-2, bank-v8-route-2, bank-v8-eco-4, bank-v8-fix-3)
+-------------------------------------------------------------------------------------------------------------
+
+Sign-off's timing groups on bank-v8-eco-1 (``signoff run`` with ``--only`` the timing checks, on a copy of the configuration that pointed at ``build/sf_bank_eco``) read setup -70.8 ps at SS from ``cmd_kind[0]`` to way 9's ``wd_in[25]`` (65 endpoints, -1,377 ps in all), hold +5.95 ps at FF, and 26 pins over the slew limit at SS, worst 414 ps, at the far loads of the decode nets ``net3464``, ``net276`` and ``net4929``; its clock checks passed. ``net3464``'s driver ``place3477`` stands at x 49.4 um and its 27 loads at x 60.8 to 136.1 um, y 5 to 11.5 um. The repair's slew fix judges such a net on its placement estimate and had left it as it was. The last round therefore starts with a new step (``flow/sf_bank/eco_split.tcl``, commit 627813c): a net of nine or more pins whose loads read over 300 ps of slew at any corner on the extracted wires gets a BUFx6f for the loads farther from its driver than half the farthest one's distance, and the new net is timed on its placement estimate; the register moves of ``eco_sinks.tcl``, which gave bank-v8-fix-1 its clock-slew and hold misses, are no longer in the round.
+
+bank-v8-fix-2 was that round on bank-v8-eco-1 with the buffer at the far loads' centroid (25 min at 12 threads): three nets split, ways 4 and 9 clocked one buffer later, one delay cell, 12 nets routed again, and the flow's final report read -24.3 ps with no slew violation. Sign-off's timing groups on it read setup -23.6 ps at SS (``cmd_kind[0]`` to way 9's ``wd_in[25]``, 30 endpoints, -266 ps in all), hold +6.2 ps at FF, and passed the electrical and clock checks. On the worst path the split buffer of ``net3464`` stood at x 114.7 um, 65 um of wire from the driver, which gave 262 ps of slew and 87 ps of wire delay at its input. The buffer now stands at the far group's load nearest the driver, so that both wires are of about the same length. bank-v8-fix-2's database and the first run of the round with that placement were lost with the machine they were built on, so the bank was built again from synthesis on a new machine.
+
+bank-v8-route-2 is ``make bank-finish`` at 12 threads on the RTL of commit 7c7ff53 and the flow of bank-v8-route-1 (1 h 40 min). Synthesis, placement, the tree and the global route's repair repeated bank-v8-grt-1 (482 setup endpoints, worst -12.6 ps, +20.0 ps and hold +10.0 ps after the repair), but the detailed route did not repeat bank-v8-route-1 from its second pass on (15,718, 6,310 and 5,990 markers after the first three passes against 15,718, 6,216 and 5,822; none after pass 15; 61 min), while a CI run shared the machine at low priority. The flow's final report read -42.1 ps (TNS -1,968 ps; worst ``cmd_send_entry[2]`` to ``u_update.mirror_out_data[55]``) and hold -0.06 ps under the flow's constraints, which leave scan enable free.
+
+bank-v8-eco-4 is ``make bank-eco`` on it (48 min): -41.8 ps on the extracted wires at the start, 757 flavour swaps in 11 rounds (-21.4 ps after them), 5 slew buffers, 2 setup buffers, 38 cells resized and 19 hold buffers (17.76% SLVT), 108 nets routed again in one session (1,303 markers after the first pass, none after the tenth). The flow's final report read -35.4 ps (TNS -105.4 ps), the worst path again ``cmd_kind[0]`` to way 9.
+
+bank-v8-fix-3 is ``make bank-fix`` on it with the scripts of commit 627813c (29 min). From the round's log:
+
+.. code-block:: text
+
+   [INFO FLW-0972] eco: 53 flavour swaps for setup in 2 rounds, 0 cells refused at the SLVT limit
+   [INFO FLW-0960] eco: net3464 (327.5 ps of slew): 20 of its 27 loads behind eco_split_04968 at (94.4, 6.6) um
+   [INFO FLW-0968] eco: 1 nets split at their far loads
+   worst slack max -15.20
+   [INFO FLW-0997] eco: g_way\[2\].u_way.u_sram.u_ram clocked one buffer later (inputs -0.4 ps, read paths 94.0 ps, hold 76.1 ps)
+   [INFO FLW-0997] eco: g_way\[4\].u_way.u_sram.u_ram clocked one buffer later (inputs -3.6 ps, read paths 71.3 ps, hold 63.9 ps)
+   [INFO FLW-0997] eco: g_way\[9\].u_way.u_sram.u_ram clocked one buffer later (inputs -15.2 ps, read paths 164.0 ps, hold 72.1 ps)
+   [INFO FLW-0994] eco: 2 delay cells in front of pins under the hold margin
+   [INFO FLW-0976] eco: 3800 of 21096 cells in SLVT (18.01%)
+   [INFO FLW-0970] eco: 12 nets to route again, 0 of them at the gap mouth
+
+One route session took the markers from 121 to none in six passes. The flow's final report read +8.1 ps (TNS 0) and hold +4.4 ps. The whole sign-off run on it (``signoff run signoff/sf_bank.toml -j 8``, 23 min) passed every check but the pending rows of the slack, electrical and clock checks, which found nothing failing, and the record of the RTL before the failover retry:
+
+.. code-block:: text
+
+   setup/func/SS        0.009729 ns (at least 0), cmd_entry[1] to g_way[3].u_way.u_sram.u_ram/wd_in[62]
+   hold/func/FF         0.006538 ns (at least 0), issue_way_enable[5]$_DFF_P_/QN to read_way_enable[5]$_DFF_P_/D
+   output_setup/func/SS 0.020706 ns (at least 0), g_port[0].u_slots.flit[1][39]$_DFF_P_/QN to res_answer_second[39]
+   slew/func/SS         0 pins over; worst place3419/A 0.3008 ns (at most 0.32)
+   port_skew/func/FF    0.04293 ns (at most 0.04445), g_port[0].u_slots.full[0]$_SDFF_PN0_/CLK at 0.2008, mean 0.1579
+   slew/func/TT         42.201 ps (at most 60), u_buffer.g_entry[3].entry_word[55]$_DFF_P_/CLK; 0 of 2764 pins over
+   figures: power_mw=57.567 ir_drop_pct=0.273 drc_violations=0 router_violations=0 wire_length_um=2.856e+05
+
+The bench, gatesim (with ``test=no_mirror_victim``), coverage (100% lines and branches), mutants (30 of 30 and 17 of 20, survivors 92, 96 and 106 as before), the RTL check, equivalence, routing, DRC, LVS, IR, power and crossings passed. The pending rows ``sf_bank:slack``, ``sf_bank:electrical``, ``sf_bank:clocks`` and ``sf_bank:record`` are removed, and the whole run again with ``--record`` (``signoff run signoff/sf_bank.toml -j 8 --record``, 22 min) read the same setup, hold, power and area figures, wrote 15 of them to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF PASS sf_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The RTL check compared with scan enable at 0 and left ``scan_out`` out, and rests 668 of its 9,639 compare points on 20,000 random cycles rather than a proof (its notes). On the same database ``make check-slvt`` reads 18.01% SLVT and ``make signoff-scan-sf_bank NUM_CORES=2`` shifted through the bank's one chain of 2,764 flops (PASS, 40 s). The port skew has used 42.9 of its 44.45 ps at FF.
+
+.. image:: img/sf_bank_v8_fix3.png
+
+The picture is bank-v8-fix-3 (``make image LEVEL=sf_bank_fix STAGE=6_final``, SRAMs blue, LVT cells and fill green, SLVT red, routing grey).

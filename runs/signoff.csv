@@ -17,18 +17,18 @@ barcoo_sf,wire_length_um,47884.4
 sf_bank,bench_failover_latency_cycles,18
 sf_bank,bench_lookup_latency_cycles,10
 sf_bank,bench_requests_per_cycle,2.276
-sf_bank,cell_area_um2,3094.37
+sf_bank,cell_area_um2,3084.34
 sf_bank,core_area_um2,18911.8
 sf_bank,die_area_um2,19126.9
 sf_bank,excepted_endpoints,0
-sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.00389
+sf_bank,exceptions,1
+sf_bank,hold_slack_ns,0.006538
 sf_bank,period_ns,0.889
-sf_bank,power_mw,57.4917
-sf_bank,setup_slack_ns,0.004622
-sf_bank,synth_cells,19610
-sf_bank,timed_endpoints,13630
-sf_bank,wire_length_um,286822
+sf_bank,power_mw,57.5669
+sf_bank,setup_slack_ns,0.009729
+sf_bank,synth_cells,19741
+sf_bank,timed_endpoints,16439
+sf_bank,wire_length_um,285602
 sf_xbar,bench_failover_latency_cycles,16
 sf_xbar,bench_lookup_latency_cycles,10
 sf_xbar,bench_requests_per_cycle,2.736

@@ -6,7 +6,7 @@ Barcoo-SF is one slice of a server processor's mirrored snoop filter, built from
 
 The picture is the first full pass (top-eco-9 with bank-fix-3 and xbar-eco-8, `make picture`). Of the second plan only the bank is routed so far (runs/plan2_fixes.rst).
 
-The design is **not signed off**. This checkout holds the **second plan**: the first full pass took every level to GDS and showed that its split could not reach the required outline (310.4 x 340.5 um, 0.91:1), so the banks now keep their own words, answers and victims, and the crossbar keeps only the ordering state, the switch and the link registers (specification, Hierarchy and names). The second plan's specification, interface, review, protocol models, RTL, testbench, constraints and floorplans are in place. The crossbar's band could not route at the outline until the mirror link's registers moved into the top and the payloads that cross the band were carried by the top over the banks, and the band took the height that narrower channels and shorter bank logic bands gave up. On that plan the bank routes and meets every sign-off limit on the RTL before the failover retry (bank-v5-fix-1), and on the present RTL it is routed with no marker (bank-v8-route-1) but not yet through its ECO rounds and sign-off; the crossbar meets timing after its tree but has no detailed route, and the top has not been placed on the present plan (see Status). The first pass's layouts and figures are those of commit 38c07f0 and are kept below for reference.
+The design is **not signed off**. This checkout holds the **second plan**: the first full pass took every level to GDS and showed that its split could not reach the required outline (310.4 x 340.5 um, 0.91:1), so the banks now keep their own words, answers and victims, and the crossbar keeps only the ordering state, the switch and the link registers (specification, Hierarchy and names). The second plan's specification, interface, review, protocol models, RTL, testbench, constraints and floorplans are in place. The crossbar's band could not route at the outline until the mirror link's registers moved into the top and the payloads that cross the band were carried by the top over the banks, and the band took the height that narrower channels and shorter bank logic bands gave up. On that plan the bank on the present RTL is signed off (SIGNOFF PASS, bank-v8-fix-3); the crossbar meets timing after its tree but has no detailed route, and the top has not been placed on the present plan (see Status). The first pass's layouts and figures are those of commit 38c07f0 and are kept below for reference.
 
 ## Second plan: targets and results
 
@@ -25,20 +25,19 @@ The design is **not signed off**. This checkout holds the **second plan**: the f
 | Nets that cross an SRAM column above the bank's logic band | 0 | 0 | bank-v2-place-15, `scripts/sram_cuts.tcl` |
 | Bank setup at SS, placed | at least -45 ps | +7.4 ps (-79.7 ps before the answer slots were decoded from their flops) | bank-v2-place-15, bank-v2-place-9 |
 | Bank global route | no overflow | 0 with M4 derated by a tenth on the RTL before the failover retry (bank-v4-grt-2: +23.1 ps setup, +11.4 ps hold on its wires; bank-v5); on the present RTL, with M4 derated by 0.05 and the SRAM clock chains fed at their channels' mouths, 0 after 15 extra iterations, and +20.0 ps setup and +10.0 ps hold after the repair (bank-v8-grt-1); with the chains hung on the tree's upper nets the repair took 1,603 setup and 476 hold endpoints and ended over capacity (bank-v6-grt-2, stopped) | bank-v4-grt-2, bank-v5-route-1, bank-v8-grt-1, bank-v6-grt-2 |
-| Bank detailed route and sign-off | no marker, SIGNOFF PASS | on the RTL of commit 6074b32 (before the failover retry), after both ECO rounds: no router marker, setup +16.7 ps at SS, hold +6.1 ps at FF, port skew 38.6 ps (limit 44.45), clock slew 29.3 ps at TT, worst slew 309.6 ps (limit 320), IR 0.383%, 57.4 mW, DRC, LVS and equivalence pass, SLVT 19.90%; SIGNOFF FAIL only because that netlist lacks the failover retry of commit 7c7ff53, which the bench and the RTL check hold it to; the bank on the present RTL routes in detail with no marker, and after both ECO rounds reads setup -50.7 ps, hold -6.3 ps and 18 slew pins over at SS in sign-off (bank-v8-fix-1) | bank-v5-fix-1, bank-v8-fix-1 |
+| Bank detailed route and sign-off | no marker, SIGNOFF PASS | SIGNOFF PASS on the present RTL after both ECO rounds: no router marker, setup +9.7 ps at SS, hold +6.5 ps at FF, port skew 42.9 ps at FF (limit 44.45), clock slew 42.2 ps at TT (limit 60), worst slew 300.8 ps (limit 320), IR 0.273%, 57.6 mW, DRC, LVS, equivalence, the RTL check and gatesim pass, SLVT 18.01% | bank-v8-fix-3 |
 | Crossbar setup at SS, placed | at least -45 ps | +0.8 ps on the 60.288 um band with the mended response switch, +5.5 ps and hold +10.4 ps after the tree (on the write-ordering table before its write-back change) | xbar-rsp-place-1, xbar-rsp-cts-1 |
 | Crossbar global route | no overflow | on the present RTL 45 after 30 extra iterations, 29 of its 34 routing cells beside the west grant blocks (xbar-wot-grt-1, placed -3.3 ps, -11.5 ps and hold +10.4 ps after the tree); on the RTL before the write-ordering table's write-back change 0 in the flow's route after the tree on the 60.288 um band, with its repair and incremental routes, +1.9 ps setup and +10.4 ps hold on its wires (xbar-rsp-grt-1; 89 to 129 while the west grant blocks stood centred on their pins; 773 to 1,222 on the 57.984 um band; 198,185 on the first 48.0 um band) | xbar-wot-grt-1, xbar-rsp-grt-1, xbar-relay-grt-12, xbar-relay-grt-8a, xbar-relay-grt-6, xbar-plan2-place-5 |
 | Top setup at SS, placed | at least -45 ps | -14.9 ps on its own paths, hold -0.5 ps, on the 57.984 um band's plan (the top has not been placed on the present plan) | top-final-place-1 |
 | Top global route | no overflow | 16,105 after layer assignment in a trial route (524 in its first stage), on M6 over the banks and in the channel rows; 2 of 660 link nets round the die's ends | top-final-grt-13 |
 
-The bench, coverage and mutant figures are those of `.ci/run` on a clean clone of commit 8666e66 (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants` at every level, with the bench's `test=no_mirror_victim`), and CI repeats them on every landing; the bank's also came out the same in its full sign-off run (bank-v5-signoff-1). The bank's runs are `make bank-finish`, `make bank-eco` and `make bank-fix` (on 6 threads up to bank-v6, on 12 from bank-v8), with `signoff run signoff/sf_bank.toml`, the crossbar's `make xbar-place` and `make xbar-cts`, and the top's `make top-place` on the partitions' views (`scripts/abstract.sh` from their latest stage), each run's commit and settings in its record (runs/index.rst, runs/plan2_place.rst, runs/sf_bank_plan2.rst, runs/sf_xbar_plan2.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
+The bench, coverage and mutant figures are those of `.ci/run` on a clean clone of commit 8666e66 (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants` at every level, with the bench's `test=no_mirror_victim`), and CI repeats them on every landing; the bank's also came out the same in its full sign-off run (bank-v8-fix-3). The bank's runs are `make bank-finish`, `make bank-eco` and `make bank-fix` (on 6 threads up to bank-v6, on 12 from bank-v8), with `signoff run signoff/sf_bank.toml`, the crossbar's `make xbar-place` and `make xbar-cts`, and the top's `make top-place` on the partitions' views (`scripts/abstract.sh` from their latest stage), each run's commit and settings in its record (runs/index.rst, runs/plan2_place.rst, runs/sf_bank_plan2.rst, runs/sf_xbar_plan2.rst). Timing at placement uses placement parasitics and ideal clocks. Figures that rest on the SRAM model are estimates, since the kit's `fakeram_256x64` has a typical view only and is timed with a 10% derate.
 
 ## Status
 
-The bank of the second plan is routed and closed on the RTL before the failover retry, and routed on the present RTL; the crossbar and the top are judged at global route. Open, each with its cause as read from the reports:
+The bank of the second plan is signed off on the present RTL: `make bank-finish`, `make bank-eco` and `make bank-fix` at 12 threads on the RTL of commit 7c7ff53 with the flow of commit 627813c, and `signoff run signoff/sf_bank.toml` on the result (bank-v8-fix-3, runs/plan2_fixes.rst), whose figures `runs/signoff.csv` holds. Its last ECO round puts a buffer among the far loads of the one decode net that read over 300 ps of slew on the extracted wires (`flow/sf_bank/eco_split.tcl`) and clocks three SRAMs one buffer later; the port skew has used 42.9 of its 44.45 ps. The detailed route at 12 threads did not repeat exactly between two builds from the same commits (bank-v8-route-1 read -49.5 ps, bank-v8-route-2 -42.1 ps), so a rebuild can end at other figures than these. `flow/sf_bank/eco_sinks.tcl` stays in the tree outside the flow; `make bank-fix` ran it up to commit 241cabc. The crossbar and the top are judged at global route. Open, each with its cause as read from the reports:
 
 - The crossbar's first 48.0 um band did not route globally (198,185 overflow in a trial route, xbar-plan2-place-5): about one net crossed its middle for every horizontal track. The mirror link's registers therefore moved into the top as wire stations, and the payloads of the queues' offers and of the tables' failover reads to the far side leave the crossbar and return through the top, which routes them over the banks on M6 (doc/partitions.rst, Payloads carried by the top). That cut the middle's crossing nets from 2,894 to 1,538 and the overflow to 24,587 (xbar-relay-place-1). The rest lay where each side's grant logic, tables and queues meet, so the band took all the height the outline allows: channels of about 4 um, and banks one SRAM grid step shorter, which still route (bank-v2-grt-10). On the resulting 57.984 um band the flow's global route after the tree did not converge (773 to 1,222, xbar-relay-grt-6), while a 60.288 um band ended it at 28 (xbar-relay-grt-5). The bank columns then moved from 11.016 to 7.56 um apart, so that the band became 60.288 um on a 325.944 x 308.88 um die that still meets both goals. There the flow's global route after the tree held near 90 to 130 (xbar-relay-grt-8a, -11), all in a column 4 um wide at the middle of the west banks' command pins, where the grant logic, centred on the pins, drew the payloads that it selects from the west across the pins and back. With the west grant blocks moved west of their pins (where the keep-out hems them in), the registers of the response ports and relay outputs fixed at their pins, and M4 to M6 derated by 0.15, the crossbar places at -3.9 ps with the tree step's setup repair run at placement too, reads -8.6 ps and hold +10.4 ps after its tree, and routes globally with no overflow (xbar-relay-place-12, xbar-relay-cts-12, xbar-relay-grt-12). A trial detailed route of it (xbar-relay-route-12) went from 51,058 router markers after its first pass to 16,684 after its fifth and was stopped there. With the mended response switch the same settings place at +0.8 ps and meet timing on the global routes (+1.9 ps, hold +10.4 ps, xbar-rsp-grt-1), and the detailed route read 45,989, 22,987 and 21,991 markers after three passes of about 50 minutes, spread over M2 to M5, when it was stopped (xbar-rsp-route-1). Built again on the present RTL (the write-ordering table's write-back change) with the same settings, the crossbar places at -3.3 ps and reads -11.5 ps and hold +10.4 ps after its tree, but the flow's global route after the tree ended at 45 overflow after 30 extra iterations and 3 hours, 29 of its 34 cells beside the west grant blocks at x 40 to 50 um (xbar-wot-grt-1), so it has no detailed route. Whether the band routes in detail is not known; three detailed routes of the second plan's crossbar were stopped with markers falling slowly over M2 to M5, and the crossbar is listed in `signoff/pending`.
-- The bank on the RTL of commit 6074b32 (bank-v5: `make bank-finish`, `make bank-eco` and `make bank-fix` on 6 threads) routes with one marker left by the flow's route, reads -39.0 ps in its final report, and its two ECO rounds close it: sign-off reads setup +16.7 ps, hold +6.1 ps, port skew 38.6 ps against 44.45 ps, worst slew 309.6 ps against 320 ps, IR 0.383%, no router or DRC marker, LVS and equivalence pass, SLVT 19.90% (bank-v5-fix-1). In those rounds 668 flavour swaps, the repair's sizing and buffering on 37 nets routed again, and one SRAM clocked one buffer later (`flow/sf_bank/eco_ram_clock.tcl`) did the work; the register moves of `eco_skew.tcl` and `eco_sinks.tcl` and the delay cells of `fix_hold.tcl` found nothing to do, and still run in `make bank-eco` and `make bank-fix`. Its netlist predates the failover retry (commit 7c7ff53), so sign-off fails it on the bench and the RTL check. The bank on the present RTL (bank-v6, the same steps) places and meets timing after its tree (+28.7 ps, hold +12.1 ps), but its global route converged only with M4 derated by 0.05, and the repair after it worked on 1,603 setup endpoints (409 for bank-v5), chiefly toward `scan_out`, and 476 hold endpoints, whose buffers left 17 routing cells over capacity at x 65 to 70 um (bank-v6-grt-2); the run was stopped. The cause: four SRAM clock chains hung on the register tree's first two levels ran up their channels, and on the global routes a leaf buffer read 170 ps after its driver, so a global route of the tree without repair read -106.1 ps of setup and -114.7 ps of hold (`make grt-probe`, bank-v6-probe). With a second buffer at each channel's mouth driving the wire up the channel and a 40 um buffer distance in the tree builder (commit 5a5ba77), the probe reads -13.1 and -33.0 ps (bank-v8b-probe), and the bank on the present RTL (bank-v8, 12 threads) routes globally with no overflow (+20.0 ps, hold +10.0 ps after the repair, bank-v8-grt-1) and in detail with no marker in 1 h 32 min; its final report reads -49.5 ps (185 endpoints, the worst from `cmd_send_entry[2]` to `u_update.mirror_out_data[55]`) and hold +2.8 ps under the flow's constraints, which leave scan enable free (bank-v8-route-1). Its two ECO rounds (`make bank-eco`, `make bank-fix`) leave it at SIGNOFF FAIL (bank-v8-fix-1): setup -50.7 ps at SS from `cmd_kind[0]` to way 9's `wd_in[25]`, hold -6.3 ps at FF on 3 scan inputs, 18 pins over the slew limit at SS (worst 413.9 ps) and 4 clock pins over 60 ps at TT, while bench, gatesim, the RTL check, equivalence, routing, DRC, LVS and IR pass. The first round's repair changed a load of a 27-load decode net 90 um long on the band's south edge, and its new route took more of its wire on M2 and M3 (slew at its far loads 292 to 411 ps); a first round with flavour swaps alone read -102.3 ps for the same reason on another decode net (bank-v8-eco-2). The placement estimates those nets' wire at about two thirds of its routed value, so the bank on the present RTL is not signed off, and the remedy belongs in its placement (runs/plan2_fixes.rst, The bank's ECO rounds on bank-v8). The earlier RTL's bank-v3-fix-3 (setup +4.6 ps, hold +3.9 ps) is not a layout that `make signoff` rebuilds.
 - The top does not route yet. On the 57.984 um band's plan it places at -14.9 ps on its own paths (top-final-place-1), and its trial global route ends at 16,105 after layer assignment (top-final-grt-13), mostly on M6 over the banks and in the channel rows. Three faults of the global router's model were found and undone in the top's route settings: it copied the crossbar's M6 obstruction onto M7 when M7 was its top layer, so no link net crossed the crossbar, and it halved M6 over the banks and M7 over the crossbar for vias that the top never drops there. The mesh's via stacks over the banks are thinned within the banks' IR share. The link nets, driven by the banks' `mirror_out` drivers over 300 um with no buffer, read up to -563 ps on global-route wiring. The top has not been placed on the present plan.
 - Not yet run for the second plan: detailed routing of the crossbar and the top, their sign-off runs and ECO stages, flat timing, and scan shift on a layout. `signoff/pending` lists each level's state.
 - Mutants that survive: at the top, an answer slot's clock gate held open (it only reloads empty slots); in the bank's draw, a victim release repeated while no request reaches the match stage, a write buffer entry's clock gate held open, and a free victim entry rewritten with the values it holds. None changes anything at the ports.
@@ -46,7 +45,7 @@ The bank of the second plan is routed and closed on the RTL before the failover 
 
 ## First full pass (commit 38c07f0)
 
-These figures were measured on the first plan's RTL (commit 12a5265) and layouts, against the limits locked at that commit, and are recorded in the run records. They do not describe the present RTL. `runs/signoff.csv` holds them for the crossbar and the top, and for the bank the figures of the second plan's final bank (bank-v3-fix-3, written by `signoff run signoff/sf_bank.toml --record`).
+These figures were measured on the first plan's RTL (commit 12a5265) and layouts, against the limits locked at that commit, and are recorded in the run records. They do not describe the present RTL. `runs/signoff.csv` holds them for the crossbar and the top; its bank rows are those of the second plan's bank on the present RTL (bank-v8-fix-3).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
