@@ -3,7 +3,7 @@ Barcoo-SF integration
 
 Barcoo-SF is one slice of the chip's mirrored snoop filter, delivered as a hard block of 325.944 x 308.88 um on ASAP7 with one clock of 1.125 GHz (889 ps) and one synchronous reset. The block is a top (``barcoo_sf``) that places one crossbar partition (``sf_xbar``, instance ``u_xbar``) across the middle of the die and four copies of the bank partition (``sf_bank``, instances ``u_bank0`` to ``u_bank3``) above and below it. The top routes signals up to M7, and M8 and M9 carry the power mesh that the chip's bumps feed. What the ports do is defined in :doc:`the interface specification <interface>`, and the architecture in :doc:`the specification <specification>`. This manual gives what chip integration needs to place, connect, time and power the block.
 
-The block is not signed off. Of the second plan's levels only the bank is routed and signed off (run bank-v8-fix-3), so every other figure in this manual that needs the final layout is given as a table row marked *not yet measured*, with the script that will measure it. The hand-off and its scripts were run on the first full pass's final databases, whose RTL and outline differ from this plan, and none of those figures is repeated here.
+The block is not signed off. Of the second plan's levels only the bank is routed and signed off (run bank-v8-fix-3), so every figure in this manual that needs the final layout, except the bank's IR drop and share of SLVT cells, is given as a table row marked *not yet measured*, with the script that will measure it. The hand-off and its scripts were run on the first full pass's final databases, whose RTL and outline differ from this plan, and none of those figures is repeated here.
 
 Views and corners
 -----------------
@@ -171,7 +171,7 @@ The static IR-drop limit of 3% of the supply on each rail is shared between the 
 Figure                                       Limit     Final layout
 ============================================ ========= ===================================================
 static IR drop, top, VDD and VSS             2.5%      not yet measured (``signoff run``, ir)
-static IR drop, bank, VDD and VSS            0.5%      not yet measured (``signoff run``, ir)
+static IR drop, bank, VDD and VSS            0.5%      0.273% (run bank-v8-fix-3, ``signoff run``, ir)
 static IR drop, crossbar, VDD and VSS        0.5%      not yet measured (``signoff run``, ir)
 ============================================ ========= ===================================================
 
@@ -272,7 +272,7 @@ Each of them was seen to fail on bad inputs (``tests/handoff_bad.sh``).
 Known limits and open items
 ---------------------------
 
-- The block is not signed off; of the second plan's levels only the bank is routed and signed off. The open items of each level are listed in the sign-off's pending list, and every figure above that needs the final layout is not yet measured.
+- The block is not signed off; of the second plan's levels only the bank is routed and signed off. The open items of each level are listed in the sign-off's pending list, and every figure above that needs the final layout is not yet measured, except the bank's IR drop and share of SLVT cells (run bank-v8-fix-3).
 - The crossbar starts at 40% utilization and not at 50%, because its band's height is set by the wiring that crosses it from west to east.
 - The SRAM has a typical view only, so every timing figure through an SRAM and the partitions' slow and fast models are estimates.
 - ``budgets.csv`` gives a group's derivation only where the constraints have a comment right above that group. The groups without one (the crossbar's ``res_*``, ``to_top`` and relay inputs, the bank's commands other than those to the SRAMs, ``scan_out``) are derived in the physical design documents named above.
