@@ -8,7 +8,7 @@ LEVELS := sf_bank sf_xbar barcoo_sf
 # a level's stages always run on its own thread count, since placement and routing results
 # depend on it; NUM_CORES serves the analyses only
 STAGE_CORES_sf_bank := 12
-STAGE_CORES_sf_xbar := 10
+STAGE_CORES_sf_xbar := 14
 STAGE_CORES_barcoo_sf := 6
 
 include flow/common/dont_use.mk

@@ -1,4 +1,4 @@
-# the platform's quarter on M2 and M3, which carry the cells' pins, and 0.15 on M4 to M6, which
+# the platform's quarter on M2 and M3, which carry the cells' pins, and ROUTE_UPPER_ADJUSTMENT (route.mk) on M4 to M6, which
 # carry none in the band: after 15 iterations of the flow's route of xbar-relay-cts-8 it left 99
 # overflow where a fifth left 221 (runs xbar-relay-grt-8a and xbar-relay-grt-8).
 # At 0.10 on every layer the first plan's 87.75 um band routed globally without overflow (run

@@ -104,7 +104,7 @@ Required tools: `signoff` (the project's sign-off command, installed on the mach
 | `make grt-probe LEVEL=sf_bank` | global route of a level's tree database without the flow's repair, with timing on placement and on global-route parasitics (in `build/LEVEL_probe`) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`sf_bank`, `sf_xbar`, `barcoo_sf`) |
 
-Builds go to `build/`, which is not committed. Each level's stages run on a thread count fixed in the Makefile (bank 12, crossbar 10, top 6) and its ECO rounds on the one in its `eco.mk`, since placement and routing results depend on it; `NUM_CORES` sets only the analyses. A stage is rebuilt when the content of its own inputs changes (`scripts/stage_stamp.sh`), so a fresh checkout of an unchanged design reuses the databases in `build/`.
+Builds go to `build/`, which is not committed. Each level's stages run on a thread count fixed in the Makefile (bank 12, crossbar 14, top 6) and its ECO rounds on the one in its `eco.mk`, since placement and routing results depend on it; `NUM_CORES` sets only the analyses. A stage is rebuilt when the content of its own inputs changes (`scripts/stage_stamp.sh`), so a fresh checkout of an unchanged design reuses the databases in `build/`.
 
 ## The project's own checks
 
