@@ -1,13 +1,15 @@
-# global route of a level's tree database without repair, in build/LEVEL_probe:
-# make grt-probe LEVEL=sf_bank; the thread count is the level's own
+# global route of a level's tree database without repair, in build/$(PROBE), by default build/LEVEL_probe:
+# make grt-probe LEVEL=sf_bank; the thread count is the level's own; PROBE names the folder,
+# so that probes of other settings can run side by side
+PROBE ?= $(LEVEL)_probe
 grt-probe:
-	rm -rf build/$(LEVEL)_probe && mkdir -p build/$(LEVEL)_probe
-	PROBE_DIR=$(CURDIR)/build/$(LEVEL)_probe $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	rm -rf build/$(PROBE) && mkdir -p build/$(PROBE)
+	PROBE_DIR=$(CURDIR)/build/$(PROBE) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
-	  WORK_HOME=$(CURDIR)/build/$(LEVEL)_probe \
+	  WORK_HOME=$(CURDIR)/build/$(PROBE) \
 	  RESULTS_DIR=$(CURDIR)/build/$(LEVEL) \
-	  LOG_DIR=$(CURDIR)/build/$(LEVEL)_probe \
-	  REPORTS_DIR=$(CURDIR)/build/$(LEVEL)_probe \
+	  LOG_DIR=$(CURDIR)/build/$(PROBE) \
+	  REPORTS_DIR=$(CURDIR)/build/$(PROBE) \
 	  OBJECTS_DIR=$(CURDIR)/build/$(LEVEL)/objects \
 	  NUM_CORES=$(STAGE_CORES_$(LEVEL)) \
 	  DONT_USE_CELLS="$(DONT_USE)" \

@@ -12,7 +12,9 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 pin_access
-global_route -congestion_report_file $::env(PROBE_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+# layer assignment by wire resistance only where the level's route stage uses it too
+set resistance_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
+global_route -congestion_report_file $::env(PROBE_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware
 write_guides $::env(PROBE_DIR)/route.guide
 estimate_parasitics -global_routing
 puts "global route parasitics"
