@@ -222,4 +222,9 @@ bank-v8-fix-2       sf_bank   sign-off, timing      -23.6      -266         +6.2
 bank-v8-route-2     sf_bank   detailed route        -42.1      -1,968       -0.06      0          0      \-           :doc:`plan2_fixes`
 bank-v8-eco-4       sf_bank   ECO round             -35.4      -105.4       \-         0          0      \-           :doc:`plan2_fixes`
 bank-v8-fix-3       sf_bank   sign-off run          +9.7       0            +6.5       0          0      3,084        :doc:`plan2_fixes`
+xbar-wot-place-2    sf_xbar   detailed placement    -19.1      -360.1       +9.8       \-         \-     \-           :doc:`plan2_fixes`
+xbar-wot-cts-2      sf_xbar   clock tree            -7.3       -12.6        +10.9      \-         \-     \-           :doc:`plan2_fixes`
+xbar-wot-grt-2      sf_xbar   global route          -10.1      -14.6        +10.9      0          \-     \-           :doc:`plan2_fixes`
+xbar-wot-route-2    sf_xbar   detailed route, stop  \-         \-           \-         0          27,156 \-           :doc:`plan2_fixes`
+bank-v8-route-3     sf_bank   detailed route        -49.5      -1,986       \-         0          0      \-           :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================

@@ -262,3 +262,53 @@ The RTL check compared with scan enable at 0 and left ``scan_out`` out, and rest
 .. image:: img/sf_bank_v8_fix3.png
 
 The picture is bank-v8-fix-3 (``make image LEVEL=sf_bank_fix STAGE=6_final``, SRAMs blue, LVT cells and fill green, SLVT red, routing grey).
+
+Crossbar on the present RTL with M4 to M6 derated by 0.13 (xbar-wot-place-2, -cts-2, -grt-2, -route-2)
+----------------------------------------------------------------------------------------------------------
+
+The build cache was empty at the start, so the bank was built through its pin placement first (``make bank-synth``, ``make bank-floorplan``, ``make sf_bank.do-3_1_place_gp_skip_io sf_bank.do-3_2_place_iop``), and the crossbar from synthesis on its present RTL (unchanged since commit 022682f) with the flow of commit 0fd4e1d: ``make xbar-cts``, ``make sf_xbar.do-5_1_grt`` and ``make xbar-route``, now at 14 threads. The one setting changed from xbar-wot-grt-1 is the derating of M4 to M6, 0.13 in place of 0.15, which was the router's own advice when it stopped at 45 overflow (GRT-0116). The placement's setup repair and the repair after the tree ran as before, 300 iterations each; the detailed placement step with its repair took 55 min, the tree step 15 min and the global route step 49 min.
+
+=================================== ================ ================ ================
+Figure (``make report MODE=func``)  placed           after the tree   global route
+=================================== ================ ================ ================
+setup at SS                         -19.1 ps         -7.3 ps          -10.1 ps
+setup TNS at SS                     -360.1 ps        -12.6 ps         -14.6 ps
+hold at FF                          +9.8 ps          +10.9 ps         +10.9 ps
+utilization                         39.2%            43.8%            44.6%
+=================================== ================ ================ ================
+
+.. image:: img/sf_xbar_wot2_place.png
+
+The picture is xbar-wot-place-2 (``make image LEVEL=sf_xbar STAGE=3_place``, saved under this run's name; LVT cells green, SLVT red).
+
+The placement differs from xbar-wot-place-1 (-3.3 ps), since the thread count changed; the tree and its repair took it to -7.3 ps (xbar-wot-cts-1: -11.5 ps). The three worst paths at global route run from the bank command registers to their output ports (``g_bank[1].u_command.cmd_row[4]`` to ``cmd_row[12]``, -10.1 ps). The tree step's hold repair under the flow's constraints, which leave scan enable free, inserted 3,229 delay cells.
+
+The flow's global route after the tree converged: the congestion reports after 5, 10, 15, 20 and 25 extra iterations listed 204, 61, 25, 6 and 1 routing cells over capacity, and the route ended with no overflow after its 28th (24 min; M2 64.9%, M3 53.4%, M4 62.1%, M5 29.6%, M6 46.6%). The cells still over after 15 iterations stood in one column at x 49.6 to 50.2 um, y 4.6 to 11.9 um, the east end of the relay pins' span on the south edge (``RELAY_SPAN``), and one at x 244 um. The repair and the incremental route after it left no overflow, and the stage took 49 min. Drawn from the flow's guide file (``scripts/guide_usage.py``, one track for every routing cell that a net's guide covers):
+
+.. code-block:: text
+
+   layer  mean   cells over 90%   (xbar-rsp-grt-1: cells over 90%)
+   M2     0.63   20.0%            18.5%
+   M3     0.55   12.9%            10.1%
+   M4     0.57   12.1%
+   M5     0.27    2.5%
+   M6     0.33    0.2%
+
+.. image:: img/sf_xbar_wot2_guides.png
+
+From the top: M2, M3, M4, M5 and M6, yellow where the guides ask for more than 90% of the tracks, red over 70%. M6, the band's widest horizontal layer, is a third used, while M2, where the cells' pins are, is nearly two thirds used, with a fifth of its routing cells over 90%.
+
+The detailed route (``make xbar-route``, 14 threads) read:
+
+.. code-block:: text
+
+   pass 0   51,681 markers   28 min   (xbar-rsp-route-1: 45,989)
+   pass 1   27,215           41 min   (xbar-rsp-route-1: 22,987)
+   pass 2   27,156           41 min
+
+After pass 2 the markers lay on M1 (136), M2 (8,747: 4,503 end-of-line keep-outs, 2,348 shorts), M3 (7,104), M4 (6,631), M5 (2,125), M6 (388) and the vias (2,025), at a peak of 26.4 GB; pass 2 removed as many as it made. xbar-rsp-route-1 had read 21,991 after its third pass on the RTL before the write-back change, with 18.5% of its M2 routing cells over 90% against 20.0% here.
+
+Bank built again for the crossbar's pins and the top (bank-v8-route-3, bank-v8-eco-5)
+---------------------------------------------------------------------------------------
+
+The bank was built again from synthesis on the commits of bank-v8-fix-3 (``make bank-finish`` at 12 threads, at the lowest priority beside the crossbar, 2 h 06 min). Its detailed route repeated bank-v8-route-1 pass for pass (15,718, 6,216 and 5,822 markers after the first three passes, none after the seventeenth) and not bank-v8-route-2, and the flow's final report read the same -49.5 ps (TNS -1,985.7 ps). ``make bank-eco`` on it (bank-v8-eco-5) repeated bank-v8-eco-1's figures up to its route: -49.2 ps on the extracted wires at the start, 777 flavour swaps in nine rounds, 17.86% SLVT and 104 nets to route again. Its route and ``make bank-fix`` had not ended when this record was written, and the rebuilt bank was not signed off.
