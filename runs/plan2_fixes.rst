@@ -306,9 +306,18 @@ The detailed route (``make xbar-route``, 14 threads) read:
    pass 1   27,215           41 min   (xbar-rsp-route-1: 22,987)
    pass 2   27,156           41 min
 
-After pass 2 the markers lay on M1 (136), M2 (8,747: 4,503 end-of-line keep-outs, 2,348 shorts), M3 (7,104), M4 (6,631), M5 (2,125), M6 (388) and the vias (2,025), at a peak of 26.4 GB; pass 2 removed as many as it made. xbar-rsp-route-1 had read 21,991 after its third pass on the RTL before the write-back change, with 18.5% of its M2 routing cells over 90% against 20.0% here.
+After pass 2 the markers lay on M1 (136), M2 (8,747: 4,503 end-of-line keep-outs, 2,348 shorts), M3 (7,104), M4 (6,631), M5 (2,125), M6 (388) and the vias (2,025), at a peak of 26.4 GB; pass 2 removed as many as it made.
+
+The route did not end: 5 minutes into its fourth pass (pass 3, at 20% with 27,156 markers) the kernel's out-of-memory killer stopped it (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:26072792kB``, make's ``Command terminated by signal 9`` after 2 h 0 min), while the bank's ECO route, two global-route probes and a CI run shared the machine's 47 GB. No routed database was written.
+
+Two global-route probes of the same tree database (``make grt-probe LEVEL=sf_xbar``, global route without the repair, writing nothing into the crossbar's build) tried moving the horizontal wiring off M2 while the route ran:
+
+- M2 and M3 derated by 0.40 in place of 0.25 (``PROBE=sf_xbar_probe ORFS_ARGS="ROUTE_LAYER_ADJUSTMENT=0.40"``): 1,375, 825, 466 and 610 routing cells over capacity after 5, 10, 15 and 20 extra iterations, against 204, 61, 25 and 6; it was stopped in its 23rd, since the band has no horizontal capacity to give up.
+- Layer assignment by wire resistance (``PROBE=sf_xbar_probe_res ORFS_ARGS="ENABLE_RESISTANCE_AWARE=1"``), which the bank's route uses: the two-dimensional route is the flow's (204, 61, 25, 6 cells after 5 to 20 iterations, no overflow at the end), and the layers it fills are M2 59.1%, M3 48.1%, M4 56.8%, M5 34.9% and M6 62.4% (the flow's route: 64.9%, 53.4%, 62.1%, 29.6% and 46.6%). Drawn from its guides, 16.7% of the M2 cells and 9.9% of the M3 cells are over 90% (20.0% and 12.9% in xbar-wot-grt-2), and M6 0.9%. Its timing was read only before any repair, under the flow's constraints, and is not comparable with the stage's.
+
+Layer assignment by resistance keeps the two-dimensional route that converged and takes a tenth of the M2 demand to M6, so it is the next setting for the crossbar's route stage; it has not been through the repair or a detailed route. xbar-rsp-route-1 had read 21,991 after its third pass on the RTL before the write-back change, with 18.5% of its M2 routing cells over 90% against 20.0% here.
 
 Bank built again for the crossbar's pins and the top (bank-v8-route-3, bank-v8-eco-5)
 ---------------------------------------------------------------------------------------
 
-The bank was built again from synthesis on the commits of bank-v8-fix-3 (``make bank-finish`` at 12 threads, at the lowest priority beside the crossbar, 2 h 06 min). Its detailed route repeated bank-v8-route-1 pass for pass (15,718, 6,216 and 5,822 markers after the first three passes, none after the seventeenth) and not bank-v8-route-2, and the flow's final report read the same -49.5 ps (TNS -1,985.7 ps). ``make bank-eco`` on it (bank-v8-eco-5) repeated bank-v8-eco-1's figures up to its route: -49.2 ps on the extracted wires at the start, 777 flavour swaps in nine rounds, 17.86% SLVT and 104 nets to route again. Its route and ``make bank-fix`` had not ended when this record was written, and the rebuilt bank was not signed off.
+The bank was built again from synthesis on the commits of bank-v8-fix-3 (``make bank-finish`` at 12 threads, at the lowest priority beside the crossbar, 2 h 06 min). Its detailed route repeated bank-v8-route-1 pass for pass (15,718, 6,216 and 5,822 markers after the first three passes, none after the seventeenth) and not bank-v8-route-2, and the flow's final report read the same -49.5 ps (TNS -1,985.7 ps). ``make bank-eco`` on it (bank-v8-eco-5) repeated bank-v8-eco-1's figures: -49.2 ps on the extracted wires at the start, 777 flavour swaps in nine rounds, 17.86% SLVT, 104 nets to route again, and -71.5 ps (TNS -1,426 ps) in the flow's final report; its route session read 1,445 markers after the first pass and none after the twelfth (bank-v8-eco-1: 1,377, and none after the eleventh). ``make bank-fix`` on it had not ended when this record was written, and the rebuilt bank was not signed off.

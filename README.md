@@ -37,7 +37,7 @@ The bench, coverage and mutant figures are those of `.ci/run` on a clean clone o
 
 The bank of the second plan is signed off on the present RTL: `make bank-finish`, `make bank-eco` and `make bank-fix` at 12 threads on the RTL of commit 7c7ff53 with the flow of commit 627813c, and `signoff run signoff/sf_bank.toml` on the result (bank-v8-fix-3, runs/plan2_fixes.rst), whose figures `runs/signoff.csv` holds. Its last ECO round puts a buffer among the far loads of the one decode net that read over 300 ps of slew on the extracted wires (`flow/sf_bank/eco_split.tcl`) and clocks three SRAMs one buffer later; the port skew has used 42.9 of its 44.45 ps. The detailed route at 12 threads did not repeat exactly between two builds from the same commits (bank-v8-route-1 read -49.5 ps, bank-v8-route-2 -42.1 ps; a third build, bank-v8-route-3, repeated bank-v8-route-1 pass for pass), so a rebuild can end at other figures than these. `flow/sf_bank/eco_sinks.tcl` stays in the tree outside the flow; `make bank-fix` ran it up to commit 241cabc. The crossbar and the top are judged at global route, and their last finished layouts are those of the first full pass (commit 38c07f0), which carry neither the present RTL nor its plan. Open, each with its cause as read from the reports:
 
-- The crossbar's first 48.0 um band did not route globally (198,185 overflow in a trial route, xbar-plan2-place-5): about one net crossed its middle for every horizontal track. The mirror link's registers therefore moved into the top as wire stations, and the payloads of the queues' offers and of the tables' failover reads to the far side leave the crossbar and return through the top, which routes them over the banks on M6 (doc/partitions.rst, Payloads carried by the top). That cut the middle's crossing nets from 2,894 to 1,538 and the overflow to 24,587 (xbar-relay-place-1). The rest lay where each side's grant logic, tables and queues meet, so the band took all the height the outline allows: channels of about 4 um, and banks one SRAM grid step shorter, which still route (bank-v2-grt-10). On the resulting 57.984 um band the flow's global route after the tree did not converge (773 to 1,222, xbar-relay-grt-6), while a 60.288 um band ended it at 28 (xbar-relay-grt-5). The bank columns then moved from 11.016 to 7.56 um apart, so that the band became 60.288 um on a 325.944 x 308.88 um die that still meets both goals. There the flow's global route after the tree held near 90 to 130 (xbar-relay-grt-8a, -11), all in a column 4 um wide at the middle of the west banks' command pins, where the grant logic, centred on the pins, drew the payloads that it selects from the west across the pins and back. With the west grant blocks moved west of their pins (where the keep-out hems them in), the registers of the response ports and relay outputs fixed at their pins, and M4 to M6 derated by 0.15, the crossbar places at -3.9 ps with the tree step's setup repair run at placement too, reads -8.6 ps and hold +10.4 ps after its tree, and routes globally with no overflow (xbar-relay-place-12, xbar-relay-cts-12, xbar-relay-grt-12). A trial detailed route of it (xbar-relay-route-12) went from 51,058 router markers after its first pass to 16,684 after its fifth and was stopped there. With the mended response switch the same settings place at +0.8 ps and meet timing on the global routes (+1.9 ps, hold +10.4 ps, xbar-rsp-grt-1), and the detailed route read 45,989, 22,987 and 21,991 markers after three passes of about 50 minutes, spread over M2 to M5, when it was stopped (xbar-rsp-route-1). Built again on the present RTL (the write-ordering table's write-back change) with the same settings, the flow's global route after the tree ended at 45 overflow after 30 extra iterations and 3 hours, 29 of its 34 cells beside the west grant blocks at x 40 to 50 um (xbar-wot-grt-1). With M4 to M6 derated by 0.13, the router's own advice, and at 14 threads, it places at -19.1 ps, reads -7.3 ps and hold +10.9 ps after its tree and routes globally with no overflow after 28 extra iterations, at -10.1 ps and hold +10.9 ps after the repair (xbar-wot-place-2, -cts-2, -grt-2). Its guides fill M2 to 63% of its tracks on average, a fifth of its routing cells over 90%, and M6 to 33%. The detailed route read 51,681, 27,215 and 27,156 markers after its first three passes, mostly on M2 to M4, and was stopped at the end of the working session (xbar-wot-route-2). Whether the band routes in detail is not known; four detailed routes of the second plan's crossbar were stopped with markers falling slowly over M2 to M5, and the crossbar is listed in `signoff/pending`.
+- The crossbar's first 48.0 um band did not route globally (198,185 overflow in a trial route, xbar-plan2-place-5): about one net crossed its middle for every horizontal track. The mirror link's registers therefore moved into the top as wire stations, and the payloads of the queues' offers and of the tables' failover reads to the far side leave the crossbar and return through the top, which routes them over the banks on M6 (doc/partitions.rst, Payloads carried by the top). That cut the middle's crossing nets from 2,894 to 1,538 and the overflow to 24,587 (xbar-relay-place-1). The rest lay where each side's grant logic, tables and queues meet, so the band took all the height the outline allows: channels of about 4 um, and banks one SRAM grid step shorter, which still route (bank-v2-grt-10). On the resulting 57.984 um band the flow's global route after the tree did not converge (773 to 1,222, xbar-relay-grt-6), while a 60.288 um band ended it at 28 (xbar-relay-grt-5). The bank columns then moved from 11.016 to 7.56 um apart, so that the band became 60.288 um on a 325.944 x 308.88 um die that still meets both goals. There the flow's global route after the tree held near 90 to 130 (xbar-relay-grt-8a, -11), all in a column 4 um wide at the middle of the west banks' command pins, where the grant logic, centred on the pins, drew the payloads that it selects from the west across the pins and back. With the west grant blocks moved west of their pins (where the keep-out hems them in), the registers of the response ports and relay outputs fixed at their pins, and M4 to M6 derated by 0.15, the crossbar places at -3.9 ps with the tree step's setup repair run at placement too, reads -8.6 ps and hold +10.4 ps after its tree, and routes globally with no overflow (xbar-relay-place-12, xbar-relay-cts-12, xbar-relay-grt-12). A trial detailed route of it (xbar-relay-route-12) went from 51,058 router markers after its first pass to 16,684 after its fifth and was stopped there. With the mended response switch the same settings place at +0.8 ps and meet timing on the global routes (+1.9 ps, hold +10.4 ps, xbar-rsp-grt-1), and the detailed route read 45,989, 22,987 and 21,991 markers after three passes of about 50 minutes, spread over M2 to M5, when it was stopped (xbar-rsp-route-1). Built again on the present RTL (the write-ordering table's write-back change) with the same settings, the flow's global route after the tree ended at 45 overflow after 30 extra iterations and 3 hours, 29 of its 34 cells beside the west grant blocks at x 40 to 50 um (xbar-wot-grt-1). With M4 to M6 derated by 0.13, the router's own advice, and at 14 threads, it places at -19.1 ps, reads -7.3 ps and hold +10.9 ps after its tree and routes globally with no overflow after 28 extra iterations, at -10.1 ps and hold +10.9 ps after the repair (xbar-wot-place-2, -cts-2, -grt-2). Its guides fill M2 to 63% of its tracks on average, a fifth of its routing cells over 90%, and M6 to 33%. The detailed route read 51,681, 27,215 and 27,156 markers after its first three passes, mostly on M2 to M4, and was killed for want of memory 5 minutes into its fourth pass, beside the bank's ECO route and a CI run (xbar-wot-route-2). Whether the band routes in detail is not known; four detailed routes of the second plan's crossbar were stopped with markers falling slowly over M2 to M5, and the crossbar is listed in `signoff/pending`.
 - The top does not route yet. On the 57.984 um band's plan it places at -14.9 ps on its own paths (top-final-place-1), and its trial global route ends at 16,105 after layer assignment (top-final-grt-13), mostly on M6 over the banks and in the channel rows. Three faults of the global router's model were found and undone in the top's route settings: it copied the crossbar's M6 obstruction onto M7 when M7 was its top layer, so no link net crossed the crossbar, and it halved M6 over the banks and M7 over the crossbar for vias that the top never drops there. The mesh's via stacks over the banks are thinned within the banks' IR share. The link nets, driven by the banks' `mirror_out` drivers over 300 um with no buffer, read up to -563 ps on global-route wiring. The top has not been placed on the present plan.
 - Not yet run for the second plan: a detailed route of the crossbar to its end, detailed routing of the top, their sign-off runs and ECO stages, flat timing, and scan shift on the crossbar's and the top's layouts. `signoff/pending` lists each level's state.
 - Mutants that survive: at the top, an answer slot's clock gate held open (it only reloads empty slots); in the bank's draw, a victim release repeated while no request reaches the match stage, a write buffer entry's clock gate held open, and a free victim entry rewritten with the values it holds. None changes anything at the ports.
