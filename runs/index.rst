@@ -227,4 +227,5 @@ xbar-wot-cts-2      sf_xbar   clock tree            -7.3       -12.6        +10.
 xbar-wot-grt-2      sf_xbar   global route          -10.1      -14.6        +10.9      0          \-     \-           :doc:`plan2_fixes`
 xbar-wot-route-2    sf_xbar   detailed route, stop  \-         \-           \-         0          27,156 \-           :doc:`plan2_fixes`
 bank-v8-route-3     sf_bank   detailed route        -49.5      -1,986       \-         0          0      \-           :doc:`plan2_fixes`
+bank-v8-eco-5       sf_bank   ECO round             -71.5      -1,426       \-         0          0      \-           :doc:`plan2_fixes`
 =================== ========= ===================== ========== ============ ========== ========== ====== ============ ============================
